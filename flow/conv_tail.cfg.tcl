@@ -1,0 +1,69 @@
+# ============================================================================
+# conv_tail.cfg.tcl : layout settings of the tail partition
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The north strip of the top, as wide as the four clusters and their seams.
+# Synthesis gives 4,659 um2 of logic beside 1,685 um2 of register files, so
+# the logic fills about 45% of the free rows before scan and repair.
+set die_width         412.020
+set die_height         39.150
+set core_margin         0.540
+set min_layer          M2
+set max_layer          M6
+set clock_min_layer    M3
+set pin_layer_hor      M4
+set pin_layer_ver      M5
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The register files stand upright in three facing pairs on the south edge,
+# each pair's pin columns facing a channel of its own. Turned a quarter with
+# their pin edges north, their M4 pins left 1,519 spacing faults at the pins
+# after detailed routing, since every pin needs an M4 stub along a row of
+# pins 0.288 um apart.
+set macro_style        facing_pairs
+set macro_master       fakeregfile_128x64
+set macro_pairs        {*u_a_prefetch* *u_b_prefetch* *u_axi_write*}
+set macro_channel      15.768
+set macro_halo          1.080
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Memory and transform streams leave north; samples, tail samples,
+# configuration, clock, reset and scan face the top channel on the south.
+set pin_places {
+  top:*          {m_axi_* fft_*}
+  bottom:*       {tin_* tout_* cfg_* clk rst_n scan_*}
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set grid_top_layer     M6
+set strap_width         0.216
+set strap_pitch         5.400
+set upper_strap_pitch  10.800
+set block_supply_layers {}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chain_ports   {clk {0 1 2 3}}
+set scan_column_width  12.0
+set sync_first_stage   *stage1*
+
+# ----------------------------------------------------------------------------
+# Placement and clock tree
+# ----------------------------------------------------------------------------
+set place_density       0.55
+set setup_margin       10.0
+set macro_clock_early  50.0
+set clock_root_buffer  BUFx12f_ASAP7_75t_R
+set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set hold_margin         6.0
+set route_adjustment    0.20

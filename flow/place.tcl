@@ -1,0 +1,36 @@
+# ============================================================================
+# place.tcl : timing-driven placement with design and timing repair
+# ============================================================================
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage scan
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+buffer_ports -inputs -outputs
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+global_placement -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# repair_design also builds the scan_en tree, which the swap left as one net
+# with a load at every flop.
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# ----------------------------------------------------------------------------
+# Legal placement
+# ----------------------------------------------------------------------------
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage place
+save_stage place

@@ -1,0 +1,31 @@
+# ============================================================================
+# route.tcl : global route, repair on routed wires, detailed route
+# ============================================================================
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage cts
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin  $hold_margin
+detailed_placement
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage global_route
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route \
+  -bottom_routing_layer $min_layer \
+  -top_routing_layer    $max_layer \
+  -output_drc           $build_dir/reports/route_drc.rpt \
+  -verbose 1
+
+save_stage route

@@ -1,0 +1,169 @@
+# ============================================================================
+# setup.tcl : libraries, corners and level settings for every stage
+# ============================================================================
+
+set flow_dir  [file dirname [file normalize [info script]]]
+set level     $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set platform  $::env(PLATFORM_DIR)
+
+source $flow_dir/$level.cfg.tcl
+
+proc env_list {name} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return {}
+}
+
+# ----------------------------------------------------------------------------
+# Physical libraries
+# ----------------------------------------------------------------------------
+proc read_physical_libraries {} {
+  global platform
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram_256x128.lef
+  read_lef $platform/lef/fakeregfile_128x64.lef
+  foreach block [env_list BLOCK_LEFS] {
+    read_lef $block
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Timing libraries
+# ----------------------------------------------------------------------------
+# Setup is judged at SS and hold at FF. The memories have a typical view only,
+# so the same file serves both corners and the constraints derate it.
+# A library name is read once per session, so the fast corner gets a copy of
+# each single-view library under a name of its own, made in the build folder.
+proc corner_view {source corner} {
+  global build_dir
+  if {$corner eq "slow"} {
+    return $source
+  }
+  file mkdir $build_dir/views
+  set copy $build_dir/views/[file rootname [file tail $source]]_$corner.lib
+  set input [open $source]
+  set text [read $input]
+  close $input
+  regsub {library\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $text "library (\\1_$corner)" text
+  set output [open $copy w]
+  puts -nonewline $output $text
+  close $output
+  return $copy
+}
+
+proc read_timing_libraries {{corners {slow fast}}} {
+  global platform
+  set lib_dir $platform/lib/NLDM
+  define_corners {*}$corners
+  foreach corner $corners {
+    set tag [dict get {slow SS fast FF} $corner]
+    foreach vt {RVT LVT SLVT} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    foreach memory {fakeram_256x128 fakeregfile_128x64} {
+      read_liberty -corner $corner [corner_view $lib_dir/$memory.lib $corner]
+    }
+    foreach block_lib [env_list BLOCK_LIBS_[string toupper $corner]] {
+      read_liberty -corner $corner [corner_view $block_lib $corner]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints and parasitics
+# ----------------------------------------------------------------------------
+# The flow leaves scan_en and scan_mode free, so that shift paths get hold
+# repair alongside the functional ones.
+proc read_constraints {} {
+  global platform
+  set ::conv_flow 1
+  read_sdc $::env(SDC_FUNC)
+
+  # With scan_en free the shift paths are timed at the functional period.
+  # Their setup is moved to five cycles, which covers the 5 ns shift clock,
+  # and their hold stays at the launching edge.
+  set shift_from [get_ports -quiet scan_in*]
+  set shift_to   [concat [get_pins -quiet */SI] [get_ports -quiet scan_out*]]
+  if {[llength $shift_from] > 0} {
+    set_multicycle_path -setup 5 -from $shift_from
+    set_multicycle_path -hold  4 -from $shift_from
+  }
+  if {[llength $shift_to] > 0} {
+    set_multicycle_path -setup 5 -to $shift_to
+    set_multicycle_path -hold  4 -to $shift_to
+  }
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# Tiny cells crowd the pins, and the x4 flops have no scan twin
+proc set_layout_dont_use {} {
+  set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
+}
+
+proc set_layout_layers {} {
+  global min_layer max_layer clock_min_layer
+  set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+  set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+}
+
+proc load_stage {stage} {
+  global build_dir
+  read_timing_libraries
+  read_db $build_dir/$stage.odb
+  read_constraints
+  set_layout_dont_use
+  set_layout_layers
+}
+
+proc save_stage {stage} {
+  global build_dir
+  write_db  $build_dir/$stage.odb
+  write_def $build_dir/$stage.def
+}
+
+proc report_stage {stage} {
+  global build_dir
+  set report $build_dir/reports/$stage.rpt
+  file mkdir [file dirname $report]
+  report_worst_slack -max -digits 1 > $report
+  report_tns -max -digits 1 >> $report
+  report_worst_slack -min -digits 1 >> $report
+  report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} >> $report
+  report_checks -path_delay min -corner fast -group_path_count 3 >> $report
+  report_design_area >> $report
+  set output [open $report a]
+  puts $output [threshold_shares]
+  close $output
+}
+
+# Shares of the standard cells by threshold voltage, taps and fill left out
+proc threshold_shares {} {
+  set counts [dict create R 0 L 0 SL 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+      dict incr counts $vt
+    }
+  }
+  set total [expr {max(1, [dict get $counts R] + [dict get $counts L] + [dict get $counts SL])}]
+  set line "cells $total"
+  dict for {vt count} $counts {
+    append line [format "  %sVT %d (%.1f%%)" $vt $count [expr {100.0 * $count / $total}]]
+  }
+  return $line
+}
+
+set_thread_count $::env(THREADS)
