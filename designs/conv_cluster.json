@@ -1,0 +1,105 @@
+{
+ "top": "conv_cluster",
+ "files": [
+  "rtl/conv_pkg.sv",
+  "rtl/conv_clock_gate.sv",
+  "rtl/conv_sram_256x128.sv",
+  "rtl/conv_cluster_config.sv",
+  "rtl/conv_cluster_queue.sv",
+  "rtl/conv_cluster_sched.sv",
+  "rtl/conv_cluster_window.sv",
+  "rtl/conv_mac_lane.sv",
+  "rtl/conv_cluster_reduce.sv",
+  "rtl/conv_cluster.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 1.01725,
+   "target_ns": 1.01725
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "conv_tb",
+  "files": [
+   "rtl/conv_rf_128x64.sv",
+   "rtl/conv_tail_fifo.sv",
+   "rtl/conv_tail_skid.sv",
+   "rtl/conv_tail_axi_read.sv",
+   "rtl/conv_tail_axi_write.sv",
+   "rtl/conv_tail_burst.sv",
+   "rtl/conv_tail_cmac.sv",
+   "rtl/conv_tail_fft_port.sv",
+   "rtl/conv_tail_input.sv",
+   "rtl/conv_tail_prefetch.sv",
+   "rtl/conv_tail_sequencer.sv",
+   "rtl/conv_tail_tout.sv",
+   "rtl/conv_tail.sv",
+   "rtl/conv_sync.sv",
+   "rtl/conv_reset_sync.sv",
+   "rtl/conv_ahb_slave.sv",
+   "rtl/conv_bus_crossing_hclk.sv",
+   "rtl/conv_bus_crossing_core.sv",
+   "rtl/conv_registers.sv",
+   "rtl/conv_channel_control.sv",
+   "rtl/conv_input_stage.sv",
+   "rtl/conv_tag_stage.sv",
+   "rtl/conv_result_queue.sv",
+   "rtl/conv_combiner.sv",
+   "rtl/conv_output_stage.sv",
+   "rtl/conv_top.sv",
+   "tb/conv_tb_pkg.sv",
+   "tb/tb_ahb_master.sv",
+   "tb/tb_axi_dram.sv",
+   "tb/tb_fft_engine.sv",
+   "tb/tb_scoreboard.sv",
+   "tb/conv_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 10,
+  "plusargs": [
+   "+test=workload",
+   "+test=reset_core",
+   "+test=reset_ahb",
+   "+test=reset_both",
+   "+test=macro_overwrite",
+   "+test=restart_silence",
+   "+test=same_channel",
+   "+test=axi_reset",
+   "+test=tail_late",
+   "+test=tail_scaling",
+   "+test=random"
+  ],
+  "timescale": "1ns/1ps",
+  "instance": "dut.u_cluster0"
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/conv_model.py",
+ "macros": [
+  "fakeram_256x128"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "constraints/conv_cluster_func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "cells",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

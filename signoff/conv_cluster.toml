@@ -1,0 +1,54 @@
+# ============================================================================
+# conv_cluster.toml : sign-off configuration of the FIR cluster
+# ============================================================================
+include = "signoff/conv_cluster.limits.toml"
+design  = "designs/conv_cluster.json"
+
+[files]
+synth = "build/conv_cluster/synth/conv_cluster.v"
+def   = "build/conv_cluster/final.def"
+gds   = "build/conv_cluster/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/conv_cluster_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/conv_cluster_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Partition port budgets
+# ----------------------------------------------------------------------------
+# 35% of the period inside the partition, the rest to the neighbour and the top's wire
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.661]
+output_ns = [0.0, 0.661]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 2
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 2
+
+# ----------------------------------------------------------------------------
+# Macros and inserted logic
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
