@@ -4,7 +4,7 @@
 package conv_pkg;
 
   // Head sizing
-  localparam int LANES          = 4;
+  localparam int LANES          = `ifdef CONV_LANES_3 3 `else 4 `endif;
   localparam int CHANNELS       = 16;
   localparam int CLUSTERS       = 4;
   localparam int TAPS_PER_CLUSTER = 128;
