@@ -70,7 +70,7 @@
    "+test=workload",
    "+test=reset_core",
    "+test=reset_ahb",
-   "+test=reset_both",
+   "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
    "+test=macro_overwrite",
    "+test=restart_silence",
    "+test=same_channel",

@@ -1,0 +1,1611 @@
+// ============================================================================
+// conv_tb.sv : self-checking top-level testbench of the engine
+// ============================================================================
+`timescale 1ns/1ps
+module conv_tb;
+  import conv_tb_pkg::*;
+
+  // ===========================================================================
+  // Register map and bench constants
+  // ===========================================================================
+  localparam logic [15:0] REG_ID               = 16'h0000;
+  localparam logic [15:0] REG_ENABLE           = 16'h0004;
+  localparam logic [15:0] REG_SHIFT            = 16'h0008;
+  localparam logic [15:0] REG_PARTITIONS       = 16'h000c;
+  localparam logic [15:0] REG_DRAM_BASE_LO     = 16'h0010;
+  localparam logic [15:0] REG_DRAM_BASE_HI     = 16'h0014;
+  localparam logic [15:0] REG_STATUS           = 16'h0018;
+  localparam logic [15:0] REG_DROP_COUNT       = 16'h001c;
+  localparam logic [15:0] REG_UNDERRUN_COUNT   = 16'h0020;
+  localparam logic [15:0] REG_HEAD_CYCLES      = 16'h0024;
+  localparam logic [15:0] REG_TAIL_CMAC_CYCLES = 16'h0028;
+  localparam logic [15:0] REG_TAIL_CMAC_COUNT  = 16'h002c;
+
+  localparam logic [31:0] ID_VALUE  = 32'h434f_4e56;
+  localparam logic [39:0] DRAM_BASE = 40'h3a_8400_0000;
+
+  localparam int STATUS_UNDERRUN  = 0;
+  localparam int STATUS_AXI_ERROR = 1;
+  localparam int STATUS_CLEARING  = 2;
+
+  localparam int CHANNELS      = 16;
+  localparam int IN_FLIGHT_MAX = 16;
+
+  // Sample styles
+  localparam int SILENT = 0;
+  localparam int LOUD   = 1;
+  localparam int MEDIUM = 2;
+
+  localparam real HCLK_PERIOD = 2.5;
+  localparam real HCLK_PHASE  = 0.73;
+  localparam real CLK_DRIVE   = 0.1;
+  localparam real HCLK_DRIVE  = 0.2;
+
+  // ===========================================================================
+  // Run settings, clocks and resets
+  // ===========================================================================
+  real   clk_period;
+  string test_name;
+  bit    settings_read = 0;
+  bit    round_even = 0;
+
+  logic clk     = 0;
+  logic hclk    = 0;
+  logic rst_n   = 0;
+  logic hresetn = 0;
+
+  function automatic void read_settings();
+    string revision;
+    if (settings_read)
+      return;
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 1.01725;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("revision=%s", revision))
+      round_even = revision == "B" || revision == "b";
+    settings_read = 1;
+  endfunction
+
+  // Edges are placed on absolute times, so rounding to the time precision
+  // does not add up over a run.
+  initial begin
+    realtime edge_time;
+    read_settings();
+    edge_time = 0;
+    forever begin
+      edge_time = edge_time + clk_period / 2.0;
+      #(edge_time - $realtime);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(HCLK_PHASE);
+    forever begin
+      #(HCLK_PERIOD / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  // ===========================================================================
+  // Engine and bench models
+  // ===========================================================================
+  logic         sample_valid;
+  logic [3:0]   sample_channel;
+  logic [23:0]  sample_data;
+  logic         result_valid;
+  logic [3:0]   result_channel;
+  logic [23:0]  result_data;
+
+  logic         fft_req_valid;
+  logic         fft_req_ready;
+  logic [63:0]  fft_req_data;
+  logic         fft_req_last;
+  logic         fft_req_inverse;
+  logic         fft_rsp_valid;
+  logic         fft_rsp_ready;
+  logic [63:0]  fft_rsp_data;
+  logic         fft_rsp_last;
+
+  logic [3:0]   m_axi_awid;
+  logic [39:0]  m_axi_awaddr;
+  logic [7:0]   m_axi_awlen;
+  logic [2:0]   m_axi_awsize;
+  logic [1:0]   m_axi_awburst;
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [127:0] m_axi_wdata;
+  logic [15:0]  m_axi_wstrb;
+  logic         m_axi_wlast;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [3:0]   m_axi_bid;
+  logic [1:0]   m_axi_bresp;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic [3:0]   m_axi_arid;
+  logic [39:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [3:0]   m_axi_rid;
+  logic [127:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+
+  logic         ahb_hsel;
+  logic [15:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [2:0]   ahb_hburst;
+  logic [3:0]   ahb_hprot;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+
+  logic [23:0]  scan_out;
+
+  // Single slave on the bus, so HREADY is its own HREADYOUT
+  assign ahb_hready = ahb_hreadyout;
+
+  conv_top dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .sample_valid    (sample_valid),
+    .sample_channel  (sample_channel),
+    .sample_data     (sample_data),
+    .result_valid    (result_valid),
+    .result_channel  (result_channel),
+    .result_data     (result_data),
+    .fft_req_valid   (fft_req_valid),
+    .fft_req_ready   (fft_req_ready),
+    .fft_req_data    (fft_req_data),
+    .fft_req_last    (fft_req_last),
+    .fft_req_inverse (fft_req_inverse),
+    .fft_rsp_valid   (fft_rsp_valid),
+    .fft_rsp_ready   (fft_rsp_ready),
+    .fft_rsp_data    (fft_rsp_data),
+    .fft_rsp_last    (fft_rsp_last),
+    .m_axi_awid      (m_axi_awid),
+    .m_axi_awaddr    (m_axi_awaddr),
+    .m_axi_awlen     (m_axi_awlen),
+    .m_axi_awsize    (m_axi_awsize),
+    .m_axi_awburst   (m_axi_awburst),
+    .m_axi_awvalid   (m_axi_awvalid),
+    .m_axi_awready   (m_axi_awready),
+    .m_axi_wdata     (m_axi_wdata),
+    .m_axi_wstrb     (m_axi_wstrb),
+    .m_axi_wlast     (m_axi_wlast),
+    .m_axi_wvalid    (m_axi_wvalid),
+    .m_axi_wready    (m_axi_wready),
+    .m_axi_bid       (m_axi_bid),
+    .m_axi_bresp     (m_axi_bresp),
+    .m_axi_bvalid    (m_axi_bvalid),
+    .m_axi_bready    (m_axi_bready),
+    .m_axi_arid      (m_axi_arid),
+    .m_axi_araddr    (m_axi_araddr),
+    .m_axi_arlen     (m_axi_arlen),
+    .m_axi_arsize    (m_axi_arsize),
+    .m_axi_arburst   (m_axi_arburst),
+    .m_axi_arvalid   (m_axi_arvalid),
+    .m_axi_arready   (m_axi_arready),
+    .m_axi_rid       (m_axi_rid),
+    .m_axi_rdata     (m_axi_rdata),
+    .m_axi_rresp     (m_axi_rresp),
+    .m_axi_rlast     (m_axi_rlast),
+    .m_axi_rvalid    (m_axi_rvalid),
+    .m_axi_rready    (m_axi_rready),
+    .hclk            (hclk),
+    .hresetn         (hresetn),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hburst      (ahb_hburst),
+    .ahb_hprot       (ahb_hprot),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hrdata      (ahb_hrdata),
+    .ahb_hresp       (ahb_hresp),
+    .scan_en         (1'b0),
+    .scan_mode       (1'b0),
+    .scan_in         (24'h0),
+    .scan_out        (scan_out)
+  );
+
+  // The fabric port and the FFT client port share the core reset
+  tb_axi_dram u_dram (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .awid    (m_axi_awid),
+    .awaddr  (m_axi_awaddr),
+    .awlen   (m_axi_awlen),
+    .awsize  (m_axi_awsize),
+    .awburst (m_axi_awburst),
+    .awvalid (m_axi_awvalid),
+    .awready (m_axi_awready),
+    .wdata   (m_axi_wdata),
+    .wstrb   (m_axi_wstrb),
+    .wlast   (m_axi_wlast),
+    .wvalid  (m_axi_wvalid),
+    .wready  (m_axi_wready),
+    .bid     (m_axi_bid),
+    .bresp   (m_axi_bresp),
+    .bvalid  (m_axi_bvalid),
+    .bready  (m_axi_bready),
+    .arid    (m_axi_arid),
+    .araddr  (m_axi_araddr),
+    .arlen   (m_axi_arlen),
+    .arsize  (m_axi_arsize),
+    .arburst (m_axi_arburst),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .rid     (m_axi_rid),
+    .rdata   (m_axi_rdata),
+    .rresp   (m_axi_rresp),
+    .rlast   (m_axi_rlast),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready)
+  );
+
+  tb_fft_engine u_fft (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .req_valid   (fft_req_valid),
+    .req_ready   (fft_req_ready),
+    .req_data    (fft_req_data),
+    .req_last    (fft_req_last),
+    .req_inverse (fft_req_inverse),
+    .rsp_valid   (fft_rsp_valid),
+    .rsp_ready   (fft_rsp_ready),
+    .rsp_data    (fft_rsp_data),
+    .rsp_last    (fft_rsp_last)
+  );
+
+  tb_ahb_master u_ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hburst    (ahb_hburst),
+    .hprot     (ahb_hprot),
+    .hwdata    (ahb_hwdata),
+    .hreadyout (ahb_hreadyout),
+    .hrdata    (ahb_hrdata),
+    .hresp     (ahb_hresp)
+  );
+
+  tb_scoreboard u_scoreboard (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .sample_valid   (sample_valid),
+    .sample_channel (sample_channel),
+    .sample_data    (sample_data),
+    .result_valid   (result_valid),
+    .result_channel (result_channel),
+    .result_data    (result_data)
+  );
+
+  // ===========================================================================
+  // Port monitors
+  // ===========================================================================
+  // No port may take or offer a transfer while the core is in reset. The
+  // outputs reach their reset values within five edges of the fall of rst_n.
+  localparam int RESET_GRACE = 5;
+
+  int core_reset_edges = 0;
+  int core_run_edges   = 0;
+  int read_burst_beat  = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_reset_edges++;
+      core_run_edges = 0;
+      if (core_reset_edges > RESET_GRACE) begin
+        if (m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0 || m_axi_arvalid !== 1'b0)
+          fail("AXI request valid during core reset");
+        if (m_axi_bready !== 1'b0 || m_axi_rready !== 1'b0)
+          fail("AXI BREADY or RREADY high during core reset");
+        if (fft_req_valid !== 1'b0 || fft_rsp_ready !== 1'b0)
+          fail("FFT request valid or response ready high during core reset");
+      end
+    end else begin
+      core_reset_edges = 0;
+      core_run_edges++;
+      if (core_run_edges > 1 &&
+          $isunknown({result_valid, m_axi_awvalid, m_axi_wvalid, m_axi_arvalid, m_axi_bready,
+                      m_axi_rready, fft_req_valid, fft_rsp_ready}))
+        fail("control output of the core unknown after reset");
+    end
+    if (m_axi_rvalid && m_axi_rready)
+      read_burst_beat = m_axi_rlast ? 0 : read_burst_beat + 1;
+    if (!rst_n)
+      read_burst_beat = 0;
+  end
+
+  int ahb_run_edges   = 0;
+  int ahb_reset_edges = 0;
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      ahb_run_edges = 0;
+      ahb_reset_edges++;
+      if (ahb_reset_edges > 2 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+        fail("HREADYOUT low or HRESP high during AHB reset");
+    end else begin
+      ahb_reset_edges = 0;
+      ahb_run_edges++;
+      if (ahb_run_edges > 1 && $isunknown({ahb_hreadyout, ahb_hresp}))
+        fail("HREADYOUT or HRESP unknown after reset");
+    end
+  end
+
+  // ===========================================================================
+  // Common steps
+  // ===========================================================================
+  logic [15:0] enabled_mask = '0;
+  bit          idle_noise   = 1;
+
+  task automatic clk_wait(int edges);
+    repeat (edges) @(posedge clk);
+    #(CLK_DRIVE);
+  endtask
+
+  task automatic hclk_wait(int edges);
+    repeat (edges) @(posedge hclk);
+    #(HCLK_DRIVE);
+  endtask
+
+  function automatic longint edge_now();
+    return u_scoreboard.edge_number;
+  endfunction
+
+  function automatic longint random_signed(int bits);
+    logic [63:0] word;
+    word = {$urandom, $urandom};
+    return $signed(word) >>> (64 - bits);
+  endfunction
+
+  function automatic logic [23:0] sample_value(int style);
+    case (style)
+      SILENT:  return '0;
+      LOUD:    return 24'($urandom);
+      default: return 24'(random_signed(21));
+    endcase
+  endfunction
+
+  function automatic void idle_sample_port();
+    sample_valid   = 0;
+    sample_channel = idle_noise ? 4'($urandom) : '0;
+    sample_data    = idle_noise ? 24'($urandom) : '0;
+  endfunction
+
+  // One sample at the next rising edge
+  task automatic present(int channel, logic [23:0] data);
+    sample_valid   = 1;
+    sample_channel = 4'(channel);
+    sample_data    = data;
+    clk_wait(1);
+    idle_sample_port();
+  endtask
+
+  task automatic present_at(longint edge_index, int channel, logic [23:0] data);
+    if (edge_now() >= edge_index)
+      fail($sformatf("sample for edge %0d is late (now %0d)", edge_index, edge_now()));
+    if (edge_index - 1 - edge_now() > 0)
+      clk_wait(int'(edge_index - 1 - edge_now()));
+    present(channel, data);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sample streams and AHB transfers
+  // ---------------------------------------------------------------------------
+  // Streams and AHB transfers each run in one process of their own, and
+  // callers only post a request and wait. The simulator copies a task with
+  // delays into every place that calls it, so one process for each keeps the
+  // built bench small.
+  int          stream_requests = 0;
+  int          stream_served   = 0;
+  logic [15:0] stream_channels;
+  int          stream_samples;
+  int          stream_style;
+  bit          stream_stop     = 0;
+  int          stream_sent     = 0;
+
+  // Stream server, channels in turn while fewer than 16 are in flight
+  initial begin
+    int channel;
+    forever begin
+      wait (stream_requests != stream_served);
+      channel = 15;
+      while (stream_sent < stream_samples && !stream_stop) begin
+        if (u_scoreboard.in_flight() < IN_FLIGHT_MAX) begin
+          do
+            channel = (channel + 1) % CHANNELS;
+          while (!stream_channels[channel]);
+          present(channel, sample_value(stream_style));
+          stream_sent++;
+        end else begin
+          clk_wait(1);
+        end
+      end
+      stream_served = stream_requests;
+    end
+  end
+
+  task automatic stream(logic [15:0] channels, int samples, int style);
+    stream_channels = channels;
+    stream_samples  = samples;
+    stream_style    = style;
+    stream_sent     = 0;
+    stream_stop     = 0;
+    stream_requests++;
+    wait (stream_served == stream_requests);
+  endtask
+
+  int          bus_requests = 0;
+  int          bus_served   = 0;
+  bit          bus_write;
+  logic [15:0] bus_address;
+  logic [31:0] bus_wdata;
+  logic [2:0]  bus_size;
+  logic [31:0] bus_rdata;
+  int          bus_status;
+
+  initial begin
+    forever begin
+      wait (bus_requests != bus_served);
+      u_ahb.transfer(bus_write, bus_address, bus_wdata, bus_size, bus_rdata, bus_status);
+      bus_served = bus_requests;
+    end
+  end
+
+  task automatic bus(input bit write, input logic [15:0] address, input logic [31:0] data,
+                     input logic [2:0] size, output logic [31:0] read_data, output int status);
+    bus_write   = write;
+    bus_address = address;
+    bus_wdata   = data;
+    bus_size    = size;
+    bus_requests++;
+    wait (bus_served == bus_requests);
+    read_data = bus_rdata;
+    status    = bus_status;
+  endtask
+
+  task automatic ahb_write(input logic [15:0] address, input logic [31:0] data, output int status);
+    logic [31:0] unused;
+    bus(1, address, data, 3'd2, unused, status);
+  endtask
+
+  task automatic ahb_read(input logic [15:0] address, output logic [31:0] data, output int status);
+    bus(0, address, '0, 3'd2, data, status);
+  endtask
+
+  task automatic drain();
+    int waited;
+    waited = 0;
+    while (u_scoreboard.in_flight() > 0) begin
+      clk_wait(16);
+      waited += 16;
+      if (waited > 2000)
+        fail("results still pending 2000 cycles after the last sample");
+    end
+    clk_wait(4);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register access
+  // ---------------------------------------------------------------------------
+  function automatic string status_name(int status);
+    case (status)
+      AHB_OKAY:  return "OKAY";
+      AHB_ERROR: return "ERROR";
+      default:   return "no response (reset)";
+    endcase
+  endfunction
+
+  // Register transfers end within 32 hclk cycles of their address phase
+  function automatic void check_duration(logic [15:0] address);
+    if (!address[15] && u_ahb.last_cycles > 32)
+      fail($sformatf("AHB transfer at %h took %0d hclk cycles", address, u_ahb.last_cycles));
+  endfunction
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] data);
+    int status;
+    ahb_write(address, data, status);
+    if (status != AHB_OKAY)
+      fail($sformatf("AHB write of %h to %h ended with %s", data, address, status_name(status)));
+    check_duration(address);
+  endtask
+
+  task automatic reg_read(logic [15:0] address, output logic [31:0] data);
+    int status;
+    ahb_read(address, data, status);
+    if (status != AHB_OKAY)
+      fail($sformatf("AHB read of %h ended with %s", address, status_name(status)));
+    check_duration(address);
+  endtask
+
+  task automatic reg_check(logic [15:0] address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
+  endtask
+
+  function automatic logic [15:0] coef_address(int channel, int tap);
+    return 16'h8000 | 16'((tap / 128) << 13) | 16'(channel << 9) | 16'((tap % 128) << 2);
+  endfunction
+
+  function automatic logic [31:0] coef_word(longint tap_value);
+    return {{8{tap_value[23]}}, tap_value[23:0]};
+  endfunction
+
+  task automatic tap_write(int channel, int tap, longint value);
+    reg_write(coef_address(channel, tap), coef_word(value));
+    u_scoreboard.set_tap(channel, tap, longint'($signed(value[23:0])));
+  endtask
+
+  task automatic tap_check(int channel, int tap, longint value, string what);
+    reg_check(coef_address(channel, tap), coef_word(value), what);
+  endtask
+
+  task automatic load_taps(int channel);
+    for (int t = 0; t < HEAD_TAPS; t++)
+      reg_write(coef_address(channel, t), coef_word(u_scoreboard.taps[channel][t]));
+  endtask
+
+  task automatic load_random_taps(int channel, int bits);
+    for (int t = 0; t < HEAD_TAPS; t++)
+      u_scoreboard.set_tap(channel, t, random_signed(bits));
+    load_taps(channel);
+  endtask
+
+  // Polls STATUS until the history clear is over. An ERROR answer is
+  // allowed only for a transfer that starts within 8 hclk cycles of the
+  // release of rst_n.
+  realtime core_release_time = 0;
+
+  always @(posedge rst_n)
+    core_release_time = $realtime;
+
+  task automatic read_status(output logic [31:0] value);
+    int      status;
+    realtime started;
+    forever begin
+      started = $realtime;
+      ahb_read(REG_STATUS, value, status);
+      check_duration(REG_STATUS);
+      if (status == AHB_OKAY)
+        return;
+      if (status == AHB_ABORTED)
+        fail("AHB reset while reading STATUS");
+      if (!rst_n || started < core_release_time + 8 * HCLK_PERIOD)
+        continue;
+      fail($sformatf("STATUS read %0.1f ns after the release of rst_n ended with ERROR",
+                     started - core_release_time));
+    end
+  endtask
+
+  task automatic wait_clear();
+    logic [31:0] value;
+    for (int poll = 0; poll < 2000; poll++) begin
+      read_status(value);
+      if (!value[STATUS_CLEARING])
+        return;
+    end
+    fail("STATUS.clearing still high after 2000 reads");
+  endtask
+
+  // Channel enable
+  task automatic set_enable(logic [15:0] mask);
+    for (int c = 0; c < CHANNELS; c++)
+      if (enabled_mask[c] && !mask[c])
+        u_scoreboard.deactivate(c);
+    reg_write(REG_ENABLE, {16'h0, mask});
+    wait_clear();
+    for (int c = 0; c < CHANNELS; c++)
+      if (!enabled_mask[c] && mask[c])
+        u_scoreboard.activate(c);
+    enabled_mask = mask;
+  endtask
+
+  task automatic configure(int shift, int partitions);
+    reg_write(REG_SHIFT, shift);
+    reg_write(REG_PARTITIONS, partitions);
+    reg_write(REG_DRAM_BASE_LO, DRAM_BASE[31:0]);
+    reg_write(REG_DRAM_BASE_HI, {24'h0, DRAM_BASE[39:32]});
+    u_scoreboard.shift      = shift;
+    u_scoreboard.partitions = partitions;
+    u_scoreboard.round_even = round_even;
+    u_dram.window_base      = DRAM_BASE;
+  endtask
+
+  // Random tail partitions and their spectra
+  task automatic load_random_tail(int channel, int partitions, int bits);
+    longint offset;
+    if (partitions > BENCH_MAX_PARTITIONS)
+      fail("bench holds at most 4 partitions");
+    for (int p = 1; p <= partitions; p++) begin
+      for (int m = 0; m < HEAD_TAPS; m++)
+        u_scoreboard.tail_taps[channel][p-1][m] = random_signed(bits);
+      u_scoreboard.make_filter(channel, p);
+      for (int k = 0; k < SPECTRUM_BINS; k++) begin
+        offset = ((longint'(channel) * SPECTRUM_BINS + k) * 192 + (p - 1)) * 8;
+        u_dram.write_double(offset, {u_scoreboard.filter_im[channel][p-1][k][31:0],
+                                     u_scoreboard.filter_re[channel][p-1][k][31:0]});
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+  // Both resets at their minimum length from time zero
+  task automatic power_on_reset();
+    fork
+      begin
+        clk_wait(16);
+        rst_n = 1;
+      end
+      begin
+        hclk_wait(8);
+        hresetn = 1;
+      end
+    join
+    after_core_reset();
+    reg_check(REG_ID, ID_VALUE, "ID after reset");
+  endtask
+
+  // A running stream is stopped some edges before the release, because
+  // the engine leaves reset a few edges after the pin and a sample in that
+  // gap is neither taken nor counted.
+  task automatic core_reset(int edges);
+    @(posedge clk);
+    #(CLK_DRIVE);
+    rst_n = 0;
+    clk_wait(edges - 6);
+    stream_stop = 1;
+    clk_wait(6);
+    rst_n = 1;
+  endtask
+
+  task automatic ahb_reset(int edges);
+    @(posedge hclk);
+    #(HCLK_DRIVE);
+    hresetn = 0;
+    hclk_wait(edges);
+    hresetn = 1;
+  endtask
+
+  // Registers are in the core and return to their reset values with it.
+  // The first read comes well inside the 256-cycle history clear.
+  task automatic after_core_reset();
+    logic [31:0] value;
+    enabled_mask = '0;
+    clk_wait(24);
+    read_status(value);
+    if (!value[STATUS_CLEARING])
+      fail("STATUS.clearing low right after core reset");
+    wait_clear();
+    reg_check(REG_ENABLE, 32'h0, "ENABLE after core reset");
+    reg_check(REG_SHIFT, 32'd23, "SHIFT after core reset");
+    reg_check(REG_PARTITIONS, 32'd0, "PARTITIONS after core reset");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // End of a run
+  // ---------------------------------------------------------------------------
+  task automatic check_counters(bit underruns_allowed);
+    logic [31:0] value;
+    reg_check(REG_DROP_COUNT, 32'(u_scoreboard.predicted_drops), "DROP_COUNT");
+    if (!underruns_allowed) begin
+      reg_check(REG_UNDERRUN_COUNT, 32'h0, "UNDERRUN_COUNT");
+      reg_read(REG_STATUS, value);
+      if (value[STATUS_UNDERRUN])
+        fail("STATUS.underrun set");
+    end
+    reg_read(REG_STATUS, value);
+    if (value[STATUS_AXI_ERROR])
+      fail("STATUS.axi_error set");
+  endtask
+
+  task automatic print_latency();
+    if (u_scoreboard.results_checked == 0)
+      fail("no result was checked");
+    $display("FIGURE latency_min %0d", u_scoreboard.latency_min);
+    $display("FIGURE latency_max %0d", u_scoreboard.latency_max);
+  endtask
+
+  task automatic finish_run(bit underruns_allowed);
+    drain();
+    check_counters(underruns_allowed);
+    print_latency();
+    $display("%0d results checked, %0d with a tail term, %0d FFT jobs, %0d DRAM reads, %0d DRAM writes",
+             u_scoreboard.results_checked, u_scoreboard.tail_results,
+             u_fft.forward_jobs + u_fft.inverse_jobs, u_dram.reads_done, u_dram.writes_done);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ===========================================================================
+  // Scenario vectors
+  // ===========================================================================
+  typedef struct packed {
+    longint      cycle;
+    logic [3:0]  channel;
+    logic [23:0] data;
+    bit          accepted;
+  } scenario_sample_t;
+
+  scenario_sample_t scenario_samples [$];
+  logic [23:0]      scenario_taps [0:CHANNELS*HEAD_TAPS-1];
+
+  int scenario_enable;
+  int scenario_shift;
+  int scenario_partitions;
+  int scenario_sample_count;
+  int scenario_result_count;
+  int scenario_spectrum_words;
+  int scenario_drops;
+  int scenario_underruns;
+  int scenario_last_cycle;
+
+  function automatic int open_case(string scenario, string file);
+    int descriptor;
+    string path;
+    string header;
+    path       = {"tests/cases/", scenario, "/", file};
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0)
+      fail($sformatf("cannot read %s", path));
+    void'($fgets(header, descriptor));
+    return descriptor;
+  endfunction
+
+  task automatic read_scenario_config(string scenario);
+    int    descriptor;
+    string name;
+    int    value;
+    scenario_enable         = -1;
+    scenario_shift          = -1;
+    scenario_partitions     = -1;
+    scenario_sample_count   = -1;
+    scenario_result_count   = -1;
+    scenario_spectrum_words = -1;
+    scenario_drops          = -1;
+    scenario_underruns      = -1;
+    scenario_last_cycle     = -1;
+    descriptor = open_case(scenario, "config.txt");
+    while (!$feof(descriptor)) begin
+      if ($fscanf(descriptor, "%s %d\n", name, value) != 2)
+        break;
+      case (name)
+        "ENABLE":         scenario_enable         = value;
+        "SHIFT":          scenario_shift          = value;
+        "PARTITIONS":     scenario_partitions     = value;
+        "SAMPLES":        scenario_sample_count   = value;
+        "RESULTS":        scenario_result_count   = value;
+        "SPECTRUM_WORDS": scenario_spectrum_words = value;
+        "DROPS":          scenario_drops          = value;
+        "UNDERRUNS":      scenario_underruns      = value;
+        "LAST_CYCLE":     scenario_last_cycle     = value;
+        default:          ;
+      endcase
+    end
+    $fclose(descriptor);
+    if (scenario_enable < 0 || scenario_shift < 0 || scenario_partitions < 0 ||
+        scenario_sample_count < 0 || scenario_result_count < 0 || scenario_spectrum_words < 0 ||
+        scenario_drops < 0 || scenario_last_cycle < 0 || scenario_underruns < 0)
+      fail($sformatf("scenario %s: config.txt lacks a value", scenario));
+    if (scenario_underruns != 0)
+      fail($sformatf("scenario %s expects %0d underruns, the bench checks for none", scenario,
+                     scenario_underruns));
+  endtask
+
+  task automatic load_scenario_spectra(string scenario);
+    int          descriptor;
+    int          words;
+    logic [31:0] offset;
+    logic [63:0] word;
+    longint      index;
+    int          channel;
+    int          bin;
+    int          partition;
+    descriptor = open_case(scenario, "spectra.txt");
+    words      = 0;
+    while (!$feof(descriptor)) begin
+      if ($fscanf(descriptor, "%h %h\n", offset, word) != 2)
+        break;
+      u_dram.write_double(longint'(offset), word);
+      index     = longint'(offset) / 8;
+      partition = int'(index % 192) + 1;
+      bin       = int'((index / 192) % SPECTRUM_BINS);
+      channel   = int'(index / (192 * SPECTRUM_BINS));
+      if (partition > BENCH_MAX_PARTITIONS)
+        fail($sformatf("scenario %s uses partition %0d, the bench holds 4", scenario, partition));
+      u_scoreboard.set_filter(channel, partition, bin, longint'($signed(word[31:0])),
+                              longint'($signed(word[63:32])));
+      words++;
+    end
+    $fclose(descriptor);
+    if (words != scenario_spectrum_words)
+      fail($sformatf("scenario %s: %0d spectrum words, config.txt says %0d", scenario, words,
+                     scenario_spectrum_words));
+  endtask
+
+  task automatic load_scenario_taps(string scenario);
+    string path;
+    path = {"tests/cases/", scenario, "/taps.hex"};
+    for (int i = 0; i < CHANNELS * HEAD_TAPS; i++)
+      scenario_taps[i] = '0;
+    $readmemh(path, scenario_taps);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!scenario_enable[c])
+        continue;
+      for (int t = 0; t < HEAD_TAPS; t++)
+        u_scoreboard.set_tap(c, t, longint'($signed(scenario_taps[c * HEAD_TAPS + t])));
+      load_taps(c);
+    end
+  endtask
+
+  task automatic read_scenario_stream(string scenario, longint start_edge);
+    int               descriptor;
+    int               cycle;
+    int               channel;
+    logic [23:0]      data;
+    int               accepted;
+    int               results;
+    scenario_sample_t entry;
+    scenario_samples.delete();
+    descriptor = open_case(scenario, "samples.txt");
+    while (!$feof(descriptor)) begin
+      if ($fscanf(descriptor, "%d %d %h %d\n", cycle, channel, data, accepted) != 4)
+        break;
+      entry.cycle    = cycle;
+      entry.channel  = 4'(channel);
+      entry.data     = data;
+      entry.accepted = accepted != 0;
+      scenario_samples.push_back(entry);
+      u_scoreboard.expect_model_accept(start_edge + cycle, accepted != 0);
+    end
+    $fclose(descriptor);
+    if (scenario_samples.size() != scenario_sample_count)
+      fail($sformatf("scenario %s: %0d samples, config.txt says %0d", scenario,
+                     scenario_samples.size(), scenario_sample_count));
+
+    descriptor = open_case(scenario, round_even ? "expected_b.txt" : "expected_a.txt");
+    results    = 0;
+    while (!$feof(descriptor)) begin
+      if ($fscanf(descriptor, "%d %d %h\n", cycle, channel, data) != 3)
+        break;
+      u_scoreboard.expect_model_result(start_edge + cycle, channel, data);
+      results++;
+    end
+    $fclose(descriptor);
+    if (results != scenario_result_count)
+      fail($sformatf("scenario %s: %0d results, config.txt says %0d", scenario, results,
+                     scenario_result_count));
+  endtask
+
+  // Set-up in the order the vectors assume, then the stream from edge S
+  task automatic prepare_scenario(string scenario);
+    read_scenario_config(scenario);
+    configure(scenario_shift, scenario_partitions);
+    load_scenario_spectra(scenario);
+    load_scenario_taps(scenario);
+    set_enable(16'(scenario_enable));
+  endtask
+
+  task automatic play_scenario(string scenario);
+    longint start_edge;
+    start_edge = edge_now() + 8;
+    read_scenario_stream(scenario, start_edge);
+    foreach (scenario_samples[i])
+      present_at(start_edge + scenario_samples[i].cycle, int'(scenario_samples[i].channel),
+                 scenario_samples[i].data);
+    if (start_edge + scenario_last_cycle + 1 > edge_now())
+      clk_wait(int'(start_edge + scenario_last_cycle + 1 - edge_now()));
+    if (u_scoreboard.model_results.size() != 0)
+      fail($sformatf("scenario %s: %0d model results never came due", scenario,
+                     u_scoreboard.model_results.size()));
+    if (u_scoreboard.predicted_drops != scenario_drops)
+      fail($sformatf("scenario %s: bench counts %0d drops, config.txt says %0d", scenario,
+                     u_scoreboard.predicted_drops, scenario_drops));
+    $display("scenario %s: %0d samples, %0d results, edges %0d to %0d", scenario,
+             scenario_samples.size(), scenario_result_count, start_edge, edge_now());
+  endtask
+
+  // ===========================================================================
+  // Runs
+  // ===========================================================================
+  // workload, same_channel, tail_scaling and random play the model's vectors
+  // and check them against its expected results. The other runs make their
+  // own stimulus, and the scoreboard's direct head sum and its transform
+  // arithmetic, which is the FFT model's, give their expected results.
+
+  // ---------------------------------------------------------------------------
+  // workload
+  // ---------------------------------------------------------------------------
+  task automatic run_workload();
+    logic [31:0] cycles;
+    logic [31:0] count;
+    logic [31:0] head;
+    idle_noise = 0;
+    prepare_scenario("workload");
+    play_scenario("workload");
+
+    reg_read(REG_TAIL_CMAC_CYCLES, cycles);
+    reg_read(REG_TAIL_CMAC_COUNT, count);
+    if (cycles == 0 || count == 0 || count > cycles || count % SPECTRUM_BINS != 0 ||
+        count > SPECTRUM_BINS * scenario_partitions)
+      fail($sformatf("TAIL_CMAC_CYCLES %0d and TAIL_CMAC_COUNT %0d after the workload", cycles, count));
+    $display("FIGURE tail_cmac_pct %0d", 100 * count / cycles);
+
+    // One sample on every channel at back-to-back edges
+    drain();
+    if (scenario_enable != 16'hffff)
+      fail("workload scenario does not enable all 16 channels");
+    reg_write(REG_HEAD_CYCLES, 32'h0);
+    reg_check(REG_HEAD_CYCLES, 32'h0, "HEAD_CYCLES after its clear");
+    for (int c = 0; c < CHANNELS; c++)
+      present(c, sample_value(MEDIUM));
+    drain();
+    reg_read(REG_HEAD_CYCLES, head);
+    $display("FIGURE head_cycles %0d", head);
+    if (head == 0)
+      fail("HEAD_CYCLES is 0 after a burst of 16 passes");
+    finish_run(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reset_core
+  // ---------------------------------------------------------------------------
+  // Outcome of a COEF write that a reset may have cut: the tap must hold the
+  // old or the new value, and the new one if the write was answered OKAY.
+  task automatic resolve_cut_write(int channel, int tap, longint old_value, longint new_value,
+                                   int status, string what);
+    logic [31:0] value;
+    reg_read(coef_address(channel, tap), value);
+    if (value === coef_word(new_value)) begin
+      u_scoreboard.set_tap(channel, tap, new_value);
+    end else if (value === coef_word(old_value)) begin
+      if (status == AHB_OKAY)
+        fail($sformatf("%s: write answered OKAY but the tap holds the old value %h", what, value));
+    end else begin
+      fail($sformatf("%s: tap holds %h, neither the old %h nor the new %h", what, value,
+                     coef_word(old_value), coef_word(new_value)));
+    end
+  endtask
+
+  task automatic run_reset_core();
+    int          status;
+    int          status_first;
+    int          errors;
+    logic [31:0] value;
+    longint      old_value;
+    longint      new_value;
+    realtime     release_time;
+    realtime     started;
+    realtime     fall_time;
+    realtime     cut_ended;
+    bit          cut_done;
+    longint      first_old;
+    longint      first_new;
+
+    configure(23, 0);
+    load_random_taps(0, 17);
+    load_random_taps(1, 17);
+    set_enable(16'h0003);
+
+    // Minimum-length reset in mid-traffic, a COEF write under way when it
+    // falls, and a COEF write in the first hclk cycle after it ends
+    for (int t = 0; t < 64; t++)
+      tap_write(13, t, random_signed(24));
+    tap_write(12, 5, random_signed(24));
+    tap_write(12, 6, random_signed(24));
+    old_value   = u_scoreboard.taps[12][5];
+    new_value   = random_signed(24);
+    first_old   = u_scoreboard.taps[12][6];
+    first_new   = random_signed(24);
+    cut_done    = 0;
+    cut_ended   = 0;
+    fork
+      stream(16'h0003, 400, LOUD);
+      begin
+        wait (stream_sent >= 60);
+        fork
+          begin
+            ahb_write(coef_address(12, 5), coef_word(new_value), status);
+            cut_ended = $realtime;
+            cut_done  = 1;
+          end
+          begin
+            hclk_wait(2);
+            fall_time = $realtime + CLK_DRIVE;
+            core_reset(16);
+            wait (cut_done);
+            ahb_write(coef_address(12, 6), coef_word(first_new), status_first);
+          end
+        join
+      end
+    join
+    if (cut_ended > fall_time && status != AHB_ERROR)
+      fail($sformatf("COEF write in progress when rst_n fell ended with %s, expected ERROR",
+                     status_name(status)));
+    $display("reset_core: cut write %s, write in the first cycle after the reset %s",
+             status_name(status), status_name(status_first));
+    after_core_reset();
+    resolve_cut_write(12, 5, old_value, new_value, status, "COEF write cut by core reset");
+    resolve_cut_write(12, 6, first_old, first_new, status_first, "COEF write right after core reset");
+    reg_check(REG_DROP_COUNT, 32'h0, "DROP_COUNT after samples during core reset");
+
+    configure(23, 0);
+    set_enable(16'h0003);
+    stream(16'h0003, 120, LOUD);
+    drain();
+    check_counters(0);
+
+    // Longer reset: accesses while it lasts end with ERROR and change
+    // nothing, samples during the clear after it are dropped and counted
+    errors = 0;
+    fork
+      stream(16'h0003, 2000, LOUD);
+      begin
+        wait (stream_sent >= 40);
+        stream_stop = 1;
+        @(posedge clk);
+        #(CLK_DRIVE);
+        rst_n = 0;
+        release_time = $realtime + 300 * clk_period;
+        #(12.0);
+        while ($realtime < release_time - 30.0) begin
+          started   = $realtime;
+          new_value = random_signed(24);
+          if ((errors % 3) == 0)
+            ahb_read(coef_address(0, errors), value, status);
+          else if ((errors % 3) == 1)
+            ahb_write(coef_address(13, errors), coef_word(new_value), status);
+          else
+            ahb_write(REG_SHIFT, 32'd5, status);
+          if ($realtime < release_time && status != AHB_ERROR)
+            fail($sformatf("AHB access started %0.1f ns into the core reset ended with %s",
+                           started - (release_time - 300 * clk_period), status_name(status)));
+          errors++;
+        end
+        if (release_time > $realtime)
+          #(release_time - $realtime);
+        @(posedge clk);
+        #(CLK_DRIVE);
+        rst_n = 1;
+      end
+    join
+    $display("reset_core: %0d accesses during the core reset answered ERROR", errors);
+
+    // Samples into the history clear
+    clk_wait(20);
+    for (int i = 0; i < 6; i++) begin
+      present(i % 2, sample_value(LOUD));
+      clk_wait(3);
+    end
+    clk_wait(24);
+    wait_clear();
+    reg_check(REG_DROP_COUNT, 32'(u_scoreboard.predicted_drops), "DROP_COUNT after samples during the clear");
+    if (u_scoreboard.predicted_drops != 6)
+      fail("bench expected six drops during the clear");
+    for (int i = 1; i < errors; i += 3)
+      tap_check(13, i, u_scoreboard.taps[13][i], "COEF write refused during core reset");
+    reg_check(REG_SHIFT, 32'd23, "SHIFT after a write refused during core reset");
+
+    enabled_mask = '0;
+    configure(23, 0);
+    set_enable(16'h0003);
+    stream(16'h0003, 120, LOUD);
+    finish_run(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reset_ahb
+  // ---------------------------------------------------------------------------
+  task automatic run_reset_ahb();
+    int          status_cut;
+    int          status_next;
+    int          length;
+    realtime     started;
+    longint      old_value;
+    longint      new_value;
+    longint      next_value;
+
+    configure(23, 0);
+    load_random_taps(0, 17);
+    load_random_taps(1, 17);
+    for (int t = 0; t < 64; t++)
+      tap_write(9, t, random_signed(24));
+    set_enable(16'h0003);
+
+    // Length of an uncut COEF write in hclk cycles
+    @(posedge hclk);
+    #(HCLK_DRIVE);
+    started = $realtime;
+    tap_write(9, 100, random_signed(24));
+    length = int'(($realtime - started) / HCLK_PERIOD);
+    $display("reset_ahb: COEF write takes %0d hclk cycles", length);
+
+    // hresetn at every cycle of a COEF write, with traffic on the core
+    fork
+      stream(16'h0003, 100000, LOUD);
+      begin
+        for (int cut = 0; cut <= length + 1; cut++) begin
+          old_value  = u_scoreboard.taps[9][cut];
+          new_value  = random_signed(24);
+          next_value = random_signed(24);
+          @(posedge hclk);
+          #(HCLK_DRIVE);
+          fork
+            ahb_write(coef_address(9, cut), coef_word(new_value), status_cut);
+            begin
+              if (cut > 0)
+                hclk_wait(cut);
+              hresetn = 0;
+              hclk_wait(8);
+              hresetn = 1;
+              ahb_write(coef_address(9, 64 + cut), coef_word(next_value), status_next);
+            end
+          join
+          if (status_next != AHB_OKAY)
+            fail($sformatf("write in the first cycle after hresetn ended with %s",
+                           status_name(status_next)));
+          u_scoreboard.set_tap(9, 64 + cut, next_value);
+          resolve_cut_write(9, cut, old_value, new_value, status_cut,
+                            $sformatf("COEF write cut by hresetn after %0d cycles", cut));
+          tap_check(9, 64 + cut, next_value, "write in the first cycle after hresetn");
+        end
+        stream_stop = 1;
+      end
+    join
+
+    // The core kept its settings and its traffic through the AHB resets. A
+    // rewrite of ENABLE with the same bits must not clear the channels.
+    reg_check(REG_ENABLE, 32'h3, "ENABLE after AHB resets");
+    reg_check(REG_SHIFT, 32'd23, "SHIFT after AHB resets");
+    fork
+      stream(16'h0003, 60, LOUD);
+      begin
+        wait (stream_sent >= 20);
+        reg_write(REG_ENABLE, 32'h3);
+        reg_check(REG_STATUS, 32'h0, "STATUS after rewriting ENABLE");
+      end
+    join
+    finish_run(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reset_both
+  // ---------------------------------------------------------------------------
+  task automatic check_traffic(int samples);
+    stream(16'h0001, samples, LOUD);
+    drain();
+    check_counters(0);
+  endtask
+
+  task automatic run_reset_both();
+    configure(23, 0);
+    load_random_taps(0, 17);
+    set_enable(16'h0001);
+    check_traffic(40);
+
+    // Core reset alone
+    fork
+      stream(16'h0001, 1000, LOUD);
+      begin
+        wait (stream_sent >= 20);
+        core_reset(16);
+        stream_stop = 1;
+      end
+    join
+    after_core_reset();
+    configure(23, 0);
+    set_enable(16'h0001);
+    check_traffic(40);
+
+    // AHB reset alone
+    fork
+      stream(16'h0001, 40, LOUD);
+      begin
+        wait (stream_sent >= 20);
+        ahb_reset(8);
+      end
+    join
+    drain();
+    check_counters(0);
+
+    // Both together, with three overlaps
+    for (int overlap = 0; overlap < 3; overlap++) begin
+      fork
+        stream(16'h0001, 1000, LOUD);
+        begin
+          wait (stream_sent >= 20);
+          fork
+            core_reset(16);
+            begin
+              if (overlap == 1)
+                hclk_wait(3);
+              ahb_reset(8);
+            end
+            begin
+              if (overlap == 2)
+                clk_wait(10);
+            end
+          join
+          stream_stop = 1;
+        end
+      join
+      after_core_reset();
+      configure(23, 0);
+      set_enable(16'h0001);
+      check_traffic(40);
+    end
+    finish_run(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // macro_overwrite
+  // ---------------------------------------------------------------------------
+  task automatic check_size_error(logic [15:0] address, logic [2:0] size);
+    logic [31:0] value;
+    int status;
+    bus(1, address, 32'h0000_0015, size, value, status);
+    if (status != AHB_ERROR)
+      fail($sformatf("write of size %0d to %h ended with %s, expected ERROR", size, address,
+                     status_name(status)));
+    bus(0, address, '0, size, value, status);
+    if (status != AHB_ERROR)
+      fail($sformatf("read of size %0d from %h ended with %s, expected ERROR", size, address,
+                     status_name(status)));
+  endtask
+
+  task automatic run_macro_overwrite();
+    int     taps_probed [4];
+    longint word_values [4];
+    int     base;
+
+    // Register map
+    reg_check(REG_ID, ID_VALUE, "ID");
+    reg_check(REG_ID | 16'h3, ID_VALUE, "ID with HADDR[1:0] set");
+    reg_check(REG_STATUS, 32'h0, "STATUS at reset");
+    reg_check(REG_DRAM_BASE_LO, 32'h0, "DRAM_BASE_LO at reset");
+    reg_check(REG_DRAM_BASE_HI, 32'h0, "DRAM_BASE_HI at reset");
+    reg_check(REG_DROP_COUNT, 32'h0, "DROP_COUNT at reset");
+    reg_check(REG_UNDERRUN_COUNT, 32'h0, "UNDERRUN_COUNT at reset");
+    reg_check(REG_HEAD_CYCLES, 32'h0, "HEAD_CYCLES at reset");
+    reg_check(REG_TAIL_CMAC_CYCLES, 32'h0, "TAIL_CMAC_CYCLES at reset");
+    reg_check(REG_TAIL_CMAC_COUNT, 32'h0, "TAIL_CMAC_COUNT at reset");
+    reg_write(REG_SHIFT, 32'hffff_ffff);
+    reg_check(REG_SHIFT, 32'd63, "SHIFT holds bits 5:0");
+    reg_write(REG_PARTITIONS, 32'd200);
+    reg_check(REG_PARTITIONS, 32'd187, "PARTITIONS above 187");
+    reg_write(REG_PARTITIONS | 16'h2, 32'd5);
+    reg_check(REG_PARTITIONS, 32'd5, "PARTITIONS written with HADDR[1:0] set");
+    reg_write(REG_DRAM_BASE_LO, 32'hffff_ffff);
+    reg_check(REG_DRAM_BASE_LO, 32'hfc00_0000, "DRAM_BASE_LO bits 25:0");
+    reg_write(REG_DRAM_BASE_HI, 32'hffff_ffff);
+    reg_check(REG_DRAM_BASE_HI, 32'h0000_00ff, "DRAM_BASE_HI bits 7:0");
+    reg_write(16'h0040, 32'h1234_5678);
+    reg_check(16'h0040, 32'h0, "unmapped offset 0x0040");
+    reg_write(16'h7ffc, 32'h1234_5678);
+    reg_check(16'h7ffc, 32'h0, "unmapped offset 0x7ffc");
+    u_ahb.idle_beat(2'b00, REG_SHIFT);
+    u_ahb.idle_beat(2'b01, REG_SHIFT);
+    check_size_error(REG_SHIFT, 3'd0);
+    check_size_error(REG_SHIFT, 3'd1);
+    check_size_error(coef_address(2, 3), 3'd1);
+    reg_check(REG_SHIFT, 32'd63, "SHIFT after refused narrow writes");
+
+    // Overwrite of one slot in each bank of every cluster, neighbours kept
+    taps_probed = '{0, 5, 66, 127};
+    for (int cluster = 0; cluster < 4; cluster++)
+      for (int probe = 0; probe < 4; probe++)
+        for (int channel = 0; channel < CHANNELS; channel += 15) begin
+          base = cluster * 128 + (taps_probed[probe] / 4) * 4;
+          for (int slot = 0; slot < 4; slot++) begin
+            word_values[slot] = random_signed(24);
+            tap_write(channel, base + slot, word_values[slot]);
+          end
+          tap_write(channel, cluster * 128 + taps_probed[probe], 24'h7fffff);
+          tap_write(channel, cluster * 128 + taps_probed[probe], 0);
+          tap_check(channel, cluster * 128 + taps_probed[probe], 0, "tap written with a value, then zero");
+          tap_write(channel, cluster * 128 + taps_probed[probe], 24'h5a5a5a);
+          tap_write(channel, cluster * 128 + taps_probed[probe], 24'ha5a5a5);
+          tap_check(channel, cluster * 128 + taps_probed[probe], 24'ha5a5a5, "tap overwritten");
+          for (int slot = 0; slot < 4; slot++)
+            if (base + slot != cluster * 128 + taps_probed[probe])
+              tap_check(channel, base + slot, word_values[slot], "neighbour of a written tap");
+        end
+
+    // Every tap is written with ones before its random value, so a macro
+    // that ORs writes would spoil every result. 300 samples per channel
+    // rewrite every history slot more than once.
+    configure(23, 0);
+    for (int t = 0; t < HEAD_TAPS; t++)
+      tap_write(3, t, -1);
+    load_random_taps(3, 17);
+    load_random_taps(4, 17);
+    set_enable(16'h0018);
+
+    // Tap and SHIFT writes in traffic, 900 edges apart so that no sample
+    // in flight meets two of them
+    fork
+      stream(16'h0018, 600, LOUD);
+      begin
+        for (int i = 0; i < 3; i++) begin
+          clk_wait(900);
+          tap_write(4, 37 + 150 * i, random_signed(17));
+        end
+        clk_wait(900);
+        reg_write(REG_SHIFT, 32'd21);
+        u_scoreboard.change_shift(21);
+        clk_wait(900);
+        reg_write(REG_SHIFT, 32'd23);
+        u_scoreboard.change_shift(23);
+      end
+    join
+    finish_run(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // restart_silence
+  // ---------------------------------------------------------------------------
+  task automatic run_restart_silence();
+    configure(23, 2);
+    load_random_taps(0, 17);
+    load_random_taps(1, 17);
+    load_random_tail(0, 2, 15);
+    load_random_tail(1, 2, 15);
+    u_dram.reorder = 1;
+    set_enable(16'h0003);
+    stream(16'h0001, 560, LOUD);
+
+    // Channel 0 off and on again while its own samples are in flight and
+    // channel 1 streams
+    fork
+      stream(16'h0002, 200, LOUD);
+      begin
+        wait (stream_sent >= 20);
+        set_enable(16'h0002);
+        set_enable(16'h0003);
+      end
+    join
+
+    // From silence, past every block that could hold a residue of the loud
+    // run in the input ring or the delay line
+    stream(16'h0001, 1280, SILENT);
+    drain();
+    if (u_scoreboard.tail_results == 0)
+      fail("loud run gave no tail term");
+    finish_run(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // same_channel
+  // ---------------------------------------------------------------------------
+  task automatic run_same_channel();
+    prepare_scenario("same_channel");
+    play_scenario("same_channel");
+    finish_run(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // axi_reset
+  // ---------------------------------------------------------------------------
+  task automatic run_axi_reset();
+    int          waited;
+    logic [31:0] value;
+    configure(23, 1);
+    load_random_taps(0, 17);
+    load_random_tail(0, 1, 15);
+    set_enable(16'h0001);
+
+    // Core reset at the sixth beat of a read burst
+    fork
+      stream(16'h0001, 100000, LOUD);
+      begin
+        wait (stream_sent >= 256);
+        waited = 0;
+        while (!(read_burst_beat == 5 && m_axi_rvalid && !m_axi_rlast)) begin
+          @(posedge clk);
+          waited++;
+          if (waited > 40000)
+            fail("no read burst of six beats or more after block 1");
+        end
+        #(CLK_DRIVE);
+        stream_stop = 1;
+        rst_n = 0;
+        clk_wait(16);
+        rst_n = 1;
+      end
+    join
+    $display("axi_reset: core reset at edge %0d in a read burst, FFT request beats %0d, FFT jobs done %0d",
+             edge_now(), u_fft.request_beats, u_fft.forward_jobs + u_fft.inverse_jobs);
+    after_core_reset();
+
+    // One read and one write answered SLVERR after the restart. The data is
+    // used as returned, so results stay exact.
+    configure(23, 1);
+    set_enable(16'h0001);
+    u_dram.read_errors  = 1;
+    u_dram.write_errors = 1;
+    stream(16'h0001, 800, LOUD);
+    if (u_scoreboard.tail_results == 0)
+      fail("no tail term after the restart");
+    drain();
+    reg_read(REG_STATUS, value);
+    if (!value[STATUS_AXI_ERROR])
+      fail("STATUS.axi_error not set after SLVERR responses");
+    reg_write(REG_STATUS, 32'h1 << STATUS_AXI_ERROR);
+    reg_read(REG_STATUS, value);
+    if (value[STATUS_AXI_ERROR])
+      fail("STATUS.axi_error not cleared by writing 1");
+    finish_run(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // tail_late
+  // ---------------------------------------------------------------------------
+  task automatic run_tail_late();
+    logic [31:0] underruns;
+    logic [31:0] value;
+    configure(23, 1);
+    load_random_taps(0, 17);
+    load_random_tail(0, 1, 15);
+    set_enable(16'h0001);
+
+    // Slow DRAM from the job of block 1 until block 2 has begun. Results
+    // up to block 4 may lack their tail term, later ones must have it.
+    u_scoreboard.tail_optional = 1;
+    fork
+      stream(16'h0001, 1280, LOUD);
+      begin
+        wait (stream_sent >= 250);
+        u_dram.read_latency  = 3000;
+        u_dram.read_beat_gap = 8;
+        wait (stream_sent >= 520);
+        u_dram.read_latency  = 24;
+        u_dram.read_beat_gap = 1;
+        wait (stream_sent >= 1030);
+        u_scoreboard.tail_optional = 0;
+      end
+    join
+    drain();
+    if (u_scoreboard.tails_missing == 0)
+      fail("slow DRAM gave no late tail sample");
+
+    reg_read(REG_UNDERRUN_COUNT, underruns);
+    $display("tail_late: %0d results without their tail term, %0d undecidable, UNDERRUN_COUNT %0d",
+             u_scoreboard.tails_missing, u_scoreboard.tails_ambiguous, underruns);
+    if (underruns < u_scoreboard.tails_missing ||
+        underruns > u_scoreboard.tails_missing + u_scoreboard.tails_ambiguous)
+      fail($sformatf("UNDERRUN_COUNT %0d, expected %0d to %0d", underruns,
+                     u_scoreboard.tails_missing, u_scoreboard.tails_missing + u_scoreboard.tails_ambiguous));
+    reg_read(REG_STATUS, value);
+    if (!value[STATUS_UNDERRUN])
+      fail("STATUS.underrun not set after late tail samples");
+
+    // Sticky flag and counter clear
+    reg_write(REG_STATUS, 32'h1 << STATUS_UNDERRUN);
+    reg_read(REG_STATUS, value);
+    if (value[STATUS_UNDERRUN])
+      fail("STATUS.underrun not cleared by writing 1");
+    reg_write(REG_UNDERRUN_COUNT, 32'h0);
+    reg_check(REG_UNDERRUN_COUNT, 32'h0, "UNDERRUN_COUNT after its clear");
+    finish_run(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // tail_scaling
+  // ---------------------------------------------------------------------------
+  task automatic run_tail_scaling();
+    u_dram.reorder = 1;
+    prepare_scenario("impulse");
+    play_scenario("impulse");
+    drain();
+    check_counters(0);
+
+    core_reset(16);
+    after_core_reset();
+    prepare_scenario("dc_fullscale");
+    play_scenario("dc_fullscale");
+    finish_run(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // random
+  // ---------------------------------------------------------------------------
+  task automatic run_random();
+    int          reads;
+    int          channel;
+    int          tap;
+    logic [31:0] value;
+    u_dram.reorder = 1;
+    u_fft.latency  = 400;
+    prepare_scenario("random");
+    reads = 0;
+    fork
+      play_scenario("random");
+      begin
+        while (u_scoreboard.pending.size() == 0)
+          clk_wait(1);
+        while (u_scoreboard.pending.size() > 0 || u_scoreboard.model_results.size() > 0) begin
+          channel = reads % 2 == 0 ? 2 : 9;
+          tap     = int'($urandom_range(HEAD_TAPS - 1));
+          reg_read(coef_address(channel, tap), value);
+          if (u_ahb.last_cycles > 1024)
+            fail($sformatf("COEF read took %0d hclk cycles", u_ahb.last_cycles));
+          if (value !== coef_word(u_scoreboard.taps[channel][tap]))
+            fail($sformatf("COEF read during passes: channel %0d tap %0d reads %h, expected %h",
+                           channel, tap, value, coef_word(u_scoreboard.taps[channel][tap])));
+          reads++;
+        end
+      end
+    join
+    $display("random: %0d coefficient reads during passes", reads);
+    finish_run(0);
+  endtask
+
+  // ===========================================================================
+  // Main sequence
+  // ===========================================================================
+  function automatic real watchdog_ns(string name);
+    case (name)
+      "workload":        return 2.0e6;
+      "restart_silence": return 2.0e6;
+      "tail_late":       return 2.0e6;
+      "axi_reset":       return 2.0e6;
+      "tail_scaling":    return 2.0e6;
+      default:           return 1.0e6;
+    endcase
+  endfunction
+
+  initial begin
+    read_settings();
+    idle_sample_port();
+    fork
+      begin
+        #(watchdog_ns(test_name));
+        fail($sformatf("watchdog: run %s not finished after %0.0f ns", test_name,
+                       watchdog_ns(test_name)));
+      end
+    join_none
+    $display("run %s, clk period %0.5f ns, revision %s", test_name, clk_period,
+             round_even ? "B" : "A");
+
+    power_on_reset();
+    case (test_name)
+      "workload":        run_workload();
+      "reset_core":      run_reset_core();
+      "reset_ahb":       run_reset_ahb();
+      "reset_both":      run_reset_both();
+      "macro_overwrite": run_macro_overwrite();
+      "restart_silence": run_restart_silence();
+      "same_channel":    run_same_channel();
+      "axi_reset":       run_axi_reset();
+      "tail_late":       run_tail_late();
+      "tail_scaling":    run_tail_scaling();
+      "random":          run_random();
+      default:           fail($sformatf("unknown run %s", test_name));
+    endcase
+  end
+
+endmodule
