@@ -1,0 +1,248 @@
+// ============================================================================
+// conv_tail_input.sv : sample counting, staging and tout requests
+// ============================================================================
+module conv_tail_input
+  import conv_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+
+  // Accepted samples
+  input  logic                    tin_valid,
+  input  logic [CHANNEL_BITS-1:0] tin_channel,
+  input  logic [COUNT_BITS-1:0]   tin_count,
+  input  logic [SAMPLE_BITS-1:0]  tin_data,
+
+  // Configuration, already registered
+  input  logic [CHANNELS-1:0]     enable,
+  input  logic [7:0]              partitions,
+
+  // Channel state for the sequencer
+  output logic [CHANNELS-1:0]     epoch,
+
+  // Block ready from the sequencer
+  input  logic                    ready_set,
+  input  logic [CHANNEL_BITS-1:0] ready_channel,
+  input  logic [8:0]              ready_block,
+  input  logic                    ready_epoch,
+
+  // Sample beats to the write queue
+  output logic                    beat_valid,
+  input  logic                    beat_ready,
+  output logic [21:0]             beat_address,
+  output logic [127:0]            beat_data,
+  input  logic [11:0]             input_queued,
+
+  // New jobs
+  output logic                    job_valid,
+  output logic [26:0]             job_data,
+
+  // tout requests
+  output logic                    zero_valid,
+  output logic                    read_valid,
+  output logic [CHANNEL_BITS-1:0] request_channel,
+  output logic [COUNT_BITS-1:0]   request_count,
+  output logic                    request_parity
+);
+
+  localparam logic [21:0] INPUT_BASE = 22'h34_0000;
+
+  // ==========================================================================
+  // Sample capture
+  // ==========================================================================
+  logic                    sample_valid;
+  logic [CHANNEL_BITS-1:0] sample_channel;
+  logic [COUNT_BITS-1:0]   sample_count;
+  logic [SAMPLE_BITS-1:0]  sample_data;
+  logic [CHANNELS-1:0]     enable_previous;
+  logic [CHANNELS-1:0]     enable_rise;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sample_valid    <= 1'b0;
+      enable_previous <= '0;
+    end else begin
+      sample_valid    <= tin_valid;
+      enable_previous <= enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sample_channel <= tin_channel;
+    sample_count   <= tin_count;
+    sample_data    <= tin_data;
+  end
+
+  assign enable_rise = enable & ~enable_previous;
+
+  // ==========================================================================
+  // Channel table
+  // ==========================================================================
+  logic [8:0]  block_table [CHANNELS];
+  logic        high_table  [CHANNELS];
+  logic [8:0]  ready_table [CHANNELS];
+  logic        ready_valid [CHANNELS];
+  logic [CHANNELS-1:0] epoch_table;
+
+  logic [8:0]  block;
+  logic        high;
+  logic [8:0]  ready_block_of_channel;
+  logic        ready_valid_of_channel;
+  logic        block_end;
+  logic        beat_end;
+  logic        early;
+  logic        block_ready;
+
+  assign block                  = block_table[sample_channel];
+  assign high                   = high_table[sample_channel];
+  assign ready_block_of_channel = ready_table[sample_channel];
+  assign ready_valid_of_channel = ready_valid[sample_channel];
+  assign block_end              = (sample_count == 8'hFF);
+  assign beat_end               = (sample_count[1:0] == 2'd3);
+  assign early                  = !high && (block < 9'd2);
+  assign block_ready            = ready_valid_of_channel &&
+                                  ((ready_block_of_channel == block) ||
+                                   (ready_block_of_channel == block + 9'd1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      epoch_table <= '0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        block_table[c] <= '0;
+        high_table[c]  <= 1'b0;
+        ready_valid[c] <= 1'b0;
+      end
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (enable_rise[c]) begin
+          block_table[c] <= '0;
+          high_table[c]  <= 1'b0;
+          ready_valid[c] <= 1'b0;
+          epoch_table[c] <= !epoch_table[c];
+        end else begin
+          if (sample_valid && (sample_channel == c[CHANNEL_BITS-1:0]) && block_end) begin
+            block_table[c] <= block + 9'd1;
+            if (block == 9'h1FF)
+              high_table[c] <= 1'b1;
+          end
+          if (ready_set && (ready_channel == c[CHANNEL_BITS-1:0]) && (ready_epoch == epoch_table[c]))
+            ready_valid[c] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (ready_set && (ready_channel == c[CHANNEL_BITS-1:0]) && (ready_epoch == epoch_table[c]))
+        ready_table[c] <= ready_block;
+    end
+  end
+
+  assign epoch = epoch_table;
+
+  // ==========================================================================
+  // Staging registers
+  // ==========================================================================
+  logic [SAMPLE_BITS-1:0] staged [CHANNELS][3];
+  logic [SAMPLE_BITS-1:0] staged_of_channel [3];
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+    for (genvar s = 0; s < 3; s++) begin : g_slot
+      logic slot_enable;
+      logic slot_clk;
+
+      assign slot_enable = sample_valid && (sample_channel == c[CHANNEL_BITS-1:0]) &&
+                           (sample_count[1:0] == s[1:0]);
+
+      conv_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (slot_enable),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      logic [SAMPLE_BITS-1:0] value;
+
+      always_ff @(posedge slot_clk) begin
+        value <= sample_data;
+      end
+
+      assign staged[c][s] = value;
+    end
+  end
+
+  assign staged_of_channel[0] = staged[sample_channel][0];
+  assign staged_of_channel[1] = staged[sample_channel][1];
+  assign staged_of_channel[2] = staged[sample_channel][2];
+
+  // ==========================================================================
+  // Sample beat queue
+  // ==========================================================================
+  // Entry: job flag, epoch, j high flag, j, channel, beat index, four samples
+  logic         beat_push;
+  logic [120:0] beat_push_data;
+  logic [120:0] beat_head;
+  logic         beat_empty;
+  logic         beat_full;
+  logic [1:0]   unused_beat_count;
+  logic         job_flag;
+  logic [8:0]   job_block;
+  logic         job_high;
+
+  assign job_flag  = block_end && (partitions != 8'd0);
+  assign job_block = block + 9'd1;
+  assign job_high  = high || (block == 9'h1FF);
+  assign beat_push = sample_valid && beat_end && !beat_full;
+
+  assign beat_push_data = {job_flag, epoch_table[sample_channel], job_high, job_block,
+                           sample_channel, block[2:0], sample_count[7:2],
+                           sample_data, staged_of_channel[2], staged_of_channel[1],
+                           staged_of_channel[0]};
+
+  conv_tail_fifo #(.WIDTH(121), .DEPTH_BITS(1)) u_beat_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (beat_push),
+    .push_data (beat_push_data),
+    .pop       (beat_valid && beat_ready),
+    .head      (beat_head),
+    .empty     (beat_empty),
+    .full      (beat_full),
+    .count     (unused_beat_count)
+  );
+
+  assign beat_valid   = !beat_empty;
+  assign beat_address = INPUT_BASE + {9'd0, beat_head[108:96]};
+  assign beat_data    = {{8{beat_head[95]}}, beat_head[95:72],
+                         {8{beat_head[71]}}, beat_head[71:48],
+                         {8{beat_head[47]}}, beat_head[47:24],
+                         {8{beat_head[23]}}, beat_head[23:0]};
+
+  // The block-end beat carries its job, which records the sequence number
+  // that this beat gets in the write queue.
+  assign job_valid = beat_valid && beat_ready && beat_head[120];
+  assign job_data  = {beat_head[108:105], beat_head[119], beat_head[118], beat_head[117:109],
+                      input_queued + 12'd1};
+
+  // ==========================================================================
+  // tout requests
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      zero_valid <= 1'b0;
+      read_valid <= 1'b0;
+    end else begin
+      zero_valid <= sample_valid && ((partitions == 8'd0) || early);
+      read_valid <= sample_valid && (partitions != 8'd0) && !early && block_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_channel <= sample_channel;
+    request_count   <= sample_count;
+    request_parity  <= block[0];
+  end
+
+endmodule

@@ -1,0 +1,491 @@
+// ============================================================================
+// conv_tail_sequencer.sv : job queue and FFT block job sequence
+// ============================================================================
+module conv_tail_sequencer
+  import conv_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  // Configuration and channel state
+  input  logic [7:0]              partitions,
+  input  logic [CHANNELS-1:0]     enable,
+  input  logic [CHANNELS-1:0]     epoch,
+
+  // New jobs: channel, epoch, j high flag, j, input sequence number
+  input  logic                    job_valid,
+  input  logic [26:0]             job_data,
+
+  // Block ready
+  output logic                    ready_set,
+  output logic [CHANNEL_BITS-1:0] ready_channel,
+  output logic [8:0]              ready_block,
+  output logic                    ready_epoch,
+
+  // Scoreboard and tail sample read counts
+  input  logic [11:0]             input_done,
+  input  logic                    delay_idle,
+  input  logic                    spectrum_idle,
+  input  logic                    tail_idle,
+  input  logic [7:0]              tout_issued,
+  input  logic [7:0]              tout_returned,
+
+  // Job writes
+  output logic                    write_valid,
+  input  logic                    write_ready,
+  output logic [2:0]              write_id,
+  output logic [21:0]             write_address,
+  output logic                    write_half,
+  output logic                    write_half_high,
+  output logic [127:0]            write_data,
+
+  // Stream A segments and entries
+  output logic                    a_segment_valid,
+  input  logic                    a_segment_ready,
+  output logic [17:0]             a_segment_base,
+  output logic [9:0]              a_segment_offset,
+  output logic [8:0]              a_segment_mask,
+  output logic [10:0]             a_segment_count,
+  output logic [2:0]              a_segment_id,
+  input  logic                    a_entry_valid,
+  input  logic [63:0]             a_entry_data,
+  output logic                    a_entry_pop,
+
+  // Stream B segments
+  output logic                    b_segment_valid,
+  input  logic                    b_segment_ready,
+  output logic [17:0]             b_segment_base,
+  output logic [10:0]             b_segment_count,
+
+  // CMAC
+  output logic                    cmac_start,
+  output logic [7:0]              cmac_partitions,
+  input  logic                    cmac_last,
+  input  logic                    y_valid,
+  input  logic [63:0]             y_data,
+  output logic                    y_space,
+
+  // FFT engine client
+  output logic                    request_valid,
+  input  logic                    request_ready,
+  output logic [63:0]             request_data,
+  output logic                    request_last,
+  output logic                    request_inverse,
+  input  logic                    response_valid,
+  input  logic [63:0]             response_data,
+  output logic                    response_pop
+);
+
+  // Region bases in 256-byte units for reads, 16-byte units for writes
+  localparam logic [17:0] DELAY_BLOCK    = 18'h1_0000;
+  localparam logic [17:0] INPUT_BLOCK    = 18'h3_4000;
+  localparam logic [17:0] SPECTRUM_BLOCK = 18'h3_4800;
+  localparam logic [21:0] SPECTRUM_BASE  = 22'h34_8000;
+  localparam logic [21:0] TAIL_BASE      = 22'h35_0000;
+
+  localparam logic [2:0] ID_INPUT    = 3'd1;
+  localparam logic [2:0] ID_DELAY    = 3'd2;
+  localparam logic [2:0] ID_SPECTRUM = 3'd3;
+  localparam logic [2:0] ID_TAIL     = 3'd4;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    CHECK,
+    WAIT_INPUT,
+    FORWARD,
+    WAIT_DELAY,
+    MULTIPLY,
+    WAIT_SPECTRUM,
+    INVERSE,
+    WAIT_TAIL,
+    FINISH
+  } state_t;
+
+  state_t state;
+
+  // ==========================================================================
+  // Job queue
+  // ==========================================================================
+  logic [26:0] queue_head;
+  logic        queue_empty;
+  logic        queue_full;
+  logic        queue_pop;
+  logic [4:0]  unused_queue_count;
+
+  assign queue_pop = (state == IDLE) && !queue_empty;
+
+  conv_tail_fifo #(.WIDTH(27), .DEPTH_BITS(4)) u_job_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (job_valid && !queue_full),
+    .push_data (job_data),
+    .pop       (queue_pop),
+    .head      (queue_head),
+    .empty     (queue_empty),
+    .full      (queue_full),
+    .count     (unused_queue_count)
+  );
+
+  // ==========================================================================
+  // Job parameters
+  // ==========================================================================
+  logic [CHANNEL_BITS-1:0] job_channel;
+  logic                    job_epoch;
+  logic                    job_high;
+  logic [8:0]              job_fft_block;
+  logic [11:0]             job_sequence;
+
+  logic                    stale;
+  logic                    early_block;
+  logic [2:0]              filled;
+  logic [8:0]              half_block;
+  logic [4:0]              row;
+  logic [13:0]             row_times_513;
+  logic [12:0]             channel_times_513;
+
+  logic [7:0]              slot;
+  logic [7:0]              partitions_used;
+  logic [10:0]             zero_beats;
+  logic [9:0]              input_offset;
+  logic [10:0]             input_count;
+  logic [17:0]             delay_row_base;
+  logic [17:0]             filter_base;
+  logic [21:0]             tail_base;
+  logic [7:0]              guard_snapshot;
+  logic                    guard_met;
+
+  assign stale             = !enable[job_channel] || (epoch[job_channel] != job_epoch) ||
+                             (partitions == 8'd0);
+  assign early_block       = !job_high && (job_fft_block < 9'd4);
+  assign filled            = early_block ? job_fft_block[2:0] : 3'd4;
+  assign half_block        = job_high ? 9'h1FF : ({1'b0, job_fft_block[8:1]} + {8'd0, job_fft_block[0]});
+  assign row               = {job_channel, job_fft_block[0]};
+  assign row_times_513     = {row, 9'd0} + {9'd0, row};
+  assign channel_times_513 = {job_channel, 9'd0} + {9'd0, job_channel};
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      job_channel  <= queue_head[26:23];
+      job_epoch    <= queue_head[22];
+      job_high     <= queue_head[21];
+      job_fft_block    <= queue_head[20:12];
+      job_sequence <= queue_head[11:0];
+    end
+    if (state == CHECK) begin
+      slot            <= 8'd0 - job_fft_block[8:1];
+      partitions_used <= (half_block < {1'b0, partitions}) ? half_block[7:0] : partitions;
+      zero_beats      <= {3'd4 - filled, 8'd0};
+      input_offset    <= {job_fft_block[2:0] - filled, 7'd0};
+      input_count     <= {1'b0, filled, 7'd0};
+      delay_row_base  <= DELAY_BLOCK + {1'b0, row_times_513, 3'd0};
+      filter_base     <= {3'd0, channel_times_513, 2'd0} + {4'd0, channel_times_513, 1'd0};
+      tail_base       <= TAIL_BASE + {11'd0, job_channel, !job_fft_block[0], 6'd0};
+      guard_snapshot  <= tout_issued;
+    end
+  end
+
+  // Write-after-read guard on the tail sample slots. It is sticky because the
+  // 8-bit counts are compared only near each other.
+  logic guard_behind;
+
+  assign guard_behind = (8'(tout_returned - guard_snapshot) >= 8'd128);
+
+  always_ff @(posedge clk) begin
+    if (state == CHECK)
+      guard_met <= 1'b0;
+    else if (!guard_behind)
+      guard_met <= 1'b1;
+  end
+
+  // ==========================================================================
+  // Request and response counters
+  // ==========================================================================
+  logic [10:0] request_index;
+  logic        request_half;
+  logic [10:0] response_index;
+  logic        segment_sent;
+  logic        request_zero;
+  logic        request_push;
+  logic        request_done;
+  logic        response_done;
+  logic        phase_start;
+
+  assign request_done  = request_index[10];
+  assign response_done = response_index[10];
+  assign request_zero  = (state == FORWARD) && (request_index < zero_beats);
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+  logic [9:0]  y_index;
+  logic        input_written;
+
+  // The job's sample beats are written once done has reached its sequence
+  // number, since write responses of one ID return in order.
+  assign input_written = (12'(input_done - job_sequence) < 12'd2048);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE:          if (!queue_empty) state <= CHECK;
+        CHECK:         state <= stale ? IDLE : WAIT_INPUT;
+        WAIT_INPUT:    if (input_written) state <= FORWARD;
+        FORWARD:       if (request_done && response_done) state <= WAIT_DELAY;
+        WAIT_DELAY:    if (delay_idle) state <= MULTIPLY;
+        MULTIPLY:      if (y_index == 10'd513) state <= WAIT_SPECTRUM;
+        WAIT_SPECTRUM: if (spectrum_idle && guard_met) state <= INVERSE;
+        INVERSE:       if (request_done && response_done) state <= WAIT_TAIL;
+        WAIT_TAIL:     if (tail_idle) state <= FINISH;
+        default:       state <= IDLE;
+      endcase
+    end
+  end
+
+  assign phase_start = ((state == WAIT_INPUT) && input_written) ||
+                       ((state == WAIT_SPECTRUM) && spectrum_idle && guard_met);
+  assign cmac_start  = (state == WAIT_DELAY) && delay_idle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_set <= 1'b0;
+    end else begin
+      ready_set <= (state == WAIT_TAIL) && tail_idle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ready_channel <= job_channel;
+    ready_block   <= job_fft_block + 9'd1;
+    ready_epoch   <= job_epoch;
+  end
+
+  assign cmac_partitions = partitions_used;
+  assign write_half_high = slot[0];
+
+  // ==========================================================================
+  // Read segments
+  // ==========================================================================
+  logic [9:0]  a_bin;
+  logic [9:0]  b_bin;
+  logic [17:0] delay_read_base;
+  logic [17:0] filter_read_base;
+
+  always_comb begin
+    a_segment_valid  = 1'b0;
+    a_segment_base   = SPECTRUM_BLOCK;
+    a_segment_offset = '0;
+    a_segment_mask   = 9'h1FF;
+    a_segment_count  = 11'd1024;
+    a_segment_id     = ID_SPECTRUM;
+    case (state)
+      FORWARD: begin
+        a_segment_valid  = !segment_sent;
+        a_segment_base   = INPUT_BLOCK + {9'd0, job_channel, 5'd0};
+        a_segment_offset = input_offset;
+        a_segment_count  = input_count;
+        a_segment_id     = ID_INPUT;
+      end
+      MULTIPLY: begin
+        a_segment_valid  = (a_bin <= 10'd512);
+        a_segment_base   = delay_read_base;
+        a_segment_offset = {2'd0, slot};
+        a_segment_mask   = 9'h07F;
+        a_segment_count  = {3'd0, partitions_used};
+        a_segment_id     = ID_DELAY;
+      end
+      INVERSE: begin
+        a_segment_valid  = !segment_sent;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign b_segment_valid = (state == MULTIPLY) && (b_bin <= 10'd512);
+  assign b_segment_base  = filter_read_base;
+  assign b_segment_count = {3'd0, partitions_used};
+
+  always_ff @(posedge clk) begin
+    if (phase_start) begin
+      segment_sent <= 1'b0;
+    end else if (a_segment_valid && a_segment_ready) begin
+      segment_sent <= 1'b1;
+    end
+
+    if (cmac_start) begin
+      a_bin            <= '0;
+      b_bin            <= '0;
+      delay_read_base  <= delay_row_base;
+      filter_read_base <= filter_base;
+    end else begin
+      if ((state == MULTIPLY) && a_segment_valid && a_segment_ready) begin
+        a_bin           <= a_bin + 10'd1;
+        delay_read_base <= delay_read_base + 18'd8;
+      end
+      if (b_segment_valid && b_segment_ready) begin
+        b_bin            <= b_bin + 10'd1;
+        filter_read_base <= filter_read_base + 18'd6;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // FFT requests
+  // ==========================================================================
+  always_comb begin
+    request_inverse = (state == INVERSE);
+    request_last    = (request_index == 11'd1023);
+    if (request_zero)
+      request_data = '0;
+    else if (state == FORWARD)
+      request_data = {32'd0, request_half ? a_entry_data[63:32] : a_entry_data[31:0]};
+    else
+      request_data = a_entry_data;
+    request_valid = ((state == FORWARD) || (state == INVERSE)) && !request_done &&
+                    (request_zero || a_entry_valid);
+  end
+
+  assign request_push = request_valid && request_ready;
+  assign a_entry_pop  = request_push && !request_zero && ((state == INVERSE) || request_half);
+
+  always_ff @(posedge clk) begin
+    if (phase_start) begin
+      request_index <= '0;
+      request_half  <= 1'b0;
+    end else if (request_push) begin
+      request_index <= request_index + 11'd1;
+      if (!request_zero && (state == FORWARD))
+        request_half <= !request_half;
+    end
+  end
+
+  // ==========================================================================
+  // FFT responses and job writes
+  // ==========================================================================
+  logic [21:0]  delay_write_address;
+  logic [95:0]  tail_words;
+  logic         response_keep;
+  logic         response_write;
+
+  logic [63:0]  y_head;
+  logic         y_empty;
+  logic [2:0]   y_count;
+  logic [2:0]   y_pending;
+  logic         unused_y_full;
+
+  logic         y_pop;
+  logic [63:0]  y_previous;
+  logic         y_write;
+
+  // Spectrum pairs: odd bins give natural beats, even bins give mirrored,
+  // conjugated beats of the inverse request.
+  function automatic logic [63:0] conjugate(input logic [63:0] value);
+    logic [31:0] imag;
+    imag = (value[63:32] == 32'h8000_0000) ? 32'h7FFF_FFFF : (32'd0 - value[63:32]);
+    conjugate = {imag, value[31:0]};
+  endfunction
+
+  always_comb begin
+    response_keep  = 1'b0;
+    response_write = 1'b0;
+    write_valid    = 1'b0;
+    write_id       = ID_DELAY;
+    write_address  = delay_write_address;
+    write_half     = 1'b1;
+    write_data     = {response_data, response_data};
+    y_write        = 1'b0;
+    case (state)
+      FORWARD: begin
+        response_keep  = (response_index <= 11'd512);
+        response_write = response_keep;
+        write_valid    = response_valid && response_keep;
+      end
+      MULTIPLY: begin
+        y_write       = !y_empty && (y_index != 10'd0) && (y_index != 10'd513);
+        write_valid   = y_write;
+        write_id      = ID_SPECTRUM;
+        write_half    = 1'b0;
+        if (y_index[0]) begin
+          write_address = SPECTRUM_BASE + {13'd0, y_index[9:1]};
+          write_data    = {y_head, y_previous};
+        end else begin
+          write_address = SPECTRUM_BASE + 22'd512 - {13'd0, y_index[9:1]};
+          write_data    = {conjugate(y_previous),
+                           (y_index == 10'd512) ? y_head : conjugate(y_head)};
+        end
+      end
+      INVERSE: begin
+        response_keep  = (response_index >= 11'd768);
+        response_write = response_keep && (response_index[1:0] == 2'd3);
+        write_valid    = response_valid && response_write;
+        write_id       = ID_TAIL;
+        write_address  = tail_base + {16'd0, response_index[7:2]};
+        write_half     = 1'b0;
+        write_data     = {response_data[31:0], tail_words};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign response_pop = response_valid && ((state == FORWARD) || (state == INVERSE)) &&
+                        (!response_write || write_ready);
+
+  always_ff @(posedge clk) begin
+    if (phase_start) begin
+      response_index      <= '0;
+      delay_write_address <= {delay_row_base, 4'd0} + {15'd0, slot[7:1]};
+    end else if (response_pop) begin
+      response_index <= response_index + 11'd1;
+      if (state == FORWARD)
+        delay_write_address <= delay_write_address + 22'd128;
+    end
+    if (response_pop && response_keep && (state == INVERSE)) begin
+      case (response_index[1:0])
+        2'd0:    tail_words[31:0]  <= response_data[31:0];
+        2'd1:    tail_words[63:32] <= response_data[31:0];
+        2'd2:    tail_words[95:64] <= response_data[31:0];
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Scaled spectrum queue
+  // ==========================================================================
+  conv_tail_fifo #(.WIDTH(64), .DEPTH_BITS(2)) u_y_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (y_valid),
+    .push_data (y_data),
+    .pop       (y_pop),
+    .head      (y_head),
+    .empty     (y_empty),
+    .full      (unused_y_full),
+    .count     (y_count)
+  );
+
+  // Results still in the CMAC pipeline hold a place in the queue
+  assign y_space = ((y_count + y_pending) < 3'd4);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      y_pending <= '0;
+    else
+      y_pending <= y_pending + {2'd0, cmac_last} - {2'd0, y_valid};
+  end
+  assign y_pop   = (state == MULTIPLY) && !y_empty && ((y_index == 10'd0) || (y_write && write_ready));
+
+  always_ff @(posedge clk) begin
+    if (cmac_start)
+      y_index <= '0;
+    else if (y_pop)
+      y_index <= y_index + 10'd1;
+    if (y_pop)
+      y_previous <= y_head;
+  end
+
+endmodule

@@ -1,0 +1,154 @@
+// ============================================================================
+// conv_tail_tout.sv : tail sample reads and tout output
+// ============================================================================
+module conv_tail_tout
+  import conv_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  // Requests from the input unit
+  input  logic                    zero_valid,
+  input  logic                    read_valid,
+  input  logic [CHANNEL_BITS-1:0] request_channel,
+  input  logic [COUNT_BITS-1:0]   request_count,
+  input  logic                    request_parity,
+
+  // Reads through the AXI read unit
+  output logic                    read_request,
+  output logic [21:0]             read_address,
+  input  logic                    read_grant,
+  input  logic                    return_valid,
+  input  logic [127:0]            return_data,
+
+  // Read counts for the write-after-read guard of the sequencer
+  output logic [7:0]              reads_issued,
+  output logic [7:0]              reads_returned,
+
+  // Tail samples to the combiner
+  output logic                    tout_valid,
+  output logic [CHANNEL_BITS-1:0] tout_channel,
+  output logic [COUNT_BITS-1:0]   tout_count,
+  output logic [ACC_BITS-1:0]     tout_data
+);
+
+  localparam logic [21:0] TAIL_BASE = 22'h35_0000;
+
+  // ==========================================================================
+  // Pending reads
+  // ==========================================================================
+  // Reads of ID 4 return in order, so the oldest pending entry owns the
+  // next returned beat.
+  logic [CHANNEL_BITS-1:0] pending_channel [16];
+  logic [COUNT_BITS-1:0]   pending_count   [16];
+  logic                    pending_parity  [16];
+  logic [4:0]              write_pointer;
+  logic [4:0]              issue_pointer;
+  logic [4:0]              head_pointer;
+  logic                    pending_full;
+  logic                    pending_push;
+
+  assign pending_full = ((write_pointer - head_pointer) == 5'd16);
+  assign pending_push = read_valid && !pending_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      issue_pointer <= '0;
+      head_pointer  <= '0;
+    end else begin
+      if (pending_push)
+        write_pointer <= write_pointer + 5'd1;
+      if (read_grant)
+        issue_pointer <= issue_pointer + 5'd1;
+      if (return_valid)
+        head_pointer <= head_pointer + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pending_push) begin
+      pending_channel[write_pointer[3:0]] <= request_channel;
+      pending_count[write_pointer[3:0]]   <= request_count;
+      pending_parity[write_pointer[3:0]]  <= request_parity;
+    end
+  end
+
+  assign read_request = (issue_pointer != write_pointer);
+  assign read_address = TAIL_BASE + {11'd0, pending_channel[issue_pointer[3:0]],
+                                     pending_parity[issue_pointer[3:0]],
+                                     pending_count[issue_pointer[3:0]][7:2]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reads_issued   <= '0;
+      reads_returned <= '0;
+    end else begin
+      if (read_grant)
+        reads_issued <= reads_issued + 8'd1;
+      if (return_valid)
+        reads_returned <= reads_returned + 8'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Zero requests
+  // ==========================================================================
+  logic [11:0] zero_head;
+  logic        zero_empty;
+  logic        zero_full;
+  logic        zero_pop;
+  logic [3:0]  unused_zero_count;
+
+  conv_tail_fifo #(.WIDTH(12), .DEPTH_BITS(3)) u_zero_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (zero_valid && !zero_full),
+    .push_data ({request_channel, request_count}),
+    .pop       (zero_pop),
+    .head      (zero_head),
+    .empty     (zero_empty),
+    .full      (zero_full),
+    .count     (unused_zero_count)
+  );
+
+  // Returned data has priority because RREADY never drops
+  assign zero_pop = !zero_empty && !return_valid;
+
+  // ==========================================================================
+  // Output
+  // ==========================================================================
+  logic [COUNT_BITS-1:0] head_count;
+  logic [31:0]           word;
+
+  assign head_count = pending_count[head_pointer[3:0]];
+
+  always_comb begin
+    case (head_count[1:0])
+      2'd0:    word = return_data[31:0];
+      2'd1:    word = return_data[63:32];
+      2'd2:    word = return_data[95:64];
+      default: word = return_data[127:96];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      tout_valid <= 1'b0;
+    else
+      tout_valid <= return_valid || zero_pop;
+  end
+
+  always_ff @(posedge clk) begin
+    if (return_valid) begin
+      tout_channel <= pending_channel[head_pointer[3:0]];
+      tout_count   <= head_count;
+      tout_data    <= {{2{word[31]}}, word, 22'd0};
+    end else if (zero_pop) begin
+      tout_channel <= zero_head[11:8];
+      tout_count   <= zero_head[7:0];
+      tout_data    <= '0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,83 @@
+#!/bin/bash
+# ============================================================================
+# run.sh : build and run the tail unit testbench
+# ============================================================================
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${TAIL_TEST_BUILD:-/var/cache/launeddas-build/tail-test}
+mkdir -p "$build"
+
+# Lint of the tail RTL. The package's constants for the other partitions
+# are unused here, hence the one waiver.
+verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module conv_tail \
+  "$root/rtl/conv_pkg.sv" \
+  "$root"/rtl/conv_tail*.sv \
+  "$root/rtl/conv_rf_128x64.sv" \
+  "$root/rtl/conv_clock_gate.sv" \
+  "$root/macros/fakeregfile_128x64.v" \
+  "$root/tests/models/ICGx1_ASAP7_75t_R.v" > "$build/lint.log" 2>&1 || {
+    grep -v '^ ' "$build/lint.log" | head -30
+    echo "FAIL lint"
+    exit 1
+  }
+echo "PASS lint"
+
+verilator --binary --timing --timescale 1ns/1ps -j 4 --threads 1 -O2 \
+  -Wno-fatal -Wno-lint -Wno-style \
+  --top-module conv_tail_tb -Mdir "$build/obj" -o conv_tail_tb \
+  "$root/rtl/conv_pkg.sv" \
+  "$root"/rtl/conv_tail*.sv \
+  "$root/rtl/conv_rf_128x64.sv" \
+  "$root/rtl/conv_clock_gate.sv" \
+  "$root/macros/fakeregfile_128x64.v" \
+  "$root/tests/models/ICGx1_ASAP7_75t_R.v" \
+  "$root/tests/tail/conv_tail_tb.sv" > "$build/build.log" 2>&1 || {
+    tail -30 "$build/build.log"
+    exit 1
+  }
+
+# Cases: name, then plusargs
+cases=(
+  "p1_one_channel      +partitions=1 +channels=1 +samples=1280"
+  "p2_two_channels     +partitions=2 +channels=2 +samples=1280"
+  "p2_stalls           +partitions=2 +channels=2 +samples=1280 +period=100 +stall=30 +dram_latency=90 +seed=7"
+  "p2_overload         +partitions=2 +channels=2 +samples=1536 +period=40 +stall=30 +dram_latency=90 +allow_underrun=1 +check_blocks=4"
+  "p0_no_tail          +partitions=0 +channels=2 +samples=700"
+  "p16_rate            +partitions=16 +channels=1 +samples=8704 +check_blocks=1 +min_rate=90 +rate_count=8208"
+  "read_error          +partitions=1 +channels=1 +samples=900 +read_error_beat=100 +check_blocks=0"
+  "reenable            +partitions=2 +channels=2 +samples=1280 +reenable_at=1000"
+  "reset_mid_traffic   +partitions=2 +channels=2 +samples=1280 +reset_at=700"
+)
+
+# Cases that must fail: the tout comparison sees corrupted tail samples
+failing=(
+  "corrupt_tail        +partitions=1 +channels=1 +samples=700 +corrupt_tail=1"
+)
+
+status=0
+for entry in "${cases[@]}"; do
+  read -r name arguments <<< "$entry"
+  log="$build/$name.log"
+  # shellcheck disable=SC2086
+  "$build/obj/conv_tail_tb" +twiddle="$root/tests/cases/twiddle.hex" $arguments > "$log" 2>&1 || true
+  if grep -q '^PASS' "$log"; then
+    echo "PASS $name"
+  else
+    echo "FAIL $name (see $log)"
+    status=1
+  fi
+done
+for entry in "${failing[@]}"; do
+  read -r name arguments <<< "$entry"
+  log="$build/$name.log"
+  # shellcheck disable=SC2086
+  "$build/obj/conv_tail_tb" +twiddle="$root/tests/cases/twiddle.hex" $arguments > "$log" 2>&1 || true
+  if grep -q '^FAIL' "$log"; then
+    echo "PASS $name (fails as it must)"
+  else
+    echo "FAIL $name did not fail (see $log)"
+    status=1
+  fi
+done
+exit $status
