@@ -10,14 +10,17 @@ PLATFORM_DIR   ?= /opt/orfs/flow/platforms/asap7
 
 SYNTH          := gatesyn
 PNR            := laypnr
-PICTURE        := klayout
+KLAYOUT        := klayout
+TCL            := tclsh
 
 # ----------------------------------------------------------------------------
 # Commands
 # ----------------------------------------------------------------------------
-# synth_run: level, constraints, output folder, sources
-# pnr_run:   stage script, log file
-# picture_run: script, log file
+# synth_run:   level, constraints, output folder, sources
+# pnr_run:     stage script, log file
+# klayout_run: script, log file
+# tcl_run:     script and its arguments
 synth_run   = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(THREADS) $(4)
 pnr_run     = $(PNR) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
-picture_run = $(PICTURE) -zz -r $(1) > $(2) 2>&1
+klayout_run = $(KLAYOUT) -zz -r $(1) > $(2) 2>&1
+tcl_run     = $(TCL) $(1)
