@@ -17,22 +17,26 @@ SDC_SHIFT  ?= constraints/$(LEVEL)_shift.sdc
 NETLIST    := $(BUILD)/synth/$(LEVEL).v
 SETTINGS   := flow/setup.tcl flow/$(LEVEL).cfg.tcl
 
-# The top reads each partition's abstract and timing views
+MEMORY_LEF := $(BUILD)/macros/fakeregfile_128x64.lef
+
+# The top reads each partition's hand-off views
+PARTITIONS := conv_cluster conv_tail
 ifeq ($(LEVEL),conv_top)
-BLOCK_LEFS      ?= build/conv_cluster/abstract/conv_cluster.lef build/conv_tail/abstract/conv_tail.lef
-BLOCK_LIBS_SLOW ?= build/conv_cluster/abstract/conv_cluster_slow.lib build/conv_tail/abstract/conv_tail_slow.lib
-BLOCK_LIBS_FAST ?= build/conv_cluster/abstract/conv_cluster_fast.lib build/conv_tail/abstract/conv_tail_fast.lib
+BLOCK_LEFS      ?= $(foreach part,$(PARTITIONS),build/$(part)/views/$(part).lef)
+BLOCK_LIBS_SLOW ?= $(foreach part,$(PARTITIONS),build/$(part)/views/$(part)_slow.lib)
+BLOCK_LIBS_FAST ?= $(foreach part,$(PARTITIONS),build/$(part)/views/$(part)_fast.lib)
+BLOCK_GDS       ?= $(foreach part,$(PARTITIONS),build/$(part)/views/$(part).gds)
 endif
 
 export LEVEL PLATFORM_DIR THREADS SDC_FUNC SDC_SHIFT
-export BUILD_DIR  = $(abspath $(BUILD))
+export BUILD_DIR    = $(abspath $(BUILD))
 export NETLIST_FILE = $(abspath $(NETLIST))
 export BLOCK_LEFS BLOCK_LIBS_SLOW BLOCK_LIBS_FAST
 
 STAGES := floorplan pdn scan place cts route final
 
-.PHONY: all synth $(STAGES) picture abstract clean-level FORCE
-all: final
+.PHONY: all synth $(STAGES) gds views picture all-levels clean-level FORCE
+all: views
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -48,8 +52,8 @@ endef
 $(STAMPS)/synth.md5: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk)
 
-$(STAMPS)/floorplan.md5: $(NETLIST) $(SETTINGS) flow/floorplan.tcl FORCE
-	$(call stamp,$(NETLIST) $(SETTINGS) $(SDC_FUNC) flow/floorplan.tcl)
+$(STAMPS)/floorplan.md5: $(NETLIST) $(MEMORY_LEF) $(SETTINGS) flow/floorplan.tcl FORCE
+	$(call stamp,$(NETLIST) $(MEMORY_LEF) $(SETTINGS) $(SDC_FUNC) flow/floorplan.tcl $(BLOCK_LEFS) $(BLOCK_LIBS_SLOW))
 
 $(STAMPS)/pdn.md5: $(BUILD)/floorplan.odb flow/pdn.tcl FORCE
 	$(call stamp,$(BUILD)/floorplan.def $(SETTINGS) flow/pdn.tcl)
@@ -79,6 +83,13 @@ $(NETLIST): $(STAMPS)/synth.md5
 	@touch $@
 
 # ----------------------------------------------------------------------------
+# Register file LEF
+# ----------------------------------------------------------------------------
+# A run-time copy whose supply bars keep clear of the signal pins
+$(MEMORY_LEF): flow/memory_lef.tcl
+	$(call tcl_run,flow/memory_lef.tcl $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $@)
+
+# ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
 $(foreach stage,$(STAGES),$(eval $(stage): $(BUILD)/$(stage).odb))
@@ -88,14 +99,38 @@ $(BUILD)/%.odb: $(STAMPS)/%.md5
 	$(call pnr_run,flow/$*.tcl,$(BUILD)/logs/$*.log)
 
 # ----------------------------------------------------------------------------
-# Partition views
+# GDS
 # ----------------------------------------------------------------------------
-# LEF and one timing view per corner, each corner in a session of its own
-ABSTRACT_STAGE ?= $(lastword $(foreach stage,$(STAGES),$(if $(wildcard $(BUILD)/$(stage).odb),$(stage))))
+# Cells stay instances of the kit's layouts; the memories stay empty. The top
+# takes in its partitions' GDS.
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py $(BLOCK_GDS)
+	GDS_TOP=$(LEVEL) GDS_DEF=$(abspath $(BUILD)/final.def) GDS_OUT=$(abspath $@) \
+	  MEMORY_LEF=$(abspath $(MEMORY_LEF)) BLOCK_GDS="$(abspath $(BLOCK_GDS))" \
+	  $(call klayout_run,flow/gds.py,$(BUILD)/logs/gds.log)
 
-abstract:
-	ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_CORNER=slow $(call pnr_run,flow/abstract.tcl,$(BUILD)/logs/abstract_slow.log)
-	ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_CORNER=fast $(call pnr_run,flow/abstract.tcl,$(BUILD)/logs/abstract_fast.log)
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# LEF and one timing view per corner, each corner in a session of its own,
+# beside the GDS, netlist, parasitics and constraints of the final layout
+VIEWS := $(BUILD)/views
+views: $(VIEWS)/$(LEVEL).lef
+$(VIEWS)/$(LEVEL).lef: $(BUILD)/final.odb $(BUILD)/final.gds flow/abstract.tcl
+	@mkdir -p $(VIEWS)
+	ABSTRACT_CORNER=slow $(call pnr_run,flow/abstract.tcl,$(BUILD)/logs/views_slow.log)
+	ABSTRACT_CORNER=fast $(call pnr_run,flow/abstract.tcl,$(BUILD)/logs/views_fast.log)
+	cp $(BUILD)/final.gds  $(VIEWS)/$(LEVEL).gds
+	cp $(BUILD)/final.v    $(VIEWS)/$(LEVEL).v
+	cp $(BUILD)/final.spef $(VIEWS)/$(LEVEL).spef
+	cp $(BUILD)/final.sdc  $(VIEWS)/$(LEVEL).sdc
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Every level in order
+# ----------------------------------------------------------------------------
+all-levels:
+	$(foreach part,$(PARTITIONS),$(MAKE) LEVEL=$(part) views &&) $(MAKE) LEVEL=conv_top views
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -105,7 +140,7 @@ PICTURE_STAGE ?= $(lastword $(foreach stage,$(STAGES),$(if $(wildcard $(BUILD)/$
 picture:
 	@mkdir -p runs
 	PICTURE_DEF=$(abspath $(BUILD)/$(PICTURE_STAGE).def) PICTURE_PNG=$(abspath runs/$(LEVEL).png) \
-	  $(call picture_run,flow/picture.py,$(BUILD)/logs/picture.log)
+	  $(call klayout_run,flow/picture.py,$(BUILD)/logs/picture.log)
 
 clean-level:
 	rm -rf $(BUILD)

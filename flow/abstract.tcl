@@ -6,24 +6,19 @@ source [file join [file dirname [info script]] setup.tcl]
 # One corner a session: with both loaded, the fast view takes the slow
 # clock-to-output and hides hold misses at the top.
 set corner $::env(ABSTRACT_CORNER)
-set stage  $::env(ABSTRACT_STAGE)
 read_timing_libraries [list $corner]
-read_db $build_dir/$stage.odb
+read_db $build_dir/final.odb
 
 # The views are written without the driving cell, which the top adds itself
-set ::conv_views 1
-if {$stage ni {floorplan pdn scan place}} {
-  set ::clock_tree_built 1
-}
+set ::conv_views       1
+set ::clock_tree_built 1
 read_constraints
-if {$stage ni {floorplan pdn scan place}} {
-  set_propagated_clock [all_clocks]
-}
-set_layout_layers
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final.spef
 
-file mkdir $build_dir/abstract
-write_timing_model -scene $corner $build_dir/abstract/${level}_$corner.lib
+set views_dir $build_dir/views
+file mkdir $views_dir
+write_timing_model -scene $corner $views_dir/${level}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/abstract/$level.lef
+  write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
 }

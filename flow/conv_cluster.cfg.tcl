@@ -66,5 +66,7 @@ set setup_margin       10.0
 set macro_clock_early  50.0
 set clock_root_buffer  BUFx12f_ASAP7_75t_R
 set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set memory_clock_buffer BUFx12f_ASAP7_75t_R
 set hold_margin         6.0
+set routed_hold_margin  2.0
 set route_adjustment    0.20

@@ -21,10 +21,7 @@ set pin_layer_ver      M5
 # Macros
 # ----------------------------------------------------------------------------
 # The register files stand upright in three facing pairs on the south edge,
-# each pair's pin columns facing a channel of its own. Turned a quarter with
-# their pin edges north, their M4 pins left 1,519 spacing faults at the pins
-# after detailed routing, since every pin needs an M4 stub along a row of
-# pins 0.288 um apart.
+# each pair's pin columns facing a channel of its own.
 set macro_style        facing_pairs
 set macro_master       fakeregfile_128x64
 set macro_pairs        {*u_a_prefetch* *u_b_prefetch* *u_axi_write*}
@@ -62,8 +59,13 @@ set sync_first_stage   *stage1*
 # ----------------------------------------------------------------------------
 set place_density       0.55
 set setup_margin       10.0
-set macro_clock_early  50.0
+# Placed with ideal clocks, all but 12 of the register files' 480 inputs
+# meet their 50 ps hold with 6 ps to spare, and their setup slack is 130 ps
+# or more. They stay on the tree as ordinary sinks.
+set macro_clock_early   0.0
 set clock_root_buffer  BUFx12f_ASAP7_75t_R
 set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set memory_clock_buffer BUFx12f_ASAP7_75t_R
 set hold_margin         6.0
+set routed_hold_margin  2.0
 set route_adjustment    0.20

@@ -6,11 +6,15 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 # The region table from west to east: a 10 um input column, four clusters
-# of 100.008 um with 4 um seams, and a 34 um east column; from south to
+# of 100.008 um with 4 um seams, and an 18 um east column; from south to
 # north the cluster row, an 8.1 um channel, the tail and a 2.2 um margin for
-# the north port buffers. Synthesis gives 38,613 um2 of cells and macros
-# over all levels, which is 50% of this die at 2.7:1.
-set die_width         456.084
+# the north port buffers. The clusters' width and the partitions' heights
+# fix all but the east column. With a 34 um column the top's own cells
+# filled a fifth of the free rows, so the column is cut to what its 149
+# south pins need at two tracks apart, clear of the corner. The die is then
+# 2.6:1, and synthesis gives 38,613 um2 of cells and macros over all
+# levels, 52% of it.
+set die_width         440.100
 set die_height        168.210
 set core_margin         0.540
 set min_layer          M2
@@ -43,7 +47,7 @@ set pin_places {
   right:*                {result_*}
   top:*                  {fft_* m_axi_*}
   bottom:214.0-218.1     {clk rst_n}
-  bottom:422.6-455.5     {ahb_* hclk hresetn scan_*}
+  bottom:422.6-439.5     {ahb_* hclk hresetn scan_*}
 }
 
 # ----------------------------------------------------------------------------
@@ -72,5 +76,7 @@ set setup_margin       10.0
 set macro_clock_early  50.0
 set clock_root_buffer  BUFx12f_ASAP7_75t_R
 set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set memory_clock_buffer BUFx12f_ASAP7_75t_R
 set hold_margin         6.0
+set routed_hold_margin  2.0
 set route_adjustment    0.20

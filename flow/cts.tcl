@@ -7,22 +7,39 @@ load_stage place
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+proc pin_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    return ""
+  }
+  return $arrival
+}
+
 # ----------------------------------------------------------------------------
-# Memory clock pins off the tree
+# Memory clock pins
 # ----------------------------------------------------------------------------
-# The tree builder would put the memories on a branch of their own, clocked
-# far from the flops. They are hung on the register tree afterwards instead.
-set memory_clock_pins {}
+# With macro_clock_early at 0 the memories stay on the tree as ordinary
+# sinks, and the tree builder balances them with the registers. Otherwise
+# they leave the tree here and are hung on it early, further down.
+set memory_clock_pins [dict create]
 set memory_clock_nets {}
+set block_clock_pins  {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] || ![string match fake* [$master getName]]} {
+  if {![$master isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] ne "NULL"} {
-      lappend memory_clock_pins $iterm
-      lappend memory_clock_nets [[$iterm getNet] getName]
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend block_clock_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {![string match fake* [$master getName]]} {
+      continue
+    }
+    dict lappend memory_clock_pins [$inst getName] $iterm
+    lappend memory_clock_nets [[$iterm getNet] getName]
+    if {$macro_clock_early > 0} {
       $iterm disconnect
     }
   }
@@ -37,21 +54,6 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# ----------------------------------------------------------------------------
-# Memory clock taps
-# ----------------------------------------------------------------------------
-# Each memory clock pin joins the tree net whose arrival comes closest to
-# the mean register arrival less macro_clock_early, counting 1 ps for every
-# 2 um of wire to the pin. The read path has about 500 ps to spare, and the
-# early edge covers the memories' 50 ps input hold.
-proc pin_arrival {pin} {
-  set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-    return ""
-  }
-  return $arrival
-}
-
 set register_arrivals {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set arrival [pin_arrival $pin]
@@ -62,6 +64,15 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 set mean_arrival [expr {[tcl::mathop::+ {*}$register_arrivals] / double([llength $register_arrivals])}]
 set target [expr {$mean_arrival - $macro_clock_early}]
 puts [format "cts: mean register clock arrival %.1f ps, memory target %.1f ps" $mean_arrival $target]
+
+# ----------------------------------------------------------------------------
+# Early memory clock taps
+# ----------------------------------------------------------------------------
+# A memory clock pin loads 25 fF, as much as fifty flops, so each memory gets
+# a strong buffer of its own beside its clock pins. Hung straight on a tree
+# net, the tail's register files made that branch 200 ps late, and hold
+# repair then took 4,688 buffers. The buffer's input joins the tree net
+# whose arrival, with the buffer and its wires, comes nearest the target.
 
 # Only nets that reach the memory's own clock through buffers alone qualify,
 # so that no memory lands behind a clock gate.
@@ -85,44 +96,107 @@ proc buffered_from {net root_names} {
   return 0
 }
 
-set taps {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $clock_buffers} {
-    continue
-  }
-  set output [$inst findITerm Y]
-  set net [$output getNet]
-  if {$net eq "NULL" || ![buffered_from $net $memory_clock_nets]} {
-    continue
-  }
-  set arrival [pin_arrival [get_pins [$inst getName]/Y]]
-  if {$arrival eq ""} {
-    continue
-  }
-  lassign [$output getAvgXY] found x y
-  lappend taps [list $net $arrival $x $y]
-}
-
-puts "cts: [llength $taps] tree nets to choose from"
-foreach iterm $memory_clock_pins {
-  lassign [$iterm getAvgXY] found pin_x pin_y
+# The tap nearest in time and place, counting 1 ps for every 2 um of wire
+proc best_tap {taps wanted x y} {
   set best ""
   set best_cost 1e30
   foreach tap $taps {
-    lassign $tap net arrival x y
-    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-    set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
+    lassign $tap net arrival tap_x tap_y
+    set cost [expr {abs($arrival - $wanted) + 0.5 * (abs($tap_x - $x) + abs($tap_y - $y))}]
     if {$cost < $best_cost} {
       set best $tap
       set best_cost $cost
     }
   }
-  lassign $best net arrival
-  $iterm connect $net
-  puts [format "cts: %s/%s on %s, driver arrival %.1f ps" \
-    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] $arrival]
+  return $best
 }
-estimate_parasitics -placement
+
+if {$macro_clock_early > 0} {
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_buffers} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || ![buffered_from $net $memory_clock_nets]} {
+      continue
+    }
+    set arrival [pin_arrival [get_pins [$inst getName]/Y]]
+    if {$arrival eq ""} {
+      continue
+    }
+    lassign [$output getAvgXY] found x y
+    lappend taps [list $net $arrival [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  puts "cts: [llength $taps] tree nets to choose from"
+
+  dict for {inst_name iterms} $memory_clock_pins {
+    set inst [$block findInst $inst_name]
+    set box  [$inst getBBox]
+    set pin_x 0.0
+    set pin_y 0.0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      set pin_x [expr {$pin_x + double($x) / $dbu / [llength $iterms]}]
+      set pin_y [expr {$pin_y + double($y) / $dbu / [llength $iterms]}]
+    }
+
+    # Outside the halo on the pin edge
+    set left  [expr {double([$box xMin]) / $dbu}]
+    set right [expr {double([$box xMax]) / $dbu}]
+    if {abs($pin_x - $left) < abs($pin_x - $right)} {
+      set buffer_x [expr {$left - $macro_halo - 1.0}]
+    } else {
+      set buffer_x [expr {$right + $macro_halo + 1.0}]
+    }
+
+    # A first guess of buffer and wire delay, then the measured one
+    set delay 60.0
+    set tap [best_tap $taps [expr {$target - $delay}] $buffer_x $pin_y]
+    foreach iterm $iterms {
+      $iterm connect [lindex $tap 0]
+    }
+    set buffer [insert_buffer -buffer_cell $memory_clock_buffer \
+      -load_pins [lmap iterm $iterms {get_pins $inst_name/[[$iterm getMTerm] getName]}] \
+      -location [list $buffer_x $pin_y] -buffer_name memory_clock -net_name memory_clock]
+    set buffer_inst [$block findInst [get_full_name $buffer]]
+    set first_pin   [get_pins $inst_name/[[[lindex $iterms 0] getMTerm] getName]]
+
+    set best_error 1e30
+    for {set try 0} {$try < 3} {incr try} {
+      estimate_parasitics -placement
+      set arrival [pin_arrival $first_pin]
+      set error [expr {abs($arrival - $target)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best_tap $tap
+      }
+      if {$error < 5.0} {
+        break
+      }
+      set delay [expr {$arrival - [lindex $tap 1]}]
+      set tap [best_tap $taps [expr {$target - $delay}] $buffer_x $pin_y]
+      [$buffer_inst findITerm A] disconnect
+      [$buffer_inst findITerm A] connect [lindex $tap 0]
+    }
+    if {$tap ne $best_tap} {
+      set tap $best_tap
+      [$buffer_inst findITerm A] disconnect
+      [$buffer_inst findITerm A] connect [lindex $tap 0]
+    }
+    set_dont_touch $buffer
+    puts [format "cts: %s on %s through %s" $inst_name [[lindex $tap 0] getName] [$buffer_inst getName]]
+  }
+  estimate_parasitics -placement
+}
+
+# Partitions' pins arrive early by their own insertion delay
+foreach name $block_clock_pins {
+  set arrival [pin_arrival [get_pins $name]]
+  puts [format "cts: %s arrival %.1f ps, %.1f ps before the mean register arrival" \
+    $name $arrival [expr {$mean_arrival - $arrival}]]
+}
 
 # ----------------------------------------------------------------------------
 # Timing repair behind the tree
@@ -140,6 +214,6 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-report_clock_skew > $build_dir/reports/cts_skew.rpt
 report_stage cts
+report_clock_skew -include_internal_latency > $build_dir/reports/cts_skew.rpt
 save_stage cts

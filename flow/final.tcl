@@ -29,7 +29,10 @@ save_stage final
 write_verilog $build_dir/final.v
 write_sdc     $build_dir/final.sdc
 
-# The kit has one set of extraction rules, so both corners share the SPEF
+# The kit has one set of extraction rules, so both corners share the SPEF.
+# Timing sees the extraction only once the SPEF is read back.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/final.spef
+read_spef  $build_dir/final.spef
 report_stage final
+report_clock_skew -include_internal_latency > $build_dir/reports/final_skew.rpt

@@ -20,13 +20,14 @@ proc env_list {name} {
 # Physical libraries
 # ----------------------------------------------------------------------------
 proc read_physical_libraries {} {
-  global platform
+  global platform build_dir
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
   read_lef $platform/lef/fakeram_256x128.lef
-  read_lef $platform/lef/fakeregfile_128x64.lef
+  # Run-time copy with its supply bars clear of the pins (memory_lef.tcl)
+  read_lef $build_dir/macros/fakeregfile_128x64.lef
   foreach block [env_list BLOCK_LEFS] {
     read_lef $block
   }
@@ -44,8 +45,8 @@ proc corner_view {source corner} {
   if {$corner eq "slow"} {
     return $source
   }
-  file mkdir $build_dir/views
-  set copy $build_dir/views/[file rootname [file tail $source]]_$corner.lib
+  file mkdir $build_dir/libraries
+  set copy $build_dir/libraries/[file rootname [file tail $source]]_$corner.lib
   set input [open $source]
   set text [read $input]
   close $input
@@ -90,8 +91,9 @@ proc read_constraints {} {
 
   # With scan_en free the shift paths are timed at the functional period.
   # Their setup is moved to five cycles, which covers the 5 ns shift clock,
-  # and their hold stays at the launching edge.
-  set shift_from [get_ports -quiet scan_in*]
+  # and their hold stays at the launching edge. scan_en itself settles over
+  # many shift cycles and gets the same five.
+  set shift_from [get_ports -quiet {scan_in* scan_en}]
   set shift_to   [concat [get_pins -quiet */SI] [get_ports -quiet scan_out*]]
   if {[llength $shift_from] > 0} {
     set_multicycle_path -setup 5 -from $shift_from
@@ -116,11 +118,20 @@ proc set_layout_layers {} {
   set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 }
 
+# Behind the tree the clocks are propagated, and the port budgets count from
+# the mean register arrival
 proc load_stage {stage} {
   global build_dir
   read_timing_libraries
   read_db $build_dir/$stage.odb
+  set tree_built [expr {$stage ni {floorplan pdn scan place}}]
+  if {$tree_built} {
+    set ::clock_tree_built 1
+  }
   read_constraints
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   set_layout_dont_use
   set_layout_layers
 }
