@@ -43,8 +43,11 @@ load_ff   = 2
 # ----------------------------------------------------------------------------
 # Macros and inserted logic
 # ----------------------------------------------------------------------------
+# The layout is made with a corrected copy of the register file's LEF, whose
+# supply bars stand too close to the pin column in the kit's view
 [[macro]]
 name  = "fakeregfile_128x64"
+lef   = "build/conv_tail/macros/fakeregfile_128x64.lef"
 model = ["macros/fakeregfile_128x64.v"]
 
 [[inserted]]
