@@ -39,6 +39,16 @@ name = "shift"
 sdc  = ["constraints/conv_top_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Scan ports carry no functional data; shift mode holds them to 1.0 ns
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+# ----------------------------------------------------------------------------
 # Hardened partitions and macros
 # ----------------------------------------------------------------------------
 [[macro]]
@@ -59,6 +69,7 @@ model = ["macros/fakeram_256x128.v"]
 
 [[macro]]
 name  = "fakeregfile_128x64"
+lef   = "build/conv_tail/macros/fakeregfile_128x64.lef"
 model = ["macros/fakeregfile_128x64.v"]
 
 # ----------------------------------------------------------------------------
