@@ -33,7 +33,6 @@ FORWARD_SCALE    = 3
 INVERSE_SCALE    = 10
 SPECTRUM_SHIFT   = 16
 TAIL_SHIFT       = 22
-FILTER_STRIDE    = 192
 RESET_SHIFT      = 23
 
 
@@ -311,8 +310,9 @@ class Engine:
 # ============================================================================
 # DRAM image of the filter spectra
 # ============================================================================
-def filter_offset(channel, bin_index, partition):
-    return ((channel * BINS + bin_index) * FILTER_STRIDE + (partition - 1)) * 8
+# Bins are P values apart, so software rewrites the region when P changes
+def filter_offset(channel, bin_index, partition, partitions):
+    return ((channel * BINS + bin_index) * partitions + (partition - 1)) * 8
 
 
 def filter_words(channel, spectra):
@@ -323,5 +323,5 @@ def filter_words(channel, spectra):
         for p in range(1, partitions + 1):
             real = int(spectrum_real[p - 1, k]) & 0xFFFFFFFF
             imag = int(spectrum_imag[p - 1, k]) & 0xFFFFFFFF
-            words.append((filter_offset(channel, k, p), imag << 32 | real))
+            words.append((filter_offset(channel, k, p, partitions), imag << 32 | real))
     return words

@@ -306,10 +306,11 @@ def test_filter_word_layout():
     real = np.array([[1, -2], [3, 4]]).T
     imag = np.array([[-1, 5], [0, -7]]).T
     words = dict(model.filter_words(2, (real, imag)))
-    assert words[((2 * 513 + 0) * 192 + 0) * 8] == 0xFFFFFFFF_00000001
-    assert words[((2 * 513 + 1) * 192 + 1) * 8] == 0xFFFFFFF9_00000004
-    assert words[((2 * 513 + 0) * 192 + 1) * 8] == 0x00000005_FFFFFFFE
-    assert words[((2 * 513 + 1) * 192 + 0) * 8] == 0x00000000_00000003
+    assert words[((2 * 513 + 0) * 2 + 0) * 8] == 0xFFFFFFFF_00000001
+    assert words[((2 * 513 + 1) * 2 + 1) * 8] == 0xFFFFFFF9_00000004
+    assert words[((2 * 513 + 0) * 2 + 1) * 8] == 0x00000005_FFFFFFFE
+    assert words[((2 * 513 + 1) * 2 + 0) * 8] == 0x00000000_00000003
+    assert sorted(words) == [(2 * 513 * 2 + i) * 8 for i in range(4)]
 
 
 def test_vectors_are_current(tmp_path, monkeypatch, capsys):

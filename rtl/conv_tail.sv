@@ -142,7 +142,7 @@ module conv_tail
   logic [11:0]             input_queued;
   logic [11:0]             input_done;
   logic                    job_valid;
-  logic [26:0]             job_data;
+  logic [34:0]             job_data;
   logic                    zero_valid;
   logic                    read_valid;
   logic [CHANNEL_BITS-1:0] request_channel;
@@ -227,22 +227,24 @@ module conv_tail
   logic         a_segment_valid;
   logic         a_segment_ready;
   logic [17:0]  a_segment_base;
-  logic [9:0]   a_segment_offset;
-  logic [8:0]   a_segment_mask;
-  logic [10:0]  a_segment_count;
+  logic [21:0]  a_segment_offset;
+  logic [20:0]  a_segment_mask;
+  logic [16:0]  a_segment_count;
   logic [2:0]   a_segment_id;
   logic         a_entry_valid;
   logic [63:0]  a_entry_data;
   logic         a_sequencer_pop;
   logic         b_segment_valid;
   logic         b_segment_ready;
-  logic [17:0]  b_segment_base;
-  logic [10:0]  b_segment_count;
+  logic [21:0]  b_segment_offset;
+  logic [16:0]  b_segment_count;
   logic         b_entry_valid;
   logic [63:0]  b_entry_data;
 
   logic         cmac_start;
   logic [7:0]   cmac_partitions;
+  logic [7:0]   cmac_used;
+  logic [7:0]   cmac_slot;
   logic         cmac_pop;
   logic         cmac_last;
   logic         y_valid;
@@ -295,10 +297,12 @@ module conv_tail
     .a_entry_pop      (a_sequencer_pop),
     .b_segment_valid  (b_segment_valid),
     .b_segment_ready  (b_segment_ready),
-    .b_segment_base   (b_segment_base),
+    .b_segment_offset (b_segment_offset),
     .b_segment_count  (b_segment_count),
     .cmac_start       (cmac_start),
     .cmac_partitions  (cmac_partitions),
+    .cmac_used        (cmac_used),
+    .cmac_slot        (cmac_slot),
     .cmac_last        (cmac_last),
     .y_valid          (y_valid),
     .y_data           (y_data),
@@ -316,13 +320,27 @@ module conv_tail
   // ==========================================================================
   // CMAC
   // ==========================================================================
+  logic         cmac_active;
+  logic         x_read;
+  logic [7:0]   x_address;
+  logic [7:0]   x_release;
+  logic [7:0]   x_origin;
+  logic [1:0]   x_written;
+
   conv_tail_cmac u_cmac (
     .clk         (clk),
     .rst_n       (reset_n),
     .scan_en     (scan_en),
     .start       (cmac_start),
     .partitions  (cmac_partitions),
-    .x_valid     (a_entry_valid),
+    .used        (cmac_used),
+    .slot        (cmac_slot),
+    .active      (cmac_active),
+    .x_origin    (x_origin),
+    .x_written   (x_written),
+    .x_read      (x_read),
+    .x_address   (x_address),
+    .x_release   (x_release),
     .x_data      (a_entry_data),
     .h_valid     (b_entry_valid),
     .h_data      (b_entry_data),
@@ -363,6 +381,8 @@ module conv_tail
   logic         b_write_valid;
   logic         b_write_low;
   logic         b_write_high;
+  logic [1:0]   unused_b_written;
+  logic [7:0]   b_position;
 
   logic [127:0] read_data;
 
@@ -392,9 +412,9 @@ module conv_tail
     .rst_n            (reset_n),
     .segment_valid    (b_segment_valid),
     .segment_ready    (b_segment_ready),
-    .segment_base     (b_segment_base),
-    .segment_offset   (10'd0),
-    .segment_mask     (9'h1FF),
+    .segment_base     (18'd0),
+    .segment_offset   (b_segment_offset),
+    .segment_mask     (21'h1F_FFFF),
     .segment_count    (b_segment_count),
     .segment_id       (3'd0),
     .space            (b_space),
@@ -408,36 +428,49 @@ module conv_tail
     .burst_id         (b_burst_id)
   );
 
-  // Delay line, input ring and spectrum share one prefetch buffer
+  // Delay line, input ring and spectrum share one prefetch buffer. The
+  // CMAC reads the delay line from it by position.
   conv_tail_prefetch u_a_prefetch (
-    .clk           (clk),
-    .rst_n         (reset_n),
-    .write_valid   (a_write_valid),
-    .write_low     (a_write_low),
-    .write_high    (a_write_high),
-    .write_data    (read_data),
-    .entry_valid   (a_entry_valid),
-    .entry_data    (a_entry_data),
-    .entry_pop     (a_sequencer_pop || cmac_pop),
-    .reserve       (a_burst_grant),
-    .reserve_count (a_burst_entries),
-    .space         (a_space)
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .write_valid    (a_write_valid),
+    .write_low      (a_write_low),
+    .write_high     (a_write_high),
+    .write_data     (read_data),
+    .written        (x_written),
+    .entry_valid    (a_entry_valid),
+    .entry_data     (a_entry_data),
+    .entry_pop      (a_sequencer_pop),
+    .direct         (cmac_active),
+    .direct_read    (x_read),
+    .direct_address (x_address),
+    .release_count  (x_release),
+    .read_position  (x_origin),
+    .reserve        (a_burst_grant),
+    .reserve_count  (a_burst_entries),
+    .space          (a_space)
   );
 
-  // Filter spectra
+  // Filter spectra, read at the pop like the delay line
   conv_tail_prefetch u_b_prefetch (
-    .clk           (clk),
-    .rst_n         (reset_n),
-    .write_valid   (b_write_valid),
-    .write_low     (b_write_low),
-    .write_high    (b_write_high),
-    .write_data    (read_data),
-    .entry_valid   (b_entry_valid),
-    .entry_data    (b_entry_data),
-    .entry_pop     (cmac_pop),
-    .reserve       (b_burst_grant),
-    .reserve_count (b_burst_entries),
-    .space         (b_space)
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .write_valid    (b_write_valid),
+    .write_low      (b_write_low),
+    .write_high     (b_write_high),
+    .write_data     (read_data),
+    .written        (unused_b_written),
+    .entry_valid    (b_entry_valid),
+    .entry_data     (b_entry_data),
+    .entry_pop      (1'b0),
+    .direct         (1'b1),
+    .direct_read    (cmac_pop),
+    .direct_address (b_position),
+    .release_count  ({7'd0, cmac_pop}),
+    .read_position  (b_position),
+    .reserve        (b_burst_grant),
+    .reserve_count  (b_burst_entries),
+    .space          (b_space)
   );
 
   // ==========================================================================

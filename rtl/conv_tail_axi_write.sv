@@ -14,7 +14,7 @@ module conv_tail_axi_write (
   input  logic [127:0] sample_data,
 
   // Job writes. A half write stores one 8-byte value in the half that
-  // half_high selects, and half_high stays fixed while such writes are queued.
+  // half_high selects.
   input  logic         job_valid,
   output logic         job_ready,
   input  logic [2:0]   job_id,
@@ -75,6 +75,7 @@ module conv_tail_axi_write (
   logic [2:0]   push_id;
   logic [21:0]  push_address;
   logic         push_half;
+  logic         push_high;
   logic [127:0] push_data;
   logic         job_room;
 
@@ -103,12 +104,13 @@ module conv_tail_axi_write (
   assign push_id      = push_sample ? ID_INPUT : job_id;
   assign push_address = push_sample ? sample_address : job_address;
   assign push_half    = !push_sample && job_half;
+  assign push_high    = !push_sample && half_high;
   assign push_data    = push_sample ? sample_data : job_data;
 
   // ==========================================================================
   // Address queue
   // ==========================================================================
-  logic [25:0] address_head;
+  logic [26:0] address_head;
   logic        address_empty;
   logic        address_slice_ready;
   logic [6:0]  outstanding;
@@ -118,11 +120,11 @@ module conv_tail_axi_write (
   assign address_issue = !address_empty && address_slice_ready && !half_full &&
                          (outstanding < 7'd64);
 
-  conv_tail_fifo #(.WIDTH(26), .DEPTH_BITS(3)) u_address_queue (
+  conv_tail_fifo #(.WIDTH(27), .DEPTH_BITS(3)) u_address_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (push),
-    .push_data ({push_half, push_id, push_address}),
+    .push_data ({push_high, push_half, push_id, push_address}),
     .pop       (address_issue),
     .head      (address_head),
     .empty     (address_empty),
@@ -151,13 +153,13 @@ module conv_tail_axi_write (
   // ==========================================================================
   // Data queue on the two staging RFs
   // ==========================================================================
-  logic         half_head;
+  logic [1:0]   half_head;
   logic         half_empty;
   logic [3:0]   unused_half_count;
   logic         data_output_valid;
   logic         data_take;
   logic         data_slice_ready;
-  logic         data_output_half;
+  logic [1:0]   data_output_half;
   logic [63:0]  low_read_data;
   logic [63:0]  high_read_data;
   logic [15:0]  data_strobe;
@@ -167,11 +169,11 @@ module conv_tail_axi_write (
   // queue when its address is presented, and a data beat leaves only after
   // its address. This never waits for AWREADY, and it keeps the address at
   // most eight writes ahead of the data.
-  conv_tail_fifo #(.WIDTH(1), .DEPTH_BITS(3)) u_half_queue (
+  conv_tail_fifo #(.WIDTH(2), .DEPTH_BITS(3)) u_half_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (address_issue),
-    .push_data (address_head[25]),
+    .push_data (address_head[26:25]),
     .pop       (data_issue),
     .head      (half_head),
     .empty     (half_empty),
@@ -224,7 +226,7 @@ module conv_tail_axi_write (
     .write_data    (push_data[127:64])
   );
 
-  assign data_strobe = !data_output_half ? 16'hFFFF : (half_high ? 16'hFF00 : 16'h00FF);
+  assign data_strobe = !data_output_half[0] ? 16'hFFFF : (data_output_half[1] ? 16'hFF00 : 16'h00FF);
 
   conv_tail_skid #(.WIDTH(144)) u_data_slice (
     .clk       (clk),

@@ -6,13 +6,23 @@ module conv_tail_cmac (
   input  logic        rst_n,
   input  logic        scan_en,
 
-  // One job's pass over bins 0..512
+  // One job's pass over bins 0..512: P steps per bin, of which the first
+  // used ones take delay-line spectra
   input  logic        start,
   input  logic [7:0]  partitions,
+  input  logic [7:0]  used,
+  input  logic [7:0]  slot,
+  output logic        active,
 
-  // Operand streams
-  input  logic        x_valid,
+  // Delay-line entries, read from the prefetch buffer by position
+  input  logic [7:0]  x_origin,
+  input  logic [1:0]  x_written,
+  output logic        x_read,
+  output logic [7:0]  x_address,
+  output logic [7:0]  x_release,
   input  logic [63:0] x_data,
+
+  // Filter entries in order, with the data in the cycle after the pop
   input  logic        h_valid,
   input  logic [63:0] h_data,
   output logic        pop,
@@ -31,46 +41,123 @@ module conv_tail_cmac (
   // ==========================================================================
   // Issue control
   // ==========================================================================
-  logic       active;
-  logic [7:0] partition;
+  // Ring slots run backwards in time, so partition p of a bin sits at
+  // offset (slot + p - 1) mod P from the start of the bin in the delay
+  // stream. The stream arrives in offset order, and entries are freed in
+  // that order: those below the slot only when they are used, the rest at
+  // the end of the bin.
+  logic [7:0] step;
+  logic [7:0] steps_left;
+  logic [7:0] offset;
+  logic [7:0] to_wrap;
   logic [9:0] bin;
+  logic       behind;
+  logic [7:0] bin_position;
+  logic [7:0] next_first;
+  logic [8:0] available;
+  logic       present;
   logic       issue_first;
   logic       issue_last;
   logic       issue_final;
+  logic       issue_used;
 
-  assign pop         = active && x_valid && h_valid && y_space;
-  assign issue_first = (partition == 8'd0);
-  assign issue_last  = (partition == partitions - 8'd1);
+  logic [7:0] last_step;
+  logic [7:0] bin_size;
+  logic [7:0] first_offset;
+  logic [7:0] first_to_wrap;
+  logic [7:0] lump;
+  logic       slot_zero;
+  logic [7:0] last_used;
+
+  assign present     = ({1'b0, offset} < available);
+  assign pop         = active && present && h_valid && y_space;
+  assign issue_first = (step == 8'd0);
+  assign issue_last  = (steps_left == 8'd0);
   assign issue_final = issue_last && (bin == 10'd512);
+  assign issue_used  = (step <= last_used);
   assign pop_last    = pop && issue_last;
+  assign x_read      = pop;
+  assign x_release   = !pop ? 8'd0 : ({7'd0, behind} + (issue_last ? lump : 8'd0));
+
+  // Job constants
+  always_ff @(posedge clk) begin
+    if (start) begin
+      last_step     <= partitions - 8'd1;
+      bin_size      <= partitions;
+      first_offset  <= slot;
+      first_to_wrap <= partitions - 8'd1 - slot;
+      lump          <= (slot == 8'd0) ? 8'd0 : (partitions - slot);
+      slot_zero     <= (slot == 8'd0);
+      last_used     <= used - 8'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active    <= 1'b0;
-      partition <= '0;
-      bin       <= '0;
+      available <= '0;
     end else if (start) begin
       active    <= 1'b1;
-      partition <= '0;
-      bin       <= '0;
+      available <= '0;
+    end else begin
+      available <= available + {7'd0, x_written} - ((pop && issue_last) ? {1'b0, bin_size} : 9'd0);
+      if (pop && issue_final)
+        active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      step         <= '0;
+      steps_left   <= partitions - 8'd1;
+      offset       <= slot;
+      to_wrap      <= partitions - 8'd1 - slot;
+      bin          <= '0;
+      behind       <= (slot == 8'd0);
+      bin_position <= x_origin;
+      x_address    <= x_origin + slot;
+      next_first   <= x_origin + partitions + slot;
     end else if (pop) begin
       if (issue_last) begin
-        partition <= '0;
-        bin       <= bin + 10'd1;
+        step         <= '0;
+        steps_left   <= last_step;
+        offset       <= first_offset;
+        to_wrap      <= first_to_wrap;
+        bin          <= bin + 10'd1;
+        behind       <= slot_zero;
+        bin_position <= bin_position + bin_size;
+        x_address    <= next_first;
+        next_first   <= next_first + bin_size;
+      end else if (to_wrap == 8'd0) begin
+        step       <= step + 8'd1;
+        steps_left <= steps_left - 8'd1;
+        offset     <= '0;
+        to_wrap    <= last_step;
+        behind     <= 1'b1;
+        x_address  <= bin_position;
       end else begin
-        partition <= partition + 8'd1;
+        step       <= step + 8'd1;
+        steps_left <= steps_left - 8'd1;
+        offset     <= offset + 8'd1;
+        to_wrap    <= to_wrap - 8'd1;
+        x_address  <= x_address + 8'd1;
       end
-      if (issue_final)
-        active <= 1'b0;
     end
   end
 
   // ==========================================================================
   // Rate counters
   // ==========================================================================
+  // Steps past the used partitions are not CMACs. The pass runs from the
+  // first to the last used step.
   logic        counting;
+  logic        counted;
+  logic        counted_last;
   logic [23:0] cycles;
   logic [23:0] count;
+
+  assign counted      = pop && issue_used;
+  assign counted_last = counted && (step == last_used) && (bin == 10'd512);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -84,14 +171,14 @@ module conv_tail_cmac (
         counting <= 1'b0;
         cycles   <= '0;
         count    <= '0;
-      end else if (pop && issue_final) begin
+      end else if (counted_last) begin
         counting    <= 1'b0;
         cmac_cycles <= cycles + 24'd1;
         cmac_count  <= count + 24'd1;
-      end else if (pop || counting) begin
+      end else if (counted || counting) begin
         counting <= 1'b1;
         cycles   <= cycles + 24'd1;
-        count    <= count + {23'd0, pop};
+        count    <= count + {23'd0, counted};
       end
     end
   end
@@ -99,28 +186,32 @@ module conv_tail_cmac (
   // ==========================================================================
   // Pipeline valid and bin flags
   // ==========================================================================
-  logic [4:0] stage_valid;
-  logic [3:0] stage_first;
-  logic [4:0] stage_last;
+  logic [5:0] stage_valid;
+  logic [4:0] stage_first;
+  logic [5:0] stage_last;
+  logic       read_used;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
       y_valid     <= 1'b0;
     end else begin
-      stage_valid <= {stage_valid[3:0], pop};
-      y_valid     <= stage_valid[4] && stage_last[4];
+      stage_valid <= {stage_valid[4:0], pop};
+      y_valid     <= stage_valid[5] && stage_last[5];
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_first <= {stage_first[2:0], issue_first};
-    stage_last  <= {stage_last[3:0], issue_last};
+    stage_first <= {stage_first[3:0], issue_first};
+    stage_last  <= {stage_last[4:0], issue_last};
+    read_used   <= issue_used;
   end
 
   // ==========================================================================
-  // Stage 0: operands
+  // Stage 1: operands, read from both buffers at the pop
   // ==========================================================================
+  // Unused steps take a zero delay-line operand, because their ring slots
+  // hold older spectra or were never written.
   logic               operand_clk;
   logic signed [31:0] x_real;
   logic signed [31:0] x_imag;
@@ -129,20 +220,20 @@ module conv_tail_cmac (
 
   conv_clock_gate u_operand_gate (
     .clk         (clk),
-    .enable      (pop),
+    .enable      (stage_valid[0]),
     .test_enable (scan_en),
     .gated_clk   (operand_clk)
   );
 
   always_ff @(posedge operand_clk) begin
-    x_real <= x_data[31:0];
-    x_imag <= x_data[63:32];
+    x_real <= read_used ? x_data[31:0] : 32'd0;
+    x_imag <= read_used ? x_data[63:32] : 32'd0;
     h_real <= h_data[31:0];
     h_imag <= h_data[63:32];
   end
 
   // ==========================================================================
-  // Stage 1: partial products
+  // Stage 2: partial products
   // ==========================================================================
   // Each 32x32 product is split on the filter operand into a signed upper and
   // an unsigned lower half: two 32x17 products, added in the next stage.
@@ -161,7 +252,7 @@ module conv_tail_cmac (
 
   conv_clock_gate u_part_gate (
     .clk         (clk),
-    .enable      (stage_valid[0]),
+    .enable      (stage_valid[1]),
     .test_enable (scan_en),
     .gated_clk   (part_clk)
   );
@@ -176,7 +267,7 @@ module conv_tail_cmac (
   end
 
   // ==========================================================================
-  // Stage 2: real products
+  // Stage 3: real products
   // ==========================================================================
   function automatic logic signed [63:0] product_of(input logic signed [48:0] parts [2]);
     product_of = (64'(parts[0]) <<< 16) + 64'(parts[1]);
@@ -190,7 +281,7 @@ module conv_tail_cmac (
 
   conv_clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (stage_valid[1]),
+    .enable      (stage_valid[2]),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
@@ -203,10 +294,10 @@ module conv_tail_cmac (
   end
 
   // ==========================================================================
-  // Stage 3: complex product
+  // Stage 4: complex product
   // ==========================================================================
   // The first product of a bin carries 2^15, the rounding constant of the
-  // scaling in stage 5.
+  // scaling in stage 6.
   localparam logic signed [64:0] ROUNDING = 65'sd32768;
 
   logic               sum_clk;
@@ -214,11 +305,11 @@ module conv_tail_cmac (
   logic signed [64:0] product_imag;
   logic signed [64:0] rounding;
 
-  assign rounding = stage_first[2] ? ROUNDING : 65'sd0;
+  assign rounding = stage_first[3] ? ROUNDING : 65'sd0;
 
   conv_clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (stage_valid[2]),
+    .enable      (stage_valid[3]),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );
@@ -229,7 +320,7 @@ module conv_tail_cmac (
   end
 
   // ==========================================================================
-  // Stage 4: accumulate
+  // Stage 5: accumulate
   // ==========================================================================
   // Bin-boundary clear on the feedback operand
   logic               accumulate_clk;
@@ -238,12 +329,12 @@ module conv_tail_cmac (
   logic signed [71:0] feedback_real;
   logic signed [71:0] feedback_imag;
 
-  assign feedback_real = stage_first[3] ? 72'sd0 : accumulator_real;
-  assign feedback_imag = stage_first[3] ? 72'sd0 : accumulator_imag;
+  assign feedback_real = stage_first[4] ? 72'sd0 : accumulator_real;
+  assign feedback_imag = stage_first[4] ? 72'sd0 : accumulator_imag;
 
   conv_clock_gate u_accumulate_gate (
     .clk         (clk),
-    .enable      (stage_valid[3]),
+    .enable      (stage_valid[4]),
     .test_enable (scan_en),
     .gated_clk   (accumulate_clk)
   );
@@ -254,7 +345,7 @@ module conv_tail_cmac (
   end
 
   // ==========================================================================
-  // Stage 5: scale and saturate
+  // Stage 6: scale and saturate
   // ==========================================================================
   logic        result_clk;
   logic [31:0] y_real;
@@ -271,7 +362,7 @@ module conv_tail_cmac (
 
   conv_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (stage_valid[4] && stage_last[4]),
+    .enable      (stage_valid[5] && stage_last[5]),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );

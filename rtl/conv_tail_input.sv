@@ -36,7 +36,7 @@ module conv_tail_input
 
   // New jobs
   output logic                    job_valid,
-  output logic [26:0]             job_data,
+  output logic [34:0]             job_data,
 
   // tout requests
   output logic                    zero_valid,
@@ -81,12 +81,15 @@ module conv_tail_input
   // ==========================================================================
   logic [8:0]  block_table [CHANNELS];
   logic        high_table  [CHANNELS];
+  logic [7:0]  slot_table  [CHANNELS];
   logic [8:0]  ready_table [CHANNELS];
   logic        ready_valid [CHANNELS];
   logic [CHANNELS-1:0] epoch_table;
 
   logic [8:0]  block;
   logic        high;
+  logic [7:0]  slot;
+  logic [7:0]  next_slot;
   logic [8:0]  ready_block_of_channel;
   logic        ready_valid_of_channel;
   logic        block_end;
@@ -96,6 +99,7 @@ module conv_tail_input
 
   assign block                  = block_table[sample_channel];
   assign high                   = high_table[sample_channel];
+  assign slot                   = slot_table[sample_channel];
   assign ready_block_of_channel = ready_table[sample_channel];
   assign ready_valid_of_channel = ready_valid[sample_channel];
   assign block_end              = (sample_count == 8'hFF);
@@ -105,12 +109,24 @@ module conv_tail_input
                                   ((ready_block_of_channel == block) ||
                                    (ready_block_of_channel == block + 9'd1));
 
+  // Delay-line ring slot of FFT block j: (-(j div 2)) mod P. It steps back
+  // when j becomes even, and it counts past the wrap of the 9-bit j.
+  always_comb begin
+    if (!block[0])
+      next_slot = slot;
+    else if ((slot == 8'd0) || (slot >= partitions))
+      next_slot = partitions - 8'd1;
+    else
+      next_slot = slot - 8'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       epoch_table <= '0;
       for (int c = 0; c < CHANNELS; c++) begin
         block_table[c] <= '0;
         high_table[c]  <= 1'b0;
+        slot_table[c]  <= '0;
         ready_valid[c] <= 1'b0;
       end
     end else begin
@@ -118,11 +134,13 @@ module conv_tail_input
         if (enable_rise[c]) begin
           block_table[c] <= '0;
           high_table[c]  <= 1'b0;
+          slot_table[c]  <= '0;
           ready_valid[c] <= 1'b0;
           epoch_table[c] <= !epoch_table[c];
         end else begin
           if (sample_valid && (sample_channel == c[CHANNEL_BITS-1:0]) && block_end) begin
             block_table[c] <= block + 9'd1;
+            slot_table[c]  <= next_slot;
             if (block == 9'h1FF)
               high_table[c] <= 1'b1;
           end
@@ -180,10 +198,11 @@ module conv_tail_input
   // ==========================================================================
   // Sample beat queue
   // ==========================================================================
-  // Entry: job flag, epoch, j high flag, j, channel, beat index, four samples
+  // Entry: job flag, epoch, j high flag, j, ring slot, channel, beat index,
+  // four samples
   logic         beat_push;
-  logic [120:0] beat_push_data;
-  logic [120:0] beat_head;
+  logic [128:0] beat_push_data;
+  logic [128:0] beat_head;
   logic         beat_empty;
   logic         beat_full;
   logic [1:0]   unused_beat_count;
@@ -196,12 +215,12 @@ module conv_tail_input
   assign job_high  = high || (block == 9'h1FF);
   assign beat_push = sample_valid && beat_end && !beat_full;
 
-  assign beat_push_data = {job_flag, epoch_table[sample_channel], job_high, job_block,
+  assign beat_push_data = {job_flag, epoch_table[sample_channel], job_high, job_block, next_slot,
                            sample_channel, block[2:0], sample_count[7:2],
                            sample_data, staged_of_channel[2], staged_of_channel[1],
                            staged_of_channel[0]};
 
-  conv_tail_fifo #(.WIDTH(121), .DEPTH_BITS(1)) u_beat_queue (
+  conv_tail_fifo #(.WIDTH(129), .DEPTH_BITS(1)) u_beat_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (beat_push),
@@ -222,9 +241,9 @@ module conv_tail_input
 
   // The block-end beat carries its job, which records the sequence number
   // that this beat gets in the write queue.
-  assign job_valid = beat_valid && beat_ready && beat_head[120];
-  assign job_data  = {beat_head[108:105], beat_head[119], beat_head[118], beat_head[117:109],
-                      input_queued + 12'd1};
+  assign job_valid = beat_valid && beat_ready && beat_head[128];
+  assign job_data  = {beat_head[108:105], beat_head[127], beat_head[126], beat_head[125:117],
+                      beat_head[116:109], input_queued + 12'd1};
 
   // ==========================================================================
   // tout requests

@@ -10,11 +10,22 @@ module conv_tail_prefetch (
   input  logic         write_low,
   input  logic         write_high,
   input  logic [127:0] write_data,
+  output logic [1:0]   written,
 
-  // Entries to the consumer
+  // Entries to the consumer in arrival order. While direct is high, valid
+  // only tells that the buffer holds an entry.
   output logic         entry_valid,
   output logic [63:0]  entry_data,
   input  logic         entry_pop,
+
+  // Reads by buffer position, with the data in the next cycle. While direct
+  // is high the consumer picks the entries and frees them in arrival order
+  // through release.
+  input  logic         direct,
+  input  logic         direct_read,
+  input  logic [7:0]   direct_address,
+  input  logic [7:0]   release_count,
+  output logic [7:0]   read_position,
 
   // Space reserved by issued bursts
   input  logic         reserve,
@@ -25,6 +36,7 @@ module conv_tail_prefetch (
   logic [8:0]  write_pointer;
   logic [8:0]  read_pointer;
   logic [8:0]  reserved;
+  logic [8:0]  freed;
   logic        output_valid;
   logic        output_bank;
 
@@ -41,6 +53,7 @@ module conv_tail_prefetch (
   logic [63:0] bank1_write_data;
 
   logic        read_issue;
+  logic [7:0]  read_address;
   logic        bank0_read;
   logic        bank1_read;
   logic [63:0] bank0_read_data;
@@ -54,6 +67,7 @@ module conv_tail_prefetch (
   assign first_data  = write_low ? write_data[63:0] : write_data[127:64];
   assign second_data = write_data[127:64];
   assign next_row    = write_pointer[7:1] + 7'd1;
+  assign written     = {write_both, write_any && !write_both};
 
   assign bank0_write         = write_any && (!write_pointer[0] || write_both);
   assign bank1_write         = write_any && (write_pointer[0] || write_both);
@@ -62,9 +76,11 @@ module conv_tail_prefetch (
   assign bank1_write_data    = write_pointer[0] ? first_data : second_data;
 
   // Read issue
-  assign read_issue = (write_pointer != read_pointer) && (!output_valid || entry_pop);
-  assign bank0_read = read_issue && !read_pointer[0];
-  assign bank1_read = read_issue && read_pointer[0];
+  assign read_issue   = !direct && (write_pointer != read_pointer) && (!output_valid || entry_pop);
+  assign read_address = direct ? direct_address : read_pointer[7:0];
+  assign bank0_read   = (read_issue && !read_pointer[0]) || (direct_read && !direct_address[0]);
+  assign bank1_read   = (read_issue && read_pointer[0]) || (direct_read && direct_address[0]);
+  assign freed        = direct ? {1'b0, release_count} : {8'd0, entry_pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -77,30 +93,33 @@ module conv_tail_prefetch (
         write_pointer <= write_pointer + (write_both ? 9'd2 : 9'd1);
       if (read_issue)
         read_pointer <= read_pointer + 9'd1;
+      else if (direct)
+        read_pointer <= read_pointer + {1'b0, release_count};
       if (read_issue)
         output_valid <= 1'b1;
       else if (entry_pop)
         output_valid <= 1'b0;
-      reserved <= reserved + (reserve ? {3'd0, reserve_count} : 9'd0) - {8'd0, entry_pop};
+      reserved <= reserved + (reserve ? {3'd0, reserve_count} : 9'd0) - freed;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       output_bank <= 1'b0;
-    else if (read_issue)
-      output_bank <= read_pointer[0];
+    else if (read_issue || direct_read)
+      output_bank <= read_address[0];
   end
 
-  assign entry_valid = output_valid;
-  assign entry_data  = output_bank ? bank1_read_data : bank0_read_data;
-  assign space       = 9'd256 - reserved;
+  assign entry_valid   = direct ? (write_pointer != read_pointer) : output_valid;
+  assign entry_data    = output_bank ? bank1_read_data : bank0_read_data;
+  assign space         = 9'd256 - reserved;
+  assign read_position = read_pointer[7:0];
 
   // Register files
   conv_rf_128x64 u_bank0 (
     .clk           (clk),
     .read_enable   (bank0_read),
-    .read_address  (read_pointer[7:1]),
+    .read_address  (read_address[7:1]),
     .read_data     (bank0_read_data),
     .write_enable  (bank0_write),
     .write_address (bank0_write_address),
@@ -110,7 +129,7 @@ module conv_tail_prefetch (
   conv_rf_128x64 u_bank1 (
     .clk           (clk),
     .read_enable   (bank1_read),
-    .read_address  (read_pointer[7:1]),
+    .read_address  (read_address[7:1]),
     .read_data     (bank1_read_data),
     .write_enable  (bank1_write),
     .write_address (write_pointer[7:1]),

@@ -12,9 +12,10 @@ module conv_tail_sequencer
   input  logic [CHANNELS-1:0]     enable,
   input  logic [CHANNELS-1:0]     epoch,
 
-  // New jobs: channel, epoch, j high flag, j, input sequence number
+  // New jobs: channel, epoch, j high flag, j, ring slot, input sequence
+  // number
   input  logic                    job_valid,
-  input  logic [26:0]             job_data,
+  input  logic [34:0]             job_data,
 
   // Block ready
   output logic                    ready_set,
@@ -43,9 +44,9 @@ module conv_tail_sequencer
   output logic                    a_segment_valid,
   input  logic                    a_segment_ready,
   output logic [17:0]             a_segment_base,
-  output logic [9:0]              a_segment_offset,
-  output logic [8:0]              a_segment_mask,
-  output logic [10:0]             a_segment_count,
+  output logic [21:0]             a_segment_offset,
+  output logic [20:0]             a_segment_mask,
+  output logic [16:0]             a_segment_count,
   output logic [2:0]              a_segment_id,
   input  logic                    a_entry_valid,
   input  logic [63:0]             a_entry_data,
@@ -54,12 +55,14 @@ module conv_tail_sequencer
   // Stream B segments
   output logic                    b_segment_valid,
   input  logic                    b_segment_ready,
-  output logic [17:0]             b_segment_base,
-  output logic [10:0]             b_segment_count,
+  output logic [21:0]             b_segment_offset,
+  output logic [16:0]             b_segment_count,
 
   // CMAC
   output logic                    cmac_start,
   output logic [7:0]              cmac_partitions,
+  output logic [7:0]              cmac_used,
+  output logic [7:0]              cmac_slot,
   input  logic                    cmac_last,
   input  logic                    y_valid,
   input  logic [63:0]             y_data,
@@ -76,8 +79,10 @@ module conv_tail_sequencer
   output logic                    response_pop
 );
 
-  // Region bases in 256-byte units for reads, 16-byte units for writes
+  // Region bases in 256-byte units for reads, 16-byte units for writes,
+  // 8-byte units for the delay line
   localparam logic [17:0] DELAY_BLOCK    = 18'h1_0000;
+  localparam logic [22:0] DELAY_VALUES   = 23'h20_0000;
   localparam logic [17:0] INPUT_BLOCK    = 18'h3_4000;
   localparam logic [17:0] SPECTRUM_BLOCK = 18'h3_4800;
   localparam logic [21:0] SPECTRUM_BASE  = 22'h34_8000;
@@ -106,7 +111,7 @@ module conv_tail_sequencer
   // ==========================================================================
   // Job queue
   // ==========================================================================
-  logic [26:0] queue_head;
+  logic [34:0] queue_head;
   logic        queue_empty;
   logic        queue_full;
   logic        queue_pop;
@@ -114,7 +119,7 @@ module conv_tail_sequencer
 
   assign queue_pop = (state == IDLE) && !queue_empty;
 
-  conv_tail_fifo #(.WIDTH(27), .DEPTH_BITS(4)) u_job_queue (
+  conv_tail_fifo #(.WIDTH(35), .DEPTH_BITS(4)) u_job_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (job_valid && !queue_full),
@@ -133,6 +138,7 @@ module conv_tail_sequencer
   logic                    job_epoch;
   logic                    job_high;
   logic [8:0]              job_fft_block;
+  logic [7:0]              job_slot;
   logic [11:0]             job_sequence;
 
   logic                    stale;
@@ -140,16 +146,17 @@ module conv_tail_sequencer
   logic [2:0]              filled;
   logic [8:0]              half_block;
   logic [4:0]              row;
-  logic [13:0]             row_times_513;
-  logic [12:0]             channel_times_513;
+  logic [16:0]             partitions_513;
+  logic [21:0]             ring_product;
+  logic [21:0]             filter_product;
 
   logic [7:0]              slot;
   logic [7:0]              partitions_used;
   logic [10:0]             zero_beats;
   logic [9:0]              input_offset;
   logic [10:0]             input_count;
-  logic [17:0]             delay_row_base;
-  logic [17:0]             filter_base;
+  logic [21:0]             ring_start;
+  logic [21:0]             filter_start;
   logic [21:0]             tail_base;
   logic [7:0]              guard_snapshot;
   logic                    guard_met;
@@ -159,26 +166,33 @@ module conv_tail_sequencer
   assign early_block       = !job_high && (job_fft_block < 9'd4);
   assign filled            = early_block ? job_fft_block[2:0] : 3'd4;
   assign half_block        = job_high ? 9'h1FF : ({1'b0, job_fft_block[8:1]} + {8'd0, job_fft_block[0]});
-  assign row               = {job_channel, job_fft_block[0]};
-  assign row_times_513     = {row, 9'd0} + {9'd0, row};
-  assign channel_times_513 = {job_channel, 9'd0} + {9'd0, job_channel};
+  // Spectrum blocks are 513 x P entries long: a ring of the delay line per
+  // channel and j parity, a filter block per channel
+  assign row            = {job_channel, job_fft_block[0]};
+  assign ring_product   = {17'd0, row} * {5'd0, partitions_513};
+  assign filter_product = {18'd0, job_channel} * {5'd0, partitions_513};
+
+  always_ff @(posedge clk) begin
+    partitions_513 <= {partitions, 9'd0} + {9'd0, partitions};
+  end
 
   always_ff @(posedge clk) begin
     if (queue_pop) begin
-      job_channel  <= queue_head[26:23];
-      job_epoch    <= queue_head[22];
-      job_high     <= queue_head[21];
-      job_fft_block    <= queue_head[20:12];
-      job_sequence <= queue_head[11:0];
+      job_channel   <= queue_head[34:31];
+      job_epoch     <= queue_head[30];
+      job_high      <= queue_head[29];
+      job_fft_block <= queue_head[28:20];
+      job_slot      <= queue_head[19:12];
+      job_sequence  <= queue_head[11:0];
     end
     if (state == CHECK) begin
-      slot            <= 8'd0 - job_fft_block[8:1];
+      slot            <= (job_slot < partitions) ? job_slot : 8'd0;
       partitions_used <= (half_block < {1'b0, partitions}) ? half_block[7:0] : partitions;
       zero_beats      <= {3'd4 - filled, 8'd0};
       input_offset    <= {job_fft_block[2:0] - filled, 7'd0};
       input_count     <= {1'b0, filled, 7'd0};
-      delay_row_base  <= DELAY_BLOCK + {1'b0, row_times_513, 3'd0};
-      filter_base     <= {3'd0, channel_times_513, 2'd0} + {4'd0, channel_times_513, 1'd0};
+      ring_start      <= ring_product;
+      filter_start    <= filter_product;
       tail_base       <= TAIL_BASE + {11'd0, job_channel, !job_fft_block[0], 6'd0};
       guard_snapshot  <= tout_issued;
     end
@@ -261,38 +275,38 @@ module conv_tail_sequencer
     ready_epoch   <= job_epoch;
   end
 
-  assign cmac_partitions = partitions_used;
-  assign write_half_high = slot[0];
+  assign cmac_partitions = partitions;
+  assign cmac_used       = partitions_used;
+  assign cmac_slot       = slot;
 
   // ==========================================================================
   // Read segments
   // ==========================================================================
-  logic [9:0]  a_bin;
-  logic [9:0]  b_bin;
-  logic [17:0] delay_read_base;
-  logic [17:0] filter_read_base;
+  // The CMAC phase reads the channel's ring and filter block each as one
+  // linear segment.
+  logic filter_sent;
 
   always_comb begin
     a_segment_valid  = 1'b0;
     a_segment_base   = SPECTRUM_BLOCK;
     a_segment_offset = '0;
-    a_segment_mask   = 9'h1FF;
-    a_segment_count  = 11'd1024;
+    a_segment_mask   = 21'h00_01FF;
+    a_segment_count  = 17'd1024;
     a_segment_id     = ID_SPECTRUM;
     case (state)
       FORWARD: begin
         a_segment_valid  = !segment_sent;
         a_segment_base   = INPUT_BLOCK + {9'd0, job_channel, 5'd0};
-        a_segment_offset = input_offset;
-        a_segment_count  = input_count;
+        a_segment_offset = {12'd0, input_offset};
+        a_segment_count  = {6'd0, input_count};
         a_segment_id     = ID_INPUT;
       end
       MULTIPLY: begin
-        a_segment_valid  = (a_bin <= 10'd512);
-        a_segment_base   = delay_read_base;
-        a_segment_offset = {2'd0, slot};
-        a_segment_mask   = 9'h07F;
-        a_segment_count  = {3'd0, partitions_used};
+        a_segment_valid  = !segment_sent;
+        a_segment_base   = DELAY_BLOCK;
+        a_segment_offset = ring_start;
+        a_segment_mask   = 21'h1F_FFFF;
+        a_segment_count  = partitions_513;
         a_segment_id     = ID_DELAY;
       end
       INVERSE: begin
@@ -303,31 +317,21 @@ module conv_tail_sequencer
     endcase
   end
 
-  assign b_segment_valid = (state == MULTIPLY) && (b_bin <= 10'd512);
-  assign b_segment_base  = filter_read_base;
-  assign b_segment_count = {3'd0, partitions_used};
+  assign b_segment_valid  = (state == MULTIPLY) && !filter_sent;
+  assign b_segment_offset = filter_start;
+  assign b_segment_count  = partitions_513;
 
   always_ff @(posedge clk) begin
-    if (phase_start) begin
+    if (phase_start || cmac_start) begin
       segment_sent <= 1'b0;
     end else if (a_segment_valid && a_segment_ready) begin
       segment_sent <= 1'b1;
     end
 
     if (cmac_start) begin
-      a_bin            <= '0;
-      b_bin            <= '0;
-      delay_read_base  <= delay_row_base;
-      filter_read_base <= filter_base;
-    end else begin
-      if ((state == MULTIPLY) && a_segment_valid && a_segment_ready) begin
-        a_bin           <= a_bin + 10'd1;
-        delay_read_base <= delay_read_base + 18'd8;
-      end
-      if (b_segment_valid && b_segment_ready) begin
-        b_bin            <= b_bin + 10'd1;
-        filter_read_base <= filter_read_base + 18'd6;
-      end
+      filter_sent <= 1'b0;
+    end else if (b_segment_valid && b_segment_ready) begin
+      filter_sent <= 1'b1;
     end
   end
 
@@ -364,15 +368,16 @@ module conv_tail_sequencer
   // ==========================================================================
   // FFT responses and job writes
   // ==========================================================================
-  logic [21:0]  delay_write_address;
+  logic [22:0]  delay_write_value;
   logic [95:0]  tail_words;
   logic         response_keep;
   logic         response_write;
 
   logic [63:0]  y_head;
   logic         y_empty;
-  logic [2:0]   y_count;
-  logic [2:0]   y_pending;
+  logic [3:0]   y_count;
+  logic [4:0]   y_pending;
+  logic [4:0]   y_held;
   logic         unused_y_full;
 
   logic         y_pop;
@@ -390,10 +395,11 @@ module conv_tail_sequencer
   always_comb begin
     response_keep  = 1'b0;
     response_write = 1'b0;
-    write_valid    = 1'b0;
-    write_id       = ID_DELAY;
-    write_address  = delay_write_address;
-    write_half     = 1'b1;
+    write_valid     = 1'b0;
+    write_id        = ID_DELAY;
+    write_address   = delay_write_value[22:1];
+    write_half      = 1'b1;
+    write_half_high = delay_write_value[0];
     write_data     = {response_data, response_data};
     y_write        = 1'b0;
     case (state)
@@ -435,12 +441,12 @@ module conv_tail_sequencer
 
   always_ff @(posedge clk) begin
     if (phase_start) begin
-      response_index      <= '0;
-      delay_write_address <= {delay_row_base, 4'd0} + {15'd0, slot[7:1]};
+      response_index    <= '0;
+      delay_write_value <= DELAY_VALUES + {1'b0, ring_start} + {15'd0, slot};
     end else if (response_pop) begin
       response_index <= response_index + 11'd1;
       if (state == FORWARD)
-        delay_write_address <= delay_write_address + 22'd128;
+        delay_write_value <= delay_write_value + {15'd0, partitions};
     end
     if (response_pop && response_keep && (state == INVERSE)) begin
       case (response_index[1:0])
@@ -456,7 +462,7 @@ module conv_tail_sequencer
   // ==========================================================================
   // Scaled spectrum queue
   // ==========================================================================
-  conv_tail_fifo #(.WIDTH(64), .DEPTH_BITS(2)) u_y_queue (
+  conv_tail_fifo #(.WIDTH(64), .DEPTH_BITS(3)) u_y_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (y_valid),
@@ -468,14 +474,17 @@ module conv_tail_sequencer
     .count     (y_count)
   );
 
-  // Results still in the CMAC pipeline hold a place in the queue
-  assign y_space = ((y_count + y_pending) < 3'd4);
+  // Results still in the CMAC pipeline hold a place in the queue. At P = 1
+  // every step ends a bin, and eight places cover the pipeline only because
+  // a result that leaves the queue frees its place in the same cycle.
+  assign y_held  = {1'b0, y_count} + y_pending;
+  assign y_space = (y_held < 5'd8) || (y_pop && (y_held == 5'd8));
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       y_pending <= '0;
     else
-      y_pending <= y_pending + {2'd0, cmac_last} - {2'd0, y_valid};
+      y_pending <= y_pending + {4'd0, cmac_last} - {4'd0, y_valid};
   end
   assign y_pop   = (state == MULTIPLY) && !y_empty && ((y_index == 10'd0) || (y_write && write_ready));
 

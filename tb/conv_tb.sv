@@ -644,7 +644,7 @@ module conv_tb;
         u_scoreboard.tail_taps[channel][p-1][m] = random_signed(bits);
       u_scoreboard.make_filter(channel, p);
       for (int k = 0; k < SPECTRUM_BINS; k++) begin
-        offset = ((longint'(channel) * SPECTRUM_BINS + k) * 192 + (p - 1)) * 8;
+        offset = ((longint'(channel) * SPECTRUM_BINS + k) * partitions + (p - 1)) * 8;
         u_dram.write_double(offset, {u_scoreboard.filter_im[channel][p-1][k][31:0],
                                      u_scoreboard.filter_re[channel][p-1][k][31:0]});
       end
@@ -832,9 +832,9 @@ module conv_tb;
         break;
       u_dram.write_double(longint'(offset), word);
       index     = longint'(offset) / 8;
-      partition = int'(index % 192) + 1;
-      bin       = int'((index / 192) % SPECTRUM_BINS);
-      channel   = int'(index / (192 * SPECTRUM_BINS));
+      partition = int'(index % scenario_partitions) + 1;
+      bin       = int'((index / scenario_partitions) % SPECTRUM_BINS);
+      channel   = int'(index / (scenario_partitions * SPECTRUM_BINS));
       if (partition > BENCH_MAX_PARTITIONS)
         fail($sformatf("scenario %s uses partition %0d, the bench holds 4", scenario, partition));
       u_scoreboard.set_filter(channel, partition, bin, longint'($signed(word[31:0])),

@@ -290,7 +290,7 @@ module conv_tail_tb;
           longint byte_offset;
           longint beat;
           engine_bin(in_real, in_imag, 1'b0, k, h_real, h_imag);
-          byte_offset = ((longint'(c) * 513 + k) * 192 + (p - 1)) * 8;
+          byte_offset = ((longint'(c) * 513 + k) * partitions + (p - 1)) * 8;
           beat = (longint'(DRAM_BASE) + byte_offset) >> 4;
           if (!memory.exists(beat))
             memory[beat] = '0;
@@ -583,7 +583,7 @@ module conv_tail_tb;
     longint byte_offset;
     logic [127:0] word;
     logic [63:0]  value;
-    byte_offset = ((longint'(c) * 513 + k) * 192 + (p - 1)) * 8;
+    byte_offset = ((longint'(c) * 513 + k) * partitions + (p - 1)) * 8;
     word  = memory_read((longint'(DRAM_BASE) + byte_offset) >> 4);
     value = byte_offset[3] ? word[127:64] : word[63:0];
     return imag ? longint'($signed(value[63:32])) : longint'($signed(value[31:0]));
