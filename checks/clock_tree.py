@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+# ============================================================================
+# clock_tree.py : skew and insertion delay over all levels
+# ============================================================================
+import argparse
+import csv
+import os
+import sys
+from collections import defaultdict
+from statistics import mean
+
+# ----------------------------------------------------------------------------
+# Bars
+# ----------------------------------------------------------------------------
+# The specification gives the tree's structure but no skew figure. The top's
+# tree is balanced to each partition's own insertion delay, so every level's
+# mean register latency must lie within the setup uncertainty of the top's.
+# Macros are clocked about 50 ps ahead of their level's registers. The skew
+# and insertion bars are the team's.
+BALANCE_PS       = 30.0
+MACRO_LEAD_PS    = 50.0
+MACRO_LEAD_RANGE = 25.0
+SKEW_LIMIT_PS    = 60.0
+LATENCY_LIMIT_PS = 500.0
+
+
+def level_of(pin):
+    head = pin.split("/", 1)[0]
+    if "/" in pin and head.startswith("u_cluster"):
+        return head
+    if "/" in pin and head == "u_tail":
+        return head
+    return "top"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("arrivals", help="clock latencies of the flat timing session (tsv)")
+    parser.add_argument("--report", default="build/checks/clock_tree.txt")
+    options = parser.parse_args()
+
+    if not os.path.isfile(options.arrivals):
+        print(f"clock tree: FAIL {options.arrivals} is missing")
+        sys.exit(1)
+    registers = defaultdict(lambda: defaultdict(list))
+    macros = defaultdict(lambda: defaultdict(list))
+    with open(options.arrivals) as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            latency = float(row["latency_ps"])
+            group = macros if row["cell"].startswith("fake") else registers
+            group[row["clock"]][level_of(row["pin"])].append(latency)
+    if not registers:
+        print(f"clock tree: FAIL no register clock pin in {options.arrivals}")
+        sys.exit(1)
+
+    problems = []
+    lines = [f"{'clock':<6} {'level':<11} {'sinks':>6} {'min ps':>8} {'mean ps':>8} {'max ps':>8} {'skew ps':>8}"]
+    for clock in sorted(registers):
+        levels = registers[clock]
+        every = [value for values in levels.values() for value in values]
+        for level in sorted(levels):
+            values = levels[level]
+            lines.append(f"{clock:<6} {level:<11} {len(values):>6} {min(values):>8.1f} {mean(values):>8.1f} "
+                         f"{max(values):>8.1f} {max(values) - min(values):>8.1f}")
+        skew = max(every) - min(every)
+        lines.append(f"{clock:<6} {'all':<11} {len(every):>6} {min(every):>8.1f} {mean(every):>8.1f} "
+                     f"{max(every):>8.1f} {skew:>8.1f}")
+        if skew > SKEW_LIMIT_PS:
+            problems.append(f"{clock}: register skew {skew:.1f} ps over {SKEW_LIMIT_PS:.0f} ps")
+        if max(every) > LATENCY_LIMIT_PS:
+            problems.append(f"{clock}: insertion delay {max(every):.1f} ps over {LATENCY_LIMIT_PS:.0f} ps")
+
+        # Partitions against the top's own registers
+        if "top" in levels:
+            reference = mean(levels["top"])
+            for level in sorted(levels):
+                offset = mean(levels[level]) - reference
+                if level != "top" and abs(offset) > BALANCE_PS:
+                    problems.append(f"{clock}: {level} registers {offset:+.1f} ps from the top's, "
+                                    f"limit {BALANCE_PS:.0f} ps")
+
+        # Macros ahead of their level's registers
+        for level, values in sorted(macros.get(clock, {}).items()):
+            lead = mean(levels[level]) - mean(values) if level in levels else float("nan")
+            lines.append(f"{clock:<6} {level + ' mem':<11} {len(values):>6} {min(values):>8.1f} {mean(values):>8.1f} "
+                         f"{max(values):>8.1f}   lead {lead:.1f}")
+            if not abs(lead - MACRO_LEAD_PS) <= MACRO_LEAD_RANGE:
+                problems.append(f"{clock}: {level} macros lead by {lead:.1f} ps, "
+                                f"plan {MACRO_LEAD_PS:.0f} +-{MACRO_LEAD_RANGE:.0f} ps")
+
+    lines += [f"miss: {problem}" for problem in problems]
+    lines.append(f"clock tree: {'FAIL' if problems else 'PASS'}")
+    report = "\n".join(lines)
+    print(report)
+    os.makedirs(os.path.dirname(options.report), exist_ok=True)
+    with open(options.report, "w") as handle:
+        handle.write(report + "\n")
+    sys.exit(1 if problems else 0)
+
+
+if __name__ == "__main__":
+    main()
