@@ -33,7 +33,7 @@ export BUILD_DIR    = $(abspath $(BUILD))
 export NETLIST_FILE = $(abspath $(NETLIST))
 export BLOCK_LEFS BLOCK_LIBS_SLOW BLOCK_LIBS_FAST
 
-STAGES := floorplan pdn scan place cts route final
+STAGES := floorplan pdn scan place cts global_route route final
 
 .PHONY: all synth $(STAGES) gds views picture all-levels clean-level FORCE
 all: views
@@ -67,8 +67,11 @@ $(STAMPS)/place.md5: $(BUILD)/scan.odb flow/place.tcl FORCE
 $(STAMPS)/cts.md5: $(BUILD)/place.odb flow/cts.tcl FORCE
 	$(call stamp,$(BUILD)/place.def $(SETTINGS) flow/cts.tcl)
 
-$(STAMPS)/route.md5: $(BUILD)/cts.odb flow/route.tcl FORCE
-	$(call stamp,$(BUILD)/cts.def $(SETTINGS) flow/route.tcl)
+$(STAMPS)/global_route.md5: $(BUILD)/cts.odb flow/global_route.tcl FORCE
+	$(call stamp,$(BUILD)/cts.def $(SETTINGS) flow/global_route.tcl)
+
+$(STAMPS)/route.md5: $(BUILD)/global_route.odb flow/route.tcl FORCE
+	$(call stamp,$(BUILD)/global_route.def $(SETTINGS) flow/route.tcl)
 
 $(STAMPS)/final.md5: $(BUILD)/route.odb flow/final.tcl FORCE
 	$(call stamp,$(BUILD)/route.def $(SETTINGS) flow/final.tcl)
@@ -146,3 +149,12 @@ clean-level:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Testbench, checks, revision B, integration and sign-off
+# ----------------------------------------------------------------------------
+include tb/bench.mk
+include checks/checks.mk
+include eco/eco.mk
+include ci.mk
+include signoff.mk
