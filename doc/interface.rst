@@ -1,0 +1,644 @@
+.. ============================================================================
+.. interface.rst : ports, registers and port behaviour of the engine
+.. ============================================================================
+
+############################
+Convolution Engine Interface
+############################
+
+The engine is seen by the chip through the ports of conv_top. Samples enter on
+the west edge and results leave on the east edge on the core clock clk
+(983.04 MHz). The tail reaches DRAM through an AXI4 master and the FFT
+engine through two streams on the north edge, also on clk. Registers and
+coefficients are reached through an AHB-Lite slave on the south edge, on hclk
+(400 MHz). This document gives everything that is seen at these ports and in
+the registers. The arithmetic of the results is given in the specification,
+section 2.
+
+========
+1. Ports
+========
+
+The budgets in the tables below are the delays outside the engine, counted
+from the mean clock arrival, that a port must allow in func mode. "in" is the
+input delay and "out" the output delay. In shift mode every port has 1.0 ns.
+Inputs are driven by a BUFx2_ASAP7_75t_R. In func mode outputs drive 2 fF on
+the result and scan ports, 8 fF on the FFT and AXI4 ports and 5 fF on the
+AHB-Lite ports. In shift mode every output drives 5 fF.
+
+1.1 Clocks, resets and test
+---------------------------
+
+The clock, reset and test ports are listed below.
+
+============ ===== ===== ====== ====== ============ =====================================
+Name         Dir   Width Edge   Clock  Budget (ps)  Function
+============ ===== ===== ====== ====== ============ =====================================
+clk          in    1     south  \-     \-           core clock, 983.04 MHz
+rst_n        in    1     south  \-     \-           core reset, active low, asynchronous
+hclk         in    1     south  \-     \-           AHB-Lite clock, 400 MHz
+hresetn      in    1     south  \-     \-           AHB-Lite reset, active low,
+                                                    asynchronous
+scan_en      in    1     south  clk    \-           scan shift enable
+scan_mode    in    1     south  \-     \-           scan mode, bypasses the reset
+                                                    synchronizers
+scan_in      in    24    south  clk,   shift: in    chains 0 to 22 on clk, 23 on hclk
+                                hclk   1,000
+scan_out     out   24    south  clk,   shift: out   chains 0 to 22 on clk, 23 on hclk
+                                hclk   1,000
+============ ===== ===== ====== ====== ============ =====================================
+
+scan_en and scan_mode are low in func mode and high in shift mode.
+
+1.2 Samples and results
+-----------------------
+
+The sample and result ports are listed below.
+
+=============== ===== ===== ====== ====== =========== ==============================
+Name            Dir   Width Edge   Clock  Budget (ps) Function
+=============== ===== ===== ====== ====== =========== ==============================
+sample_valid    in    1     west   clk    in 400      a sample is presented
+sample_channel  in    4     west   clk    in 400      its channel
+sample_data     in    24    west   clk    in 400      the sample, signed
+result_valid    out   1     east   clk    out 450     a result is presented
+result_channel  out   4     east   clk    out 450     its channel
+result_data     out   24    east   clk    out 450     the result, signed
+=============== ===== ===== ====== ====== =========== ==============================
+
+1.3 FFT engine streams
+----------------------
+
+The FFT engine's client ports are listed below. All have a budget of 500 ps.
+
+================ ===== ===== ====== ====== ==========================================
+Name             Dir   Width Edge   Clock  Function
+================ ===== ===== ====== ====== ==========================================
+fft_req_valid    out   1     north  clk    request beat valid
+fft_req_ready    in    1     north  clk    engine takes the request beat
+fft_req_data     out   64    north  clk    real part in [31:0], imaginary in [63:32]
+fft_req_last     out   1     north  clk    1,024th beat of a job
+fft_req_inverse  out   1     north  clk    1 for an inverse job, held for the job
+fft_rsp_valid    in    1     north  clk    response beat valid
+fft_rsp_ready    out   1     north  clk    tail takes the response beat
+fft_rsp_data     in    64    north  clk    real part in [31:0], imaginary in [63:32]
+fft_rsp_last     in    1     north  clk    1,024th beat of a response
+================ ===== ===== ====== ====== ==========================================
+
+1.4 AXI4 master
+---------------
+
+The AXI4 master ports are listed below. All are on the north edge, on clk, with
+a budget of 550 ps.
+
+=============== ===== ===== ==================================================
+Name            Dir   Width Function
+=============== ===== ===== ==================================================
+m_axi_awid      out   4     write ID, the DRAM region (section 5)
+m_axi_awaddr    out   40    write address
+m_axi_awlen     out   8     burst length minus 1, always 0
+m_axi_awsize    out   3     always 4 (16 bytes)
+m_axi_awburst   out   2     always INCR (1)
+m_axi_awvalid   out   1     write address valid
+m_axi_awready   in    1     write address taken
+m_axi_wdata     out   128   write data
+m_axi_wstrb     out   16    byte strobes
+m_axi_wlast     out   1     high on every beat
+m_axi_wvalid    out   1     write data valid
+m_axi_wready    in    1     write data taken
+m_axi_bid       in    4     response ID
+m_axi_bresp     in    2     write response
+m_axi_bvalid    in    1     write response valid
+m_axi_bready    out   1     high out of reset
+m_axi_arid      out   4     read ID, the DRAM region
+m_axi_araddr    out   40    read address
+m_axi_arlen     out   8     burst length minus 1, 0 to 15
+m_axi_arsize    out   3     always 4 (16 bytes)
+m_axi_arburst   out   2     always INCR (1)
+m_axi_arvalid   out   1     read address valid
+m_axi_arready   in    1     read address taken
+m_axi_rid       in    4     read data ID
+m_axi_rdata     in    128   read data
+m_axi_rresp     in    2     read response
+m_axi_rlast     in    1     last beat of a burst
+m_axi_rvalid    in    1     read data valid
+m_axi_rready    out   1     high out of reset
+=============== ===== ===== ==================================================
+
+1.5 AHB-Lite slave
+------------------
+
+The AHB-Lite slave ports are listed below. All are on the south edge, below
+the east column, on hclk, with a budget of 1,100 ps.
+
+=============== ===== ===== ====================================================
+Name            Dir   Width Function
+=============== ===== ===== ====================================================
+ahb_hsel        in    1     slave selected
+ahb_haddr       in    16    byte address
+ahb_htrans      in    2     IDLE, BUSY, NONSEQ, SEQ
+ahb_hwrite      in    1     write
+ahb_hsize       in    3     must be 2 (32 bits)
+ahb_hburst      in    3     not used
+ahb_hprot       in    4     not used
+ahb_hwdata      in    32    write data
+ahb_hready      in    1     previous transfer complete on the bus
+ahb_hreadyout   out   1     low to insert wait states
+ahb_hrdata      out   32    read data
+ahb_hresp       out   1     0 OKAY, 1 ERROR
+=============== ===== ===== ====================================================
+
+==================
+2. Partition ports
+==================
+
+Every partition port is driven or captured by a flop at the boundary. Each port
+allows 65% of the clk period (661 ps) outside the partition, which leaves
+356 ps inside. All partition ports are on clk. rst_n of a partition is a
+synchronous active-low reset that conv_top has already synchronized.
+
+2.1 conv_cluster
+----------------
+
+The ports of each cluster are listed below.
+
+================= ===== ===== ======= =============================================
+Name              Dir   Width Edge    Function
+================= ===== ===== ======= =============================================
+clk               in    1     north   core clock
+rst_n             in    1     north   synchronous reset
+smp_in_valid      in    1     west    a sample arrives (one cycle)
+smp_in_channel    in    4     west    its channel
+smp_in_count      in    8     west    its count
+smp_in_data       in    24    west    x[n-128k] for cluster k
+smp_out_valid     out   1     east    an evicted sample leaves (one cycle)
+smp_out_channel   out   4     east    channel of the arrival that evicted it
+smp_out_count     out   8     east    count of the arrival that evicted it
+smp_out_data      out   24    east    x[n-128k-128]
+part_valid        out   1     north   a partial leaves (one cycle)
+part_channel      out   4     north   channel of sample n
+part_count        out   8     north   count of sample n
+part_data         out   56    north   P_k, signed
+cfg_req           in    1     north   operation requested, held until cfg_ack
+cfg_op            in    2     north   CFG_READ (0), CFG_WRITE (1), CFG_CLEAR (2)
+cfg_channel       in    4     north   channel
+cfg_tap           in    7     north   tap within the cluster
+cfg_wdata         in    24    north   tap to write
+cfg_ack           out   1     north   operation done (one cycle)
+cfg_rdata         out   24    north   tap read, valid with cfg_ack
+cfg_clearing      out   1     north   a history clear is in progress
+cfg_pass_active   out   1     north   the lanes work on a pass in this cycle
+scan_en           in    1     north   scan shift enable
+scan_in           in    4     north   chain inputs
+scan_out          out   4     north   chain outputs
+================= ===== ===== ======= =============================================
+
+A cluster keeps these rules at its ports.
+
+* It gives exactly one smp_out and one part for every smp_in, in the order of
+  arrival.
+* With at most 16 samples arriving in any 800 cycles, each partial leaves at
+  most 550 cycles (LANES = 4) or 730 cycles (LANES = 3) after its smp_in.
+* cfg_op, cfg_channel, cfg_tap and cfg_wdata are stable while cfg_req is high.
+  cfg_req is low in the cycle after cfg_ack, so one operation is open at a
+  time and operations are separated by at least one cycle with cfg_req low.
+* cfg_clearing is high during the history clear after reset and during a
+  CFG_CLEAR.
+* cfg_pass_active is high in every cycle in which the lanes work on a pass.
+
+2.2 conv_tail
+-------------
+
+The ports of the tail are listed below. The m_axi_* and fft_* ports are those of
+conv_top (sections 1.3 and 1.4) and are on the north edge. The others are on
+the south edge.
+
+================= ===== ===== ========================================================
+Name              Dir   Width Function
+================= ===== ===== ========================================================
+clk               in    1     core clock
+rst_n             in    1     synchronous reset
+tin_valid         in    1     an accepted sample (one cycle)
+tin_channel       in    4     its channel
+tin_count         in    8     its count
+tin_data          in    24    the sample
+tout_valid        out   1     a tail sample (one cycle)
+tout_channel      out   4     channel of the sample it belongs to
+tout_count        out   8     count of the sample it belongs to
+tout_data         out   56    T, signed
+cfg_enable        in    16    channel active, from the top
+cfg_partitions    in    8     P, 0 to 187
+cfg_dram_base     in    40    DRAM window base, bits [25:0] zero
+cfg_axi_error     out   1     one-cycle pulse for each error response or unknown ID
+cfg_cmac_cycles   out   24    cycles from first to last CMAC of the last job
+cfg_cmac_count    out   24    CMACs of the last job
+m_axi_*, fft_*                as conv_top
+scan_en           in    1     scan shift enable
+scan_in           in    4     chain inputs
+scan_out          out   4     chain outputs
+================= ===== ===== ========================================================
+
+The top and the tail keep these rules at the tail's ports.
+
+* tin carries every accepted sample in the cycle it leaves the input stage.
+* The tail sends at most one tout for each tin, in the order of the tins, by
+  the rule of the specification, section 4.2.
+* cfg_enable[c] rises when channel c becomes active and falls when the last
+  sample of c in flight has left after a disable. A bit that is low for at
+  least one cycle resets the channel's state in the tail.
+* cfg_partitions and cfg_dram_base are static while any cfg_enable bit is
+  high.
+* cfg_cmac_cycles and cfg_cmac_count are loaded at the end of each job's CMAC
+  phase and held until the next.
+
+=======================
+3. Samples and results
+=======================
+
+3.1 Acceptance
+--------------
+
+A sample is presented by sample_valid high at a rising clk edge, with
+sample_channel and sample_data. The sample presented at edge e is accepted
+when all of the following hold.
+
+* The core is out of reset.
+* The history clear after reset is done.
+* Its channel is active, which is the case once its ENABLE bit is set and the
+  channel's enable clear is done (section 4.3).
+* Fewer than 16 accepted samples are in flight, counting those accepted at
+  edges k with e-800 < k < e.
+
+A sample accepted at edge k therefore frees its place at edge k+800, the edge
+at which its result is sampled, and a sample at that edge can be accepted.
+This allows at most 16 accepted samples in any 800 consecutive edges. Several
+samples of one channel may be accepted back to back, and each gives an exact
+result.
+
+A channel's accepted samples are numbered n = 0, 1, ... from its first sample
+after it became active. This numbering sets the tail's block boundaries
+(specification, section 4.1).
+
+3.2 Drops
+---------
+
+Every sample that is presented while the core is out of reset and is not
+accepted is dropped and counted in DROP_COUNT. A sample is dropped when its
+channel is disabled or in its enable clear, when the history clear after reset
+is in progress, or when 16 samples are in flight. A dropped sample gives no
+result. Samples presented while the core is in reset are ignored and not
+counted.
+
+3.3 Results
+-----------
+
+The result of the sample accepted at edge k is presented so that result_valid
+is sampled high at edge k+800, with result_channel equal to the sample's
+channel and result_data equal to y of the specification, section 5.3.
+result_valid is high for one cycle per result and low at every other edge.
+result_channel and result_data are 0 while result_valid is low.
+
+3.4 Tail term
+-------------
+
+The tail term of a sample is its tail sample T (specification, section 2.3).
+It is 0 without any DRAM access for the first 512 samples of a channel and
+for every sample while PARTITIONS is 0. For a later sample, the tail reads T
+from DRAM with a single-beat read on ID 4, sent after the sample is accepted,
+and the result includes T only if it arrives in time.
+
++--------------------------------+--------------------------------------------------------------+
+| Case                           | Result                                                       |
++================================+==============================================================+
+| read data returned at edge     | includes T                                                   |
+| k+760 or earlier               |                                                              |
++--------------------------------+--------------------------------------------------------------+
+| read data returned at edge     | T counts as 0, STATUS.underrun is set and UNDERRUN_COUNT is  |
+| k+800 or later                 | incremented                                                  |
++--------------------------------+--------------------------------------------------------------+
+| read data returned between     | either of the two                                            |
+| these edges                    |                                                              |
++--------------------------------+--------------------------------------------------------------+
+| block not ready when the       | no read, T counts as 0, underrun counted as above            |
+| sample is accepted             |                                                              |
++--------------------------------+--------------------------------------------------------------+
+
+The returns are counted at the R handshake of the read on the AXI4 port, and k
+is the acceptance edge of the sample. A block is ready when the tail's job for
+it has finished (specification, section 4.2). Every result that lacks its
+tail term is counted, and every other result is exact. When the tail catches up
+again, results are exact from the next ready block on, without a reset.
+
+============
+4. Registers
+============
+
+4.1 AHB-Lite transfers
+----------------------
+
+A transfer starts with an address phase at an hclk edge at which ahb_hsel and
+ahb_hready are high and ahb_htrans is NONSEQ or SEQ. IDLE and BUSY transfers
+get a zero-wait OKAY response. Only 32-bit transfers (ahb_hsize = 2) are
+performed. Any other size gets an ERROR response and has no effect. ahb_haddr
+bits [1:0], ahb_hburst and ahb_hprot are ignored, and each beat of a burst is
+handled as a single transfer.
+
+Every performed transfer crosses to clk and is done by the core, so its data
+phase has wait states (ahb_hreadyout low) and the number of wait states varies.
+An OKAY response ends with ahb_hreadyout high and ahb_hresp low, and a read
+returns its data on ahb_hrdata in that cycle. An ERROR response takes two
+cycles, the first with ahb_hreadyout low and ahb_hresp high, the second with
+both high. ahb_hrdata is not specified outside the last cycle of a read.
+
+A register transfer ends within 32 hclk cycles of its address phase. A COEF
+transfer ends within 1,024 hclk cycles while STATUS.clearing is low. It can
+take longer during an enable clear, which uses the same cluster ports.
+
+4.2 Register map
+----------------
+
+The registers are listed below. Offsets are byte offsets of ahb_haddr.
+
+================ ================= =========== ============ ===============================
+Offset           Name              Access      Reset        Fields
+================ ================= =========== ============ ===============================
+0x0000           ID                RO          0x434F4E56   [31:0] "CONV"
+0x0004           ENABLE            RW          0            [15:0] channel enable
+0x0008           SHIFT             RW          23           [5:0] shift s
+0x000C           PARTITIONS        RW          0            [7:0] P
+0x0010           DRAM_BASE_LO      RW          0            [31:26] base bits [31:26]
+0x0014           DRAM_BASE_HI      RW          0            [7:0] base bits [39:32]
+0x0018           STATUS            RW1C, RO    0            [0] underrun, [1] axi_error,
+                                                            [2] clearing
+0x001C           DROP_COUNT        RO, write   0            [31:0] dropped samples
+                                   clears
+0x0020           UNDERRUN_COUNT    RO, write   0            [31:0] results without their
+                                   clears                   tail term
+0x0024           HEAD_CYCLES       RO, write   0            [15:0] longest run of pass
+                                   clears                   cycles in C0
+0x0028           TAIL_CMAC_CYCLES  RO          0            [23:0] cycles of the last job's
+                                                            CMAC phase
+0x002C           TAIL_CMAC_COUNT   RO          0            [23:0] CMACs of the last job
+0x0030 - 0x7FFC  \-                \-          \-           read 0, writes ignored (OKAY)
+0x8000 - 0xFFFC  COEF              RW          none         [23:0] tap
+================ ================= =========== ============ ===============================
+
+Bits not listed read 0 and ignore writes. A write to a read-only register is
+ignored with an OKAY response, except that a write clears a counter. All registers are in the core and
+take their reset values on rst_n. An AHB reset alone leaves them unchanged.
+
+4.3 Fields
+----------
+
+The fields behave as follows.
+
+============== ==================================================================
+Field          Behaviour
+============== ==================================================================
+ENABLE[c]      0 to 1 starts channel c's enable clear. The channel's samples in
+               flight leave, its history in all four clusters is cleared, and
+               then it is active and starts from silence with count 0. 1 to 0
+               stops accepting samples of c. Samples of c in flight still give
+               their results. Writing the value a bit already has does nothing.
+SHIFT          s of the specification, section 5.3, for every channel.
+PARTITIONS     P. A write above 187 stores 187. It must be written only while
+               every channel is disabled. The FILTER layout depends on P, so
+               software writes the filter spectra again after a change.
+DRAM_BASE      base = {DRAM_BASE_HI[7:0], DRAM_BASE_LO[31:26], 26'b0}, the start
+               of a 64 MB window. Bits [25:0] of DRAM_BASE_LO read 0. It must be
+               written only while every channel is disabled.
+STATUS[0]      underrun, set by every result without its tail term. Sticky,
+               cleared by writing 1.
+STATUS[1]      axi_error, set by every AXI4 response other than OKAY and by a
+               response with an unknown ID (section 5). Sticky, cleared by
+               writing 1.
+STATUS[2]      clearing, high during the history clear after reset and from an
+               ENABLE write that sets a bit until that channel is active.
+DROP_COUNT     samples dropped (section 3.2). Saturates at 0xFFFFFFFF. Any
+               write clears it.
+UNDERRUN_COUNT results without their tail term (section 3.4). Saturates at
+               0xFFFFFFFF. Any write clears it.
+HEAD_CYCLES    longest run of consecutive cycles with cfg_pass_active of C0
+               high since the last clear. Saturates at 0xFFFF. Any write clears
+               it.
+TAIL_CMAC_*    cycles from the first to the last CMAC of the last completed job,
+               inclusive, and its number of CMACs, 513 x min(P, floor(b/2)).
+COEF           tap t of channel c in cluster k at offset 0x8000 + k x 0x2000 +
+               c x 0x200 + t x 4, that is ahb_haddr bits [14:13] cluster,
+               [12:9] channel and [8:2] tap. A write stores bits [23:0]. A read
+               returns the tap sign-extended to 32 bits. Taps are not reset and
+               keep their values through both resets. A tap never written since
+               power-up reads an unknown value.
+============== ==================================================================
+
+The tap h[i] of a channel is tap i mod 128 of cluster floor(i / 128).
+
+==============
+5. AXI4 master
+==============
+
+The tail uses a 64 MB window of DRAM starting at DRAM_BASE. Its regions are
+given in the integration notes, section 4, and each region has its own ID.
+
+============= ====== ========== =================================================
+Region        ID     Access     Transactions
+============= ====== ========== =================================================
+FILTER        0      read       reads of up to 16 beats
+INPUT         1      read,      reads of 8 or 16 beats, single-beat writes
+                     write
+DELAY         2      read,      reads of up to 16 beats, single-beat writes
+                     write
+SPECTRUM      3      read,      reads of 8 or 16 beats, single-beat writes
+                     write
+TAIL          4      read,      single-beat reads and writes
+                     write
+============= ====== ========== =================================================
+
+Every transaction is INCR with 16-byte beats and addresses that are multiples
+of 16. Writes are single beats. No burst crosses a 256-byte boundary, so none
+crosses 4 KB. Write strobes are all set, except for a delay-line value, which
+sets 0x00FF or 0xFF00 and carries the 8-byte value in both halves. Write
+data beats follow the order of their write addresses. A data beat is
+presented only after its address has been presented, without waiting for
+m_axi_awready, and the addresses run at most 8 writes ahead of the data. m_axi_bready and m_axi_rready are high whenever the core is out of
+reset.
+
+The tail relies on AXI4 ordering only within one ID. R beats of different IDs
+may be interleaved in any way, and B responses of different IDs may come in
+any order. At most 64 writes are outstanding, and reads are limited by the
+space reserved for their data. The tail never reads an address of a write of
+its own before that write's B response. It writes an address only after every
+read of it that it sent earlier has returned. For the input-sample ring this
+holds while the work bound of the specification, section 4.4, holds. Any RRESP
+or BRESP other than OKAY, and any RID or BID that the tail has no transaction
+for, sets STATUS.axi_error. The data is then used as returned and the transaction
+counts as done. There is no retry.
+
+The engine never writes the FILTER region. Software writes the filter spectra
+there before it enables a channel that uses them.
+
+===============
+6. FFT streams
+===============
+
+A beat passes on a stream at a clk edge at which its valid and ready are both
+high. Once fft_req_valid is high it stays high, with fft_req_data,
+fft_req_last and fft_req_inverse unchanged, until the beat passes. The tail
+may leave cycles without a beat inside a job and may hold fft_rsp_ready low in
+any cycle.
+
+A job is 1,024 request beats with fft_req_last high on the 1,024th only and
+fft_req_inverse the same on every beat. The engine answers with 1,024 response
+beats in natural order, with fft_rsp_last high on the 1,024th only, computed
+as the specification, section 2.2 gives. The tail has at most one job open. It
+sends the first request beat of a job only after the last response beat of the
+previous one.
+
+For each FFT block the tail sends a forward job followed by an inverse job.
+The forward request carries samples, sign-extended in bits [31:0] with zero in
+bits [63:32], and the first 1,024 - 256j beats of FFT block j (j < 4) are 0.
+The inverse request carries the beats of the specification, section 2.3. The
+tail uses response beats 0 to 512 of a forward job and the real parts of beats
+768 to 1023 of an inverse job.
+
+==========
+7. Resets
+==========
+
+7.1 Core reset alone
+--------------------
+
+Within five clk edges after rst_n falls, every core output is at its reset
+value. Results due at these edges may or may not be presented, and no result
+is presented after them until new samples are accepted. Samples presented
+while the core is in reset are ignored and not counted, and samples in flight
+give no result.
+
+The reset values are 0 on result_*, m_axi_awvalid, m_axi_wvalid,
+m_axi_arvalid, m_axi_bready, m_axi_rready, fft_req_valid and fft_rsp_ready. A
+burst or an FFT job in progress is cut. The fabric's AXI4 port and the FFT
+engine's client port are reset with rst_n (integration notes, section 2).
+
+AHB transfers to the core during the core reset end with an ERROR response and
+have no effect. A transfer in progress when rst_n falls ends with an ERROR
+response. A write cut this way lands whole or not at all. After the reset the
+registers hold their reset values, so every channel is disabled, and
+STATUS.clearing is high for the 256-cycle history clear. Taps are kept.
+
+7.2 AHB reset alone
+-------------------
+
+From the second hclk edge after hresetn falls until the first transfer after
+the reset, ahb_hreadyout is high and ahb_hresp is low. The transfer in
+progress is abandoned and lands whole or not at all. The core keeps running,
+and samples, results, the AXI4 and FFT ports and all registers are not
+affected.
+
+7.3 Both resets
+---------------
+
+When both resets are asserted together, each has the effect given above. They
+may be released in either order. While the core is still in reset, AHB
+transfers end with an ERROR response.
+
+7.4 First access after a reset
+------------------------------
+
+The first accesses after each reset behave as below. Edge r is the first clk
+edge after rst_n rises.
+
+=================== =====================================================================
+Access              Outcome
+=================== =====================================================================
+sample after rst_n  At edges r to r+3 it is ignored or dropped and counted (either).
+                    From edge r+4 on it is dropped and counted until its channel is
+                    enabled and active.
+AHB after rst_n     A transfer whose address phase is 8 hclk cycles or more after rst_n
+                    rises is performed. An earlier one ends with an ERROR response and
+                    no effect, or is performed.
+AHB after hresetn   A transfer whose address phase is at the first hclk edge with
+                    hresetn high, or later, is performed and never lost. If the slave's
+                    internal reset has not ended, ahb_hreadyout stays low in its data
+                    phase until it has, and then the transfer is performed.
+result after rst_n  The first result is presented 800 cycles after the first accepted
+                    sample.
+AXI4 after rst_n    No transaction until a channel is active and its first four samples
+                    are accepted. The first is a write on ID 1.
+FFT after rst_n     No job until a channel with P > 0 has accepted sample 255.
+=================== =====================================================================
+
+========================
+8. Requests that meet
+========================
+
+Where two requests can meet on one address or resource, the outcome is as
+below, or the order is free where the table says so. "The response" of a
+transfer is the cycle in which its data phase ends.
+
++--------------------------------+----------------------------------------------------------------+
+| Case                           | Outcome                                                        |
++================================+================================================================+
+| COEF write and passes using    | Samples accepted after the write's response use the new tap.   |
+| that tap                       | Samples accepted earlier use the old or the new tap (free).    |
++--------------------------------+----------------------------------------------------------------+
+| COEF read and passes           | No effect on results. The read returns the last value written. |
++--------------------------------+----------------------------------------------------------------+
+| two COEF writes                | AHB-Lite orders them. The later one stays.                     |
++--------------------------------+----------------------------------------------------------------+
+| two samples of one channel     | Both are accepted if section 3.1 allows it, and both results   |
+| back to back                   | are exact. The second sample's pass waits for the first        |
+|                                | sample's history write.                                        |
++--------------------------------+----------------------------------------------------------------+
+| 17 samples in 800 edges        | The 17th is dropped and counted.                               |
++--------------------------------+----------------------------------------------------------------+
+| sample at the edge at which a  | Accepted if the other conditions of section 3.1 hold.          |
+| place is freed                 |                                                                |
++--------------------------------+----------------------------------------------------------------+
+| tail write and a read of the   | The read returns the written data, because it is sent only     |
+| same address                   | after the write's B response.                                  |
++--------------------------------+----------------------------------------------------------------+
+| tail-sample slot rewritten     | The new block's writes wait until every read of the old block  |
+| while its old block is read    | sent before the job has returned. Results are exact.           |
++--------------------------------+----------------------------------------------------------------+
+| software write to FILTER while | Each 8-byte value is read old or new (free). Results are not   |
+| a channel using it is enabled  | specified until the channel is disabled and enabled again.     |
++--------------------------------+----------------------------------------------------------------+
+| ENABLE bit 1 to 0 in traffic   | Samples of the channel presented after the response are        |
+|                                | dropped. Samples presented before the address phase are        |
+|                                | accepted by section 3.1. Samples in between are either. Every  |
+|                                | accepted sample gives its exact result. Other channels are not |
+|                                | affected.                                                      |
++--------------------------------+----------------------------------------------------------------+
+| ENABLE bit 0 to 1 in traffic   | Samples of the channel are dropped and counted until a STATUS  |
+|                                | read that starts after the write's response returns clearing = |
+|                                | 0. Samples presented after that read's response are accepted   |
+|                                | by section 3.1, and the first has count 0. Other channels are  |
+|                                | not affected.                                                  |
++--------------------------------+----------------------------------------------------------------+
+| ENABLE 1 to 0 to 1 with        | The channel's samples in flight give their results, then its   |
+| samples in flight              | history is cleared, and it starts from silence.                |
++--------------------------------+----------------------------------------------------------------+
+| SHIFT write                    | Results presented from the 8th clk edge after the response use |
+|                                | the new value. Earlier ones use the old or the new (free).     |
++--------------------------------+----------------------------------------------------------------+
+| PARTITIONS or DRAM_BASE write  | Not allowed. If done, results of the enabled channels are not  |
+| while a channel is enabled     | specified until they are disabled and enabled again. The       |
+|                                | engine does not hang.                                          |
++--------------------------------+----------------------------------------------------------------+
+| counter write and a counted    | The counter ends at 0 or 1 (free).                             |
+| event in one clk cycle         |                                                                |
++--------------------------------+----------------------------------------------------------------+
+| STATUS write of 1 and a new    | The bit stays set.                                             |
+| event in one clk cycle         |                                                                |
++--------------------------------+----------------------------------------------------------------+
+| rst_n during an AHB transfer   | ERROR response. A write lands whole or not at all (section     |
+|                                | 7.1).                                                          |
++--------------------------------+----------------------------------------------------------------+
+| hresetn during an AHB transfer | The transfer is abandoned. A write lands whole or not at all.  |
++--------------------------------+----------------------------------------------------------------+
+| rst_n during an AXI4 burst     | The burst is cut. The fabric port is reset with rst_n.         |
++--------------------------------+----------------------------------------------------------------+
+| rst_n during an FFT job        | The job is cut. The FFT engine drops this client's open job.   |
++--------------------------------+----------------------------------------------------------------+
+| rst_n and hresetn together     | Each as above (section 7.3).                                   |
++--------------------------------+----------------------------------------------------------------+

@@ -1,0 +1,786 @@
+.. ============================================================================
+.. specification.rst : datasheet of the convolution engine
+.. ============================================================================
+
+################################
+Convolution Engine Specification
+################################
+
+=========
+1. Design
+=========
+
+The engine convolves 16 audio channels, each sampled at 96 kHz, with filters
+of up to about one second. It is built in ASAP7 and runs on the core clock clk
+at 983.04 MHz, which is exactly 10,240 cycles per sample period. Every result
+leaves the east edge exactly 800 cycles after its sample entered the west edge.
+
+Each channel's first 512 taps run in direct form in the head, which is four
+identical FIR cluster partitions (conv_cluster, instances C0 to C3) of 128 taps
+each. Taps 512 and up run in the tail partition (conv_tail) as uniformly
+partitioned overlap-save convolution with 512-tap partitions. The tail keeps
+the filter spectra and its delay line in DRAM behind a 128-bit AXI4 master, and
+has its transforms done by the chip's FFT engine over two valid/ready
+streams. The top level (conv_top) accepts samples, adds the four head partials
+and the tail sample, shifts and saturates the sum to 24 bits, and presents the
+result. Configuration and coefficient loading use an AHB-Lite slave on its own
+400 MHz clock hclk.
+
+The longest filter has 512 + 187 x 512 = 96,256 taps, which is 1.003 s at
+96 kHz. Two revisions ship. Revision A truncates the shifted sum and revision B
+rounds it half to even (section 5.3).
+
+The units are listed below. Cell counts are planned figures and are estimates
+until the first synthesis. The total of 122,000 cells as placed includes the
+clock tree, hold and repair buffers.
+
+=================== ========= ======= ==========================================
+Unit                Level     Cells   Function
+=================== ========= ======= ==========================================
+conv_cluster (x4)   partition 23,000  LANES multiply-accumulate lanes with
+                                      56-bit accumulators, two coefficient and
+                                      two history banks, sample chain
+conv_tail           partition 20,000  complex multiply-accumulate (CMAC), AXI4
+                                      master, six register files, FFT streams
+conv_top            top       10,000  input stage, combiner, result queue,
+                                      output stage, AHB-Lite slave, clock
+                                      crossing, registers
+=================== ========= ======= ==========================================
+
+LANES (conv_pkg::LANES) is the sizing parameter of the clusters. The plan uses
+4, and the design must also work at 3.
+
+The ports, registers and everything seen at them are specified in the
+interface specification. Integration with the chip is described in the
+integration notes.
+
+=============
+2. Arithmetic
+=============
+
+All values are two's complement integers. sat24 and sat32 clamp a value to the
+signed 24-bit and 32-bit ranges. Division by a power of two is written with
+floor, so it rounds toward minus infinity.
+
+2.1 Head
+--------
+
+The head's formats are given below.
+
+==================== ====== =============================================
+Quantity             Bits   Notes
+==================== ====== =============================================
+sample x[n]          24     signed
+tap h[i], i < 512    24     signed, stored in a 32-bit slot whose top
+                            8 bits are the sign extension
+partial P_k          56     exact, ``|P_k| <= 128 x 2^46 = 2^53``
+==================== ====== =============================================
+
+Cluster k (k = 0 to 3) holds taps h[128k] to h[128k+127] of every channel. For
+sample n of a channel it forms::
+
+    P_k = sum over i = 0..127 of  h[128k + i] * x[n - 128k - i]
+
+A sample from before the channel became active counts as zero, because the
+history is cleared on enable and after reset. The partial is exact, and the
+56-bit accumulator cannot overflow.
+
+2.2 FFT engine arithmetic
+-------------------------
+
+The tail is bit-exact, so the arithmetic of the chip's FFT engine is fixed
+here. The twiddle table holds, for m = 0 to 1023, the 32-bit signed pair::
+
+    W[m] = ( round(2^30 cos(2 pi m / 1024)),  round(2^30 sin(2 pi m / 1024)) )
+
+with rounding to the nearest integer (no ties occur). The reference model
+writes the table to tests/cases/twiddle.hex for the testbench's FFT model.
+
+A job is 1,024 request beats and 1,024 response beats, each a complex value
+with the real part in data[31:0] and the imaginary part in data[63:32]. With
+the rounding and saturation step::
+
+    R_s(v) = sat32( floor( (v + 2^(29+s)) / 2^(30+s) ) )
+
+applied to the real and the imaginary part separately, the two kinds of job
+compute the following.
+
+========= ========= =========================================================
+Job       Scale     Output beat (all sums exact)
+========= ========= =========================================================
+forward   2^-3      ``out[k] = R_3( sum_n in[n] * conj(W[(n*k) mod 1024]) )``
+inverse   2^-10     ``out[n] = R_10( sum_k in[k] * W[(n*k) mod 1024] )``
+========= ========= =========================================================
+
+Response beats come in natural order, out[0] first.
+
+2.3 Tail
+--------
+
+The tail's values are defined below for channel c. Block and partition numbers
+are those of section 4.1, and P is the PARTITIONS register (0 to 187).
+
+* The input spectrum X_j of FFT block j is the forward job of
+  ``in[m] = x[256j - 1024 + m]`` for m = 0 to 1023 (real part sign-extended to
+  32 bits, imaginary part 0). Samples from before the channel became active
+  are 0. Only bins k = 0 to 512 are kept. X_j = 0 for j < 1.
+* The filter spectrum H_p (p = 1 to P) is the forward job of
+  ``in[m] = h[512p + m]`` for m < 512 and 0 for m >= 512, bins 0 to 512.
+  Software computes H_p and writes it to DRAM.
+* The accumulated spectrum of output block b is, for k = 0 to 512::
+
+      acc_b[k] = sum over p = 1..P of  X_(b-2p+1)[k] * H_p[k]      (exact)
+      Y_b[k]   = sat32( floor( (acc_b[k] + 2^15) / 2^16 ) )        (each part)
+
+* The inverse request of block b carries Y_b[m] in beats m = 0 to 512 and
+  conj(Y_b[1024 - m]) in beats m = 513 to 1023. The conjugate negates the
+  imaginary part with 32-bit saturation, so -2^31 becomes 2^31-1.
+* The tail sample of sample n = 256b + i (i = 0 to 255) is::
+
+      T = sign_extend_56( real(out[768 + i]) ) * 2^22
+
+* Output blocks 0 and 1 give T = 0, and so does P = 0.
+
+The scales multiply to one. X and H each carry 2^-3, Y carries 2^-16 and the
+inverse job carries 2^-10, which is the usual 1/1024 of an inverse transform.
+The inverse output is therefore the tail's convolution sum times 2^-22, and the
+shift by 22 puts T in the units of the head partials. T is a multiple of 2^22,
+which is half an output step at the default SHIFT of 23.
+
+2.4 Overflow
+------------
+
+The head and the combiner's sum cannot overflow. In the tail, X never
+saturates, since ``|X| <= 1024 x 2^23 / 8 = 2^30``, and neither does H, since
+``|H| <= 512 x 2^23 / 8 = 2^29``. The sum acc_b is exact in 72 bits, since
+each part of a product is at most 2^63 in magnitude and P is below 2^8. Y and the inverse
+output saturate at 32 bits. For a full-scale DC input, Y_b[0] = 2^11 x S where
+S is the sum of the tail taps, so Y stays below saturation while the tail's DC
+gain S / 2^23 is at most 1/8. Saturation in the tail is specified behaviour and
+raises no flag. The output saturates to 24 bits (section 5.3).
+
+=======
+3. Head
+=======
+
+3.1 Memory organization
+-----------------------
+
+Each cluster has four 256 x 128 SRAM banks. A 128-bit word holds four 32-bit
+slots, and slot s holds its 24-bit value in bits [32s+23:32s] with the sign
+extension in bits [32s+31:32s+24]. Tap t of a channel (t = 0 to 127 within the
+cluster) is in word w = floor(t / 4), slot t mod 4. Word w of channel c lies in
+bank w[0] at address {c[3:0], w[4:1]}. The 128 history slots of a channel use
+the same mapping. The banks are used as follows.
+
+===================== ==================================================
+Bank                  Contents
+===================== ==================================================
+coefficient bank 0    even words of every channel's 128 taps
+coefficient bank 1    odd words of every channel's 128 taps
+history bank 0        even words of every channel's 128 recent samples
+history bank 1        odd words of every channel's 128 recent samples
+===================== ==================================================
+
+Consecutive words are in opposite banks, also across the wrap from word 31 to
+word 0. Any four consecutive slots therefore lie in two words that are read in
+one cycle.
+
+3.2 Pass and window
+-------------------
+
+A pass computes one channel's partial P_k. In every pass cycle both history
+banks are read, and the two words (eight slots) are rotated into a window of
+LANES samples that starts at the pass's current history position. Each lane
+multiplies one sample by one tap and adds the product into its 56-bit
+accumulator. The window then moves LANES samples toward older ones.
+
+At LANES = 4 the coefficient window is word-aligned, so one coefficient bank is
+read per cycle. At LANES = 3 both coefficient banks are read and rotated like
+the history. A pass takes 128/LANES cycles, 32 at LANES = 4. At LANES = 3 the
+passes in the queue run back to back and are packed. One cycle can hold the
+last taps of one pass and the first taps of the next, and each lane clears its
+accumulator at its own channel boundary. Lane slots beyond tap 127 of the last
+queued pass carry a zero coefficient. Q passes queued back to back take
+ceil(128 Q / LANES) cycles, so 16 take 2,048 / LANES cycles, which is 512 at
+LANES = 4 and 683 at LANES = 3.
+
+Two loops must close in one cycle. The history-read loop runs from the window
+position through the wrap compare and both bank addresses to the SRAM address
+pins, and back into the position and rotate select. The next position, wrap
+flag and both addresses are computed one cycle ahead, the SRAM address pins
+are driven from flops, and the rotate select is registered and copied for
+every 24-bit slice. The accumulate with its channel-boundary clear is one
+56-bit add per cycle, with the clear folded into the feedback operand.
+
+3.3 Sample chain and eviction
+-----------------------------
+
+C0 receives each accepted sample with its tag (channel and count) on
+smp_in_*. For the newest sample n, C_k receives x[n-128k] with the tag of n and
+keeps the 128 most recent samples it received for each channel. An arrival
+queues a pass, which uses the new sample as the first history sample and the
+127 previous ones after it. The oldest sample, x[n-128k-128], occupies the slot
+that the new sample takes. The pass's first window reads it, and the cluster
+sends it east on smp_out_* with the same channel and count. C_(k+1) thus
+receives x[n-128(k+1)]. The output of C3 is not used. The tail takes its
+samples from the input stage, because it needs the newest ones.
+
+3.4 Pending writes and the same-channel interlock
+-------------------------------------------------
+
+The banks have no write mask, so the new sample is written into its history
+word by read-modify-write. The writes wait in a pending-write queue and are
+done in cycles without a pass. Passes run in arrival order. A pass whose
+channel still has a pending write waits until that write is done, because it
+would otherwise read the slot before the write. A write takes at most two bank
+cycles, so the waits add at most 30 cycles to 16 queued passes (section 6).
+
+3.5 Configuration operations
+----------------------------
+
+The top reaches the banks through each cluster's cfg_* port with the
+operations below. An operation holds cfg_req high until a one-cycle cfg_ack.
+
+=========== =============================================================
+Operation   Effect
+=========== =============================================================
+CFG_READ    returns the tap in cfg_rdata with cfg_ack
+CFG_WRITE   writes one tap by read-modify-write of its coefficient word
+CFG_CLEAR   zeroes the 128 history samples of cfg_channel, after that
+            channel's pending writes
+=========== =============================================================
+
+Configuration operations use cycles without a pass, after the pending history
+writes. A tap written while passes run is used by every pass that starts after
+cfg_ack. A pass in progress may use the old or the new value.
+
+After a core reset every cluster clears both history banks in 256 cycles, all
+clusters in parallel. The coefficient banks are not cleared. They keep their
+contents through either reset and are loaded by software.
+
+=======
+4. Tail
+=======
+
+4.1 Blocks and partitions
+-------------------------
+
+The tail works on the following units. A channel's samples are numbered
+n = 0, 1, ... from the first sample accepted after the channel became active.
+
+==================== ==========================================================
+Term                 Meaning
+==================== ==========================================================
+sample period        10,240 cycles, one sample of every channel
+hop                  256 samples
+FFT block j          the 1,024 samples x[256j-1024] to x[256j-1], completed
+                     by sample 256j-1
+output block b       samples 256b to 256b+255
+partition p          taps 512p to 512p+511, p = 1 to P
+spectrum             bins 0 to 512 of a 1,024-point transform of real data
+==================== ==========================================================
+
+Output block b takes partition p from FFT block j = b-2p+1. Position m of the
+circular convolution of block j with partition p holds output sample
+n = 256j - 1024 + m + 512p, which is 256b - 768 + m for this j. Positions 511
+to 1023 are free of wrap-around, and positions 768 to 1023 give exactly the
+samples 256b to 256b+255 of output block b.
+
+Numbering partitions from 1 keeps the tail causal. Block j = b-1, which
+partition 1 uses, is complete at sample 256b-257, so the tail has 257 sample
+periods to compute output block b. Because j always has the parity of b+1,
+the delay line keeps two rings of spectra per channel (even and odd j), and
+output block b reads only one of them.
+
+4.2 Job sequence
+----------------
+
+When a channel's sample 256j-1 is accepted and P > 0, FFT block j is complete
+and a job for output block b = j+1 is queued. Jobs run one at a time in the
+order queued. With Pe = min(P, floor(b/2)), the number of partitions whose
+input spectrum exists, a job does the following.
+
+1. It sends FFT block j as a forward job. Positions before the channel's first
+   sample are sent as zero without a DRAM read, and the rest is read from the
+   input-sample ring in DRAM.
+2. It writes bins 0 to 512 of the response, X_j, into the delay line.
+3. For each bin k it takes P steps, one per partition, and multiplies H_p
+   from the filter spectra by X from the delay line, or by zero for p > Pe.
+   It forms Y_b[k] from the Pe products. It writes Y_b into the accumulated
+   spectrum buffer as the 1,024 beats of the inverse request.
+4. When every write of the buffer has its response, it sends the inverse job,
+   reading the request from the buffer.
+5. It writes the real parts of response beats 768 to 1023, the 256 tail
+   samples of output block b, into the channel's tail-sample buffer.
+6. When every tail-sample write has its response, it marks block b ready.
+
+Every accepted sample n of the channel, with b = floor(n / 256), is answered
+on tout_* as follows, in the order of the samples.
+
+* With P = 0 or b < 2, the tail sends T = 0 without a DRAM access.
+* When block b is ready, it reads the tail sample from DRAM and sends it.
+* Otherwise it sends nothing, and the combiner counts an underrun.
+
+The accumulated spectrum needs 513 x 64 = 32,832 bits, more than twice the
+16,384 bits of the two write-staging register files. It is held in DRAM for
+this reason. Computing the bins a second time would double the CMAC work, and
+streaming bins to the FFT engine as they finish would hold the chip's FFT engine
+for about 513 x 187 = 96,000 cycles per job.
+
+The DRAM regions and the AXI4 transactions of a job are listed in the
+integration notes.
+
+4.3 Start from silence
+----------------------
+
+Each channel starts from silence when it becomes active, after enable or
+reset. The tail counts the channel's samples from then on. FFT block positions
+before the first sample are sent as zero, output blocks 0 and 1 give zero
+without a DRAM read, and only delay-line spectra written since the channel
+became active are used (Pe above). No DRAM content written before that point
+is read. The output therefore equals the reference model's, which starts from
+silence, from the first sample on.
+
+A job that has not started when its channel is disabled or enabled again is
+dropped. A job that is running then completes its DRAM and FFT transfers but
+does not mark its block ready.
+
+4.4 Work bound
+--------------
+
+The tail does one CMAC per cycle. With C active channels, each hop needs
+C x P x 513 CMACs, and the tail's work fits when they take at most 256 sample
+periods at 90% CMAC efficiency::
+
+    C x P x 513 / 0.9  <=  256 x 10,240 = 2,621,440 cycles
+
+At C = 16 and P = 187 the CMACs take 1,534,896 cycles, 58.6% of the hop, or
+65.1% at 90% efficiency. The bound would allow P = 287 at 16 channels, so the
+one-second limit of P = 187 sets the size, and the remaining 35% of the hop
+covers the FFT jobs and DRAM latency. Testbenches use fewer channels or a
+shorter sample period under the same bound. The CMAC efficiency of the last
+completed job is readable as TAIL_CMAC_COUNT / TAIL_CMAC_CYCLES (first to last
+CMAC of the job, inclusive).
+
+4.5 DRAM ordering
+-----------------
+
+The tail reads back data that it wrote itself, so it keeps the rules below.
+They are checked by the Murphi models of the tail, which make model runs.
+
+* A read of data that the tail wrote is sent only after that write's B
+  response (read-after-response rule). It applies to the input-sample ring,
+  the delay line, the accumulated spectrum buffer and the tail-sample buffer.
+* A tail-sample slot is written only after every read sent before the job
+  started has returned, because the slot still serves the last samples of the
+  block two hops back.
+* The delay line and the accumulated spectrum buffer are rewritten only by a
+  later job, and a job ends only after all its reads have returned.
+* The input-sample ring holds 2,048 samples per channel. It is not guarded,
+  because the reads of block j return within 1,024 sample periods of its last
+  sample whenever the work bound holds.
+
+Reads and writes of different regions are not ordered against each other. The
+tail relies on AXI4 ordering only within one ID.
+
+===========================
+5. Input stage and combiner
+===========================
+
+5.1 Input stage
+---------------
+
+The input stage decides on every sample whether it is accepted. The rule, the
+drops and the counters are given in the interface specification, section 3.
+An accepted sample gets the tag (channel, count), where count is the 8-bit
+number of samples accepted for the channel since it became active, modulo 256.
+The sample goes with its tag to C0 on smp_in_* and to the tail on tin_* in the
+same cycle.
+
+5.2 Enable and disable
+----------------------
+
+When a channel's ENABLE bit goes from 0 to 1, the top lets the channel's
+in-flight samples leave, sends CFG_CLEAR for the channel to all four clusters,
+and then makes the channel active and raises its cfg_enable bit to the tail.
+Without the clear, the history would keep 512 old samples, and the first new
+result would hold up to 511 products of old audio. Samples of the channel
+arriving meanwhile are dropped and counted. STATUS.clearing is high from the
+register write until the channel is active.
+
+When the bit goes from 1 to 0, the channel stops accepting samples at once.
+Its in-flight samples still give their results, with head and tail terms, and
+the tail's cfg_enable bit falls when the last of them has left. A cfg_enable
+bit that is low for at least one cycle resets the channel's state in the tail.
+
+5.3 Combiner and output
+-----------------------
+
+The result queue has 16 entries, one for each sample in flight. An entry holds
+the sample's tag and acceptance time, a running sum and a flag for the tail
+term. Partials and tail samples are matched to entries by tag. At most 16
+samples are in flight and a channel's count wraps at 256, so a tag names at
+most one entry. A tail sample whose tag matches no open entry is discarded.
+An entry closes a few cycles before its result is due. A tail term still
+missing then counts as zero, sets STATUS.underrun and increments
+UNDERRUN_COUNT.
+
+The sum of the four partials and the tail sample is exact in 59 bits, since
+its magnitude is at most 5 x 2^53. With s the SHIFT register (0 to 63), the
+result is::
+
+    revision A:  y = sat24( floor(sum / 2^s) )
+    revision B:  y = sat24( q + 1 )  if r > 2^(s-1), or r = 2^(s-1) and q is odd
+                 y = sat24( q )      otherwise
+                 where q = floor(sum / 2^s), r = sum - q * 2^s, and y = sat24(sum) for s = 0
+
+The examples below use s = 23.
+
+================ =========== ===========
+sum              revision A  revision B
+================ =========== ===========
+3 x 2^22         1           2
+1 x 2^22         0           0
+-1 x 2^22        -1          0
+5 x 2^22         2           2
+2^47             8,388,607   8,388,607
+================ =========== ===========
+
+The shift and the saturation are separate register stages, and the result
+queue absorbs their latency. Revision B is made as a scripted ECO on the
+routed top database of revision A, with at most 150 cells added and 300
+moved. The clock tree, partitions, macros and pins stay frozen, and new flops
+go on existing clock leaves and scan chains. To leave room for it, revision A
+keeps at least 400 ps of setup slack at SS on the saturate stage, and spare
+SLVT and LVT gates and spare flops are placed beside that stage.
+
+=======================
+6. Pipeline and latency
+=======================
+
+A sample accepted at clk edge k passes through the input stage, the four
+clusters in turn along the sample chain, the pipeline stage in the top
+channel, the combiner and the output stages. Its result is presented at edge
+k+800 (interface specification, section 3.3). The worst case for the head is
+16 samples arriving back to back, where the last one waits for 15 passes.
+The budget below takes every allowance at once. Every pass is separated by
+its channel's history write, which also breaks the packing at LANES = 3, and a
+configuration operation is in progress.
+
+================================================= ========= =========
+Step (cycles after acceptance)                    LANES = 4 LANES = 3
+================================================= ========= =========
+input stage to C0                                 2         2
+passes of 15 queued samples and its own           512       688
+history writes of one channel (15 x 2)            30        30
+configuration operation in progress               2         2
+lane pipeline, bank read to partial register      6         6
+three sample-chain hops to C3 (3 x 6)             18        18
+top channel stage and combiner                    2         2
+shift, saturate and output registers              3         3
+worst case                                        575       751
+margin to 800                                     225       49
+================================================= ========= =========
+
+Without write waits and configuration operations, 16 samples of different
+channels are ready after about 540 cycles at LANES = 4 and 710 at LANES = 3.
+A cluster's own share, from its smp_in to its part_* output, is at most 550
+cycles at LANES = 4 and 730 at LANES = 3.
+
+The tail sample needs no such budget, because a block is computed 257 sample
+periods ahead. The tail reads each tail sample from DRAM after the sample's
+tin, so the DRAM read latency must leave the sample in time (interface
+specification, section 3.4).
+
+===========
+7. Memories
+===========
+
+The engine has 22 macros, each behind a wrapper module. They are listed
+below.
+
+==================== =================== ============ ===== ==============================
+Wrapper              Macro               Size (um)    Count Use
+==================== =================== ============ ===== ==============================
+conv_sram_256x128    fakeram_256x128     16.72 x 84   16    4 per cluster, 2
+                     (1RW)                                  coefficient and 2 history
+                                                            banks (section 3.1)
+conv_rf_128x64       fakeregfile_128x64  8.36 x 33.6  6     in the tail, 2 prefetch
+                     (1R1W)                                 for filter spectra, 2
+                                                            prefetch for the delay
+                                                            line, 2 write staging
+==================== =================== ============ ===== ==============================
+
+A coefficient or history set of one cluster is 16 channels x 128 values x 32
+bits = 65,536 bits, exactly two banks. A prefetch pair holds 256 complex
+values of 64 bits, and the staging pair holds 16,384 bits.
+
+The macro models of the kit do not fit the design. The kit's fakeram model
+ORs each write into the stored word and drives X after a cycle with ce_in low,
+so the history clear would leave X, and the register file model has the wrong
+ports. The project uses its own models, with plain overwrite, and relies only
+on the behaviour below.
+
+* fakeram_256x128: read data is valid in the cycle after the access. Every
+  access, a write too, updates rd_out with the old word. rd_out is not used
+  while ce_in is low.
+* fakeregfile_128x64: a read of the address being written in the same cycle
+  returns the old word.
+
+The fakeram read data arrives 218 ps after the clock in the typical view,
+which is the only one. It is derated by 10% to about 240 ps at SS, and this
+figure is an estimate. All fakeram pins are on one edge, and each of the 2,208
+inputs of the 16 fakerams needs 50 ps of hold (section 9).
+
+============
+8. Floorplan
+============
+
+8.1 Regions
+-----------
+
+The plan follows the data flow from west to east. The die is 440.100 x
+168.210 um (74,029 um2), a 2.62:1 rectangle. The targets are about 2.5:1 and
+a starting utilization of 53%, which for the 38,636 um2 of cells and macros
+given below would be a die of about 427 x 171 um. The width is fixed by the
+clusters, which need pin channels of 15.8 um instead of the 10.8 um that fit
+in the planned cluster width of 90 um (section 8.2). The height is fixed by
+the partitions, so 53% at this width, which needs a height of 165.6 um, is not
+reachable. The regions are given below. All edges lie on the site grid.
+
+====================== ================= ====== ==========================================
+Region                 W x H (um)        Area   Contents
+====================== ================= ====== ==========================================
+die                    440.100 x 168.210 74,029 all
+west column            10.044 x 168.210  1,690  input stage
+cluster C0 to C3       100.008 x 118.260 11,827 4 fakerams, cluster logic (each)
+seams (3)              3.996 x 118.260   473    sample chain, clock trunk at C1/C2 (each)
+east column            18.036 x 168.210  3,034  combiner, result queue, output stage,
+                                                AHB-Lite slave, crossing, registers
+top channel            412.020 x 8.100   3,337  part_*, cfg_*, tin_*, tout_* pipeline and
+                                                repeaters, clock trunk
+tail                   412.020 x 39.150  16,131 6 register files, tail logic
+north margin           412.020 x 2.160   890    north port buffers, above the tail
+south margin           412.020 x 0.540   222    core margin below the clusters
+====================== ================= ====== ==========================================
+
+The widths add up to 10.044 + 4 x 100.008 + 3 x 3.996 + 18.036 = 440.100 um,
+and the heights to 0.540 + 118.260 + 8.100 + 39.150 + 2.160 = 168.210 um. The
+tail is as wide as the cluster row. Its height is set by the register files,
+which stand 33.6 um tall. The east column is set by its 149 south pins, which
+take 14.3 um at two M5 tracks apart and stay clear of the corner.
+
+The regions fill as follows. The areas of cells and macros are those of the
+synthesis of each level, before scan insertion, clock tree and repair, and
+are estimates.
+
+============ ============ =========== ================== ============
+Level        Region area  Macro area  Cells and macros   Utilization
+============ ============ =========== ================== ============
+cluster      11,827       5,618       7,757              66%
+tail         16,131       1,685       5,963              37%
+top          10,591       0           1,645              16%
+die          74,029       24,157      38,636             52%
+============ ============ =========== ================== ============
+
+The outline below shows the regions and the pin edges. ::
+
+    north: AXI4 and FFT pins
+    +----+---------------------------------------------------------+--------+
+    |    |  conv_tail, 412.0 x 39.2, 6 register files              |        |
+    | W  +---------------------------------------------------------+  top   |
+    |    |  top channel, 8.1 um: part_*, cfg_*, tout_*, clock      |  east  |
+    | in +-------------+--------------+--------------+-------------+ combine|
+    |    |  C0         |  C1          |  C2          |  C3         | result |
+    |    |  100 x 118  |              |              |             | AHB    |
+    +----+-------------+--------------+--------------+-------------+--------+
+    west: sample pins   south: clk and rst_n at the C1/C2 seam, AHB, hclk and scan in the east
+
+8.2 Partitions and channels
+---------------------------
+
+The clusters are placed R0 in a row. The sample chain runs through their
+abutting west and east edges, across the 4 um seams. Inside a cluster the four
+fakerams stand along the south edge in two facing pairs, history to the west
+and coefficients to the east. The first bank of each pair is mirrored so that
+both pin columns face a channel between them, which holds the rotate mux and
+the window registers. All memory pins leave north through these channels on
+M3 and M5, 534 per channel. In the cluster's first route a 10.8 um channel
+gave 412 tracks where 484 nets had to cross. A 15.768 um channel gives about
+412 x 15.768 / 10.8 = 602 tracks, 24% above that demand. The macros and the
+two channels take 98.4 um of the 100.008 um width. The lanes and accumulators
+fill the 34 um band above the macros, next to the part_* and cfg_* pins on the
+north edge.
+
+The tail's register files stand upright in three facing pairs on the south
+edge of the tail, each pair with a 15.768 um channel of its own. Its AXI4 and
+FFT pins face north, and its other pins face the top channel.
+
+The channels between partitions are within the 12 um limit. The top channel
+has 30 rows of 0.27 um. It holds one pipeline stage for the partials, the
+configuration buses and the tail ports, about 650 flops, with their repeaters
+and the clock trunk. The east-west buses of the top run over the clusters on
+M6, which the clusters do not use. The north margin holds 8 rows for the port
+buffers of the AXI4 and FFT pins.
+
+8.3 Pins
+--------
+
+The top's 754 pins are placed by edge as follows.
+
+============= ===== ================================================================
+Edge          Pins  Ports
+============= ===== ================================================================
+west          29    sample_valid, sample_channel, sample_data
+east          29    result_valid, result_channel, result_data
+north         545   m_axi_* (410) and fft_* (135), 0.81 um apart on average
+south, seam   2     clk and rst_n at the C1/C2 seam
+south, east   149   hclk, hresetn and ahb_* (99), scan_en, scan_mode, scan_in and
+                    scan_out (50), below the east column
+============= ===== ================================================================
+
+A cluster has 219 pins. smp_in_* (37) are on the west edge, smp_out_* (37) on
+the east edge, and part_*, cfg_*, clk, rst_n and the scan pins (145) on the
+north edge. The tail has 775 pins. Its AXI4 and FFT pins (545) are on the north
+edge, and tin_*, tout_*, cfg_*, clk, rst_n and the scan pins (230) on the
+south edge, facing the top channel.
+
+8.4 Layers and power
+--------------------
+
+The clusters route on M1 to M5, the tail on M1 to M6 and the top on M1 to M7,
+for signals and supplies. The top's M6 and M7 straps feed the partitions'
+grids. The static IR-drop limit of 3% per rail (18.9 mV at 0.63 V) is split
+into 1.5% in each partition and 1.5% in the top, since the drops add. The
+analysis counts 2.0 mW per fakeram_256x128 and 1.2 mW per fakeregfile_128x64,
+39.2 mW for all macros.
+
+===========
+9. Clocking
+===========
+
+The clocks are given below. clk and hclk are asynchronous to each other.
+
+====== ====== ============ ========= ======================= ================
+Clock  Port   func period  shift     Uncertainty (hold,      Flops
+                                     setup)
+====== ====== ============ ========= ======================= ================
+clk    clk    1.01725 ns   5.0 ns    8 ps, 30 ps             partitions, most
+                                                             of the top
+hclk   hclk   2.5 ns       5.0 ns    75 ps, 75 ps            AHB-Lite slave,
+                                                             hclk half of the
+                                                             crossing
+====== ====== ============ ========= ======================= ================
+
+Timing is checked at SS, 0.63 V and 100 C with 5% OCV, and hold also at FF.
+Every partition port is driven or captured by a flop at the boundary. A path
+between partitions gets 35% of the period inside each partition (356 ps) and
+30% on the top's wire (305 ps).
+
+The clk pin is on the south edge at the C1/C2 seam. The trunk rises through
+the seam into the top channel and feeds each partition's clock pin and the
+top's own flops in the west and east columns. The top's tree is balanced to
+each partition's own insertion delay. Inside a cluster each fakeram's clock
+pin hangs on the register tree through one buffer, tapped where the clock
+arrives about 50 ps before the mean register arrival. The read path from the
+fakeram to the window registers has about 500 ps of slack, which pays for
+this, and the early clock covers most of the fakerams' 50 ps of hold, so few
+hold buffers are needed. The tail's register files are ordinary sinks of its
+tree. Their clock pins load 25 fF each, and an early branch carrying them
+would make the rest of that branch late. Nearly all of their inputs meet hold
+without an early clock. The hclk pin is in the east, and its tree
+stays in the east column.
+
+Every crossing between clk and hclk goes through conv_sync (two flops) and a
+four-phase request and acknowledge handshake whose address, data and write
+flag are held while it is open. The held buses have no reset. The hclk side
+raises a request only when the clk half is idle, and the clk half may take many
+cycles for a coefficient access before it answers with the acknowledge and the
+read data. Paths from the held buses to their capturing
+flops are bounded by set_max_delay of 1.0 ns.
+
+==========
+10. Resets
+==========
+
+The engine has two reset inputs. Each is asserted asynchronously and released
+through conv_reset_sync in conv_top. No other flop has an asynchronous reset,
+because no ASAP7 scan flop has one. The core reset then reaches every core
+flop and the partitions' rst_n ports through up to two pipeline stages, as a
+synchronous reset, and each partition registers its rst_n once more at its
+boundary. The partitions' rst_n is therefore a synchronous active-low reset.
+
+======== ====== ================ =====================================================
+Reset    Clock  Minimum length   Resets
+======== ====== ================ =====================================================
+rst_n    clk    16 clk cycles    the core (input stage, clusters, tail, combiner,
+                                 result queue, registers, clk half of the crossing)
+hresetn  hclk   8 hclk cycles    the AHB-Lite slave and the hclk half of the crossing,
+                                 and through a clk synchronizer the clk half too
+======== ====== ================ =====================================================
+
+The minimum lengths cover every synchronizer, pipeline and handshake that a
+reset must clear. rst_n needs about five clk edges to reach every core flop,
+and the AHB side needs up to three hclk edges, about eight clk cycles, to see
+the core reset. 16 cycles is twice that. hresetn needs two hclk edges for its
+synchronizer, two clk edges for the crossing's clk half, and at least one hclk
+edge with htrans IDLE in the address capture flops. 8 cycles leaves margin for
+all three.
+
+A core reset alone stops all core activity. Samples in flight give no result,
+samples during the reset are ignored and not counted, the AXI4 and FFT ports
+drop their valid signals, and every register returns to its reset value, so
+every channel is disabled. AHB accesses to the core end with an ERROR response,
+and after the reset the core side ignores a request until it has seen it low.
+After release the history banks are cleared (section 3.5). Coefficients are
+kept. The AXI4 fabric port and the FFT engine's client port must be reset with
+rst_n (integration notes, section 2).
+
+An AHB reset alone aborts the access in progress and leaves the core running,
+with its registers, samples and results untouched. The address phase of a
+transfer is captured in flops without reset, which hold IDLE while hresetn is
+low. A transfer whose address phase falls while the slave's internal reset is
+still asserted, in the first cycles after hresetn rises, is held with
+ahb_hreadyout low until that reset has ended and is then performed. Without
+this, a write just after the reset could be lost with an OKAY response. An access cut by either
+reset lands whole or not at all. The port behaviour of each reset, of both
+together and of the first access after each is given in the interface
+specification, section 7.
+
+================================
+11. Modes, scan and clock gating
+================================
+
+The engine has the two modes below.
+
+====== ======= ========= ===================================================
+Mode   scan_en scan_mode Use
+====== ======= ========= ===================================================
+func   0       0         operation at 983.04 MHz and 400 MHz
+shift  1       1         scan shift at 200 MHz on both clocks, reset
+                         synchronizers bypassed, port budgets 1.0 ns
+====== ======= ========= ===================================================
+
+The design is full scan. The flow swaps the flops for scan flops after the
+floorplan and stitches the chains by location after a first global placement.
+The RTL carries the scan ports, and the partitions' and top's scan_out bits are
+tied to 0 until the chains are stitched. The reset synchronizers are off the
+chains. The 24 chains are assigned as follows.
+
+=============== =========== ====== ==========================================
+scan_in/out     Level       Clock  Flops
+=============== =========== ====== ==========================================
+0 to 3          C0          clk    cluster C0 (its scan_in[3:0])
+4 to 7          C1          clk    cluster C1
+8 to 11         C2          clk    cluster C2
+12 to 15        C3          clk    cluster C3
+16 to 19        conv_tail   clk    tail
+20 to 22        conv_top    clk    top's own clk flops
+23              conv_top    hclk   top's hclk flops
+=============== =========== ====== ==========================================
+
+Clock gates are conv_clock_gate wrappers around ICGx1_ASAP7_75t_R with the test
+enable on scan_en, so every gated clock runs during shift. They gate the lanes,
+the window registers, the tail's CMAC and its staging registers, each while it
+has no work.
