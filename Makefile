@@ -15,7 +15,7 @@ RTL_FILES  ?= rtl/conv_pkg.sv $(filter-out rtl/conv_pkg.sv,$(wildcard rtl/*.sv))
 SDC_FUNC   ?= constraints/$(LEVEL)_func.sdc
 SDC_SHIFT  ?= constraints/$(LEVEL)_shift.sdc
 NETLIST    := $(BUILD)/synth/$(LEVEL).v
-SETTINGS   := flow/setup.tcl flow/$(LEVEL).cfg.tcl
+SETTINGS   := flow/setup.tcl flow/$(LEVEL).cfg.tcl tools/layout_settings.tcl
 
 MEMORY_LEF := $(BUILD)/macros/fakeregfile_128x64.lef
 
@@ -27,6 +27,10 @@ BLOCK_LIBS_SLOW ?= $(foreach part,$(PARTITIONS),build/$(part)/views/$(part)_slow
 BLOCK_LIBS_FAST ?= $(foreach part,$(PARTITIONS),build/$(part)/views/$(part)_fast.lib)
 BLOCK_GDS       ?= $(foreach part,$(PARTITIONS),build/$(part)/views/$(part).gds)
 endif
+
+# Every layout stage runs again when settings, constraints or the
+# partitions' timing views change, even where its input layout does not
+STAGE_INPUTS := $(SETTINGS) $(SDC_FUNC) $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST)
 
 export LEVEL PLATFORM_DIR THREADS SDC_FUNC SDC_SHIFT
 export BUILD_DIR    = $(abspath $(BUILD))
@@ -53,28 +57,28 @@ $(STAMPS)/synth.md5: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk FOR
 	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk)
 
 $(STAMPS)/floorplan.md5: $(NETLIST) $(MEMORY_LEF) $(SETTINGS) flow/floorplan.tcl FORCE
-	$(call stamp,$(NETLIST) $(MEMORY_LEF) $(SETTINGS) $(SDC_FUNC) flow/floorplan.tcl $(BLOCK_LEFS) $(BLOCK_LIBS_SLOW))
+	$(call stamp,$(NETLIST) $(MEMORY_LEF) $(STAGE_INPUTS) flow/floorplan.tcl $(BLOCK_LEFS))
 
 $(STAMPS)/pdn.md5: $(BUILD)/floorplan.odb flow/pdn.tcl FORCE
-	$(call stamp,$(BUILD)/floorplan.def $(SETTINGS) flow/pdn.tcl)
+	$(call stamp,$(BUILD)/floorplan.def $(STAGE_INPUTS) flow/pdn.tcl)
 
 $(STAMPS)/scan.md5: $(BUILD)/pdn.odb flow/scan.tcl FORCE
-	$(call stamp,$(BUILD)/pdn.def $(SETTINGS) flow/scan.tcl)
+	$(call stamp,$(BUILD)/pdn.def $(STAGE_INPUTS) flow/scan.tcl)
 
 $(STAMPS)/place.md5: $(BUILD)/scan.odb flow/place.tcl FORCE
-	$(call stamp,$(BUILD)/scan.def $(SETTINGS) flow/place.tcl)
+	$(call stamp,$(BUILD)/scan.def $(STAGE_INPUTS) flow/place.tcl)
 
 $(STAMPS)/cts.md5: $(BUILD)/place.odb flow/cts.tcl FORCE
-	$(call stamp,$(BUILD)/place.def $(SETTINGS) flow/cts.tcl)
+	$(call stamp,$(BUILD)/place.def $(STAGE_INPUTS) flow/cts.tcl)
 
 $(STAMPS)/global_route.md5: $(BUILD)/cts.odb flow/global_route.tcl FORCE
-	$(call stamp,$(BUILD)/cts.def $(SETTINGS) flow/global_route.tcl)
+	$(call stamp,$(BUILD)/cts.def $(STAGE_INPUTS) flow/global_route.tcl)
 
 $(STAMPS)/route.md5: $(BUILD)/global_route.odb flow/route.tcl FORCE
-	$(call stamp,$(BUILD)/global_route.def $(SETTINGS) flow/route.tcl)
+	$(call stamp,$(BUILD)/global_route.def $(STAGE_INPUTS) flow/route.tcl)
 
 $(STAMPS)/final.md5: $(BUILD)/route.odb flow/final.tcl FORCE
-	$(call stamp,$(BUILD)/route.def $(SETTINGS) flow/final.tcl)
+	$(call stamp,$(BUILD)/route.def $(STAGE_INPUTS) flow/final.tcl)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -158,3 +162,4 @@ include checks/checks.mk
 include eco/eco.mk
 include ci.mk
 include signoff.mk
+include murphi/model.mk
