@@ -130,11 +130,10 @@ module conv_tail
   // ==========================================================================
   // Sample input
   // ==========================================================================
-  logic [CHANNELS-1:0]     epoch;
+  logic [CHANNELS-1:0]     enable_rise;
   logic                    ready_set;
   logic [CHANNEL_BITS-1:0] ready_channel;
   logic [8:0]              ready_block;
-  logic                    ready_epoch;
   logic                    beat_valid;
   logic                    beat_ready;
   logic [21:0]             beat_address;
@@ -142,7 +141,7 @@ module conv_tail
   logic [11:0]             input_queued;
   logic [11:0]             input_done;
   logic                    job_valid;
-  logic [34:0]             job_data;
+  logic [33:0]             job_data;
   logic                    zero_valid;
   logic                    read_valid;
   logic [CHANNEL_BITS-1:0] request_channel;
@@ -159,11 +158,10 @@ module conv_tail
     .tin_data        (tin_data),
     .enable          (enable),
     .partitions      (partitions),
-    .epoch           (epoch),
+    .enable_rise     (enable_rise),
     .ready_set       (ready_set),
     .ready_channel   (ready_channel),
     .ready_block     (ready_block),
-    .ready_epoch     (ready_epoch),
     .beat_valid      (beat_valid),
     .beat_ready      (beat_ready),
     .beat_address    (beat_address),
@@ -186,7 +184,7 @@ module conv_tail
   logic         tout_read_grant;
   logic         tout_return_valid;
   logic [127:0] tout_return_data;
-  logic [7:0]   tout_issued;
+  logic [7:0]   tout_queued;
   logic [7:0]   tout_returned;
 
   conv_tail_tout u_tout (
@@ -202,7 +200,7 @@ module conv_tail
     .read_grant      (tout_read_grant),
     .return_valid    (tout_return_valid),
     .return_data     (tout_return_data),
-    .reads_issued    (tout_issued),
+    .reads_queued    (tout_queued),
     .reads_returned  (tout_returned),
     .tout_valid      (tout_valid),
     .tout_channel    (tout_channel),
@@ -265,18 +263,17 @@ module conv_tail
     .rst_n            (reset_n),
     .partitions       (partitions),
     .enable           (enable),
-    .epoch            (epoch),
+    .enable_rise      (enable_rise),
     .job_valid        (job_valid),
     .job_data         (job_data),
     .ready_set        (ready_set),
     .ready_channel    (ready_channel),
     .ready_block      (ready_block),
-    .ready_epoch      (ready_epoch),
     .input_done       (input_done),
     .delay_idle       (delay_idle),
     .spectrum_idle    (spectrum_idle),
     .tail_idle        (tail_idle),
-    .tout_issued      (tout_issued),
+    .tout_queued      (tout_queued),
     .tout_returned    (tout_returned),
     .write_valid      (job_write_valid),
     .write_ready      (job_write_ready),

@@ -35,23 +35,58 @@ module conv_tail_fft_port (
   // ==========================================================================
   // Request
   // ==========================================================================
-  logic [65:0] request_out;
+  // The output register has no clock gate: fft_req_ready selects its hold
+  // path, because a gate enable would add the gate's clock lead and setup to
+  // the port path. The spare register loads on every accepted beat, so its
+  // gate enable does not depend on fft_req_ready.
+  logic        main_valid;
+  logic        spare_valid;
+  logic [65:0] main_data;
+  logic [65:0] spare_data;
+  logic [65:0] request_in;
+  logic        take;
+  logic        main_free;
+  logic        main_load;
+  logic        spare_clk;
 
-  conv_tail_skid #(.WIDTH(66)) u_request_slice (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (request_valid),
-    .in_ready  (request_ready),
-    .in_data   ({request_inverse, request_last, request_data}),
-    .out_valid (fft_req_valid),
-    .out_ready (fft_req_ready),
-    .out_data  (request_out)
+  assign request_in    = {request_inverse, request_last, request_data};
+  assign request_ready = !spare_valid;
+  assign take          = request_valid && !spare_valid;
+  assign main_free     = !main_valid || fft_req_ready;
+  assign main_load     = main_free && (spare_valid || take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (main_free) begin
+      main_valid  <= spare_valid || take;
+      spare_valid <= 1'b0;
+    end else if (take) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  conv_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
   );
 
-  assign fft_req_inverse = request_out[65];
-  assign fft_req_last    = request_out[64];
-  assign fft_req_data    = request_out[63:0];
+  always_ff @(posedge spare_clk) begin
+    spare_data <= request_in;
+  end
+
+  always_ff @(posedge clk) begin
+    if (main_load)
+      main_data <= spare_valid ? spare_data : request_in;
+  end
+
+  assign fft_req_valid   = main_valid;
+  assign fft_req_inverse = main_data[65];
+  assign fft_req_last    = main_data[64];
+  assign fft_req_data    = main_data[63:0];
 
   // ==========================================================================
   // Response

@@ -18,14 +18,13 @@ module conv_tail_input
   input  logic [CHANNELS-1:0]     enable,
   input  logic [7:0]              partitions,
 
-  // Channel state for the sequencer
-  output logic [CHANNELS-1:0]     epoch,
+  // Enable rises for the sequencer
+  output logic [CHANNELS-1:0]     enable_rise,
 
   // Block ready from the sequencer
   input  logic                    ready_set,
   input  logic [CHANNEL_BITS-1:0] ready_channel,
   input  logic [8:0]              ready_block,
-  input  logic                    ready_epoch,
 
   // Sample beats to the write queue
   output logic                    beat_valid,
@@ -36,7 +35,7 @@ module conv_tail_input
 
   // New jobs
   output logic                    job_valid,
-  output logic [34:0]             job_data,
+  output logic [33:0]             job_data,
 
   // tout requests
   output logic                    zero_valid,
@@ -56,7 +55,6 @@ module conv_tail_input
   logic [COUNT_BITS-1:0]   sample_count;
   logic [SAMPLE_BITS-1:0]  sample_data;
   logic [CHANNELS-1:0]     enable_previous;
-  logic [CHANNELS-1:0]     enable_rise;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -84,7 +82,6 @@ module conv_tail_input
   logic [7:0]  slot_table  [CHANNELS];
   logic [8:0]  ready_table [CHANNELS];
   logic        ready_valid [CHANNELS];
-  logic [CHANNELS-1:0] epoch_table;
 
   logic [8:0]  block;
   logic        high;
@@ -122,7 +119,6 @@ module conv_tail_input
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      epoch_table <= '0;
       for (int c = 0; c < CHANNELS; c++) begin
         block_table[c] <= '0;
         high_table[c]  <= 1'b0;
@@ -136,7 +132,6 @@ module conv_tail_input
           high_table[c]  <= 1'b0;
           slot_table[c]  <= '0;
           ready_valid[c] <= 1'b0;
-          epoch_table[c] <= !epoch_table[c];
         end else begin
           if (sample_valid && (sample_channel == c[CHANNEL_BITS-1:0]) && block_end) begin
             block_table[c] <= block + 9'd1;
@@ -144,7 +139,7 @@ module conv_tail_input
             if (block == 9'h1FF)
               high_table[c] <= 1'b1;
           end
-          if (ready_set && (ready_channel == c[CHANNEL_BITS-1:0]) && (ready_epoch == epoch_table[c]))
+          if (ready_set && (ready_channel == c[CHANNEL_BITS-1:0]))
             ready_valid[c] <= 1'b1;
         end
       end
@@ -153,12 +148,10 @@ module conv_tail_input
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
-      if (ready_set && (ready_channel == c[CHANNEL_BITS-1:0]) && (ready_epoch == epoch_table[c]))
+      if (ready_set && (ready_channel == c[CHANNEL_BITS-1:0]))
         ready_table[c] <= ready_block;
     end
   end
-
-  assign epoch = epoch_table;
 
   // ==========================================================================
   // Staging registers
@@ -198,14 +191,15 @@ module conv_tail_input
   // ==========================================================================
   // Sample beat queue
   // ==========================================================================
-  // Entry: job flag, epoch, j high flag, j, ring slot, channel, beat index,
-  // four samples
+  // Entry: job flag, j high flag, j, ring slot, channel, beat index, four
+  // samples
   logic         beat_push;
-  logic [128:0] beat_push_data;
-  logic [128:0] beat_head;
+  logic         beat_pop;
+  logic [127:0] beat_push_data;
+  logic [127:0] beat_head;
   logic         beat_empty;
   logic         beat_full;
-  logic [1:0]   unused_beat_count;
+  logic [1:0]   beat_count;
   logic         job_flag;
   logic [8:0]   job_block;
   logic         job_high;
@@ -214,22 +208,23 @@ module conv_tail_input
   assign job_block = block + 9'd1;
   assign job_high  = high || (block == 9'h1FF);
   assign beat_push = sample_valid && beat_end && !beat_full;
+  assign beat_pop  = beat_valid && beat_ready;
 
-  assign beat_push_data = {job_flag, epoch_table[sample_channel], job_high, job_block, next_slot,
+  assign beat_push_data = {job_flag, job_high, job_block, next_slot,
                            sample_channel, block[2:0], sample_count[7:2],
                            sample_data, staged_of_channel[2], staged_of_channel[1],
                            staged_of_channel[0]};
 
-  conv_tail_fifo #(.WIDTH(129), .DEPTH_BITS(1)) u_beat_queue (
+  conv_tail_fifo #(.WIDTH(128), .DEPTH_BITS(1)) u_beat_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (beat_push),
     .push_data (beat_push_data),
-    .pop       (beat_valid && beat_ready),
+    .pop       (beat_pop),
     .head      (beat_head),
     .empty     (beat_empty),
     .full      (beat_full),
-    .count     (unused_beat_count)
+    .count     (beat_count)
   );
 
   assign beat_valid   = !beat_empty;
@@ -239,11 +234,37 @@ module conv_tail_input
                          {8{beat_head[47]}}, beat_head[47:24],
                          {8{beat_head[23]}}, beat_head[23:0]};
 
+  // Beats queued before an enable rise of their channel belong to the
+  // earlier activation. Their jobs are dropped here, since the sequencer
+  // marks only jobs already in its queue.
+  logic [1:0]              old_beats [CHANNELS];
+  logic [1:0]              beats_kept;
+  logic [CHANNEL_BITS-1:0] head_channel;
+  logic                    old_job;
+
+  assign beats_kept   = beat_count + {1'b0, beat_push} - {1'b0, beat_pop};
+  assign head_channel = beat_head[108:105];
+  assign old_job      = enable_rise[head_channel] || (old_beats[head_channel] != 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int c = 0; c < CHANNELS; c++)
+        old_beats[c] <= '0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (enable_rise[c])
+          old_beats[c] <= beats_kept;
+        else if (beat_pop && (old_beats[c] != 2'd0))
+          old_beats[c] <= old_beats[c] - 2'd1;
+      end
+    end
+  end
+
   // The block-end beat carries its job, which records the sequence number
   // that this beat gets in the write queue.
-  assign job_valid = beat_valid && beat_ready && beat_head[128];
-  assign job_data  = {beat_head[108:105], beat_head[127], beat_head[126], beat_head[125:117],
-                      beat_head[116:109], input_queued + 12'd1};
+  assign job_valid = beat_pop && beat_head[127] && !old_job;
+  assign job_data  = {head_channel, beat_head[126], beat_head[125:117], beat_head[116:109],
+                      input_queued + 12'd1};
 
   // ==========================================================================
   // tout requests

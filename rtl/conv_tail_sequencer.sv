@@ -10,25 +10,23 @@ module conv_tail_sequencer
   // Configuration and channel state
   input  logic [7:0]              partitions,
   input  logic [CHANNELS-1:0]     enable,
-  input  logic [CHANNELS-1:0]     epoch,
+  input  logic [CHANNELS-1:0]     enable_rise,
 
-  // New jobs: channel, epoch, j high flag, j, ring slot, input sequence
-  // number
+  // New jobs: channel, j high flag, j, ring slot, input sequence number
   input  logic                    job_valid,
-  input  logic [34:0]             job_data,
+  input  logic [33:0]             job_data,
 
   // Block ready
   output logic                    ready_set,
   output logic [CHANNEL_BITS-1:0] ready_channel,
   output logic [8:0]              ready_block,
-  output logic                    ready_epoch,
 
   // Scoreboard and tail sample read counts
   input  logic [11:0]             input_done,
   input  logic                    delay_idle,
   input  logic                    spectrum_idle,
   input  logic                    tail_idle,
-  input  logic [7:0]              tout_issued,
+  input  logic [7:0]              tout_queued,
   input  logic [7:0]              tout_returned,
 
   // Job writes
@@ -111,37 +109,66 @@ module conv_tail_sequencer
   // ==========================================================================
   // Job queue
   // ==========================================================================
-  logic [34:0] queue_head;
+  // An enable rise marks every queued job of its channel stale. A stale job
+  // is dropped at its start, because an earlier activation's block must
+  // never be marked ready.
+  logic [33:0] queue_entries [16];
+  logic [15:0] queue_stale;
+  logic [4:0]  queue_write;
+  logic [4:0]  queue_read;
+  logic [33:0] queue_head;
   logic        queue_empty;
   logic        queue_full;
+  logic        queue_push;
   logic        queue_pop;
-  logic [4:0]  unused_queue_count;
 
-  assign queue_pop = (state == IDLE) && !queue_empty;
+  assign queue_empty = (queue_write == queue_read);
+  assign queue_full  = ((queue_write - queue_read) == 5'd16);
+  assign queue_head  = queue_entries[queue_read[3:0]];
+  assign queue_push  = job_valid && !queue_full;
+  assign queue_pop   = (state == IDLE) && !queue_empty;
 
-  conv_tail_fifo #(.WIDTH(35), .DEPTH_BITS(4)) u_job_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (job_valid && !queue_full),
-    .push_data (job_data),
-    .pop       (queue_pop),
-    .head      (queue_head),
-    .empty     (queue_empty),
-    .full      (queue_full),
-    .count     (unused_queue_count)
-  );
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+    end else begin
+      if (queue_push)
+        queue_write <= queue_write + 5'd1;
+      if (queue_pop)
+        queue_read <= queue_read + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push)
+      queue_entries[queue_write[3:0]] <= job_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_stale <= '0;
+    end else begin
+      for (int i = 0; i < 16; i++) begin
+        if (queue_push && (queue_write[3:0] == i[3:0]))
+          queue_stale[i] <= 1'b0;
+        else if (enable_rise[queue_entries[i][33:30]])
+          queue_stale[i] <= 1'b1;
+      end
+    end
+  end
 
   // ==========================================================================
   // Job parameters
   // ==========================================================================
   logic [CHANNEL_BITS-1:0] job_channel;
-  logic                    job_epoch;
+  logic                    job_stale;
   logic                    job_high;
   logic [8:0]              job_fft_block;
   logic [7:0]              job_slot;
   logic [11:0]             job_sequence;
 
-  logic                    stale;
+  logic                    drop;
   logic                    early_block;
   logic [2:0]              filled;
   logic [8:0]              half_block;
@@ -161,8 +188,7 @@ module conv_tail_sequencer
   logic [7:0]              guard_snapshot;
   logic                    guard_met;
 
-  assign stale             = !enable[job_channel] || (epoch[job_channel] != job_epoch) ||
-                             (partitions == 8'd0);
+  assign drop              = job_stale || !enable[job_channel] || (partitions == 8'd0);
   assign early_block       = !job_high && (job_fft_block < 9'd4);
   assign filled            = early_block ? job_fft_block[2:0] : 3'd4;
   assign half_block        = job_high ? 9'h1FF : ({1'b0, job_fft_block[8:1]} + {8'd0, job_fft_block[0]});
@@ -178,8 +204,7 @@ module conv_tail_sequencer
 
   always_ff @(posedge clk) begin
     if (queue_pop) begin
-      job_channel   <= queue_head[34:31];
-      job_epoch     <= queue_head[30];
+      job_channel   <= queue_head[33:30];
       job_high      <= queue_head[29];
       job_fft_block <= queue_head[28:20];
       job_slot      <= queue_head[19:12];
@@ -194,12 +219,24 @@ module conv_tail_sequencer
       ring_start      <= ring_product;
       filter_start    <= filter_product;
       tail_base       <= TAIL_BASE + {11'd0, job_channel, !job_fft_block[0], 6'd0};
-      guard_snapshot  <= tout_issued;
+      guard_snapshot  <= tout_queued;
     end
   end
 
-  // Write-after-read guard on the tail sample slots. It is sticky because the
-  // 8-bit counts are compared only near each other.
+  // A running job whose channel rises again finishes its AXI traffic but
+  // does not mark its block ready.
+  always_ff @(posedge clk) begin
+    if (queue_pop)
+      job_stale <= queue_stale[queue_read[3:0]] || enable_rise[queue_head[33:30]];
+    else if (enable_rise[job_channel])
+      job_stale <= 1'b1;
+  end
+
+  // Write-after-read guard on the tail sample slots. The snapshot counts
+  // reads queued for the tout path, issued or not, so a read held back by
+  // ARREADY is waited for too. The read of the last sample before the job is
+  // queued two cycles ahead of the job's CHECK. The guard is sticky because
+  // the 8-bit counts are compared only near each other.
   logic guard_behind;
 
   assign guard_behind = (8'(tout_returned - guard_snapshot) >= 8'd128);
@@ -244,7 +281,7 @@ module conv_tail_sequencer
     end else begin
       case (state)
         IDLE:          if (!queue_empty) state <= CHECK;
-        CHECK:         state <= stale ? IDLE : WAIT_INPUT;
+        CHECK:         state <= drop ? IDLE : WAIT_INPUT;
         WAIT_INPUT:    if (input_written) state <= FORWARD;
         FORWARD:       if (request_done && response_done) state <= WAIT_DELAY;
         WAIT_DELAY:    if (delay_idle) state <= MULTIPLY;
@@ -265,14 +302,13 @@ module conv_tail_sequencer
     if (!rst_n) begin
       ready_set <= 1'b0;
     end else begin
-      ready_set <= (state == WAIT_TAIL) && tail_idle;
+      ready_set <= (state == WAIT_TAIL) && tail_idle && !job_stale && !enable_rise[job_channel];
     end
   end
 
   always_ff @(posedge clk) begin
     ready_channel <= job_channel;
     ready_block   <= job_fft_block + 9'd1;
-    ready_epoch   <= job_epoch;
   end
 
   assign cmac_partitions = partitions;

@@ -22,7 +22,7 @@ module conv_tail_tout
   input  logic [127:0]            return_data,
 
   // Read counts for the write-after-read guard of the sequencer
-  output logic [7:0]              reads_issued,
+  output logic [7:0]              reads_queued,
   output logic [7:0]              reads_returned,
 
   // Tail samples to the combiner
@@ -38,7 +38,8 @@ module conv_tail_tout
   // Pending reads
   // ==========================================================================
   // Reads of ID 4 return in order, so the oldest pending entry owns the
-  // next returned beat.
+  // next returned beat. A request that finds the queue full is dropped, so
+  // its sample gets no tout and the combiner counts an underrun.
   logic [CHANNEL_BITS-1:0] pending_channel [16];
   logic [COUNT_BITS-1:0]   pending_count   [16];
   logic                    pending_parity  [16];
@@ -81,11 +82,11 @@ module conv_tail_tout
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reads_issued   <= '0;
+      reads_queued   <= '0;
       reads_returned <= '0;
     end else begin
-      if (read_grant)
-        reads_issued <= reads_issued + 8'd1;
+      if (pending_push)
+        reads_queued <= reads_queued + 8'd1;
       if (return_valid)
         reads_returned <= reads_returned + 8'd1;
     end

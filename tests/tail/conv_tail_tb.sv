@@ -7,23 +7,26 @@ module conv_tail_tb;
   // ==========================================================================
   // Settings
   // ==========================================================================
-  int partitions      = 2;
-  int channels        = 1;
-  int period          = 60;
-  int samples         = 1280;
-  int dram_latency    = 40;
-  int response_delay  = 20;
-  int fft_latency     = 200;
-  int stall_percent   = 0;
-  int seed            = 1;
-  int min_rate        = 0;
-  int rate_count      = 0;
-  int check_blocks    = 3;
-  int read_error_beat = -1;
-  int allow_underrun  = 0;
-  int corrupt_tail    = 0;
-  int reenable_at     = -1;
-  int reset_at        = -1;
+  int partitions        = 2;
+  int channels          = 1;
+  int period            = 60;
+  int samples           = 1280;
+  int dram_latency      = 40;
+  int response_delay    = 20;
+  int fft_latency       = 200;
+  int stall_percent     = 0;
+  int seed              = 1;
+  int min_rate          = 0;
+  int rate_count        = 0;
+  int check_blocks      = 3;
+  int read_error_beat   = -1;
+  int allow_underrun    = 0;
+  int corrupt_tail      = 0;
+  int reenable_at       = -1;
+  int reenable_twice_at = -1;
+  int slow_fft          = -1;
+  int war_at            = -1;
+  int reset_at          = -1;
   string twiddle_file = "";
 
   initial begin
@@ -43,6 +46,9 @@ module conv_tail_tb;
     void'($value$plusargs("allow_underrun=%d", allow_underrun));
     void'($value$plusargs("corrupt_tail=%d", corrupt_tail));
     void'($value$plusargs("reenable_at=%d", reenable_at));
+    void'($value$plusargs("double_reenable_at=%d", reenable_twice_at));
+    void'($value$plusargs("slow_fft=%d", slow_fft));
+    void'($value$plusargs("tail_war_at=%d", war_at));
     void'($value$plusargs("reset_at=%d", reset_at));
     void'($value$plusargs("twiddle=%s", twiddle_file));
   end
@@ -417,8 +423,32 @@ module conv_tail_tb;
 
   read_t  reads_waiting [$];
   int     read_beat_index = 0;
+  int     read_current = -1;
   longint read_beats = 0;
   longint reads_tail = 0;
+
+  // Tail sample read of sample war_at queued while ARREADY is low, then held
+  // by the fabric. ARREADY stays low from the sample two before it until
+  // after the job that this sample queues has started, so the two earlier
+  // reads fill the address slice and the third one waits in the tail.
+  longint war_sent = -1;
+  int     war_tail_reads = 0;
+  logic   war_window;
+
+  // Bursts of one ID return in order, bursts of different IDs in order of
+  // their due cycles
+  function automatic int next_read();
+    for (int k = 0; k < reads_waiting.size(); k++) begin
+      bit blocked;
+      blocked = 1'b0;
+      for (int e = 0; e < k; e++)
+        if (reads_waiting[e].id == reads_waiting[k].id)
+          blocked = 1'b1;
+      if (!blocked && reads_waiting[k].due <= cycle)
+        return k;
+    end
+    return -1;
+  endfunction
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -427,8 +457,9 @@ module conv_tail_tb;
       reads_waiting.delete();
       pending_reads.delete();
       read_beat_index = 0;
+      read_current    = -1;
     end else begin
-      arready <= ($urandom_range(99) >= stall_percent);
+      arready <= ($urandom_range(99) >= stall_percent) && !war_window;
 
       if (arvalid && arready) begin
         read_t entry;
@@ -451,26 +482,39 @@ module conv_tail_tb;
             fail($sformatf("read of beat %h before the B response of its write", beat << 4));
           pending_reads[beat] = pending_reads.exists(beat) ? pending_reads[beat] + 1 : 1;
         end
-        if (arid == 4'd4)
+        if (arid == 4'd4) begin
           reads_tail++;
+          if (war_sent >= 0 && war_tail_reads < 3) begin
+            war_tail_reads++;
+            if (war_tail_reads == 3) begin
+              entry.due = cycle + 10000;
+              $display("cycle %0d: tail sample read at %h held for 10000 cycles", cycle, araddr);
+            end
+          end
+        end
         reads_waiting.push_back(entry);
       end
 
       if (rvalid && rready)
         rvalid <= 1'b0;
-      if ((!rvalid || rready) && reads_waiting.size() != 0 && reads_waiting[0].due <= cycle) begin
+      if ((!rvalid || rready) && read_current < 0)
+        read_current = next_read();
+      if ((!rvalid || rready) && read_current >= 0) begin
         longint beat;
-        beat = reads_waiting[0].beat + read_beat_index;
+        read_t  entry;
+        entry  = reads_waiting[read_current];
+        beat   = entry.beat + read_beat_index;
         rvalid <= 1'b1;
-        rid    <= reads_waiting[0].id;
-        rdata  <= memory_read(beat) ^ ((corrupt_tail != 0 && reads_waiting[0].id == 4'd4) ? 128'h1_0000_0001_0000_0001 : 128'd0);
+        rid    <= entry.id;
+        rdata  <= memory_read(beat) ^ ((corrupt_tail != 0 && entry.id == 4'd4) ? 128'h1_0000_0001_0000_0001 : 128'd0);
         rresp  <= (read_beats == longint'(read_error_beat)) ? 2'd2 : 2'd0;
-        rlast  <= (read_beat_index == reads_waiting[0].length - 1);
+        rlast  <= (read_beat_index == entry.length - 1);
         pending_reads[beat]--;
         read_beats++;
-        if (read_beat_index == reads_waiting[0].length - 1) begin
+        if (read_beat_index == entry.length - 1) begin
           read_beat_index = 0;
-          void'(reads_waiting.pop_front());
+          reads_waiting.delete(read_current);
+          read_current = -1;
         end else begin
           read_beat_index++;
         end
@@ -658,6 +702,9 @@ module conv_tail_tb;
   bit  paused = 1'b0;
   int  underruns_before = 0;
 
+  assign war_window = (war_at > 0) && (next_sample[0] >= war_at - 1) &&
+                      ((next_sample[0] <= war_at) || (cycle < war_sent + 10));
+
   always @(posedge clk) begin
     tin_valid <= 1'b0;
     if (rst_n && sending && !paused) begin
@@ -669,6 +716,8 @@ module conv_tail_tb;
           tin_channel <= 4'(c);
           tin_count   <= 8'(next_sample[c]);
           tin_data    <= 24'(value);
+          if (c == 0 && next_sample[c] == war_at)
+            war_sent = cycle;
           sample_values[c].push_back(value);
           sample_cycles[c].push_back(cycle);
           sample_answered[c].push_back(1'b0);
@@ -774,6 +823,28 @@ module conv_tail_tb;
       cfg_enable[c] <= 1'b1;
     repeat (5) @(posedge clk);
     sending <= 1'b1;
+
+    // Two re-enables of channel 0 while its jobs are queued and running.
+    // The slow engine keeps the old job running until the new activation
+    // has reached block 2, and keeps the new job for block 2 late.
+    if (reenable_twice_at > 0) begin
+      int normal_latency;
+      normal_latency = fft_latency;
+      fft_latency    = slow_fft;
+      wait (next_sample[0] == reenable_twice_at);
+      paused = 1'b1;
+      repeat (2) begin
+        cfg_enable[0] <= 1'b0;
+        repeat (5) @(posedge clk);
+        cfg_enable[0] <= 1'b1;
+        repeat (5) @(posedge clk);
+      end
+      restart_channel(0);
+      paused = 1'b0;
+      $display("cycle %0d: channel 0 enabled twice again", cycle);
+      wait (next_sample[0] == 600);
+      fft_latency = normal_latency;
+    end
 
     // Re-enable of channel 0 after a quiet spell
     if (reenable_at > 0) begin
