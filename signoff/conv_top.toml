@@ -64,6 +64,18 @@ from   = ["rst_n", "hresetn"]
 modes  = ["func"]
 reason = "both resets assert asynchronously and are released through two-flop synchronizers"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bus_crossing_hclk.request", "u_bus_crossing_core.acknowledge", "u_bus_crossing_core.ready",
+          "hclk_reset_n", "reset_east_n"]
+reason = "four-phase request and acknowledge, the core half's idle flag, and each side's reset state, each through conv_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bus_crossing_hclk.held_address", "u_bus_crossing_hclk.held_write",
+          "u_bus_crossing_hclk.held_write_data", "u_bus_crossing_core.held_read_data"]
+reason = "held handshake data, stable while the request or acknowledge that enables its capture is high"
+
 # ----------------------------------------------------------------------------
 # Inserted logic
 # ----------------------------------------------------------------------------
