@@ -15,3 +15,19 @@ conv_cluster,setup_slack_ns,0.016797
 conv_cluster,synth_cells,15406
 conv_cluster,timed_endpoints,12450
 conv_cluster,wire_length_um,140609
+conv_tail,bench_head_cycles,512
+conv_tail,bench_latency_max,800
+conv_tail,bench_latency_min,800
+conv_tail,bench_tail_cmac_pct,99
+conv_tail,cell_area_um2,5892.74
+conv_tail,core_area_um2,15644.5
+conv_tail,die_area_um2,16130.6
+conv_tail,excepted_endpoints,0
+conv_tail,exceptions,2
+conv_tail,hold_slack_ns,0.007826
+conv_tail,period_ns,1.01725
+conv_tail,power_mw,48.3437
+conv_tail,setup_slack_ns,-0.160523
+conv_tail,synth_cells,32191
+conv_tail,timed_endpoints,30078
+conv_tail,wire_length_um,281063

@@ -23,6 +23,13 @@ sdc  = ["constraints/conv_cluster_shift.sdc"]
 # ----------------------------------------------------------------------------
 # Partition port budgets
 # ----------------------------------------------------------------------------
+# Scan ports carry no functional data; shift mode holds them to 1.0 ns
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 # 35% of the period inside the partition, the rest to the neighbour and the top's wire
 [[timing.port]]
 name      = "*"

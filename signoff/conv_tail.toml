@@ -23,6 +23,13 @@ sdc  = ["constraints/conv_tail_shift.sdc"]
 # ----------------------------------------------------------------------------
 # Partition port budgets
 # ----------------------------------------------------------------------------
+# Scan ports carry no functional data; shift mode holds them to 1.0 ns
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 # 35% of the period inside the partition, the rest to the neighbour and the top's wire
 [[timing.port]]
 name      = "*"
@@ -60,3 +67,29 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[macro]]
 name  = "fakeram_256x128"
 model = ["macros/fakeram_256x128.v"]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_wlast", "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]",
+          "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]",
+          "m_axi_arburst[0]", "m_axi_arburst[1]", "m_axi_awburst[0]", "m_axi_awburst[1]",
+          "m_axi_arsize[0]", "m_axi_arsize[1]", "m_axi_arsize[2]",
+          "m_axi_awsize[0]", "m_axi_awsize[1]", "m_axi_awsize[2]",
+          "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]",
+          "m_axi_awlen[0]", "m_axi_awlen[1]", "m_axi_awlen[2]", "m_axi_awlen[3]",
+          "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]"]
+reason = "every transfer is a 16-byte aligned INCR burst of at most 16 beats, and every write a single beat"
+
+[[allow]]
+what   = "unread_input"
+names  = ["fft_rsp_last", "cfg_dram_base[0]", "cfg_dram_base[1]", "cfg_dram_base[2]", "cfg_dram_base[3]",
+          "cfg_dram_base[4]", "cfg_dram_base[5]", "cfg_dram_base[6]", "cfg_dram_base[7]",
+          "cfg_dram_base[8]", "cfg_dram_base[9]", "cfg_dram_base[10]", "cfg_dram_base[11]",
+          "cfg_dram_base[12]", "cfg_dram_base[13]", "cfg_dram_base[14]", "cfg_dram_base[15]",
+          "cfg_dram_base[16]", "cfg_dram_base[17]", "cfg_dram_base[18]", "cfg_dram_base[19]",
+          "cfg_dram_base[20]", "cfg_dram_base[21]", "cfg_dram_base[22]", "cfg_dram_base[23]",
+          "cfg_dram_base[24]", "cfg_dram_base[25]"]
+reason = "the DRAM window is 64 MB aligned, and the tail counts the 1,024 response beats of a job rather than reading the last flag"

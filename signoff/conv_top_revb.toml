@@ -13,19 +13,32 @@ gds   = "build/eco/conv_top_revb.gds"
 # ----------------------------------------------------------------------------
 # Frozen against revision A
 # ----------------------------------------------------------------------------
-# The rounding is copied into the routed top of revision A. Its gates, the
-# guard and sticky flops and the fill around them are new; the flops join
-# existing clock leaves and scan chains.
+# The rounding goes into the routed top of revision A, mostly on the spare
+# gates beside the output stage, which keep their names and places; new
+# cells (eco_*) are no change to what is kept here. The guard and sticky
+# registers take two spare flops and their names, so those spares leave
+# and the registers come new, on the spares' clock leaves. The listed gates
+# are revision A's saturate logic that the new logic replaces, as the ECO's
+# changes report gives them. The names follow the base layout, so the list
+# is written again after each run on a new base.
 [frozen]
 start  = "build/conv_top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-  "eco_*",
   "u_output_stage.shift_guard*",
   "u_output_stage.shift_sticky*",
-  "FILLER*",
+  "spare_flop_0",
+  "spare_flop_1",
+  "_12594_", "_12595_", "_12596_", "_12597_", "_12598_", "_12599_",
+  "_12600_", "_12601_", "_12602_", "_12604_", "_12605_", "_12606_",
+  "_12607_", "_12608_", "_12609_", "_12610_", "_12611_", "_12612_",
+  "_12613_", "_12614_", "_12615_", "_12616_", "_12617_", "_12618_",
+  "_12619_", "_12620_", "_12621_", "_12622_", "_12623_", "_12624_",
+  "_12625_", "_12626_", "_12627_", "_12628_", "_12629_", "_12630_",
+  "_12631_", "_12632_", "_12633_", "_12634_", "_12635_", "_12636_",
+  "_12638_", "_12639_",
 ]
-reason = "revision B adds the rounding gates (eco_*) and the guard and sticky flops on existing clock leaves, and the fill is placed again around them"
+reason = "revision B puts the guard and sticky registers on two spare flops under their own names and removes the saturate gates of revision A that its rounding replaces"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -55,13 +68,13 @@ output_ns = [0.0, 0.0]
 name = "conv_cluster"
 lef  = "build/conv_cluster/views/conv_cluster.lef"
 gds  = "build/conv_cluster/views/conv_cluster.gds"
-lib  = { slow = "build/conv_cluster/views/conv_cluster_slow.lib", fast = "build/conv_cluster/views/conv_cluster_fast.lib" }
+lib  = { slow = "build/conv_cluster/views/conv_cluster_slow.lib", fast = "build/conv_cluster/views/conv_cluster_fast.lib", typical = "build/conv_cluster/views/conv_cluster_typical.lib" }
 
 [[macro]]
 name = "conv_tail"
 lef  = "build/conv_tail/views/conv_tail.lef"
 gds  = "build/conv_tail/views/conv_tail.gds"
-lib  = { slow = "build/conv_tail/views/conv_tail_slow.lib", fast = "build/conv_tail/views/conv_tail_fast.lib" }
+lib  = { slow = "build/conv_tail/views/conv_tail_slow.lib", fast = "build/conv_tail/views/conv_tail_fast.lib", typical = "build/conv_tail/views/conv_tail_typical.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"
@@ -80,6 +93,18 @@ scheme = "reset"
 from   = ["rst_n", "hresetn"]
 modes  = ["func"]
 reason = "both resets assert asynchronously and are released through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bus_crossing_hclk.request", "u_bus_crossing_core.acknowledge", "u_bus_crossing_core.ready",
+          "hclk_reset_n", "reset_east_n"]
+reason = "four-phase request and acknowledge, the core half's idle flag, and each side's reset state, each through conv_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bus_crossing_hclk.held_address", "u_bus_crossing_hclk.held_write",
+          "u_bus_crossing_hclk.held_write_data", "u_bus_crossing_core.held_read_data"]
+reason = "held handshake data, stable while the request or acknowledge that enables its capture is high"
 
 # ----------------------------------------------------------------------------
 # Inserted logic
