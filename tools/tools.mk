@@ -13,6 +13,10 @@ PNR            := laypnr
 KLAYOUT        := klayout
 TCL            := tclsh
 
+# Settings of the layout tool that OpenROAD lacks, sourced by every stage
+LAYOUT_SETTINGS ?= $(abspath tools/layout_settings.tcl)
+export LAYOUT_SETTINGS
+
 # ----------------------------------------------------------------------------
 # Commands
 # ----------------------------------------------------------------------------
