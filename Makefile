@@ -12,21 +12,24 @@ include tools/tools.mk
 BUILD      := build/$(LEVEL)
 STAMPS     := $(BUILD)/stamps
 RTL_FILES  ?= rtl/conv_pkg.sv $(filter-out rtl/conv_pkg.sv,$(wildcard rtl/*.sv))
-SDC_FUNC   ?= constraints/$(LEVEL)_func.sdc
-SDC_SHIFT  ?= constraints/$(LEVEL)_shift.sdc
+SDC_FUNC   := constraints/$(LEVEL)_func.sdc
+SDC_SHIFT  := constraints/$(LEVEL)_shift.sdc
 NETLIST    := $(BUILD)/synth/$(LEVEL).v
 SETTINGS   := flow/setup.tcl flow/$(LEVEL).cfg.tcl tools/layout_settings.tcl
 
 MEMORY_LEF := $(BUILD)/macros/fakeregfile_128x64.lef
 
-# The top reads each partition's hand-off views
+# The top reads each partition's hand-off views. These and the constraints
+# above are set, not defaulted, because they are exported: a level that
+# all-levels runs would otherwise take over those of the level before.
 PARTITIONS := conv_cluster conv_tail
-ifeq ($(LEVEL),conv_top)
-BLOCK_LEFS      ?= $(foreach part,$(PARTITIONS),build/$(part)/views/$(part).lef)
-BLOCK_LIBS_SLOW ?= $(foreach part,$(PARTITIONS),build/$(part)/views/$(part)_slow.lib)
-BLOCK_LIBS_FAST ?= $(foreach part,$(PARTITIONS),build/$(part)/views/$(part)_fast.lib)
-BLOCK_GDS       ?= $(foreach part,$(PARTITIONS),build/$(part)/views/$(part).gds)
-endif
+BLOCKS     := $(if $(filter conv_top,$(LEVEL)),$(PARTITIONS))
+
+BLOCK_LEFS         := $(foreach part,$(BLOCKS),build/$(part)/views/$(part).lef)
+BLOCK_LIBS_SLOW    := $(foreach part,$(BLOCKS),build/$(part)/views/$(part)_slow.lib)
+BLOCK_LIBS_FAST    := $(foreach part,$(BLOCKS),build/$(part)/views/$(part)_fast.lib)
+BLOCK_LIBS_TYPICAL := $(foreach part,$(BLOCKS),build/$(part)/views/$(part)_typical.lib)
+BLOCK_GDS          := $(foreach part,$(BLOCKS),build/$(part)/views/$(part).gds)
 
 # Every layout stage runs again when settings, constraints or the
 # partitions' timing views change, even where its input layout does not
@@ -35,7 +38,7 @@ STAGE_INPUTS := $(SETTINGS) $(SDC_FUNC) $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST)
 export LEVEL PLATFORM_DIR THREADS SDC_FUNC SDC_SHIFT
 export BUILD_DIR    = $(abspath $(BUILD))
 export NETLIST_FILE = $(abspath $(NETLIST))
-export BLOCK_LEFS BLOCK_LIBS_SLOW BLOCK_LIBS_FAST
+export BLOCK_LEFS BLOCK_LIBS_SLOW BLOCK_LIBS_FAST BLOCK_LIBS_TYPICAL
 
 STAGES := floorplan pdn scan place cts global_route route final
 
@@ -66,7 +69,7 @@ $(STAMPS)/scan.md5: $(BUILD)/pdn.odb flow/scan.tcl FORCE
 	$(call stamp,$(BUILD)/pdn.def $(STAGE_INPUTS) flow/scan.tcl)
 
 $(STAMPS)/place.md5: $(BUILD)/scan.odb flow/place.tcl FORCE
-	$(call stamp,$(BUILD)/scan.def $(STAGE_INPUTS) flow/place.tcl)
+	$(call stamp,$(BUILD)/scan.def $(STAGE_INPUTS) flow/place.tcl $(wildcard flow/spares.tcl))
 
 $(STAMPS)/cts.md5: $(BUILD)/place.odb flow/cts.tcl FORCE
 	$(call stamp,$(BUILD)/place.def $(STAGE_INPUTS) flow/cts.tcl)
@@ -127,6 +130,7 @@ $(VIEWS)/$(LEVEL).lef: $(BUILD)/final.odb $(BUILD)/final.gds flow/abstract.tcl
 	@mkdir -p $(VIEWS)
 	ABSTRACT_CORNER=slow $(call pnr_run,flow/abstract.tcl,$(BUILD)/logs/views_slow.log)
 	ABSTRACT_CORNER=fast $(call pnr_run,flow/abstract.tcl,$(BUILD)/logs/views_fast.log)
+	ABSTRACT_CORNER=typical $(call pnr_run,flow/abstract.tcl,$(BUILD)/logs/views_typical.log)
 	cp $(BUILD)/final.gds  $(VIEWS)/$(LEVEL).gds
 	cp $(BUILD)/final.v    $(VIEWS)/$(LEVEL).v
 	cp $(BUILD)/final.spef $(VIEWS)/$(LEVEL).spef

@@ -30,6 +30,8 @@ set macro_master       fakeram_256x128
 set macro_pairs        {*u_hist* *u_coef*}
 set macro_channel      15.768
 set macro_halo          1.080
+set macro_halo_y        1.080
+set regions           {}
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -56,12 +58,16 @@ set block_supply_layers {}
 # ----------------------------------------------------------------------------
 set scan_chain_ports   {clk {0 1 2 3}}
 set scan_column_width  10.0
+# Grouped by clock gate, the cluster's chains left the first global route
+# two gcell edges short of tracks in the memory pin channel.
+set scan_by_clock_gate 0
 set sync_first_stage   *stage1*
 
 # ----------------------------------------------------------------------------
 # Placement and clock tree
 # ----------------------------------------------------------------------------
 set place_density       0.62
+set max_wire_length     0.0
 set setup_margin       10.0
 set macro_clock_early  50.0
 set clock_root_buffer  BUFx12f_ASAP7_75t_R

@@ -27,6 +27,8 @@ set macro_master       fakeregfile_128x64
 set macro_pairs        {*u_a_prefetch* *u_b_prefetch* *u_axi_write*}
 set macro_channel      15.768
 set macro_halo          1.080
+set macro_halo_y        1.080
+set regions           {}
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -52,12 +54,14 @@ set block_supply_layers {}
 # ----------------------------------------------------------------------------
 set scan_chain_ports   {clk {0 1 2 3}}
 set scan_column_width  12.0
+set scan_by_clock_gate 1
 set sync_first_stage   *stage1*
 
 # ----------------------------------------------------------------------------
 # Placement and clock tree
 # ----------------------------------------------------------------------------
 set place_density       0.55
+set max_wire_length     0.0
 set setup_margin       10.0
 # Placed with ideal clocks, all but 12 of the register files' 480 inputs
 # meet their 50 ps hold with 6 ps to spare, and their setup slack is 130 ps

@@ -7,6 +7,7 @@ read_physical_libraries
 read_timing_libraries
 read_verilog $::env(NETLIST_FILE)
 link_design $level
+source_tool_settings
 read_constraints
 
 # ----------------------------------------------------------------------------
@@ -100,13 +101,40 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+# Inclusive regions: the cells of a region stay in its box, and other cells
+# may share it. Repair and clock buffers join no region.
+foreach {name box patterns} $regions {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    set plain_name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $plain_name]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts "floorplan: region $name holds $members cells"
+  if {$members == 0} {
+    error "region $name matches no cell"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master  TAPCELL_ASAP7_75t_R \
   -halo_width_x   $macro_halo \
-  -halo_width_y   $macro_halo
+  -halo_width_y   $macro_halo_y
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -2,6 +2,7 @@
 # picture.py : small PNG of a level's layout from its DEF
 # ============================================================================
 import os
+import re
 
 import klayout.db as db
 import klayout.lay as lay
@@ -20,6 +21,13 @@ source = db.Layout()
 source.read(os.environ["PICTURE_DEF"], options)
 top = source.top_cell()
 
+# Cell sizes from the LEF macros, since the reader leaves the cells empty
+sizes = {}
+for name in lef_files:
+    with open(name) as lef:
+        for macro, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lef.read(), re.S):
+            sizes[macro] = db.DBox(0, 0, float(width), float(height))
+
 # Boxes of the cells and blocks, and the signal wires, on layers of their own
 picture = db.Layout()
 picture.dbu = source.dbu
@@ -28,15 +36,19 @@ layers = {name: picture.layer(number, 0) for number, name in enumerate(
     ("die", "logic", "taps", "blocks", "wires_low", "wires_high"), start=1)}
 
 canvas.shapes(layers["die"]).insert(top.bbox())
+
+# Vias are cells of their own in the DEF reader, and have no LEF size
 for inst in top.each_inst():
     name = inst.cell.name
+    if name not in sizes:
+        continue
     if name.startswith(("TAPCELL", "FILLER", "DECAP")):
         kind = "taps"
     elif "ASAP7" in name:
         kind = "logic"
     else:
         kind = "blocks"
-    canvas.shapes(layers[kind]).insert(inst.bbox())
+    canvas.shapes(layers[kind]).insert(sizes[name].transformed(inst.dcplx_trans))
 
 for info in source.layer_infos():
     index = source.layer(info)
@@ -47,21 +59,22 @@ for info in source.layer_infos():
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
 view.show_layout(picture, False)
+view.clear_layers()
 colors = {"die": 0x000000, "logic": 0x4a7fbf, "taps": 0xb0b0b0, "blocks": 0xd08030,
           "wires_low": 0x40a040, "wires_high": 0xa040a0}
 for name, index in layers.items():
     node = lay.LayerPropertiesNode()
-    node.source = "%d/0" % picture.get_info(index).layer
+    node.source = "%d/0@1" % picture.get_info(index).layer
     node.fill_color = colors[name]
     node.frame_color = colors[name]
     node.dither_pattern = 1 if name == "die" else 0
-    node.transparent = name != "die"
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
-view.zoom_fit()
 
-box = view.box()
+# The image takes the die's proportions, so a long strip stays legible
+die = top.dbbox()
 width = 1000
-height = max(200, int(width * box.height() / max(box.width(), 1e-9)))
-view.save_image(os.environ["PICTURE_PNG"], width, height)
+height = max(120, int(width * die.height() / die.width()))
+view.save_image_with_options(os.environ["PICTURE_PNG"], width, height, 0, 0, 0, die, False)

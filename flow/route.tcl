@@ -1,23 +1,9 @@
 # ============================================================================
-# route.tcl : global route, repair on routed wires, detailed route
+# route.tcl : detailed route and repair on extracted wires
 # ============================================================================
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage cts
-
-# ----------------------------------------------------------------------------
-# Global route
-# ----------------------------------------------------------------------------
-set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
-global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
-estimate_parasitics -global_routing
-
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold  -hold_margin  $hold_margin
-detailed_placement
-global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
-estimate_parasitics -global_routing
-report_stage global_route
+load_stage global_route
 
 # ----------------------------------------------------------------------------
 # Detailed route

@@ -21,7 +21,8 @@ foreach inst [$block getInsts] {
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
     continue
   }
-  set name [$inst getName]
+  set name  [$inst getName]
+  set group [$inst getGroup]
   set nets {}
   foreach pin {CLK D QN} {
     lappend nets $pin [[$inst findITerm $pin] getNet]
@@ -34,6 +35,9 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan_inst findITerm SE] connect $scan_en_net
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
+  }
   lappend scan_flops $scan_inst
 }
 puts "scan: [llength $scan_flops] flops swapped"
@@ -47,12 +51,14 @@ global_placement -density $place_density
 # ----------------------------------------------------------------------------
 # Clock domains
 # ----------------------------------------------------------------------------
-# Follow each flop's clock back through clock gates and buffers to its port
-proc clock_port {inst} {
+# Follow each flop's clock back through clock gates and buffers to its port,
+# and note the first clock gate on the way
+proc clock_source {inst} {
+  set gate ""
   set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+      return [list [$bterm getName] $gate]
     }
     set driver ""
     foreach iterm [$net getITerms] {
@@ -61,45 +67,61 @@ proc clock_port {inst} {
       }
     }
     if {$driver eq ""} {
-      return ""
+      break
     }
-    set clock_input ""
-    foreach pin {CLK A} {
-      set iterm [$driver findITerm $pin]
-      if {$iterm ne "NULL"} {
-        set clock_input $iterm
-        break
+    set clock_input [$driver findITerm CLK]
+    if {$clock_input ne "NULL"} {
+      if {$gate eq ""} {
+        set gate [$driver getName]
       }
+    } else {
+      set clock_input [$driver findITerm A]
     }
-    if {$clock_input eq ""} {
-      return ""
+    if {$clock_input eq "NULL"} {
+      break
     }
     set net [$clock_input getNet]
   }
-  return ""
+  return [list "" $gate]
 }
 
 # ----------------------------------------------------------------------------
 # Chains by location
 # ----------------------------------------------------------------------------
 # Flops are ordered in a snake over columns of the die and cut into chains of
-# equal length. A synchronizer's first stage never ends a chain, since its
-# output would then leave the level.
+# equal length. With scan_by_clock_gate set, the flops behind one clock gate
+# follow each other, in the order of the gate's first flop along the snake,
+# since a hop between two gated branches meets its hold only across their
+# skew. A synchronizer's first stage never ends a chain, since its output
+# would then leave the level.
 set dbu [$block getDbUnitsPerMicron]
 set column_width [expr {round($scan_column_width * $dbu)}]
 
 foreach {clock ports} $scan_chain_ports {
   set members {}
   foreach inst $scan_flops {
-    if {[clock_port $inst] eq $clock} {
+    lassign [clock_source $inst] port gate
+    if {$port eq $clock} {
       lassign [$inst getLocation] x y
       set column [expr {$x / $column_width}]
       set key [expr {$column % 2 ? -$y : $y}]
-      lappend members [list $column $key [$inst getName] $inst]
+      lappend members [list $column $key [$inst getName] $inst $gate]
     }
   }
   set members [lsort -integer -index 1 $members]
   set members [lsort -integer -index 0 $members]
+
+  set gate_rank [dict create]
+  set ranked {}
+  foreach member $members {
+    set gate [expr {$scan_by_clock_gate ? [lindex $member 4] : ""}]
+    if {![dict exists $gate_rank $gate]} {
+      dict set gate_rank $gate [dict size $gate_rank]
+    }
+    lappend ranked [linsert $member end [dict get $gate_rank $gate]]
+  }
+  set members [lsort -integer -index 5 $ranked]
+  puts "scan: flops on clock $clock in [dict size $gate_rank] gated and free branches"
 
   set chain_count [llength $ports]
   set total       [llength $members]

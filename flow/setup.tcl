@@ -36,10 +36,11 @@ proc read_physical_libraries {} {
 # ----------------------------------------------------------------------------
 # Timing libraries
 # ----------------------------------------------------------------------------
-# Setup is judged at SS and hold at FF. The memories have a typical view only,
-# so the same file serves both corners and the constraints derate it.
-# A library name is read once per session, so the fast corner gets a copy of
-# each single-view library under a name of its own, made in the build folder.
+# Setup is judged at SS and hold at FF, and the typical corner serves the
+# hand-off views alone. The memories have a typical view only, so the same
+# file serves every corner and the constraints derate it. A library name is
+# read once per session, so the other corners get a copy of each single-view
+# library under a name of its own, made in the build folder.
 proc corner_view {source corner} {
   global build_dir
   if {$corner eq "slow"} {
@@ -62,7 +63,7 @@ proc read_timing_libraries {{corners {slow fast}}} {
   set lib_dir $platform/lib/NLDM
   define_corners {*}$corners
   foreach corner $corners {
-    set tag [dict get {slow SS fast FF} $corner]
+    set tag [dict get {slow SS fast FF typical TT} $corner]
     foreach vt {RVT LVT SLVT} {
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
@@ -89,19 +90,20 @@ proc read_constraints {} {
   set ::conv_flow 1
   read_sdc $::env(SDC_FUNC)
 
-  # With scan_en free the shift paths are timed at the functional period.
-  # Their setup is moved to five cycles, which covers the 5 ns shift clock,
-  # and their hold stays at the launching edge. scan_en itself settles over
-  # many shift cycles and gets the same five.
-  set shift_from [get_ports -quiet {scan_in* scan_en}]
-  set shift_to   [concat [get_pins -quiet */SI] [get_ports -quiet scan_out*]]
-  if {[llength $shift_from] > 0} {
-    set_multicycle_path -setup 5 -from $shift_from
-    set_multicycle_path -hold  4 -from $shift_from
+  # With scan_en free the shift hops between registers are timed at the
+  # functional period. Their setup is moved to five cycles, which covers the
+  # 5 ns shift clock, and their hold stays at the launching edge. scan_en
+  # settles over many shift cycles and gets the same five. The scan ports
+  # keep the functional budget, at which sign-off times them.
+  set scan_hops [get_pins -quiet */SI]
+  if {[llength $scan_hops] > 0} {
+    set_multicycle_path -setup 5 -from [all_registers] -to $scan_hops
+    set_multicycle_path -hold  4 -from [all_registers] -to $scan_hops
   }
-  if {[llength $shift_to] > 0} {
-    set_multicycle_path -setup 5 -to $shift_to
-    set_multicycle_path -hold  4 -to $shift_to
+  set scan_enable [get_ports -quiet scan_en]
+  if {[llength $scan_enable] > 0} {
+    set_multicycle_path -setup 5 -from $scan_enable
+    set_multicycle_path -hold  4 -from $scan_enable
   }
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
@@ -124,6 +126,7 @@ proc load_stage {stage} {
   global build_dir
   read_timing_libraries
   read_db $build_dir/$stage.odb
+  source_tool_settings
   set tree_built [expr {$stage ni {floorplan pdn scan place}}]
   if {$tree_built} {
     set ::clock_tree_built 1
@@ -134,6 +137,14 @@ proc load_stage {stage} {
   }
   set_layout_dont_use
   set_layout_layers
+}
+
+# Settings that only the layout tool knows come from the tool layer
+set hold_repair_options {}
+proc source_tool_settings {} {
+  if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+    uplevel #0 [list source $::env(LAYOUT_SETTINGS)]
+  }
 }
 
 proc save_stage {stage} {
