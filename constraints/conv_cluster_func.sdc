@@ -56,13 +56,13 @@ set_input_delay  {*}$outside -min 0              $data_inputs
 set_output_delay {*}$outside -max $outside_share $data_outputs
 set_output_delay {*}$outside -min 0              $data_outputs
 
-# Scan ports carry no functional data, so they are timed from the clock edge
-# here and against their shift budget in shift mode
+# Scan ports carry no functional data, so they get a nominal 50 ps here and
+# are held to their 1.0 ns budget in shift mode
 set scan_inputs  [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
-set_input_delay  {*}$outside -max 0 $scan_inputs
+set_input_delay  {*}$outside -max 50 $scan_inputs
 set_input_delay  {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 0 $scan_outputs
+set_output_delay {*}$outside -max 50 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
 # The flow times scan_en from the clock edge, since it settles over many shift cycles

@@ -103,11 +103,11 @@ set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3
                                   scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
                                   scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17]
                                   scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22]}]
-# Scan ports carry no functional data, so they are timed from the clock edge
-# here and against their 1.0 ns budget in shift mode
-set_input_delay  {*}$outside -max 0 $core_scan_inputs
+# Scan ports carry no functional data, so they get a nominal 50 ps here and
+# are held to their 1.0 ns budget in shift mode
+set_input_delay  {*}$outside -max 50 $core_scan_inputs
 set_input_delay  {*}$outside -min 0 $core_scan_inputs
-set_output_delay {*}$outside -max 0 $core_scan_outputs
+set_output_delay {*}$outside -max 50 $core_scan_outputs
 set_output_delay {*}$outside -min 0 $core_scan_outputs
 
 set_input_delay  {*}$outside -max 0 [get_ports scan_en]
@@ -128,7 +128,7 @@ set_output_delay {*}$bus_outside -max 1100 $ahb_outputs
 set_output_delay {*}$bus_outside -min 0    $ahb_outputs
 
 # Scan chain on hclk (23)
-set_input_delay  {*}$bus_outside -max 0 [get_ports {scan_in[23]}]
+set_input_delay  {*}$bus_outside -max 50 [get_ports {scan_in[23]}]
 set_input_delay  {*}$bus_outside -min 0 [get_ports {scan_in[23]}]
-set_output_delay {*}$bus_outside -max 0 [get_ports {scan_out[23]}]
+set_output_delay {*}$bus_outside -max 50 [get_ports {scan_out[23]}]
 set_output_delay {*}$bus_outside -min 0 [get_ports {scan_out[23]}]

@@ -27,8 +27,8 @@ sdc  = ["constraints/conv_cluster_shift.sdc"]
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.05]
+output_ns = [0.0, 0.05]
 
 # 35% of the period inside the partition, the rest to the neighbour and the top's wire
 [[timing.port]]

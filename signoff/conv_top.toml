@@ -28,8 +28,8 @@ sdc  = ["constraints/conv_top_shift.sdc"]
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.05]
+output_ns = [0.0, 0.05]
 
 # ----------------------------------------------------------------------------
 # Hardened partitions and macros
@@ -38,13 +38,13 @@ output_ns = [0.0, 0.0]
 name = "conv_cluster"
 lef  = "build/conv_cluster/views/conv_cluster.lef"
 gds  = "build/conv_cluster/views/conv_cluster.gds"
-lib  = { slow = "build/conv_cluster/views/conv_cluster_slow.lib", fast = "build/conv_cluster/views/conv_cluster_fast.lib" }
+lib  = { slow = "build/conv_cluster/views/conv_cluster_slow.lib", typical = "build/conv_cluster/views/conv_cluster_typical.lib", fast = "build/conv_cluster/views/conv_cluster_fast.lib" }
 
 [[macro]]
 name = "conv_tail"
 lef  = "build/conv_tail/views/conv_tail.lef"
 gds  = "build/conv_tail/views/conv_tail.gds"
-lib  = { slow = "build/conv_tail/views/conv_tail_slow.lib", fast = "build/conv_tail/views/conv_tail_fast.lib" }
+lib  = { slow = "build/conv_tail/views/conv_tail_slow.lib", typical = "build/conv_tail/views/conv_tail_typical.lib", fast = "build/conv_tail/views/conv_tail_fast.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"

@@ -58,8 +58,8 @@ sdc  = ["constraints/conv_top_shift.sdc"]
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.05]
+output_ns = [0.0, 0.05]
 
 # ----------------------------------------------------------------------------
 # Hardened partitions and macros
