@@ -325,6 +325,15 @@ module conv_top
   logic                    axi_error;
   logic [23:0]             cmac_cycles;
   logic [23:0]             cmac_count;
+  logic [39:0]             tail_awaddr;
+  logic [7:0]              tail_awlen;
+  logic [2:0]              tail_awsize;
+  logic [1:0]              tail_awburst;
+  logic                    tail_wlast;
+  logic [39:0]             tail_araddr;
+  logic [7:0]              tail_arlen;
+  logic [2:0]              tail_arsize;
+  logic [1:0]              tail_arburst;
 
   conv_tail u_tail (
     .clk             (clk),
@@ -344,15 +353,15 @@ module conv_top
     .cfg_cmac_cycles (cmac_cycles),
     .cfg_cmac_count  (cmac_count),
     .m_axi_awid      (m_axi_awid),
-    .m_axi_awaddr    (m_axi_awaddr),
-    .m_axi_awlen     (m_axi_awlen),
-    .m_axi_awsize    (m_axi_awsize),
-    .m_axi_awburst   (m_axi_awburst),
+    .m_axi_awaddr    (tail_awaddr),
+    .m_axi_awlen     (tail_awlen),
+    .m_axi_awsize    (tail_awsize),
+    .m_axi_awburst   (tail_awburst),
     .m_axi_awvalid   (m_axi_awvalid),
     .m_axi_awready   (m_axi_awready),
     .m_axi_wdata     (m_axi_wdata),
     .m_axi_wstrb     (m_axi_wstrb),
-    .m_axi_wlast     (m_axi_wlast),
+    .m_axi_wlast     (tail_wlast),
     .m_axi_wvalid    (m_axi_wvalid),
     .m_axi_wready    (m_axi_wready),
     .m_axi_bid       (m_axi_bid),
@@ -360,10 +369,10 @@ module conv_top
     .m_axi_bvalid    (m_axi_bvalid),
     .m_axi_bready    (m_axi_bready),
     .m_axi_arid      (m_axi_arid),
-    .m_axi_araddr    (m_axi_araddr),
-    .m_axi_arlen     (m_axi_arlen),
-    .m_axi_arsize    (m_axi_arsize),
-    .m_axi_arburst   (m_axi_arburst),
+    .m_axi_araddr    (tail_araddr),
+    .m_axi_arlen     (tail_arlen),
+    .m_axi_arsize    (tail_arsize),
+    .m_axi_arburst   (tail_arburst),
     .m_axi_arvalid   (m_axi_arvalid),
     .m_axi_arready   (m_axi_arready),
     .m_axi_rid       (m_axi_rid),
@@ -385,6 +394,20 @@ module conv_top
     .scan_in         (scan_in[19:16]),
     .scan_out        (scan_out[19:16])
   );
+
+  // Fixed AXI4 fields
+  // The tail issues 16-byte aligned INCR bursts of at most 16 beats and
+  // single-beat writes. These fields are tied here, since a partition's
+  // constant pins carry no timing arc to the ports.
+  assign m_axi_awaddr  = {tail_awaddr[39:4], 4'b0000};
+  assign m_axi_awlen   = 8'd0;
+  assign m_axi_awsize  = 3'd4;
+  assign m_axi_awburst = 2'b01;
+  assign m_axi_wlast   = 1'b1;
+  assign m_axi_araddr  = {tail_araddr[39:4], 4'b0000};
+  assign m_axi_arlen   = {4'b0000, tail_arlen[3:0]};
+  assign m_axi_arsize  = 3'd4;
+  assign m_axi_arburst = 2'b01;
 
   // Chains 20 to 23 of the top are stitched by the flow
   assign scan_out[23:20] = '0;

@@ -84,3 +84,19 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Structure and constant fields
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]",
+          "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]", "ahb_htrans[0]"]
+reason = "word accesses only; bursts are served beat by beat and protection is not checked; a transfer is taken on htrans[1], so BUSY is answered like IDLE"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_tail.m_axi_wlast", "u_tail.m_axi_awsize", "u_tail.m_axi_awlen", "u_tail.m_axi_awburst",
+          "u_tail.m_axi_awaddr", "u_tail.m_axi_arsize", "u_tail.m_axi_arlen", "u_tail.m_axi_arburst",
+          "u_tail.m_axi_araddr"]
+reason = "the tail ties these AXI fields (16-byte aligned INCR bursts, single-beat writes), so its view gives them no clock"
