@@ -89,7 +89,8 @@
    "+test=axi_reset",
    "+test=tail_late",
    "+test=tail_scaling",
-   "+test=random"
+   "+test=random",
+   "+test=limits"
   ],
   "timescale": "1ns/1ps"
  },

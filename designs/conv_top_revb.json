@@ -89,7 +89,8 @@
    "+test=axi_reset +revision=B",
    "+test=tail_late +revision=B",
    "+test=tail_scaling +revision=B",
-   "+test=random +revision=B"
+   "+test=random +revision=B",
+   "+test=limits +revision=B"
   ],
   "timescale": "1ns/1ps"
  },

@@ -16,7 +16,7 @@ BENCH_SOURCES  := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
 BENCH_DATA     := $(wildcard tests/cases/twiddle.hex tests/cases/*/*.txt tests/cases/*/*.hex)
 
 BENCH_RUNS     := workload reset_core reset_ahb reset_both macro_overwrite restart_silence \
-                  same_channel axi_reset tail_late tail_scaling random
+                  same_channel axi_reset tail_late tail_scaling random limits
 
 # reset_both starts from random flop and memory contents
 BENCH_ARGS_reset_both := +verilator+rand+reset+2 +verilator+seed+7

@@ -578,9 +578,13 @@ module conv_tb;
   // allowed only for a transfer that starts within 8 hclk cycles of the
   // release of rst_n.
   realtime core_release_time = 0;
+  realtime core_fall_time    = 0;
 
   always @(posedge rst_n)
     core_release_time = $realtime;
+
+  always @(negedge rst_n)
+    core_fall_time = $realtime;
 
   task automatic read_status(output logic [31:0] value);
     int      status;
@@ -704,6 +708,109 @@ module conv_tb;
     reg_check(REG_ENABLE, 32'h0, "ENABLE after core reset");
     reg_check(REG_SHIFT, 32'd23, "SHIFT after core reset");
     reg_check(REG_PARTITIONS, 32'd0, "PARTITIONS after core reset");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tail and channel steps
+  // ---------------------------------------------------------------------------
+  // The tail has no job left once the fabric and the FFT engine have been
+  // quiet for this many edges. Every job step waits on one of the two.
+  localparam int TAIL_QUIET_EDGES = 600;
+
+  task automatic wait_tail_idle(int limit, string what);
+    int quiet;
+    int waited;
+    quiet  = 0;
+    waited = 0;
+    while (quiet < TAIL_QUIET_EDGES) begin
+      clk_wait(1);
+      waited++;
+      quiet = u_dram.quiet() && u_fft.idle() ? quiet + 1 : 0;
+      if (waited > limit)
+        fail($sformatf("%s: tail still busy %0d cycles later", what, limit));
+    end
+  endtask
+
+  // ENABLE 1 to 0 while the stream may still present samples of the
+  // channels that stop
+  task automatic disable_in_traffic(logic [15:0] mask);
+    for (int c = 0; c < CHANNELS; c++)
+      if (enabled_mask[c] && !mask[c])
+        u_scoreboard.begin_close(c);
+    reg_write(REG_ENABLE, {16'h0, mask});
+    for (int c = 0; c < CHANNELS; c++)
+      if (enabled_mask[c] && !mask[c])
+        u_scoreboard.deactivate(c);
+    enabled_mask = mask;
+  endtask
+
+  // ENABLE 0 to 1 with COEF reads of one cluster between the STATUS polls,
+  // so that the cluster port is often busy when the enable clear wants it
+  task automatic enable_with_coef_reads(logic [15:0] mask, int channel, int cluster);
+    logic [31:0] value;
+    int          tap;
+    reg_write(REG_ENABLE, {16'h0, mask});
+    for (int poll = 0; poll < 2000; poll++) begin
+      for (int i = 0; i < 6; i++) begin
+        tap = cluster * 128 + int'($urandom_range(127));
+        reg_read(coef_address(channel, tap), value);
+        if (value !== coef_word(u_scoreboard.taps[channel][tap]))
+          fail($sformatf("COEF read during an enable clear: channel %0d tap %0d reads %h, expected %h",
+                         channel, tap, value, coef_word(u_scoreboard.taps[channel][tap])));
+      end
+      read_status(value);
+      if (!value[STATUS_CLEARING]) begin
+        for (int c = 0; c < CHANNELS; c++)
+          if (!enabled_mask[c] && mask[c])
+            u_scoreboard.activate(c);
+        enabled_mask = mask;
+        return;
+      end
+    end
+    fail("STATUS.clearing still high after 2000 reads");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register decode
+  // ---------------------------------------------------------------------------
+  // Each register offset with one address bit flipped reads the register
+  // mapped there, 0 where none is, or a tap of channel 0 for bit 15. Writes
+  // to the unmapped ones change nothing. Every register must hold a nonzero
+  // value and stay still meanwhile.
+  localparam int REGISTERS = 12;
+
+  function automatic logic [31:0] decode_expected(logic [15:0] address, logic [31:0] values [REGISTERS]);
+    if (address[15])
+      return coef_word(u_scoreboard.taps[0][int'(address[14:13]) * 128 + int'(address[8:2])]);
+    if (address < 16'(4 * REGISTERS))
+      return values[address[5:2]];
+    return 32'h0;
+  endfunction
+
+  task automatic check_decode(string what);
+    logic [31:0] values [REGISTERS];
+    logic [15:0] alias_address;
+    logic [31:0] value;
+    for (int r = 0; r < REGISTERS; r++)
+      reg_read(16'(4 * r), values[r]);
+    for (int r = 0; r < REGISTERS; r++)
+      if (values[r] == 32'h0)
+        fail($sformatf("%s: register %h is 0, the decode check needs a value", what, 16'(4 * r)));
+
+    for (int r = 0; r < REGISTERS; r++)
+      for (int b = 2; b < 16; b++) begin
+        alias_address = 16'(4 * r) ^ (16'h1 << b);
+        reg_read(alias_address, value);
+        if (value !== decode_expected(alias_address, values))
+          fail($sformatf("%s: offset %h reads %h, expected %h", what, alias_address, value,
+                         decode_expected(alias_address, values)));
+      end
+
+    for (int r = 0; r < REGISTERS; r++)
+      for (int b = 6; b < 15; b++)
+        reg_write(16'(4 * r) ^ (16'h1 << b), r == int'(REG_STATUS >> 2) ? 32'hffff_ffff : ~values[r]);
+    for (int r = 0; r < REGISTERS; r++)
+      reg_check(16'(4 * r), values[r], $sformatf("%s, after writes to unmapped offsets", what));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1442,12 +1549,19 @@ module conv_tb;
     after_core_reset();
 
     // One read and one write answered SLVERR after the restart. The data is
-    // used as returned, so results stay exact.
+    // used as returned, so results stay exact. The readies of the fabric and
+    // the FFT engine stall at random, so the write queues fill during the
+    // job writes.
     configure(23, 1);
     set_enable(16'h0001);
-    u_dram.read_errors  = 1;
-    u_dram.write_errors = 1;
+    u_dram.read_errors    = 1;
+    u_dram.write_errors   = 1;
+    u_dram.stall_chance   = 20;
+    u_dram.stall_longest  = 60;
+    u_fft.stall_chance    = 20;
+    u_fft.stall_longest   = 30;
     stream(16'h0001, 800, LOUD);
+    $display("axi_reset: %0d edges with AW or W stalled", u_dram.stalled_edges);
     if (u_scoreboard.tail_results == 0)
       fail("no tail term after the restart");
     drain();
@@ -1502,6 +1616,14 @@ module conv_tb;
     reg_read(REG_STATUS, value);
     if (!value[STATUS_UNDERRUN])
       fail("STATUS.underrun not set after late tail samples");
+
+    // Address decode, with every register nonzero and the tail idle
+    for (int i = 0; i < 3; i++) begin
+      present(3, sample_value(LOUD));
+      clk_wait(2);
+    end
+    wait_tail_idle(40000, "tail_late");
+    check_decode("tail_late");
 
     // Sticky flag and counter clear
     reg_write(REG_STATUS, 32'h1 << STATUS_UNDERRUN);
@@ -1561,6 +1683,205 @@ module conv_tb;
       end
     join
     $display("random: %0d coefficient reads during passes", reads);
+    drain();
+    check_counters(0);
+
+    core_reset(16);
+    after_core_reset();
+    run_channel_tails();
+    finish_run(0);
+  endtask
+
+  // Eight channels through their tails, together. The channels of RESTARTED
+  // are disabled while their samples are presented, and enabled again during
+  // COEF reads with the other channels streaming.
+  localparam logic [15:0] TAILED    = 16'hf0f0;
+  localparam logic [15:0] RESTARTED = 16'h00f0;
+
+  task automatic run_channel_tails();
+    logic [31:0] value;
+    longint      forward_before;
+    longint      inverse_before;
+    longint      burst_edge;
+    configure(23, 1);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!TAILED[c])
+        continue;
+      load_random_taps(c, 17);
+      load_random_tail(c, 1, 15);
+    end
+    u_dram.reorder                = 1;
+    u_dram.read_latency           = 40;
+    u_dram.write_response_latency = 40;
+    u_fft.latency                 = 48;
+
+    // The job of block 1 runs although no sample follows sample 255
+    forward_before = u_fft.forward_jobs;
+    inverse_before = u_fft.inverse_jobs;
+    set_enable(16'h0010);
+    stream(16'h0010, 256, LOUD);
+    wait_tail_idle(100000, "job after the last sample of a stream");
+    if (u_fft.forward_jobs - forward_before != 1 || u_fft.inverse_jobs - inverse_before != 1)
+      fail($sformatf("%0d forward and %0d inverse FFT jobs after sample 255 of one channel, expected one each",
+                     u_fft.forward_jobs - forward_before, u_fft.inverse_jobs - inverse_before));
+    reg_check(REG_TAIL_CMAC_COUNT, 32'd513, "TAIL_CMAC_COUNT after the job of block 1");
+    reg_read(REG_TAIL_CMAC_CYCLES, value);
+    if (value < 513)
+      fail($sformatf("TAIL_CMAC_CYCLES %0d after the job of block 1", value));
+
+    // All past block 1, so that their jobs queue together
+    set_enable(TAILED);
+    stream(TAILED, 8 * 268, LOUD);
+
+    // A burst of samples of the restarted channels while their ENABLE bits
+    // fall
+    drain();
+    fork
+      stream(RESTARTED, 16, LOUD);
+      begin
+        wait (stream_sent >= 4);
+        disable_in_traffic(TAILED & ~RESTARTED);
+      end
+    join
+    drain();
+    set_enable(TAILED);
+
+    // ENABLE 1 to 0 to 1 with eight of their samples in flight. The first
+    // enable clear is due when those results have left, about 810 edges on.
+    // Eight samples of the other channels 720 edges on keep C0 in passes
+    // then, and the COEF reads of C0 taps wait for them, so that the clear
+    // finds the cluster port busy.
+    burst_edge = edge_now();
+    stream(RESTARTED, 8, LOUD);
+    disable_in_traffic(TAILED & ~RESTARTED);
+    fork
+      enable_with_coef_reads(TAILED, 12, 0);
+      begin
+        clk_wait(int'(burst_edge + 720 - edge_now()));
+        stream(TAILED & ~RESTARTED, 8, LOUD);
+      end
+    join
+
+    // The restarted channels past block 1 again, then all past block 2. The
+    // restarted ones run ahead alone only while the others have no job due.
+    stream(RESTARTED, 4 * 260, LOUD);
+    stream(TAILED, 8 * 256, LOUD);
+    drain();
+
+    $display("channel tails: %0d samples accepted and %0d dropped while their channel was disabled, %0d FFT jobs",
+             u_scoreboard.closing_accepted, u_scoreboard.closing_dropped,
+             u_fft.forward_jobs + u_fft.inverse_jobs);
+  endtask
+
+  // Samples first to last-1 of a channel missing from the input-sample ring
+  // at 0x340_0000 + c x 0x2000 + (n mod 2048) x 4
+  function automatic int ring_misses(int channel, longint first, longint last, ref string note);
+    longint      offset;
+    logic [31:0] stored;
+    logic [31:0] expected;
+    int          misses;
+    misses = 0;
+    for (longint n = first; n < last; n++) begin
+      offset   = 64'h340_0000 + longint'(channel) * 64'h2000 + (n % 2048) * 4;
+      stored   = u_dram.read_word(offset) >> (32 * (offset[3:2]));
+      expected = 32'(u_scoreboard.history[channel][n % 2048]);
+      if (stored !== expected) begin
+        if (note == "")
+          note = $sformatf("channel %0d sample %0d holds %h, expected %h", channel, n, stored, expected);
+        misses++;
+      end
+    end
+    return misses;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // limits
+  // ---------------------------------------------------------------------------
+  // Port rules at the edge of what the interface allows. Both parts run to
+  // the end and report together, since either can fail alone.
+  task automatic run_limits();
+    int          status;
+    int          late_okays;
+    string       late_okay;
+    longint      old_value;
+    longint      new_value;
+    realtime     cut_ended;
+    longint      ring_first [CHANNELS];
+    int          misses;
+    string       miss_note;
+    string       failures;
+
+    // rst_n falling at every hclk cycle of a COEF write, up to and past its
+    // response. A write still in progress when rst_n falls must end with
+    // ERROR, and one that ends OKAY must leave the new tap.
+    configure(23, 0);
+    for (int t = 0; t < 20; t++)
+      tap_write(14, t, random_signed(24));
+    late_okays = 0;
+    for (int cut = 0; cut < 18; cut++) begin
+      old_value = u_scoreboard.taps[14][cut];
+      new_value = random_signed(24);
+      @(posedge hclk);
+      #(HCLK_DRIVE);
+      fork
+        begin
+          ahb_write(coef_address(14, cut), coef_word(new_value), status);
+          cut_ended = $realtime - HCLK_DRIVE;
+        end
+        begin
+          if (cut > 0)
+            hclk_wait(cut);
+          core_reset(16);
+        end
+      join
+      $display("limits: rst_n fell %0d hclk cycles into a COEF write, response %s %0.2f ns after the fall",
+               cut, status_name(status), cut_ended - core_fall_time);
+      after_core_reset();
+      resolve_cut_write(14, cut, old_value, new_value, status,
+                        $sformatf("COEF write with rst_n falling %0d hclk cycles in", cut));
+      if (cut_ended > core_fall_time && status != AHB_ERROR) begin
+        late_okays++;
+        if (late_okays == 1)
+          late_okay = $sformatf("%0d hclk cycles in, %0.2f ns after the fall", cut, cut_ended - core_fall_time);
+      end
+    end
+    failures = "";
+    if (late_okays > 0)
+      failures = $sformatf("%0d COEF writes in progress when rst_n fell ended with OKAY, expected ERROR (first %s)",
+                           late_okays, late_okay);
+    if (failures != "")
+      $display("limits: %s", failures);
+
+    // AWREADY and WREADY low for 300 cycles from the start of a burst of 16
+    // sample beats, one from every channel. The stall is far shorter than a
+    // sample period, so the input-sample ring must still receive every
+    // sample. The ring is written for every active channel, also at P = 0.
+    configure(23, 0);
+    for (int c = 0; c < CHANNELS; c++)
+      load_random_taps(c, 17);
+    set_enable(16'hffff);
+    for (int c = 0; c < CHANNELS; c++)
+      ring_first[c] = u_scoreboard.count[c];
+    stream(16'hffff, 16 * 3, LOUD);
+    drain();
+    u_dram.aw_stall = 300;
+    u_dram.w_stall  = 300;
+    stream(16'hffff, 16, LOUD);
+    drain();
+    wait_tail_idle(100000, "input writes after the stall");
+    misses    = 0;
+    miss_note = "";
+    for (int c = 0; c < CHANNELS; c++)
+      misses += ring_misses(c, ring_first[c], u_scoreboard.count[c] & ~longint'(3), miss_note);
+    if (misses > 0) begin
+      $display("limits: %0d samples missing from the input-sample ring after a 300-cycle stall (first %s)",
+               misses, miss_note);
+      failures = {failures, failures == "" ? "" : "; ",
+                  $sformatf("%0d samples missing from the input-sample ring after a 300-cycle stall", misses)};
+    end
+
+    if (failures != "")
+      fail(failures);
     finish_run(0);
   endtask
 
@@ -1574,6 +1895,7 @@ module conv_tb;
       "tail_late":       return 2.0e6;
       "axi_reset":       return 2.0e6;
       "tail_scaling":    return 2.0e6;
+      "random":          return 4.0e6;
       default:           return 1.0e6;
     endcase
   endfunction
@@ -1604,6 +1926,7 @@ module conv_tb;
       "tail_late":       run_tail_late();
       "tail_scaling":    run_tail_scaling();
       "random":          run_random();
+      "limits":          run_limits();
       default:           fail($sformatf("unknown run %s", test_name));
     endcase
   end

@@ -51,6 +51,8 @@ module tb_axi_dram
   bit          reorder;
   int          read_errors;
   int          write_errors;
+  int          stall_chance;
+  int          stall_longest;
 
   // ---------------------------------------------------------------------------
   // Storage and outstanding bursts
@@ -77,10 +79,13 @@ module tb_axi_dram
   int     read_shown;
   int     reply_shown;
   int     write_beat;
-  int     orphan_edges;
   bit     first_after_reset;
   longint reads_done;
   longint writes_done;
+  int     aw_stall;
+  int     w_stall;
+  int     ar_stall;
+  longint stalled_edges;
 
   // Handshake payloads held from the last edge, for the stability checks
   logic         aw_waiting;
@@ -100,15 +105,20 @@ module tb_axi_dram
     reorder                = 0;
     read_errors            = 0;
     write_errors           = 0;
+    stall_chance           = 0;
+    stall_longest          = 1;
     edge_count             = 0;
     next_read_edge         = 0;
     read_shown             = 0;
     reply_shown            = 0;
     write_beat             = 0;
-    orphan_edges           = 0;
     first_after_reset      = 1;
     reads_done             = 0;
     writes_done            = 0;
+    aw_stall               = 0;
+    w_stall                = 0;
+    ar_stall               = 0;
+    stalled_edges          = 0;
     aw_waiting             = 0;
     ar_waiting             = 0;
     w_waiting              = 0;
@@ -239,6 +249,24 @@ module tb_axi_dram
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Ready stalls
+  // ---------------------------------------------------------------------------
+  // Each ready is held low for stretches of 1 to stall_longest edges, which
+  // start with a chance of stall_chance in 1000 at every edge
+  function automatic int next_stall(int left);
+    if (left > 0)
+      return left - 1;
+    if (stall_chance > 0 && int'($urandom_range(999)) < stall_chance)
+      return int'($urandom_range(stall_longest - 1, 0)) + 1;
+    return 0;
+  endfunction
+
+  function automatic bit quiet();
+    return read_queue.size() == 0 && write_queue.size() == 0 && reply_queue.size() == 0 &&
+           !awvalid && !wvalid && !arvalid;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Channels
   // ---------------------------------------------------------------------------
   always @(posedge clk) begin
@@ -250,7 +278,9 @@ module tb_axi_dram
       reply_queue.delete();
       write_beat        = 0;
       next_read_edge    = 0;
-      orphan_edges      = 0;
+      aw_stall          = 0;
+      w_stall           = 0;
+      ar_stall          = 0;
       first_after_reset = 1;
       aw_waiting        = 0;
       ar_waiting        = 0;
@@ -277,13 +307,10 @@ module tb_axi_dram
       w_waiting  = wvalid && !wready;
       w_held     = {wdata, wstrb, wlast};
 
-      // A W beat may come before its AW, but not for long
-      if (wvalid && write_queue.size() == 0)
-        orphan_edges++;
-      else
-        orphan_edges = 0;
-      if (orphan_edges > 256)
-        fail("AXI W data without a write address for 256 cycles");
+      // A W beat may wait for the handshake of its AW, but never come before
+      // the AW itself
+      if (wvalid && write_queue.size() == 0 && !awvalid)
+        fail("AXI W data presented before its write address");
 
       // The first transaction after reset stores samples
       if (first_after_reset && (arvalid && arready))
@@ -407,9 +434,15 @@ module tb_axi_dram
         end
       end
 
-      arready <= read_queue.size() < read_depth;
-      awready <= write_queue.size() + reply_queue.size() < write_depth;
-      wready  <= write_queue.size() > 0;
+      aw_stall = next_stall(aw_stall);
+      w_stall  = next_stall(w_stall);
+      ar_stall = next_stall(ar_stall);
+      if (aw_stall > 0 || w_stall > 0)
+        stalled_edges++;
+
+      arready <= read_queue.size() < read_depth && ar_stall == 0;
+      awready <= write_queue.size() + reply_queue.size() < write_depth && aw_stall == 0;
+      wready  <= write_queue.size() > 0 && w_stall == 0;
     end
   end
 

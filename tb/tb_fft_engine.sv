@@ -24,6 +24,8 @@ module tb_fft_engine
   // Settings and statistics
   // ---------------------------------------------------------------------------
   int     latency;
+  int     stall_chance;
+  int     stall_longest;
   longint forward_jobs;
   longint inverse_jobs;
 
@@ -46,9 +48,15 @@ module tb_fft_engine
   logic        request_waiting;
   logic [65:0] request_held;
   bit          responding;
+  int          request_stall;
+  int          response_stall;
 
   initial begin
     latency         = 48;
+    stall_chance    = 0;
+    stall_longest   = 1;
+    request_stall   = 0;
+    response_stall  = 0;
     forward_jobs    = 0;
     inverse_jobs    = 0;
     edge_count      = 0;
@@ -81,6 +89,20 @@ module tb_fft_engine
       forward_jobs++;
   endfunction
 
+  // Request ready low and response gaps in stretches of 1 to stall_longest
+  // edges, each starting with a chance of stall_chance in 1000
+  function automatic int next_stall(int left);
+    if (left > 0)
+      return left - 1;
+    if (stall_chance > 0 && int'($urandom_range(999)) < stall_chance)
+      return int'($urandom_range(stall_longest - 1, 0)) + 1;
+    return 0;
+  endfunction
+
+  function automatic bit idle();
+    return result_count == 0 && request_beats == 0 && !req_valid;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Streams
   // ---------------------------------------------------------------------------
@@ -92,6 +114,8 @@ module tb_fft_engine
       result_count    = 0;
       response_beat   = 0;
       request_waiting = 0;
+      request_stall   = 0;
+      response_stall  = 0;
       req_ready <= 0;
       rsp_valid <= 0;
       rsp_last  <= 0;
@@ -144,9 +168,12 @@ module tb_fft_engine
         end
       end
 
+      request_stall  = next_stall(request_stall);
+      response_stall = next_stall(response_stall);
+
       // Next response beat, unless one is still waiting
       if (!(rsp_valid && !rsp_ready)) begin
-        if (result_count > 0 && result_due[result_head] <= edge_count) begin
+        if (result_count > 0 && result_due[result_head] <= edge_count && response_stall == 0) begin
           rsp_valid <= 1;
           rsp_data  <= result[result_head][response_beat];
           rsp_last  <= response_beat == FFT_POINTS - 1;
@@ -156,7 +183,7 @@ module tb_fft_engine
         end
       end
 
-      req_ready <= result_count < 2;
+      req_ready <= result_count < 2 && request_stall == 0;
     end
   end
 

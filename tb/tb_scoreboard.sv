@@ -33,6 +33,8 @@ module tb_scoreboard
   bit     round_even;
   bit     tail_optional;
   bit     active [CHANNELS];
+  bit     closing [CHANNELS];
+  bit     closed [CHANNELS];
   longint taps [CHANNELS][HEAD_TAPS];
   longint tail_taps [CHANNELS][BENCH_MAX_PARTITIONS][HEAD_TAPS];
   longint filter_re [CHANNELS][BENCH_MAX_PARTITIONS][SPECTRUM_BINS];
@@ -63,6 +65,7 @@ module tb_scoreboard
     longint      tail;
     logic [3:0]  channel;
     bit          tail_may_miss;
+    bit          may_drop;
   } expectation_t;
 
   typedef struct packed {
@@ -92,6 +95,8 @@ module tb_scoreboard
   longint tails_ambiguous;
   longint latency_min;
   longint latency_max;
+  longint closing_accepted;
+  longint closing_dropped;
 
   initial begin
     shift            = 23;
@@ -109,9 +114,13 @@ module tb_scoreboard
     tails_ambiguous  = 0;
     latency_min      = 64'h7fff_ffff_ffff_ffff;
     latency_max      = 0;
+    closing_accepted = 0;
+    closing_dropped  = 0;
     for (int c = 0; c < CHANNELS; c++) begin
-      active[c] = 0;
-      count[c]  = 0;
+      active[c]  = 0;
+      closing[c] = 0;
+      closed[c]  = 0;
+      count[c]   = 0;
       for (int t = 0; t < HEAD_TAPS; t++)
         taps[c][t] = 0;
       for (int p = 0; p < BENCH_MAX_PARTITIONS; p++) begin
@@ -141,11 +150,21 @@ module tb_scoreboard
 
   function automatic void activate(int c);
     clear_stream(c);
-    active[c] = 1;
+    active[c]  = 1;
+    closed[c]  = 0;
+    closing[c] = 0;
   endfunction
 
   function automatic void deactivate(int c);
-    active[c] = 0;
+    active[c]  = 0;
+    closing[c] = 0;
+  endfunction
+
+  // Samples of a channel presented while its disable is under way may be
+  // accepted or dropped. Once one is dropped, every later one must be too.
+  function automatic void begin_close(int c);
+    closing[c] = active[c];
+    closed[c]  = 0;
   endfunction
 
   // Results of samples in flight when a tap is written may use the old or
@@ -309,6 +328,7 @@ module tb_scoreboard
     entry.channel      = 4'(c);
     entry.head_other    = head;
     entry.tail_may_miss = tail_optional && partitions > 0 && block >= 2;
+    entry.may_drop      = closing[c];
 
     if (partitions > 0 && n % HOP == HOP - 1)
       complete_block(c, (n + 1) / HOP);
@@ -327,8 +347,10 @@ module tb_scoreboard
       model_results.delete();
       model_accepts.delete();
       predicted_drops = 0;
-      for (int c = 0; c < CHANNELS; c++)
-        active[c] = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        active[c]  = 0;
+        closing[c] = 0;
+      end
       if (reset_edges > RESET_GRACE && (result_valid !== 1'b0 || result_channel !== '0 ||
                                         result_data !== '0))
         fail($sformatf("result port not idle during core reset (valid %b channel %h data %h)",
@@ -399,6 +421,20 @@ module tb_scoreboard
 
     entry    = pending.pop_front();
     expected = output_value(entry.head + entry.tail, shift, round_even);
+    if (entry.may_drop && result_valid === 1'b0) begin
+      if (result_channel !== '0 || result_data !== '0)
+        fail($sformatf("result_channel/result_data not zero while result_valid is low at edge %0d (%h %h)",
+                       edge_number, result_channel, result_data));
+      closed[entry.channel] = 1;
+      predicted_drops++;
+      closing_dropped++;
+      return;
+    end
+    if (entry.may_drop && closed[entry.channel])
+      fail($sformatf("result at edge %0d for channel %0d sample %0d, after an earlier sample of the channel was dropped in its disable",
+                     edge_number, entry.channel, entry.index));
+    if (entry.may_drop)
+      closing_accepted++;
     if (result_valid !== 1'b1)
       fail($sformatf("missing result at edge %0d for channel %0d sample %0d (accepted at edge %0d), expected %h",
                      edge_number, entry.channel, entry.index, entry.sample_edge, expected));
