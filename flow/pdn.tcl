@@ -25,12 +25,12 @@ add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing 0.072 -pitch $s
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 if {$grid_top_layer in {M6 M7}} {
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $upper_strap_pitch -offset 1.512
+  add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing 0.096 -pitch $upper_strap_pitch -offset 1.512
   add_pdn_connect -grid core -layers {M5 M6}
 }
 if {$grid_top_layer eq "M7"} {
   # Vias between M6 and M7 at the default pitch break the V6 spacing rule
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $upper_strap_pitch -offset 2.016
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $m7_strap_pitch -offset 2.016
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 }
 
