@@ -10,6 +10,7 @@
 ECO_BUILD       ?= build/eco
 ECO_BASE        ?= build/conv_top/final.odb
 ECO_STAGE       := $(basename $(notdir $(ECO_BASE)))
+ECO_BASE_SPEF   := $(basename $(ECO_BASE)).spef
 ECO_NAME        := conv_top_revb
 ECO_PATCH       := eco/rev_b.patch
 ECO_RTL_SOURCES := rtl/conv_pkg.sv $(filter-out rtl/conv_pkg.sv,$(wildcard rtl/*.sv))
@@ -67,10 +68,16 @@ $(ECO_MEMORY_LEF): flow/memory_lef.tcl
 # Layout stages
 # ----------------------------------------------------------------------------
 # The base is copied first, so that a rebuild of the top cannot change it
-# under a running ECO.
+# under a running ECO. A routed base brings its extraction along, which the
+# last stage writes after the database: an older one is from another run.
 $(ECO_BUILD)/base.odb: $(ECO_BASE)
 	mkdir -p $(ECO_BUILD)/logs
 	cp $< $@
+	rm -f $(ECO_BUILD)/base.spef
+	if [ -f $(ECO_BASE_SPEF) ]; then \
+	  if [ $(ECO_BASE) -nt $(ECO_BASE_SPEF) ]; then echo "eco: $(ECO_BASE_SPEF) is older than $(ECO_BASE)"; rm -f $@; exit 1; fi; \
+	  cp $(ECO_BASE_SPEF) $(ECO_BUILD)/base.spef; \
+	fi
 
 $(ECO_BUILD)/cone.tsv: $(ECO_NETLIST) $(ECO_MEMORY_LEF) eco/cone.tcl $(ECO_SCRIPTS)
 	mkdir -p $(ECO_BUILD)/logs

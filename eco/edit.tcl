@@ -1,5 +1,5 @@
 # ============================================================================
-# edit.tcl : changed cones copied into the base layout, placed and routed
+# edit.tcl : changed cones wired into the base layout, on spares where possible
 # ============================================================================
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
@@ -14,18 +14,38 @@ file mkdir $report_dir
 # ----------------------------------------------------------------------------
 # Slack before
 # ----------------------------------------------------------------------------
-time_layout
+# A routed base is timed by its own extraction, copied beside it
+if {$routed} {
+  if {![file exists $build_dir/base.spef]} {
+    error "eco: the base is routed but has no SPEF beside it"
+  }
+  read_spef $build_dir/base.spef
+} else {
+  estimate_parasitics -placement
+}
 set saturate_before [worst_setup_slack $saturate_pins]
+set shift_before    [worst_setup_slack $shift_pins]
 set design_before   [format %.1f [sta::worst_slack -max]]
+set hold_before     [format %.1f [sta::worst_slack -min]]
+
+# The buffer rounds further down time by placement estimates, so their aim
+# comes from the same estimate of the base
+estimate_parasitics -placement
+set shift_aim [expr {[worst_setup_slack $shift_pins] - $shift_slack_loss}]
+if {$routed} {
+  read_spef $build_dir/base.spef
+}
 
 # ----------------------------------------------------------------------------
 # Cells and places before
 # ----------------------------------------------------------------------------
 # Fill is taken out here and put back by the last stage
 remove_fillers
-set places_before [dict create]
+set places_before  [dict create]
+set masters_before [dict create]
 foreach inst [$block getInsts] {
-  dict set places_before [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+  dict set places_before  [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
 if {$routed} {
@@ -75,12 +95,86 @@ proc find_master {name} {
 }
 
 # ----------------------------------------------------------------------------
+# Free spares
+# ----------------------------------------------------------------------------
+# Kinds go by the master's name without drive and threshold. A spare is free
+# while none of its outputs is wired.
+proc gate_kind {master_name} {
+  regexp {^(.*?)x[0-9]} $master_name -> kind
+  return $kind
+}
+
+proc gate_drive {master_name} {
+  regexp {^.*?x([0-9]+)} $master_name -> drive
+  return $drive
+}
+
+proc signal_pins {master} {
+  set names {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {SIGNAL CLOCK}} {
+      lappend names [$mterm getName]
+    }
+  }
+  return [lsort $names]
+}
+
+set free_gates [dict create]
+set free_flops {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match $spare_gate_pattern $name] && ![string match $spare_flop_pattern $name]} {
+    continue
+  }
+  set wired 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set wired 1
+    }
+  }
+  if {$wired} {
+    continue
+  }
+  if {[[$inst getMaster] isSequential]} {
+    lappend free_flops $inst
+  } else {
+    dict lappend free_gates [gate_kind [[$inst getMaster] getName]] $inst
+  }
+}
+puts "eco: [llength $free_flops] free spare flops, [llength [concat {*}[dict values $free_gates]]] free spare gates"
+
+# A spare's inputs leave their tie nets here. Gates and tie nets are held in
+# the base, so the hold is lifted to wire them and put back at the end.
+set touched     [dict create]
+set used_spares {}
+set tie_nets    [dict create]
+set spare_for   [dict create]
+proc take_spare {spare purpose} {
+  global touched used_spares tie_nets spare_for spare_tie_net_pattern
+  $spare setDoNotTouch 0
+  foreach iterm [$spare getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || ![string match $spare_tie_net_pattern [$net getName]]} {
+      continue
+    }
+    $net setDoNotTouch 0
+    $iterm disconnect
+    dict set touched [$net getName] 1
+    dict set tie_nets [$net getName] 1
+  }
+  lappend used_spares $spare
+  dict set spare_for [$spare getName] $purpose
+}
+
+# ----------------------------------------------------------------------------
 # Changed and added registers
 # ----------------------------------------------------------------------------
-# An added flop becomes the scan twin of what synthesis chose, as in the scan
-# step. Its clock, scan enable and chain place follow once it is placed.
+# An added plain register takes a free spare flop, which already sits on a
+# clock leaf beside the output stage, and the register's name, so that
+# reports and the equivalence checks find it. Otherwise it becomes a new
+# scan twin of what synthesis chose, as in the scan step. Scan enable and
+# chain place follow once it is placed.
 set instances    [dict create]
-set touched      [dict create]
 set added        {}
 set added_flops  {}
 set old_nets     {}
@@ -90,12 +184,19 @@ dict for {name entry} $new_registers {
     dict set instances $name [dict get $base_registers $name]
     continue
   }
-  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
-    set master_name SDFHx${drive}_ASAP7_75t_$vt
+  if {[llength $free_flops] > 0 && [string match DFFHQN* $master_name]} {
+    set inst       [lindex $free_flops 0]
+    set free_flops [lrange $free_flops 1 end]
+    take_spare $inst $name
+    $inst rename $inst_name
+  } else {
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
+      set master_name SDFHx${drive}_ASAP7_75t_$vt
+    }
+    set inst [odb::dbInst_create $block [find_master $master_name] $inst_name]
+    lappend added $inst
   }
-  set inst [odb::dbInst_create $block [find_master $master_name] $inst_name]
   dict set instances $name $inst
-  lappend added $inst
   lappend added_flops $inst
 }
 
@@ -152,23 +253,7 @@ proc new_net_name {} {
   return $new_net_prefix$net_count
 }
 
-set nets [dict create]
-dict for {net_name source} $sources {
-  dict set nets $net_name [source_net $source]
-}
-
-# ----------------------------------------------------------------------------
-# Gates of the cones
-# ----------------------------------------------------------------------------
-# A gate whose inputs are all nets of the base layout, and which a gate of the
-# same kind already computes there, is taken from the base layout instead of
-# copied. Kinds go by the master's name without drive and threshold, and
-# nets behind buffers count as the net before them.
-proc gate_kind {master_name} {
-  regexp {^(.*?)x[0-9]} $master_name -> kind
-  return $kind
-}
-
+# Copies of a net behind buffers count as the net itself
 proc net_origin {net} {
   while {1} {
     set driver ""
@@ -203,6 +288,116 @@ proc net_family {net} {
   return $result
 }
 
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc feeds_logic {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![is_repeater $inst is_buffer]} {
+      return 1
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [feeds_logic [$output getNet]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# The revision A registers among the changed ones mark where the cones end
+set anchor_x 0
+set anchor_y 0
+set anchor_count 0
+dict for {name inst} $base_registers {
+  foreach pattern $changed_registers {
+    if {[string match $pattern $name]} {
+      lassign [inst_center $inst] x y
+      incr anchor_x $x
+      incr anchor_y $y
+      incr anchor_count
+      break
+    }
+  }
+}
+if {$anchor_count == 0} {
+  error "eco: no register of the base layout matches $changed_registers"
+}
+set anchor_x [expr {$anchor_x / $anchor_count}]
+set anchor_y [expr {$anchor_y / $anchor_count}]
+
+proc driver_slack {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set pin  [get_pins -quiet $name]
+      if {[llength $pin] != 1} {
+        error "eco: no timing pin $name"
+      }
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack]} {
+        return $slack
+      }
+    }
+  }
+  return 1e30
+}
+
+# A cone input takes the buffered copy of its net that reaches nearest the
+# output stage, among those with some slack in the base. Sum bits whose
+# registers lie up to 300 um west otherwise bring a long new branch onto
+# revision A's shift paths at the register. Copies that lead only to scan
+# inputs are passed over. Where every copy is tight the nearest one is
+# taken, and its new loads get a buffer further down.
+set critical_taps {}
+proc nearest_copy {net} {
+  global anchor_x anchor_y tap_slack critical_taps
+  set best          $net
+  set best_distance ""
+  set best_slack    1e30
+  foreach member [net_family $net] {
+    if {![feeds_logic $member]} {
+      continue
+    }
+    set slack [driver_slack $member]
+    foreach iterm [$member getITerms] {
+      lassign [inst_center [$iterm getInst]] x y
+      set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+      set fits      [expr {$slack >= $tap_slack}]
+      set best_fits [expr {$best_slack >= $tap_slack}]
+      if {$best_distance eq "" || ($fits == $best_fits && $distance < $best_distance) || ($fits && !$best_fits)} {
+        set best          $member
+        set best_distance $distance
+        set best_slack    $slack
+      }
+    }
+  }
+  if {$best_slack < $tap_slack && $best ni $critical_taps} {
+    lappend critical_taps $best
+  }
+  return $best
+}
+
+set nets [dict create]
+dict for {net_name source} $sources {
+  dict set nets $net_name [nearest_copy [source_net $source]]
+}
+
+# ----------------------------------------------------------------------------
+# Gates of the cones
+# ----------------------------------------------------------------------------
+# A gate whose inputs are all nets of the base layout, and which a gate of the
+# same kind already computes there, is taken from the base layout instead of
+# copied. Its output counts as a tap like the sources above.
 proc equal_gate {master_name inputs} {
   set kind [gate_kind $master_name]
   set first_pin [lindex [dict keys $inputs] 0]
@@ -246,8 +441,9 @@ foreach pin $pins {
   dict lappend cell_pins $name $pin_name $net_name
 }
 
-set reused  {}
-set waiting [dict keys $new_cells]
+set reused     {}
+set cone_names [dict create]
+set waiting    [dict keys $new_cells]
 while {[llength $waiting] > 0} {
   set still {}
   foreach name $waiting {
@@ -273,10 +469,14 @@ while {[llength $waiting] > 0} {
     if {$existing ne ""} {
       dict set nets [lindex $outputs 0] $existing
       lappend reused $name
+      if {[driver_slack $existing] < $tap_slack && $existing ni $critical_taps} {
+        lappend critical_taps $existing
+      }
       continue
     }
     set inst [odb::dbInst_create $block $master $new_cell_prefix[string trim $name _]]
     dict set instances $name $inst
+    dict set cone_names $inst $name
     lappend added $inst
     foreach net_name $outputs {
       dict set nets $net_name [odb::dbNet_create $block [new_net_name]]
@@ -377,67 +577,128 @@ puts "eco: [llength $added] cells added, [llength $removed] removed"
 # Places of the new cells
 # ----------------------------------------------------------------------------
 # Each new cell starts at the mean of the pins it connects to, found by
-# repeated averaging with the base layout's cells held; the detailed placer
-# then moves it to the nearest free site.
-proc inst_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+# repeated averaging with all other cells held; the detailed placer then
+# moves it to the nearest free site.
+proc average_places {cells} {
+  set moving [dict create]
+  foreach inst $cells {
+    dict set moving $inst 1
+  }
+  set neighbours [dict create]
+  foreach inst $cells {
+    set list {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          lappend list [$other getInst]
+        }
+      }
+    }
+    dict set neighbours $inst $list
+  }
+
+  set x_sum 0
+  set y_sum 0
+  set count 0
+  foreach inst $cells {
+    foreach other [dict get $neighbours $inst] {
+      if {![dict exists $moving $other]} {
+        lassign [inst_center $other] x y
+        set x_sum [expr {$x_sum + $x}]
+        set y_sum [expr {$y_sum + $y}]
+        incr count
+      }
+    }
+  }
+  set start [list [expr {$x_sum / max($count, 1)}] [expr {$y_sum / max($count, 1)}]]
+
+  set places [dict create]
+  foreach inst $cells {
+    dict set places $inst $start
+  }
+  for {set round 0} {$round < 50} {incr round} {
+    foreach inst $cells {
+      set x_sum 0
+      set y_sum 0
+      set count 0
+      foreach other [dict get $neighbours $inst] {
+        set point [expr {[dict exists $places $other] ? [dict get $places $other] : [inst_center $other]}]
+        set x_sum [expr {$x_sum + [lindex $point 0]}]
+        set y_sum [expr {$y_sum + [lindex $point 1]}]
+        incr count
+      }
+      if {$count > 0} {
+        dict set places $inst [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
+      }
+    }
+  }
+  return $places
 }
 
-set neighbours [dict create]
+# ----------------------------------------------------------------------------
+# Spares for the new gates
+# ----------------------------------------------------------------------------
+# Each new gate moves onto a free spare of its kind and at least its drive,
+# the closest pairs first by the places above. Gates without one stay new
+# cells.
+set places [average_places $added]
+set pairs  {}
 foreach inst $added {
-  set list {}
+  set master [$inst getMaster]
+  set kind   [gate_kind [$master getName]]
+  if {[$master isSequential] || ![dict exists $free_gates $kind]} {
+    continue
+  }
+  lassign [dict get $places $inst] x y
+  foreach spare [dict get $free_gates $kind] {
+    if {[signal_pins [$spare getMaster]] ne [signal_pins $master] ||
+        [gate_drive [[$spare getMaster] getName]] < [gate_drive [$master getName]]} {
+      continue
+    }
+    lassign [inst_center $spare] spare_x spare_y
+    lappend pairs [list [expr {abs($x - $spare_x) + abs($y - $spare_y)}] $inst $spare]
+  }
+}
+
+set taken [dict create]
+foreach pair [lsort -integer -index 0 $pairs] {
+  lassign $pair distance inst spare
+  if {[dict exists $taken $inst] || [dict exists $taken $spare]} {
+    continue
+  }
+  dict set taken $inst  1
+  dict set taken $spare 1
+  take_spare $spare [dict get $cone_names $inst]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
       continue
     }
-    foreach other [$net getITerms] {
-      if {[$other getInst] ne $inst} {
-        lappend list [$other getInst]
-      }
-    }
+    set pin_name [[$iterm getMTerm] getName]
+    $iterm disconnect
+    [$spare findITerm $pin_name] connect $net
   }
-  dict set neighbours $inst $list
+  odb::dbInst_destroy $inst
 }
-
-set fixed_points {}
-foreach inst $added {
-  foreach other [dict get $neighbours $inst] {
-    if {$other ni $added} {
-      lappend fixed_points [inst_center $other]
-    }
+set added [lmap inst $added {
+  if {[dict exists $taken $inst]} {
+    continue
   }
-}
-set x_sum 0
-set y_sum 0
-foreach point $fixed_points {
-  set x_sum [expr {$x_sum + [lindex $point 0]}]
-  set y_sum [expr {$y_sum + [lindex $point 1]}]
-}
-set start [list [expr {$x_sum / [llength $fixed_points]}] [expr {$y_sum / [llength $fixed_points]}]]
-
-set places [dict create]
-foreach inst $added {
-  dict set places $inst $start
-}
-for {set round 0} {$round < 50} {incr round} {
-  foreach inst $added {
-    set x_sum 0
-    set y_sum 0
-    set count 0
-    foreach other [dict get $neighbours $inst] {
-      set point [expr {[dict exists $places $other] ? [dict get $places $other] : [inst_center $other]}]
-      set x_sum [expr {$x_sum + [lindex $point 0]}]
-      set y_sum [expr {$y_sum + [lindex $point 1]}]
-      incr count
-    }
-    if {$count > 0} {
-      dict set places $inst [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
-    }
+  set inst
+}]
+foreach spare $used_spares {
+  set kind [gate_kind [[$spare getMaster] getName]]
+  if {[dict exists $free_gates $kind]} {
+    dict set free_gates $kind [lsearch -all -inline -not -exact [dict get $free_gates $kind] $spare]
   }
 }
+puts "eco: [llength $used_spares] spares used, [llength $added] new cells"
 
+set places [average_places $added]
 foreach inst $added {
   lassign [dict get $places $inst] x y
   set master [$inst getMaster]
@@ -448,8 +709,9 @@ foreach inst $added {
 # ----------------------------------------------------------------------------
 # Clock, scan enable and chain of the added flops
 # ----------------------------------------------------------------------------
-# Each added flop takes the clock leaf and scan enable of the nearest scan
-# flop among the registers it reads or feeds, and follows it in its chain.
+# Each added flop takes the scan enable of the nearest scan flop among the
+# registers it reads or feeds, and follows it in its chain. A spare flop
+# keeps its clock leaf; a new flop takes that flop's.
 proc distance {a b} {
   lassign [inst_center $a] ax ay
   lassign [inst_center $b] bx by
@@ -484,16 +746,7 @@ foreach flop $added_flops {
     continue
   }
   set candidates {}
-  foreach iterm [$flop getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      lappend candidates [$other getInst]
-    }
-  }
-  foreach cell $added {
+  foreach cell [concat [list $flop] $added $used_spares] {
     foreach iterm [$cell getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
@@ -506,7 +759,7 @@ foreach flop $added_flops {
   }
   set reference ""
   foreach candidate [lsort -unique $candidates] {
-    if {$candidate in $added || [$candidate findITerm SI] eq "NULL"} {
+    if {$candidate in $added_flops || [$candidate findITerm SI] eq "NULL"} {
       continue
     }
     if {$reference eq "" || [distance $candidate $flop] < [distance $reference $flop]} {
@@ -517,8 +770,11 @@ foreach flop $added_flops {
     error "eco: no scan flop near [$flop getName]"
   }
 
-  [$flop findITerm CLK] connect [[$reference findITerm CLK] getNet]
-  [$flop findITerm SE]  connect [[$reference findITerm SE] getNet]
+  if {[[$flop findITerm CLK] getNet] eq "NULL"} {
+    [$flop findITerm CLK] connect [[$reference findITerm CLK] getNet]
+    dict set touched [[[$reference findITerm CLK] getNet] getName] 1
+  }
+  [$flop findITerm SE] connect [[$reference findITerm SE] getNet]
 
   set chain_net [[$reference findITerm QN] getNet]
   set loads [chain_loads $chain_net]
@@ -544,7 +800,6 @@ foreach flop $added_flops {
   }
   [$flop findITerm SI] connect $chain_net
   dict set touched [$chain_net getName] 1
-  dict set touched [[[$reference findITerm CLK] getNet] getName] 1
   dict set touched [[[$reference findITerm SE] getNet] getName] 1
   lappend chained [list [$flop getName] [$reference getName]]
 }
@@ -554,8 +809,9 @@ global_connect
 # ----------------------------------------------------------------------------
 # Legal places
 # ----------------------------------------------------------------------------
-# The base layout's cells stay locked until the new ones are placed and
-# sized, so that neither the placer nor the repair moves them
+# The base layout's cells, used spares among them, stay locked until the new
+# ones are placed and sized, so that neither the placer nor the repair moves
+# them
 set locked {}
 foreach inst [$block getInsts] {
   if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
@@ -570,44 +826,200 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Synthesis saw no wires and may chain gates that the place cannot carry.
 # With every base cell and net held, setup repair can only size the new
-# gates; held nets also keep it from padding base paths for hold.
-set free [dict create]
-foreach inst $added {
-  dict set free $inst 1
-  foreach iterm [$inst getITerms] {
-    dict set free [$iterm getNet] 1
+# gates and used spares; held nets also keep it from padding base paths for
+# hold. Other ends are set apart for the repair, since it goes by the worst
+# end and base paths that miss would stop it before it reaches the new ones.
+# Placement estimates read the new wires short, so the repair aims further
+# than the flow's margin.
+proc size_new_cells {} {
+  global block added used_spares saturate_pins round_pins new_cell_margin
+  set free [dict create]
+  foreach inst [concat $added $used_spares] {
+    $inst setDoNotTouch 0
+    dict set free $inst 1
+    foreach iterm [$inst getITerms] {
+      dict set free [$iterm getNet] 1
+    }
   }
-}
-set held {}
-foreach object [concat [$block getInsts] [$block getNets]] {
-  if {![dict exists $free $object] && ![$object isDoNotTouch]} {
-    $object setDoNotTouch 1
-    lappend held $object
+  set held {}
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    if {![dict exists $free $object] && ![$object isDoNotTouch]} {
+      $object setDoNotTouch 1
+      lappend held $object
+    }
+  }
+
+  set own_ends [get_pins [concat $saturate_pins $round_pins]]
+  set other_ends {}
+  foreach pin [concat [get_pins -quiet [all_registers -data_pins]] [get_pins -quiet */ENA]] {
+    if {$pin ni $own_ends} {
+      lappend other_ends $pin
+    }
+  }
+  set_false_path -to $other_ends
+  set_false_path -to [all_outputs]
+  estimate_parasitics -placement
+  repair_timing -setup -sequence {size vt_swap} -setup_margin $new_cell_margin
+  unset_path_exceptions -to $other_ends
+  unset_path_exceptions -to [all_outputs]
+  foreach object $held {
+    $object setDoNotTouch 0
   }
 }
 
-# Other ends are set apart for the repair, since it goes by the worst end
-# and base paths that miss would stop it before it reaches the new ones.
-set own_ends [get_pins [concat $saturate_pins $round_pins]]
-set other_ends {}
-foreach pin [concat [get_pins -quiet [all_registers -data_pins]] [get_pins -quiet */ENA]] {
-  if {$pin ni $own_ends} {
-    lappend other_ends $pin
+size_new_cells
+
+# ----------------------------------------------------------------------------
+# Buffers on shift-stage nets
+# ----------------------------------------------------------------------------
+# The new cones read the shift amount and the sum that revision A's shift
+# stage reads. A buffer takes the new loads off such a net where the base
+# had little slack on it, and then wherever that stage's worst path, by
+# estimate, still runs through a net with new loads. The buffer is a free
+# spare beside the driver if there is one, else a new cell there, so that
+# the buffer and not the base driver carries the wire to the new loads.
+proc pin_iterm {pin_name} {
+  global block
+  set slash [string last / $pin_name]
+  set inst  [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    return ""
+  }
+  return [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+}
+
+proc new_loads {net} {
+  global new_set buffers
+  set loads  {}
+  set shared 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || $inst in $buffers} {
+      continue
+    }
+    if {[dict exists $new_set $inst]} {
+      lappend loads $iterm
+    } else {
+      set shared 1
+    }
+  }
+  return [expr {$shared ? $loads : {}}]
+}
+
+proc buffer_new_loads {net loads} {
+  global block free_gates added new_set buffers touched spare_buffer_reach
+  global buffer_master new_cell_prefix
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  lassign [inst_center $driver] x y
+
+  set buffer ""
+  set buffer_distance $spare_buffer_reach
+  foreach spare [expr {[dict exists $free_gates BUF] ? [dict get $free_gates BUF] : {}}] {
+    lassign [inst_center $spare] spare_x spare_y
+    set spare_distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$spare_distance < $buffer_distance} {
+      set buffer          $spare
+      set buffer_distance $spare_distance
+    }
+  }
+  if {$buffer ne ""} {
+    dict set free_gates BUF [lsearch -all -inline -not -exact [dict get $free_gates BUF] $buffer]
+    take_spare $buffer "buffer of [$net getName]"
+  } else {
+    set master [find_master $buffer_master]
+    set buffer [odb::dbInst_create $block $master ${new_cell_prefix}buffer_[llength $buffers]]
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+  }
+  dict set new_set $buffer 1
+  lappend buffers $buffer
+
+  set output_net [odb::dbNet_create $block [new_net_name]]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output_net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output_net
+  }
+  dict set touched [$net getName] 1
+  dict set touched [$output_net getName] 1
+  puts "eco: [$buffer getName] takes [llength $loads] new loads off [$net getName]"
+}
+
+set new_set [dict create]
+foreach inst [concat $added $used_spares] {
+  dict set new_set $inst 1
+}
+set spare_buffer_reach [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
+set buffers {}
+
+foreach net $critical_taps {
+  set loads [new_loads $net]
+  if {[llength $loads] > 0} {
+    buffer_new_loads $net $loads
   }
 }
-set_false_path -to $other_ends
-set_false_path -to [all_outputs]
-estimate_parasitics -placement
-repair_timing -setup -sequence {size vt_swap} -setup_margin $setup_margin
-unset_path_exceptions -to $other_ends
-unset_path_exceptions -to [all_outputs]
-foreach object $held {
-  $object setDoNotTouch 0
+if {[llength $buffers] > 0} {
+  global_connect
+  detailed_placement
 }
-set added {}
-foreach inst [$block getInsts] {
-  if {![dict exists $places_before [$inst getName]]} {
-    lappend added $inst
+
+for {set round 0} {$round < $buffer_rounds} {incr round} {
+  estimate_parasitics -placement
+  set slack [worst_setup_slack $shift_pins]
+  puts "eco: shift stage slack $slack ps, aim [format %.1f $shift_aim] ps"
+  if {$slack >= $shift_aim} {
+    break
+  }
+
+  set path       [lindex [find_timing_paths -to [get_pins $shift_pins] -path_delay max -group_path_count 1] 0]
+  set best_net   ""
+  set best_loads {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set iterm [pin_iterm [get_full_name $pin]]
+    if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set loads [new_loads [$iterm getNet]]
+    if {[llength $loads] > [llength $best_loads]} {
+      set best_net   [$iterm getNet]
+      set best_loads $loads
+    }
+  }
+  if {$best_net eq ""} {
+    puts "eco: the shift stage's worst path drives no new cell"
+    break
+  }
+  buffer_new_loads $best_net $best_loads
+  global_connect
+  detailed_placement
+}
+
+if {[llength $buffers] > 0} {
+  size_new_cells
+}
+
+# Used spare gates are held again; flops stay free for the tree builder
+foreach spare $used_spares {
+  if {![[$spare getMaster] isSequential]} {
+    $spare setDoNotTouch 1
+  }
+}
+
+# A sized spare may have grown, so used spares are legalized with the new cells
+foreach inst $locked {
+  if {$inst in $used_spares} {
+    $inst setPlacementStatus PLACED
   }
 }
 detailed_placement
@@ -617,10 +1029,43 @@ foreach inst $locked {
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
+# Tie nets
+# ----------------------------------------------------------------------------
+# A tie net left without loads goes, and its tie cell stays as a spare
+foreach net_name [dict keys $tie_nets] {
+  set net [$block findNet $net_name]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    set ties [lmap iterm [$net getITerms] {$iterm getInst}]
+    foreach tie $ties {
+      $tie setDoNotTouch 0
+    }
+    dict unset touched $net_name
+    odb::dbNet_destroy $net
+    foreach tie $ties {
+      $tie setDoNotTouch 1
+    }
+  } else {
+    $net setDoNotTouch 1
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Routes
 # ----------------------------------------------------------------------------
 # Every net with a new or moved pin loses its wires and is routed again
-foreach inst $added {
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $places_before [$inst getName]]} {
+    lappend added $inst
+  }
+}
+foreach inst [concat $added $used_spares] {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [$iterm getSigType] in {SIGNAL CLOCK}} {
       dict set touched [[$iterm getNet] getName] 1
@@ -647,10 +1092,8 @@ if {$routed} {
 # ----------------------------------------------------------------------------
 set added_names {}
 set moved       {}
-set present     [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  dict set present $name 1
   if {![dict exists $places_before $name]} {
     lappend added_names $name
   } elseif {[dict get $places_before $name] ne [list [$inst getLocation] [$inst getOrient]]} {
@@ -658,9 +1101,13 @@ foreach inst [$block getInsts] {
   }
 }
 set removed {}
+set resized {}
 foreach name [dict keys $places_before] {
-  if {![dict exists $present $name]} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
     lappend removed $name
+  } elseif {[[$inst getMaster] getName] ne [dict get $masters_before $name]} {
+    lappend resized $name
   }
 }
 
@@ -674,6 +1121,12 @@ foreach name $removed {
 foreach name $moved {
   puts $output "moved\t$name"
 }
+foreach name $resized {
+  puts $output "resized\t$name\t[dict get $masters_before $name]\t[[[$block findInst $name] getMaster] getName]"
+}
+dict for {name purpose} $spare_for {
+  puts $output "spare\t$name\t$purpose"
+}
 foreach pair $chained {
   puts $output "chained\t[join $pair \t]"
 }
@@ -682,13 +1135,18 @@ close $output
 set output [open $report_dir/figures.txt w]
 puts $output [format "%-24s %s" base_stage $base_stage]
 puts $output [format "%-24s %d" cells_added [llength $added_names]]
+puts $output [format "%-24s %d" spares_used [llength $used_spares]]
+puts $output [format "%-24s %d" buffers [llength $buffers]]
+puts $output [format "%-24s %d" tight_taps [llength $critical_taps]]
 puts $output [format "%-24s %d" cells_removed [llength $removed]]
 puts $output [format "%-24s %d" cells_moved [llength $moved]]
+puts $output [format "%-24s %d" cells_resized [llength $resized]]
 puts $output [format "%-24s %d" nets_rerouted [expr {$routed ? [dict size $touched] : 0}]]
 puts $output [format "%-24s %s" saturate_slack_before $saturate_before]
+puts $output [format "%-24s %s" shift_slack_before $shift_before]
 puts $output [format "%-24s %s" design_slack_before $design_before]
+puts $output [format "%-24s %s" design_hold_before $hold_before]
 close $output
 
 write_db  $build_dir/edit.odb
 write_def $build_dir/edit.def
-

@@ -20,17 +20,35 @@ set changed_registers {
   u_output_stage.shift_sticky
 }
 
-# Endpoints whose slack is reported before and after
+# Endpoints whose slack is reported before and after. The shift stage is
+# revision A's, and the new cones load its inputs.
 set saturate_pins {u_output_stage.saturate_value*/D}
 set round_pins    {u_output_stage.shift_guard*/D u_output_stage.shift_sticky*/D}
+set shift_pins    {u_output_stage.shift_value*/D u_output_stage.shift_positive*/D u_output_stage.shift_negative*/D}
 
 # ----------------------------------------------------------------------------
 # Names and limits
 # ----------------------------------------------------------------------------
-set new_cell_prefix    eco_
-set new_net_prefix     eco_net_
-set cells_added_limit  150
-set cells_moved_limit  300
+set new_cell_prefix       eco_
+set new_net_prefix        eco_net_
+set spare_gate_pattern    spare_gate_*
+set spare_flop_pattern    spare_flop_*
+set spare_tie_net_pattern spare_tie_net_*
+set buffer_master         BUFx2_ASAP7_75t_SL
+set cells_added_limit     150
+set cells_moved_limit     300
+
+# Buffers go in front of the new loads of shift-stage nets until that stage
+# has lost no more than this against its slack before
+set shift_slack_loss      5.0
+set buffer_rounds         24
+
+# A cone input is not tapped off a base net with less setup slack than this
+# without a buffer
+set tap_slack             30.0
+
+# Setup margin of the new cells' sizing
+set new_cell_margin       40.0
 
 # ----------------------------------------------------------------------------
 # Procedures
@@ -66,11 +84,15 @@ proc layout_is_routed {} {
   return 0
 }
 
-# Extracted wires once routed, placement estimates before
-proc time_layout {} {
+# Extracted wires once routed, placement estimates before. Timing sees an
+# extraction only once its SPEF is read back, and extraction drops the
+# router's patches, so it runs only on a layout that is already written.
+proc time_layout {spef_file} {
   global platform
   if {[layout_is_routed]} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef_file
+    read_spef  $spef_file
   } else {
     estimate_parasitics -placement
   }

@@ -29,14 +29,14 @@ except = [
   "u_output_stage.shift_sticky*",
   "spare_flop_0",
   "spare_flop_1",
-  "_12594_", "_12595_", "_12596_", "_12597_", "_12598_", "_12599_",
-  "_12600_", "_12601_", "_12602_", "_12604_", "_12605_", "_12606_",
-  "_12607_", "_12608_", "_12609_", "_12610_", "_12611_", "_12612_",
-  "_12613_", "_12614_", "_12615_", "_12616_", "_12617_", "_12618_",
-  "_12619_", "_12620_", "_12621_", "_12622_", "_12623_", "_12624_",
-  "_12625_", "_12626_", "_12627_", "_12628_", "_12629_", "_12630_",
-  "_12631_", "_12632_", "_12633_", "_12634_", "_12635_", "_12636_",
-  "_12638_", "_12639_",
+  "_12654_", "_12655_", "_12656_", "_12657_", "_12658_", "_12659_",
+  "_12660_", "_12661_", "_12662_", "_12664_", "_12665_", "_12666_",
+  "_12667_", "_12668_", "_12669_", "_12670_", "_12671_", "_12672_",
+  "_12673_", "_12674_", "_12675_", "_12676_", "_12677_", "_12678_",
+  "_12679_", "_12680_", "_12681_", "_12682_", "_12683_", "_12684_",
+  "_12685_", "_12686_", "_12687_", "_12688_", "_12689_", "_12690_",
+  "_12691_", "_12692_", "_12693_", "_12694_", "_12695_", "_12696_",
+  "_12698_", "_12699_", "rebuffer1785",
 ]
 reason = "revision B puts the guard and sticky registers on two spare flops under their own names and removes the saturate gates of revision A that its rounding replaces"
 
