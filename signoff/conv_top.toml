@@ -94,9 +94,14 @@ names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst[0]", "ahb_hburst[1]", "ahb
           "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]", "ahb_htrans[0]"]
 reason = "word accesses only; bursts are served beat by beat and protection is not checked; a transfer is taken on htrans[1], so BUSY is answered like IDLE"
 
-[[crossing]]
-scheme = "static"
-from   = ["u_tail.m_axi_wlast", "u_tail.m_axi_awsize", "u_tail.m_axi_awlen", "u_tail.m_axi_awburst",
-          "u_tail.m_axi_awaddr", "u_tail.m_axi_arsize", "u_tail.m_axi_arlen", "u_tail.m_axi_arburst",
-          "u_tail.m_axi_araddr"]
-reason = "the tail ties these AXI fields (16-byte aligned INCR bursts, single-beat writes), so its view gives them no clock"
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_wlast", "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]",
+          "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]",
+          "m_axi_arburst[0]", "m_axi_arburst[1]", "m_axi_awburst[0]", "m_axi_awburst[1]",
+          "m_axi_arsize[0]", "m_axi_arsize[1]", "m_axi_arsize[2]",
+          "m_axi_awsize[0]", "m_axi_awsize[1]", "m_axi_awsize[2]",
+          "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]",
+          "m_axi_awlen[0]", "m_axi_awlen[1]", "m_axi_awlen[2]", "m_axi_awlen[3]",
+          "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]"]
+reason = "every transfer is a 16-byte aligned INCR burst of at most 16 beats, and every write a single beat"
