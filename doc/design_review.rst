@@ -12,47 +12,50 @@ test or run that covers it. Severity is high (H) or medium (M). Tests named
 alone are runs of the top-level testbench. The model tests are those of the
 reference model, make model runs the DRAM ordering models, tests/cluster is
 the cluster unit testbench, and runs/ holds the layout runs. A row stays open
-until its test passes.
+until its test passes. The states were set from the sign-off runs of the
+partitions and the top on the RTL of the freeze (runs/signoff/) and the unit,
+model and DRAM-ordering runs named in the table. R11 stays open until revision B
+has a whole sign-off run.
 
 +------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
 | ID   | Sev | Failing case                                   | Fix, or reason for none                        | Covered by         | State |
 +======+=====+================================================+================================================+====================+=======+
-| R1   | H   | The kit's fakeram model ORs each write into    | The project's own models of both macros, with  | macro_overwrite    | open  |
+| R1   | H   | The kit's fakeram model ORs each write into    | The project's own models of both macros, with  | macro_overwrite    | closed|
 |      |     | the stored word and drives X after a cycle     | plain overwrite (specification, section 7).    |                    |       |
 |      |     | with ce_in low, so the history clear leaves X  |                                                |                    |       |
 |      |     | in every result and a rewritten slot holds the |                                                |                    |       |
 |      |     | old word ORed with the new.                    |                                                |                    |       |
 +------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
-| R2   | H   | After enable or reset the tail reads DRAM      | A sample count per channel since enable.       | restart_silence,   | open  |
+| R2   | H   | After enable or reset the tail reads DRAM      | A sample count per channel since enable.       | restart_silence,   | closed|
 |      |     | never written (768, 512 and 256 positions of   | Positions before the first sample are sent as  | model tests        |       |
 |      |     | FFT blocks 1 to 3, X_1 used up to output block | zero, output blocks 0 and 1 give zero without  |                    |       |
 |      |     | 374, the tail samples of output blocks 0 and   | a DRAM read, and only spectra written since    |                    |       |
 |      |     | 1), so a loud run followed by silence leaves   | enable are used (specification, section 4.3).  |                    |       |
 |      |     | about one second of residue.                   |                                                |                    |       |
 +------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
-| R3   | M   | With 1,024 bins per spectrum a hop needs 16 x  | Bins 0 to 512 only, with bins 513 to 1023      | workload, model    | open  |
+| R3   | M   | With 1,024 bins per spectrum a hop needs 16 x  | Bins 0 to 512 only, with bins 513 to 1023      | workload, model    | closed|
 |      |     | 187 x 1,024 = 3.06 M CMACs in 2.62 M cycles    | rebuilt as conjugates in the inverse request.  | tests              |       |
 |      |     | (117%).                                        | The bound is C x P x 513 at 90% within 256     |                    |       |
 |      |     |                                                | sample periods, 58.6% at P = 187               |                    |       |
 |      |     |                                                | (specification, section 4.4).                  |                    |       |
 +------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
-| R4   | M   | At LANES = 3 the 43rd window of a pass holds   | Queued passes are packed across channel        | tests/cluster at   | open  |
+| R4   | M   | At LANES = 3 the 43rd window of a pass holds   | Queued passes are packed across channel        | tests/cluster at   | closed|
 |      |     | tap 128, which wraps to h[0], and 16 x 43 =    | boundaries, each lane clears at its own        | LANES = 3 (impulse |       |
 |      |     | 688 head cycles exceed 2,048 / 3 = 683.        | boundary, and lane slots past tap 127 carry a  | at h[0])           |       |
 |      |     |                                                | zero coefficient (specification, section 3.2). |                    |       |
 +------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
-| R5   | M   | With partitions numbered from 0 the rule j =   | Partitions p = 1 to P, inverse positions 768   | model tests,       | open  |
+| R5   | M   | With partitions numbered from 0 the rule j =   | Partitions p = 1 to P, inverse positions 768   | model tests,       | closed|
 |      |     | b-2p+1 needs an FFT block that ends 255 sample | to 1023 for n = 256b to 256b+255, and separate | workload           |       |
 |      |     | periods after its output is due.               | terms for the sample period and the FFT block  |                    |       |
 |      |     |                                                | (specification, section 4.1).                  |                    |       |
 +------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
-| R6   | H   | A limit of 16 samples in any 1,024 cycles lets | A sample is accepted only while fewer than 16  | same_channel,      | open  |
+| R6   | H   | A limit of 16 samples in any 1,024 cycles lets | A sample is accepted only while fewer than 16  | same_channel,      | closed|
 |      |     | one channel send twice within a pass, so the   | are in flight, and the rest are dropped and    | random             |       |
 |      |     | second pass reads the slot before the first    | counted. A pass waits for its channel's        |                    |       |
 |      |     | write (error h[1](x[n]-x[n-128])), and lets 16 | pending write. The tail bound is stated with   |                    |       |
 |      |     | channels outrun the tail 5.9 times.            | C, P and the sample period.                    |                    |       |
 +------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
-| R7   | H   | A core reset alone cuts an AXI4 burst (WVALID  | No drain in the engine, because a drain        | axi_reset          | open  |
+| R7   | H   | A core reset alone cuts an AXI4 burst (WVALID  | No drain in the engine, because a drain        | axi_reset          | closed|
 |      |     | dropped before its handshake, 11 stale R beats | sequencer starts from an unknown state at      |                    |       |
 |      |     | taken as the next burst) and an FFT request    | power-up and can send W beats for a burst      |                    |       |
 |      |     | before its last beat, on a fabric and an FFT   | never started. The fabric port or its reset    |                    |       |
@@ -60,20 +63,20 @@ until its test passes.
 |      |     |                                                | rst_n, and the FFT engine drops only this      |                    |       |
 |      |     |                                                | client's job (integration notes, section 2).   |                    |       |
 +------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
-| R8   | H   | A late tail sample had no defined outcome, and | Partials and tail samples carry channel and    | tail_late          | open  |
+| R8   | H   | A late tail sample had no defined outcome, and | Partials and tail samples carry channel and    | tail_late          | closed|
 |      |     | matching by arrival order paired it with the   | count. The result leaves at acceptance + 800   |                    |       |
 |      |     | next sample's partials, so every later result  | with a missing tail term as zero, a sticky     |                    |       |
 |      |     | was wrong until a reset.                       | underrun flag and a counter, and late tail     |                    |       |
 |      |     |                                                | samples are discarded.                         |                    |       |
 +------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
-| R9   | M   | After an AHB reset alone the core half of the  | hresetn also resets the core half through a    | reset_ahb,         | open  |
+| R9   | M   | After an AHB reset alone the core half of the  | hresetn also resets the core half through a    | reset_ahb,         | closed|
 |      |     | crossing still held write W1, and the next     | clk synchronizer and aborts its access. The    | reset_both         |       |
 |      |     | write W2 took the late acknowledge of W1, so   | hclk side raises a request only when the core  |                    |       |
 |      |     | W2 reported OKAY and never landed while W1     | half is idle, the held address and data have   |                    |       |
 |      |     | did.                                           | no reset, and a cut access lands whole or not  |                    |       |
 |      |     |                                                | at all.                                        |                    |       |
 +------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
-| R10  | M   | Samples were to be counted while the core is   | Samples during reset are ignored and not       | reset_core         | open  |
+| R10  | M   | Samples were to be counted while the core is   | Samples during reset are ignored and not       | reset_core         | closed|
 |      |     | in reset, when the counter is held at zero.    | counted. Drops are counted during the history  |                    |       |
 |      |     |                                                | clear and by the in-flight rule (interface     |                    |       |
 |      |     |                                                | specification, section 3.2).                   |                    |       |
@@ -85,24 +88,24 @@ until its test passes.
 |      |     |                                                | beside it, and the ECO is tried on a placed    |                    |       |
 |      |     |                                                | database before the RTL freeze.                |                    |       |
 +------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
-| R12  | M   | The heights added up to 38 + 12 + 118 = 168 um | A region table that adds up in both            | runs/ (floorplan)  | open  |
+| R12  | M   | The heights added up to 38 + 12 + 118 = 168 um | A region table that adds up in both            | runs/ (floorplan)  | closed|
 |      |     | in a 166 um die, with no room for the north    | directions, with an 8.1 um top channel and a   |                    |       |
 |      |     | port buffers.                                  | 2.16 um margin above the tail for the port     |                    |       |
 |      |     |                                                | buffers (specification, section 8.1).          |                    |       |
 +------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
-| R13  | M   | The 2,208 fakeram inputs with 50 ps of hold    | Macro clock pins on the register tree, about   | runs/ (cluster     | open  |
+| R13  | M   | The 2,208 fakeram inputs with 50 ps of hold    | Macro clock pins on the register tree, about   | runs/ (cluster     | closed|
 |      |     | need three to five buffers each, 6,600 to      | 50 ps early, paid from the read path's 500 ps  | clock tree and     |       |
 |      |     | 11,000 cells missing from the as-placed count  | of slack. Hold, tree and repair buffers are    | hold repair)       |       |
 |      |     | and from the rows of the pin channels.         | counted in the as-placed figure, and the pin   |                    |       |
 |      |     |                                                | channels keep rows for them.                   |                    |       |
 +------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
-| S1   | H   | A channel disabled and enabled again without a | On enable, the channel's samples in flight     | restart_silence    | open  |
+| S1   | H   | A channel disabled and enabled again without a | On enable, the channel's samples in flight     | restart_silence    | closed|
 |      |     | reset keeps 512 old samples in the head's      | leave, its history is cleared in all four      |                    |       |
 |      |     | history, so its first new result holds up to   | clusters, and then samples are accepted.       |                    |       |
 |      |     | 511 products of old audio.                     | Samples meanwhile are dropped and counted      |                    |       |
 |      |     |                                                | (specification, section 5.2).                  |                    |       |
 +------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
-| S2   | H   | The accumulated output spectrum has no storage | A DRAM buffer for the accumulated spectrum, in | workload,          | open  |
+| S2   | H   | The accumulated output spectrum has no storage | A DRAM buffer for the accumulated spectrum, in | workload,          | closed|
 |      |     | before the inverse FFT, since it needs 513 x   | the memory map. The inverse request starts     | tail_scaling, make |       |
 |      |     | 64 bits against 16,384 bits of staging,        | only when the buffer is complete, by the read- | model              |       |
 |      |     | computing the bins twice does not fit the hop, | after-response rule, which the Murphi model    |                    |       |
@@ -110,12 +113,12 @@ until its test passes.
 |      |     | chip's FFT engine for 96,000 cycles per        |                                                |                    |       |
 |      |     | channel.                                       |                                                |                    |       |
 +------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
-| S3   | H   | The tail's number format was undefined, and an | Forward jobs scaled by 2^-3, inverse jobs by   | tail_scaling,      | open  |
+| S3   | H   | The tail's number format was undefined, and an | Forward jobs scaled by 2^-3, inverse jobs by   | tail_scaling,      | closed|
 |      |     | unscaled transform of a full-scale DC input    | 2^-10, Y by 2^-16 with saturation, and the     | model tests        |       |
 |      |     | gives bin 0 = 2^33, beyond 32 bits.            | tail sample shifted left by 22 (specification, |                    |       |
 |      |     |                                                | sections 2.2 to 2.4).                          |                    |       |
 +------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
-| S4   | M   | An AHB write in the first cycle after hresetn  | The address phase is captured in flops without | reset_ahb          | open  |
+| S4   | M   | An AHB write in the first cycle after hresetn  | The address phase is captured in flops without | reset_ahb          | closed|
 |      |     | ends can be lost with an OKAY response.        | reset. ahb_hreadyout stays low in that         |                    |       |
 |      |     |                                                | transfer's data phase until the internal reset |                    |       |
 |      |     |                                                | has ended, and then the access is performed.   |                    |       |

@@ -220,7 +220,12 @@ show.
 ============================
 
 Four faults were found in the tail's ordering scheme as planned. The first two
-are fixed in the models and the others are left to the tail's design.
+are fixed in the models and in the tail's RTL, whose unit testbench has a case
+for each (tail_war and double_reenable, both failing on the earlier RTL). A full
+tail-sample queue now gives no tail sample, which the combiner counts as an
+underrun. The unguarded input ring and the full sample-beat and job queues stay
+open: the limits run of the top-level testbench loses 16 input samples to a
+300-cycle write stall.
 
 ================================ ==================================== ======================================
 Fault                            Failing case (model run)             Change or open point

@@ -3,31 +3,31 @@ conv_cluster,bench_head_cycles,512
 conv_cluster,bench_latency_max,800
 conv_cluster,bench_latency_min,800
 conv_cluster,bench_tail_cmac_pct,99
-conv_cluster,cell_area_um2,2716.2
+conv_cluster,cell_area_um2,2678.62
 conv_cluster,core_area_um2,11592.4
 conv_cluster,die_area_um2,11826.9
 conv_cluster,excepted_endpoints,0
 conv_cluster,exceptions,2
-conv_cluster,hold_slack_ns,0.009593
+conv_cluster,hold_slack_ns,0.008267
 conv_cluster,period_ns,1.01725
-conv_cluster,power_mw,22.5793
-conv_cluster,setup_slack_ns,0.016797
+conv_cluster,power_mw,22.5621
+conv_cluster,setup_slack_ns,0.051094
 conv_cluster,synth_cells,15406
 conv_cluster,timed_endpoints,12450
-conv_cluster,wire_length_um,140609
+conv_cluster,wire_length_um,141047
 conv_tail,bench_head_cycles,512
 conv_tail,bench_latency_max,800
 conv_tail,bench_latency_min,800
 conv_tail,bench_tail_cmac_pct,99
-conv_tail,cell_area_um2,5892.74
+conv_tail,cell_area_um2,5908.27
 conv_tail,core_area_um2,15644.5
 conv_tail,die_area_um2,16130.6
 conv_tail,excepted_endpoints,0
 conv_tail,exceptions,2
-conv_tail,hold_slack_ns,0.007826
+conv_tail,hold_slack_ns,0.007478
 conv_tail,period_ns,1.01725
-conv_tail,power_mw,48.3437
-conv_tail,setup_slack_ns,-0.160523
+conv_tail,power_mw,48.1321
+conv_tail,setup_slack_ns,0.013354
 conv_tail,synth_cells,32191
 conv_tail,timed_endpoints,30078
-conv_tail,wire_length_um,281063
+conv_tail,wire_length_um,278458
