@@ -77,15 +77,15 @@ set pin_places {
 # Power grid
 # ----------------------------------------------------------------------------
 # M6 straps cross the clusters and join their M5 grids; M7 straps cross
-# the tail and join its M6 grid. At 0.288 um wide M6 and 10.8 um apart M7
-# the drop to the east cluster's pins was 1.79% of the supply: M6 is doubled
-# in width, and M7, which carries no signals, in count. M6 at 5.4 um instead
-# hemmed in the tail's south pins.
+# the tail and join its M6 grid. M7 carries no signals, so its straps stand
+# at 5.4 um to shorten the M6 path to the pins: with M7 at 10.8 um the drop
+# to the east cluster was 1.79%. Wider M6 straps (0.576 um) made the drop to
+# the tail 4.6%, and M6 at 5.4 um hemmed in the tail's south pins.
 set grid_top_layer     M7
 set strap_width         0.216
 set strap_pitch         5.400
 set upper_strap_pitch  10.800
-set m6_strap_width      0.576
+set m6_strap_width      0.288
 set m7_strap_pitch      5.400
 set block_supply_layers {conv_cluster M5 conv_tail M6}
 
