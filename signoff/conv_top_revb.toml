@@ -36,7 +36,7 @@ except = [
   "_12679_", "_12680_", "_12681_", "_12682_", "_12683_", "_12684_",
   "_12685_", "_12686_", "_12687_", "_12688_", "_12689_", "_12690_",
   "_12691_", "_12692_", "_12693_", "_12694_", "_12695_", "_12696_",
-  "_12698_", "_12699_", "rebuffer1785",
+  "_12698_", "_12699_"
 ]
 reason = "revision B puts the guard and sticky registers on two spare flops under their own names and removes the saturate gates of revision A that its rounding replaces"
 
