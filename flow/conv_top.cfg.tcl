@@ -77,16 +77,16 @@ set pin_places {
 # Power grid
 # ----------------------------------------------------------------------------
 # M6 straps cross the clusters and join their M5 grids; M7 straps cross
-# the tail and join its M6 grid. M7 carries no signals, so its straps stand
-# at 5.4 um to shorten the M6 path to the pins: with M7 at 10.8 um the drop
-# to the east cluster was 1.79%. Wider M6 straps (0.576 um) made the drop to
-# the tail 4.6%, and M6 at 5.4 um hemmed in the tail's south pins.
+# the tail and join its M6 grid. This grid drops 1.79% to the east cluster's
+# pins, over the 1.5% share. M7 at 5.4 um, with M6 at 0.288 or 0.576 um wide,
+# made the drop to the tail 4.6%, and M6 at 5.4 um hemmed in the tail's south
+# pins, so the grid stays as first built until the joins to the tail are read.
 set grid_top_layer     M7
 set strap_width         0.216
 set strap_pitch         5.400
 set upper_strap_pitch  10.800
 set m6_strap_width      0.288
-set m7_strap_pitch      5.400
+set m7_strap_pitch     10.800
 set block_supply_layers {conv_cluster M5 conv_tail M6}
 
 # ----------------------------------------------------------------------------

@@ -27,14 +27,15 @@ M6 0.288 / 10.8 um, M7 10.8 um         routed clean                      1.79% (
 M6 and M7 at 5.4 um                    35 router markers at the tail's   not extracted
                                        south pins (y = 126.8 um)
 M6 0.576 / 10.8 um, M7 5.4 um          routed clean                      4.62% (tail)
-M6 0.288 / 10.8 um, M7 5.4 um          see the top's sign-off excerpt    see excerpt
+M6 0.288 / 10.8 um, M7 5.4 um          routed clean                      4.62% (tail)
 =====================================  ================================  ==============
 
 3. Diagnosis so far
 -------------------
 
 The drop is measured at the partitions' supply pins, so it is the top's own share.
-The wider M6 straps made the tail's drop worse by a factor of 2.6, which points at
-the joins between the top's M6 straps and the tail's M6 supply pins rather than at
-strap resistance; the via arrays there were not inspected. The cause is not
-settled, and a grid that meets 1.5% was not found in this pass.
+Doubling the M7 straps made the tail's drop 2.6 times worse with either M6 width,
+which points at the joins between the top's M7 straps and the tail's M6 supply
+pins rather than at strap resistance; the via arrays there were not inspected.
+The cause is not settled, a grid that meets 1.5% was not found in this pass, and
+the layout returns to the first grid (1.79%).

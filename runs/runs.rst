@@ -22,8 +22,18 @@ Run     Level         Stage        WNS (ps)  TNS (ps)   Hold      Overflow   DRC
 3       conv_tail     route        +58 est.  0          +9 est.   2 edges    2,268   n/a         r02
 4       conv_tail     cts          -12 est.  -61        -37 est.  n/a        n/a     n/a         r03
 5       conv_tail     final        +18 est.  0          +8 est.   5 edges    0       n/a         r02, r03
-6       conv_cluster  sign-off     +16.8     0          +9.6      n/a        0       2,716       signoff/conv_cluster.txt
+6       conv_cluster  sign-off     +16.8     0          +9.6      n/a        0       2,716       first cluster run
+7       conv_tail     sign-off     -160.5    -213       +7.8      n/a        0       5,893       signoff/conv_tail.txt (scan ports)
+8       conv_cluster  sign-off     +51.1     0          +8.3      n/a        0       2,679       signoff/conv_cluster.txt
+9       conv_tail     sign-off     +13.4     0          +7.5      n/a        0       5,908       signoff/conv_tail.txt
+10      conv_top      final        +75.5     0          +7.5      3,053 (1)  0       n/a         flow rebuild, est.
+11      conv_top      sign-off     passes    0          passes    n/a        n/a     n/a         r05 (drop 1.79%)
+12      conv_top      final        +39.2     0          +5.0      n/a        0       n/a         r05, est.
+13      conv_top      sign-off     passes    0          passes    n/a        see     n/a         signoff/conv_top.txt
 ======  ============  ===========  ========  =========  ========  =========  ======  ==========  ===============
+
+(1) Tracks over the capacity derated by 20% for global routing; every edge had free raw
+tracks, and detailed routing ended with no violation.
 
 2. Records
 ----------
@@ -38,4 +48,5 @@ Record                                 Subject
 ``r02_tail_regfile_pins.rst``          register-file pin access in the tail
 ``r03_tail_hold.rst``                  hold buffers of the tail
 ``r04_tail_cmac_rate.rst``             CMAC rate of the tail
+``r05_top_grid.rst``                   static drop of the top's supply grid
 =====================================  ===============================================

@@ -13,7 +13,57 @@ shifted sum. Revision B, made as a scripted ECO on revision A's routed database,
 
 ## Status
 
-STATUS_TABLE
+The design is **not signed off**. Every level is synthesized, scanned, placed, routed with no
+router violation and streamed to GDS at full size, and the top's timing passes sign-off in both
+modes at every corner. The open items are listed below and in `signoff/pending`. The RTL was
+frozen at commit `de25c73`; two later RTL changes each name the sign-off report that called for
+them (commits `a6f4092` and the run records in `runs/`).
+
+The table below compares the targets with the measured results. Sign-off figures come from the
+whole runs excerpted in `runs/signoff/` (cluster: layout of the RTL at `de25c73`, configuration
+of `9e1ddae`; tail and top as the excerpts state), bench figures from the same runs, and layout
+estimates (marked est.) from the flow's own reports of the last build (top: setup +63.3 ps, hold
++8.4 ps, 0 router violations).
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.01725 ns, 30 ps setup and 8 ps hold uncertainty | cluster +51.1 ps setup, +8.3 ps hold; tail +13.4 / +7.5 ps; top slack check passes (42 items, both modes, SS/TT/FF) | sign-off slack |
+| AHB clock | 2.5 ns, 75 ps | passes at the top | sign-off slack |
+| Modes | func and 200 MHz shift | both timed at every level | sign-off corners, slack |
+| Port budgets | west 400, east 450, FFT 500, AXI 550, AHB 1,100 ps | held (sdc check) | sign-off sdc |
+| Fixed latency | 800 cycles | 800 min, 800 max | bench FIGURE |
+| Head cycles | 512 | 512 | bench FIGURE |
+| Tail CMAC rate | at least 90 per 100 cycles | 99 | bench FIGURE |
+| SLVT share | at most 25% | 10.6% cluster, 7.1% tail, 6.5% top (est.) | flow reports |
+| Die | about 2.5:1, 53% | 456.084 x 169.29 um, 2.69:1 | flow settings |
+| Routing layers | M1-M5, M1-M6, M1-M7 | held at each level | sign-off routing |
+| Channels between partitions | at most 12 um | 4 um seams, 8.1 um top channel | own check |
+| Static IR drop | 1.5% per level | cluster 0.42%, tail 0.58%, top 1.79% (miss) | sign-off ir |
+| DRC and LVS | no class beyond a stock block's | pass at cluster and tail | sign-off drc, lvs |
+| Size | about 122,000 cells, 22 macros | 123,243 cells as placed (est.), 22 macros | flow reports |
+| Revision B | at most 150 cells added, 300 moved | 81 added, 66 spares used, 0 moved, 0 router violations, saturate stage +699 -> +68 ps (est.) | ECO report |
+
+Closed: function on the RTL in eleven of the twelve testbench runs, timing of every level at every
+corner and mode, port budgets, routing, DRC and LVS of the partitions, the 800-cycle slot, head
+cycles and the tail's CMAC rate, the Murphi models of the tail's DRAM ordering, the review
+findings R1 to R10, R12, R13 and S1 to S4.
+
+Open:
+- The `limits` run fails on the RTL, so bench, gate simulation, coverage and mutants fail at every
+  level: a COEF write cut by `rst_n` can end OKAY up to 12 ns after the fall where the interface
+  asks for ERROR, and a 300-cycle AXI write stall loses 16 input samples (the tail holds about 12
+  sample beats). Both are RTL misses, listed, not fixed.
+- The AHB slave's data-phase hold reads the hclk reset synchronizer's output, which the crossing
+  check refuses; a first fix broke the first write after `hresetn` and was taken back.
+- The top's static drop: 1.79% against 1.5%; denser M7 straps made the tail's drop 4.6%, and the
+  cause is not settled (run record r05).
+- Flat timing across the levels misses hold by 4.1 ps at SS and 14.9 ps at FF, in a session that
+  left 1,929 nets without parasitics (`checks/flat_timing.tcl`).
+- The cluster's own mutation draw caught 25 of 30 against a bar of 26 before the `limits` run.
+- The die is 2.69:1 rather than about 2.5:1, because the clusters need 100 um for their pin
+  channels (run record r01).
+- Revision B has frozen, design, equivalence and RTL checks passing, but no whole sign-off.
+- The Murphi models' open points: the tail's input ring and its full sample-beat and job queues.
 
 ## Using the repository
 
