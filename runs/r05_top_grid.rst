@@ -28,14 +28,16 @@ M6 and M7 at 5.4 um                    35 router markers at the tail's   not ext
                                        south pins (y = 126.8 um)
 M6 0.576 / 10.8 um, M7 5.4 um          routed clean                      4.62% (tail)
 M6 0.288 / 10.8 um, M7 5.4 um          routed clean                      4.62% (tail)
+First grid again, same netlist          routed clean                      7.63% (tail)
 =====================================  ================================  ==============
 
 3. Diagnosis so far
 -------------------
 
 The drop is measured at the partitions' supply pins, so it is the top's own share.
-Doubling the M7 straps made the tail's drop 2.6 times worse with either M6 width,
-which points at the joins between the top's M7 straps and the tail's M6 supply
-pins rather than at strap resistance; the via arrays there were not inspected.
-The cause is not settled, a grid that meets 1.5% was not found in this pass, and
-the layout returns to the first grid (1.79%).
+The first grid, rebuilt on the netlist with the top's tied AXI fields, gave 7.63%
+at the tail where it had given 1.79% at the east cluster, so the grid's strap
+sizes are not what moved the figure. The joins between the top's straps and the
+tail's M6 supply pins, and the tail power that the check takes from the tail's
+own run, were not inspected. The cause is not settled, and a grid that meets
+1.5% was not found in this pass.

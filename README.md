@@ -38,7 +38,7 @@ estimates (marked est.) from the flow's own reports of the last build (top: setu
 | Die | about 2.5:1, 53% | 456.084 x 169.29 um, 2.69:1 | flow settings |
 | Routing layers | M1-M5, M1-M6, M1-M7 | held at each level | sign-off routing |
 | Channels between partitions | at most 12 um | 4 um seams, 8.1 um top channel | own check |
-| Static IR drop | 1.5% per level | cluster 0.42%, tail 0.58%, top 1.79% (miss) | sign-off ir |
+| Static IR drop | 1.5% per level | cluster 0.42%, tail 0.58%, top 7.63% at the tail's pins (miss) | sign-off ir |
 | DRC and LVS | no class beyond a stock block's | pass at cluster and tail | sign-off drc, lvs |
 | Size | about 122,000 cells, 22 macros | 123,243 cells as placed (est.), 22 macros | flow reports |
 | Revision B | at most 150 cells added, 300 moved | 81 added, 66 spares used, 0 moved, 0 router violations, saturate stage +699 -> +68 ps (est.) | ECO report |
@@ -55,8 +55,8 @@ Open:
   sample beats). Both are RTL misses, listed, not fixed.
 - The AHB slave's data-phase hold reads the hclk reset synchronizer's output, which the crossing
   check refuses; a first fix broke the first write after `hresetn` and was taken back.
-- The top's static drop: 1.79% against 1.5%; denser M7 straps made the tail's drop 4.6%, and the
-  cause is not settled (run record r05).
+- The top's static drop: 7.63% at the tail's supply pins on the last layout, 1.79% at the east
+  cluster's on an earlier one, against 1.5%; the cause is not settled (run record r05).
 - Flat timing across the levels misses hold by 4.1 ps at SS and 14.9 ps at FF, in a session that
   left 1,929 nets without parasitics (`checks/flat_timing.tcl`).
 - The cluster's own mutation draw caught 25 of 30 against a bar of 26 before the `limits` run.
