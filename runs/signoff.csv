@@ -31,3 +31,20 @@ conv_tail,setup_slack_ns,0.013354
 conv_tail,synth_cells,32191
 conv_tail,timed_endpoints,30078
 conv_tail,wire_length_um,278458
+conv_top,bench_head_cycles,512
+conv_top,bench_latency_max,800
+conv_top,bench_latency_min,800
+conv_top,bench_tail_cmac_pct,99
+conv_top,cell_area_um2,2590.75
+conv_top,core_area_um2,76536.2
+conv_top,die_area_um2,77210.5
+conv_top,excepted_endpoints,368
+conv_top,exceptions,16
+conv_top,hold_slack_ns,0.007383
+conv_top,max_delays_ns,1
+conv_top,period_ns,1.01725
+conv_top,power_mw,142.635
+conv_top,setup_slack_ns,0.04513
+conv_top,synth_cells,9517
+conv_top,timed_endpoints,16404
+conv_top,wire_length_um,337272

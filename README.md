@@ -20,14 +20,13 @@ frozen at commit `de25c73`; two later RTL changes each name the sign-off report 
 them (commits `a6f4092` and the run records in `runs/`).
 
 The table below compares the targets with the measured results. Sign-off figures come from the
-whole runs excerpted in `runs/signoff/` (cluster: layout of the RTL at `de25c73`, configuration
-of `9e1ddae`; tail and top as the excerpts state), bench figures from the same runs, and layout
+whole runs excerpted in `runs/signoff/` (each excerpt names its layout and commit), bench figures from the same runs, and layout
 estimates (marked est.) from the flow's own reports of the last build (top: setup +63.3 ps, hold
 +8.4 ps, 0 router violations).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.01725 ns, 30 ps setup and 8 ps hold uncertainty | cluster +51.1 ps setup, +8.3 ps hold; tail +13.4 / +7.5 ps; top slack check passes (42 items, both modes, SS/TT/FF) | sign-off slack |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.01725 ns, 30 ps setup and 8 ps hold uncertainty | cluster +51.1 ps setup, +8.3 ps hold; tail +13.4 / +7.5 ps; top +45.1 / +7.4 ps (42 items, both modes, SS/TT/FF) | sign-off slack |
 | AHB clock | 2.5 ns, 75 ps | passes at the top | sign-off slack |
 | Modes | func and 200 MHz shift | both timed at every level | sign-off corners, slack |
 | Port budgets | west 400, east 450, FFT 500, AXI 550, AHB 1,100 ps | held (sdc check) | sign-off sdc |
@@ -39,12 +38,12 @@ estimates (marked est.) from the flow's own reports of the last build (top: setu
 | Routing layers | M1-M5, M1-M6, M1-M7 | held at each level | sign-off routing |
 | Channels between partitions | at most 12 um | 4 um seams, 8.1 um top channel | own check |
 | Static IR drop | 1.5% per level | cluster 0.42%, tail 0.58%, top 7.63% at the tail's pins (miss) | sign-off ir |
-| DRC and LVS | no class beyond a stock block's | pass at cluster and tail | sign-off drc, lvs |
+| DRC and LVS | no class beyond a stock block's | pass at cluster and tail; LVS passes at the top, DRC fails there (M4.S.2, M4.W.3) | sign-off drc, lvs |
 | Size | about 122,000 cells, 22 macros | 123,243 cells as placed (est.), 22 macros | flow reports |
 | Revision B | at most 150 cells added, 300 moved | 81 added, 66 spares used, 0 moved, 0 router violations, saturate stage +699 -> +68 ps (est.) | ECO report |
 
 Closed: function on the RTL in eleven of the twelve testbench runs, timing of every level at every
-corner and mode, port budgets, routing, DRC and LVS of the partitions, the 800-cycle slot, head
+corner and mode, port budgets, routing at every level, DRC and LVS of the partitions, LVS of the top, the 800-cycle slot, head
 cycles and the tail's CMAC rate, the Murphi models of the tail's DRAM ordering, the review
 findings R1 to R10, R12, R13 and S1 to S4.
 
@@ -60,6 +59,10 @@ Open:
 - Flat timing across the levels misses hold by 4.1 ps at SS and 14.9 ps at FF, in a session that
   left 1,929 nets without parasitics (`checks/flat_timing.tcl`).
 - The cluster's own mutation draw caught 25 of 30 against a bar of 26 before the `limits` run.
+- The top's DRC: 36 M4.S.2 and 2,042 M4.W.3 markers on its merged GDS, most near the tail's
+  north-east corner; not looked into.
+- The 4 spare flops beside the output stage, and with them revision B's two new registers, are on no
+  scan chain; the 24 chains shift through the other 21,650 flops.
 - The die is 2.69:1 rather than about 2.5:1, because the clusters need 100 um for their pin
   channels (run record r01).
 - Revision B has frozen, design, equivalence and RTL checks passing, but no whole sign-off.
