@@ -16,8 +16,8 @@ shifted sum. Revision B, made as a scripted ECO on revision A's routed database,
 The design is **not signed off**. Every level is synthesized, scanned, placed, routed with no
 router violation and streamed to GDS at full size, and the top's timing passes sign-off in both
 modes at every corner. The open items are listed below and in `signoff/pending`. The RTL was
-frozen at commit `de25c73`; two later RTL changes each name the sign-off report that called for
-them (commits `a6f4092` and the run records in `runs/`).
+frozen at commit `de25c73`. One later RTL change, the AXI4 fields tied at the top (commit
+`a6f4092`), names the sign-off report that called for it.
 
 The table below compares the targets with the measured results. Sign-off figures come from the
 whole runs excerpted in `runs/signoff/` (each excerpt names its layout and commit), bench figures from the same runs, and layout
