@@ -14,8 +14,9 @@ reference model, make model runs the DRAM ordering models, tests/cluster is
 the cluster unit testbench, and runs/ holds the layout runs. A row stays open
 until its test passes. The states were set from the sign-off runs of the
 partitions and the top on the RTL of the freeze (runs/signoff/) and the unit,
-model and DRAM-ordering runs named in the table. R11 stays open until revision B
-has a whole sign-off run.
+model and DRAM-ordering runs named in the table. R11 closed on revision B's
+whole sign-off run, whose slack check passes in every mode and corner with the
+rounding in place (81 cells added on spares beside the saturate stage).
 
 +------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
 | ID   | Sev | Failing case                                   | Fix, or reason for none                        | Covered by         | State |
@@ -81,7 +82,7 @@ has a whole sign-off run.
 |      |     |                                                | clear and by the in-flight rule (interface     |                    |       |
 |      |     |                                                | specification, section 3.2).                   |                    |       |
 +------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
-| R11  | H   | The 24-bit round and saturate of revision B is | Shift and saturate are separate register       | runs/ (top         | open  |
+| R11  | H   | The 24-bit round and saturate of revision B is | Shift and saturate are separate register       | runs/ (top         | closed|
 |      |     | about 7 gate levels, 372 ps in RVT and 290 ps  | stages. Revision A keeps at least 400 ps of    | placement, ECO     |       |
 |      |     | in LVT at SS with derates before wires,        | setup slack at SS on the saturate stage, with  | trial), random     |       |
 |      |     | against the 250 ps planned.                    | spare SLVT and LVT gates and spare flops       |                    |       |

@@ -45,7 +45,7 @@ estimates (marked est.) from the flow's own reports of the last build (top: setu
 Closed: function on the RTL in eleven of the twelve testbench runs, timing of every level at every
 corner and mode, port budgets, routing at every level, DRC and LVS of the partitions, LVS of the top, the 800-cycle slot, head
 cycles and the tail's CMAC rate, the Murphi models of the tail's DRAM ordering, the review
-findings R1 to R10, R12, R13 and S1 to S4.
+findings R1 to R13 and S1 to S4.
 
 Open:
 - The `limits` run fails on the RTL, so bench, gate simulation, coverage and mutants fail at every
@@ -65,7 +65,8 @@ Open:
   scan chain; the 24 chains shift through the other 21,650 flops.
 - The die is 2.69:1 rather than about 2.5:1, because the clusters need 100 um for their pin
   channels (run record r01).
-- Revision B has frozen, design, equivalence and RTL checks passing, but no whole sign-off.
+- Revision B's whole sign-off passes frozen, slack, equivalence and RTL, and shares the top's open
+  items (`runs/signoff/conv_top_revb.txt`).
 - The Murphi models' open points: the tail's input ring and its full sample-beat and job queues.
 
 ## Using the repository
