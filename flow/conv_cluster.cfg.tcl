@@ -51,7 +51,6 @@ set grid_top_layer     M5
 set strap_width         0.216
 set strap_pitch         5.400
 set upper_strap_pitch  10.800
-set m6_strap_width      0.288
 set block_supply_layers {}
 
 # ----------------------------------------------------------------------------
