@@ -65,11 +65,13 @@ AXI4, in which a write is seen by later reads of the same master once its B
 response has arrived.
 
 Input samples are written to DRAM as they arrive and cannot wait for long. The
-fabric must not hold m_axi_awready or m_axi_wready low for more than one
-sample period (10,240 cycles) at a time. A longer stall can lose input
-samples, which no flag reports, and the tail results of that channel are then
-wrong for as long as the affected spectra stay in the delay line, up to about
-one second.
+tail queues up to 56 sample beats of four samples each while the write
+channels are stalled. At the highest rate of accepted samples (16 in any 800
+cycles), this covers a stall of 8,000 clk cycles (8.1 us), so the fabric must
+not hold m_axi_awready or m_axi_wready low for longer than that at a time. A
+longer stall can lose input samples, which no flag reports, and the tail
+results of that channel are then wrong for as long as the affected spectra
+stay in the delay line, up to about one second.
 
 ==========================
 4. DRAM layout and sizes

@@ -521,7 +521,12 @@ engine's client port are reset with rst_n (integration notes, section 2).
 
 AHB transfers to the core during the core reset end with an ERROR response and
 have no effect. A transfer in progress when rst_n falls ends with an ERROR
-response. A write cut this way lands whole or not at all. After the reset the
+response, and a write cut this way lands whole or not at all. The one exception
+is a transfer that the core completed before its reset took effect. Its
+response reaches the AHB side through the clock crossing, and it ends OKAY no
+later than the seventh hclk edge after rst_n falls. Such a write has landed
+whole. A response at a later edge, up to the first transfer after the reset,
+is an ERROR. After the reset the
 registers hold their reset values, so every channel is disabled, and
 STATUS.clearing is high for the 256-cycle history clear. Taps are kept.
 

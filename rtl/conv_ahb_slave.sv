@@ -4,7 +4,6 @@
 module conv_ahb_slave (
   input  logic        hclk,
   input  logic        rst_n,
-  input  logic        release_n,
 
   // AHB-Lite
   input  logic        ahb_hsel,
@@ -37,6 +36,7 @@ module conv_ahb_slave (
   slave_state_t state;
   logic         phase_valid;
   logic         phase_fresh;
+  logic         phase_fresh_late;
   logic [2:0]   phase_size;
   logic         phase_open;
   logic         response_done;
@@ -45,15 +45,16 @@ module conv_ahb_slave (
 
   // Address phase capture
   // These flops have no reset because HTRANS is IDLE while hresetn is low, so
-  // a transfer whose address phase ends just after hresetn rises is kept
-  // while rst_n is still low. Its data phase is held by release_n (the reset
-  // synchronizer output, one cycle ahead of rst_n) or, in the cycle after the
-  // address phase, by phase_fresh. Both are low during a reset, which clears a
-  // data phase that the reset has cut.
+  // a transfer whose address phase comes in the two cycles after hresetn
+  // rises, while rst_n is still low, is kept. phase_fresh marks such an
+  // address phase and holds its data phase for two cycles, until rst_n is
+  // high. A data phase that began before the reset is not marked, so it is
+  // cleared at the second edge after hresetn falls.
   always_ff @(posedge hclk) begin
-    phase_fresh <= ahb_hready & ahb_hsel & ahb_transfer;
-    phase_valid <= (ahb_hready & ahb_hsel & ahb_transfer)
-                 | (~ahb_hready & phase_valid & (release_n | phase_fresh));
+    phase_fresh      <= ahb_hready & ahb_hsel & ahb_transfer & ~rst_n;
+    phase_fresh_late <= phase_fresh;
+    phase_valid      <= (ahb_hready & ahb_hsel & ahb_transfer)
+                      | (~ahb_hready & phase_valid & (rst_n | phase_fresh | phase_fresh_late));
   end
 
   always_ff @(posedge hclk) begin

@@ -64,7 +64,7 @@ module conv_tail_axi_write (
   // Queue entry
   // ==========================================================================
   logic         unused_address_full;
-  logic [3:0]   address_count;
+  logic [6:0]   address_count;
   logic [7:0]   data_write_pointer;
   logic [7:0]   data_read_pointer;
   logic [7:0]   data_count;
@@ -79,10 +79,10 @@ module conv_tail_axi_write (
   logic [127:0] push_data;
   logic         job_room;
 
-  // Sample beats cannot wait for long, so job writes leave them two
-  // address entries and two data entries. Both readies are registered from
-  // the counts and this cycle's push; leaving out the pops makes them late by
-  // a cycle at worst.
+  // Sample beats cannot wait for long, so job writes take at most 8 of the
+  // 64 address entries and leave the rest to samples during a write stall.
+  // Both readies are registered from the counts and this cycle's push;
+  // leaving out the pops makes them late by a cycle at worst.
   assign job_ready   = job_room && !sample_valid;
   assign push_sample = sample_valid && sample_ready;
   assign push        = push_sample || (job_valid && job_ready);
@@ -94,10 +94,10 @@ module conv_tail_axi_write (
       job_room     <= 1'b0;
     end else begin
       data_count   <= data_count + {7'd0, push} - {7'd0, data_issue};
-      sample_ready <= push ? ((address_count < 4'd7) && (data_count < 8'd127)) :
-                             ((address_count < 4'd8) && (data_count < 8'd128));
-      job_room     <= push ? ((address_count < 4'd5) && (data_count < 8'd125)) :
-                             ((address_count < 4'd6) && (data_count < 8'd126));
+      sample_ready <= push ? ((address_count < 7'd63) && (data_count < 8'd127)) :
+                             ((address_count < 7'd64) && (data_count < 8'd128));
+      job_room     <= push ? ((address_count < 7'd7) && (data_count < 8'd125)) :
+                             ((address_count < 7'd8) && (data_count < 8'd126));
     end
   end
 
@@ -120,7 +120,7 @@ module conv_tail_axi_write (
   assign address_issue = !address_empty && address_slice_ready && !half_full &&
                          (outstanding < 7'd64);
 
-  conv_tail_fifo #(.WIDTH(27), .DEPTH_BITS(3)) u_address_queue (
+  conv_tail_fifo #(.WIDTH(27), .DEPTH_BITS(6)) u_address_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (push),

@@ -570,7 +570,6 @@ module conv_top
   conv_ahb_slave u_ahb_slave (
     .hclk           (hclk),
     .rst_n          (hclk_reset_n),
-    .release_n      (hclk_reset_sync_n),
     .ahb_hsel       (ahb_hsel),
     .ahb_haddr      (ahb_haddr[15:2]),
     .ahb_transfer   (ahb_htrans[1]),

@@ -18,3 +18,9 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/conv_top.sv" -match "*pass_active*"
 
 // The package serves every level
 lint_off -rule UNUSEDPARAM -file "*rtl/conv_pkg.sv"
+
+// The top drives the AXI4 fields that never change as constants, so the
+// tail's copies of them are left unread
+lint_off -rule UNUSEDSIGNAL -file "*rtl/conv_top.sv" -match "*tail_aw*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/conv_top.sv" -match "*tail_ar*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/conv_top.sv" -match "*tail_wlast*"
