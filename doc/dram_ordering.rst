@@ -223,9 +223,10 @@ Four faults were found in the tail's ordering scheme as planned. The first two
 are fixed in the models and in the tail's RTL, whose unit testbench has a case
 for each (tail_war and double_reenable, both failing on the earlier RTL). A full
 tail-sample queue now gives no tail sample, which the combiner counts as an
-underrun. The unguarded input ring and the full sample-beat and job queues stay
-open: the limits run of the top-level testbench loses 16 input samples to a
-300-cycle write stall.
+underrun. A full sample-beat queue is now bounded by the integration notes,
+section 3: the write queue keeps 56 of its 64 addresses for sample beats, so a
+write stall of up to 8,000 cycles loses no sample, and the fabric must not
+stall longer. The unguarded input ring and the full job queue stay open.
 
 ================================ ==================================== ======================================
 Fault                            Failing case (model run)             Change or open point
@@ -244,9 +245,9 @@ One-bit epoch                    Enable, disable, enable, disable,    An enable 
 INPUT ring not guarded           Without the work bound, a sample     Open. The forward reads must be
                                  beat rewrites the ring word of a     checked against the sample count, or
                                  forward read in flight (64 states)   X_j must count as zero
-Full queues                      Tout queue overrun (16,122 states),  Open. The outcome of a full tout,
-                                 sample beat queue overrun (172)      job or sample beat queue must be
-                                                                      specified
+Full queues                      Tout queue overrun (16,122 states),  Tout: an underrun. Sample beats: a
+                                 sample beat queue overrun (172)      bounded stall (above). Job queue:
+                                                                      open
 ================================ ==================================== ======================================
 
 The remaining rules held, and each was seen to fail when removed from a copy
@@ -295,8 +296,8 @@ T4   The R of ID 4 is held for 40 samples of one channel, then released.
 T5   16 channels, P = 2, ID 1 and ID 2 reads delayed until the tail is more
      than a hop behind, then released. The drops are counted and no wrong
      result follows.
-T6   AWREADY held low for 40 sample periods at 16 channels. A lost sample
-     beat is flagged.
+T6   AWREADY and WREADY held low for 8,000 cycles while 16 channels send
+     samples at the highest accepted rate. No sample is lost.
 T7   BVALID on ID 2 held 200 cycles after every X write while R is fast. No
      AR on ID 2 is sent before the last B of the job. The same on ID 3 and
      ID 4. Results are exact.
