@@ -31,6 +31,9 @@ set macro_pairs        {*u_hist* *u_coef*}
 set macro_channel      15.768
 set macro_halo          1.080
 set macro_halo_y        1.080
+# The memories stand 16 rows above the south edge, so that wires between
+# the two channels pass under them rather than round the north band
+set macro_lift          4.320
 set regions           {}
 
 # ----------------------------------------------------------------------------
@@ -74,5 +77,7 @@ set clock_root_buffer  BUFx12f_ASAP7_75t_R
 set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set memory_clock_buffer BUFx12f_ASAP7_75t_R
 set hold_margin         6.0
-set routed_hold_margin  2.0
+# Sign-off read 3 ps less hold than the router's last repair on the input
+# ports, and flat timing reads a few ps less inside the block than alone
+set routed_hold_margin  8.0
 set route_adjustment    0.20

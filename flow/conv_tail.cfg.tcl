@@ -28,6 +28,7 @@ set macro_pairs        {*u_a_prefetch* *u_b_prefetch* *u_axi_write*}
 set macro_channel      15.768
 set macro_halo          1.080
 set macro_halo_y        1.080
+set macro_lift          0.000
 set regions           {}
 
 # ----------------------------------------------------------------------------

@@ -60,12 +60,13 @@ switch $macro_style {
     set pair_count [llength $macro_pairs]
     set pair_step  [expr {($core_right - $core_left - $pair_width) / max(1, $pair_count - 1)}]
     set pair_left  $core_left
+    set pair_low   [on_grid [expr {$core_low + $macro_lift}] 0.270]
     foreach pattern $macro_pairs {
       lassign [macros_matching $pattern] first second
       set x_first  [on_grid $pair_left 0.054]
       set x_second [on_grid [expr {$pair_left + $macro_width + $macro_channel}] 0.054]
-      place_macro -macro_name $first  -location [list $x_first  $core_low] -orientation MY
-      place_macro -macro_name $second -location [list $x_second $core_low] -orientation R0
+      place_macro -macro_name $first  -location [list $x_first  $pair_low] -orientation MY
+      place_macro -macro_name $second -location [list $x_second $pair_low] -orientation R0
       set pair_left [expr {$pair_left + $pair_step}]
     }
   }
