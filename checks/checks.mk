@@ -37,14 +37,16 @@ check-scan:
 # Flat timing
 # ----------------------------------------------------------------------------
 # Each mode and corner in a session of its own; the two corners of a mode
-# run side by side.
-FLAT_OUT := $(CHECKS_BUILD)/flat
+# run side by side. FLAT_BUILD may name a copy of the levels' final netlists
+# and SPEFs, so that a rebuild cannot change them under a running session.
+FLAT_OUT   := $(CHECKS_BUILD)/flat
+FLAT_BUILD ?= build
 
 check-flat-timing:
 	@mkdir -p $(FLAT_OUT) && rm -f $(FLAT_OUT)/*.txt $(FLAT_OUT)/*.code
 	$(call timed,for mode in func shift; do \
 	  for corner in slow fast; do \
-	    ( FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_BUILD=build FLAT_OUT=$(FLAT_OUT) \
+	    ( FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_BUILD=$(FLAT_BUILD) FLAT_OUT=$(FLAT_OUT) \
 	      sta -no_splash -exit checks/flat_timing.tcl > $(FLAT_OUT)/$${mode}_$$corner.log 2>&1; \
 	      echo $$? > $(FLAT_OUT)/$${mode}_$$corner.code ) & \
 	  done; \

@@ -81,7 +81,11 @@ if {[catch {link_design conv_top} message]} {
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# The kit has one set of extraction rules, so both corners read the same SPEF
+# The kit has one set of extraction rules, so both corners read the same
+# SPEF. The top goes first: a partition's port net is added to the network
+# of the top net it hangs from, whereas a top net read later replaces that
+# network and drops the partition's side of every crossing net. A SPEF net
+# or pin that the netlist lacks is counted as unmatched.
 set blocks {
   u_cluster0  conv_cluster
   u_cluster1  conv_cluster
@@ -89,10 +93,36 @@ set blocks {
   u_cluster3  conv_cluster
   u_tail      conv_tail
 }
-foreach {instance level} $blocks {
-  read_if_present read_spef $build/$level/final.spef -path $instance
+foreach level $levels {
+  set spef($level) $build/$level/final.spef
+  if {[info exists ::env(FLAT_SPEF_$level)]} {
+    set spef($level) $::env(FLAT_SPEF_$level)
+  }
 }
-read_if_present read_spef $build/conv_top/final.spef
+
+proc read_parasitics {path args} {
+  if {![file isfile $path]} {
+    note_unread $path
+    return
+  }
+  sta::redirect_string_begin
+  set failed [catch {read_spef {*}$args $path} message]
+  set messages [sta::redirect_string_end]
+  if {$failed} {
+    note_unread "$path ($message)"
+    return
+  }
+  set unmatched [regexp -all -line {not found\.$} $messages]
+  if {$unmatched > 0} {
+    regexp -line {^.*not found\.$} $messages first
+    note_unread "$unmatched nets or pins of $path, first: $first"
+  }
+}
+
+read_parasitics $spef(conv_top)
+foreach {instance level} $blocks {
+  read_parasitics $spef($level) -path $instance
+}
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -105,25 +135,45 @@ if {![read_if_present read_sdc constraints/conv_top_$mode.sdc]} {
 }
 set_propagated_clock [all_clocks]
 
-# Outputs that drive no net have no parasitics and do not count
+# ----------------------------------------------------------------------------
+# Annotation
+# ----------------------------------------------------------------------------
+# A driver counts when its flat net reaches a leaf load and either has no
+# parasitics or leaves loads out of them. Outputs left open do not count.
+set unannotated_allowance 0
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-set missing 0
+set unannotated {}
+set section ""
 foreach line [split $annotation \n] {
-  if {![regexp {^\s+(\S+)$} $line -> name]} {
+  if {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} {
+    set section [expr {$partial eq "" ? "bare" : "partial"}]
+    continue
+  }
+  if {![regexp {^ (\S+)$} $line -> name]} {
+    continue
+  }
+  if {$section eq "partial"} {
+    lappend unannotated $name
     continue
   }
   set driver [get_pins -quiet $name]
   if {$driver eq ""} {
-    incr missing
+    lappend unannotated $name
     continue
   }
-  set net [get_nets -quiet -of_objects $driver]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
-    incr missing
+  set pins [$driver connected_pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin is_leaf] && [get_property $pin direction] eq "input"} {
+      lappend unannotated $name
+      break
+    }
   }
+  $pins finish
 }
-if {$missing > 0} {
-  note_unread "parasitics of $missing driven nets"
+if {[llength $unannotated] > $unannotated_allowance} {
+  note_unread "parasitics of [llength $unannotated] driven nets, over the $unannotated_allowance allowed\
+    ([join [lrange $unannotated 0 4] {, }])"
 }
 
 # ----------------------------------------------------------------------------
@@ -177,8 +227,8 @@ if {$mode eq "func"} {
 # Summary
 # ----------------------------------------------------------------------------
 set summary [open $out_dir/$tag.txt w]
-puts $summary [format "%-6s %-5s setup_wns %8.1f setup_tns %10.1f hold_wns %8.1f hold_tns %10.1f" \
-  $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+puts $summary [format "%-6s %-5s setup_wns %8.1f setup_tns %10.1f hold_wns %8.1f hold_tns %10.1f unannotated %d" \
+  $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns [llength $unannotated]]
 foreach item $unread {
   puts $summary "unread $item"
 }

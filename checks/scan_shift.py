@@ -29,6 +29,7 @@ LEVELS = {
 }
 
 MARGIN_CYCLES = 64
+SPARE_FLOP = re.compile(r"spare_flop_\d+$")
 
 
 class ScanError(Exception):
@@ -329,6 +330,7 @@ def main():
     chains = []
     problems = []
     on_chains = 0
+    chained = set()
     for bit in range(chain_count):
         try:
             flops, parity, port = trace(modules, views, level, f"scan_in[{bit}]")
@@ -341,10 +343,18 @@ def main():
         if not flops:
             problems.append(f"chain {bit} holds no flop")
         on_chains += len(flops)
+        chained.update(flops)
         chains.append((len(flops), parity))
     total_flops = count_scan_flops(modules, level)
     if on_chains != total_flops:
         problems.append(f"{total_flops - on_chains} of {total_flops} scan flops are on no chain")
+
+    # Spare flops must shift like any other, so that a change that wires one
+    # as a register leaves it testable
+    spares = [name for master, name, _ in top.instances if master.startswith("SDF") and SPARE_FLOP.match(name)]
+    loose = [name for name in spares if name not in chained]
+    if loose:
+        problems.append(f"spare flops on no chain: {', '.join(loose)}")
 
     # Shift a random pattern through all chains at once
     lengths = [chain[0] for chain in chains if chain]
@@ -391,8 +401,8 @@ def main():
             problems.append(f"chain {bit}: {verdict}")
         lines.append(f"{bit:>5}  {length:>6}  {'odd' if parity else 'even':>10}  {verdict}")
 
-    lines.append(f"scan flops {total_flops}, on chains {on_chains}, cycles {cycles}, "
-                 f"{time.time() - started:.0f} s")
+    lines.append(f"scan flops {total_flops}, on chains {on_chains}, spare flops {len(spares)}, "
+                 f"on chains {len(spares) - len(loose)}, cycles {cycles}, {time.time() - started:.0f} s")
     lines += [f"problem: {problem}" for problem in problems]
     lines.append(f"scan {level}: {'FAIL' if problems else 'PASS'}")
     report = "\n".join(lines)

@@ -97,8 +97,10 @@ proc find_master {name} {
 # ----------------------------------------------------------------------------
 # Free spares
 # ----------------------------------------------------------------------------
-# Kinds go by the master's name without drive and threshold. A spare is free
-# while none of its outputs is wired.
+# Kinds go by the master's name without drive and threshold. A spare gate is
+# free while none of its outputs is wired. A spare flop sits on a scan chain,
+# so its output is always wired, and it is free while its data input is
+# still tied.
 proc gate_kind {master_name} {
   regexp {^(.*?)x[0-9]} $master_name -> kind
   return $kind
@@ -126,18 +128,20 @@ foreach inst [$block getInsts] {
   if {![string match $spare_gate_pattern $name] && ![string match $spare_flop_pattern $name]} {
     continue
   }
+  if {[[$inst getMaster] isSequential]} {
+    set data [[$inst findITerm D] getNet]
+    if {$data eq "NULL" || [string match $spare_tie_net_pattern [$data getName]]} {
+      lappend free_flops $inst
+    }
+    continue
+  }
   set wired 0
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       set wired 1
     }
   }
-  if {$wired} {
-    continue
-  }
-  if {[[$inst getMaster] isSequential]} {
-    lappend free_flops $inst
-  } else {
+  if {!$wired} {
     dict lappend free_gates [gate_kind [[$inst getMaster] getName]] $inst
   }
 }
@@ -170,10 +174,10 @@ proc take_spare {spare purpose} {
 # Changed and added registers
 # ----------------------------------------------------------------------------
 # An added plain register takes a free spare flop, which already sits on a
-# clock leaf beside the output stage, and the register's name, so that
-# reports and the equivalence checks find it. Otherwise it becomes a new
-# scan twin of what synthesis chose, as in the scan step. Scan enable and
-# chain place follow once it is placed.
+# clock leaf and a scan chain beside the output stage, and the register's
+# name, so that reports and the equivalence checks find it. Otherwise it
+# becomes a new scan twin of what synthesis chose, as in the scan step. Scan
+# enable and chain place follow once it is placed.
 set instances    [dict create]
 set added        {}
 set added_flops  {}
@@ -711,7 +715,8 @@ foreach inst $added {
 # ----------------------------------------------------------------------------
 # Each added flop takes the scan enable of the nearest scan flop among the
 # registers it reads or feeds, and follows it in its chain. A spare flop
-# keeps its clock leaf; a new flop takes that flop's.
+# keeps its clock leaf, scan enable and place in its chain, which its new
+# loads share with the next link; a new flop takes the clock of that flop.
 proc distance {a b} {
   lassign [inst_center $a] ax ay
   lassign [inst_center $b] bx by
@@ -742,7 +747,8 @@ proc chain_loads {net} {
 
 set chained {}
 foreach flop $added_flops {
-  if {[$flop findITerm SI] eq "NULL"} {
+  set scan_input [$flop findITerm SI]
+  if {$scan_input eq "NULL" || [$scan_input getNet] ne "NULL"} {
     continue
   }
   set candidates {}

@@ -55,11 +55,12 @@ set spare_cells {
   BUFx2_ASAP7_75t_SL     4
   SDFHx1_ASAP7_75t_R     4
 }
-set spare_tie        TIELOx1_ASAP7_75t_L
-set spare_tie_loads  10
-set spare_stage      u_output_stage.*
-set spare_clock_from u_output_stage.shift_value*
-set spare_reach      30.0
+set spare_tie         TIELOx1_ASAP7_75t_L
+set spare_tie_loads   10
+set spare_stage       u_output_stage.*
+set spare_clock_from  u_output_stage.shift_value*
+set spare_chain_clock clk
+set spare_reach       30.0
 
 set spare_block [ord::get_db_block]
 set spare_dbu   [$spare_block getDbUnitsPerMicron]
@@ -210,6 +211,135 @@ foreach master_name $queue {
   }
   place_spare $inst $stage_x $stage_y
   lappend spares $inst
+}
+
+# ----------------------------------------------------------------------------
+# Spare flops on the chains
+# ----------------------------------------------------------------------------
+# The chains were stitched before the spares existed. Each spare flop goes
+# into the shortest chain of its clock, so that the lengths stay within one
+# flop, right behind the member nearest to it, preferring a member on the
+# same clock net. A spare that revision B later wires as a register is then
+# already testable.
+proc is_repeater {inst} {
+  set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+  expr {$cell ne "NULL" && $cell ne "" && ([$cell is_buffer] || [$cell is_inverter])}
+}
+
+proc chain_loads {net} {
+  set result {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend result $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend result $iterm
+    } elseif {[is_repeater $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [chain_loads [$output getNet]]] > 0} {
+          lappend result $iterm
+        }
+      }
+    }
+  }
+  return $result
+}
+
+proc chain_flops {bit} {
+  global spare_block
+  set net [[$spare_block findBTerm "scan_in\[$bit\]"] getNet]
+  set flops {}
+  while {1} {
+    set loads [chain_loads $net]
+    if {[llength $loads] != 1} {
+      error "spares: chain $bit branches or breaks after [llength $flops] flops"
+    }
+    set load [lindex $loads 0]
+    if {[string match *dbBTerm* $load]} {
+      return $flops
+    }
+    set inst [$load getInst]
+    if {[[$load getMTerm] getName] eq "SI"} {
+      lappend flops $inst
+      set net [[$inst findITerm QN] getNet]
+    } else {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          set net [$output getNet]
+        }
+      }
+    }
+    if {$net eq "NULL"} {
+      error "spares: chain $bit ends at [$inst getName]"
+    }
+  }
+}
+
+proc spare_distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+set chain_members [dict create]
+foreach bit [dict get $scan_chain_ports $spare_chain_clock] {
+  dict set chain_members $bit [chain_flops $bit]
+}
+
+foreach inst $spares {
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set shortest [tcl::mathfunc::min {*}[lmap members [dict values $chain_members] {llength $members}]]
+  set reference ""
+  set reference_bit ""
+  set reference_cost ""
+  dict for {bit members} $chain_members {
+    if {[llength $members] != $shortest} {
+      continue
+    }
+    foreach member $members {
+      if {[string match $sync_first_stage [$member getName]]} {
+        continue
+      }
+      set cost [spare_distance $member $inst]
+      if {[[$member findITerm CLK] getNet] ne $clock_net} {
+        incr cost [expr {100 * $reach}]
+      }
+      if {$reference_cost eq "" || $cost < $reference_cost} {
+        set reference      $member
+        set reference_bit  $bit
+        set reference_cost $cost
+      }
+    }
+  }
+  if {$reference eq ""} {
+    error "spares: no chain of $spare_chain_clock takes [$inst getName]"
+  }
+
+  set chain_net [[$reference findITerm QN] getNet]
+  set output_net [odb::dbNet_create $spare_block "[$inst getName]_scan"]
+  [$inst findITerm QN] connect $output_net
+  foreach load [chain_loads $chain_net] {
+    $load disconnect
+    $load connect $output_net
+  }
+  [$inst findITerm SI] connect $chain_net
+  [$inst findITerm SE] connect [[$reference findITerm SE] getNet]
+
+  set members [dict get $chain_members $reference_bit]
+  set position [lsearch -exact $members $reference]
+  dict set chain_members $reference_bit [linsert $members [expr {$position + 1}] $inst]
+  puts "spares: [$inst getName] joins chain $reference_bit behind [$reference getName]"
+}
+dict for {bit members} $chain_members {
+  puts "spares: chain $bit holds [llength $members] flops"
 }
 
 # ----------------------------------------------------------------------------
