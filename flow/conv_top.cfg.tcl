@@ -77,10 +77,9 @@ set pin_places {
 # Power grid
 # ----------------------------------------------------------------------------
 # M6 straps cross the clusters and join their M5 grids; M7 straps cross
-# the tail and join its M6 grid. This grid misses the 1.5% drop share (1.79%
-# to the east cluster on one build, 7.63% to the tail on another), and denser
-# M7 or wider M6 straps did not mend it. M6 at 5.4 um hemmed in the tail's
-# south pins.
+# the tail and join its M6 grid. Further pairs stand on each partition's
+# load line (pdn.tcl). Denser M7 or wider M6 straps alone left the drop
+# over its share, and M6 at 5.4 um hemmed in the tail's south pins.
 set grid_top_layer     M7
 set strap_width         0.216
 set strap_pitch         5.400

@@ -35,7 +35,7 @@ options = technology.load_layout_options
 lef_files = [platform + "/lef/asap7_tech_1x_201209.lef"]
 lef_files += [platform + "/lef/asap7sc7p5t_28_%s_1x_220121a.lef" % vt for vt in ("R", "L", "SL")]
 lef_files += [platform + "/lef/fakeram_256x128.lef", os.environ["MEMORY_LEF"]]
-lef_files += os.environ.get("BLOCK_LEFS", "").split()
+lef_files += [os.path.abspath(name) for name in os.environ.get("BLOCK_LEFS", "").split()]
 for name in lef_files:
     if not os.path.isfile(name):
         fail("no LEF %s" % name)
@@ -67,11 +67,14 @@ for name in cell_gds:
 # A partition's GDS brings its own via cells, renamed after the partition so
 # that they meet none of the top's. Its library cells are emptied first, since
 # the library's GDS fills them once for every level.
+nested_memories = set()
 for name in block_gds:
     block = db.Layout()
     block.read(name)
     block_top = block.top_cell()
     for cell in block.each_cell():
+        if black_boxes.match(cell.name):
+            nested_memories.add(cell.name)
         if cell.name in library_cells or black_boxes.match(cell.name):
             cell.clear()
         elif cell.cell_index() != block_top.cell_index():
@@ -83,6 +86,54 @@ for name in block_gds:
 
 for name in cell_gds:
     layout.read(name)
+
+# ----------------------------------------------------------------------------
+# Partitions' memories as their pins
+# ----------------------------------------------------------------------------
+# A partition's supply vias land on its memories' M4 bars. With the memories
+# empty, each via's M4 stands alone, a 0.216 by 0.096 um patch that the deck
+# reads as a wire of even width (M4.W.3). The partition's own DRC draws each
+# memory as its LEF pins, and so does the merge here, on the pin datatype.
+# Only memories inside a partition are drawn: those the level places itself
+# stay empty, because sign-off draws them.
+def lef_pins(path):
+    pins, macro, layer, in_pin = {}, None, None, False
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                pins[macro] = []
+            elif words[0] == "PIN":
+                in_pin = True
+            elif words[0] == "OBS":
+                in_pin = False
+            elif words[0] == "END" and len(words) > 1:
+                in_pin = False
+            elif words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "RECT" and in_pin and macro:
+                pins[macro].append((layer, [float(value) for value in words[1:5]]))
+    return pins
+
+
+lefdef = options.lefdef_config
+layer_map = lefdef.layer_map
+nested_memories -= {layout.cell(index).name for index in top.each_child_cell()}
+for name in (platform + "/lef/fakeram_256x128.lef", os.environ["MEMORY_LEF"]):
+    for macro, rectangles in lef_pins(name).items():
+        if macro not in nested_memories:
+            continue
+        cell = layout.cell(macro)
+        cell.clear()
+        for layer, box in rectangles:
+            logical = layer_map.logical(db.LayerInfo(layer + ".PIN"))
+            if logical < 0:
+                fail("no pin layer for %s in %s" % (layer, name))
+            cell.shapes(layout.layer(layer_map.mapping(logical))).insert(db.DBox(*box))
+        print("gds: %s drawn as its %d pin shapes" % (macro, len(rectangles)))
 
 # ----------------------------------------------------------------------------
 # Top cell alone

@@ -35,6 +35,53 @@ if {$grid_top_layer eq "M7"} {
 }
 
 # ----------------------------------------------------------------------------
+# Straps on the partitions' load lines
+# ----------------------------------------------------------------------------
+# The drop check loads each supply pin of a partition at one point, the
+# middle of its pins' extent, so a tail pin takes 17 mA into one spot of
+# its 0.288 um strap. Straps one layer up straddle that line: two M7 pairs
+# across the tail's M6 pins, one M6 pair across the clusters' M5 pins.
+set block      [ord::get_db_block]
+set dbu        [$block getDbUnitsPerMicron]
+set core       [$block getCoreArea]
+set core_left  [expr {double([$core xMin]) / $dbu}]
+set core_low   [expr {double([$core yMin]) / $dbu}]
+
+set load_lines {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $block_supply_layers $master]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach net {VDD VSS} {
+    set box [[$inst findITerm $net] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / (4.0 * $dbu)}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / (4.0 * $dbu)}]
+  }
+  if {[dict get $block_supply_layers $master] eq "M6"} {
+    dict set load_lines [list M7 [expr {round($sum_x / 0.008) * 0.008}]] $inst
+  } else {
+    dict set load_lines [list M6 [expr {round($sum_y / 0.008) * 0.008}]] $inst
+  }
+}
+
+foreach line [dict keys $load_lines] {
+  lassign $line layer centre
+  puts [format "pdn: %s straps on the load line at %.3f um" $layer $centre]
+  if {$layer eq "M7" && $grid_top_layer eq "M7"} {
+    set step [expr {0.544 + 0.128}]
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch [expr {2 * $step}] \
+      -number_of_straps 2 -starts_with GROUND -offset [expr {$centre - 1.5 * $step - $core_left}]
+  } elseif {$layer eq "M6"} {
+    set step [expr {$m6_strap_width + 0.096}]
+    add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing 0.096 -pitch $upper_strap_pitch \
+      -number_of_straps 1 -starts_with GROUND -offset [expr {$centre - 0.5 * $step - $core_low}]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Macro grids
 # ----------------------------------------------------------------------------
 # The memories carry their supplies on M4 bars, which the core straps cross:
