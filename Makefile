@@ -17,7 +17,7 @@ SDC_SHIFT  := constraints/$(LEVEL)_shift.sdc
 NETLIST    := $(BUILD)/synth/$(LEVEL).v
 SETTINGS   := flow/setup.tcl flow/$(LEVEL).cfg.tcl tools/layout_settings.tcl
 
-MEMORY_LEF := $(BUILD)/macros/fakeregfile_128x64.lef
+MEMORY_LEFS := $(BUILD)/macros/fakeram_256x128.lef $(BUILD)/macros/fakeregfile_128x64.lef
 
 # The top reads each partition's hand-off views. These and the constraints
 # above are set, not defaulted, because they are exported: a level that
@@ -59,8 +59,8 @@ endef
 $(STAMPS)/synth.md5: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk)
 
-$(STAMPS)/floorplan.md5: $(NETLIST) $(MEMORY_LEF) $(SETTINGS) flow/floorplan.tcl FORCE
-	$(call stamp,$(NETLIST) $(MEMORY_LEF) $(STAGE_INPUTS) flow/floorplan.tcl $(BLOCK_LEFS))
+$(STAMPS)/floorplan.md5: $(NETLIST) $(MEMORY_LEFS) $(SETTINGS) flow/floorplan.tcl FORCE
+	$(call stamp,$(NETLIST) $(MEMORY_LEFS) $(STAGE_INPUTS) flow/floorplan.tcl $(BLOCK_LEFS))
 
 $(STAMPS)/pdn.md5: $(BUILD)/floorplan.odb flow/pdn.tcl FORCE
 	$(call stamp,$(BUILD)/floorplan.def $(STAGE_INPUTS) flow/pdn.tcl)
@@ -93,11 +93,11 @@ $(NETLIST): $(STAMPS)/synth.md5
 	@touch $@
 
 # ----------------------------------------------------------------------------
-# Register file LEF
+# Memory LEFs
 # ----------------------------------------------------------------------------
-# A run-time copy whose supply bars keep clear of the signal pins
-$(MEMORY_LEF): flow/memory_lef.tcl
-	$(call tcl_run,flow/memory_lef.tcl $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $@)
+# Run-time copies whose supply bars keep clear of the signal pins
+$(BUILD)/macros/%.lef: flow/memory_lef.tcl
+	$(call tcl_run,flow/memory_lef.tcl $(PLATFORM_DIR)/lef/$*.lef $@)
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -116,7 +116,7 @@ $(BUILD)/%.odb: $(STAMPS)/%.md5
 gds: $(BUILD)/final.gds
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py $(BLOCK_GDS)
 	GDS_TOP=$(LEVEL) GDS_DEF=$(abspath $(BUILD)/final.def) GDS_OUT=$(abspath $@) \
-	  MEMORY_LEF=$(abspath $(MEMORY_LEF)) BLOCK_GDS="$(abspath $(BLOCK_GDS))" \
+	  MEMORY_LEFS="$(abspath $(MEMORY_LEFS))" BLOCK_GDS="$(abspath $(BLOCK_GDS))" \
 	  $(call klayout_run,flow/gds.py,$(BUILD)/logs/gds.log)
 
 # ----------------------------------------------------------------------------

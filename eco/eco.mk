@@ -16,7 +16,7 @@ ECO_PATCH       := eco/rev_b.patch
 ECO_RTL_SOURCES := rtl/conv_pkg.sv $(filter-out rtl/conv_pkg.sv,$(wildcard rtl/*.sv))
 ECO_RTL_FILES   := $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(ECO_RTL_SOURCES))
 ECO_NETLIST     := $(ECO_BUILD)/synth/conv_top.v
-ECO_MEMORY_LEF  := $(ECO_BUILD)/macros/fakeregfile_128x64.lef
+ECO_MEMORY_LEFS := $(ECO_BUILD)/macros/fakeram_256x128.lef $(ECO_BUILD)/macros/fakeregfile_128x64.lef
 ECO_SCRIPTS     := eco/setup.tcl flow/setup.tcl flow/conv_top.cfg.tcl
 ECO_PARTITIONS  := conv_cluster conv_tail
 eco_views        = $(foreach part,$(ECO_PARTITIONS),$(abspath build/$(part)/views/$(part)$(1)))
@@ -60,9 +60,9 @@ $(ECO_NETLIST): $(ECO_BUILD)/rtl/patched constraints/conv_top_func.sdc tools/syn
 	mkdir -p $(ECO_BUILD)/synth
 	$(call synth_run,conv_top,constraints/conv_top_func.sdc,$(ECO_BUILD)/synth,$(ECO_RTL_FILES)) > $(ECO_BUILD)/synth/synth.log 2>&1
 
-$(ECO_MEMORY_LEF): flow/memory_lef.tcl
+$(ECO_BUILD)/macros/%.lef: flow/memory_lef.tcl
 	mkdir -p $(dir $@)
-	$(call tcl_run,flow/memory_lef.tcl $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $@)
+	$(call tcl_run,flow/memory_lef.tcl $(PLATFORM_DIR)/lef/$*.lef $@)
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -79,7 +79,7 @@ $(ECO_BUILD)/base.odb: $(ECO_BASE)
 	  cp $(ECO_BASE_SPEF) $(ECO_BUILD)/base.spef; \
 	fi
 
-$(ECO_BUILD)/cone.tsv: $(ECO_NETLIST) $(ECO_MEMORY_LEF) eco/cone.tcl $(ECO_SCRIPTS)
+$(ECO_BUILD)/cone.tsv: $(ECO_NETLIST) $(ECO_MEMORY_LEFS) eco/cone.tcl $(ECO_SCRIPTS)
 	mkdir -p $(ECO_BUILD)/logs
 	$(ECO_ENV) $(call pnr_run,eco/cone.tcl,$(ECO_BUILD)/logs/cone.log)
 
@@ -94,6 +94,6 @@ $(ECO_BUILD)/$(ECO_NAME).odb: $(ECO_BUILD)/edit.odb eco/final.tcl $(ECO_SCRIPTS)
 # ----------------------------------------------------------------------------
 $(ECO_BUILD)/$(ECO_NAME).gds: $(ECO_BUILD)/$(ECO_NAME).odb flow/gds.py
 	GDS_TOP=conv_top GDS_DEF=$(abspath $(ECO_BUILD)/$(ECO_NAME).def) GDS_OUT=$(abspath $@) \
-	  MEMORY_LEF=$(abspath $(ECO_MEMORY_LEF)) BLOCK_LEFS="$(call eco_views,.lef)" \
+	  MEMORY_LEFS="$(abspath $(ECO_MEMORY_LEFS))" BLOCK_LEFS="$(call eco_views,.lef)" \
 	  BLOCK_GDS="$(call eco_views,.gds)" \
 	  $(call klayout_run,flow/gds.py,$(ECO_BUILD)/logs/gds.log)

@@ -34,7 +34,8 @@ technology.load(platform + "/KLayout/asap7.lyt")
 options = technology.load_layout_options
 lef_files = [platform + "/lef/asap7_tech_1x_201209.lef"]
 lef_files += [platform + "/lef/asap7sc7p5t_28_%s_1x_220121a.lef" % vt for vt in ("R", "L", "SL")]
-lef_files += [platform + "/lef/fakeram_256x128.lef", os.environ["MEMORY_LEF"]]
+memory_lefs = os.environ["MEMORY_LEFS"].split()
+lef_files += memory_lefs
 lef_files += [os.path.abspath(name) for name in os.environ.get("BLOCK_LEFS", "").split()]
 for name in lef_files:
     if not os.path.isfile(name):
@@ -122,7 +123,7 @@ def lef_pins(path):
 lefdef = options.lefdef_config
 layer_map = lefdef.layer_map
 nested_memories -= {layout.cell(index).name for index in top.each_child_cell()}
-for name in (platform + "/lef/fakeram_256x128.lef", os.environ["MEMORY_LEF"]):
+for name in memory_lefs:
     for macro, rectangles in lef_pins(name).items():
         if macro not in nested_memories:
             continue

@@ -25,8 +25,8 @@ proc read_physical_libraries {} {
   foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
-  read_lef $platform/lef/fakeram_256x128.lef
-  # Run-time copy with its supply bars clear of the pins (memory_lef.tcl)
+  # Run-time copies with their supply bars clear of the pins (memory_lef.tcl)
+  read_lef $build_dir/macros/fakeram_256x128.lef
   read_lef $build_dir/macros/fakeregfile_128x64.lef
   foreach block [env_list BLOCK_LEFS] {
     read_lef $block

@@ -52,6 +52,7 @@ load_ff   = 2
 # ----------------------------------------------------------------------------
 [[macro]]
 name  = "fakeram_256x128"
+lef   = "build/conv_cluster/macros/fakeram_256x128.lef"
 model = ["macros/fakeram_256x128.v"]
 
 [[inserted]]

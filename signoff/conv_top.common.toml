@@ -39,6 +39,7 @@ lib  = { slow = "build/conv_tail/views/conv_tail_slow.lib", typical = "build/con
 
 [[macro]]
 name  = "fakeram_256x128"
+lef   = "build/conv_cluster/macros/fakeram_256x128.lef"
 model = ["macros/fakeram_256x128.v"]
 
 [[macro]]
