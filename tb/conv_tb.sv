@@ -31,10 +31,15 @@ module conv_tb;
   localparam int CHANNELS      = 16;
   localparam int IN_FLIGHT_MAX = 16;
 
+  // A transfer that the core completed before its reset took effect may end
+  // OKAY up to this hclk edge after rst_n falls. Any later response is ERROR.
+  localparam int RESET_OKAY_EDGES = 7;
+
   // Sample styles
   localparam int SILENT = 0;
   localparam int LOUD   = 1;
   localparam int MEDIUM = 2;
+  localparam int SMALL  = 3;
 
   localparam real HCLK_PERIOD = 2.5;
   localparam real HCLK_PHASE  = 0.73;
@@ -383,6 +388,7 @@ module conv_tb;
     case (style)
       SILENT:  return '0;
       LOUD:    return 24'($urandom);
+      SMALL:   return 24'(random_signed(10));
       default: return 24'(random_signed(21));
     endcase
   endfunction
@@ -583,8 +589,16 @@ module conv_tb;
   always @(posedge rst_n)
     core_release_time = $realtime;
 
-  always @(negedge rst_n)
+  int      hclk_edges     = 0;
+  int      core_fall_edge = 0;
+
+  always @(posedge hclk)
+    hclk_edges++;
+
+  always @(negedge rst_n) begin
     core_fall_time = $realtime;
+    core_fall_edge = hclk_edges;
+  end
 
   task automatic read_status(output logic [31:0] value);
     int      status;
@@ -638,12 +652,16 @@ module conv_tb;
     u_dram.window_base      = DRAM_BASE;
   endtask
 
-  // Random tail partitions and their spectra
-  task automatic load_random_tail(int channel, int partitions, int bits);
+  // Random tail partitions and their spectra, in the FILTER layout of P =
+  // partitions. Only the first stored ones are written when stored is set,
+  // for a run too short to reach the others.
+  task automatic load_random_tail(int channel, int partitions, int bits, int stored = 0);
     longint offset;
-    if (partitions > BENCH_MAX_PARTITIONS)
+    if (stored == 0)
+      stored = partitions;
+    if (stored > BENCH_MAX_PARTITIONS)
       fail("bench holds at most 4 partitions");
-    for (int p = 1; p <= partitions; p++) begin
+    for (int p = 1; p <= stored; p++) begin
       for (int m = 0; m < HEAD_TAPS; m++)
         u_scoreboard.tail_taps[channel][p-1][m] = random_signed(bits);
       u_scoreboard.make_filter(channel, p);
@@ -1107,8 +1125,8 @@ module conv_tb;
     longint      new_value;
     realtime     release_time;
     realtime     started;
-    realtime     fall_time;
     realtime     cut_ended;
+    int          cut_edges;
     bit          cut_done;
     longint      first_old;
     longint      first_new;
@@ -1138,11 +1156,11 @@ module conv_tb;
           begin
             ahb_write(coef_address(12, 5), coef_word(new_value), status);
             cut_ended = $realtime;
+            cut_edges = hclk_edges - core_fall_edge;
             cut_done  = 1;
           end
           begin
             hclk_wait(2);
-            fall_time = $realtime + CLK_DRIVE;
             core_reset(16);
             wait (cut_done);
             ahb_write(coef_address(12, 6), coef_word(first_new), status_first);
@@ -1150,9 +1168,9 @@ module conv_tb;
         join
       end
     join
-    if (cut_ended > fall_time && status != AHB_ERROR)
-      fail($sformatf("COEF write in progress when rst_n fell ended with %s, expected ERROR",
-                     status_name(status)));
+    if (status != AHB_ERROR && cut_ended > core_fall_time && cut_edges > RESET_OKAY_EDGES)
+      fail($sformatf("COEF write in progress when rst_n fell ended with %s at hclk edge %0d after the fall, expected ERROR",
+                     status_name(status), cut_edges));
     $display("reset_core: cut write %s, write in the first cycle after the reset %s",
              status_name(status), status_name(status_first));
     after_core_reset();
@@ -1388,6 +1406,8 @@ module conv_tb;
     int     taps_probed [4];
     longint word_values [4];
     int     base;
+    int     writes;
+    int     tap;
 
     // Register map
     reg_check(REG_ID, ID_VALUE, "ID");
@@ -1469,6 +1489,31 @@ module conv_tb;
         u_scoreboard.change_shift(23);
       end
     join
+
+    // Taps of a channel without samples, each read back at once, while the
+    // clusters run the passes of channels 3 and 4. Tap steps of 67 visit
+    // all four clusters.
+    writes      = 0;
+    stream_sent = 0;
+    fork
+      stream(16'h0018, 16 * 8, LOUD);
+      while (stream_sent < 16 * 8) begin
+        tap = (writes * 67) % HEAD_TAPS;
+        tap_write(9, tap, random_signed(24));
+        tap_check(9, tap, u_scoreboard.taps[9][tap], "tap written during passes");
+        writes++;
+      end
+    join
+    $display("macro_overwrite: %0d taps written and read back during passes", writes);
+
+    // SHIFT 0 with small taps and samples, so that the low bits of every
+    // lane sum reach the result port
+    drain();
+    load_random_taps(5, 8);
+    set_enable(16'h0038);
+    reg_write(REG_SHIFT, 32'd0);
+    u_scoreboard.change_shift(0);
+    stream(16'h0020, 16 * 10, SMALL);
     finish_run(0);
   endtask
 
@@ -1476,6 +1521,8 @@ module conv_tb;
   // restart_silence
   // ---------------------------------------------------------------------------
   task automatic run_restart_silence();
+    int     clears;
+    longint start_edge;
     configure(23, 2);
     load_random_taps(0, 17);
     load_random_taps(1, 17);
@@ -1502,6 +1549,36 @@ module conv_tb;
     drain();
     if (u_scoreboard.tail_results == 0)
       fail("loud run gave no tail term");
+
+    // Channel 0 at counts 128 and up and channel 1 below 128, alternating
+    // in bursts of 16 and 15 at the highest rate, so that every place of a
+    // cluster's sample queue sees both halves of the count
+    set_enable(16'h0000);
+    configure(23, 0);
+    set_enable(16'h0003);
+    stream(16'h0001, 128, LOUD);
+    drain();
+    start_edge = edge_now() + 8;
+    for (int burst = 0; burst < 8; burst++)
+      for (int i = 0; i < 16 - burst % 2; i++)
+        present_at(start_edge + 800 * burst + i, i % 2, sample_value(LOUD));
+    drain();
+
+    // Enable clears of channels 2 to 15 over and over, while channels 0 and
+    // 1 keep every cluster busy at the highest rate. Their results must stay
+    // exact and on time.
+    clears      = 0;
+    stream_sent = 0;
+    fork
+      stream(16'h0003, 16 * 12, LOUD);
+      while (stream_sent < 16 * 11) begin
+        reg_write(REG_ENABLE, 32'hffff);
+        wait_clear();
+        reg_write(REG_ENABLE, 32'h0003);
+        clears++;
+      end
+    join
+    $display("restart_silence: channels 2 to 15 enabled %0d times during passes of channels 0 and 1", clears);
     finish_run(0);
   endtask
 
@@ -1586,8 +1663,9 @@ module conv_tb;
     load_random_tail(0, 1, 15);
     set_enable(16'h0001);
 
-    // Slow DRAM from the job of block 1 until block 2 has begun. Results
-    // up to block 4 may lack their tail term, later ones must have it.
+    // Slow DRAM from the job of block 1 until block 2 has begun, and again
+    // in block 3. Results up to block 4 may lack their tail term, later ones
+    // must have it.
     u_scoreboard.tail_optional = 1;
     fork
       stream(16'h0001, 1280, LOUD);
@@ -1598,6 +1676,13 @@ module conv_tb;
         wait (stream_sent >= 520);
         u_dram.read_latency  = 24;
         u_dram.read_beat_gap = 1;
+
+        // Tail-sample reads of block 3 slow for 60 samples, far more than
+        // are in flight
+        wait (stream_sent >= 800);
+        u_dram.read_latency  = 3000;
+        wait (stream_sent >= 860);
+        u_dram.read_latency  = 24;
         wait (stream_sent >= 1030);
         u_scoreboard.tail_optional = 0;
       end
@@ -1639,6 +1724,7 @@ module conv_tb;
   // tail_scaling
   // ---------------------------------------------------------------------------
   task automatic run_tail_scaling();
+    longint tails_before;
     u_dram.reorder = 1;
     prepare_scenario("impulse");
     play_scenario("impulse");
@@ -1649,6 +1735,22 @@ module conv_tb;
     after_core_reset();
     prepare_scenario("dc_fullscale");
     play_scenario("dc_fullscale");
+    drain();
+    check_counters(0);
+
+    // P = 9, so that X_2 and X_3 take slot 8 and a bin takes nine CMAC
+    // steps. Five blocks use at most three partitions.
+    core_reset(16);
+    after_core_reset();
+    tails_before = u_scoreboard.tail_results;
+    configure(23, 9);
+    load_random_taps(6, 17);
+    load_random_tail(6, 9, 15, 3);
+    set_enable(16'h0040);
+    stream(16'h0040, 5 * 256, LOUD);
+    drain();
+    if (u_scoreboard.tail_results == tails_before)
+      fail("no tail term at P = 9");
     finish_run(0);
   endtask
 
@@ -1797,65 +1899,114 @@ module conv_tb;
   // ---------------------------------------------------------------------------
   // limits
   // ---------------------------------------------------------------------------
+  // Longest write stall that the fabric may apply, and the rate of samples
+  // it must then hold
+  localparam int STALL_BOUND  = 8000;
+  localparam int RATE_WINDOW  = 800;
+  localparam int STALL_BURSTS = STALL_BOUND / RATE_WINDOW + 2;
+
+  // Outcome of a COEF write that rst_n may have cut, as text, empty if the
+  // write kept the rules: the tap holds the old or the new value, and the
+  // new one if the write ended OKAY. Old and new differ in every bit, so a
+  // partial write matches neither.
+  task automatic cut_write_outcome(int channel, int tap, longint old_value, longint new_value,
+                                   int status, output string outcome);
+    logic [31:0] value;
+    outcome = "";
+    reg_read(coef_address(channel, tap), value);
+    if (value === coef_word(new_value))
+      u_scoreboard.set_tap(channel, tap, new_value);
+    else if (value !== coef_word(old_value))
+      outcome = $sformatf("write landed partly, tap holds %h, old %h, new %h", value,
+                          coef_word(old_value), coef_word(new_value));
+    else if (status == AHB_OKAY)
+      outcome = "write ended OKAY but did not land";
+  endtask
+
   // Port rules at the edge of what the interface allows. Both parts run to
   // the end and report together, since either can fail alone.
   task automatic run_limits();
     int          status;
-    int          late_okays;
-    string       late_okay;
+    int          tap;
+    int          bad_writes;
+    string       bad_write;
+    string       outcome;
+    logic [31:0] value;
     longint      old_value;
     longint      new_value;
     realtime     cut_ended;
+    int          cut_edges;
+    realtime     after_fall;
     longint      ring_first [CHANNELS];
+    longint      stall_start;
     int          misses;
     string       miss_note;
     string       failures;
 
     // rst_n falling at every hclk cycle of a COEF write, up to and past its
-    // response. A write still in progress when rst_n falls must end with
-    // ERROR, and one that ends OKAY must leave the new tap.
+    // response, at three clk phases of each cycle. Each phase writes taps of
+    // its own cluster.
     configure(23, 0);
-    for (int t = 0; t < 20; t++)
-      tap_write(14, t, random_signed(24));
-    late_okays = 0;
-    for (int cut = 0; cut < 18; cut++) begin
-      old_value = u_scoreboard.taps[14][cut];
-      new_value = random_signed(24);
-      @(posedge hclk);
-      #(HCLK_DRIVE);
-      fork
-        begin
-          ahb_write(coef_address(14, cut), coef_word(new_value), status);
-          cut_ended = $realtime - HCLK_DRIVE;
+    for (int cluster = 0; cluster < 3; cluster++)
+      for (int t = 0; t < 20; t++)
+        tap_write(14, cluster * 128 + t, random_signed(24));
+    bad_writes = 0;
+    for (int cut = 0; cut < 18; cut++)
+      for (int phase = 0; phase < 3; phase++) begin
+        tap       = phase * 128 + cut;
+        old_value = u_scoreboard.taps[14][tap];
+        new_value = longint'($signed(~old_value[23:0]));
+        @(posedge hclk);
+        #(HCLK_DRIVE);
+        fork
+          begin
+            ahb_write(coef_address(14, tap), coef_word(new_value), status);
+            cut_ended = $realtime - HCLK_DRIVE;
+            cut_edges = hclk_edges - core_fall_edge;
+          end
+          begin
+            if (cut > 0)
+              hclk_wait(cut);
+            repeat (phase)
+              @(posedge clk);
+            core_reset(16);
+          end
+        join
+        after_fall = cut_ended - core_fall_time;
+        $display("limits: rst_n fell %0d hclk cycles and %0d clk edges into a COEF write, response %s %0.2f ns (hclk edge %0d) after the fall",
+                 cut, phase, status_name(status), after_fall, cut_edges);
+        after_core_reset();
+
+        outcome = "";
+        if (status == AHB_OKAY && after_fall > 0.0 && cut_edges > RESET_OKAY_EDGES)
+          outcome = $sformatf("OKAY at hclk edge %0d after the fall, later than edge %0d", cut_edges, RESET_OKAY_EDGES);
+        else if (status != AHB_OKAY && after_fall <= 0.0)
+          outcome = $sformatf("%s before rst_n fell", status_name(status));
+        if (outcome == "")
+          cut_write_outcome(14, tap, old_value, new_value, status, outcome);
+        for (int t = tap & ~3; t < (tap & ~3) + 4 && outcome == ""; t++) begin
+          reg_read(coef_address(14, t), value);
+          if (t != tap && value !== coef_word(u_scoreboard.taps[14][t]))
+            outcome = $sformatf("neighbour tap %0d holds %h, expected %h", t, value,
+                                coef_word(u_scoreboard.taps[14][t]));
         end
-        begin
-          if (cut > 0)
-            hclk_wait(cut);
-          core_reset(16);
+        if (outcome != "") begin
+          bad_writes++;
+          if (bad_writes == 1)
+            bad_write = $sformatf("%0d hclk cycles and %0d clk edges in, response %s %0.2f ns after the fall: %s",
+                                  cut, phase, status_name(status), after_fall, outcome);
         end
-      join
-      $display("limits: rst_n fell %0d hclk cycles into a COEF write, response %s %0.2f ns after the fall",
-               cut, status_name(status), cut_ended - core_fall_time);
-      after_core_reset();
-      resolve_cut_write(14, cut, old_value, new_value, status,
-                        $sformatf("COEF write with rst_n falling %0d hclk cycles in", cut));
-      if (cut_ended > core_fall_time && status != AHB_ERROR) begin
-        late_okays++;
-        if (late_okays == 1)
-          late_okay = $sformatf("%0d hclk cycles in, %0.2f ns after the fall", cut, cut_ended - core_fall_time);
       end
-    end
     failures = "";
-    if (late_okays > 0)
-      failures = $sformatf("%0d COEF writes in progress when rst_n fell ended with OKAY, expected ERROR (first %s)",
-                           late_okays, late_okay);
+    if (bad_writes > 0)
+      failures = $sformatf("%0d COEF writes cut by rst_n broke the reset rules (first %s)",
+                           bad_writes, bad_write);
     if (failures != "")
       $display("limits: %s", failures);
 
     // AWREADY and WREADY low for 300 cycles from the start of a burst of 16
-    // sample beats, one from every channel. The stall is far shorter than a
-    // sample period, so the input-sample ring must still receive every
-    // sample. The ring is written for every active channel, also at P = 0.
+    // sample beats, one from every channel. The ring is written for every
+    // active channel, also at P = 0.
     configure(23, 0);
     for (int c = 0; c < CHANNELS; c++)
       load_random_taps(c, 17);
@@ -1878,6 +2029,41 @@ module conv_tb;
                misses, miss_note);
       failures = {failures, failures == "" ? "" : "; ",
                   $sformatf("%0d samples missing from the input-sample ring after a 300-cycle stall", misses)};
+    end
+
+    // Stall at the bound, with every channel three samples into a beat and
+    // one sample of each channel every 800 edges, the highest accepted rate.
+    // The stall is set between edges, so that AWREADY and WREADY are low at
+    // exactly 8,000 edges, the first one after the first sample.
+    for (int c = 0; c < CHANNELS; c++)
+      ring_first[c] = u_scoreboard.count[c];
+    stream(16'hffff, 16 * 3, LOUD);
+    drain();
+    stall_start = edge_now() + 8;
+    clk_wait(int'(stall_start - 1 - edge_now()));
+    u_dram.aw_wait_longest = 0;
+    u_dram.aw_stall        = STALL_BOUND + 1;
+    u_dram.w_stall         = STALL_BOUND + 1;
+    for (int burst = 0; burst < STALL_BURSTS; burst++)
+      for (int c = 0; c < CHANNELS; c++)
+        present_at(stall_start + RATE_WINDOW * burst + c, c, sample_value(LOUD));
+    drain();
+    wait_tail_idle(100000, "input writes after the stall at the bound");
+    $display("limits: a write address waited %0d edges for AWREADY in the stall at the bound",
+             u_dram.aw_wait_longest);
+    if (u_dram.aw_wait_longest > STALL_BOUND || u_dram.aw_wait_longest < STALL_BOUND - 20)
+      fail($sformatf("bench: write stall of %0d edges, meant to be %0d", u_dram.aw_wait_longest,
+                     STALL_BOUND));
+    misses    = 0;
+    miss_note = "";
+    for (int c = 0; c < CHANNELS; c++)
+      misses += ring_misses(c, ring_first[c], u_scoreboard.count[c] & ~longint'(3), miss_note);
+    if (misses > 0) begin
+      $display("limits: %0d samples missing from the input-sample ring after a %0d-cycle stall (first %s)",
+               misses, STALL_BOUND, miss_note);
+      failures = {failures, failures == "" ? "" : "; ",
+                  $sformatf("%0d samples missing from the input-sample ring after a %0d-cycle stall", misses,
+                            STALL_BOUND)};
     end
 
     if (failures != "")

@@ -86,6 +86,8 @@ module tb_axi_dram
   int     w_stall;
   int     ar_stall;
   longint stalled_edges;
+  int     aw_wait_edges;
+  int     aw_wait_longest;
 
   // Handshake payloads held from the last edge, for the stability checks
   logic         aw_waiting;
@@ -119,6 +121,8 @@ module tb_axi_dram
     w_stall                = 0;
     ar_stall               = 0;
     stalled_edges          = 0;
+    aw_wait_edges          = 0;
+    aw_wait_longest        = 0;
     aw_waiting             = 0;
     ar_waiting             = 0;
     w_waiting              = 0;
@@ -283,6 +287,7 @@ module tb_axi_dram
       ar_stall          = 0;
       first_after_reset = 1;
       aw_waiting        = 0;
+      aw_wait_edges     = 0;
       ar_waiting        = 0;
       w_waiting         = 0;
       awready <= 0;
@@ -306,6 +311,10 @@ module tb_axi_dram
       ar_held    = {arid, araddr, arlen};
       w_waiting  = wvalid && !wready;
       w_held     = {wdata, wstrb, wlast};
+
+      // Longest wait of a write address, for the stall checks of the test
+      aw_wait_edges   = aw_waiting ? aw_wait_edges + 1 : 0;
+      aw_wait_longest = aw_wait_edges > aw_wait_longest ? aw_wait_edges : aw_wait_longest;
 
       // A W beat may wait for the handshake of its AW, but never come before
       // the AW itself

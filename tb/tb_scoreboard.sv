@@ -263,6 +263,8 @@ module tb_scoreboard
         block = j + 1 - 2 * p + 1;
         if (block < 1)
           continue;
+        if (p > BENCH_MAX_PARTITIONS)
+          fail($sformatf("bench holds 4 partitions, channel %0d needs partition %0d", c, p));
         ring = int'(block % SPECTRUM_RING);
         if (spectrum_block[c][ring] != block)
           fail($sformatf("bench lost spectrum X_%0d of channel %0d", block, c));
