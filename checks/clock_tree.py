@@ -15,13 +15,15 @@ from statistics import mean
 # The specification gives the tree's structure but no skew figure. The top's
 # tree is balanced to each partition's own insertion delay, so every level's
 # mean register latency must lie within the setup uncertainty of the top's.
-# Macros are clocked about 50 ps ahead of their level's registers. The skew
-# and insertion bars are the team's.
-BALANCE_PS       = 30.0
-MACRO_LEAD_PS    = 50.0
-MACRO_LEAD_RANGE = 25.0
-SKEW_LIMIT_PS    = 60.0
-LATENCY_LIMIT_PS = 500.0
+# The clusters' memories are clocked about 50 ps ahead of their registers,
+# and the tail's register files are ordinary sinks of its tree. The skew and
+# insertion bars are the team's.
+BALANCE_PS            = 30.0
+MACRO_LEAD_PS         = {"u_tail": 0.0}
+MACRO_LEAD_CLUSTER_PS = 50.0
+MACRO_LEAD_RANGE      = 25.0
+SKEW_LIMIT_PS         = 60.0
+LATENCY_LIMIT_PS      = 500.0
 
 
 def level_of(pin):
@@ -84,9 +86,10 @@ def main():
             lead = mean(levels[level]) - mean(values) if level in levels else float("nan")
             lines.append(f"{clock:<6} {level + ' mem':<11} {len(values):>6} {min(values):>8.1f} {mean(values):>8.1f} "
                          f"{max(values):>8.1f}   lead {lead:.1f}")
-            if not abs(lead - MACRO_LEAD_PS) <= MACRO_LEAD_RANGE:
+            planned = MACRO_LEAD_PS.get(level, MACRO_LEAD_CLUSTER_PS)
+            if not abs(lead - planned) <= MACRO_LEAD_RANGE:
                 problems.append(f"{clock}: {level} macros lead by {lead:.1f} ps, "
-                                f"plan {MACRO_LEAD_PS:.0f} +-{MACRO_LEAD_RANGE:.0f} ps")
+                                f"plan {planned:.0f} +-{MACRO_LEAD_RANGE:.0f} ps")
 
     lines += [f"miss: {problem}" for problem in problems]
     lines.append(f"clock tree: {'FAIL' if problems else 'PASS'}")

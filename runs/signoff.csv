@@ -3,18 +3,18 @@ conv_cluster,bench_head_cycles,512
 conv_cluster,bench_latency_max,800
 conv_cluster,bench_latency_min,800
 conv_cluster,bench_tail_cmac_pct,99
-conv_cluster,cell_area_um2,2678.62
+conv_cluster,cell_area_um2,2656.34
 conv_cluster,core_area_um2,11592.4
 conv_cluster,die_area_um2,11826.9
 conv_cluster,excepted_endpoints,0
 conv_cluster,exceptions,2
-conv_cluster,hold_slack_ns,0.008267
+conv_cluster,hold_slack_ns,0.013448
 conv_cluster,period_ns,1.01725
-conv_cluster,power_mw,22.5621
-conv_cluster,setup_slack_ns,0.051094
+conv_cluster,power_mw,22.5074
+conv_cluster,setup_slack_ns,0.038297
 conv_cluster,synth_cells,15406
 conv_cluster,timed_endpoints,12450
-conv_cluster,wire_length_um,141047
+conv_cluster,wire_length_um,139821
 conv_tail,bench_head_cycles,512
 conv_tail,bench_latency_max,800
 conv_tail,bench_latency_min,800
