@@ -49,4 +49,5 @@ Record                                 Subject
 ``r03_tail_hold.rst``                  hold buffers of the tail
 ``r04_tail_cmac_rate.rst``             CMAC rate of the tail
 ``r05_top_grid.rst``                   static drop of the top's supply grid
+``r06_cluster_south_channel.rst``      routing channel under the cluster's SRAMs
 =====================================  ===============================================
