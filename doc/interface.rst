@@ -534,7 +534,10 @@ STATUS.clearing is high for the 256-cycle history clear. Taps are kept.
 -------------------
 
 From the second hclk edge after hresetn falls until the first transfer after
-the reset, ahb_hreadyout is high and ahb_hresp is low. The transfer in
+the reset, ahb_hreadyout is high and ahb_hresp is low. At power-up, with
+hresetn low from the start, this holds from the third hclk edge, because the
+flops that carry a data phase across the reset's release have no reset. The
+transfer in
 progress is abandoned and lands whole or not at all. The core keeps running,
 and samples, results, the AXI4 and FFT ports and all registers are not
 affected.

@@ -29,13 +29,13 @@ except = [
   "u_output_stage.shift_sticky*",
   "spare_flop_0",
   "spare_flop_1",
-  "_12654_", "_12655_", "_12656_", "_12657_", "_12658_", "_12659_",
-  "_12660_", "_12661_", "_12662_", "_12664_", "_12665_", "_12666_",
-  "_12667_", "_12668_", "_12669_", "_12670_", "_12671_", "_12672_",
-  "_12673_", "_12674_", "_12675_", "_12676_", "_12677_", "_12678_",
-  "_12679_", "_12680_", "_12681_", "_12682_", "_12683_", "_12684_",
-  "_12685_", "_12686_", "_12687_", "_12688_", "_12689_", "_12690_",
-  "_12691_", "_12692_", "_12693_", "_12694_", "_12695_", "_12696_",
-  "_12698_", "_12699_"
+  "_12681_", "_12682_", "_12683_", "_12684_", "_12685_", "_12686_",
+  "_12687_", "_12688_", "_12689_", "_12691_", "_12692_", "_12693_",
+  "_12694_", "_12695_", "_12696_", "_12697_", "_12698_", "_12699_",
+  "_12700_", "_12701_", "_12702_", "_12703_", "_12704_", "_12705_",
+  "_12706_", "_12707_", "_12708_", "_12709_", "_12710_", "_12711_",
+  "_12712_", "_12713_", "_12714_", "_12715_", "_12716_", "_12717_",
+  "_12718_", "_12719_", "_12720_", "_12721_", "_12722_", "_12723_",
+  "_12725_", "_12726_"
 ]
 reason = "revision B puts the guard and sticky registers on two spare flops under their own names and removes the saturate gates of revision A that its rounding replaces"

@@ -343,14 +343,18 @@ module conv_tb;
 
   int ahb_run_edges   = 0;
   int ahb_reset_edges = 0;
+  bit ahb_power_up    = 1;
 
+  // The rule holds from the second edge after hresetn falls, and from the
+  // third after power-up
   always @(posedge hclk) begin
     if (!hresetn) begin
       ahb_run_edges = 0;
       ahb_reset_edges++;
-      if (ahb_reset_edges > 2 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+      if (ahb_reset_edges > (ahb_power_up ? 3 : 2) && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
         fail("HREADYOUT low or HRESP high during AHB reset");
     end else begin
+      ahb_power_up    = 0;
       ahb_reset_edges = 0;
       ahb_run_edges++;
       if (ahb_run_edges > 1 && $isunknown({ahb_hreadyout, ahb_hresp}))
