@@ -35,16 +35,33 @@ conv_top,bench_head_cycles,512
 conv_top,bench_latency_max,800
 conv_top,bench_latency_min,800
 conv_top,bench_tail_cmac_pct,99
-conv_top,cell_area_um2,2590.75
+conv_top,cell_area_um2,2482.45
 conv_top,core_area_um2,76536.2
 conv_top,die_area_um2,77210.5
-conv_top,excepted_endpoints,368
+conv_top,excepted_endpoints,364
 conv_top,exceptions,16
-conv_top,hold_slack_ns,0.007383
+conv_top,hold_slack_ns,0.003937
 conv_top,max_delays_ns,1
 conv_top,period_ns,1.01725
-conv_top,power_mw,142.635
-conv_top,setup_slack_ns,0.04513
-conv_top,synth_cells,9517
-conv_top,timed_endpoints,16404
-conv_top,wire_length_um,337272
+conv_top,power_mw,144.59
+conv_top,setup_slack_ns,0.082673
+conv_top,synth_cells,9541
+conv_top,timed_endpoints,16416
+conv_top,wire_length_um,310140
+conv_top_revb,bench_head_cycles,512
+conv_top_revb,bench_latency_max,800
+conv_top_revb,bench_latency_min,800
+conv_top_revb,bench_tail_cmac_pct,99
+conv_top_revb,cell_area_um2,2489.33
+conv_top_revb,core_area_um2,76536.2
+conv_top_revb,die_area_um2,77210.5
+conv_top_revb,excepted_endpoints,364
+conv_top_revb,exceptions,16
+conv_top_revb,hold_slack_ns,0.003958
+conv_top_revb,max_delays_ns,1
+conv_top_revb,period_ns,1.01725
+conv_top_revb,power_mw,144.591
+conv_top_revb,setup_slack_ns,0.08263
+conv_top_revb,synth_cells,9621
+conv_top_revb,timed_endpoints,16420
+conv_top_revb,wire_length_um,311775
