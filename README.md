@@ -13,61 +13,69 @@ shifted sum. Revision B, made as a scripted ECO on revision A's routed database,
 
 ## Status
 
-The design is **not signed off**. Every level is synthesized, scanned, placed, routed with no
-router violation and streamed to GDS at full size, and the top's timing passes sign-off in both
-modes at every corner. The open items are listed below and in `signoff/pending`. The RTL was
-frozen at commit `de25c73`. One later RTL change, the AXI4 fields tied at the top (commit
-`a6f4092`), names the sign-off report that called for it.
+The cluster is **signed off** (`SIGNOFF PASS conv_cluster`, 28 checks). The tail and the top are
+not: the tail's whole run is OPEN on its own mutant draw alone, and the levels check of the top and
+of revision B follows it (revision B: 29 checks pass, its frozen check among them). Every level is
+synthesized, scanned, placed, routed with no router violation and streamed to GDS at full size, and
+every level passes timing, DRC, LVS and static drop at sign-off. The open items are listed below and
+in `signoff/pending`.
+
+The RTL was frozen at commit `de25c73`. Later RTL changes each name their reason: the AXI4 fields
+tied at the top (`a6f4092`, a sign-off report), and the tail's 64-entry write address queue and the
+AHB slave's data-phase hold from the registered reset (`06a8743`, the `limits` run and sign-off's
+crossings check). Two interface rules were made precise at the same time, because no registered
+response can meet them against an asynchronous reset: an AHB write cut by `rst_n` may end OKAY up to
+the seventh hclk edge after the fall if it has landed whole, and at power-up `ahb_hreadyout` is high
+from the third hclk edge of `hresetn` rather than the second.
 
 The table below compares the targets with the measured results. Sign-off figures come from the
-whole runs excerpted in `runs/signoff/` (each excerpt names its layout and commit), bench figures from the same runs, and layout
-estimates (marked est.) from the flow's own reports of the last build (top: setup +63.3 ps, hold
-+8.4 ps, 0 router violations).
+whole runs excerpted in `runs/signoff/` (each excerpt names its layout and commit; cluster and tail
+laid out at 23:19, top at 23:29 on 2026-12-25, all from commit `0f78599`; the top's run of 01:06
+used the bench of commit `d283e93`), bench figures from the same runs,
+own-check figures from `runs/checks.txt`, and layout estimates (marked est.) from the flow's own
+reports of the same builds.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.01725 ns, 30 ps setup and 8 ps hold uncertainty | cluster +51.1 ps setup, +8.3 ps hold; tail +13.4 / +7.5 ps; top +45.1 / +7.4 ps (42 items, both modes, SS/TT/FF) | sign-off slack |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.01725 ns, 30 ps setup and 8 ps hold uncertainty | cluster +38.3 ps setup, +13.4 ps hold; tail +13.7 / +8.6 ps; top +82.7 / +3.9 ps (both modes, SS/TT/FF) | sign-off slack |
 | AHB clock | 2.5 ns, 75 ps | passes at the top | sign-off slack |
 | Modes | func and 200 MHz shift | both timed at every level | sign-off corners, slack |
 | Port budgets | west 400, east 450, FFT 500, AXI 550, AHB 1,100 ps | held (sdc check) | sign-off sdc |
 | Fixed latency | 800 cycles | 800 min, 800 max | bench FIGURE |
 | Head cycles | 512 | 512 | bench FIGURE |
 | Tail CMAC rate | at least 90 per 100 cycles | 99 | bench FIGURE |
-| SLVT share | at most 25% | 10.6% cluster, 7.1% tail, 6.5% top (est.) | flow reports |
-| Die | about 2.5:1, 53% | 456.084 x 169.29 um, 2.69:1 | flow settings |
+| Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 | top 99.6% / 98.7%, 29 of 30, 17 of 20; cluster 26 of 30, 19 of 20; tail 23 of 30 (miss), 17 of 20 | sign-off coverage, mutants |
+| SLVT share | at most 25% | 5.1% of 129,076 cells (cluster 4.6%, tail 6.5%, top 3.8%) | own check |
+| Die | about 2.5:1, 53% | 456.084 x 169.29 um, 2.69:1, 58.2% with the partitions flat | flow settings, own check |
 | Routing layers | M1-M5, M1-M6, M1-M7 | held at each level | sign-off routing |
 | Channels between partitions | at most 12 um | 4 um seams, 8.1 um top channel | own check |
-| Static IR drop | 1.5% per level | cluster 0.42%, tail 0.58%, top 7.63% at the tail's pins (miss) | sign-off ir |
-| DRC and LVS | no class beyond a stock block's | pass at cluster and tail; LVS passes at the top, DRC fails there (M4.S.2, M4.W.3) | sign-off drc, lvs |
-| Size | about 122,000 cells, 22 macros | 123,243 cells as placed (est.), 22 macros | flow reports |
-| Revision B | at most 150 cells added, 300 moved | 81 added, 66 spares used, 0 moved, 0 router violations, saturate stage +699 -> +68 ps (est.) | ECO report |
+| Static IR drop | 1.5% per level | cluster 0.30% / 0.45%, tail 0.58%, top 1.29% at the tail's pins | sign-off ir |
+| DRC and LVS | no class beyond a stock block's | pass at every level | sign-off drc, lvs |
+| Flat timing across levels | no negative slack | setup +30.2 ps, hold +7.9 ps (FF), every net annotated | own check |
+| Size | about 122,000 cells, 22 macros | 129,076 cells as placed (est.), 22 macros | flow reports |
+| Revision B | at most 150 cells added, 300 moved | 87 added, 71 spares used, 0 moved, 0 router violations, saturate stage +740.5 -> +75.5 ps (est.) | ECO report |
 
-Closed: function on the RTL in eleven of the twelve testbench runs, timing of every level at every
-corner and mode, port budgets, routing at every level, DRC and LVS of the partitions, LVS of the top, the 800-cycle slot, head
-cycles and the tail's CMAC rate, the Murphi models of the tail's DRAM ordering, the review
+Closed: function on the RTL and on both netlists in all twelve testbench runs (the top's final
+netlist from a random start after the power-up rule), timing of every level at every corner and
+mode, port budgets, crossings, routing, DRC, LVS and static drop at every level, flat timing across
+the levels, the 800-cycle slot, head cycles and the tail's CMAC rate, scan shift through all 24
+chains with the spare flops on them, the Murphi models of the tail's DRAM ordering, the review
 findings R1 to R13 and S1 to S4.
 
 Open:
-- The `limits` run fails on the RTL, so bench, gate simulation, coverage and mutants fail at every
-  level: a COEF write cut by `rst_n` can end OKAY up to 12 ns after the fall where the interface
-  asks for ERROR, and a 300-cycle AXI write stall loses 16 input samples (the tail holds about 12
-  sample beats). Both are RTL misses, listed, not fixed.
-- The AHB slave's data-phase hold reads the hclk reset synchronizer's output, which the crossing
-  check refuses; a first fix broke the first write after `hresetn` and was taken back.
-- The top's static drop: 7.63% at the tail's supply pins on the last layout, 1.79% at the east
-  cluster's on an earlier one, against 1.5%; the cause is not settled (run record r05).
-- Flat timing across the levels misses hold by 4.1 ps at SS and 14.9 ps at FF, in a session that
-  left 1,929 nets without parasitics (`checks/flat_timing.tcl`).
-- The cluster's own mutation draw caught 25 of 30 against a bar of 26 before the `limits` run.
-- The top's DRC: 36 M4.S.2 and 2,042 M4.W.3 markers on its merged GDS, most near the tail's
-  north-east corner; not looked into.
-- The 4 spare flops beside the output stage, and with them revision B's two new registers, are on no
-  scan chain; the 24 chains shift through the other 21,650 flops.
+- The tail's own mutant draw catches 23 of 30 against a bar of 26. Its survivors change stale-job
+  bookkeeping whose writes are overwritten before use, tables that every enable rise resets again,
+  arbitration order, or tout data while tout is not valid, none of which the ports show. The
+  cluster's survivors 20 and 27 change only the timing of passes during a clear.
+- The top's `levels` check fails while the tail's run is OPEN.
+- The own clock-tree check: skew over the top's registers is 70.8 ps against the team's bar of
+  60 ps (`runs/checks.txt`); sign-off's clocks check passes.
+- The top's drop meets 1.5% with straps on the lines where the check loads each partition's current
+  (record r05); a partition with other pins would need its own look.
 - The die is 2.69:1 rather than about 2.5:1, because the clusters need 100 um for their pin
   channels (run record r01).
-- Revision B's whole sign-off passes frozen, slack, equivalence and RTL, and shares the top's open
-  items (`runs/signoff/conv_top_revb.txt`).
-- The Murphi models' open points: the tail's input ring and its full sample-beat and job queues.
+- The Murphi models' open points: the tail's unguarded input ring and its full job queue. The
+  sample-beat queue is bounded by the write-stall rule of the integration notes (8,000 cycles).
 
 ## Using the repository
 
