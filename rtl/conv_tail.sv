@@ -106,7 +106,11 @@ module conv_tail
   logic [13:0]         window;
   logic                read_error;
   logic                write_error;
+  logic                sequencer_idle;
 
+  // P may be written once every channel is disabled, while the last job of
+  // a channel still runs. It is taken only between jobs, so that a job
+  // keeps the P it started with.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       enable        <= '0;
@@ -115,9 +119,10 @@ module conv_tail
       cfg_axi_error <= 1'b0;
     end else begin
       enable        <= cfg_enable;
-      partitions    <= cfg_partitions;
       window        <= cfg_dram_base[39:26];
       cfg_axi_error <= read_error || write_error;
+      if (sequencer_idle)
+        partitions <= cfg_partitions;
     end
   end
 
@@ -311,7 +316,8 @@ module conv_tail
     .request_inverse  (request_inverse),
     .response_valid   (response_valid),
     .response_data    (response_data),
-    .response_pop     (response_pop)
+    .response_pop     (response_pop),
+    .idle             (sequencer_idle)
   );
 
   // ==========================================================================

@@ -74,7 +74,10 @@ module conv_tail_sequencer
   output logic                    request_inverse,
   input  logic                    response_valid,
   input  logic [63:0]             response_data,
-  output logic                    response_pop
+  output logic                    response_pop,
+
+  // No job in progress
+  output logic                    idle
 );
 
   // Region bases in 256-byte units for reads, 16-byte units for writes,
@@ -294,6 +297,7 @@ module conv_tail_sequencer
     end
   end
 
+  assign idle        = (state == IDLE);
   assign phase_start = ((state == WAIT_INPUT) && input_written) ||
                        ((state == WAIT_SPECTRUM) && spectrum_idle && guard_met);
   assign cmac_start  = (state == WAIT_DELAY) && delay_idle;

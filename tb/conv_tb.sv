@@ -1524,6 +1524,21 @@ module conv_tb;
   // ---------------------------------------------------------------------------
   // restart_silence
   // ---------------------------------------------------------------------------
+  localparam int RESTART_CHANNELS [6] = '{2, 3, 4, 5, 6, 12};
+
+  // Tail ports seen during a burst of restart_at_beat_ends
+  bit     watch_burst = 0;
+  longint rise_edge;
+  longint burst_edges [$];
+
+  always @(posedge clk)
+    if (watch_burst) begin
+      if (dut.tail_enable[12] && rise_edge == 0)
+        rise_edge = edge_now();
+      if (dut.accept_valid && dut.accept_channel != 4'd12)
+        burst_edges.push_back(edge_now());
+    end
+
   task automatic run_restart_silence();
     int     clears;
     longint start_edge;
@@ -1554,9 +1569,18 @@ module conv_tb;
     if (u_scoreboard.tail_results == 0)
       fail("loud run gave no tail term");
 
+    // PARTITIONS written while the last job of channel 0 may still run, with
+    // every channel disabled, which the interface allows. The tail must
+    // still serve the jobs that restart_queued_job checks.
+    set_enable(16'h0000);
+    configure(23, 0);
+    clk_wait(20000);
+    configure(23, 2);
+
     // Channel 0 at counts 128 and up and channel 1 below 128, alternating
     // in bursts of 16 and 15 at the highest rate, so that every place of a
     // cluster's sample queue sees both halves of the count
+    restart_queued_job();
     set_enable(16'h0000);
     configure(23, 0);
     set_enable(16'h0003);
@@ -1583,7 +1607,104 @@ module conv_tb;
       end
     join
     $display("restart_silence: channels 2 to 15 enabled %0d times during passes of channels 0 and 1", clears);
+    restart_at_beat_ends();
     finish_run(0);
+  endtask
+
+  // The job of channel 12 waits behind the slow job of channel 2 while
+  // channel 12 is disabled and enabled again, and channel 5 queues a job
+  // meanwhile. The job of channel 12 has not started, so it is dropped, and
+  // only the jobs of channels 2 to 6 reach the FFT engine. Seven jobs of
+  // channel 0 came before, so the job of channel 12 is the 12th entry.
+  task automatic restart_queued_job();
+    longint forward_before;
+    longint inverse_before;
+    drain();
+    wait_tail_idle(100000, "jobs of channel 0");
+    foreach (RESTART_CHANNELS[i]) begin
+      load_random_taps(RESTART_CHANNELS[i], 17);
+      load_random_tail(RESTART_CHANNELS[i], 2, 15);
+    end
+    set_enable(16'h107f);
+    stream(16'h107c, 6 * 240, LOUD);
+    drain();
+
+    forward_before      = u_fft.forward_jobs;
+    inverse_before      = u_fft.inverse_jobs;
+    u_dram.read_latency = 8000;
+    stream(16'h105c, 5 * 16, LOUD);
+    drain();
+    set_enable(16'h007f);
+    set_enable(16'h107f);
+    stream(16'h0020, 16, LOUD);
+    drain();
+    if (u_fft.forward_jobs != forward_before)
+      fail("bench: the job of channel 2 left its forward phase before channel 12 was enabled again");
+    u_dram.read_latency = 40;
+
+    wait_tail_idle(200000, "jobs of channels 2 to 6");
+    if (u_fft.forward_jobs - forward_before != 5 || u_fft.inverse_jobs - inverse_before != 5)
+      fail($sformatf("%0d forward and %0d inverse FFT jobs after a queued job's channel was enabled again, expected 5 each",
+                     u_fft.forward_jobs - forward_before, u_fft.inverse_jobs - inverse_before));
+    set_enable(16'h0003);
+  endtask
+
+  // Enable rises of channel 12 inside a burst of beat ends of the other 15
+  // channels, one per edge, so that a sample beat of another channel is
+  // queued for the input ring at the rise. Channel 12 must then run its jobs
+  // and get its tail terms. The burst is placed by the rise of the tail's
+  // cfg_enable bit in an earlier try. The other channels carry silence,
+  // since their taps are not loaded.
+  task automatic restart_at_beat_ends();
+    longint start_edge;
+    longint lead;
+    longint middle;
+    int     attempt;
+    drain();
+    set_enable(16'h0000);
+    configure(23, 1);
+    load_random_taps(12, 17);
+    load_random_tail(12, 1, 15);
+    set_enable(16'hefff);
+    stream(16'hefff, 15 * 3, SILENT);
+    lead    = 40;
+    attempt = 0;
+    forever begin
+      drain();
+      if (dut.tail_enable[12])
+        fail("bench: channel 12 still enabled at the tail before its enable");
+      start_edge = edge_now() + 4;
+      burst_edges.delete();
+      rise_edge   = 0;
+      watch_burst = 1;
+      fork
+        reg_write(REG_ENABLE, 32'hffff);
+        for (int i = 0; i < 15; i++)
+          present_at(start_edge + lead + i, i < 12 ? i : i + 1, sample_value(SILENT));
+      join
+      wait_clear();
+      watch_burst = 0;
+      u_scoreboard.activate(12);
+      enabled_mask = 16'hffff;
+      if (rise_edge == 0 || burst_edges.size() != 15)
+        fail($sformatf("bench: %0d burst samples and rise edge %0d at the tail", burst_edges.size(), rise_edge));
+      middle = (burst_edges[0] + burst_edges[14]) / 2;
+      if (rise_edge >= burst_edges[0] + 3 && rise_edge <= burst_edges[14] - 3)
+        break;
+      attempt++;
+      if (attempt == 8)
+        fail("bench: no enable rise of channel 12 inside a burst of beat ends after 8 tries");
+      lead = lead + rise_edge - middle;
+      if (lead < 8)
+        fail($sformatf("bench: enable rise %0d edges after the write, too early for a burst", rise_edge - start_edge));
+      set_enable(16'hefff);
+      stream(16'hefff, 15 * 3, SILENT);
+    end
+    $display("restart_silence: enable rise of channel 12 at edge %0d, burst at %0d to %0d, try %0d",
+             rise_edge, burst_edges[0], burst_edges[14], attempt + 1);
+
+    stream(16'h1000, 2 * 256 + 16, LOUD);
+    drain();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1755,6 +1876,23 @@ module conv_tb;
     drain();
     if (u_scoreboard.tail_results == tails_before)
       fail("no tail term at P = 9");
+    wait_tail_idle(100000, "jobs at P = 9");
+    check_delay_line(6, 9, 1, 5);
+
+    // P = 17, so that slot 16 is in use, on channels 0 and 14 together
+    core_reset(16);
+    after_core_reset();
+    configure(23, 17);
+    load_random_taps(0, 17);
+    load_random_taps(14, 17);
+    load_random_tail(0, 17, 15, 1);
+    load_random_tail(14, 17, 15, 1);
+    set_enable(16'h4001);
+    stream(16'h4001, 2 * 2 * 256, LOUD);
+    drain();
+    wait_tail_idle(100000, "jobs at P = 17");
+    check_delay_line(0, 17, 1, 2);
+    check_delay_line(14, 17, 1, 2);
     finish_run(0);
   endtask
 
@@ -1899,6 +2037,44 @@ module conv_tb;
     end
     return misses;
   endfunction
+
+  // Spectra X_first to X_last of a channel at their DELAY slots, row
+  // 2c + (j mod 2) and slot (-floor(j/2)) mod P
+  task automatic check_delay_line(int channel, int partitions, longint first, longint last);
+    int           ring;
+    longint       row;
+    longint       slot;
+    longint       offset;
+    logic [127:0] word;
+    logic [63:0]  stored;
+    logic [63:0]  expected;
+    int           misses;
+    string        note;
+    misses = 0;
+    note   = "";
+    for (longint j = first; j <= last; j++) begin
+      ring = int'(j % (2 * BENCH_MAX_PARTITIONS));
+      if (u_scoreboard.spectrum_block[channel][ring] != j)
+        fail($sformatf("bench lost spectrum X_%0d of channel %0d", j, channel));
+      row  = 2 * longint'(channel) + j % 2;
+      slot = (partitions - (j / 2) % partitions) % partitions;
+      for (int k = 0; k < SPECTRUM_BINS; k++) begin
+        offset   = 64'h100_0000 + (row * SPECTRUM_BINS * partitions + k * partitions + slot) * 8;
+        word     = u_dram.read_word(offset);
+        stored   = offset[3] ? word[127:64] : word[63:0];
+        expected = {u_scoreboard.spectrum_im[channel][ring][k][31:0],
+                    u_scoreboard.spectrum_re[channel][ring][k][31:0]};
+        if (stored !== expected) begin
+          if (note == "")
+            note = $sformatf("X_%0d[%0d] at slot %0d holds %h, expected %h", j, k, slot, stored, expected);
+          misses++;
+        end
+      end
+    end
+    if (misses > 0)
+      fail($sformatf("channel %0d at P = %0d: %0d delay-line values out of place (first %s)",
+                     channel, partitions, misses, note));
+  endtask
 
   // ---------------------------------------------------------------------------
   // limits
