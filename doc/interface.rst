@@ -402,7 +402,8 @@ ENABLE[c]      0 to 1 starts channel c's enable clear. The channel's samples in
                their results. Writing the value a bit already has does nothing.
 SHIFT          s of the specification, section 5.3, for every channel.
 PARTITIONS     P. A write above 187 stores 187. It must be written only while
-               every channel is disabled. The FILTER layout depends on P, so
+               every channel is disabled. A tail job that still runs then
+               keeps the P it started with. The FILTER layout depends on P, so
                software writes the filter spectra again after a change.
 DRAM_BASE      base = {DRAM_BASE_HI[7:0], DRAM_BASE_LO[31:26], 26'b0}, the start
                of a 64 MB window. Bits [25:0] of DRAM_BASE_LO read 0. It must be
