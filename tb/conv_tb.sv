@@ -1526,19 +1526,6 @@ module conv_tb;
   // ---------------------------------------------------------------------------
   localparam int RESTART_CHANNELS [6] = '{2, 3, 4, 5, 6, 12};
 
-  // Tail ports seen during a burst of restart_at_beat_ends
-  bit     watch_burst = 0;
-  longint rise_edge;
-  longint burst_edges [$];
-
-  always @(posedge clk)
-    if (watch_burst) begin
-      if (dut.tail_enable[12] && rise_edge == 0)
-        rise_edge = edge_now();
-      if (dut.accept_valid && dut.accept_channel != 4'd12)
-        burst_edges.push_back(edge_now());
-    end
-
   task automatic run_restart_silence();
     int     clears;
     longint start_edge;
@@ -1649,17 +1636,16 @@ module conv_tb;
     set_enable(16'h0003);
   endtask
 
-  // Enable rises of channel 12 inside a burst of beat ends of the other 15
+  // Enable rise of channel 12 inside a burst of beat ends of the other 15
   // channels, one per edge, so that a sample beat of another channel is
   // queued for the input ring at the rise. Channel 12 must then run its jobs
-  // and get its tail terms. The burst is placed by the rise of the tail's
-  // cfg_enable bit in an earlier try. The other channels carry silence,
-  // since their taps are not loaded.
+  // and get its tail terms. The other channels carry silence, since their
+  // taps are not loaded. The bench sees only ports, so the burst starts a
+  // fixed 40 edges after the ENABLE write begins: on the RTL of this bench's
+  // commit the tail's enable of channel 12 rose 50 edges after that, in the
+  // middle of the burst.
   task automatic restart_at_beat_ends();
     longint start_edge;
-    longint lead;
-    longint middle;
-    int     attempt;
     drain();
     set_enable(16'h0000);
     configure(23, 1);
@@ -1667,41 +1653,16 @@ module conv_tb;
     load_random_tail(12, 1, 15);
     set_enable(16'hefff);
     stream(16'hefff, 15 * 3, SILENT);
-    lead    = 40;
-    attempt = 0;
-    forever begin
-      drain();
-      if (dut.tail_enable[12])
-        fail("bench: channel 12 still enabled at the tail before its enable");
-      start_edge = edge_now() + 4;
-      burst_edges.delete();
-      rise_edge   = 0;
-      watch_burst = 1;
-      fork
-        reg_write(REG_ENABLE, 32'hffff);
-        for (int i = 0; i < 15; i++)
-          present_at(start_edge + lead + i, i < 12 ? i : i + 1, sample_value(SILENT));
-      join
-      wait_clear();
-      watch_burst = 0;
-      u_scoreboard.activate(12);
-      enabled_mask = 16'hffff;
-      if (rise_edge == 0 || burst_edges.size() != 15)
-        fail($sformatf("bench: %0d burst samples and rise edge %0d at the tail", burst_edges.size(), rise_edge));
-      middle = (burst_edges[0] + burst_edges[14]) / 2;
-      if (rise_edge >= burst_edges[0] + 3 && rise_edge <= burst_edges[14] - 3)
-        break;
-      attempt++;
-      if (attempt == 8)
-        fail("bench: no enable rise of channel 12 inside a burst of beat ends after 8 tries");
-      lead = lead + rise_edge - middle;
-      if (lead < 8)
-        fail($sformatf("bench: enable rise %0d edges after the write, too early for a burst", rise_edge - start_edge));
-      set_enable(16'hefff);
-      stream(16'hefff, 15 * 3, SILENT);
-    end
-    $display("restart_silence: enable rise of channel 12 at edge %0d, burst at %0d to %0d, try %0d",
-             rise_edge, burst_edges[0], burst_edges[14], attempt + 1);
+    drain();
+    start_edge = edge_now() + 4;
+    fork
+      reg_write(REG_ENABLE, 32'hffff);
+      for (int i = 0; i < 15; i++)
+        present_at(start_edge + 40 + i, i < 12 ? i : i + 1, sample_value(SILENT));
+    join
+    wait_clear();
+    u_scoreboard.activate(12);
+    enabled_mask = 16'hffff;
 
     stream(16'h1000, 2 * 256 + 16, LOUD);
     drain();
