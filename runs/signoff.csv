@@ -35,19 +35,19 @@ conv_top,bench_head_cycles,512
 conv_top,bench_latency_max,800
 conv_top,bench_latency_min,800
 conv_top,bench_tail_cmac_pct,99
-conv_top,cell_area_um2,2482.45
+conv_top,cell_area_um2,2530.04
 conv_top,core_area_um2,76536.2
 conv_top,die_area_um2,77210.5
 conv_top,excepted_endpoints,364
 conv_top,exceptions,16
-conv_top,hold_slack_ns,0.003937
+conv_top,hold_slack_ns,0.006007
 conv_top,max_delays_ns,1
 conv_top,period_ns,1.01725
-conv_top,power_mw,144.59
-conv_top,setup_slack_ns,0.082673
+conv_top,power_mw,144.909
+conv_top,setup_slack_ns,0.059365
 conv_top,synth_cells,9541
 conv_top,timed_endpoints,16416
-conv_top,wire_length_um,310140
+conv_top,wire_length_um,327505
 conv_top_revb,bench_head_cycles,512
 conv_top_revb,bench_latency_max,800
 conv_top_revb,bench_latency_min,800
