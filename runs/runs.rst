@@ -32,11 +32,14 @@ Run     Level         Stage        WNS (ps)  TNS (ps)   Hold      Overflow   DRC
 13      conv_top      sign-off     passes    0          passes    n/a        see     n/a         signoff/conv_top.txt
 14      conv_cluster  final        -45.0     -246       +8.2      n/a        0       n/a         r06 (SRAMs on the edge), est.
 15      conv_cluster  final        +29.6     0          +13.5     n/a        0       n/a         r06 (SRAMs lifted), est.
-16      conv_cluster  sign-off     +38.3     0          +13.4     n/a        0       2,656       signoff/conv_cluster.txt (PASS)
-17      conv_tail     sign-off     +13.7     0          +8.6      n/a        0       6,871       signoff/conv_tail.txt (OPEN)
+16      conv_cluster  sign-off     +38.3     0          +13.4     n/a        0       2,656       first PASS, earlier bench
+17      conv_tail     sign-off     +13.7     0          +8.6      n/a        0       6,871       OPEN on mutants (23 of 30)
 18      conv_top      final        +74.3     0          +7.9      n/a        0       n/a         flow rebuild, est.
-19      conv_top      sign-off     +82.7     0          +3.9      n/a        0       2,482       signoff/conv_top.txt
-20      revision B    sign-off     +82.6     0          +4.0      n/a        0       2,489       signoff/conv_top_revb.txt (OPEN)
+19      conv_top      sign-off     +82.7     0          +3.9      n/a        0       2,482       OPEN on levels
+20      revision B    sign-off     +82.6     0          +4.0      n/a        0       2,489       first revision B run (OPEN, levels)
+21      conv_tail     sign-off     +13.4     0          +9.0      n/a        0       6,906       signoff/conv_tail.txt (PASS)
+22      conv_cluster  sign-off     +38.3     0          +13.4     n/a        0       2,656       signoff/conv_cluster.txt (PASS)
+23      conv_top      sign-off     +59.4     0          +6.0      n/a        0       2,530       signoff/conv_top.txt (PASS)
 ======  ============  ===========  ========  =========  ========  =========  ======  ==========  ===============
 
 (1) Tracks over the capacity derated by 20% for global routing; every edge had free raw

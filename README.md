@@ -13,69 +13,70 @@ shifted sum. Revision B, made as a scripted ECO on revision A's routed database,
 
 ## Status
 
-The cluster is **signed off** (`SIGNOFF PASS conv_cluster`, 28 checks). The tail and the top are
-not: the tail's whole run is OPEN on its own mutant draw alone, and the levels check of the top and
-of revision B follows it (revision B: 29 checks pass, its frozen check among them). Every level is
-synthesized, scanned, placed, routed with no router violation and streamed to GDS at full size, and
-every level passes timing, DRC, LVS and static drop at sign-off. The open items are listed below and
-in `signoff/pending`.
+Every level is **signed off**: `SIGNOFF PASS` for `conv_cluster` (28 checks), `conv_tail`
+(28 checks) and `conv_top` (29 checks, its levels check among them), and revision B (`conv_top_revb`)
+as given in `runs/signoff/conv_top_revb.txt`. Every level is synthesized, scanned, placed, routed with
+no router violation and streamed to GDS at full size. The pending list is empty. The open items
+below are the project's own checks and weaknesses that sign-off does not judge.
 
 The RTL was frozen at commit `de25c73`. Later RTL changes each name their reason: the AXI4 fields
 tied at the top (`a6f4092`, a sign-off report), and the tail's 64-entry write address queue and the
 AHB slave's data-phase hold from the registered reset (`06a8743`, the `limits` run and sign-off's
-crossings check). Two interface rules were made precise at the same time, because no registered
-response can meet them against an asynchronous reset: an AHB write cut by `rst_n` may end OKAY up to
-the seventh hclk edge after the fall if it has landed whole, and at power-up `ahb_hreadyout` is high
-from the third hclk edge of `hresetn` rather than the second.
+crossings check), and the tail taking P only between jobs (`7e3a61c`, a hang after a PARTITIONS
+write during the last job of a disabled channel, now a bench case in `restart_silence`). Two
+interface rules were made precise at the same time, because no registered response can meet them
+against an asynchronous reset: an AHB write cut by `rst_n` may end OKAY up to the seventh hclk edge
+after the fall if it has landed whole, and at power-up `ahb_hreadyout` is high from the third hclk
+edge of `hresetn` rather than the second.
 
 The table below compares the targets with the measured results. Sign-off figures come from the
-whole runs excerpted in `runs/signoff/` (each excerpt names its layout and commit; cluster and tail
-laid out at 23:19, top at 23:29 on 2026-12-25, all from commit `0f78599`; the top's run of 01:06
-used the bench of commit `d283e93`), bench figures from the same runs,
-own-check figures from `runs/checks.txt`, and layout estimates (marked est.) from the flow's own
-reports of the same builds.
+whole runs of 2026-12-26 excerpted in `runs/signoff/` (cluster laid out at 23:19 on 2026-12-25 from
+commit `0f78599`, tail and top at 02:26 and 02:29 from commit `7e3a61c`, bench of commit
+`6e61ccb`), bench figures from the same runs, own-check figures from `runs/checks.txt`, and layout
+estimates (marked est.) from the flow's own reports of the same builds.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.01725 ns, 30 ps setup and 8 ps hold uncertainty | cluster +38.3 ps setup, +13.4 ps hold; tail +13.7 / +8.6 ps; top +82.7 / +3.9 ps (both modes, SS/TT/FF) | sign-off slack |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.01725 ns, 30 ps setup and 8 ps hold uncertainty | cluster +38.3 ps setup, +13.4 ps hold; tail +13.4 / +9.0 ps; top +59.4 / +6.0 ps (both modes, SS/TT/FF) | sign-off slack |
 | AHB clock | 2.5 ns, 75 ps | passes at the top | sign-off slack |
 | Modes | func and 200 MHz shift | both timed at every level | sign-off corners, slack |
 | Port budgets | west 400, east 450, FFT 500, AXI 550, AHB 1,100 ps | held (sdc check) | sign-off sdc |
 | Fixed latency | 800 cycles | 800 min, 800 max | bench FIGURE |
 | Head cycles | 512 | 512 | bench FIGURE |
 | Tail CMAC rate | at least 90 per 100 cycles | 99 | bench FIGURE |
-| Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 | top 99.6% / 98.7%, 29 of 30, 17 of 20; cluster 26 of 30, 19 of 20; tail 23 of 30 (miss), 17 of 20 | sign-off coverage, mutants |
-| SLVT share | at most 25% | 5.1% of 129,076 cells (cluster 4.6%, tail 6.5%, top 3.8%) | own check |
-| Die | about 2.5:1, 53% | 456.084 x 169.29 um, 2.69:1, 58.2% with the partitions flat | flow settings, own check |
+| Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 | top 99.8% / 98.9%, 29 of 30, 17 of 20; cluster 26 of 30, 19 of 20; tail 27 of 30, 18 of 20 | sign-off coverage, mutants |
+| SLVT share | at most 25% | 5.4% of 129,561 cells (cluster 4.6%, tail 7.5%, top 3.5%) | own check |
+| Die | about 2.5:1, 53% | 456.084 x 169.29 um, 2.69:1, 58.3% with the partitions flat | flow settings, own check |
 | Routing layers | M1-M5, M1-M6, M1-M7 | held at each level | sign-off routing |
 | Channels between partitions | at most 12 um | 4 um seams, 8.1 um top channel | own check |
-| Static IR drop | 1.5% per level | cluster 0.30% / 0.45%, tail 0.58%, top 1.29% at the tail's pins | sign-off ir |
+| Static IR drop | 1.5% per level | cluster 0.30% / 0.45%, tail 0.58%, top 1.30% at the tail's pins | sign-off ir |
 | DRC and LVS | no class beyond a stock block's | pass at every level | sign-off drc, lvs |
-| Flat timing across levels | no negative slack | setup +30.2 ps, hold +7.9 ps (FF), every net annotated | own check |
-| Size | about 122,000 cells, 22 macros | 129,076 cells as placed (est.), 22 macros | flow reports |
-| Revision B | at most 150 cells added, 300 moved | 87 added, 71 spares used, 0 moved, 0 router violations, saturate stage +740.5 -> +75.5 ps (est.) | ECO report |
+| Flat timing across levels | no negative slack | setup +30.2 ps, hold +6.5 ps (FF), every net annotated | own check |
+| Clock tree | skew and balance bars of the team (60 ps, 30 ps) | skew 88.7 ps over all registers, clusters +34 to +42 ps from the top's (miss) | own check |
+| Size | about 122,000 cells, 22 macros | 129,561 cells as placed (est.), 22 macros | flow reports |
+| Revision B | at most 150 cells added, 300 moved | 85 added, 73 spares used, 0 moved, 0 router violations, saturate stage +729.8 -> +53.7 ps (est.) | ECO report |
 
-Closed: function on the RTL and on both netlists in all twelve testbench runs (the top's final
-netlist from a random start after the power-up rule), timing of every level at every corner and
-mode, port budgets, crossings, routing, DRC, LVS and static drop at every level, flat timing across
-the levels, the 800-cycle slot, head cycles and the tail's CMAC rate, scan shift through all 24
-chains with the spare flops on them, the Murphi models of the tail's DRAM ordering, the review
-findings R1 to R13 and S1 to S4.
+Closed: every sign-off check at every level and for revision B; function on the RTL and on both
+netlists in all twelve testbench runs (24.7 s in all on an idle machine; sign-off measured 41 s
+while other runs shared the machine); the 800-cycle slot, head cycles and the tail's CMAC rate;
+scan shift through all 24 chains with the spare flops on them; flat timing across the levels; the
+Murphi models of the tail's DRAM ordering; the review findings R1 to R13 and S1 to S4.
 
 Open:
-- The tail's own mutant draw catches 23 of 30 against a bar of 26. Its survivors change stale-job
-  bookkeeping whose writes are overwritten before use, tables that every enable rise resets again,
-  arbitration order, or tout data while tout is not valid, none of which the ports show. The
-  cluster's survivors 20 and 27 change only the timing of passes during a clear.
-- The top's `levels` check fails while the tail's run is OPEN.
-- The own clock-tree check: skew over the top's registers is 70.8 ps against the team's bar of
-  60 ps (`runs/checks.txt`); sign-off's clocks check passes.
+- The own clock-tree check: on the final top, skew over all registers is 88.7 ps and the clusters'
+  registers sit 34 to 42 ps after the top's, against the team's bars of 60 ps and 30 ps
+  (`runs/checks.txt`). Sign-off's clocks check, with port skew at the partitions, passes.
 - The top's drop meets 1.5% with straps on the lines where the check loads each partition's current
-  (record r05); a partition with other pins would need its own look.
+  (record r05). A partition with other pins would need its own look.
 - The die is 2.69:1 rather than about 2.5:1, because the clusters need 100 um for their pin
   channels (run record r01).
+- Surviving mutants that no specified case exposes: cluster 20 and 27 change only the timing of
+  passes during a clear; tail 15 writes the reset value of a table entry that every enable rise
+  clears again, 17 changes read arbitration only, 19 changes tout data while tout is not valid.
 - The Murphi models' open points: the tail's unguarded input ring and its full job queue. The
   sample-beat queue is bounded by the write-stall rule of the integration notes (8,000 cycles).
+- DRAM_BASE written while a tail job of a disabled channel still runs moves that job's remaining
+  writes to the new window (allowed by the interface, not tested).
 
 ## Using the repository
 
