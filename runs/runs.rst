@@ -40,6 +40,7 @@ Run     Level         Stage        WNS (ps)  TNS (ps)   Hold      Overflow   DRC
 21      conv_tail     sign-off     +13.4     0          +9.0      n/a        0       6,906       signoff/conv_tail.txt (PASS)
 22      conv_cluster  sign-off     +38.3     0          +13.4     n/a        0       2,656       signoff/conv_cluster.txt (PASS)
 23      conv_top      sign-off     +59.4     0          +6.0      n/a        0       2,530       signoff/conv_top.txt (PASS)
+24      revision B    sign-off     +60.8     0          +6.0      n/a        0       n/a         signoff/conv_top_revb.txt (PASS)
 ======  ============  ===========  ========  =========  ========  =========  ======  ==========  ===============
 
 (1) Tracks over the capacity derated by 20% for global routing; every edge had free raw

@@ -52,16 +52,16 @@ conv_top_revb,bench_head_cycles,512
 conv_top_revb,bench_latency_max,800
 conv_top_revb,bench_latency_min,800
 conv_top_revb,bench_tail_cmac_pct,99
-conv_top_revb,cell_area_um2,2489.33
+conv_top_revb,cell_area_um2,2536.79
 conv_top_revb,core_area_um2,76536.2
 conv_top_revb,die_area_um2,77210.5
 conv_top_revb,excepted_endpoints,364
 conv_top_revb,exceptions,16
-conv_top_revb,hold_slack_ns,0.003958
+conv_top_revb,hold_slack_ns,0.006007
 conv_top_revb,max_delays_ns,1
 conv_top_revb,period_ns,1.01725
-conv_top_revb,power_mw,144.591
-conv_top_revb,setup_slack_ns,0.08263
+conv_top_revb,power_mw,144.909
+conv_top_revb,setup_slack_ns,0.060834
 conv_top_revb,synth_cells,9621
 conv_top_revb,timed_endpoints,16420
-conv_top_revb,wire_length_um,311775
+conv_top_revb,wire_length_um,329277

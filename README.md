@@ -14,8 +14,8 @@ shifted sum. Revision B, made as a scripted ECO on revision A's routed database,
 ## Status
 
 Every level is **signed off**: `SIGNOFF PASS` for `conv_cluster` (28 checks), `conv_tail`
-(28 checks) and `conv_top` (29 checks, its levels check among them), and revision B (`conv_top_revb`)
-as given in `runs/signoff/conv_top_revb.txt`. Every level is synthesized, scanned, placed, routed with
+(28 checks) and `conv_top` (29 checks, its levels check among them), and `SIGNOFF PASS` for revision
+B (`conv_top_revb`, 30 checks, frozen among them; setup +60.8 ps, hold +6.0 ps). Every level is synthesized, scanned, placed, routed with
 no router violation and streamed to GDS at full size. The pending list is empty. The open items
 below are the project's own checks and weaknesses that sign-off does not judge.
 
