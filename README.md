@@ -13,11 +13,12 @@ shifted sum. Revision B, made as a scripted ECO on revision A's routed database,
 
 ## Status
 
-Every level is **signed off**: `SIGNOFF PASS` for `conv_cluster` (28 checks), `conv_tail`
-(28 checks) and `conv_top` (29 checks, its levels check among them), and `SIGNOFF PASS` for revision
-B (`conv_top_revb`, 30 checks, frozen among them; setup +60.8 ps, hold +6.0 ps). Every level is synthesized, scanned, placed, routed with
-no router violation and streamed to GDS at full size. The pending list is empty. The open items
-below are the project's own checks and weaknesses that sign-off does not judge.
+Every level is **signed off**: `SIGNOFF PASS` for `conv_cluster` (28 checks), `conv_tail` (28
+checks) and `conv_top` (29 checks, its levels check among them), and `SIGNOFF PASS` for revision B
+(`conv_top_revb`, 30 checks, frozen among them; setup +60.8 ps, hold +6.0 ps). Every level is
+synthesized, scanned, placed, routed with no router violation and streamed to GDS at full size. The
+pending list is empty. The open items below are the project's own checks and weaknesses that
+sign-off does not judge.
 
 The RTL was frozen at commit `de25c73`. Later RTL changes each name their reason: the AXI4 fields
 tied at the top (`a6f4092`, a sign-off report), and the tail's 64-entry write address queue and the
