@@ -58,12 +58,13 @@ estimates (marked est.) from the flow's own reports of the same builds.
 | Revision B | at most 150 cells added, 300 moved | 85 added, 73 spares used, 0 moved, 0 router violations, saturate stage +729.8 -> +53.7 ps (est.) | ECO report |
 
 Closed: every sign-off check at every level and for revision B; function on the RTL and on both
-netlists in all twelve testbench runs (24.7 s in all on an idle machine; sign-off measured 41 s
-while other runs shared the machine); the 800-cycle slot, head cycles and the tail's CMAC rate;
+netlists in all twelve testbench runs; the 800-cycle slot, head cycles and the tail's CMAC rate;
 scan shift through all 24 chains with the spare flops on them; flat timing across the levels; the
 Murphi models of the tail's DRAM ordering; the review findings R1 to R13 and S1 to S4.
 
 Open:
+- The bench's twelve runs take 24.7 s in Verilator as `make bench-run` builds them, but sign-off's
+  own build of the same bench took 40 s (CI) and 41 s (tail run), against the aim of under 40 s.
 - The own clock-tree check: on the final top, skew over all registers is 88.7 ps and the clusters'
   registers sit 34 to 42 ps after the top's, against the team's bars of 60 ps and 30 ps
   (`runs/checks.txt`). Sign-off's clocks check, with port skew at the partitions, passes.
