@@ -79,6 +79,11 @@ Open:
   sample-beat queue is bounded by the write-stall rule of the integration notes (8,000 cycles).
 - DRAM_BASE written while a tail job of a disabled channel still runs moves that job's remaining
   writes to the new window (allowed by the interface, not tested).
+- The tail holds P for all of its logic while a job runs, not only for the job. A channel enabled
+  after a PARTITIONS write, while the old configuration's last job still runs for longer than the
+  new activation's first 256 samples, would take its first block's ring slot from the old P. Holding
+  P inside the sequencer alone is the better depth, but its P x 513 register must then be taken
+  with P in the same cycle; that change was not made or tested, and the case has no bench test.
 
 ## Using the repository
 
