@@ -106,3 +106,9 @@ max = 800
 [[goal]]
 figure = "bench_tail_cmac_pct"
 min = 90
+
+# Outline at 53% starting utilization: 40,920 um2 of cells and macros at the
+# floorplan stage, about 77,200 um2 of core, about 441 x 176 um at 2.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 78000
