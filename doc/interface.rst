@@ -407,7 +407,13 @@ PARTITIONS     P. A write above 187 stores 187. It must be written only while
                software writes the filter spectra again after a change.
 DRAM_BASE      base = {DRAM_BASE_HI[7:0], DRAM_BASE_LO[31:26], 26'b0}, the start
                of a 64 MB window. Bits [25:0] of DRAM_BASE_LO read 0. It must be
-               written only while every channel is disabled.
+               written only while every channel is disabled. A tail job that
+               still runs then makes all its remaining DRAM accesses in the old
+               window. Later jobs, and every access of a channel enabled after
+               the write, use the new window. Sample writes and tail-sample
+               reads that a disabled channel still has queued in the tail take
+               the new window, so results of that channel still in flight may
+               carry a wrong tail term.
 STATUS[0]      underrun, set by every result without its tail term. Sticky,
                cleared by writing 1.
 STATUS[1]      axi_error, set by every AXI4 response other than OKAY and by a

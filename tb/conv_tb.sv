@@ -24,6 +24,10 @@ module conv_tb;
   localparam logic [31:0] ID_VALUE  = 32'h434f_4e56;
   localparam logic [39:0] DRAM_BASE = 40'h3a_8400_0000;
 
+  // Differs from DRAM_BASE in every bit of DRAM_BASE_LO only, so that one
+  // register write moves the window
+  localparam logic [39:0] DRAM_BASE_MOVED = 40'h3a_7800_0000;
+
   localparam int STATUS_UNDERRUN  = 0;
   localparam int STATUS_AXI_ERROR = 1;
   localparam int STATUS_CLEARING  = 2;
@@ -645,15 +649,15 @@ module conv_tb;
     enabled_mask = mask;
   endtask
 
-  task automatic configure(int shift, int partitions);
+  task automatic configure(int shift, int partitions, logic [39:0] base = DRAM_BASE);
     reg_write(REG_SHIFT, shift);
     reg_write(REG_PARTITIONS, partitions);
-    reg_write(REG_DRAM_BASE_LO, DRAM_BASE[31:0]);
-    reg_write(REG_DRAM_BASE_HI, {24'h0, DRAM_BASE[39:32]});
+    reg_write(REG_DRAM_BASE_LO, base[31:0]);
+    reg_write(REG_DRAM_BASE_HI, {24'h0, base[39:32]});
     u_scoreboard.shift      = shift;
     u_scoreboard.partitions = partitions;
     u_scoreboard.round_even = round_even;
-    u_dram.window_base      = DRAM_BASE;
+    u_dram.window_base      = base;
   endtask
 
   // Random tail partitions and their spectra, in the FILTER layout of P =
@@ -1811,6 +1815,9 @@ module conv_tb;
   // ---------------------------------------------------------------------------
   task automatic run_tail_scaling();
     longint tails_before;
+    longint forward_before;
+    longint inverse_before;
+    string  window_failure;
     u_dram.reorder = 1;
     prepare_scenario("impulse");
     play_scenario("impulse");
@@ -1825,7 +1832,8 @@ module conv_tb;
     check_counters(0);
 
     // P = 9, so that X_2 and X_3 take slot 8 and a bin takes nine CMAC
-    // steps. Five blocks use at most three partitions.
+    // steps. Five blocks use at most three partitions. The taps of the
+    // channels of P = 17 are loaded meanwhile.
     core_reset(16);
     after_core_reset();
     tails_before = u_scoreboard.tail_results;
@@ -1833,28 +1841,133 @@ module conv_tb;
     load_random_taps(6, 17);
     load_random_tail(6, 9, 15, 3);
     set_enable(16'h0040);
-    stream(16'h0040, 5 * 256, LOUD);
+    fork
+      stream(16'h0040, 5 * 256 - 1, LOUD);
+      begin
+        load_random_taps(0, 17);
+        load_random_taps(14, 17);
+      end
+    join
     drain();
     if (u_scoreboard.tail_results == tails_before)
       fail("no tail term at P = 9");
-    wait_tail_idle(100000, "jobs at P = 9");
-    check_delay_line(6, 9, 1, 5);
 
-    // P = 17, so that slot 16 is in use, on channels 0 and 14 together
-    core_reset(16);
-    after_core_reset();
-    configure(23, 17);
-    load_random_taps(0, 17);
-    load_random_taps(14, 17);
+    // The job of block 5 is the last one of channel 6. It is held in its
+    // forward phase while channel 6 is disabled, PARTITIONS and DRAM_BASE
+    // change, and channels 0 and 14 start and queue their first jobs.
+    wait_tail_idle(100000, "jobs at P = 9");
+    forward_before  = u_fft.forward_jobs;
+    inverse_before  = u_fft.inverse_jobs;
+    u_dram.held_ids = 16'h000f;
+    stream(16'h0040, 1, LOUD);
+    drain();
+    set_enable(16'h0000);
+    u_dram.previous_base = DRAM_BASE;
+    u_dram.previous_open = 1;
+    u_dram.window_base   = DRAM_BASE_MOVED;
+    u_dram.access_log.delete();
+    u_dram.log_accesses  = 1;
+    configure(23, 17, DRAM_BASE_MOVED);
     load_random_tail(0, 17, 15, 1);
     load_random_tail(14, 17, 15, 1);
     set_enable(16'h4001);
-    stream(16'h4001, 2 * 2 * 256, LOUD);
+    stream(16'h4001, 2 * 256, LOUD);
+    if (u_fft.forward_jobs != forward_before || u_fft.inverse_jobs != inverse_before)
+      fail("bench: the job of channel 6 left its forward phase before channels 0 and 14 reached sample 255");
+    u_dram.release_reads();
+    wait_tail_idle(200000, "last job at P = 9 and first jobs at P = 17");
+    u_dram.log_accesses  = 0;
+    u_dram.previous_open = 0;
+
+    // A wrong window fails the run only after the checks at P = 17, so that
+    // both outcomes are reported
+    check_job_windows(6, 9, DRAM_BASE, window_failure);
+    check_delay_line(6, 9, 1, 5);
+
+    // P = 17, so that slot 16 is in use, on channels 0 and 14 together.
+    // Block 2 gives the first tail terms of the new configuration.
+    tails_before = u_scoreboard.tail_results;
+    stream(16'h4001, 2 * 256 + 2 * 16, LOUD);
     drain();
+    if (u_scoreboard.tail_results == tails_before)
+      fail("no tail term at P = 17");
     wait_tail_idle(100000, "jobs at P = 17");
     check_delay_line(0, 17, 1, 2);
     check_delay_line(14, 17, 1, 2);
+    if (window_failure != "")
+      fail(window_failure);
     finish_run(0);
+  endtask
+
+  // Accesses after a DRAM_BASE write, against the rule that a job keeps the
+  // window it started in. The job of old_channel ran across the write, with
+  // old_partitions. Every other access belongs to a later job or to a
+  // channel enabled after the write. The accumulated spectrum buffer is
+  // shared, so its accesses belong to the old job until that job's first
+  // tail-sample write.
+  task automatic check_job_windows(int old_channel, int old_partitions, logic [39:0] old_base,
+                                   output string failure);
+    longint offset;
+    int     channel;
+    bit     old_job;
+    bit     old_tail_seen;
+    bit     in_old;
+    int     old_accesses;
+    int     old_writes;
+    int     new_accesses;
+    int     misses;
+    string  note;
+    string  owner;
+    string  kind;
+    string  place;
+    old_tail_seen = 0;
+    old_accesses  = 0;
+    old_writes    = 0;
+    new_accesses  = 0;
+    misses        = 0;
+    note          = "";
+    failure       = "";
+    foreach (u_dram.access_log[i]) begin
+      in_old = u_dram.access_log[i].address[39:26] == old_base[39:26];
+      offset = longint'(u_dram.access_log[i].address[25:0]);
+      case (u_dram.access_log[i].id)
+        4'd0:    channel = int'(offset / (8 * SPECTRUM_BINS * old_partitions));
+        4'd1:    channel = int'((offset - 64'h340_0000) / 64'h2000);
+        4'd2:    channel = int'((offset - 64'h100_0000) / (16 * SPECTRUM_BINS * old_partitions));
+        4'd4:    channel = int'((offset - 64'h350_0000) / 64'h800);
+        default: channel = old_tail_seen ? -1 : old_channel;
+      endcase
+      old_job = channel == old_channel;
+      if (old_job && u_dram.access_log[i].id == 4'd4 && u_dram.access_log[i].write)
+        old_tail_seen = 1;
+      if (old_job) begin
+        old_accesses++;
+        if (u_dram.access_log[i].write)
+          old_writes++;
+      end else begin
+        new_accesses++;
+      end
+      if (in_old != old_job) begin
+        owner = old_job ? $sformatf("job of channel %0d", old_channel) : "later access";
+        kind  = u_dram.access_log[i].write ? "write" : "read";
+        place = in_old ? "old" : "new";
+        if (note == "")
+          note = $sformatf("%s %s at %h (ID %0d, edge %0d) in the %s window", owner, kind,
+                           u_dram.access_log[i].address, u_dram.access_log[i].id,
+                           u_dram.access_log[i].edge_index, place);
+        misses++;
+      end
+    end
+    $display("tail_scaling: after the DRAM_BASE write, %0d accesses (%0d writes) of the job of channel %0d and %0d later ones",
+             old_accesses, old_writes, old_channel, new_accesses);
+    if (old_writes == 0 || new_accesses == 0)
+      fail($sformatf("bench: %0d writes of the job of channel %0d and %0d later accesses after the DRAM_BASE write",
+                     old_writes, old_channel, new_accesses));
+    if (misses > 0) begin
+      failure = $sformatf("%0d accesses in the wrong DRAM window after the DRAM_BASE write (first %s)",
+                          misses, note);
+      $display("tail_scaling: %s", failure);
+    end
   endtask
 
   // ---------------------------------------------------------------------------

@@ -54,6 +54,13 @@ module tb_axi_dram
   int          stall_chance;
   int          stall_longest;
 
+  // A window that is still served after window_base moves
+  logic [39:0] previous_base;
+  bit          previous_open;
+
+  // Reads of these IDs wait until release_reads
+  logic [15:0] held_ids;
+
   // ---------------------------------------------------------------------------
   // Storage and outstanding bursts
   // ---------------------------------------------------------------------------
@@ -73,6 +80,19 @@ module tb_axi_dram
   burst_t read_queue  [$];
   burst_t write_queue [$];
   burst_t reply_queue [$];
+
+  localparam longint HELD = 64'h7fff_ffff_ffff_ffff;
+
+  // Address handshakes, recorded while log_accesses is set
+  typedef struct packed {
+    longint      edge_index;
+    bit          write;
+    logic [3:0]  id;
+    logic [39:0] address;
+  } access_t;
+
+  bit      log_accesses;
+  access_t access_log [$];
 
   longint edge_count;
   longint next_read_edge;
@@ -109,6 +129,10 @@ module tb_axi_dram
     write_errors           = 0;
     stall_chance           = 0;
     stall_longest          = 1;
+    previous_base          = '0;
+    previous_open          = 0;
+    held_ids               = '0;
+    log_accesses           = 0;
     edge_count             = 0;
     next_read_edge         = 0;
     read_shown             = 0;
@@ -194,7 +218,8 @@ module tb_axi_dram
   endfunction
 
   function automatic longint window_offset(logic [39:0] address, string kind);
-    if (address[39:26] != window_base[39:26])
+    if (address[39:26] != window_base[39:26] &&
+        !(previous_open && address[39:26] == previous_base[39:26]))
       fail($sformatf("AXI %s address %h outside the DRAM window at %h", kind, address, window_base));
     return longint'(address[25:0]);
   endfunction
@@ -263,6 +288,24 @@ module tb_axi_dram
     if (stall_chance > 0 && int'($urandom_range(999)) < stall_chance)
       return int'($urandom_range(stall_longest - 1, 0)) + 1;
     return 0;
+  endfunction
+
+  function automatic void release_reads();
+    foreach (read_queue[i])
+      if (read_queue[i].due == HELD)
+        read_queue[i].due = edge_count + read_latency;
+    held_ids = '0;
+  endfunction
+
+  function automatic void record(bit write, logic [3:0] id, logic [39:0] address);
+    access_t entry;
+    if (!log_accesses)
+      return;
+    entry.edge_index = edge_count;
+    entry.write      = write;
+    entry.id         = id;
+    entry.address    = address;
+    access_log.push_back(entry);
   endfunction
 
   function automatic bit quiet();
@@ -357,8 +400,9 @@ module tb_axi_dram
         entry.address = araddr;
         entry.length  = arlen;
         entry.beat    = 0;
-        entry.due     = edge_count + read_latency;
+        entry.due     = held_ids[arid] ? HELD : edge_count + read_latency;
         read_queue.push_back(entry);
+        record(0, arid, araddr);
       end
 
       // Write response
@@ -409,6 +453,7 @@ module tb_axi_dram
         entry.beat    = 0;
         entry.due     = 0;
         write_queue.push_back(entry);
+        record(1, awid, awaddr);
       end
 
       // Next read beat, unless one is still waiting
