@@ -104,13 +104,13 @@ module conv_tail
   logic [CHANNELS-1:0] enable;
   logic [7:0]          partitions;
   logic [13:0]         window;
+  logic [13:0]         job_window;
   logic                read_error;
   logic                write_error;
-  logic                sequencer_idle;
 
-  // P may be written once every channel is disabled, while the last job of
-  // a channel still runs. It is taken only between jobs, so that a job
-  // keeps the P it started with.
+  // P and the window may be written once every channel is disabled, while
+  // the last job of a channel still runs. The sequencer copies both when a
+  // job starts, and the rest of the tail takes them live.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       enable        <= '0;
@@ -119,10 +119,9 @@ module conv_tail
       cfg_axi_error <= 1'b0;
     end else begin
       enable        <= cfg_enable;
+      partitions    <= cfg_partitions;
       window        <= cfg_dram_base[39:26];
       cfg_axi_error <= read_error || write_error;
-      if (sequencer_idle)
-        partitions <= cfg_partitions;
     end
   end
 
@@ -267,6 +266,7 @@ module conv_tail
     .clk              (clk),
     .rst_n            (reset_n),
     .partitions       (partitions),
+    .window           (window),
     .enable           (enable),
     .enable_rise      (enable_rise),
     .job_valid        (job_valid),
@@ -317,7 +317,7 @@ module conv_tail
     .response_valid   (response_valid),
     .response_data    (response_data),
     .response_pop     (response_pop),
-    .idle             (sequencer_idle)
+    .job_window       (job_window)
   );
 
   // ==========================================================================
@@ -484,6 +484,7 @@ module conv_tail
     .rst_n             (reset_n),
     .scan_en           (scan_en),
     .window            (window),
+    .job_window        (job_window),
     .tout_valid        (tout_read_request),
     .tout_address      (tout_read_address),
     .tout_grant        (tout_read_grant),
@@ -531,6 +532,7 @@ module conv_tail
     .rst_n          (reset_n),
     .scan_en        (scan_en),
     .window         (window),
+    .job_window     (job_window),
     .sample_valid   (beat_valid),
     .sample_ready   (beat_ready),
     .sample_address (beat_address),

@@ -6,6 +6,7 @@ module conv_tail_axi_read (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic [13:0]  window,
+  input  logic [13:0]  job_window,
 
   // Tail sample reads
   input  logic         tout_valid,
@@ -75,9 +76,10 @@ module conv_tail_axi_read (
   logic        prefer_b;
   logic        any_grant;
   logic [3:0]  request_id;
+  logic [13:0] request_window;
   logic [21:0] request_address;
   logic [3:0]  request_length;
-  logic [29:0] slice_out;
+  logic [43:0] slice_out;
 
   // Tail sample reads first, then the two streams in turn
   assign a_ok       = a_valid && !a_info_full;
@@ -87,17 +89,24 @@ module conv_tail_axi_read (
   assign b_grant    = slice_ready && !tout_valid && b_ok && (!a_ok || prefer_b);
   assign any_grant  = tout_grant || a_grant || b_grant;
 
+  // Tail sample reads serve the enabled channels and take the live window.
+  // Job reads take their job's window. The window enters the slice with the
+  // address, because DRAM_BASE may be written while a read waits for
+  // ARREADY and ARADDR must then hold.
   always_comb begin
     if (tout_valid) begin
       request_id      = ID_TAIL;
+      request_window  = window;
       request_address = tout_address;
       request_length  = 4'd0;
     end else if (a_grant) begin
       request_id      = {1'b0, a_id};
+      request_window  = job_window;
       request_address = a_address;
       request_length  = a_length;
     end else begin
       request_id      = {1'b0, b_id};
+      request_window  = job_window;
       request_address = b_address;
       request_length  = b_length;
     end
@@ -112,13 +121,13 @@ module conv_tail_axi_read (
       prefer_b <= 1'b0;
   end
 
-  conv_tail_skid #(.WIDTH(30)) u_address_slice (
+  conv_tail_skid #(.WIDTH(44)) u_address_slice (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .in_valid  (any_grant),
     .in_ready  (slice_ready),
-    .in_data   ({request_id, request_length, request_address}),
+    .in_data   ({request_window, request_id, request_length, request_address}),
     .out_valid (m_axi_arvalid),
     .out_ready (m_axi_arready),
     .out_data  (slice_out)
@@ -126,7 +135,7 @@ module conv_tail_axi_read (
 
   assign m_axi_arid    = slice_out[29:26];
   assign m_axi_arlen   = {4'd0, slice_out[25:22]};
-  assign m_axi_araddr  = {window, slice_out[21:0], 4'd0};
+  assign m_axi_araddr  = {slice_out[43:30], slice_out[21:0], 4'd0};
   assign m_axi_arsize  = 3'd4;
   assign m_axi_arburst = 2'd1;
 

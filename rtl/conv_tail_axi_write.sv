@@ -6,6 +6,7 @@ module conv_tail_axi_write (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic [13:0]  window,
+  input  logic [13:0]  job_window,
 
   // Sample beats, always full strobes
   input  logic         sample_valid,
@@ -114,7 +115,8 @@ module conv_tail_axi_write (
   logic        address_empty;
   logic        address_slice_ready;
   logic [6:0]  outstanding;
-  logic [25:0] address_slice_out;
+  logic [13:0] issue_window;
+  logic [39:0] address_slice_out;
   logic        half_full;
 
   assign address_issue = !address_empty && address_slice_ready && !half_full &&
@@ -132,20 +134,25 @@ module conv_tail_axi_write (
     .count     (address_count)
   );
 
-  conv_tail_skid #(.WIDTH(26)) u_address_slice (
+  // Sample beats take the live window and job writes their job's window.
+  // The window enters the slice with the address, because DRAM_BASE may be
+  // written while a write waits for AWREADY and AWADDR must then hold.
+  assign issue_window = (address_head[24:22] == ID_INPUT) ? window : job_window;
+
+  conv_tail_skid #(.WIDTH(40)) u_address_slice (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .in_valid  (address_issue),
     .in_ready  (address_slice_ready),
-    .in_data   ({1'b0, address_head[24:0]}),
+    .in_data   ({issue_window, 1'b0, address_head[24:0]}),
     .out_valid (m_axi_awvalid),
     .out_ready (m_axi_awready),
     .out_data  (address_slice_out)
   );
 
   assign m_axi_awid    = address_slice_out[25:22];
-  assign m_axi_awaddr  = {window, address_slice_out[21:0], 4'd0};
+  assign m_axi_awaddr  = {address_slice_out[39:26], address_slice_out[21:0], 4'd0};
   assign m_axi_awlen   = 8'd0;
   assign m_axi_awsize  = 3'd4;
   assign m_axi_awburst = 2'd1;

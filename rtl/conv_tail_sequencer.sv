@@ -9,6 +9,7 @@ module conv_tail_sequencer
 
   // Configuration and channel state
   input  logic [7:0]              partitions,
+  input  logic [13:0]             window,
   input  logic [CHANNELS-1:0]     enable,
   input  logic [CHANNELS-1:0]     enable_rise,
 
@@ -76,8 +77,8 @@ module conv_tail_sequencer
   input  logic [63:0]             response_data,
   output logic                    response_pop,
 
-  // No job in progress
-  output logic                    idle
+  // DRAM window of the running job
+  output logic [13:0]             job_window
 );
 
   // Region bases in 256-byte units for reads, 16-byte units for writes,
@@ -170,6 +171,7 @@ module conv_tail_sequencer
   logic [8:0]              job_fft_block;
   logic [7:0]              job_slot;
   logic [11:0]             job_sequence;
+  logic [7:0]              job_partitions;
 
   logic                    drop;
   logic                    early_block;
@@ -191,31 +193,34 @@ module conv_tail_sequencer
   logic [7:0]              guard_snapshot;
   logic                    guard_met;
 
-  assign drop              = job_stale || !enable[job_channel] || (partitions == 8'd0);
+  assign drop              = job_stale || !enable[job_channel] || (job_partitions == 8'd0);
   assign early_block       = !job_high && (job_fft_block < 9'd4);
   assign filled            = early_block ? job_fft_block[2:0] : 3'd4;
   assign half_block        = job_high ? 9'h1FF : ({1'b0, job_fft_block[8:1]} + {8'd0, job_fft_block[0]});
   // Spectrum blocks are 513 x P entries long: a ring of the delay line per
-  // channel and j parity, a filter block per channel
+  // channel and j parity, a filter block per channel. The product is wired
+  // from the job's P rather than registered, because a register would lag
+  // a new P by a cycle.
   assign row            = {job_channel, job_fft_block[0]};
+  assign partitions_513 = {job_partitions, 9'd0} + {9'd0, job_partitions};
   assign ring_product   = {17'd0, row} * {5'd0, partitions_513};
   assign filter_product = {18'd0, job_channel} * {5'd0, partitions_513};
 
-  always_ff @(posedge clk) begin
-    partitions_513 <= {partitions, 9'd0} + {9'd0, partitions};
-  end
-
+  // P and the DRAM window may change while the last job of a disabled
+  // channel runs. A job keeps the ones it started with.
   always_ff @(posedge clk) begin
     if (queue_pop) begin
-      job_channel   <= queue_head[33:30];
-      job_high      <= queue_head[29];
-      job_fft_block <= queue_head[28:20];
-      job_slot      <= queue_head[19:12];
-      job_sequence  <= queue_head[11:0];
+      job_channel    <= queue_head[33:30];
+      job_high       <= queue_head[29];
+      job_fft_block  <= queue_head[28:20];
+      job_slot       <= queue_head[19:12];
+      job_sequence   <= queue_head[11:0];
+      job_partitions <= partitions;
+      job_window     <= window;
     end
     if (state == CHECK) begin
-      slot            <= (job_slot < partitions) ? job_slot : 8'd0;
-      partitions_used <= (half_block < {1'b0, partitions}) ? half_block[7:0] : partitions;
+      slot            <= (job_slot < job_partitions) ? job_slot : 8'd0;
+      partitions_used <= (half_block < {1'b0, job_partitions}) ? half_block[7:0] : job_partitions;
       zero_beats      <= {3'd4 - filled, 8'd0};
       input_offset    <= {job_fft_block[2:0] - filled, 7'd0};
       input_count     <= {1'b0, filled, 7'd0};
@@ -297,7 +302,6 @@ module conv_tail_sequencer
     end
   end
 
-  assign idle        = (state == IDLE);
   assign phase_start = ((state == WAIT_INPUT) && input_written) ||
                        ((state == WAIT_SPECTRUM) && spectrum_idle && guard_met);
   assign cmac_start  = (state == WAIT_DELAY) && delay_idle;
@@ -315,7 +319,7 @@ module conv_tail_sequencer
     ready_block   <= job_fft_block + 9'd1;
   end
 
-  assign cmac_partitions = partitions;
+  assign cmac_partitions = job_partitions;
   assign cmac_used       = partitions_used;
   assign cmac_slot       = slot;
 
@@ -486,7 +490,7 @@ module conv_tail_sequencer
     end else if (response_pop) begin
       response_index <= response_index + 11'd1;
       if (state == FORWARD)
-        delay_write_value <= delay_write_value + {15'd0, partitions};
+        delay_write_value <= delay_write_value + {15'd0, job_partitions};
     end
     if (response_pop && response_keep && (state == INVERSE)) begin
       case (response_index[1:0])

@@ -27,6 +27,11 @@ module conv_tail_tb;
   int slow_fft          = -1;
   int war_at            = -1;
   int reset_at          = -1;
+  int change_at         = -1;
+  int new_partitions    = -1;
+  int new_window        = 0;
+  int base_stall        = 0;
+  int min_checked       = 0;
   string twiddle_file = "";
 
   initial begin
@@ -50,6 +55,11 @@ module conv_tail_tb;
     void'($value$plusargs("slow_fft=%d", slow_fft));
     void'($value$plusargs("tail_war_at=%d", war_at));
     void'($value$plusargs("reset_at=%d", reset_at));
+    void'($value$plusargs("config_change_at=%d", change_at));
+    void'($value$plusargs("new_partitions=%d", new_partitions));
+    void'($value$plusargs("new_window=%d", new_window));
+    void'($value$plusargs("base_stall=%d", base_stall));
+    void'($value$plusargs("min_checked=%d", min_checked));
     void'($value$plusargs("twiddle=%s", twiddle_file));
   end
 
@@ -263,8 +273,10 @@ module conv_tail_tb;
   // ==========================================================================
   // DRAM model
   // ==========================================================================
-  localparam logic [39:0] DRAM_BASE = 40'h12_0400_0000;
+  localparam logic [39:0] FIRST_BASE  = 40'h12_0400_0000;
+  localparam logic [39:0] SECOND_BASE = 40'h56_7800_0000;
 
+  logic [39:0]  dram_base = FIRST_BASE;
   logic [127:0] memory [longint];
   int           pending_writes [longint];
   int           pending_reads [longint];
@@ -297,7 +309,7 @@ module conv_tail_tb;
           longint beat;
           engine_bin(in_real, in_imag, 1'b0, k, h_real, h_imag);
           byte_offset = ((longint'(c) * 513 + k) * partitions + (p - 1)) * 8;
-          beat = (longint'(DRAM_BASE) + byte_offset) >> 4;
+          beat = (longint'(dram_base) + byte_offset) >> 4;
           if (!memory.exists(beat))
             memory[beat] = '0;
           if (byte_offset[3])
@@ -308,6 +320,22 @@ module conv_tail_tb;
       end
     end
   endtask
+
+  // After a configuration change, the job that was running keeps the old
+  // window up to its last tail-sample write. Sample beats and tail sample
+  // reads of the old activation keep it until the channel is enabled again.
+  bit          changed = 1'b0;
+  bit          restarted = 1'b0;
+  logic [39:0] old_base;
+  int          old_tail_writes = 0;
+
+  function automatic logic [13:0] window_of(bit job_access);
+    if (job_access && changed && old_tail_writes < 64)
+      return old_base[39:26];
+    if (!job_access && changed && !restarted)
+      return old_base[39:26];
+    return dram_base[39:26];
+  endfunction
 
   // Write side: a write lands at its B response
   typedef struct {
@@ -331,7 +359,7 @@ module conv_tail_tb;
 
   function automatic int region_of(longint beat);
     longint offset;
-    offset = (beat << 4) - longint'(DRAM_BASE);
+    offset = (beat << 4) & 64'h3FF_FFFF;
     if (offset < 64'h100_0000)
       return 0;
     if (offset < 64'h340_0000)
@@ -343,6 +371,9 @@ module conv_tail_tb;
     return 4;
   endfunction
 
+  // Address channels held by the fabric around a DRAM_BASE write
+  logic base_stalling = 1'b0;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       awready <= 1'b0;
@@ -353,15 +384,18 @@ module conv_tail_tb;
       writes_waiting.delete();
       pending_writes.delete();
     end else begin
-      awready <= ($urandom_range(99) >= stall_percent);
+      awready <= ($urandom_range(99) >= stall_percent) && !base_stalling;
       wready  <= ($urandom_range(99) >= stall_percent);
 
       if (awvalid && awready) begin
         write_address_t entry;
         if (awlen != 8'd0 || awsize != 3'd4 || awburst != 2'd1)
           fail($sformatf("write burst len %0d size %0d burst %0d", awlen, awsize, awburst));
-        if (awaddr[39:26] != DRAM_BASE[39:26])
-          fail($sformatf("write outside the window %h", awaddr));
+        if (awaddr[39:26] != window_of(awid != 4'd1))
+          fail($sformatf("write ID %0d at %h outside the window %h", awid, awaddr,
+                         {window_of(awid != 4'd1), 26'd0}));
+        if (changed && awid == 4'd4)
+          old_tail_writes++;
         if (region_of(longint'(awaddr >> 4)) != int'(awid))
           fail($sformatf("write ID %0d at %h", awid, awaddr));
         entry.beat = longint'(awaddr >> 4);
@@ -459,7 +493,7 @@ module conv_tail_tb;
       read_beat_index = 0;
       read_current    = -1;
     end else begin
-      arready <= ($urandom_range(99) >= stall_percent) && !war_window;
+      arready <= ($urandom_range(99) >= stall_percent) && !war_window && !base_stalling;
 
       if (arvalid && arready) begin
         read_t entry;
@@ -469,8 +503,9 @@ module conv_tail_tb;
         entry.due    = cycle + dram_latency;
         if (arsize != 3'd4 || arburst != 2'd1 || arlen > 8'd15)
           fail($sformatf("read burst len %0d size %0d burst %0d", arlen, arsize, arburst));
-        if (araddr[39:26] != DRAM_BASE[39:26] || araddr[3:0] != 4'd0)
-          fail($sformatf("read address %h", araddr));
+        if (araddr[39:26] != window_of(arid != 4'd4) || araddr[3:0] != 4'd0)
+          fail($sformatf("read ID %0d at %h outside the window %h", arid, araddr,
+                         {window_of(arid != 4'd4), 26'd0}));
         if (((araddr[11:0] + {arlen, 4'd0}) >> 12) != 0)
           fail($sformatf("read burst crosses 4 KB at %h", araddr));
         if (region_of(entry.beat) != int'(arid))
@@ -519,6 +554,65 @@ module conv_tail_tb;
           read_beat_index++;
         end
       end
+    end
+  end
+
+  // ==========================================================================
+  // AXI payload stability
+  // ==========================================================================
+  // A transfer that was valid without ready must stay valid with the same
+  // payload up to its handshake.
+  typedef struct packed {
+    logic [3:0]  id;
+    logic [39:0] address;
+    logic [7:0]  length;
+    logic [2:0]  size;
+    logic [1:0]  burst;
+  } address_payload_t;
+
+  address_payload_t aw_payload;
+  address_payload_t ar_payload;
+  address_payload_t aw_waiting;
+  address_payload_t ar_waiting;
+  logic [144:0]     w_payload;
+  logic [144:0]     w_waiting;
+  bit               aw_held = 1'b0;
+  bit               ar_held = 1'b0;
+  bit               w_held = 1'b0;
+  int               aw_changes = 0;
+  int               ar_changes = 0;
+  int               w_changes = 0;
+
+  assign aw_payload = '{awid, awaddr, awlen, awsize, awburst};
+  assign ar_payload = '{arid, araddr, arlen, arsize, arburst};
+  assign w_payload  = {wlast, wstrb, wdata};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      aw_held <= 1'b0;
+      ar_held <= 1'b0;
+      w_held  <= 1'b0;
+    end else begin
+      if (aw_held && (!awvalid || aw_payload != aw_waiting)) begin
+        aw_changes++;
+        fail($sformatf("AW changed before AWREADY: valid %0d ID %0d at %h, was ID %0d at %h",
+                       awvalid, aw_payload.id, aw_payload.address, aw_waiting.id, aw_waiting.address));
+      end
+      if (ar_held && (!arvalid || ar_payload != ar_waiting)) begin
+        ar_changes++;
+        fail($sformatf("AR changed before ARREADY: valid %0d ID %0d at %h, was ID %0d at %h",
+                       arvalid, ar_payload.id, ar_payload.address, ar_waiting.id, ar_waiting.address));
+      end
+      if (w_held && (!wvalid || w_payload != w_waiting)) begin
+        w_changes++;
+        fail($sformatf("W changed before WREADY: valid %0d strobes %h", wvalid, wstrb));
+      end
+      aw_held    <= awvalid && !awready;
+      ar_held    <= arvalid && !arready;
+      w_held     <= wvalid && !wready;
+      aw_waiting <= aw_payload;
+      ar_waiting <= ar_payload;
+      w_waiting  <= w_payload;
     end
   end
 
@@ -628,7 +722,7 @@ module conv_tail_tb;
     logic [127:0] word;
     logic [63:0]  value;
     byte_offset = ((longint'(c) * 513 + k) * partitions + (p - 1)) * 8;
-    word  = memory_read((longint'(DRAM_BASE) + byte_offset) >> 4);
+    word  = memory_read((longint'(dram_base) + byte_offset) >> 4);
     value = byte_offset[3] ? word[127:64] : word[63:0];
     return imag ? longint'($signed(value[63:32])) : longint'($signed(value[31:0]));
   endfunction
@@ -814,7 +908,7 @@ module conv_tail_tb;
     load_filters();
     cfg_enable     = '0;
     cfg_partitions = 8'(partitions);
-    cfg_dram_base  = DRAM_BASE;
+    cfg_dram_base  = dram_base;
     tin_valid      = 1'b0;
     repeat (20) @(posedge clk);
     rst_n <= 1'b1;
@@ -879,6 +973,87 @@ module conv_tail_tb;
       $display("cycle %0d: restart after reset", cycle);
     end
 
+    // P or DRAM base written while the last job of the disabled channel
+    // runs. The slow engine keeps that job running until the new
+    // activation has passed the end of its block 1, the first ring slot
+    // that depends on P.
+    if (change_at > 0 && base_stall == 0) begin
+      int normal_latency;
+      int forward_before;
+      int inverse_before;
+      wait (next_sample[0] == change_at);
+      paused         = 1'b1;
+      normal_latency = fft_latency;
+      fft_latency    = slow_fft;
+      forward_before = forward_jobs;
+      inverse_before = inverse_jobs;
+      wait (forward_jobs >= forward_before + 1);
+      cfg_enable[0] <= 1'b0;
+      repeat (30) @(posedge clk);
+      old_base = dram_base;
+      if (new_partitions >= 0)
+        partitions = new_partitions;
+      if (new_window != 0)
+        dram_base = SECOND_BASE;
+      changed = 1'b1;
+      cfg_partitions <= 8'(partitions);
+      cfg_dram_base  <= dram_base;
+      load_filters();
+      restart_channel(0);
+      repeat (30) @(posedge clk);
+      cfg_enable[0] <= 1'b1;
+      restarted = 1'b1;
+      repeat (5) @(posedge clk);
+      paused = 1'b0;
+      $display("cycle %0d: channel 0 enabled with P %0d at %h", cycle, partitions, dram_base);
+      wait (inverse_jobs >= inverse_before + 1);
+      fft_latency = normal_latency;
+      wait (next_sample[0] >= 512);
+      if (old_tail_writes >= 64)
+        fail("the job before the change ended before block 1 of the new activation");
+    end
+
+    // DRAM base written while the fabric holds AWREADY and ARREADY low. The
+    // stall starts with the last sample before the change, so the beat of
+    // that sample and its tail sample read wait at the address channels.
+    if (change_at > 0 && base_stall > 0) begin
+      longint stall_end;
+      wait (next_sample[0] == change_at);
+      paused        = 1'b1;
+      base_stalling = 1'b1;
+      stall_end     = cycle + base_stall;
+      $display("cycle %0d: AWREADY and ARREADY held low for %0d cycles", cycle, base_stall);
+      repeat (100) @(posedge clk);
+      cfg_enable[0] <= 1'b0;
+      repeat (30) @(posedge clk);
+      if (!(awvalid && awid == 4'd1 && !awready))
+        fail("no sample beat waits for AWREADY at the DRAM_BASE write");
+      if (!(arvalid && arid == 4'd4 && !arready))
+        fail("no tail sample read waits for ARREADY at the DRAM_BASE write");
+      old_base = dram_base;
+      if (new_partitions >= 0)
+        partitions = new_partitions;
+      if (new_window != 0)
+        dram_base = SECOND_BASE;
+      changed = 1'b1;
+      cfg_partitions <= 8'(partitions);
+      cfg_dram_base  <= dram_base;
+      $display("cycle %0d: DRAM base %h written, sample beat at %h and read at %h waiting", cycle,
+               dram_base, awaddr, araddr);
+      load_filters();
+      wait (cycle >= stall_end);
+      base_stalling = 1'b0;
+      repeat (1000) @(posedge clk);
+      if (!sample_answered[0][change_at - 1])
+        fail($sformatf("sample %0d got no tout across the DRAM_BASE write", change_at - 1));
+      restart_channel(0);
+      cfg_enable[0] <= 1'b1;
+      restarted = 1'b1;
+      repeat (5) @(posedge clk);
+      paused = 1'b0;
+      $display("cycle %0d: channel 0 enabled with P %0d at %h", cycle, partitions, dram_base);
+    end
+
     wait (next_sample[0] == samples);
     repeat (5000) @(posedge clk);
     finish_run();
@@ -921,6 +1096,9 @@ module conv_tail_tb;
     end
     if (underruns != 0 && read_error_beat < 0 && allow_underrun == 0)
       fail($sformatf("%0d samples got no tout", underruns));
+    $display("payload changes before ready: AW %0d, AR %0d, W %0d", aw_changes, ar_changes, w_changes);
+    if (checked < min_checked)
+      fail($sformatf("%0d touts checked, fewer than %0d", checked, min_checked));
     if (passes != 0 && rate_min < min_rate)
       fail($sformatf("CMAC rate %0d below %0d", rate_min, min_rate));
     if (errors == 0)

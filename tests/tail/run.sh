@@ -53,6 +53,9 @@ cases=(
   "double_reenable     +partitions=1 +channels=1 +samples=1536 +double_reenable_at=520 +slow_fft=20000 +allow_underrun=1 +check_blocks=4"
   "tail_war            +partitions=1 +channels=1 +samples=1280 +tail_war_at=767 +allow_underrun=1"
   "reset_mid_traffic   +partitions=2 +channels=2 +samples=1280 +reset_at=700"
+  "partitions_change   +partitions=2 +channels=1 +samples=2048 +config_change_at=768 +new_partitions=3 +slow_fft=16000 +allow_underrun=1 +check_blocks=6 +min_checked=2304"
+  "base_change         +partitions=2 +channels=1 +samples=2048 +config_change_at=768 +new_window=1 +slow_fft=16000 +allow_underrun=1 +check_blocks=6 +min_checked=2304"
+  "base_change_stall   +partitions=2 +channels=1 +samples=1280 +config_change_at=768 +new_window=1 +base_stall=4000 +check_blocks=3 +min_checked=2048"
 )
 
 # Cases that must fail: the tout comparison sees corrupted tail samples
