@@ -22,12 +22,14 @@ wrote itself, so it keeps the ordering rules of the specification, section
 4.5. The central one is the read-after-response rule: a read of data that the
 tail wrote is sent only after that write's B response.
 
-Two Murphi models check these rules before the tail's AXI logic is final. The
-message model (murphi/tail_axi_messages.m) follows single AXI4 messages between
-the tail's tables and the fabric. The pipeline model (murphi/tail_pipeline.m)
-follows the tail's job sequencer and tout path clock by clock, reading and
-writing the same tables that the message model exercises. Both run at the
-smallest size at which requests on one address meet, and both are checked by
+Three Murphi models check these rules. The message model
+(murphi/tail_axi_messages.m) follows single AXI4 messages between the tail's
+tables and the fabric. The pipeline model (murphi/tail_pipeline.m) follows the
+tail's job sequencer and tout path clock by clock, reading and writing the same
+tables that the message model exercises. Both run at the smallest size at which
+requests on one address meet. The load model (murphi/tail_load.m) follows the
+job queue and the input-sample ring of several channels over time, and shows
+that neither overflows while the tail keeps up. All three are checked by
 ``make -f murphi/model.mk model``, which runs outside CI.
 
 ================
@@ -111,7 +113,8 @@ forward transform returns at once.
 The environment may enable and disable the channel at any clock. It sends a
 sample only while the work bound holds: the job queue, the tout queue and the
 sample beat queue have room, and the sample's ring word is not one that a
-pending job has still to read.
+pending job has still to read. The load model (section 4) shows that the job
+queue and the ring stay within this bound under its load condition.
 
 3.2 Size
 --------
@@ -137,8 +140,90 @@ Counter range (queued, done, snapshot) 8
 Data tags                              4
 ====================================== =====
 
+=============
+4. Load model
+=============
+
+4.1 Scope
+---------
+
+The load model holds several channels, the tail's job queue and one running
+job, with time in ticks of a fixed share of a hop. A channel may end a block at
+any tick that is at least a hop after its previous block end, or stay quiet for
+any time, which covers disabled channels, re-enables and channels slower than
+the sample rate. The job is queued when its block-end beat enters the write
+queue, as in the tail, within ENTRY_TICKS of the block end and in any order
+among channels. An idle sequencer takes the head of the queue at once. A job
+runs for zero to JOB_TICKS ticks, and its forward read returns at some point
+within that time. A job of zero length stands for a stale job, which the tail
+drops at its start. The queue has one entry per channel, as the tail's 16
+entries serve 16 channels.
+
+Two events are errors. A job that finds the queue full is one, because the
+tail drops it. A block end of a job's channel while the job's forward read is
+still out is the other. The ring holds 2,048 samples (eight blocks) per channel,
+so the oldest word that job j reads is rewritten by the first beat after the
+fourth block end that follows its own. The model checks the stricter deadline
+of the first block end (READ_DEADLINE = 1), which covers the ring with three
+hops to spare and also bounds the INPUT sequence counters. Between its sample
+beat and its input wait, a job that starts within one hop sees at most about
+16 x 65 = 1,040 INPUT writes of all channels, against the 2,048 that the
+12-bit compare allows.
+
+4.2 Load condition
+------------------
+
+With C channels, a hop of H, a longest job of S from its start to its end and a
+longest wait D of a block-end beat for the write queue, the queue and the ring
+stay within bounds when::
+
+    C x S + 2 x D  <=  H
+
+A job waits in the queue only for work queued before it. Because the block
+ends of a channel are at least H apart, that work, with the job itself, is at
+most C x S + D, so the job ends within C x S + 2 x D of its block end and
+before its channel's next block end. Every channel then has at most one job in
+the tail, C queue entries suffice, and the forward read returns within one hop.
+The model checks this for six channels, and the argument carries it to 16.
+
+At 16 channels, H = 2,621,440 cycles, and D is taken as the longest write stall
+of the integration notes, section 3, which is 8,000 cycles. This is longer than
+a beat waits while the write queue has room for samples. A job must then take
+at most 162,840 cycles, write stalls and DRAM latency included. At P = 187 its
+CMACs take 106,590 cycles at 90% efficiency, so 56,250 cycles remain for the
+two FFT jobs, the write responses and the DRAM latency. This is the budget of
+the integration notes, section 5.2, less 1,000 cycles.
+
+The condition is not the work bound of the specification, section 4.4, which
+counts the CMACs only. Every job also carries two FFT jobs of at least 2,048
+cycles each, since no response beat can come before the last request beat, and
+the sequencer runs them apart from the CMACs. With the CMACs at the 90%
+efficiency that the bound assumes, one channel at P = 187 with a sample period
+of 417 cycles meets the bound. Each job then takes at least 106,590 + 4,096
+cycles against a hop of 106,752, so the tail falls further behind with every
+hop.
+
+4.3 Size
+--------
+
+The load model has the following sizes, which meet the load condition with no
+slack (6 x 3 + 2 x 1 = 20).
+
+====================================== =====
+Item                                   Size
+====================================== =====
+Channels (scalarset, symmetry reduced) 6
+Job queue entries                      6
+Hop, in ticks                          20
+Longest job (JOB_TICKS)                3
+Longest wait for the write queue       1
+(ENTRY_TICKS)
+Read deadline, block ends after the    1
+job's own (READ_DEADLINE)
+====================================== =====
+
 =========
-4. Checks
+5. Checks
 =========
 
 Every error ends the run with a counterexample trace. The checks are listed
@@ -163,32 +248,36 @@ Order       A read is never sent while a write of the same address is queued,
 Deadlock    Message model: no state whose moves all leave it unchanged, and from
             every state a state with an empty port can be reached. Pipeline
             model: from every state a state with no running job can be reached
+Load        A job that finds the job queue full, and a block end of a job's
+            channel before its forward read has returned, are errors (load model)
 =========== ======================================================================
 
 ==========
-5. Results
+6. Results
 ==========
 
-Both models were compiled by rumur v2025.02.02 with ``--threads 4`` and by the
+The models were compiled by rumur v2025.02.02 with ``--threads 4`` and by the
 C compiler with -O2 -mcx16, and were run one after the other by make model on
-one machine. A full run of the target takes 4.7 minutes. The results of the
-last run of each model are given below, with the wall time and peak memory of
-each verifier.
+one machine. A full run of the target takes 5.6 minutes. The results of the
+run of 2026-12-26 are given below, with the wall time and peak memory of each
+verifier.
 
 =================== ========== ============= ======== =========== =========
 Model               States     Rules fired   Time (s) Memory (kB) Verdict
 =================== ========== ============= ======== =========== =========
-tail_axi_messages   5,093,686  26,449,700    130      271,016     no error
-tail_pipeline       5,838,652  24,311,250    146      391,924     no error
+tail_axi_messages   5,093,686  26,449,700    142      270,328     no error
+tail_pipeline       5,838,652  24,311,250    156      393,044     no error
+tail_load           5,993,834  12,029,157    25       195,968     no error
 =================== ========== ============= ======== =========== =========
 
-Both verdicts hold for the tail's scheme with two changes, described in section
-7 (the TAIL snapshot and the stale flags), and under the work bound of section
-3.1. Each check of section 4 was seen to fail on a copy of a model with one
-rule removed (section 7).
+The verdicts of the first two models hold for the tail's scheme with two
+changes, described in section 8 (the TAIL snapshot and the stale flags), and
+under the work bound of section 3.1. The load model's verdict holds under the
+load condition of section 4.2. Each check of section 5 was seen to fail on a
+copy of a model with one rule removed or one size changed (section 8).
 
 ===============================
-6. Decisions made in the models
+7. Decisions made in the models
 ===============================
 
 The following choices were made to keep the models small. Apart from the
@@ -210,13 +299,17 @@ show.
 * The pipeline model's counter range is 8, which is wider than the writes a
   job can wait for in the model. In the RTL the 12-bit counters must cover the
   INPUT writes of a job's queue wait (up to about 1,000 at 16 channels), so
-  that range was checked by counting, not by the model.
+  that range was checked by counting, not by the model. The load model bounds
+  that wait to one hop (section 4.1).
 * The message model allows one core reset per run, because a state after a
   reset can also be reached from the reset itself, and a second reset would
   let every stuck state out of the deadlock check.
+* The load model takes the ring's rewrite at the block end itself, which is
+  earlier than the first beat of the next block, and lets a block end in the
+  same tick as the end of a job come first. Both make the check stricter.
 
 ============================
-7. Counterexamples and tests
+8. Counterexamples and tests
 ============================
 
 Four faults were found in the tail's ordering scheme as planned. The first two
@@ -226,7 +319,19 @@ tail-sample queue now gives no tail sample, which the combiner counts as an
 underrun. A full sample-beat queue is now bounded by the integration notes,
 section 3: the write queue keeps 56 of its 64 addresses for sample beats, so a
 write stall of up to 8,000 cycles loses no sample, and the fabric must not
-stall longer. The unguarded input ring and the full job queue stay open.
+stall longer. The input ring and the job queue are bounded by the load
+condition of section 4.2, under which the forward read returns within one hop
+and the queue never holds more jobs than there are channels.
+
+The tail has no guard for either outside that condition, and the load model
+reaches both there (second table below). The sequencer drops a job that finds
+its queue full, so X_j is never written. A forward read that returns after the
+fourth block end takes samples of a later block, so X_j is wrong. In both
+cases the output blocks that use X_j, up to P of them over about one second at
+P = 187, get a wrong tail term and no underrun is counted. This breaks the
+promise of the interface specification, section 3.4, that results are exact
+again once the tail catches up. These outcomes are read from the RTL and were
+not simulated.
 
 ================================ ==================================== ======================================
 Fault                            Failing case (model run)             Change or open point
@@ -242,12 +347,13 @@ One-bit epoch                    Enable, disable, enable, disable,    An enable 
                                  The old job marks block 2 ready and  models)
                                  the new activation reads its data
                                  (26,671 states)
-INPUT ring not guarded           Without the work bound, a sample     Open. The forward reads must be
-                                 beat rewrites the ring word of a     checked against the sample count, or
-                                 forward read in flight (64 states)   X_j must count as zero
+INPUT ring not guarded           Without the work bound, a sample     Bounded by the load condition. The
+                                 beat rewrites the ring word of a     RTL has no guard, so a longer lag
+                                 forward read in flight (64 states)   gives wrong results (above)
 Full queues                      Tout queue overrun (16,122 states),  Tout: an underrun. Sample beats: a
                                  sample beat queue overrun (172)      bounded stall (above). Job queue:
-                                                                      open
+                                                                      bounded by the load condition, and
+                                                                      a job that finds it full is dropped
 ================================ ==================================== ======================================
 
 The remaining rules held, and each was seen to fail when removed from a copy
@@ -272,7 +378,32 @@ Every write answered (fabric)             deadlock, port never drains    144,424
 The second figure of the last row comes from a run with the deadlock check
 turned off, so that the drain property fails on its own.
 
-Each trace becomes a testbench test. The tests are listed below.
+Each check of the load model was seen to fail on a copy with the sizes below
+changed (runs of 2026-12-26). The first three rows break the load condition.
+The fourth is one channel whose jobs are longer than a hop, with the tail's 16
+queue entries and its ring, and it ends with four jobs in the tail. With four
+threads the number of states before the first error differs from run to run.
+
+========================================= ================================ =========
+Change                                    First error                      States
+========================================= ================================ =========
+Hop of 19 ticks                           ring rewritten before the read   147,051
+Jobs of 4 ticks                           ring rewritten before the read   522,806
+Jobs of 4 ticks, read deadline 4          job queue overrun                2,769,932
+One channel, hop of 2, jobs of 3, 16      ring rewritten before the read   186
+entries, read deadline 4
+Five queue entries                        job queue overrun                813
+One channel, hop of 2, wait of 3 for the  block end while a job is held    10
+write queue
+========================================= ================================ =========
+
+The fifth row fails because six jobs can enter the queue in one tick. The tail
+cannot do this, since it queues at most one job per cycle and an idle
+sequencer takes the head in the next cycle, so the row shows only that the
+queue check fires.
+
+Each trace of the message and pipeline models becomes a testbench test. The
+load model's cases have no test. The tests are listed below.
 
 ==== ========================================================================
 Test Stimulus and expected outcome
@@ -312,13 +443,22 @@ T11  Core reset in mid-burst with the AXI and FFT models reset by rst_n, then
 ==== ========================================================================
 
 ============================
-8. What the models leave out
+9. What the models leave out
 ============================
 
 The models do not cover the following:
 
-* more than one channel in the pipeline model, so the job queue's wait behind
-  other channels and its overflow at 16 channels are not modelled;
+* more than one channel in the pipeline model. The load model has six
+  channels, and the step to 16 rests on the argument of section 4.2, not on a
+  run;
+* the length of a job. The load model takes the longest job as given, with
+  write stalls, FFT latency and DRAM latency, and no model or test shows that
+  the tail's jobs stay within the 162,840 cycles of section 4.2 at 16 channels
+  and P = 187;
+* the order in which block-end beats enter the write queue and the job queue's
+  single push and pop per cycle, since the load model lets beats enter in any
+  order and several jobs enter in one tick;
+* the tout queue and the sample beat queue in the load model;
 * the timing behind the work bound and the 800-cycle deadline, so a late tout
   that the combiner discards is not told apart from an exact one;
 * the INPUT and SPECTRUM regions in the message model, and FILTER and

@@ -30,22 +30,122 @@ The longest filter has 512 + 187 x 512 = 96,256 taps, which is 1.003 s at
 96 kHz. Two revisions ship. Revision A truncates the shifted sum and revision B
 rounds it half to even (section 5.3).
 
-The units are listed below. Cell counts are planned figures and are estimates
-until the first synthesis. The total of 122,000 cells as placed includes the
-clock tree, hold and repair buffers.
+The units are listed below with the standard cells of the first plan and of
+synthesis. The synthesized counts, which now stand as the size of each level,
+come from the synthesis of every level with all modules kept, run on
+2026-12-26 from commit 6657bf6 at LANES = 4 (tools/synth_units.tcl). That run
+optimizes across module borders before it groups the cells into modules, so its
+totals equal those of the flow's synthesis of each level. Macros, the clock
+tree, hold and repair buffers are not counted. The first plan's total of
+122,000 cells as placed included them.
 
-=================== ========= ======= ==========================================
-Unit                Level     Cells   Function
-=================== ========= ======= ==========================================
-conv_cluster (x4)   partition 23,000  LANES multiply-accumulate lanes with
-                                      56-bit accumulators, two coefficient and
-                                      two history banks, sample chain
-conv_tail           partition 20,000  complex multiply-accumulate (CMAC), AXI4
-                                      master, six register files, FFT streams
-conv_top            top       10,000  input stage, combiner, result queue,
-                                      output stage, AHB-Lite slave, clock
-                                      crossing, registers
-=================== ========= ======= ==========================================
+=================== ========= ====== =========== ====================================
+Unit                Level     Plan   Synthesized Function
+=================== ========= ====== =========== ====================================
+conv_cluster (x4)   partition 23,000 15,406      LANES multiply-accumulate lanes with
+                                                 56-bit accumulators, two coefficient
+                                                 and two history banks, sample chain
+conv_tail           partition 20,000 37,848      complex multiply-accumulate (CMAC),
+                                                 AXI4 master, six register files, FFT
+                                                 streams
+conv_top            top       10,000 9,541       input stage, combiner, result queue,
+                                                 output stage, AHB-Lite slave, clock
+                                                 crossing, registers
+=================== ========= ====== =========== ====================================
+
+The cells and flops of each module instance of the cluster are given below,
+counted from the same run by tools/unit_sizes.py. A partition's own logic is
+what synthesis left at its top level, which includes logic moved across the
+module borders.
+
+================ =================== ====== ===== ======
+Instance         Module              Cells  Flops Macros
+================ =================== ====== ===== ======
+g_lane[0].u_lane conv_mac_lane        1,890   239      0
+g_lane[1].u_lane conv_mac_lane        1,888   239      0
+g_lane[2].u_lane conv_mac_lane        1,885   239      0
+g_lane[3].u_lane conv_mac_lane        1,893   239      0
+u_coef_even      conv_sram_256x128      130     0      1
+u_coef_odd       conv_sram_256x128      130     0      1
+u_config         conv_cluster_config    208    68      0
+u_hist_even      conv_sram_256x128      134     0      1
+u_hist_odd       conv_sram_256x128      134     0      1
+u_queue          conv_cluster_queue   3,241   925      0
+u_reduce         conv_cluster_reduce    769   199      0
+u_sched          conv_cluster_sched     812   200      0
+u_window         conv_cluster_window  1,765   408      0
+(own logic)      conv_cluster           527     2      0
+total            conv_cluster        15,406 2,758      4
+================ =================== ====== ===== ======
+
+The cluster is a third smaller than planned. Its four lanes take half of it,
+about 1,890 cells each, and take the coefficient as radix-4 digits that the
+window unit recodes after the bank read. The coefficient and history banks
+are SRAM macros, so the cluster holds only 2,758 flops, most of them in the
+pass queue, the window registers and the lanes' pipelines.
+
+The cells and flops of each module instance of the tail are given below, from
+the same run. Sub-instances of 500 cells or more are listed under their unit.
+
+=========================== =================== ====== ===== ======
+Instance                    Module              Cells  Flops Macros
+=========================== =================== ====== ===== ======
+u_a_burst                   conv_tail_burst        330    82      0
+u_a_prefetch                conv_tail_prefetch     405    29      2
+u_axi_read                  conv_tail_axi_read   1,086   355      0
+u_axi_write                 conv_tail_axi_write  8,379 2,249      2
+u_axi_write.u_address_queue conv_tail_fifo       5,483 1,742      0
+u_axi_write.u_address_slice conv_tail_skid         838    54      0
+u_axi_write.u_data_slice    conv_tail_skid         575   290      0
+u_b_burst                   conv_tail_burst        298    82      0
+u_b_prefetch                conv_tail_prefetch     368    28      2
+u_cmac                      conv_tail_cmac      12,484 1,352      0
+u_fft_port                  conv_tail_fft_port   1,017   462      0
+u_fft_port.u_response_queue conv_tail_fifo         537   262      0
+u_input                     conv_tail_input      4,391 1,960      0
+u_input.u_beat_queue        conv_tail_fifo       1,150   260      0
+u_sequencer                 conv_tail_sequencer  5,473 1,506      0
+u_sequencer.u_y_queue       conv_tail_fifo       1,600   520      0
+u_tout                      conv_tail_tout       1,572   412      0
+(own logic)                 conv_tail            2,045    40      0
+total                       conv_tail           37,848 8,557      6
+=========================== =================== ====== ===== ======
+
+The tail is 89% larger than planned. A third of it is the CMAC (12,484 cells),
+whose four 32 x 32 products are each built from two 32 x 17 halves in a
+six-stage pipeline with 72-bit accumulators. The write queue's address FIFO
+takes 5,483 cells, the sample input with its per-channel staging and tables
+4,391, and the sequencer with its job queue and scaled-spectrum queue 5,473.
+
+Every store that the plan puts in macros is built from them. Each cluster's
+coefficient and history banks are its four fakeram_256x128, and the tail's
+prefetch pairs and write staging are its six fakeregfile_128x64 (section 7).
+No wrapper holds a flop. The arrays of 200 bits or more that are built from
+flops, taken from the register record of the same run, are listed below.
+
+================================= ============================ ========== =====
+Array                             Instance                     Size       Bits
+================================= ============================ ========== =====
+write queue addresses             u_axi_write.u_address_queue  64 x 27    1,728
+sample staging, three per channel u_input                      48 x 24    1,152
+pass queue                        u_queue (each cluster)       16 x 43    688
+job queue                         u_sequencer                  16 x 34    544
+scaled-spectrum queue             u_sequencer.u_y_queue        8 x 64     512
+channel tables                    u_input                      16 x 30    480
+sample beat queue                 u_input.u_beat_queue         2 x 128    256
+FFT response queue                u_fft_port.u_response_queue  4 x 64     256
+pending tout queue                u_tout                       16 x 13    208
+================================= ============================ ========== =====
+
+The write queue's addresses are storage of register-file shape built from
+flops. They are a 64-deep FIFO with one write and one read per cycle, the
+access of the 128 x 64 register files, and they take 5,483 cells (14% of the
+tail) and 811 um2 of cells, against 281 um2 for one fakeregfile_128x64, which
+would hold them in half its words. A register file would need a look-ahead
+read, because the queue's head is used in the cycle it is popped. The sample
+staging is read three words at a time with the fourth sample, which one
+register-file port cannot do, and the other arrays hold fewer than 1,000 bits
+each.
 
 LANES (conv_pkg::LANES) is the sizing parameter of the clusters. The plan uses
 4, and the design must also work at 3.

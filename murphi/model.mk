@@ -4,7 +4,7 @@
 
 MODEL_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD   ?= build/murphi
-MODEL_NAMES   := tail_axi_messages tail_pipeline
+MODEL_NAMES   := tail_axi_messages tail_pipeline tail_load
 MODEL_THREADS := 4
 MODEL_TIMEOUT := 300
 MODEL_CFLAGS  := -std=gnu11 -O2 -mcx16
@@ -45,3 +45,4 @@ $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.verifier
 
 # The verifiers use four threads each, so they run one after the other
 $(MODEL_BUILD)/tail_pipeline.log: | $(MODEL_BUILD)/tail_axi_messages.log
+$(MODEL_BUILD)/tail_load.log: | $(MODEL_BUILD)/tail_pipeline.log
