@@ -9,7 +9,8 @@ include tools/tools.mk
 # ----------------------------------------------------------------------------
 # Inputs of a level
 # ----------------------------------------------------------------------------
-BUILD      := build/$(LEVEL)
+BUILD_ROOT ?= build
+BUILD      := $(BUILD_ROOT)/$(LEVEL)
 STAMPS     := $(BUILD)/stamps
 RTL_FILES  ?= rtl/conv_pkg.sv $(filter-out rtl/conv_pkg.sv,$(wildcard rtl/*.sv))
 SDC_FUNC   := constraints/$(LEVEL)_func.sdc
@@ -25,24 +26,25 @@ MEMORY_LEFS := $(BUILD)/macros/fakeram_256x128.lef $(BUILD)/macros/fakeregfile_1
 PARTITIONS := conv_cluster conv_tail
 BLOCKS     := $(if $(filter conv_top,$(LEVEL)),$(PARTITIONS))
 
-BLOCK_LEFS         := $(foreach part,$(BLOCKS),build/$(part)/views/$(part).lef)
-BLOCK_LIBS_SLOW    := $(foreach part,$(BLOCKS),build/$(part)/views/$(part)_slow.lib)
-BLOCK_LIBS_FAST    := $(foreach part,$(BLOCKS),build/$(part)/views/$(part)_fast.lib)
-BLOCK_LIBS_TYPICAL := $(foreach part,$(BLOCKS),build/$(part)/views/$(part)_typical.lib)
-BLOCK_GDS          := $(foreach part,$(BLOCKS),build/$(part)/views/$(part).gds)
+BLOCK_LEFS         := $(foreach part,$(BLOCKS),$(BUILD_ROOT)/$(part)/views/$(part).lef)
+BLOCK_LIBS_SLOW    := $(foreach part,$(BLOCKS),$(BUILD_ROOT)/$(part)/views/$(part)_slow.lib)
+BLOCK_LIBS_FAST    := $(foreach part,$(BLOCKS),$(BUILD_ROOT)/$(part)/views/$(part)_fast.lib)
+BLOCK_LIBS_TYPICAL := $(foreach part,$(BLOCKS),$(BUILD_ROOT)/$(part)/views/$(part)_typical.lib)
+BLOCK_GDS          := $(foreach part,$(BLOCKS),$(BUILD_ROOT)/$(part)/views/$(part).gds)
+BLOCK_LATENCIES    := $(foreach part,$(BLOCKS),$(BUILD_ROOT)/$(part)/views/$(part)_latency.tcl)
 
 # Every layout stage runs again when settings, constraints or the
 # partitions' timing views change, even where its input layout does not
-STAGE_INPUTS := $(SETTINGS) $(SDC_FUNC) $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST)
+STAGE_INPUTS := $(SETTINGS) $(SDC_FUNC) $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) $(BLOCK_LATENCIES)
 
 export LEVEL PLATFORM_DIR THREADS SDC_FUNC SDC_SHIFT
 export BUILD_DIR    = $(abspath $(BUILD))
 export NETLIST_FILE = $(abspath $(NETLIST))
-export BLOCK_LEFS BLOCK_LIBS_SLOW BLOCK_LIBS_FAST BLOCK_LIBS_TYPICAL
+export BLOCK_LEFS BLOCK_LIBS_SLOW BLOCK_LIBS_FAST BLOCK_LIBS_TYPICAL BLOCK_LATENCIES
 
 STAGES := floorplan pdn scan place cts global_route route final
 
-.PHONY: all synth $(STAGES) gds views picture all-levels clean-level FORCE
+.PHONY: all synth $(STAGES) gds views picture clock-picture all-levels clean-level FORCE
 all: views
 
 # ----------------------------------------------------------------------------
@@ -72,13 +74,13 @@ $(STAMPS)/place.md5: $(BUILD)/scan.odb flow/place.tcl FORCE
 	$(call stamp,$(BUILD)/scan.def $(STAGE_INPUTS) flow/place.tcl $(wildcard flow/spares.tcl))
 
 $(STAMPS)/cts.md5: $(BUILD)/place.odb flow/cts.tcl FORCE
-	$(call stamp,$(BUILD)/place.def $(STAGE_INPUTS) flow/cts.tcl)
+	$(call stamp,$(BUILD)/place.def $(STAGE_INPUTS) flow/cts.tcl flow/clock_balance.tcl)
 
 $(STAMPS)/global_route.md5: $(BUILD)/cts.odb flow/global_route.tcl FORCE
 	$(call stamp,$(BUILD)/cts.def $(STAGE_INPUTS) flow/global_route.tcl)
 
 $(STAMPS)/route.md5: $(BUILD)/global_route.odb flow/route.tcl FORCE
-	$(call stamp,$(BUILD)/global_route.def $(STAGE_INPUTS) flow/route.tcl)
+	$(call stamp,$(BUILD)/global_route.def $(STAGE_INPUTS) flow/route.tcl flow/clock_balance.tcl)
 
 $(STAMPS)/final.md5: $(BUILD)/route.odb flow/final.tcl FORCE
 	$(call stamp,$(BUILD)/route.def $(STAGE_INPUTS) flow/final.tcl)
@@ -122,20 +124,54 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py $(BLOCK_GDS)
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# LEF and one timing view per corner, each corner in a session of its own,
-# beside the GDS, netlist, parasitics and constraints of the final layout
+# The routed database, GDS, netlist and SPEF are copied into views/, and the
+# other views are written from those copies. Each corner's Liberty comes from
+# a session of its own, each mode's constraints from another.
+VIEW_CORNERS := slow typical fast
+VIEW_MODES   := func shift
+
+# view_files: folder, name
+view_files = $(addprefix $(1)/$(2),.odb .v .gds .lef _latency.tcl \
+               $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
+               $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+
+# The kit has one set of extraction rules, so every corner's SPEF is a copy of
+# the one extraction. That is written after the database in the same session:
+# an older SPEF is from another run. The copy step also deletes the single
+# SPEF and SDC that earlier builds handed off, so that none is left stale.
+#
+# view_rules: folder, name, layout files without suffix, log folder,
+# session environment, session inputs
+define view_rules
+$(1)/$(2).odb $(1)/$(2).v $(foreach corner,$(VIEW_CORNERS),$(1)/$(2)_$(corner).spef) &: $(3).odb
+	@if [ $(3).odb -nt $(3).spef ]; then echo "views: $(3).spef is older than $(3).odb"; exit 1; fi
+	@mkdir -p $(1)
+	rm -f $(1)/$(2).spef $(1)/$(2).sdc
+	cp -p $(3).odb $(1)/$(2).odb
+	cp -p $(3).v   $(1)/$(2).v
+	$(foreach corner,$(VIEW_CORNERS),cp -p $(3).spef $(1)/$(2)_$(corner).spef &&) true
+
+$(1)/$(2).gds: $(3).gds
+	@mkdir -p $(1)
+	cp -p $$< $$@
+
+$(1)/$(2)_slow.lib $(1)/$(2).lef $(1)/$(2)_latency.tcl &: $(1)/$(2).odb flow/abstract.tcl $(6)
+	$(5) ABSTRACT_CORNER=slow VIEW_NAME=$(abspath $(1)/$(2)) $$(call pnr_run,flow/abstract.tcl,$(4)/views_slow.log)
+
+$(1)/$(2)_%.lib: $(1)/$(2).odb flow/abstract.tcl $(6)
+	$(5) ABSTRACT_CORNER=$$* VIEW_NAME=$(abspath $(1)/$(2)) $$(call pnr_run,flow/abstract.tcl,$(4)/views_$$*.log)
+
+$(1)/$(2)_%.sdc: $(1)/$(2).odb flow/mode_sdc.tcl $(6)
+	$(5) VIEW_MODE=$$* VIEW_NAME=$(abspath $(1)/$(2)) $$(call pnr_run,flow/mode_sdc.tcl,$(4)/views_$$*.log)
+endef
+
+# Every session copies the single-view libraries into libraries/ as it
+# starts, so the views are made one at a time
 VIEWS := $(BUILD)/views
-views: $(VIEWS)/$(LEVEL).lef
-$(VIEWS)/$(LEVEL).lef: $(BUILD)/final.odb $(BUILD)/final.gds flow/abstract.tcl
-	@mkdir -p $(VIEWS)
-	ABSTRACT_CORNER=slow $(call pnr_run,flow/abstract.tcl,$(BUILD)/logs/views_slow.log)
-	ABSTRACT_CORNER=fast $(call pnr_run,flow/abstract.tcl,$(BUILD)/logs/views_fast.log)
-	ABSTRACT_CORNER=typical $(call pnr_run,flow/abstract.tcl,$(BUILD)/logs/views_typical.log)
-	cp $(BUILD)/final.gds  $(VIEWS)/$(LEVEL).gds
-	cp $(BUILD)/final.v    $(VIEWS)/$(LEVEL).v
-	cp $(BUILD)/final.spef $(VIEWS)/$(LEVEL).spef
-	cp $(BUILD)/final.sdc  $(VIEWS)/$(LEVEL).sdc
-	@touch $@
+.NOTPARALLEL: views
+views: $(call view_files,$(VIEWS),$(LEVEL))
+$(eval $(call view_rules,$(VIEWS),$(LEVEL),$(BUILD)/final,$(BUILD)/logs,,flow/setup.tcl $(SDC_FUNC) $(SDC_SHIFT) \
+  $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_TYPICAL) $(BLOCK_LIBS_FAST)))
 
 # ----------------------------------------------------------------------------
 # Every level in order
@@ -148,10 +184,20 @@ all-levels:
 # ----------------------------------------------------------------------------
 PICTURE_STAGE ?= $(lastword $(foreach stage,$(STAGES),$(if $(wildcard $(BUILD)/$(stage).def),$(stage))))
 
+PICTURE_DIR   ?= runs
+PICTURE_LOGS  ?= $(BUILD)/logs
+PICTURE_INPUT  = PICTURE_DEF=$(abspath $(BUILD)/$(PICTURE_STAGE).def) PICTURE_LEFS="$(abspath $(MEMORY_LEFS))" \
+                 BLOCK_DEFS="$(foreach part,$(BLOCKS),$(abspath $(dir $(BUILD))$(part)/final.def))"
+
 picture:
-	@mkdir -p runs
-	PICTURE_DEF=$(abspath $(BUILD)/$(PICTURE_STAGE).def) PICTURE_PNG=$(abspath runs/$(LEVEL).png) \
-	  $(call klayout_run,flow/picture.py,$(BUILD)/logs/picture.log)
+	@mkdir -p $(PICTURE_DIR) $(PICTURE_LOGS)
+	$(PICTURE_INPUT) PICTURE_PNG=$(abspath $(PICTURE_DIR)/$(LEVEL).png) \
+	  $(call klayout_run,flow/picture.py,$(PICTURE_LOGS)/picture.log) || { cat $(PICTURE_LOGS)/picture.log; exit 1; }
+
+clock-picture:
+	@mkdir -p $(PICTURE_DIR) $(PICTURE_LOGS)
+	$(PICTURE_INPUT) PICTURE_PNG=$(abspath $(PICTURE_DIR)/$(LEVEL)_clock.png) \
+	  $(call klayout_run,flow/clock_picture.py,$(PICTURE_LOGS)/clock_picture.log) || { cat $(PICTURE_LOGS)/clock_picture.log; exit 1; }
 
 clean-level:
 	rm -rf $(BUILD)

@@ -6,9 +6,10 @@
 # Inputs
 # ----------------------------------------------------------------------------
 # The base is the routed top; a placed one serves for a trial, given as
-# ECO_BASE with its own ECO_BUILD.
-ECO_BUILD       ?= build/eco
-ECO_BASE        ?= build/conv_top/final.odb
+# ECO_BASE with its own ECO_BUILD and ECO_FROZEN.
+ECO_BUILD       ?= $(BUILD_ROOT)/eco
+ECO_BASE        ?= $(BUILD_ROOT)/conv_top/final.odb
+ECO_FROZEN      ?= signoff/conv_top_revb.frozen.toml
 ECO_STAGE       := $(basename $(notdir $(ECO_BASE)))
 ECO_BASE_SPEF   := $(basename $(ECO_BASE)).spef
 ECO_NAME        := conv_top_revb
@@ -19,7 +20,7 @@ ECO_NETLIST     := $(ECO_BUILD)/synth/conv_top.v
 ECO_MEMORY_LEFS := $(ECO_BUILD)/macros/fakeram_256x128.lef $(ECO_BUILD)/macros/fakeregfile_128x64.lef
 ECO_SCRIPTS     := eco/setup.tcl flow/setup.tcl flow/conv_top.cfg.tcl
 ECO_PARTITIONS  := conv_cluster conv_tail
-eco_views        = $(foreach part,$(ECO_PARTITIONS),$(abspath build/$(part)/views/$(part)$(1)))
+eco_views        = $(foreach part,$(ECO_PARTITIONS),$(abspath $(BUILD_ROOT)/$(part)/views/$(part)$(1)))
 
 ECO_ENV := LEVEL=conv_top \
   BUILD_DIR=$(abspath $(ECO_BUILD)) \
@@ -34,9 +35,9 @@ ECO_ENV := LEVEL=conv_top \
   ECO_CONE=$(abspath $(ECO_BUILD)/cone.tsv) \
   ECO_NAME=$(ECO_NAME)
 
-.PHONY: eco eco-rtl eco-synth
+.PHONY: eco eco-rtl eco-synth eco-views
 
-eco: $(ECO_BUILD)/$(ECO_NAME).gds
+eco: $(ECO_BUILD)/$(ECO_NAME).gds eco-views $(ECO_FROZEN)
 
 # ----------------------------------------------------------------------------
 # Patched RTL
@@ -97,3 +98,25 @@ $(ECO_BUILD)/$(ECO_NAME).gds: $(ECO_BUILD)/$(ECO_NAME).odb flow/gds.py
 	  MEMORY_LEFS="$(abspath $(ECO_MEMORY_LEFS))" BLOCK_LEFS="$(call eco_views,.lef)" \
 	  BLOCK_GDS="$(call eco_views,.gds)" \
 	  $(call klayout_run,flow/gds.py,$(ECO_BUILD)/logs/gds.log)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The same views as a level's, from the database of revision B
+ECO_VIEWS    := $(ECO_BUILD)/views
+ECO_VIEW_ENV := $(ECO_ENV) BLOCK_LIBS_TYPICAL="$(call eco_views,_typical.lib)"
+
+.NOTPARALLEL: eco-views
+eco-views: $(call view_files,$(ECO_VIEWS),$(ECO_NAME))
+$(eval $(call view_rules,$(ECO_VIEWS),$(ECO_NAME),$(ECO_BUILD)/$(ECO_NAME),$(ECO_BUILD)/logs,$(ECO_VIEW_ENV), \
+  $(ECO_SCRIPTS) constraints/conv_top_func.sdc constraints/conv_top_shift.sdc \
+  $(call eco_views,_slow.lib) $(call eco_views,_typical.lib) $(call eco_views,_fast.lib)))
+
+# ----------------------------------------------------------------------------
+# Frozen list
+# ----------------------------------------------------------------------------
+# Sign-off's [frozen] except list names cells of the base layout, so it is
+# written again from the changes report after every edit. The file is only
+# rewritten when the list changes.
+$(ECO_FROZEN): $(ECO_BUILD)/edit.odb eco/frozen_except.py FORCE
+	python3 eco/frozen_except.py $(ECO_BUILD)/reports/changes.txt $@
