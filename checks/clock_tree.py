@@ -12,12 +12,19 @@ from statistics import mean
 # ----------------------------------------------------------------------------
 # Bars
 # ----------------------------------------------------------------------------
-# The specification gives the tree's structure but no skew figure. The top's
-# tree is balanced to each partition's own insertion delay, so every level's
-# mean register latency must lie within the setup uncertainty of the top's.
-# The clusters' memories are clocked about 50 ps ahead of their registers,
-# and the tail's register files are ordinary sinks of its tree. The skew and
-# insertion bars are the team's.
+# The bars follow from the cross-partition budget (specification, section 9).
+# Each partition's port paths are checked against their 356 ps share with the
+# full 30 ps of setup uncertainty, counted from the partition's mean register
+# latency, and the top checks the same paths again with the same 30 ps. A
+# partition's mean may therefore lie up to 30 ps from the top's. For hold, a
+# partition's inputs are checked with the outside launch at its own mean and
+# no outside delay; a top flop's clock-to-output at FF (at least 31.7 ps with
+# the early derate) covers a top that comes up to 30 ps earlier. Two levels
+# at opposite ends of that band lie 60 ps apart. The skew over all registers
+# is held to the same 60 ps, so that the spread inside each level comes out
+# of that band too. The clusters' memories are clocked
+# about 50 ps ahead of their registers, and the tail's register files are
+# ordinary sinks of its tree. The insertion bar is the team's.
 BALANCE_PS            = 30.0
 MACRO_LEAD_PS         = {"u_tail": 0.0}
 MACRO_LEAD_CLUSTER_PS = 50.0

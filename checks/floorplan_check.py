@@ -16,6 +16,11 @@ import layout
 # Targets by level
 # ----------------------------------------------------------------------------
 LEVEL_UTILIZATION = 75.0
+
+# The top's outline is about 2.5:1, and the flat block, partitions opened,
+# starts at about 53% of its core at the floorplan
+TOP_ASPECT = (2.4, 2.6)
+FLAT_START = (52.0, 54.0)
 TOP_LAYER = {"conv_cluster": "M5", "conv_tail": "M6", "conv_top": "M7"}
 OWN_CHAINS = {"conv_cluster": 4, "conv_tail": 4, "conv_top": 4}
 ALL_CHAINS = {"conv_cluster": 4, "conv_tail": 4, "conv_top": 24}
@@ -74,6 +79,32 @@ def check_utilization(level, design, masters, problems, lines):
     lines.append(f"utilization {share:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, core {core:.0f} um2)")
     if level != "conv_top" and share > LEVEL_UTILIZATION:
         problems.append(f"utilization {share:.1f}% over {LEVEL_UTILIZATION:.0f}%")
+
+
+def check_outline(build, design, masters, problems, lines):
+    x0, y0, x1, y1 = design.die
+    width, height = x1 - x0, y1 - y0
+    aspect = width / height
+    lines.append(f"outline {width:.3f} x {height:.3f} um, {aspect:.2f}:1, {width * height:.0f} um2")
+    if not TOP_ASPECT[0] <= aspect <= TOP_ASPECT[1]:
+        problems.append(f"aspect ratio {aspect:.2f}, plan {TOP_ASPECT[0]} to {TOP_ASPECT[1]}")
+
+    core = layout.area(layout.core_box(design, float(layout.setting("conv_top", "core_margin"))))
+    cells, macros = layout.cell_area(design, masters)
+    for instance, level in layout.PARTITIONS.items():
+        if instance not in design.components:
+            raise layout.LayoutError(f"conv_top: partition {instance} is not placed")
+        _, path = layout.stage_def(build, level, "floorplan")
+        level_masters = layout.read_lef(layout.level_lefs(build, [level]))
+        level_cells, level_macros = layout.cell_area(layout.read_def(path), level_masters)
+        block = masters[design.components[instance][0]]
+        cells += level_cells
+        macros += level_macros - block.width * block.height
+    share = 100.0 * (cells + macros) / core
+    lines.append(f"flat block at the floorplan {share:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, "
+                 f"core {core:.0f} um2)")
+    if not FLAT_START[0] <= share <= FLAT_START[1]:
+        problems.append(f"flat block starts at {share:.1f}%, plan {FLAT_START[0]:.0f}% to {FLAT_START[1]:.0f}%")
 
 
 def macro_boxes(design, masters):
@@ -312,6 +343,8 @@ def main():
             design = layout.read_def(path, want_nets=True)
             lines.append(f"== {level} ({stage}: {path})")
             check_utilization(level, design, masters, problems, lines)
+            if level == "conv_top":
+                check_outline(options.build, design, masters, problems, lines)
             check_keepouts(level, design, masters, problems, lines)
             check_pins(level, design, masters, problems, lines)
             check_macros(level, design, masters, problems, lines)

@@ -5,11 +5,12 @@
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The north strip of the top, as wide as the four clusters and their seams.
-# Synthesis gives 4,659 um2 of logic beside 1,685 um2 of register files, so
-# the logic fills about 45% of the free rows before scan and repair.
-set die_width         412.020
-set die_height         39.150
+# The north strip of the top, west of the top's north-east region. Synthesis
+# gives 4,659 um2 of logic beside 1,685 um2 of register files, so the logic
+# fills about 45% of the free rows before scan and repair. The 45.9 um height
+# leaves 11 um of rows above the register files.
+set die_width         358.722
+set die_height         45.900
 set core_margin         0.540
 set min_layer          M2
 set max_layer          M6
@@ -40,6 +41,12 @@ set pin_places {
   top:*          {m_axi_* fft_*}
   bottom:*       {tin_* tout_* cfg_* clk rst_n scan_*}
 }
+
+# The 545 north pins spread over the whole edge, 13 M5 tracks (0.624 um)
+# apart. At two, they crowded into 40 um groups above their logic, and the
+# top's 3.24 um margin overflowed on M2 and M4 with their wires to the die
+# edge.
+set pin_min_distance   13
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -6,20 +6,18 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 # The region table from west to east: a 10 um input column, four clusters
-# of 100.008 um with 4 um seams, and a 34 um east column; from south to
-# north the cluster row, an 8.1 um channel, the tail and a 3.2 um margin for
-# the north port buffers and the hold buffers of the tail's inputs. The
-# clusters' width and the partitions' heights fix the rest.
-#
-# The east column holds the result path and the bus slave at the width of
-# the plan. Cut to 18 um, it left the result queue spread over 250 um of the
-# channel, with 230 to 390 um paths inside the queue and 60 to 75 ps of skew
-# between its gated branches on global routes. With a 2.2 um margin the
-# router once left 325 markers among the m_axi_rdata buffers. Synthesis
-# gives 38,613 um2 of cells and macros over all levels, 50% of the 2.7:1
-# die.
-set die_width         456.084
-set die_height        169.290
+# of 100.008 um with 4 um seams, and an 18.954 um east strip; from south to
+# north the cluster row, an 8.1 um channel, the tail and a 3.24 um margin
+# for the north port buffers and the hold buffers of the tail's inputs.
+# The tail ends 358.7 um east of the west column, so the top's result path,
+# bus slave and registers get a 70 x 57 um region north-east of the cluster
+# row, next to the last partial stage and the result pins, instead of a thin
+# strip along the whole east edge. The tail's east edge stands 1.4 um clear
+# of an M7 strap: at 0.1 um, the M6 strap ends beside it broke the spacing
+# rule. 441.018 x 176.040 um is 2.51:1, and the flat block fills 53% of its
+# core at the floorplan.
+set die_width         441.018
+set die_height        176.040
 set core_margin         0.540
 set min_layer          M2
 set max_layer          M7
@@ -60,6 +58,15 @@ set regions {
   part_stage_3   {322.056 119.340 422.064 126.360}  {{g_part_stage\[3\].*}}
 }
 
+# The seams between the clusters carry the sample chain's wires. Left open,
+# they drew the combiner's source registers and a result queue entry, whose
+# gated clock branches then came 50 to 70 ps late.
+set soft_blockages {
+  {110.052 0.540 114.048 118.800}
+  {214.056 0.540 218.052 118.800}
+  {318.060 0.540 322.056 118.800}
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
@@ -68,9 +75,9 @@ set regions {
 set pin_places {
   left:*                 {sample_*}
   right:*                {result_*}
-  top:*                  {fft_* m_axi_*}
+  top:10.6-369.5         {fft_* m_axi_*}
   bottom:214.0-218.1     {clk rst_n}
-  bottom:424.0-454.5     {ahb_* hclk hresetn scan_*}
+  bottom:423.2-440.0     {ahb_* hclk hresetn scan_*}
 }
 
 # ----------------------------------------------------------------------------
@@ -111,6 +118,14 @@ set macro_clock_early  50.0
 set clock_root_buffer  BUFx12f_ASAP7_75t_R
 set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set memory_clock_buffer BUFx12f_ASAP7_75t_R
+# The top's leaves and the partitions' pins are balanced by delay buffers
+# after the tree and again on the routed wires (clock_balance.tcl)
+set clock_balance           1
+set clock_balance_clock     clk
+set clock_balance_rounds    4
+set clock_balance_tolerance 5.0
+set clock_balance_partition_tolerance 15.0
+set clock_balance_buffer   BUFx4_ASAP7_75t_R
 set hold_margin         6.0
 set routed_hold_margin  2.0
 set route_adjustment    0.20

@@ -191,6 +191,14 @@ if {$macro_clock_early > 0} {
   estimate_parasitics -placement
 }
 
+# ----------------------------------------------------------------------------
+# Balance to the partitions
+# ----------------------------------------------------------------------------
+if {[info exists clock_balance] && $clock_balance} {
+  source $flow_dir/clock_balance.tcl
+  balance_clock cts {estimate_parasitics -placement} $clock_balance_rounds
+}
+
 # Partitions' pins arrive early by their own insertion delay
 foreach name $block_clock_pins {
   set arrival [pin_arrival [get_pins $name]]

@@ -106,6 +106,15 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Inclusive regions: the cells of a region stay in its box, and other cells
 # may share it. Repair and clock buffers join no region.
+# Soft blockages keep the global placer's cells out; repair and clock
+# buffers may still stand there
+if {[info exists soft_blockages]} {
+  foreach box $soft_blockages {
+    set blockage [odb::dbBlockage_create $block {*}[lmap value $box {expr {round($value * $dbu)}}]]
+    $blockage setSoft
+  }
+}
+
 foreach {name box patterns} $regions {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
@@ -182,7 +191,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+if {![info exists pin_min_distance]} {
+  set pin_min_distance 2
+}
 place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver \
-  -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks {*}$excluded
+  -corner_avoidance 2.0 -min_distance $pin_min_distance -min_distance_in_tracks {*}$excluded
 
 save_stage floorplan

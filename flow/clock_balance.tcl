@@ -1,0 +1,178 @@
+# ============================================================================
+# clock_balance.tcl : delay the early leaves of the top's clock tree
+# ============================================================================
+
+# The tree builder balances a partition's clock pin by the latest register
+# of its timing view, and the top's gated and free branches only coarsely.
+# Each leaf of the top and each partition's pin is therefore measured, a
+# partition by its pin arrival plus the mean latency of its own registers,
+# and every group that comes early is delayed by one more buffer ahead of
+# its driver in each round, until all lie within the tolerance of the
+# target, the partitions' mean. A buffer for a partition adds about 35 ps,
+# twice a leaf's step, so partitions get a wider tolerance.
+#
+# Latencies are taken midway between the early and late arrival, as flat
+# timing measures them. A stage session holds the slow corner's late arrival
+# and the fast corner's early one, so the midpoint comes from the late
+# arrival and the constraints' derates (0.95 early, 1.05 late).
+set clock_midpoint_share [expr {(1.0 + 0.95 / 1.05) / 2.0}]
+
+proc clock_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    return ""
+  }
+  return [expr {$arrival * $::clock_midpoint_share}]
+}
+
+# Each partition instance's register latency, from its hand-off views
+proc partition_latencies {clock} {
+  set latencies [dict create]
+  foreach file $::env(BLOCK_LATENCIES) {
+    set level [string map {_latency.tcl {}} [file tail $file]]
+    unset -nocomplain register_latency
+    source $file
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] eq $level} {
+        dict set latencies [$inst getName] $register_latency($clock)
+      }
+    }
+  }
+  if {[dict size $latencies] == 0} {
+    error "clock balance: no partition latency in BLOCK_LATENCIES"
+  }
+  return $latencies
+}
+
+proc leaf_groups {clock block_latency} {
+  set block  [ord::get_db_block]
+  set groups [dict create]
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {[get_property [get_property $pin instance] is_macro]} {
+      continue
+    }
+    set arrival [clock_arrival $pin]
+    if {$arrival eq ""} {
+      continue
+    }
+    set driver ""
+    foreach other [[[$block findITerm [get_full_name $pin]] getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver ne ""} {
+      dict lappend groups [$driver getName] $arrival
+    }
+  }
+  dict for {name latency} $block_latency {
+    foreach pin [get_pins -quiet $name/clk] {
+      set arrival [clock_arrival $pin]
+      if {$arrival ne ""} {
+        dict set groups [get_full_name $pin] [list [expr {$arrival + $latency}]]
+      }
+    }
+  }
+  set means [dict create]
+  dict for {key arrivals} $groups {
+    dict set means $key [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  }
+  return $means
+}
+
+# The clock input of a group: the leaf driver's input, or a partition's pin.
+# A buffer ahead of a partition's pin drives the pin's wire and load and
+# added about 40 ps there, so where the pin's driver feeds that pin alone,
+# the delay goes ahead of that driver.
+proc group_input {key} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $key]
+  if {$iterm ne "NULL"} {
+    set net [$iterm getNet]
+    set driver ""
+    set loads 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$driver ne "" && $loads == 1 && [$driver findITerm A] ne "NULL"} {
+      return [$driver findITerm A]
+    }
+    return $iterm
+  }
+  set inst [$block findInst $key]
+  foreach name {A CLK} {
+    set input [$inst findITerm $name]
+    if {$input ne "NULL"} {
+      return $input
+    }
+  }
+  return ""
+}
+
+# Rounds of measurement and delay; returns the nets whose pins changed
+proc balance_clock {stage update_parasitics rounds} {
+  global clock_balance_clock clock_balance_tolerance clock_balance_partition_tolerance
+  global clock_balance_buffer
+  set block_register_latency [partition_latencies $clock_balance_clock]
+  set block   [ord::get_db_block]
+  set dbu     [$block getDbUnitsPerMicron]
+  set count   0
+  set touched {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    uplevel #0 $update_parasitics
+    set means  [leaf_groups $clock_balance_clock $block_register_latency]
+    set values [lsort -real [dict values $means]]
+
+    # The target is taken once a stage: delays on the partitions' pins would
+    # otherwise raise it round after round
+    set partition_means {}
+    dict for {key mean} $means {
+      if {[dict exists $block_register_latency [lindex [split $key /] 0]]} {
+        lappend partition_means $mean
+      }
+    }
+    if {![info exists ::clock_balance_target]} {
+      set ::clock_balance_target [expr {[tcl::mathop::+ {*}$partition_means] / double([llength $partition_means])}]
+    }
+    set target $::clock_balance_target
+
+    set early {}
+    dict for {key mean} $means {
+      set tolerance $clock_balance_tolerance
+      if {[string match */clk $key]} {
+        set tolerance $clock_balance_partition_tolerance
+      }
+      if {$mean < $target - $tolerance} {
+        lappend early $key
+      }
+    }
+    puts [format "%s: balance round %d, %d groups from %.1f to %.1f ps, partitions %s, target %.1f ps, %d early" \
+      $stage $round [dict size $means] [lindex $values 0] [lindex $values end] \
+      [join [lmap mean $partition_means {format %.1f $mean}] /] $target [llength $early]]
+    if {[llength $early] == 0} {
+      break
+    }
+
+    foreach key $early {
+      set input [group_input $key]
+      if {$input eq ""} {
+        continue
+      }
+      lappend touched [[$input getNet] getName]
+      lassign [$input getAvgXY] found x y
+      set pin_name "[[$input getInst] getName]/[[$input getMTerm] getName]"
+      insert_buffer -buffer_cell $clock_balance_buffer -load_pins [get_pins $pin_name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_balance -net_name clock_balance
+      lappend touched [[$input getNet] getName]
+      incr count
+    }
+    detailed_placement
+  }
+  puts "$stage: $count balance buffers"
+  return [lsort -unique $touched]
+}
