@@ -6,41 +6,271 @@
 Convolution Engine Integration Notes
 #######################################
 
-The engine is one hard macro, conv_top, with the four clusters and the tail
-inside it. It abuts the upstream audio stage on its west edge and the
-downstream stage on its east edge. Its north edge faces the memory fabric and
-the chip's FFT engine, and its south edge carries the AHB-Lite port, the clocks,
-the resets and the scan ports. The ports are listed in the interface
+The engine is one hard macro, conv_top, with the four cluster partitions and
+the tail partition inside it. It takes samples on its west edge from the
+upstream audio stage and gives results on its east edge to the downstream
+stage. Its north edge faces the memory fabric and the chip's FFT engine, and
+its south edge carries the AHB-Lite port, the clocks, the resets and the scan
+ports. The ports and their behaviour are given in the interface
 specification, section 1.
 
-The sizes, bandwidths and times in these notes are derived from the plan. They
-are not measurements. Measured figures are kept with the layout runs.
+Layout figures are read from the top layout of 2026-12-26 05:54 in
+build/conv_top (revision A), with its hand-off views of 05:58 and 05:59, and
+from the revision B ECO of 2026-12-26 05:59 in build/eco. The partitions in
+them are the tail layout of 2026-12-26 05:50 (build/conv_tail) and the cluster
+layout of 2026-12-25 23:19 (build/conv_cluster). The DRAM sizes, bandwidths and
+job times are derived from the plan and are not measurements.
 
-=================================
-1. Clocks and resets to supply
-=================================
+=========
+1. Layout
+=========
 
-The chip supplies the clocks and resets below.
+1.1 Outline
+-----------
 
-======== ============================ ============================================
-Port     Supply                       Notes
-======== ============================ ============================================
-clk      983.04 MHz (10,240 x 96 kHz) in shift mode 200 MHz
-hclk     400 MHz                      asynchronous to clk, in shift mode 200 MHz
-rst_n    active low, at least 16 clk  asserted asynchronously, released at any
-         cycles                       time, synchronized inside
-hresetn  active low, at least 8 hclk  asserted asynchronously, released at any
-         cycles                       time, synchronized inside
-======== ============================ ============================================
+The macro is 441.018 x 176.040 um (77,637 um2), a 2.51:1 rectangle. Its
+outline is a whole number of placement sites, 8,167 sites of 0.054 um by 652
+rows of 0.270 um, so it can be placed on the chip's row grid. The pin edges
+given here hold for orientation R0. The partitions are placed inside as below,
+with lower left corners in the macro's coordinates.
 
-The two resets may be asserted alone or together and released in either
-order. The outcome of each at the ports is given in the interface
-specification, section 7. The AHB-Lite master and the bus around the slave
-should be reset with hresetn, so that ahb_htrans is IDLE while hresetn is low.
+=============== ================== ================= ===========================
+Instance        Lower left (um)    Size (um)         Contents
+=============== ================== ================= ===========================
+u_cluster0      10.044, 0.540      100.008 x 118.260 4 fakeram_256x128
+u_cluster1      114.048, 0.540     100.008 x 118.260 4 fakeram_256x128
+u_cluster2      218.052, 0.540     100.008 x 118.260 4 fakeram_256x128
+u_cluster3      322.056, 0.540     100.008 x 118.260 4 fakeram_256x128
+u_tail          10.044, 126.900    358.722 x 45.900  6 fakeregfile_128x64
+=============== ================== ================= ===========================
 
-==================================================
-2. AXI4 and FFT client-port reset rule
-==================================================
+The top's own logic fills the 10 um input column on the west, the 8.1 um
+channel between the clusters and the tail, and the east strip, which widens
+into a 72 x 57 um region east of the tail for the result path, the AHB-Lite
+slave and the registers.
+
+1.2 Pins
+--------
+
+The 754 signal pins are placed by edge as below. Positions are pin centres
+along the edge, in um from the lower left corner. The map was extracted from
+the LEF abstract of 05:58 (build/conv_top/views/conv_top.lef), and the final
+DEF of 05:54 and revision B's abstract give the same map.
+
+====== ===== ===== ============================================ ======== ========
+Edge   Layer Pins  Ports                                        From     To
+====== ===== ===== ============================================ ======== ========
+west   M4    29    sample_valid, sample_channel, sample_data    67.020   151.308
+east   M4    29    result_valid, result_channel, result_data    143.244  154.092
+north  M5    410   m_axi_*                                      52.044   369.420
+north  M5    135   fft_*                                        12.108   277.932
+south  M5    2     clk (217.932), rst_n (218.028)               217.932  218.028
+south  M5    99    ahb_*, hresetn (426.060), hclk (433.164)     424.524  438.540
+south  M5    50    scan_en (423.276), scan_mode (433.836),      423.276  438.924
+                   scan_in, scan_out
+====== ===== ===== ============================================ ======== ========
+
+The west edge is x = 0, the east edge x = 441.018 um, the south edge y = 0
+and the north edge y = 176.040 um. The AXI4 and FFT pins are interleaved above
+the tail. clk and rst_n enter at the seam between C1 and C2, where the clock
+trunk rises, and the bus, hclk and scan pins share the south edge below the
+east strip. Every pin is 0.024 um wide and reaches 0.084 um into the macro,
+and neighbouring pins are at least 0.096 um (two tracks) apart. The chip's
+wire to a pin comes in on the pin's layer.
+
+1.3 Layers, obstructions and halos
+----------------------------------
+
+The top level routes signals on M2 to M7 and its supply grid up to M7. The
+clusters use M1 to M5 and the tail M1 to M6, all within the top's outline. M8
+and M9 are used nowhere in the macro and are left to the chip over the whole
+outline, for signals and for the chip's supply grid.
+
+The abstract obstructs M1 to M7 and the threshold-voltage implant layers over
+the whole outline. It has no via obstruction, and V7 is meant to land only on
+the M7 supply pins. The abstract asks for no halo. The macro's rows lie 0.540
+um or more inside the outline and its M7 straps end 0.531 um inside the north
+and south edges. Chip cells or wires that abut the outline have not been
+checked by DRC together with the macro. Inside the macro the partitions keep a
+halo of 1.080 um east and west and 0.540 um north and south, and soft
+placement blockages fill the seams between the clusters. Neither appears in
+the abstract.
+
+1.4 Supply
+----------
+
+The macro has one supply net VDD and one ground net VSS, with no power
+domains. It was timed at 0.63 V (SS), 0.70 V (TT) and 0.77 V (FF). Both nets
+are pins on M7 straps that run the full height from y = 0.531 to 175.509 um,
+as listed below. The x figures are the left edges of the straps.
+
+===== ===== ====== ======== ================================================
+Net   Layer Straps Width    x of the straps (um)
+===== ===== ====== ======== ================================================
+VDD   M7    43     0.544 um 2.956 + 10.8 k for k = 0 to 40, 188.832, 190.176
+VSS   M7    43     0.544 um 2.284 + 10.8 k for k = 0 to 40, 188.160, 189.504
+===== ===== ====== ======== ================================================
+
+The two extra pairs near x = 189.4 um stand on the tail's supply load line.
+Below them the top has horizontal M6 straps of 0.288 um every 10.8 um with an
+extra pair on the clusters' load line at y = 59.7 um, vertical M5 straps of
+0.216 um every 5.4 um, and M1 and M2 rails. The clusters' own grids end on M5
+and the tail's on M6, and the top's M6 and M7 straps cross them.
+
+The chip must join every M7 strap of both nets from M8 straps that cross the
+macro, with V7 at each crossing. The sign-off drop check feeds each net at its
+M7 pins, so the figures below hold only while every strap is held at the
+supply. The drop along the M7 straps between the chip's M8 crossings is not
+in them and counts against the chip's own budget.
+
+The static drop limit is 3% per rail (18.9 mV at 0.63 V), counted from the M7
+pins to the worst supply pin of a cell or macro inside. The specification
+splits it into 1.5% for each partition and 1.5% for the top level, because a
+partition's drop adds to the top's drop at the partition's pins. The engine
+therefore takes the whole 3% below its M7 pins, and the drop from the chip's
+supply to those pins is left to the chip. The measured figures come from the
+sign-off runs of the layouts named above.
+
+.. figure to fill: conv_cluster static drop on VDD and VSS (% of 0.63 V), from the cluster's sign-off ir check, with the run's date and time
+.. figure to fill: conv_tail static drop on VDD and VSS (% of 0.63 V), from the tail's sign-off ir check, with the run's date and time
+.. figure to fill: conv_top static drop on VDD and VSS (% of 0.63 V, worst partition pin), from the top's sign-off ir check, with the run's date and time
+.. figure to fill: stacked drop (worst partition plus the top at its pins) on VDD and VSS, and the part of the 3% left unused
+.. figure to fill: engine power at the sign-off workload (mW, partitions included), from the top's sign-off power check
+
+The drops were measured as below.
+
+=================== ======= ============ ============ ========================
+Level               Share   VDD drop     VSS drop     Run
+=================== ======= ============ ============ ========================
+conv_cluster        1.5%    to fill      to fill      to fill
+conv_tail           1.5%    to fill      to fill      to fill
+conv_top            1.5%    to fill      to fill      to fill
+stacked             3.0%    to fill      to fill      \-
+unused of the 3%    \-      to fill      to fill      \-
+=================== ======= ============ ============ ========================
+
+The drops are taken at the engine's power in the sign-off workload, which is
+to fill mW. The memories count 2.0 mW per fakeram_256x128 and 1.2 mW per
+fakeregfile_128x64, 39.2 mW for all 22, which is an estimate (section 11).
+
+=====================
+2. Clocks and resets
+=====================
+
+2.1 Clocks
+----------
+
+The chip supplies the two clocks below. clk and hclk are asynchronous to each
+other and need no phase relation. The clock pins are timed with a
+BUFx2_ASAP7_75t_R as their driver, like every other input.
+
+====== ============ ============================ ========== ===================
+Clock  Pin x (um)   func period                  shift      Uncertainty (setup,
+                                                 period     hold)
+====== ============ ============================ ========== ===================
+clk    217.932      1.01725 ns (983.04 MHz)      5.0 ns     30 ps, 8 ps
+hclk   433.164      2.5 ns (400 MHz)             5.0 ns     75 ps, 75 ps
+====== ============ ============================ ========== ===================
+
+The insertion delay from each clock pin to the register clock pins was
+measured on the flat timing run of 2026-12-26 06:04 over the top layout of
+05:54 and both partitions (build/checks/flat, func_slow_clock.tsv and
+func_fast_clock.tsv), by the project's clock-tree check. Each figure is the
+midpoint of the early and late arrival of the rising edge with 5% derate.
+
+====== ====== ========== ======== ========= ======== =========
+Clock  Corner Registers  Min (ps) Mean (ps) Max (ps) Skew (ps)
+====== ====== ========== ======== ========= ======== =========
+clk    SS     23,122     432.0    456.7     480.9    48.9
+clk    FF     23,122     242.7    257.7     277.0    34.3
+hclk   SS     116        115.9    117.1     118.4    2.5
+hclk   FF     116        65.2     66.2      66.9     1.8
+====== ====== ========== ======== ========= ======== =========
+
+At SS the mean register arrival of each level lies between 445.7 ps
+(u_cluster3) and 467.8 ps (u_cluster1), and the check met its bars of 60 ps
+skew and 30 ps between levels. The clusters' fakeram clock pins are tapped
+42.6 ps ahead of their registers (399.4 to 428.9 ps at SS) and are not counted
+above.
+
+The Liberty views carry the clock tree paths below for a rising edge with a
+transition of 20 ps at the pin. They are the same in both revisions.
+
+=============== ============= ============= ============== ==============
+View            clk min (ps)  clk max (ps)  hclk min (ps)  hclk max (ps)
+=============== ============= ============= ============== ==============
+slow (SS)       381.7         480.9         104.9          113.8
+typical (TT)    278.4         352.2         78.2           84.3
+fast (FF)       219.1         280.9         62.1           66.9
+=============== ============= ============= ============== ==============
+
+The port budgets of section 2.2 count from the mean register arrival, so the
+chip's flops that exchange data with the engine should see their clock edge
+at the engine's mean register latency. The views' latency file gives it at SS
+with the pin driven by a BUFx4_ASAP7_75t_R, 460.5 ps for clk and 112.7 ps for
+hclk (460.6 and 112.7 ps in revision B). A timer that reads the Liberty views
+with propagated clocks takes this from the clock tree paths.
+
+2.2 Port timing
+---------------
+
+The budgets below are the delays outside the engine that each port allows in
+func mode, from constraints/conv_top_func.sdc. An input budget is the latest
+arrival of the input after the clock edge at the engine's mean register
+arrival. An output budget is the time before the next such edge that the
+output must leave to the outside. The minimum outside delay is 0 for every
+port, so the outside needs no hold margin of its own. Outputs were timed with
+the loads given.
+
+=========================== ====== ====== ========= ========== ======
+Ports                       Edge   Clock  In (ps)   Out (ps)   Load
+=========================== ====== ====== ========= ========== ======
+sample_*                    west   clk    400       \-         \-
+result_*                    east   clk    \-        450        2 fF
+fft_*                       north  clk    500       500        8 fF
+m_axi_*                     north  clk    550       550        8 fF
+ahb_*                       south  hclk   1,100     1,100      5 fF
+scan_in, scan_out 0 to 22   south  clk    50        50         2 fF
+scan_in, scan_out 23        south  hclk   50        50         2 fF
+scan_en                     south  clk    0         \-         \-
+=========================== ====== ====== ========= ========== ======
+
+In func mode scan_mode and scan_en are held at 0, and the scan ports get a
+nominal 50 ps because they carry no data. rst_n and hresetn have no budget.
+They may change at any time, and each of their paths to the reset
+synchronizers is bounded to 1.0 ns. In shift mode, constrained by
+constraints/conv_top_shift.sdc, both clocks have a period of 5.0 ns, every
+port has 1.0 ns in and out, and every output drives 5 fF.
+
+2.3 Resets
+----------
+
+The chip supplies the two resets below. Each is asserted asynchronously,
+released at any time and synchronized inside the engine.
+
+======== ====== ================ ================================================
+Reset    Clock  Minimum length   Resets
+======== ====== ================ ================================================
+rst_n    clk    16 clk cycles    the core, including the clusters, the tail, the
+                                 registers and the clk half of the crossing
+hresetn  hclk   8 hclk cycles    the AHB-Lite slave and the hclk half of the
+                                 crossing, and through a clk synchronizer the clk
+                                 half too
+======== ====== ================ ================================================
+
+The lengths count edges of running clocks, because each reset reaches its
+flops through synchronizers and pipeline stages. clk must also run while
+hresetn is low. The resets may be asserted alone or together, also from
+power-up, and released in either order. After rst_n rises the history clear
+takes 256 clk cycles, shown by STATUS.clearing, and an AHB transfer whose
+address phase comes 8 hclk cycles or more after the rise is performed. After
+hresetn rises a transfer is performed from the first hclk edge with hresetn
+high, with wait states until the slave's internal reset has ended. The
+outcome of each reset at the ports is given in the interface specification,
+section 7.
+
+The AHB-Lite master and the bus around the slave should be reset with
+hresetn, so that ahb_htrans is IDLE while hresetn is low.
 
 The AXI4 master and the FFT engine's client port of this engine are in the
 core reset domain. A core reset cuts an AXI4 burst or an FFT job in the
@@ -52,17 +282,22 @@ rst_n, and reset the FFT engine's client port for this engine with rst_n. On
 that reset the FFT engine drops only this client's open job, and its other
 clients are not affected.
 
-======================
+==============
 3. AXI4 master
-======================
+==============
 
 The master uses 128-bit data, 40-bit addresses and 4-bit IDs, INCR bursts of
 16-byte beats and single-beat writes. Its transactions are described in the
 interface specification, section 5. The port has no AxLOCK, AxCACHE, AxPROT,
 AxQOS or user signals. They are tied at the fabric to normal, non-exclusive
-data accesses of a non-secure master. The engine needs only the ordering of
-AXI4, in which a write is seen by later reads of the same master once its B
-response has arrived.
+data accesses of a non-secure master.
+
+The engine holds every AW, W and AR request unchanged from its valid to its
+handshake, which the top-level testbench checks, and it takes every R and B
+beat in the cycle it is presented, because m_axi_rready and m_axi_bready are
+high out of reset. The fabric must keep the AXI4 rules of a slave in the
+same way and must give the ordering of AXI4 within an ID, in which a write is
+seen by later reads of the same master once its B response has arrived.
 
 Input samples are written to DRAM as they arrive and cannot wait for long. The
 tail queues up to 56 sample beats of four samples each while the write
@@ -71,7 +306,8 @@ cycles), this covers a stall of 8,000 clk cycles (8.1 us), so the fabric must
 not hold m_axi_awready or m_axi_wready low for longer than that at a time. A
 longer stall can lose input samples, which no flag reports, and the tail
 results of that channel are then wrong for as long as the affected spectra
-stay in the delay line, up to about one second.
+stay in the delay line, up to about one second. The fabric and the FFT engine
+together must also let every tail job end within the time of section 5.2.
 
 ==========================
 4. DRAM layout and sizes
@@ -172,8 +408,8 @@ tail-sample write            4     write      64 single beats (four samples each
 Outside the jobs, every channel writes one beat for every four samples (ID 1)
 and reads one beat for every output sample of a ready block (ID 4).
 
-5.2 Bandwidth
--------------
+5.2 Bandwidth and job time
+--------------------------
 
 At 16 channels and P = 187 a hop (256 sample periods, 2,621,440 cycles or
 2.667 ms) holds 16 jobs. Each channel reads per hop the beats below.
@@ -200,8 +436,12 @@ covers a read latency of about 256 cycles (260 ns). At longer latency under
 this load the CMAC efficiency falls below 90%.
 
 A job at P = 187 takes 106,590 cycles of CMACs at 90% efficiency. Of each
-channel's share of the hop, 163,840 cycles, about 57,000 remain for the two FFT
-jobs, the write responses and the DRAM latency.
+channel's share of the hop, 163,840 cycles, 57,250 remain for the two FFT
+jobs, the write responses and the DRAM latency. With write stalls of up to
+8,000 cycles the tail keeps up only while every job takes at most 162,840
+cycles from its start to its end (Tail DRAM Ordering Models, section 4.2),
+which leaves 56,250 cycles for these. The fabric and the FFT engine must meet
+this together.
 
 ====================================
 6. FFT engine stream contract
@@ -226,7 +466,8 @@ sum.
 The client sends two jobs per channel and hop, a forward and an inverse one.
 At 16 channels that is 32 jobs and 32,768 request beats per hop, 1.25% of the
 request stream. Each job's time from first request beat to last response beat
-counts against the 57,000 cycles of section 5.2.
+counts against the 56,250 cycles of section 5.2. The FFT engine's client port
+is reset with rst_n (section 2.3).
 
 ================================
 7. Software sequence
@@ -247,48 +488,143 @@ whenever a channel is enabled, also with P = 0, because the input-sample ring
 is written for every active channel. Taps can be changed at any time, with
 the outcome given in the interface specification, section 8.
 
-==============
-8. Scan ports
-==============
-
-The engine has 24 scan chains, scan_in[i] to scan_out[i]. Chains 0 to 15 are
-in the clusters (four each, C0 first), chains 16 to 19 in the tail, chains 20
-to 22 in the top's clk flops and chain 23 in its hclk flops. Shift mode sets
-scan_en and scan_mode high and runs both clocks at 200 MHz. scan_mode bypasses
-the reset synchronizers, so rst_n and hresetn act directly during test. The
-clock gates are open while scan_en is high. Chain lengths are known after the
-chains are stitched and are given with the netlist.
-
 =================
-9. Hand-off views
+8. Test and scan
 =================
 
-The hand-off holds the views below for every level. make writes them into
-build/LEVEL/views/ from the final database of that level, the partitions
-first. The top's views exist for revision A and revision B. The partitions'
-views are the same for both, since revision B changes only the top.
+The engine has the two modes below. scan_mode and scan_en are static in each
+mode, and only these two modes are timed.
 
-========== ============================================================ ==============
+====== ========= ======= ================================================
+Mode   scan_mode scan_en Use
+====== ========= ======= ================================================
+func   0         0       operation at 983.04 MHz (clk) and 400 MHz (hclk)
+shift  1         1       scan shift on both clocks at 200 MHz
+====== ========= ======= ================================================
+
+Test mode is entered by driving scan_mode and scan_en high and running both
+clocks at 200 MHz. rst_n and hresetn then act directly, without their
+synchronizers, and the clock gates are open. The design is full scan with 24
+chains, scan_in[i] to scan_out[i], and the reset synchronizers are not on the
+chains. The chains and their lengths, from the scan stage logs of the layout
+runs named at the start, are listed below.
+
+=============== =========== ====== ============================= ====================
+Chains          Level       Clock  Flops                         Length
+=============== =========== ====== ============================= ====================
+0 to 15         C0 to C3    clk    four chains per cluster, C0   689 (even chains),
+                                   first                         690 (odd chains)
+16 to 19        conv_tail   clk    tail                          2,154 (16, 18),
+                                                                 2,155 (17, 19)
+20 to 22        conv_top    clk    top's clk flops               1,155 (20, 21),
+                                                                 1,156 (22)
+23              conv_top    hclk   top's hclk flops              114
+=============== =========== ====== ============================= ====================
+
+The longest chain takes 2,155 shift cycles, 10.8 us at 200 MHz. A capture
+cycle with scan_mode high and scan_en low has no constraints of its own.
+
+====================
+9. Revisions A and B
+====================
+
+The engine ships in the two revisions below, which differ only in the
+rounding of the output stage (specification, section 5.3). The revision is
+chosen at integration by the folder the views are taken from.
+
+========== ===================== ================================= ===========================
+Revision   Result                Made by                           Views
+========== ===================== ================================= ===========================
+A          shifted sum truncated make LEVEL=conv_top views, after  build/conv_top/views/
+                                 the partitions' views             conv_top*
+B          rounded half to even  make eco, on revision A's routed  build/eco/views/
+                                 database build/conv_top/final.odb conv_top_revb*
+========== ===================== ================================= ===========================
+
+The two abstracts are identical in outline, pins, obstructions and supply
+pins (compared on the views of 05:58 and 06:00), so the chip's floorplan,
+grid and routing serve both. Every view of both revisions names the cell
+conv_top, so a chip library holds one revision at a time, with all of its
+views from one folder. Revision B changes only the top, with 80 cells added,
+71 spare cells used, 46 removed and none moved (build/eco/reports/figures.txt,
+05:59). Its slow Liberty view gives a minimum clk period of 957.4 ps, against
+914.0 ps for revision A. make eco starts from a copy of revision A's routed
+database, so revision B must be made again after every new layout of
+revision A.
+
+==================
+10. Hand-off views
+==================
+
+The views of the top are listed below. make writes them into the views
+folder from the final database of the level, the partitions first. The file
+names are those of revision A, and revision B's carry conv_top_revb instead of
+conv_top.
+
+========== ============================================================ ==========================
 View       Content                                                      File
-========== ============================================================ ==============
-GDS        layout with the partitions merged, standard cells as         LEVEL.gds
+========== ============================================================ ==========================
+database   routed database                                              conv_top.odb
+GDS        layout with the partitions merged and the standard cells as  conv_top.gds
            instances of the kit's cells
-LEF        abstract with pins, blockages and the layers used            LEVEL.lef
-Liberty    timing model of the ports at the slow and the fast corner,   LEVEL_slow.lib,
-           func mode, from the extracted final database                 LEVEL_fast.lib
-netlist    Verilog netlist with scan chains and clock tree              LEVEL.v
-SPEF       extracted parasitics                                         LEVEL.spef
-SDC        constraints as the layout was timed, clocks propagated, with LEVEL.sdc
-           the shift paths as multicycle paths
-========== ============================================================ ==============
+LEF        abstract with pins, supply pins and obstructions             conv_top.lef
+netlist    Verilog netlist of the top with scan chains, clock tree and  conv_top.v
+           the layout's fill, decap and tap cells
+Liberty    timing model of the ports in func mode at SS (0.63 V, 100    conv_top_slow.lib,
+           C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), with the clock   conv_top_typical.lib,
+           tree paths                                                   conv_top_fast.lib
+SPEF       parasitics of the top level, one per corner                  conv_top_slow.spef,
+                                                                        conv_top_typical.spef,
+                                                                        conv_top_fast.spef
+SDC        constraints of each mode as the layout was timed, clocks     conv_top_func.sdc,
+           propagated, budgets at the mean register arrival             conv_top_shift.sdc
+latency    mean register latency of clk and hclk at SS                  conv_top_latency.tcl
+========== ============================================================ ==========================
 
-The fakeram and fakeregfile macros are abstracts without layout, so they are
-empty cells in the GDS, and the chip must supply their layout. The tail was
-laid out with a copy of the fakeregfile_128x64 abstract whose M4 supply bars
-start at the edge of its M4 obstruction, because the bars of the kit's
-abstract lie too close to its pins. The tail's views refer to that copy.
+The kit has one set of extraction rules, so the three SPEF files are copies of
+one extraction. The top's netlist and SPEF hold the partitions as instances of
+conv_cluster and conv_tail. A flat analysis also reads the partitions'
+netlists and SPEF, as the project's flat timing check does.
 
-The sign-off constraints of both modes are constraints/LEVEL_func.sdc and
-constraints/LEVEL_shift.sdc. The chip uses conv_top's GDS, LEF, Liberty and
-SDC. The partitions' views are the ones with which the top was closed and are
-handed off for checking.
+The partitions' views are in build/conv_cluster/views and
+build/conv_tail/views, with the same set of files. The top reads from them
+the LEF abstract, the three Liberty views, the GDS and the latency file, and
+the chip receives them for checking only. Both revisions are timed with the
+sign-off constraints constraints/conv_top_func.sdc and
+constraints/conv_top_shift.sdc.
+
+The fakeram_256x128 and fakeregfile_128x64 macros are abstracts without
+layout, so they are empty cells in the GDS, and the chip must supply their
+layout. Every level was laid out with run-time copies of their abstracts
+whose M4 supply bars start at the edge of the M4 obstruction, because the
+kit's bars lie too close to the pins, and the memories' layout must agree
+with these copies.
+
+=====================
+11. Known limitations
+=====================
+
+The engine has the following limitations that concern the chip.
+
+* The tail has no guard outside its load condition (Tail DRAM Ordering
+  Models, section 4.2). If a job does not end within the time of section 5.2,
+  or a write stall exceeds 8,000 cycles, a job can be dropped or take samples
+  of a later block. The tail term of up to P output blocks, about one second
+  at P = 187, is then wrong, and no underrun or other flag is raised. These
+  outcomes were read from the RTL and were not simulated.
+* DRAM_BASE may be written while the last job of a disabled channel still
+  runs. The job keeps the old window, but the sample writes and tail-sample
+  reads that the channel still has queued take the new one, so its results
+  still in flight may carry a wrong tail term. The interface allows this, and
+  it was not tested.
+* The tail holds P for all of its logic while a job runs. A channel enabled
+  after a PARTITIONS write, while the old configuration's last job still runs
+  for longer than the new activation's first 256 samples, takes its first
+  block's ring slot from the old P. The case has no bench test.
+* The memories have typical views only. Their slow and fast timing is the
+  typical view derated (fakeram read data at about 240 ps at SS against 218 ps
+  typical), and their power is a fixed estimate, so every timing figure of a
+  path through a memory and every drop figure rests on estimates.
+* The memories are empty in the GDS (section 10), so the DRC and LVS of the
+  macro do not cover their layout.
+* Capture in test mode is not timed (section 8).

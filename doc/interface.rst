@@ -129,7 +129,7 @@ m_axi_rready    out   1     high out of reset
 ------------------
 
 The AHB-Lite slave ports are listed below. All are on the south edge, below
-the east column, on hclk, with a budget of 1,100 ps.
+the east strip, on hclk, with a budget of 1,100 ps.
 
 =============== ===== ===== ====================================================
 Name            Dir   Width Function

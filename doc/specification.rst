@@ -463,6 +463,22 @@ shorter sample period under the same bound. The CMAC efficiency of the last
 completed job is readable as TAIL_CMAC_COUNT / TAIL_CMAC_CYCLES (first to last
 CMAC of the job, inclusive).
 
+The bound counts only the CMACs, so it is needed but not enough. Each job
+also waits for its FFT jobs, its write responses and DRAM latency, and a
+single channel at P = 187 with a 417-cycle sample period meets the bound while
+each of its jobs takes longer than a hop. The job queue and the input-sample
+ring stay clear of overflow when the condition below holds, with C channels,
+the longest job J and the longest delay E between a block's last sample and
+its job's entry to the queue (DRAM ordering notes, section 4)::
+
+    C x J + 2 x E  <=  256 x sample period
+
+At 16 channels, a 10,240-cycle sample period and E of 8,000 cycles (the write
+stall bound), every job must end within 162,840 cycles. At P = 187 the CMACs
+take 106,590 of them. The tail has no guard for either store, and outside the
+condition the results of the channels concerned are wrong without an
+underrun being counted.
+
 4.5 DRAM ordering
 -----------------
 
@@ -479,7 +495,7 @@ They are checked by the Murphi models of the tail, which make model runs.
   later job, and a job ends only after all its reads have returned.
 * The input-sample ring holds 2,048 samples per channel. It is not guarded,
   because the reads of block j return within 1,024 sample periods of its last
-  sample whenever the work bound holds.
+  sample whenever the load condition of section 4.4 holds.
 
 Reads and writes of different regions are not ordered against each other. The
 tail relies on AXI4 ordering only within one ID.
@@ -640,62 +656,140 @@ inputs of the 16 fakerams needs 50 ps of hold (section 9).
 8.1 Regions
 -----------
 
-The plan follows the data flow from west to east. The die is 440.100 x
-168.210 um (74,029 um2), a 2.62:1 rectangle. The targets are about 2.5:1 and
-a starting utilization of 53%, which for the 38,636 um2 of cells and macros
-given below would be a die of about 427 x 171 um. The width is fixed by the
-clusters, which need pin channels of 15.8 um instead of the 10.8 um that fit
-in the planned cluster width of 90 um (section 8.2). The height is fixed by
-the partitions, so 53% at this width, which needs a height of 165.6 um, is not
-reachable. The regions are given below. All edges lie on the site grid.
+The plan follows the data flow from west to east. The die is 441.018 x
+176.040 um (77,637 um2), a 2.51:1 rectangle. The four clusters stand in a row
+along the south edge, and the tail lies above them beyond the top channel.
+Besides the channel and the margins, the top's own logic fills a column on the
+west edge, a strip east of C3 and a region north-east of the cluster row,
+beside the east end of the tail. The regions are given below. Their edges lie
+on the site grid of 0.054 x 0.27 um.
 
-====================== ================= ====== ==========================================
-Region                 W x H (um)        Area   Contents
-====================== ================= ====== ==========================================
-die                    440.100 x 168.210 74,029 all
-west column            10.044 x 168.210  1,690  input stage
-cluster C0 to C3       100.008 x 118.260 11,827 4 fakerams, cluster logic (each)
-seams (3)              3.996 x 118.260   473    sample chain, clock trunk at C1/C2 (each)
-east column            18.036 x 168.210  3,034  combiner, result queue, output stage,
-                                                AHB-Lite slave, crossing, registers
-top channel            412.020 x 8.100   3,337  part_*, cfg_*, tin_*, tout_* pipeline and
-                                                repeaters, clock trunk
-tail                   412.020 x 39.150  16,131 6 register files, tail logic
-north margin           412.020 x 2.160   890    north port buffers, above the tail
-south margin           412.020 x 0.540   222    core margin below the clusters
-====================== ================= ====== ==========================================
+================= ================= ================ ====== ===================================
+Region            W x H (um)        Lower left (um)  Area   Contents
+================= ================= ================ ====== ===================================
+die               441.018 x 176.040 0, 0             77,637 all
+west column       10.044 x 176.040  0, 0             1,768  sample data registers, tail sample
+                                                            stage, combiner source registers
+south margin      412.020 x 0.540   10.044, 0        222    core margin below the clusters
+cluster C0 to C3  100.008 x 118.260 see below        11,827 4 fakerams, cluster logic (each)
+seams (3)         3.996 x 118.260   see below        473    sample chain, clock trunk at
+                                                            C1/C2 (each)
+east strip        18.954 x 118.800  422.064, 0       2,252  AHB-Lite slave, hclk half of the
+                                                            crossing, reset synchronizers
+top channel       358.722 x 8.100   10.044, 118.800  2,906  partial stages of C0 to C2,
+                                                            repeaters, clock trunk
+tail              358.722 x 45.900  10.044, 126.900  16,465 6 register files, tail logic
+north margin      358.722 x 3.240   10.044, 172.800  1,162  north port buffers, hold buffers of
+                                                            the tail's inputs
+north-east region 72.252 x 57.240   368.766, 118.800 4,136  result queue, combiner, output
+                                                            stage, registers, channel control,
+                                                            clk half of the crossing, partial
+                                                            stage of C3
+================= ================= ================ ====== ===================================
 
-The widths add up to 10.044 + 4 x 100.008 + 3 x 3.996 + 18.036 = 440.100 um,
-and the heights to 0.540 + 118.260 + 8.100 + 39.150 + 2.160 = 168.210 um. The
-tail is as wide as the cluster row. Its height is set by the register files,
-which stand 33.6 um tall. The east column is set by its 149 south pins, which
-take 14.3 um at two M5 tracks apart and stay clear of the corner.
+The clusters' lower left corners are at x = 10.044, 114.048, 218.052 and
+322.056 um and y = 0.540 um, and the seams lie between them. Along the cluster
+row the widths add up to 10.044 + 4 x 100.008 + 3 x 3.996 + 18.954 =
+441.018 um, and along the tail to 10.044 + 358.722 + 72.252 = 441.018 um.
+Through the tail the heights add up to 0.540 + 118.260 + 8.100 + 45.900 +
+3.240 = 176.040 um, and along the east edge to 118.800 + 57.240 = 176.040 um.
 
-The regions fill as follows. The areas of cells and macros are those of the
-synthesis of each level, before scan insertion, clock tree and repair, and
-are estimates.
+A cluster is 100.008 um (1,852 sites) wide because of its pin channels
+(section 8.2). Its four fakerams of 16.72 um and two pin channels of 15.768 um
+take 98.416 um, and the core margins and the gap between the two pairs make up
+the rest. The planned 90 um left channels of only 10.8 um. The height of
+118.260 um holds the fakerams' 84 um with the rows below and above them.
 
-============ ============ =========== ================== ============
-Level        Region area  Macro area  Cells and macros   Utilization
-============ ============ =========== ================== ============
-cluster      11,827       5,618       7,757              66%
-tail         16,131       1,685       5,963              37%
-top          10,591       0           1,645              16%
-die          74,029       24,157      38,636             52%
-============ ============ =========== ================== ============
+The seams are 3.996 um (74 sites), the clusters' two halos of 1.08 um and
+1.836 um between them. They carry the sample chain from one cluster's east
+pins to the next one's west pins, and the clk and rst_n pins and the clock
+trunk enter through the seam between C1 and C2. Soft placement blockages keep
+the top's logic out of the seams, because registers placed there got late
+branches of their gated clocks. Repair and clock buffers may still stand
+there.
+
+The tail is 358.722 um wide, so that the top keeps a region of 72.252 x
+57.240 um north-east of the cluster row for its result path and registers,
+next to the partial stage of C3 and the result pins. Its east edge, at
+x = 368.766 um, stands 1.4 um west of an M7 VDD strap and 0.7 um west of the
+VSS strap beside it. The top's M6 straps in the north-east region end at this
+pair. With the tail's edge 0.1 um from a strap, the ends of these M6 straps
+broke the spacing rule.
+
+The tail is 45.900 um tall. Its register files stand 33.6 um tall on its south
+edge, and with the core margin and their halo they take the first 35.4 um. The
+37 rows above them (10.0 um) hold the tail's logic next to its north pins, and
+the core margin of 0.54 um completes the height.
+
+The top channel is 8.100 um, 30 rows, within the 12 um limit for channels
+between partitions. The partitions' halos of 0.54 um take two rows at each
+side, and the 26 rows between hold the partial stages of C0 to C2 with their
+repeaters and the clock trunk.
+
+The north margin is 3.240 um, 12 rows. The tail's halo and the core margin
+take two rows each, and the 8 rows between hold the buffers of the 545 north
+ports and the hold buffers of the tail's inputs.
+
+The height is therefore fixed by the partitions, and the width by the cluster
+row and the east strip. The east strip is 18.954 um (351 sites) because the
+149 bus and scan pins on the south edge take 14.2 um at two M5 tracks apart
+and are placed from 423.2 to 440.0 um, clear of C3 and of the corner. The
+targets are about 2.5:1 and a start at 53% of the core for the flat block. At
+this height 2.5:1 is 440.1 um wide. The flat block has 40,935 um2 of cells
+and macros at the floorplan, so 53% needs a core of 77,236 um2, which is a die
+442.5 um wide. The die's 441.018 um lies between the two, at 2.51:1 and 53.2%.
+The floorplan check holds the top to 2.4 to 2.6:1 and the flat block to 52 to
+54% at the floorplan.
+
+The floorplan stage puts the partitions up to 36 nm north and east of the
+table's corners. In the build of 2026-12-26, C0 and the tail stand at
+x = 10.080 um, C2 at 218.064 um, C3 at 322.080 um and the clusters at
+y = 0.576 um. The seams then measure 3.960 to 4.008 um, and the channel keeps
+25 free rows.
+
+The regions fill as follows. The floorplan columns hold the synthesized
+netlists with their tap cells, before scan insertion, clock tree and repair.
+They come from the floorplan check run on 2026-12-26 at 06:02 on that day's
+floorplans (top 05:50, tail 05:49, cluster 05:33). The final columns come
+from the utilization check run at the same time on the final layouts (top
+2026-12-26 05:54, tail 05:50, cluster 2026-12-25 23:19). Utilization is the
+share of the core, the outline less its 0.54 um margin. The top counts its
+five partitions as macros, and the flat block opens them. All areas are in
+um2.
+
+============ ======= ======= ======= ========== =========== ========== ===========
+Level        Outline Core    Macros  Cells and  Utilization Cells and  Utilization
+                                     macros,                macros,
+                                     floorplan              final
+============ ======= ======= ======= ========== =========== ========== ===========
+cluster      11,827  11,592  5,618   7,921      68.3%       8,323      71.8%
+tail         16,465  16,030  1,685   7,433      46.4%       8,656      54.0%
+top          77,637  76,972  63,773  65,593     85.2%       66,353     86.2%
+flat block   77,637  76,972  24,157  40,935     53.2%       44,530     57.9%
+============ ======= ======= ======= ========== =========== ========== ===========
+
+The top's own cells, 1,820 um2 at the floorplan and 2,580 um2 in the final
+layout, take 14% and 20% of the 13,199 um2 of core outside the partitions. In
+the top's final layout of 2026-12-26 05:54 the north-east region holds 9,018
+of the top's 14,720 cells and 2,783 of its 3,588 flops.
 
 The outline below shows the regions and the pin edges. ::
 
-    north: AXI4 and FFT pins
-    +----+---------------------------------------------------------+--------+
-    |    |  conv_tail, 412.0 x 39.2, 6 register files              |        |
-    | W  +---------------------------------------------------------+  top   |
-    |    |  top channel, 8.1 um: part_*, cfg_*, tout_*, clock      |  east  |
-    | in +-------------+--------------+--------------+-------------+ combine|
-    |    |  C0         |  C1          |  C2          |  C3         | result |
-    |    |  100 x 118  |              |              |             | AHB    |
-    +----+-------------+--------------+--------------+-------------+--------+
-    west: sample pins   south: clk and rst_n at the C1/C2 seam, AHB, hclk and scan in the east
+           north: AXI4 and FFT pins, 10.6 to 369.5 um
+    +--+-------------------------------------------------------------+-------------+
+    |  | north margin, 3.24 um: port buffers                         | north-east  |
+    |  +-------------------------------------------------------------+             |
+    |  |                                                             | 72.3 x 57.2 |
+    |  | conv_tail, 358.7 x 45.9 um, 6 register files                | result path |
+    |in|                                                             | registers   | east: result
+    |  +-------------------------------------------------------------+             |
+    |  | top channel, 8.1 um: part_*, cfg_*, tin_*, tout_*           | crossing    |
+    |  +---------------+-+---------------+-+---------------+-+-------+-------+-----+
+    |  | C0            | | C1            | | C2            | | C3            | AHB |
+    |  | 100.0 x 118.3 | |               | |               | |               | hclk|
+    |  |               | |               | |               | |               | scan|
+    +--+---------------+-+---------------+-+---------------+-+---------------+-----+
+    west: sample pins  south: clk and rst_n at the C1/C2 seam, AHB, hclk and scan in the east
 
 8.2 Partitions and channels
 ---------------------------
@@ -708,43 +802,56 @@ both pin columns face a channel between them, which holds the rotate mux and
 the window registers. All memory pins leave north through these channels on
 M3 and M5, 534 per channel. In the cluster's first route a 10.8 um channel
 gave 412 tracks where 484 nets had to cross. A 15.768 um channel gives about
-412 x 15.768 / 10.8 = 602 tracks, 24% above that demand. The macros and the
-two channels take 98.4 um of the 100.008 um width. The lanes and accumulators
-fill the 34 um band above the macros, next to the part_* and cfg_* pins on the
-north edge.
+412 x 15.768 / 10.8 = 602 tracks, 24% above that demand. The fakerams stand
+16 rows above the south edge, so that wires between the two channels pass
+under them. The lanes and accumulators fill the 102 rows (27.5 um) above the
+macros, next to the part_* and cfg_* pins on the north edge.
 
 The tail's register files stand upright in three facing pairs on the south
 edge of the tail, each pair with a 15.768 um channel of its own. Its AXI4 and
-FFT pins face north, and its other pins face the top channel.
+FFT pins face north, and its other pins face the top channel. The 545 north
+pins are spread over the whole edge, at least 13 M5 tracks (0.624 um) apart.
+At two tracks they gathered in groups of about 40 um above their logic, and
+their wires to the die edge overflowed the north margin on M2 and M4.
 
-The channels between partitions are within the 12 um limit. The top channel
-has 30 rows of 0.27 um. It holds one pipeline stage for the partials, the
-configuration buses and the tail ports, about 650 flops, with their repeaters
-and the clock trunk. The east-west buses of the top run over the clusters on
-M6, which the clusters do not use. The north margin holds 8 rows for the port
-buffers of the AXI4 and FFT pins.
+A placement region above each cluster holds that cluster's partial stage in
+the top channel, next to its north pins. The stage of C3 sits in the part of
+its region east of the tail. In the final layout the channel holds 1,097
+cells, 244 of them flops, with the repeaters of the buses between the
+partitions and the clock trunk. The east-west buses of the top run over the
+clusters on M6, which the clusters do not use.
+
+The north-east region holds the top's result path (the result queue, the last
+combiner stages and the output stage), the registers and channel control, and
+the clk half of the bus crossing, next to the result pins on the east edge. A
+strip along the whole east edge, as first planned, spread the result queue
+along the channel.
 
 8.3 Pins
 --------
 
-The top's 754 pins are placed by edge as follows.
+The top's 754 signal pins are placed by edge as follows. The counts and
+positions are those of the final layout of 2026-12-26 05:54.
 
-============= ===== ================================================================
+============= ===== =================================================================
 Edge          Pins  Ports
-============= ===== ================================================================
-west          29    sample_valid, sample_channel, sample_data
-east          29    result_valid, result_channel, result_data
-north         545   m_axi_* (410) and fft_* (135), 0.81 um apart on average
-south, seam   2     clk and rst_n at the C1/C2 seam
+============= ===== =================================================================
+west          29    sample_valid, sample_channel, sample_data, 67.0 to 151.3 um
+east          29    result_valid, result_channel, result_data, 143.2 to 154.1 um,
+                    on the north-east region
+north         545   m_axi_* (410) and fft_* (135), 12.1 to 369.4 um above the tail,
+                    0.66 um apart on average
+south, seam   2     clk and rst_n at the C1/C2 seam (217.9 and 218.0 um)
 south, east   149   hclk, hresetn and ahb_* (99), scan_en, scan_mode, scan_in and
-                    scan_out (50), below the east column
-============= ===== ================================================================
+                    scan_out (50), 423.3 to 438.9 um below the east strip
+============= ===== =================================================================
 
 A cluster has 219 pins. smp_in_* (37) are on the west edge, smp_out_* (37) on
 the east edge, and part_*, cfg_*, clk, rst_n and the scan pins (145) on the
-north edge. The tail has 775 pins. Its AXI4 and FFT pins (545) are on the north
-edge, and tin_*, tout_*, cfg_*, clk, rst_n and the scan pins (230) on the
-south edge, facing the top channel.
+north edge. The tail has 775 signal pins. Its AXI4 and FFT pins (545) are on
+the north edge from 2.0 to 356.5 um, 0.65 um apart on average, and tin_*,
+tout_*, cfg_*, clk, rst_n and the scan pins (230) are on the south edge,
+facing the top channel. The supply pins VDD and VSS are not counted.
 
 8.4 Layers and power
 --------------------
@@ -780,17 +887,68 @@ between partitions gets 35% of the period inside each partition (356 ps) and
 
 The clk pin is on the south edge at the C1/C2 seam. The trunk rises through
 the seam into the top channel and feeds each partition's clock pin and the
-top's own flops in the west and east columns. The top's tree is balanced to
-each partition's own insertion delay. Inside a cluster each fakeram's clock
-pin hangs on the register tree through one buffer, tapped where the clock
-arrives about 50 ps before the mean register arrival. The read path from the
-fakeram to the window registers has about 500 ps of slack, which pays for
-this, and the early clock covers most of the fakerams' 50 ps of hold, so few
-hold buffers are needed. The tail's register files are ordinary sinks of its
-tree. Their clock pins load 25 fF each, and an early branch carrying them
-would make the rest of that branch late. Nearly all of their inputs meet hold
-without an early clock. The hclk pin is in the east, and its tree
-stays in the east column.
+top's own flops in the west column, the channel, the north-east region and
+the east strip. The top's tree is balanced to each partition's own mean
+register latency, which the partition's timing views give (231.2 ps for a
+cluster and 233.8 ps for the tail at SS, views of 2026-12-26). A partition is
+measured at its clock pin, plus that latency, and the top's registers in
+groups, one for each leaf driver of the tree. After the tree is built, every
+group that comes early against the partitions' mean is delayed by a buffer
+ahead of its driver, in rounds, until no group is more than 5 ps early and no
+partition more than 15 ps. The same balance runs again on extracted wires
+after routing. In the build of 2026-12-26 it added 67 buffers after the tree
+and 88 after routing.
+
+The balance bar follows from this budget, in which each share is counted from
+the mean register arrival of its own level. A partition checks its port paths
+against its share with the full 30 ps of setup uncertainty, and the top checks
+the same paths again with the same 30 ps. The mean register latency of a
+partition may therefore lie up to 30 ps from the top's. For hold, a partition
+checks its inputs with the outside launch at its own mean and 0 ps of outside
+delay. A top that comes up to 30 ps earlier is covered by the clock-to-output
+delay of the launching top flop, which is at least 31.7 ps at FF with the
+early derate of 0.95. Two levels at opposite ends of this band lie 60 ps
+apart. The skew over all registers is held to the same 60 ps, so that the
+spread inside each level comes out of that band too.
+
+Inside a cluster each fakeram's clock pin hangs on the register tree through
+one buffer, tapped where the clock arrives about 50 ps before the mean
+register arrival. The read path from the fakeram to the window registers has
+about 500 ps of slack, which pays for this, and the early clock covers most of
+the fakerams' 50 ps of hold, so few hold buffers are needed. The tail's
+register files are ordinary sinks of its tree. Their clock pins load 25 fF
+each, and an early branch carrying them would make the rest of that branch
+late. Nearly all of their inputs meet hold without an early clock. The hclk
+pin is in the east strip, and its tree stays there.
+
+The tree was measured on the flat timing run of 2026-12-26 06:04, made on the
+final layouts of that day at SS in func mode. The latency of each register is
+taken midway between the early and late arrival at its clock pin. The clock
+tree check gives the figures below (ps).
+
+============ ====== ===== ===== ===== ====== ================
+Level        Sinks  Min   Mean  Max   Spread Mean against
+                                             the top's
+============ ====== ===== ===== ===== ====== ================
+top          3,472  445.8 465.3 480.9 35.1   0.0
+C0           2,758  445.5 459.2 471.3 25.8   -6.1
+C1           2,758  454.1 467.8 479.9 25.8   +2.5
+C2           2,758  441.9 455.6 467.7 25.8   -9.7
+C3           2,758  432.0 445.7 457.8 25.8   -19.6
+tail         8,618  433.7 452.8 473.7 40.0   -12.5
+all          23,122 432.0 456.7 480.9 48.9
+============ ====== ===== ===== ===== ====== ================
+
+The skew over all clk registers is 48.9 ps against the bar of 60 ps. Every
+partition lies within the bar of 30 ps, from 19.6 ps before the top's mean
+(C3) to 2.5 ps after it (C1). The insertion delay is at most 480.9 ps, under
+the check's bar of 500 ps. The clusters' fakerams are clocked 42.6 ps ahead
+of their registers, and the tail's register files 5.4 ps after. The 116
+registers on hclk lie within 2.5 ps of each other, at 115.9 to 118.4 ps.
+
+The constraints set no separate limit on clock slew, so the library's maximum
+transition applies to the clock nets too, and sign-off's electrical check
+holds it.
 
 Every crossing between clk and hclk goes through conv_sync (two flops) and a
 four-phase request and acknowledge handshake whose address, data and write

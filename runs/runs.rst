@@ -41,6 +41,15 @@ Run     Level         Stage        WNS (ps)  TNS (ps)   Hold      Overflow   DRC
 22      conv_cluster  sign-off     +38.3     0          +13.4     n/a        0       2,656       signoff/conv_cluster.txt (PASS)
 23      conv_top      sign-off     +59.4     0          +6.0      n/a        0       2,530       signoff/conv_top.txt (PASS)
 24      revision B    sign-off     +60.8     0          +6.0      n/a        0       n/a         signoff/conv_top_revb.txt (PASS)
+25      conv_tail     final        +18.8     0          +7.3      n/a        0       n/a         r07 (360.018 x 45.9), est.
+26      conv_top      final        +66.0     0          +8.3      n/a        4       n/a         r07 (441.018 x 176.04), est.
+27      conv_top      final        +76.6     0          +2.4      n/a        0       n/a         r08 trial 1, est.
+28      conv_top      final        +77.1     0          +5.0      n/a        0       n/a         r08 trial 2, est.
+29      conv_top      final        +9.7      0          +2.5      n/a        0       n/a         r08 trial 3, est.
+30      conv_top      final        +38.3     0          +2.6      n/a        0       n/a         r08 trial 4, est.
+31      conv_top      route        n/a       n/a        n/a       n/a        1,012   n/a         r07 (tail pins crowded)
+32      conv_top      final        +54.7     0          +2.4      n/a        0       n/a         r07, r08 trial 5, est.
+33      conv_cluster  sign-off     +38.3     0          +13.4     n/a        0       2,656       signoff/conv_cluster.txt (PASS)
 ======  ============  ===========  ========  =========  ========  =========  ======  ==========  ===============
 
 (1) Tracks over the capacity derated by 20% for global routing; every edge had free raw
@@ -61,4 +70,6 @@ Record                                 Subject
 ``r04_tail_cmac_rate.rst``             CMAC rate of the tail
 ``r05_top_grid.rst``                   static drop of the top's supply grid
 ``r06_cluster_south_channel.rst``      routing channel under the cluster's SRAMs
+``r07_top_outline.rst``                top outline at about 2.5:1
+``r08_top_clock_balance.rst``          balance of the top's clock tree
 =====================================  ===============================================
