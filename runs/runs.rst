@@ -50,6 +50,7 @@ Run     Level         Stage        WNS (ps)  TNS (ps)   Hold      Overflow   DRC
 31      conv_top      route        n/a       n/a        n/a       n/a        1,012   n/a         r07 (tail pins crowded)
 32      conv_top      final        +54.7     0          +2.4      n/a        0       n/a         r07, r08 trial 5, est.
 33      conv_cluster  sign-off     +38.3     0          +13.4     n/a        0       2,656       signoff/conv_cluster.txt (PASS)
+34      conv_tail     sign-off     +18.0     0          +7.5      n/a        0       6,904       signoff/conv_tail.txt (PASS)
 ======  ============  ===========  ========  =========  ========  =========  ======  ==========  ===============
 
 (1) Tracks over the capacity derated by 20% for global routing; every edge had free raw

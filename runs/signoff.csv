@@ -19,18 +19,18 @@ conv_tail,bench_head_cycles,512
 conv_tail,bench_latency_max,800
 conv_tail,bench_latency_min,800
 conv_tail,bench_tail_cmac_pct,99
-conv_tail,cell_area_um2,6905.86
-conv_tail,core_area_um2,15644.5
-conv_tail,die_area_um2,16130.6
+conv_tail,cell_area_um2,6904.24
+conv_tail,core_area_um2,16029.5
+conv_tail,die_area_um2,16465.3
 conv_tail,excepted_endpoints,0
 conv_tail,exceptions,2
-conv_tail,hold_slack_ns,0.008962
+conv_tail,hold_slack_ns,0.00751
 conv_tail,period_ns,1.01725
-conv_tail,power_mw,50.7624
-conv_tail,setup_slack_ns,0.013391
-conv_tail,synth_cells,37848
-conv_tail,timed_endpoints,36150
-conv_tail,wire_length_um,330086
+conv_tail,power_mw,50.9716
+conv_tail,setup_slack_ns,0.018012
+conv_tail,synth_cells,37774
+conv_tail,timed_endpoints,36396
+conv_tail,wire_length_um,317447
 conv_top,bench_head_cycles,512
 conv_top,bench_latency_max,800
 conv_top,bench_latency_min,800
