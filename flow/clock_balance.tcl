@@ -176,3 +176,77 @@ proc balance_clock {stage update_parasitics rounds} {
   puts "$stage: $count balance buffers"
   return [lsort -unique $touched]
 }
+
+# ----------------------------------------------------------------------------
+# Clock slew at the registers
+# ----------------------------------------------------------------------------
+# A leaf whose registers lie far apart can miss the clock slew limit, and its
+# driver may already be the largest clock buffer. Such a leaf gets a second
+# driver of the same kind, fed from the same net and placed among its farther
+# half of registers, so that both halves keep about the same arrival. Its
+# net is named apart from it, since parasitics files cannot tell an instance
+# from a net of the same name.
+proc split_slow_leaves {clock limit} {
+  set block   [ord::get_db_block]
+  set dbu     [$block getDbUnitsPerMicron]
+  set drivers {}
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set slew [get_property $pin slew_max_rise]
+    if {![string is double -strict $slew] || $slew <= $limit} {
+      continue
+    }
+    foreach other [[[$block findITerm [get_full_name $pin]] getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend drivers [[$other getInst] getName]
+      }
+    }
+  }
+  set touched {}
+  set count 0
+  foreach name [lsort -unique $drivers] {
+    set driver [$block findInst $name]
+    set input  [$driver findITerm A]
+    if {$input eq "NULL"} {
+      puts "route: clock leaf $name has no buffer input to share"
+      continue
+    }
+    set net [[$driver findITerm Y] getNet]
+    lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
+      }
+    }
+    set sinks [lsort -real -index 0 $sinks]
+    set far   [lrange $sinks [expr {[llength $sinks] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    foreach sink $far {
+      set sum_x [expr {$sum_x + [lindex $sink 1]}]
+      set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+    set split_name "clock_split_$count"
+    set clone [odb::dbInst_create $block [$driver getMaster] $split_name]
+    $clone setLocation [expr {int($sum_x / [llength $far])}] [expr {int($sum_y / [llength $far])}]
+    $clone setPlacementStatus PLACED
+    set split_net [odb::dbNet_create $block ${split_name}_net]
+    $split_net setSigType CLOCK
+    [$clone findITerm A] connect [$input getNet]
+    [$clone findITerm Y] connect $split_net
+    foreach sink $far {
+      set iterm [lindex $sink 3]
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    lappend touched [[$input getNet] getName] [$net getName] ${split_name}_net
+    puts [format "route: %s split, %d of %d registers moved to %s" $name [llength $far] [llength $sinks] $split_name]
+    incr count
+  }
+  if {$count > 0} {
+    detailed_placement
+  }
+  return $touched
+}
+

@@ -126,6 +126,9 @@ set clock_balance_rounds    4
 set clock_balance_tolerance 5.0
 set clock_balance_partition_tolerance 15.0
 set clock_balance_buffer   BUFx4_ASAP7_75t_R
+# Sign-off holds register clock pins to 60 ps at TT, which is about 63.5 ps
+# at SS here; leaves over 58 ps at SS are split after the balance
+set clock_slew_limit       58.0
 set hold_margin         6.0
 set routed_hold_margin  2.0
 set route_adjustment    0.20

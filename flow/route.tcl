@@ -52,6 +52,24 @@ if {[info exists clock_balance] && $clock_balance} {
       -top_routing_layer    $max_layer \
       -verbose 1
   }
+
+  # Leaves over the clock slew limit after the balance
+  extract_for_timing
+  global_route -start_incremental
+  set touched [split_slow_leaves $clock_balance_clock $clock_slew_limit]
+  foreach name $touched {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  if {[llength $touched] > 0} {
+    detailed_route \
+      -bottom_routing_layer $min_layer \
+      -top_routing_layer    $max_layer \
+      -verbose 1
+  }
   file delete $build_dir/route_balance.spef
 }
 
