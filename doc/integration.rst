@@ -14,9 +14,9 @@ its south edge carries the AHB-Lite port, the clocks, the resets and the scan
 ports. The ports and their behaviour are given in the interface
 specification, section 1.
 
-Layout figures are read from the top layout of 2026-12-26 05:54 in
-build/conv_top (revision A), with its hand-off views of 05:58 and 05:59, and
-from the revision B ECO of 2026-12-26 05:59 in build/eco. The partitions in
+Layout figures are read from the top layout of 2026-12-26 07:02 in
+build/conv_top (revision A), with its hand-off views of 07:07, and from the
+revision B ECO of 2026-12-26 07:07 in build/eco. The partitions in
 them are the tail layout of 2026-12-26 05:50 (build/conv_tail) and the cluster
 layout of 2026-12-25 23:19 (build/conv_cluster). The DRAM sizes, bandwidths and
 job times are derived from the plan and are not measurements.
@@ -55,7 +55,7 @@ slave and the registers.
 The 754 signal pins are placed by edge as below. Positions are pin centres
 along the edge, in um from the lower left corner. The map was extracted from
 the LEF abstract of 05:58 (build/conv_top/views/conv_top.lef), and the final
-DEF of 05:54 and revision B's abstract give the same map.
+DEF of 07:02 and revision B's abstract give the same map.
 
 ====== ===== ===== ============================================ ======== ========
 Edge   Layer Pins  Ports                                        From     To
@@ -131,26 +131,22 @@ therefore takes the whole 3% below its M7 pins, and the drop from the chip's
 supply to those pins is left to the chip. The measured figures come from the
 sign-off runs of the layouts named above.
 
-.. figure to fill: conv_cluster static drop on VDD and VSS (% of 0.63 V), from the cluster's sign-off ir check, with the run's date and time
-.. figure to fill: conv_tail static drop on VDD and VSS (% of 0.63 V), from the tail's sign-off ir check, with the run's date and time
-.. figure to fill: conv_top static drop on VDD and VSS (% of 0.63 V, worst partition pin), from the top's sign-off ir check, with the run's date and time
-.. figure to fill: stacked drop (worst partition plus the top at its pins) on VDD and VSS, and the part of the 3% left unused
-.. figure to fill: engine power at the sign-off workload (mW, partitions included), from the top's sign-off power check
+The drops were measured as below. The stacked figure adds the top's worst
+drop, at the tail's pins, to the worst partition's own drop.
 
-The drops were measured as below.
-
-=================== ======= ============ ============ ========================
+=================== ======= ============ ============ ==================================
 Level               Share   VDD drop     VSS drop     Run
-=================== ======= ============ ============ ========================
-conv_cluster        1.5%    to fill      to fill      to fill
-conv_tail           1.5%    to fill      to fill      to fill
-conv_top            1.5%    to fill      to fill      to fill
-stacked             3.0%    to fill      to fill      \-
-unused of the 3%    \-      to fill      to fill      \-
-=================== ======= ============ ============ ========================
+=================== ======= ============ ============ ==================================
+conv_cluster        1.5%    0.30%        0.45%        cluster sign-off, 2026-12-26 05:58
+conv_tail           1.5%    0.65%        0.74%        tail sign-off, 2026-12-26 06:12
+conv_top            1.5%    1.29%        1.04%        top sign-off, 2026-12-26 07:08
+stacked             3.0%    1.94%        1.78%        \-
+unused of the 3%    \-      1.06%        1.22%        \-
+=================== ======= ============ ============ ==================================
 
 The drops are taken at the engine's power in the sign-off workload, which is
-to fill mW. The memories count 2.0 mW per fakeram_256x128 and 1.2 mW per
+145.3 mW at TT (top sign-off of 07:08, with each partition counted at the
+power of its own run). The memories count 2.0 mW per fakeram_256x128 and 1.2 mW per
 fakeregfile_128x64, 39.2 mW for all 22, which is an estimate (section 11).
 
 =====================
@@ -173,15 +169,15 @@ hclk   433.164      2.5 ns (400 MHz)             5.0 ns     75 ps, 75 ps
 ====== ============ ============================ ========== ===================
 
 The insertion delay from each clock pin to the register clock pins was
-measured on the flat timing run of 2026-12-26 06:04 over the top layout of
-05:54 and both partitions (build/checks/flat, func_slow_clock.tsv and
+measured on the flat timing run of 2026-12-26 07:25 over the top layout of
+07:02 and both partitions (build/checks/flat, func_slow_clock.tsv and
 func_fast_clock.tsv), by the project's clock-tree check. Each figure is the
 midpoint of the early and late arrival of the rising edge with 5% derate.
 
 ====== ====== ========== ======== ========= ======== =========
 Clock  Corner Registers  Min (ps) Mean (ps) Max (ps) Skew (ps)
 ====== ====== ========== ======== ========= ======== =========
-clk    SS     23,122     432.0    456.7     480.9    48.9
+clk    SS     23,122     432.0    456.8     483.5    51.5
 clk    FF     23,122     242.7    257.7     277.0    34.3
 hclk   SS     116        115.9    117.1     118.4    2.5
 hclk   FF     116        65.2     66.2      66.9     1.8
@@ -199,7 +195,7 @@ transition of 20 ps at the pin. They are the same in both revisions.
 =============== ============= ============= ============== ==============
 View            clk min (ps)  clk max (ps)  hclk min (ps)  hclk max (ps)
 =============== ============= ============= ============== ==============
-slow (SS)       381.7         480.9         104.9          113.8
+slow (SS)       381.7         482.1         104.9          113.8
 typical (TT)    278.4         352.2         78.2           84.3
 fast (FF)       219.1         280.9         62.1           66.9
 =============== ============= ============= ============== ==============
@@ -207,8 +203,8 @@ fast (FF)       219.1         280.9         62.1           66.9
 The port budgets of section 2.2 count from the mean register arrival, so the
 chip's flops that exchange data with the engine should see their clock edge
 at the engine's mean register latency. The views' latency file gives it at SS
-with the pin driven by a BUFx4_ASAP7_75t_R, 460.5 ps for clk and 112.7 ps for
-hclk (460.6 and 112.7 ps in revision B). A timer that reads the Liberty views
+with the pin driven by a BUFx4_ASAP7_75t_R, 460.6 ps for clk and 112.7 ps for
+hclk (460.7 and 112.7 ps in revision B). A timer that reads the Liberty views
 with propagated clocks takes this from the clock tree paths.
 
 2.2 Port timing
@@ -542,12 +538,12 @@ B          rounded half to even  make eco, on revision A's routed  build/eco/vie
 ========== ===================== ================================= ===========================
 
 The two abstracts are identical in outline, pins, obstructions and supply
-pins (compared on the views of 05:58 and 06:00), so the chip's floorplan,
+pins (the LEF views of 07:07 are byte for byte the same), so the chip's floorplan,
 grid and routing serve both. Every view of both revisions names the cell
 conv_top, so a chip library holds one revision at a time, with all of its
 views from one folder. Revision B changes only the top, with 80 cells added,
 71 spare cells used, 46 removed and none moved (build/eco/reports/figures.txt,
-05:59). Its slow Liberty view gives a minimum clk period of 957.4 ps, against
+07:07). Its slow Liberty view gives a minimum clk period of 957.4 ps, against
 914.0 ps for revision A. make eco starts from a copy of revision A's routed
 database, so revision B must be made again after every new layout of
 revision A.

@@ -72,3 +72,24 @@ The all-corner flat run of trial 5 (check-flat-timing, 06:00 to 06:07 on
 2026-12-26) gave setup +30.2 ps and hold +3.2 ps at FF, every net annotated.
 The bars of 30 ps and 60 ps follow from the port budgets (specification,
 section 9). The insertion bar of 500 ps is the team's and was not derived.
+
+5. Clock slew
+-------------
+
+The top's sign-off run of trial 5 (06:35 on 2026-12-26) passed every check
+but clocks:
+
+::
+
+    FAIL  clocks       14 of 16 items passed, 299 s
+            fail slew/func/TT: 61.079 ps (at most 60), u_combiner.g_source[4].data_q[17]$_DFF_P_/CLK; 1 of 3588 pins over
+
+That register hangs on a BUFx12f leaf with eight registers and 173 um of wire
+in the north margin (64.7 ps at SS). Holding the tree builder to 55 ps at
+the sinks instead rebuilt the whole tree and spread the top's registers over
+68.4 ps (skew 88.5 ps over all registers), so that was dropped. After the
+balance on extracted wires, a leaf whose registers exceed 58 ps at SS now
+gets a second driver of its kind beside its farther half. The one leaf split
+so brought that pin to 48.1 ps at SS, and the flat check then gave a skew of
+51.5 ps, partitions -19.6 to +2.5 ps from the top's mean and an insertion of
+483.5 ps. The next sign-off run (07:08) passed.

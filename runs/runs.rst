@@ -51,6 +51,10 @@ Run     Level         Stage        WNS (ps)  TNS (ps)   Hold      Overflow   DRC
 32      conv_top      final        +54.7     0          +2.4      n/a        0       n/a         r07, r08 trial 5, est.
 33      conv_cluster  sign-off     +38.3     0          +13.4     n/a        0       2,656       signoff/conv_cluster.txt (PASS)
 34      conv_tail     sign-off     +18.0     0          +7.5      n/a        0       6,904       signoff/conv_tail.txt (PASS)
+35      conv_top      sign-off     n/a       n/a        n/a       n/a        0       n/a         FAIL on clocks only (r08, section 5)
+36      conv_top      final        +54.7     0          +2.4      n/a        0       n/a         leaf split after the balance, est.
+37      conv_top      sign-off     +49.9     0          +2.6      n/a        0       2,415       signoff/conv_top.txt (PASS)
+38      revision B    sign-off     +49.6     0          +2.6      n/a        0       2,421       signoff/conv_top_revb.txt (PASS)
 ======  ============  ===========  ========  =========  ========  =========  ======  ==========  ===============
 
 (1) Tracks over the capacity derated by 20% for global routing; every edge had free raw

@@ -35,33 +35,33 @@ conv_top,bench_head_cycles,512
 conv_top,bench_latency_max,800
 conv_top,bench_latency_min,800
 conv_top,bench_tail_cmac_pct,99
-conv_top,cell_area_um2,2530.04
-conv_top,core_area_um2,76536.2
-conv_top,die_area_um2,77210.5
+conv_top,cell_area_um2,2415.06
+conv_top,core_area_um2,76971.6
+conv_top,die_area_um2,77636.8
 conv_top,excepted_endpoints,364
 conv_top,exceptions,16
-conv_top,hold_slack_ns,0.006007
+conv_top,hold_slack_ns,0.002583
 conv_top,max_delays_ns,1
 conv_top,period_ns,1.01725
-conv_top,power_mw,144.909
-conv_top,setup_slack_ns,0.059365
+conv_top,power_mw,145.298
+conv_top,setup_slack_ns,0.049936
 conv_top,synth_cells,9541
 conv_top,timed_endpoints,16416
-conv_top,wire_length_um,327505
+conv_top,wire_length_um,321577
 conv_top_revb,bench_head_cycles,512
 conv_top_revb,bench_latency_max,800
 conv_top_revb,bench_latency_min,800
 conv_top_revb,bench_tail_cmac_pct,99
-conv_top_revb,cell_area_um2,2536.79
-conv_top_revb,core_area_um2,76536.2
-conv_top_revb,die_area_um2,77210.5
+conv_top_revb,cell_area_um2,2421.36
+conv_top_revb,core_area_um2,76971.6
+conv_top_revb,die_area_um2,77636.8
 conv_top_revb,excepted_endpoints,364
 conv_top_revb,exceptions,16
-conv_top_revb,hold_slack_ns,0.006007
+conv_top_revb,hold_slack_ns,0.002583
 conv_top_revb,max_delays_ns,1
 conv_top_revb,period_ns,1.01725
-conv_top_revb,power_mw,144.909
-conv_top_revb,setup_slack_ns,0.060834
+conv_top_revb,power_mw,145.299
+conv_top_revb,setup_slack_ns,0.049593
 conv_top_revb,synth_cells,9621
 conv_top_revb,timed_endpoints,16420
-conv_top_revb,wire_length_um,329277
+conv_top_revb,wire_length_um,323081

@@ -9,81 +9,107 @@ engine). The top level (`conv_top`) sums the partials with the tail sample, shif
 to 24 bits, and gives every result exactly 800 cycles after its sample. Revision A truncates the
 shifted sum. Revision B, made as a scripted ECO on revision A's routed database, rounds half to even.
 
-![Top-level layout](runs/conv_top.png)
+![Top-level placement: partitions, memories and cells by unit](runs/conv_top.png)
 
 ## Status
 
-Every level is **signed off**: `SIGNOFF PASS` for `conv_cluster` (28 checks), `conv_tail` (28
-checks) and `conv_top` (29 checks, its levels check among them), and `SIGNOFF PASS` for revision B
-(`conv_top_revb`, 30 checks, frozen among them; setup +60.8 ps, hold +6.0 ps). Every level is
-synthesized, scanned, placed, routed with no router violation and streamed to GDS at full size. The
-pending list is empty. The open items below are the project's own checks and weaknesses that
-sign-off does not judge.
+Every level is **signed off** on the new outline: `SIGNOFF PASS` for `conv_cluster` (28 checks),
+`conv_tail` (28 checks), `conv_top` (29 checks, its levels check among them) and revision B
+(`conv_top_revb`, 30 checks, frozen among them), in the whole runs of 2026-12-26 excerpted in `runs/signoff/`.
+Every project check passes on the same layouts: scan shift, X after reset, flat timing, the
+targets across levels (clock tree, utilization, SLVT share, channels, drop shares) and the
+floorplan check. The pending list is empty. The release runs of every level (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout) are described under Release 1.0.
+
+The top is 441.018 x 176.040 um (2.51:1). The tail is 358.722 um wide and 45.9 um tall, and
+the top's result path, bus slave and registers sit in a region north-east of the cluster row
+(specification, section 8; record `runs/r07_top_outline.rst`). The top's clock tree is balanced
+to each partition's mean register latency by delay buffers after the tree and again on extracted
+wires (`flow/clock_balance.tcl`, record `runs/r08_top_clock_balance.rst`).
 
 The RTL was frozen at commit `de25c73`. Later RTL changes each name their reason: the AXI4 fields
-tied at the top (`a6f4092`, a sign-off report), and the tail's 64-entry write address queue and the
-AHB slave's data-phase hold from the registered reset (`06a8743`, the `limits` run and sign-off's
-crossings check), and the tail taking P only between jobs (`7e3a61c`, a hang after a PARTITIONS
-write during the last job of a disabled channel, now a bench case in `restart_silence`). Two
-interface rules were made precise at the same time, because no registered response can meet them
-against an asynchronous reset: an AHB write cut by `rst_n` may end OKAY up to the seventh hclk edge
-after the fall if it has landed whole, and at power-up `ahb_hreadyout` is high from the third hclk
-edge of `hresetn` rather than the second.
+tied at the top (`a6f4092`), the tail's 64-entry write address queue and the AHB slave's
+data-phase hold from the registered reset (`06a8743`), the tail taking P only between jobs
+(`7e3a61c`), and a tail job's own copy of P and of the DRAM window with the window held in the
+AXI address slices (`16b9aa7`, for the failing bench run `tail_scaling` and tail unit case
+`base_change_stall`). Interface rules made precise since the freeze are listed in the interface
+specification: an AHB write cut by `rst_n` may end OKAY up to the seventh hclk edge after the fall
+if it has landed whole, `ahb_hreadyout` is high from the third hclk edge of `hresetn` at
+power-up, the fabric may stall AW and W for up to 8,000 cycles, and a running tail job keeps the
+P and DRAM window it started with.
 
-The table below compares the targets with the measured results. Sign-off figures come from the
-whole runs of 2026-12-26 excerpted in `runs/signoff/` (cluster laid out at 23:19 on 2026-12-25 from
-commit `0f78599`, tail and top at 02:26 and 02:29 from commit `7e3a61c`, bench of commit
-`6e61ccb`), bench figures from the same runs, own-check figures from `runs/checks.txt`, and layout
-estimates (marked est.) from the flow's own reports of the same builds.
+The table below compares the targets with the measured results. Sign-off figures come from the whole runs of 2026-12-26 in `runs/signoff/` (cluster 05:58, on
+its layout of 23:19 on 2026-12-25 that the current flow reproduces; tail 06:12, on its layout of
+05:50; top 07:08 and revision B 07:25, on the top laid out at 07:02 from commit `31f1b8e`; bench
+of commit `16b9aa7`). Own-check figures come from `runs/checks.txt` (runs of 07:25 to 07:52 on the
+same layouts), and layout estimates (marked est.) from the flow's own reports.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.01725 ns, 30 ps setup and 8 ps hold uncertainty | cluster +38.3 ps setup, +13.4 ps hold; tail +13.4 / +9.0 ps; top +59.4 / +6.0 ps (both modes, SS/TT/FF) | sign-off slack |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.01725 ns, 30 ps setup and 8 ps hold uncertainty | cluster +38.3 ps setup, +13.4 ps hold; tail +18.0 / +7.5 ps; top +49.9 / +2.6 ps; revision B +49.6 / +2.6 ps (both modes, SS/TT/FF) | sign-off slack |
 | AHB clock | 2.5 ns, 75 ps | passes at the top | sign-off slack |
 | Modes | func and 200 MHz shift | both timed at every level | sign-off corners, slack |
-| Port budgets | west 400, east 450, FFT 500, AXI 550, AHB 1,100 ps | held (sdc check) | sign-off sdc |
-| Fixed latency | 800 cycles | 800 min, 800 max | bench FIGURE |
-| Head cycles | 512 | 512 | bench FIGURE |
-| Tail CMAC rate | at least 90 per 100 cycles | 99 | bench FIGURE |
-| Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 | top 99.8% / 98.9%, 29 of 30, 17 of 20; cluster 26 of 30, 19 of 20; tail 27 of 30, 18 of 20 | sign-off coverage, mutants |
-| SLVT share | at most 25% | 5.4% of 129,561 cells (cluster 4.6%, tail 7.5%, top 3.5%) | own check |
-| Die | about 2.5:1, 53% | 456.084 x 169.29 um, 2.69:1, 58.3% with the partitions flat | flow settings, own check |
+| Port budgets | west 400, east 450, FFT 500, AXI 550, AHB 1,100 ps | held | sign-off sdc |
+| Fixed latency | 800 cycles | 800 min, 800 max | bench figure |
+| Head cycles | 512 | 512 | bench figure |
+| Tail CMAC rate | at least 90 per 100 cycles | 99 | bench figure |
+| Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 | top 99.8% lines, 98.9% branches, 29 of 30, 17 of 20; cluster 26 of 30, 19 of 20; tail 27 of 30, 18 of 20 | sign-off coverage, mutants |
+| SLVT share | at most 25% | 5.6% of 128,564 cells (cluster 4.6%, tail 7.3%, top 5.1%) | own check |
+| Outline | about 2.5:1 at 53%, at most 78,000 um2 | 441.018 x 176.040 um, 2.51:1, 77,637 um2; flat block 53.9% at the floorplan, 57.9% final | own checks, sign-off goals |
 | Routing layers | M1-M5, M1-M6, M1-M7 | held at each level | sign-off routing |
-| Channels between partitions | at most 12 um | 4 um seams, 8.1 um top channel | own check |
-| Static IR drop | 1.5% per level | cluster 0.30% / 0.45%, tail 0.58%, top 1.30% at the tail's pins | sign-off ir |
+| Channels between partitions | at most 12 um | 3.96 to 4.01 um seams, 8.1 um top channel | own check |
+| Static IR drop | 1.5% per level | cluster 0.30% / 0.45%, tail 0.65% / 0.74%, top 1.29% / 1.04% at the tail's pins (VDD / VSS) | sign-off ir |
 | DRC and LVS | no class beyond a stock block's | pass at every level | sign-off drc, lvs |
-| Flat timing across levels | no negative slack | setup +30.2 ps, hold +6.5 ps (FF), every net annotated | own check |
-| Clock tree | skew and balance bars of the team (60 ps, 30 ps) | skew 88.7 ps over all registers, clusters +34 to +42 ps from the top's (miss) | own check |
-| Size | about 122,000 cells, 22 macros | 129,561 cells as placed (est.), 22 macros | flow reports |
-| Revision B | at most 150 cells added, 300 moved | 85 added, 73 spares used, 0 moved, 0 router violations, saturate stage +729.8 -> +53.7 ps (est.) | ECO report |
+| Flat timing across levels | no negative slack | setup +30.2 ps, hold +3.2 ps (FF), every net annotated | own check |
+| Clock tree | skew 60 ps, balance 30 ps (specification, section 9) | skew 51.5 ps over all registers, partitions -19.6 to +2.5 ps from the top's mean, insertion 483.5 ps | own check |
+| Size | about 122,000 cells, 22 macros | 128,564 cells as placed (est.), 22 macros | flow reports |
+| Revision B | at most 150 cells added, 300 moved | 80 added, 71 spares used, 0 moved, 0 router violations | ECO report |
 
-Closed: every sign-off check at every level and for revision B; function on the RTL and on both
-netlists in all twelve testbench runs; the 800-cycle slot, head cycles and the tail's CMAC rate;
-scan shift through all 24 chains with the spare flops on them; flat timing across the levels; the
-Murphi models of the tail's DRAM ordering; the review findings R1 to R13 and S1 to S4.
+Closed: every sign-off check at every level and for revision B; the outline at about 2.5:1 and
+53%; the clock tree's balance to the partitions (bars derived in the specification, section 9);
+function on the RTL and on both netlists in all twelve testbench runs; the 800-cycle slot, head
+cycles and the tail's CMAC rate; a job's own copy of P and of the DRAM window, with the AXI
+payload held while it waits (bench run `tail_scaling`, tail unit cases `partitions_change`,
+`base_change` and `base_change_stall`); scan shift through all 24 chains; flat timing across the
+levels; the Murphi models of the tail's DRAM ordering, with the job queue and input ring bounded
+under the load condition; hand-off views of every level and of revision B.
 
 Open:
-- The bench's twelve runs take 24.7 s in Verilator as `make bench-run` builds them, but sign-off's
-  own build of the same bench took 40 s (CI) and 41 s (tail run), against the aim of under 40 s.
-- The own clock-tree check: on the final top, skew over all registers is 88.7 ps and the clusters'
-  registers sit 34 to 42 ps after the top's, against the team's bars of 60 ps and 30 ps
-  (`runs/checks.txt`). Sign-off's clocks check, with port skew at the partitions, passes.
+- The bench's twelve runs take longer than the aim of under 40 s when sign-off builds them on a
+  loaded machine: 47 to 55 s in the runs of 2026-12-26 (about 43 s by `make bench-run` with
+  layouts running beside it). No run on an idle machine was timed.
+- The tail has no guard for its job queue or its input-sample ring. Outside the load condition of
+  the specification, section 4.4 (at 16 channels every job within 162,840 cycles) the results of
+  the channels concerned are wrong without an underrun. The Murphi load model shows the bound at 6
+  channels; the step to 16 is reasoned, not run, and no test shows that the tail's jobs stay within
+  the bound or covers a lag beyond three hops.
+- A DRAM_BASE write sends sample writes and tail-sample reads that a disabled channel still has
+  queued in the tail to the new window, so results of that channel still in flight may carry a
+  wrong tail term (interface specification, DRAM_BASE). Holding the window with each queued entry
+  would take about 1,100 flops.
+- The write queue's 64 x 27 addresses are built from flops (5,483 cells, 14% of the tail), storage
+  of register-file shape; a register file would need a look-ahead read.
+- Surviving mutants, each listed with its line in the excerpts: cluster 4, 20, 24, 27 and control
+  106; tail 15, 17, 19 and control 92, 106; top 15 and control 103, 104, 108. Cluster 20 and 27
+  and tail 15, 17 and 19 were read earlier and change nothing that a specified case can see; the
+  others were not analysed.
 - The top's drop meets 1.5% with straps on the lines where the check loads each partition's current
   (record r05). A partition with other pins would need its own look.
-- The die is 2.69:1 rather than about 2.5:1, because the clusters need 100 um for their pin
-  channels (run record r01).
-- Surviving mutants that no specified case exposes: cluster 20 and 27 change only the timing of
-  passes during a clear; tail 15 writes the reset value of a table entry that every enable rise
-  clears again, 17 changes read arbitration only, 19 changes tout data while tout is not valid.
-- The Murphi models' open points: the tail's unguarded input ring and its full job queue. The
-  sample-beat queue is bounded by the write-stall rule of the integration notes (8,000 cycles).
-- DRAM_BASE written while a tail job of a disabled channel still runs moves that job's remaining
-  writes to the new window (allowed by the interface, not tested).
-- The tail holds P for all of its logic while a job runs, not only for the job. A channel enabled
-  after a PARTITIONS write, while the old configuration's last job still runs for longer than the
-  new activation's first 256 samples, would take its first block's ring slot from the old P. Holding
-  P inside the sequencer alone is the better depth, but its P x 513 register must then be taken
-  with P in the same cycle; that change was not made or tested, and the case has no bench test.
+- The unit sizes in the specification, section 1, come from the RTL of commit 6657bf6, before the
+  tail's per-job copies and window slices (about 90 flops more).
+- Flat hold at FF is +3.2 ps. The insertion bar of 500 ps is the team's and is not derived.
+- The floorplan places the partitions up to 36 nm off their configured corners, so the seams are
+  3.960 to 4.008 um.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its design is the one signed off above: RTL of commit
+`16b9aa7` with revision B as the patch in `eco/`, and the flow of commit `31f1b8e`. A clean
+checkout rebuilds it with `make signoff SIGNOFF_FLAGS=--release`, which lays out every level and
+revision B from an empty `build/`, runs the release sign-off of all four (`signoff run NAME.toml
+--release`, which compares the figures with `runs/signoff.csv`), and then the project's own
+checks. A rebuild of the layouts from an empty folder at commit `31f1b8e` gave DEFs identical to
+the ones signed off (cluster, tail, top and revision B compared by checksum). The release run's
+result is given below once it has run.
 
 ## Using the repository
 
@@ -91,11 +117,30 @@ Open:
 |---|---|
 | `make check` | the test command (run by `.ci/run`): model tests, lock/design/bench/mutants, flow through placement of the cluster with synthesis of the other levels, early checks of every level, floorplan check, equivalence of the placed cluster |
 | `make all-levels` | every level from synthesis to GDS and hand-off views (cluster, tail, then top) |
-| `make LEVEL=<level> views` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC of one level in `build/<level>/views/` |
-| `make eco` | revision B on the routed top of revision A, to GDS |
-| `make signoff` | everything above from a clean checkout, then the sign-off of every level and the project's own checks |
+| `make LEVEL=<level> views` | the hand-off views of one level in `build/<level>/views/` (table below) |
+| `make eco` | revision B on the routed top of revision A, to GDS and views in `build/eco/views/`, and its generated [frozen] list |
+| `make signoff` | everything above from a clean checkout, then the sign-off of every level and the project's own checks; `SIGNOFF_FLAGS=--release` gives the release runs |
+| `make LEVEL=<level> picture`, `make LEVEL=conv_top clock-picture` | placement and clock-tree pictures in `runs/` |
 | `make model` | the Murphi models of the tail's DRAM ordering (outside CI) |
 | `make bench-run` | the top-level testbench in Verilator |
+
+The hand-off views of each level land in `build/<level>/views/` and those of revision B in
+`build/eco/views/`, as listed below. The partitions' LEF and Liberty in their own folders are the
+abstracts that the top reads.
+
+| View | File | Target |
+|---|---|---|
+| Routed database | `<name>.odb` | `make LEVEL=<level> views`, `make eco` |
+| GDS | `<name>.gds` | same |
+| LEF abstract | `<name>.lef` | same |
+| Liberty at SS, TT and FF, with the clock pins' insertion delay | `<name>_slow.lib`, `_typical.lib`, `_fast.lib` | same |
+| Gate netlist | `<name>.v` | same |
+| SPEF for each corner (one extraction: the kit has one set of RC rules) | `<name>_slow.spef`, `_typical.spef`, `_fast.spef` | same |
+| SDC for each mode | `<name>_func.sdc`, `<name>_shift.sdc` | same |
+| Mean register latency behind each clock pin | `<name>_latency.tcl` | same |
+
+Figures that rest on the SRAM's or register file's typical-only view (their paths' timing, power
+and drop) are estimates.
 
 `build/` holds every generated file and is never committed. The tools that the project needs are the
 sign-off command `signoff` (the project's sign-off), the synthesis, place-and-route, four-state
