@@ -32,7 +32,8 @@ The macro is 441.018 x 176.040 um (77,637 um2), a 2.51:1 rectangle. Its
 outline is a whole number of placement sites, 8,167 sites of 0.054 um by 652
 rows of 0.270 um, so it can be placed on the chip's row grid. The pin edges
 given here hold for orientation R0. The partitions are placed inside as below,
-with lower left corners in the macro's coordinates.
+with lower left corners in the macro's coordinates as the flow sets them. The
+placed corners lie up to 36 nm from these (specification, section 8).
 
 =============== ================== ================= ===========================
 Instance        Lower left (um)    Size (um)         Contents
@@ -55,7 +56,7 @@ slave and the registers.
 The 754 signal pins are placed by edge as below. Positions are pin centres
 along the edge, in um from the lower left corner. The map was extracted from
 the LEF abstract of 05:58 (build/conv_top/views/conv_top.lef), and the final
-DEF of 07:02 and revision B's abstract give the same map.
+DEF of 07:02 and the abstracts of 07:07 of both revisions give the same map.
 
 ====== ===== ===== ============================================ ======== ========
 Edge   Layer Pins  Ports                                        From     To
