@@ -55,6 +55,7 @@ Run     Level         Stage        WNS (ps)  TNS (ps)   Hold      Overflow   DRC
 36      conv_top      final        +54.7     0          +2.4      n/a        0       n/a         leaf split after the balance, est.
 37      conv_top      sign-off     +49.9     0          +2.6      n/a        0       2,415       signoff/conv_top.txt (PASS)
 38      revision B    sign-off     +49.6     0          +2.6      n/a        0       2,421       signoff/conv_top_revb.txt (PASS)
+39      all four      release      as 33-38  0          as 33-38  n/a        0       as 33-38    signoff/release/ (make signoff, PASS)
 ======  ============  ===========  ========  =========  ========  =========  ======  ==========  ===============
 
 (1) Tracks over the capacity derated by 20% for global routing; every edge had free raw

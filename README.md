@@ -18,7 +18,7 @@ Every level is **signed off** on the new outline: `SIGNOFF PASS` for `conv_clust
 (`conv_top_revb`, 30 checks, frozen among them), in the whole runs of 2026-12-26 excerpted in `runs/signoff/`.
 Every project check passes on the same layouts: scan shift, X after reset, flat timing, the
 targets across levels (clock tree, utilization, SLVT share, channels, drop shares) and the
-floorplan check. The pending list is empty. The release runs of every level (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout) are described under Release 1.0.
+floorplan check. The pending list is empty. The release runs of every level passed too (Release 1.0).
 
 The top is 441.018 x 176.040 um (2.51:1). The tail is 358.722 um wide and 45.9 um tall, and
 the top's result path, bus slave and registers sit in a region north-east of the cluster row
@@ -102,14 +102,30 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its design is the one signed off above: RTL of commit
-`16b9aa7` with revision B as the patch in `eco/`, and the flow of commit `31f1b8e`. A clean
-checkout rebuilds it with `make signoff SIGNOFF_FLAGS=--release`, which lays out every level and
-revision B from an empty `build/`, runs the release sign-off of all four (`signoff run NAME.toml
---release`, which compares the figures with `runs/signoff.csv`), and then the project's own
-checks. A rebuild of the layouts from an empty folder at commit `31f1b8e` gave DEFs identical to
-the ones signed off (cluster, tail, top and revision B compared by checksum). The release run's
-result is given below once it has run.
+Release 1.0 is commit `b8264f4`, tagged `v1.0`. Its design is the one signed off above: RTL of
+commit `16b9aa7` with revision B as the patch in `eco/`, and the flow of commit `31f1b8e`. Later
+commits change documents only.
+
+`make signoff SIGNOFF_FLAGS=--release` ran on a clean clone of `b8264f4` with an empty `build/`
+on 2026-12-26 and exited 0. It laid out every level and revision B, ran the release sign-off of
+all four and then the project's own checks (log excerpts in `runs/signoff/release/`):
+
+| Level | Verdict (release) | Setup / hold | Written |
+|---|---|---|---|
+| `conv_cluster` | SIGNOFF PASS, 28 checks | +38.3 / +13.4 ps | 08:04 |
+| `conv_tail` | SIGNOFF PASS, 28 checks | +18.0 / +7.5 ps | 08:15 |
+| `conv_top` | SIGNOFF PASS, 29 checks, levels among them | +49.9 / +2.6 ps | 08:28 |
+| `conv_top_revb` | SIGNOFF PASS, 30 checks, frozen among them | +49.6 / +2.6 ps | 08:42 |
+
+Each release run compared its figures with `runs/signoff.csv` and found them within the record's
+bounds; the figures are the same as those of the whole runs in the table above, since the clean
+layouts are identical to the signed-off ones (DEF checksums of all four compared). The own checks of the same run passed: scan shift,
+X after reset, flat timing (setup +30.2 ps, hold +3.2 ps), targets (clock-tree skew 51.5 ps) and
+floorplan (2.51:1, 53.9%). The lock check was not applicable there, because the clone stands
+outside the workspace that holds the locked limits; the whole runs in the workspace passed it.
+What is open at the release is the list under Status. To rebuild the release, clone the
+repository, check out `v1.0`, link or create an empty `build/`, and run
+`make signoff SIGNOFF_FLAGS=--release`.
 
 ## Using the repository
 
