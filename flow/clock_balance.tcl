@@ -25,6 +25,16 @@ proc clock_arrival {pin} {
   return [expr {$arrival * $::clock_midpoint_share}]
 }
 
+# The instance that drives the net of a register's clock pin, or ""
+proc clock_pin_driver {pin} {
+  foreach other [[[[ord::get_db_block] findITerm [get_full_name $pin]] getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
 # Each partition instance's register latency, from its hand-off views
 proc partition_latencies {clock} {
   set latencies [dict create]
@@ -45,7 +55,6 @@ proc partition_latencies {clock} {
 }
 
 proc leaf_groups {clock block_latency} {
-  set block  [ord::get_db_block]
   set groups [dict create]
   foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
     if {[get_property [get_property $pin instance] is_macro]} {
@@ -55,12 +64,7 @@ proc leaf_groups {clock block_latency} {
     if {$arrival eq ""} {
       continue
     }
-    set driver ""
-    foreach other [[[$block findITerm [get_full_name $pin]] getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
+    set driver [clock_pin_driver $pin]
     if {$driver ne ""} {
       dict lappend groups [$driver getName] $arrival
     }
@@ -113,6 +117,11 @@ proc group_input {key} {
   return ""
 }
 
+# Group keys are leaf drivers, or the clock pins of partitions
+proc is_partition_pin {key block_latency} {
+  return [dict exists $block_latency [lindex [split $key /] 0]]
+}
+
 # Rounds of measurement and delay; returns the nets whose pins changed
 proc balance_clock {stage update_parasitics rounds} {
   global clock_balance_clock clock_balance_tolerance clock_balance_partition_tolerance
@@ -131,7 +140,7 @@ proc balance_clock {stage update_parasitics rounds} {
     # otherwise raise it round after round
     set partition_means {}
     dict for {key mean} $means {
-      if {[dict exists $block_register_latency [lindex [split $key /] 0]]} {
+      if {[is_partition_pin $key $block_register_latency]} {
         lappend partition_means $mean
       }
     }
@@ -143,7 +152,7 @@ proc balance_clock {stage update_parasitics rounds} {
     set early {}
     dict for {key mean} $means {
       set tolerance $clock_balance_tolerance
-      if {[string match */clk $key]} {
+      if {[is_partition_pin $key $block_register_latency]} {
         set tolerance $clock_balance_partition_tolerance
       }
       if {$mean < $target - $tolerance} {
@@ -195,10 +204,9 @@ proc split_slow_leaves {clock limit} {
     if {![string is double -strict $slew] || $slew <= $limit} {
       continue
     }
-    foreach other [[[$block findITerm [get_full_name $pin]] getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        lappend drivers [[$other getInst] getName]
-      }
+    set driver [clock_pin_driver $pin]
+    if {$driver ne ""} {
+      lappend drivers [$driver getName]
     }
   }
   set touched {}

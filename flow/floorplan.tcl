@@ -102,12 +102,10 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Regions
+# Soft blockages
 # ----------------------------------------------------------------------------
-# Inclusive regions: the cells of a region stay in its box, and other cells
-# may share it. Repair and clock buffers join no region.
-# Soft blockages keep the global placer's cells out; repair and clock
-# buffers may still stand there
+# They keep the global placer's cells out; repair and clock buffers may still
+# stand there.
 if {[info exists soft_blockages]} {
   foreach box $soft_blockages {
     set blockage [odb::dbBlockage_create $block {*}[lmap value $box {expr {round($value * $dbu)}}]]
@@ -115,6 +113,11 @@ if {[info exists soft_blockages]} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+# Inclusive regions: the cells of a region stay in its box, and other cells
+# may share it. Repair and clock buffers join no region.
 foreach {name box patterns} $regions {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE

@@ -15,16 +15,12 @@ detailed_route \
   -verbose 1
 
 # ----------------------------------------------------------------------------
-# Repair on extracted wires
-# ----------------------------------------------------------------------------
-# Global routes foretell hold at the fast corner to about 10 ps, so the last
-# repair runs on extracted wires, routes again and checks the result.
-# ----------------------------------------------------------------------------
 # Clock balance on extracted wires
 # ----------------------------------------------------------------------------
 # Placement estimates put single leaves of the top's tree up to 30 ps off
 # their routed arrival, so the balance of the tree stage is measured again
-# here and the early leaves get their last buffers.
+# here and the early leaves get their last buffers. A leaf still over the
+# clock slew limit after that is split.
 proc extract_for_timing {} {
   global platform build_dir
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -32,47 +28,46 @@ proc extract_for_timing {} {
   read_spef  $build_dir/route_balance.spef
 }
 
-if {[info exists clock_balance] && $clock_balance} {
-  source $flow_dir/clock_balance.tcl
-  for {set pass 0} {$pass < 3} {incr pass} {
-    global_route -start_incremental
-    set touched [balance_clock route extract_for_timing 1]
-    foreach name $touched {
-      set net [[ord::get_db_block] findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental
-    if {[llength $touched] == 0} {
-      break
-    }
-    detailed_route \
-      -bottom_routing_layer $min_layer \
-      -top_routing_layer    $max_layer \
-      -verbose 1
-  }
-
-  # Leaves over the clock slew limit after the balance
-  extract_for_timing
-  global_route -start_incremental
-  set touched [split_slow_leaves $clock_balance_clock $clock_slew_limit]
-  foreach name $touched {
+# Wires of the named nets are routed again; returns 0 when there are none
+proc reroute_nets {names} {
+  global min_layer max_layer
+  foreach name $names {
     set net [[ord::get_db_block] findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -end_incremental
-  if {[llength $touched] > 0} {
-    detailed_route \
-      -bottom_routing_layer $min_layer \
-      -top_routing_layer    $max_layer \
-      -verbose 1
+  if {[llength $names] == 0} {
+    return 0
   }
+  detailed_route \
+    -bottom_routing_layer $min_layer \
+    -top_routing_layer    $max_layer \
+    -verbose 1
+  return 1
+}
+
+if {[info exists clock_balance] && $clock_balance} {
+  source $flow_dir/clock_balance.tcl
+  for {set pass 0} {$pass < 3} {incr pass} {
+    global_route -start_incremental
+    if {![reroute_nets [balance_clock route extract_for_timing 1]]} {
+      break
+    }
+  }
+
+  extract_for_timing
+  global_route -start_incremental
+  reroute_nets [split_slow_leaves $clock_balance_clock $clock_slew_limit]
   file delete $build_dir/route_balance.spef
 }
 
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+# Global routes foretell hold at the fast corner to about 10 ps, so the last
+# repair runs on extracted wires, routes again and checks the result.
 repair_routed_timing \
   -setup_margin 0 \
   -hold_margin  $routed_hold_margin \

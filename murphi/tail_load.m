@@ -68,6 +68,15 @@ begin
   undefine queue[queue_count];
 end;
 
+-- The sequencer is idle again
+procedure end_job();
+begin
+  running   := false;
+  undefine current;
+  run_ticks := 0;
+  read_done := false;
+end;
+
 -- The oldest ring word of a forward read is rewritten at the block end
 -- numbered READ_DEADLINE after the job's own
 procedure count_lap(var j : Job);
@@ -93,10 +102,7 @@ begin
   endfor;
   undefine queue;
   queue_count := 0;
-  running     := false;
-  undefine current;
-  run_ticks   := 0;
-  read_done   := false;
+  end_job();
 end;
 
 
@@ -168,10 +174,7 @@ rule "job end"
   running & read_done
 ==>
 begin
-  running := false;
-  undefine current;
-  run_ticks := 0;
-  read_done := false;
+  end_job();
 end;
 
 

@@ -990,14 +990,7 @@ module conv_tail_tb;
       wait (forward_jobs >= forward_before + 1);
       cfg_enable[0] <= 1'b0;
       repeat (30) @(posedge clk);
-      old_base = dram_base;
-      if (new_partitions >= 0)
-        partitions = new_partitions;
-      if (new_window != 0)
-        dram_base = SECOND_BASE;
-      changed = 1'b1;
-      cfg_partitions <= 8'(partitions);
-      cfg_dram_base  <= dram_base;
+      write_new_config();
       load_filters();
       restart_channel(0);
       repeat (30) @(posedge clk);
@@ -1030,14 +1023,7 @@ module conv_tail_tb;
         fail("no sample beat waits for AWREADY at the DRAM_BASE write");
       if (!(arvalid && arid == 4'd4 && !arready))
         fail("no tail sample read waits for ARREADY at the DRAM_BASE write");
-      old_base = dram_base;
-      if (new_partitions >= 0)
-        partitions = new_partitions;
-      if (new_window != 0)
-        dram_base = SECOND_BASE;
-      changed = 1'b1;
-      cfg_partitions <= 8'(partitions);
-      cfg_dram_base  <= dram_base;
+      write_new_config();
       $display("cycle %0d: DRAM base %h written, sample beat at %h and read at %h waiting", cycle,
                dram_base, awaddr, araddr);
       load_filters();
@@ -1058,6 +1044,18 @@ module conv_tail_tb;
     repeat (5000) @(posedge clk);
     finish_run();
   end
+
+  // The new P and DRAM window of a configuration change, written at once
+  task automatic write_new_config();
+    old_base = dram_base;
+    if (new_partitions >= 0)
+      partitions = new_partitions;
+    if (new_window != 0)
+      dram_base = SECOND_BASE;
+    changed = 1'b1;
+    cfg_partitions <= 8'(partitions);
+    cfg_dram_base  <= dram_base;
+  endtask
 
   // A new epoch of a channel starts from silence, as after enable
   task automatic restart_channel(int c);

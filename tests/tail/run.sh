@@ -5,7 +5,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${TAIL_TEST_BUILD:-/var/cache/launeddas-build/tail-test}
+build=${TAIL_TEST_BUILD:-$root/build/tail-test}
 mkdir -p "$build"
 
 # Lint of the tail RTL. The package's constants for the other partitions

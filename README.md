@@ -104,7 +104,10 @@ Open:
 
 Release 1.0 is commit `b8264f4`, tagged `v1.0`. Its design is the one signed off above: RTL of
 commit `16b9aa7` with revision B as the patch in `eco/`, and the flow of commit `31f1b8e`. Later
-commits change documents only.
+commits change documents, and tidy the route, floorplan and clock-balance scripts, the tail unit
+bench and a Murphi model without changing a result: a rebuild of every level and revision B with
+them gave DEFs identical by checksum, the tail unit bench passed all 19 runs and the Murphi models
+found no error.
 
 `make signoff SIGNOFF_FLAGS=--release` ran on a clean clone of `b8264f4` with an empty `build/`
 on 2026-12-26 and exited 0. It laid out every level and revision B, ran the release sign-off of
