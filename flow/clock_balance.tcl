@@ -14,8 +14,61 @@
 # Latencies are taken midway between the early and late arrival, as flat
 # timing measures them. A stage session holds the slow corner's late arrival
 # and the fast corner's early one, so the midpoint comes from the late
-# arrival and the constraints' derates (0.95 early, 1.05 late).
-set clock_midpoint_share [expr {(1.0 + 0.95 / 1.05) / 2.0}]
+# arrival and the constraints' derates on clock paths. The timer has no
+# query for derates, so the loaded constraints are written out and read
+# back. Each edge needs one value for cells and wires alike, and a missing
+# one stops the stage.
+proc clock_path_derates {} {
+  set sdc [file join $::build_dir clock_balance_derates.sdc]
+  write_sdc -digits 6 $sdc
+  set input [open $sdc]
+  set text [read $input]
+  close $input
+  file delete $sdc
+
+  set values [dict create]
+  foreach line [split $text \n] {
+    if {![string match "set_timing_derate *" $line] || [string first "\[" $line] >= 0} {
+      continue
+    }
+    if {"-data" in $line || "-cell_check" in $line} {
+      continue
+    }
+    set kinds [lsearch -all -inline -regexp $line {^-(cell|net)_delay$}]
+    if {[llength $kinds] == 0} {
+      set kinds {-cell_delay -net_delay}
+    }
+    foreach edge {early late} {
+      if {"-$edge" in $line} {
+        foreach kind $kinds {
+          dict lappend values $edge$kind [lindex $line end]
+        }
+      }
+    }
+  }
+
+  set derates [dict create]
+  foreach edge {early late} {
+    set found {}
+    foreach kind {-cell_delay -net_delay} {
+      if {![dict exists $values $edge$kind]} {
+        error "clock balance: $::env(SDC_FUNC) sets no $edge derate on the [string map {-cell_delay cell -net_delay net} $kind] delays of clock paths"
+      }
+      lappend found {*}[dict get $values $edge$kind]
+    }
+    set found [lsort -unique -real $found]
+    if {[llength $found] != 1} {
+      error "clock balance: $edge derates on clock paths differ ([join $found {, }]), the midpoint needs one"
+    }
+    dict set derates $edge [lindex $found 0]
+  }
+  return $derates
+}
+
+set clock_derates [clock_path_derates]
+set clock_midpoint_share [expr {(1.0 + [dict get $clock_derates early] / [dict get $clock_derates late]) / 2.0}]
+puts [format "clock balance: derates %g early and %g late, midpoint at %.6f of the late arrival" \
+  [dict get $clock_derates early] [dict get $clock_derates late] $clock_midpoint_share]
 
 proc clock_arrival {pin} {
   set arrival [get_property $pin arrival_max_rise]
@@ -40,8 +93,13 @@ proc partition_latencies {clock} {
   set latencies [dict create]
   foreach file $::env(BLOCK_LATENCIES) {
     set level [string map {_latency.tcl {}} [file tail $file]]
-    unset -nocomplain register_latency
+    unset -nocomplain register_latency clock_port_driver
     source $file
+    # The latency files of release 1.0 name no driver; they were measured
+    # with the same BUFx4 as the settings give
+    if {[info exists clock_port_driver] && $clock_port_driver ne $::clock_port_driver} {
+      error "clock balance: $file was measured with $clock_port_driver on the clock ports, the settings give $::clock_port_driver"
+    }
     foreach inst [[ord::get_db_block] getInsts] {
       if {[[$inst getMaster] getName] eq $level} {
         dict set latencies [$inst getName] $register_latency($clock)

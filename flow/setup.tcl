@@ -109,6 +109,11 @@ proc read_constraints {} {
   set_wire_rc -clock -layer M5
 }
 
+# A partition's register latency is measured with this cell driving its
+# clock ports, as the top's leaf buffers drive them. The latency file records
+# it, and the top's clock balance refuses a file measured with another cell.
+set clock_port_driver BUFx4_ASAP7_75t_R
+
 # Tiny cells crowd the pins, and the x4 flops have no scan twin
 proc set_layout_dont_use {} {
   set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
