@@ -26,12 +26,30 @@ MEMORY_LEFS := $(BUILD)/macros/fakeram_256x128.lef $(BUILD)/macros/fakeregfile_1
 PARTITIONS := conv_cluster conv_tail
 BLOCKS     := $(if $(filter conv_top,$(LEVEL)),$(PARTITIONS))
 
-BLOCK_LEFS         := $(foreach part,$(BLOCKS),$(BUILD_ROOT)/$(part)/views/$(part).lef)
-BLOCK_LIBS_SLOW    := $(foreach part,$(BLOCKS),$(BUILD_ROOT)/$(part)/views/$(part)_slow.lib)
-BLOCK_LIBS_FAST    := $(foreach part,$(BLOCKS),$(BUILD_ROOT)/$(part)/views/$(part)_fast.lib)
-BLOCK_LIBS_TYPICAL := $(foreach part,$(BLOCKS),$(BUILD_ROOT)/$(part)/views/$(part)_typical.lib)
-BLOCK_GDS          := $(foreach part,$(BLOCKS),$(BUILD_ROOT)/$(part)/views/$(part).gds)
-BLOCK_LATENCIES    := $(foreach part,$(BLOCKS),$(BUILD_ROOT)/$(part)/views/$(part)_latency.tcl)
+# Release 1.1 laid the tail out again on the floorplan and pins of release
+# 1.0, whose abstract it keeps. The top's layout stays the one laid out on
+# release 1.0's tail views, and takes the new tail's GDS, netlist and timing
+# only in its GDS, views and sign-off.
+TAIL_BASE_COMMIT := b8264f4f7179cf996216b70142951ccf62e6d340
+TAIL_BASE_ROOT   := $(BUILD_ROOT)/release-1.0
+TAIL_BASE_VIEWS  := $(TAIL_BASE_ROOT)/conv_tail/views
+PIN_SOURCE_DEF   := $(if $(filter conv_tail,$(LEVEL)),$(TAIL_BASE_ROOT)/conv_tail/floorplan.def)
+
+# layout_view: partition, suffix; handoff_view: partition, suffix
+layout_view  = $(if $(filter conv_tail,$(1)),$(TAIL_BASE_VIEWS),$(BUILD_ROOT)/$(1)/views)/$(1)$(2)
+handoff_view = $(BUILD_ROOT)/$(1)/views/$(1)$(2)
+
+BLOCK_LEFS         := $(foreach part,$(BLOCKS),$(call layout_view,$(part),.lef))
+BLOCK_LIBS_SLOW    := $(foreach part,$(BLOCKS),$(call layout_view,$(part),_slow.lib))
+BLOCK_LIBS_FAST    := $(foreach part,$(BLOCKS),$(call layout_view,$(part),_fast.lib))
+BLOCK_LIBS_TYPICAL := $(foreach part,$(BLOCKS),$(call layout_view,$(part),_typical.lib))
+BLOCK_LATENCIES    := $(foreach part,$(BLOCKS),$(call layout_view,$(part),_latency.tcl))
+BLOCK_GDS          := $(foreach part,$(BLOCKS),$(call handoff_view,$(part),.gds))
+HANDOFF_LIBS       := $(foreach corner,slow typical fast,$(foreach part,$(BLOCKS),$(call handoff_view,$(part),_$(corner).lib)))
+HANDOFF_ENV        := BLOCK_LEFS="$(abspath $(foreach part,$(BLOCKS),$(call handoff_view,$(part),.lef)))" \
+                      BLOCK_LIBS_SLOW="$(abspath $(foreach part,$(BLOCKS),$(call handoff_view,$(part),_slow.lib)))" \
+                      BLOCK_LIBS_TYPICAL="$(abspath $(foreach part,$(BLOCKS),$(call handoff_view,$(part),_typical.lib)))" \
+                      BLOCK_LIBS_FAST="$(abspath $(foreach part,$(BLOCKS),$(call handoff_view,$(part),_fast.lib)))"
 
 # Every layout stage runs again when settings, constraints or the
 # partitions' timing views change, even where its input layout does not
@@ -41,6 +59,7 @@ export LEVEL PLATFORM_DIR THREADS SDC_FUNC SDC_SHIFT
 export BUILD_DIR    = $(abspath $(BUILD))
 export NETLIST_FILE = $(abspath $(NETLIST))
 export BLOCK_LEFS BLOCK_LIBS_SLOW BLOCK_LIBS_FAST BLOCK_LIBS_TYPICAL BLOCK_LATENCIES
+export PIN_SOURCE_DEF := $(abspath $(PIN_SOURCE_DEF))
 
 STAGES := floorplan pdn scan place cts global_route route final
 
@@ -61,8 +80,8 @@ endef
 $(STAMPS)/synth.md5: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk)
 
-$(STAMPS)/floorplan.md5: $(NETLIST) $(MEMORY_LEFS) $(SETTINGS) flow/floorplan.tcl FORCE
-	$(call stamp,$(NETLIST) $(MEMORY_LEFS) $(STAGE_INPUTS) flow/floorplan.tcl $(BLOCK_LEFS))
+$(STAMPS)/floorplan.md5: $(NETLIST) $(MEMORY_LEFS) $(SETTINGS) flow/floorplan.tcl $(PIN_SOURCE_DEF) FORCE
+	$(call stamp,$(NETLIST) $(MEMORY_LEFS) $(STAGE_INPUTS) flow/floorplan.tcl $(BLOCK_LEFS) $(PIN_SOURCE_DEF))
 
 $(STAMPS)/pdn.md5: $(BUILD)/floorplan.odb flow/pdn.tcl FORCE
 	$(call stamp,$(BUILD)/floorplan.def $(STAGE_INPUTS) flow/pdn.tcl)
@@ -170,8 +189,27 @@ endef
 VIEWS := $(BUILD)/views
 .NOTPARALLEL: views
 views: $(call view_files,$(VIEWS),$(LEVEL))
-$(eval $(call view_rules,$(VIEWS),$(LEVEL),$(BUILD)/final,$(BUILD)/logs,,flow/setup.tcl $(SDC_FUNC) $(SDC_SHIFT) \
-  $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_TYPICAL) $(BLOCK_LIBS_FAST)))
+$(eval $(call view_rules,$(VIEWS),$(LEVEL),$(BUILD)/final,$(BUILD)/logs,$(HANDOFF_ENV),flow/setup.tcl $(SDC_FUNC) $(SDC_SHIFT) \
+  $(HANDOFF_LIBS)))
+
+# ----------------------------------------------------------------------------
+# Committed abstracts
+# ----------------------------------------------------------------------------
+# Integration builds the chip from the LEF and Liberty of each level, so those
+# of the release are kept in views/. Sign-off's rebuilt check holds them equal
+# to a fresh build; this target copies a fresh build over them.
+ABSTRACT_LEVELS := conv_cluster:$(BUILD_ROOT)/conv_cluster/views conv_tail:$(BUILD_ROOT)/conv_tail/views \
+                   conv_top:$(BUILD_ROOT)/conv_top/views conv_top_revb:$(BUILD_ROOT)/eco/views
+
+.PHONY: abstracts
+abstracts:
+	@for entry in $(ABSTRACT_LEVELS); do \
+	  name=$${entry%%:*}; folder=$${entry#*:}; \
+	  mkdir -p views/$$name; \
+	  for suffix in .lef _slow.lib _typical.lib _fast.lib; do \
+	    cp $$folder/$$name$$suffix views/$$name/ || exit 1; \
+	  done; \
+	done
 
 # ----------------------------------------------------------------------------
 # Every level in order

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.mk : revision B as an ECO on the routed top of revision A
+# eco.mk : revision B and the tail of release 1.1, as ECOs
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -18,22 +18,24 @@ ECO_RTL_SOURCES := rtl/conv_pkg.sv $(filter-out rtl/conv_pkg.sv,$(wildcard rtl/*
 ECO_RTL_FILES   := $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(ECO_RTL_SOURCES))
 ECO_NETLIST     := $(ECO_BUILD)/synth/conv_top.v
 ECO_MEMORY_LEFS := $(ECO_BUILD)/macros/fakeram_256x128.lef $(ECO_BUILD)/macros/fakeregfile_128x64.lef
-ECO_SCRIPTS     := eco/setup.tcl flow/setup.tcl flow/conv_top.cfg.tcl
+ECO_SCRIPTS     := eco/setup.tcl eco/rev_b.tcl flow/setup.tcl flow/conv_top.cfg.tcl
 ECO_PARTITIONS  := conv_cluster conv_tail
-eco_views        = $(foreach part,$(ECO_PARTITIONS),$(abspath $(BUILD_ROOT)/$(part)/views/$(part)$(1)))
+eco_views        = $(foreach part,$(ECO_PARTITIONS),$(abspath $(call handoff_view,$(part),$(1))))
+eco_layout_views = $(foreach part,$(ECO_PARTITIONS),$(abspath $(call layout_view,$(part),$(1))))
 
 ECO_ENV := LEVEL=conv_top \
   BUILD_DIR=$(abspath $(ECO_BUILD)) \
   SDC_FUNC=constraints/conv_top_func.sdc \
   SDC_SHIFT=constraints/conv_top_shift.sdc \
-  BLOCK_LEFS="$(call eco_views,.lef)" \
-  BLOCK_LIBS_SLOW="$(call eco_views,_slow.lib)" \
-  BLOCK_LIBS_FAST="$(call eco_views,_fast.lib)" \
+  BLOCK_LEFS="$(call eco_layout_views,.lef)" \
+  BLOCK_LIBS_SLOW="$(call eco_layout_views,_slow.lib)" \
+  BLOCK_LIBS_FAST="$(call eco_layout_views,_fast.lib)" \
   ECO_BASE=$(abspath $(ECO_BUILD)/base.odb) \
   ECO_STAGE=$(ECO_STAGE) \
   ECO_NETLIST=$(abspath $(ECO_NETLIST)) \
   ECO_CONE=$(abspath $(ECO_BUILD)/cone.tsv) \
-  ECO_NAME=$(ECO_NAME)
+  ECO_NAME=$(ECO_NAME) \
+  ECO_SETTINGS=eco/rev_b.tcl
 
 .PHONY: eco eco-rtl eco-synth eco-views
 
@@ -61,9 +63,13 @@ $(ECO_NETLIST): $(ECO_BUILD)/rtl/patched constraints/conv_top_func.sdc tools/syn
 	mkdir -p $(ECO_BUILD)/synth
 	$(call synth_run,conv_top,constraints/conv_top_func.sdc,$(ECO_BUILD)/synth,$(ECO_RTL_FILES)) > $(ECO_BUILD)/synth/synth.log 2>&1
 
+memory_lef_recipe = mkdir -p $(dir $@) && $(call tcl_run,flow/memory_lef.tcl $(PLATFORM_DIR)/lef/$*.lef $@)
+
 $(ECO_BUILD)/macros/%.lef: flow/memory_lef.tcl
-	mkdir -p $(dir $@)
-	$(call tcl_run,flow/memory_lef.tcl $(PLATFORM_DIR)/lef/$*.lef $@)
+	$(memory_lef_recipe)
+
+$(BUILD_ROOT)/tail-eco/macros/%.lef: flow/memory_lef.tcl
+	$(memory_lef_recipe)
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -71,24 +77,31 @@ $(ECO_BUILD)/macros/%.lef: flow/memory_lef.tcl
 # The base is copied first, so that a rebuild of the top cannot change it
 # under a running ECO. A routed base brings its extraction along, which the
 # last stage writes after the database: an older one is from another run.
-$(ECO_BUILD)/base.odb: $(ECO_BASE)
-	mkdir -p $(ECO_BUILD)/logs
-	cp $< $@
-	rm -f $(ECO_BUILD)/base.spef
-	if [ -f $(ECO_BASE_SPEF) ]; then \
-	  if [ $(ECO_BASE) -nt $(ECO_BASE_SPEF) ]; then echo "eco: $(ECO_BASE_SPEF) is older than $(ECO_BASE)"; rm -f $@; exit 1; fi; \
-	  cp $(ECO_BASE_SPEF) $(ECO_BUILD)/base.spef; \
+#
+# eco_layout: build folder, output name, session environment, netlist,
+# memory LEFs, base database, session inputs
+define eco_layout
+$(1)/base.odb: $(6)
+	mkdir -p $(1)/logs
+	cp $$< $$@
+	rm -f $(1)/base.spef
+	if [ -f $(basename $(6)).spef ]; then \
+	  if [ $(6) -nt $(basename $(6)).spef ]; then echo "eco: $(basename $(6)).spef is older than $(6)"; rm -f $$@; exit 1; fi; \
+	  cp $(basename $(6)).spef $(1)/base.spef; \
 	fi
 
-$(ECO_BUILD)/cone.tsv: $(ECO_NETLIST) $(ECO_MEMORY_LEFS) eco/cone.tcl $(ECO_SCRIPTS)
-	mkdir -p $(ECO_BUILD)/logs
-	$(ECO_ENV) $(call pnr_run,eco/cone.tcl,$(ECO_BUILD)/logs/cone.log)
+$(1)/cone.tsv: $(4) $(5) eco/cone.tcl $(7)
+	mkdir -p $(1)/logs
+	$(3) $$(call pnr_run,eco/cone.tcl,$(1)/logs/cone.log)
 
-$(ECO_BUILD)/edit.odb: $(ECO_BUILD)/base.odb $(ECO_BUILD)/cone.tsv eco/edit.tcl $(ECO_SCRIPTS)
-	$(ECO_ENV) $(call pnr_run,eco/edit.tcl,$(ECO_BUILD)/logs/edit.log)
+$(1)/edit.odb: $(1)/base.odb $(1)/cone.tsv eco/edit.tcl $(7)
+	$(3) $$(call pnr_run,eco/edit.tcl,$(1)/logs/edit.log)
 
-$(ECO_BUILD)/$(ECO_NAME).odb: $(ECO_BUILD)/edit.odb eco/final.tcl $(ECO_SCRIPTS)
-	$(ECO_ENV) $(call pnr_run,eco/final.tcl,$(ECO_BUILD)/logs/final.log)
+$(1)/$(2).odb: $(1)/edit.odb eco/final.tcl $(7)
+	$(3) $$(call pnr_run,eco/final.tcl,$(1)/logs/final.log)
+endef
+
+$(eval $(call eco_layout,$(ECO_BUILD),$(ECO_NAME),$(ECO_ENV),$(ECO_NETLIST),$(ECO_MEMORY_LEFS),$(ECO_BASE),$(ECO_SCRIPTS)))
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -104,7 +117,8 @@ $(ECO_BUILD)/$(ECO_NAME).gds: $(ECO_BUILD)/$(ECO_NAME).odb flow/gds.py
 # ----------------------------------------------------------------------------
 # The same views as a level's, from the database of revision B
 ECO_VIEWS    := $(ECO_BUILD)/views
-ECO_VIEW_ENV := $(ECO_ENV) BLOCK_LIBS_TYPICAL="$(call eco_views,_typical.lib)"
+ECO_VIEW_ENV := $(ECO_ENV) BLOCK_LEFS="$(call eco_views,.lef)" BLOCK_LIBS_SLOW="$(call eco_views,_slow.lib)" \
+  BLOCK_LIBS_FAST="$(call eco_views,_fast.lib)" BLOCK_LIBS_TYPICAL="$(call eco_views,_typical.lib)"
 
 .NOTPARALLEL: eco-views
 eco-views: $(call view_files,$(ECO_VIEWS),$(ECO_NAME))
@@ -119,4 +133,44 @@ $(eval $(call view_rules,$(ECO_VIEWS),$(ECO_NAME),$(ECO_BUILD)/$(ECO_NAME),$(ECO
 # written again from the changes report after every edit. The file is only
 # rewritten when the list changes.
 $(ECO_FROZEN): $(ECO_BUILD)/edit.odb eco/frozen_except.py FORCE
-	python3 eco/frozen_except.py $(ECO_BUILD)/reports/changes.txt $@
+	python3 eco/frozen_except.py --title "cells of revision A that revision B changes" \
+	  $(ECO_BUILD)/reports/changes.txt $@
+
+# ============================================================================
+# Overload guard of release 1.1 as an ECO on the tail
+# ============================================================================
+# The guard was tried as an ECO on the routed tail of release 1.0, which is
+# rebuilt from that release's own sources. It added more cells than a late
+# change may, so the tail of release 1.1 is laid out again on the same
+# floorplan and pins. make tail-eco repeats the trial and stops at the limit.
+TAIL_BASE_FILES := $(TAIL_BASE_ROOT)/conv_tail/final.odb $(TAIL_BASE_ROOT)/conv_tail/final.spef \
+                   $(TAIL_BASE_ROOT)/conv_tail/floorplan.def $(call view_files,$(TAIL_BASE_VIEWS),conv_tail)
+
+$(TAIL_BASE_ROOT)/src/Makefile:
+	rm -rf $(TAIL_BASE_ROOT)/src
+	mkdir -p $(TAIL_BASE_ROOT)/src
+	git archive $(TAIL_BASE_COMMIT) | tar -x -C $(TAIL_BASE_ROOT)/src
+
+$(TAIL_BASE_FILES) &: $(TAIL_BASE_ROOT)/src/Makefile
+	$(MAKE) -C $(TAIL_BASE_ROOT)/src LEVEL=conv_tail BUILD_ROOT=$(abspath $(TAIL_BASE_ROOT)) THREADS=$(THREADS) views
+
+TAIL_ECO_BUILD   := $(BUILD_ROOT)/tail-eco
+TAIL_ECO_SCRIPTS := eco/setup.tcl eco/tail_guard.tcl flow/setup.tcl flow/conv_tail.cfg.tcl
+TAIL_ECO_ENV     := LEVEL=conv_tail \
+  BUILD_DIR=$(abspath $(TAIL_ECO_BUILD)) \
+  SDC_FUNC=constraints/conv_tail_func.sdc \
+  SDC_SHIFT=constraints/conv_tail_shift.sdc \
+  BLOCK_LEFS= BLOCK_LIBS_SLOW= BLOCK_LIBS_FAST= \
+  ECO_SETTINGS=eco/tail_guard.tcl \
+  ECO_BASE=$(abspath $(TAIL_ECO_BUILD)/base.odb) \
+  ECO_STAGE=final \
+  ECO_NETLIST=$(abspath $(BUILD_ROOT)/conv_tail/synth/conv_tail.v) \
+  ECO_CONE=$(abspath $(TAIL_ECO_BUILD)/cone.tsv) \
+  ECO_NAME=conv_tail_guard
+
+.PHONY: tail-eco
+tail-eco: $(TAIL_ECO_BUILD)/conv_tail_guard.odb
+
+$(eval $(call eco_layout,$(TAIL_ECO_BUILD),conv_tail_guard,$(TAIL_ECO_ENV),$(BUILD_ROOT)/conv_tail/synth/conv_tail.v, \
+  $(TAIL_ECO_BUILD)/macros/fakeram_256x128.lef $(TAIL_ECO_BUILD)/macros/fakeregfile_128x64.lef, \
+  $(TAIL_BASE_ROOT)/conv_tail/final.odb,$(TAIL_ECO_SCRIPTS)))

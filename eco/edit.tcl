@@ -23,15 +23,20 @@ if {$routed} {
 } else {
   estimate_parasitics -placement
 }
-set saturate_before [worst_setup_slack $saturate_pins]
-set shift_before    [worst_setup_slack $shift_pins]
+set slack_before [dict create]
+dict for {name patterns} $slack_pins {
+  dict set slack_before $name [worst_setup_slack $patterns]
+}
 set design_before   [format %.1f [sta::worst_slack -max]]
 set hold_before     [format %.1f [sta::worst_slack -min]]
 
 # The buffer rounds further down time by placement estimates, so their aim
 # comes from the same estimate of the base
 estimate_parasitics -placement
-set shift_aim [expr {[worst_setup_slack $shift_pins] - $shift_slack_loss}]
+set watched_aim ""
+if {[llength $watched_pins] > 0} {
+  set watched_aim [expr {[worst_setup_slack $watched_pins] - $watched_slack_loss}]
+}
 if {$routed} {
   read_spef $build_dir/base.spef
 }
@@ -318,7 +323,7 @@ proc feeds_logic {net} {
   return 0
 }
 
-# The revision A registers among the changed ones mark where the cones end
+# The base registers among the changed ones mark where the cones end
 set anchor_x 0
 set anchor_y 0
 set anchor_count 0
@@ -838,7 +843,7 @@ detailed_placement
 # Placement estimates read the new wires short, so the repair aims further
 # than the flow's margin.
 proc size_new_cells {} {
-  global block added used_spares saturate_pins round_pins new_cell_margin
+  global block added used_spares own_pins new_cell_margin
   set free [dict create]
   foreach inst [concat $added $used_spares] {
     $inst setDoNotTouch 0
@@ -855,7 +860,7 @@ proc size_new_cells {} {
     }
   }
 
-  set own_ends [get_pins [concat $saturate_pins $round_pins]]
+  set own_ends [get_pins $own_pins]
   set other_ends {}
   foreach pin [concat [get_pins -quiet [all_registers -data_pins]] [get_pins -quiet */ENA]] {
     if {$pin ni $own_ends} {
@@ -976,15 +981,15 @@ if {[llength $buffers] > 0} {
   detailed_placement
 }
 
-for {set round 0} {$round < $buffer_rounds} {incr round} {
+for {set round 0} {$watched_aim ne "" && $round < $buffer_rounds} {incr round} {
   estimate_parasitics -placement
-  set slack [worst_setup_slack $shift_pins]
-  puts "eco: shift stage slack $slack ps, aim [format %.1f $shift_aim] ps"
-  if {$slack >= $shift_aim} {
+  set slack [worst_setup_slack $watched_pins]
+  puts "eco: watched endpoints' slack $slack ps, aim [format %.1f $watched_aim] ps"
+  if {$slack >= $watched_aim} {
     break
   }
 
-  set path       [lindex [find_timing_paths -to [get_pins $shift_pins] -path_delay max -group_path_count 1] 0]
+  set path       [lindex [find_timing_paths -to [get_pins $watched_pins] -path_delay max -group_path_count 1] 0]
   set best_net   ""
   set best_loads {}
   foreach point [get_property $path points] {
@@ -1003,7 +1008,7 @@ for {set round 0} {$round < $buffer_rounds} {incr round} {
     }
   }
   if {$best_net eq ""} {
-    puts "eco: the shift stage's worst path drives no new cell"
+    puts "eco: the watched endpoints' worst path drives no new cell"
     break
   }
   buffer_new_loads $best_net $best_loads
@@ -1148,8 +1153,9 @@ puts $output [format "%-24s %d" cells_removed [llength $removed]]
 puts $output [format "%-24s %d" cells_moved [llength $moved]]
 puts $output [format "%-24s %d" cells_resized [llength $resized]]
 puts $output [format "%-24s %d" nets_rerouted [expr {$routed ? [dict size $touched] : 0}]]
-puts $output [format "%-24s %s" saturate_slack_before $saturate_before]
-puts $output [format "%-24s %s" shift_slack_before $shift_before]
+dict for {name slack} $slack_before {
+  puts $output [format "%-24s %s" ${name}_slack_before $slack]
+}
 puts $output [format "%-24s %s" design_slack_before $design_before]
 puts $output [format "%-24s %s" design_hold_before $hold_before]
 close $output

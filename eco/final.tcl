@@ -1,5 +1,5 @@
 # ============================================================================
-# final.tcl : fill, outputs and figures of revision B
+# final.tcl : fill, outputs and figures of an ECO
 # ============================================================================
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
@@ -32,25 +32,24 @@ write_sdc     $output_name.sdc
 # Slack after
 # ----------------------------------------------------------------------------
 time_layout $output_name.spef
-set saturate_after [worst_setup_slack $saturate_pins]
-set round_after    [worst_setup_slack $round_pins]
-set shift_after    [worst_setup_slack $shift_pins]
-set design_after   [format %.1f [sta::worst_slack -max]]
+set design_after [format %.1f [sta::worst_slack -max]]
 
 set report $build_dir/reports/final.rpt
-report_checks -to [get_pins $saturate_pins] -path_delay max -corner slow -fields {slew cap fanout} > $report
-report_checks -to [get_pins $round_pins] -path_delay max -corner slow -fields {slew cap fanout} >> $report
-report_checks -to [get_pins $shift_pins] -path_delay max -corner slow -fields {slew cap fanout} >> $report
-report_checks -to [get_pins $saturate_pins] -path_delay min -corner fast >> $report
+set output [open $report w]
+close $output
+dict for {name patterns} $slack_pins {
+  report_checks -to [get_pins $patterns] -path_delay max -corner slow -fields {slew cap fanout} >> $report
+}
+report_checks -to [get_pins $own_pins] -path_delay min -corner fast >> $report
 report_worst_slack -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 report_tns -max -digits 1 >> $report
 
 set figures $build_dir/reports/figures.txt
 set output [open $figures a]
-puts $output [format "%-24s %s" saturate_slack_after $saturate_after]
-puts $output [format "%-24s %s" round_slack_after $round_after]
-puts $output [format "%-24s %s" shift_slack_after $shift_after]
+dict for {name patterns} $slack_pins {
+  puts $output [format "%-24s %s" ${name}_slack_after [worst_setup_slack $patterns]]
+}
 puts $output [format "%-24s %s" design_slack_after $design_after]
 puts $output [format "%-24s %s" design_hold_after [format %.1f [sta::worst_slack -min]]]
 close $output

@@ -1,5 +1,5 @@
 # ============================================================================
-# setup.tcl : settings and procedures of the revision B change
+# setup.tcl : settings and procedures of an ECO
 # ============================================================================
 source [file join [file dirname [file normalize [info script]]] .. flow setup.tcl]
 
@@ -10,21 +10,11 @@ if {[info exists ::env(ECO_STAGE)]} {
 set tree_built [expr {$base_stage ni {floorplan pdn scan place}}]
 
 # ----------------------------------------------------------------------------
-# Changed registers
+# Settings of the change
 # ----------------------------------------------------------------------------
-# Registers whose next state differs from revision A, by their names in the
-# new netlist. Those that the base layout lacks are added.
-set changed_registers {
-  u_output_stage.saturate_value*
-  u_output_stage.shift_guard
-  u_output_stage.shift_sticky
-}
-
-# Endpoints whose slack is reported before and after. The shift stage is
-# revision A's, and the new cones load its inputs.
-set saturate_pins {u_output_stage.saturate_value*/D}
-set round_pins    {u_output_stage.shift_guard*/D u_output_stage.shift_sticky*/D}
-set shift_pins    {u_output_stage.shift_value*/D u_output_stage.shift_positive*/D u_output_stage.shift_negative*/D}
+# changed_registers, own_pins, slack_pins and watched_pins come from the
+# change's own file
+source $::env(ECO_SETTINGS)
 
 # ----------------------------------------------------------------------------
 # Names and limits
@@ -38,9 +28,9 @@ set buffer_master         BUFx2_ASAP7_75t_SL
 set cells_added_limit     150
 set cells_moved_limit     300
 
-# Buffers go in front of the new loads of shift-stage nets until that stage
-# has lost no more than this against its slack before
-set shift_slack_loss      5.0
+# Buffers go in front of the new loads of watched nets until their endpoints
+# have lost no more than this against their slack before
+set watched_slack_loss    5.0
 set buffer_rounds         24
 
 # A cone input is not tapped off a base net with less setup slack than this
