@@ -7,8 +7,12 @@ Convolution Engine Design Review
 ####################################
 
 The table below holds every fault found in the reviews of the plan, R1 to R13
-from the architecture review and S1 to S4 from the second review, with the
-test or run that covers it. Severity is high (H) or medium (M). Tests named
+from the architecture review and S1 to S4 from the second review, A1 to A5
+from the review of the architecture changes of release 1.0 (outline, tail
+shape and pins, clock balance, the job's copies of P and the window) and G1 to
+G9 from the review of the tail's overload guard, with the test or run that
+covers it. G9 was found by reasoning on the first design after that review.
+Severity is high (H) or medium (M). Tests named
 alone are runs of the top-level testbench. The model tests are those of the
 reference model, make model runs the DRAM ordering models, tests/cluster is
 the cluster unit testbench, and runs/ holds the layout runs. A row stays open
@@ -123,5 +127,88 @@ rounding in place (81 cells added on spares beside the saturate stage).
 |      |     | ends can be lost with an OKAY response.        | reset. ahb_hreadyout stays low in that         |                    |       |
 |      |     |                                                | transfer's data phase until the internal reset |                    |       |
 |      |     |                                                | has ended, and then the access is performed.   |                    |       |
++------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
+| A1   | H   | Interface section 2.2 lets PARTITIONS and      | None in release 1.1, because a busy bit in     | integration notes, | open  |
+|      |     | DRAM_BASE change once every enable bit is low, | STATUS changes the top's RTL and layout. The   | section 7          |       |
+|      |     | but a running job finishes its DRAM transfers  | integration notes (section 7) tell software to |                    |       |
+|      |     | in the old window, for up to J = 162,840       | keep the old window for 2 ms after the last    |                    |       |
+|      |     | cycles inside the load condition and without   | enable bit falls, which covers 12 jobs inside  |                    |       |
+|      |     | bound outside it. Software that reuses the old | the load condition. Listed as open.            |                    |       |
+|      |     | window's memory at once has it overwritten.    |                                                |                    |       |
++------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
+| A2   | M   | The bar of 30 ps holds each level against the  | Section 9 says that the bar is per level and   | check-flat-timing  | closed|
+|      |     | top's mean, so two partitions on opposite      | that flat timing across the levels, at SS and  |                    |       |
+|      |     | sides may be 60 ps apart. A C0 to C1 sample    | FF, is what proves partition-to-partition      |                    |       |
+|      |     | path then has 42 ps less hold margin than      | paths.                                         |                    |       |
+|      |     | section 9 argues, since no top flop launches   |                                                |                    |       |
+|      |     | it.                                            |                                                |                    |       |
++------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
+| A3   | M   | Section 9 charges the fakerams' early clock to | Section 9 now names those paths as the ones    | cluster sign-off,  | closed|
+|      |     | the read path, which it helps. The paths it    | that pay the 42.6 ps, inside the cluster's     | timing             |       |
+|      |     | shortens are the register-to-fakeram address,  | setup slack.                                   |                    |       |
+|      |     | enable and data paths.                         |                                                |                    |       |
++------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
+| A4   | M   | In shift mode hclk and clk flops are clocked   | None needed. The chains are split by clock     | check-scan, sign-  | closed|
+|      |     | about 330 ps apart, and a chain that hops      | domain, and chain 23 holds only the top's hclk | off timing (shift) |       |
+|      |     | between the domains would miss hold by about   | flops (specification, section 11).             |                    |       |
+|      |     | 300 ps.                                        |                                                |                    |       |
++------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
+| A5   | M   | Section 8 gave the register files' band as     | Section 8 gives 35.37 um and 9.99 um, and the  | check-floorplan    | closed|
+|      |     | 35.4 um, rounded from 35.37 um, so that the 37 | drawing the pin table's range.                 |                    |       |
+|      |     | rows of logic seemed not to fit 45.9 um. The   |                                                |                    |       |
+|      |     | outline drawing gave the top's north pins as   |                                                |                    |       |
+|      |     | 10.6 to 369.5 um, the pin table as 12.1 to     |                                                |                    |       |
+|      |     | 369.4 um.                                      |                                                |                    |       |
++------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
+| G1   | H   | Under the load condition, a write stall of     | None needed. Job writes take at most 8 of the  | limits, Murphi T6  | closed|
+|      |     | 8,000 cycles while a job writes X_j could fill | write queue's 64 address entries and sample    |                    |       |
+|      |     | the write queue, so that sample beats are      | beats go first, so a stall at the bound loses  |                    |       |
+|      |     | dropped and the guard acts without an          | no beat (integration notes, section 3).        |                    |       |
+|      |     | overload.                                      |                                                |                    |       |
++------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
+| G2   | H   | The load condition bounds the job queue and    | Section 4.4 now says that inside the load      | tail_late          | closed|
+|      |     | the ring but not the tail-sample read latency, | condition a result lacks its tail term only    |                    |       |
+|      |     | so results can lack their tail terms inside    | when its tail-sample read returns late         |                    |       |
+|      |     | it, against the claim that no underrun is      | (interface specification, section 3.4).        |                    |       |
+|      |     | counted there.                                 |                                                |                    |       |
++------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
+| G3   | H   | The first design held every channel's ready    | The guard works per channel and counts in the  | overload (tail     | closed|
+|      |     | marks until 2P+32 jobs of the lowest-numbered  | channel's own hops (specification, section     | unit), Murphi load |       |
+|      |     | enabled channel had left the queue, restarting | 4.4). No reference channel remains.            | model              |       |
+|      |     | when that channel changed. Toggling that       |                                                |                    |       |
+|      |     | channel's enable once a second kept the hold   |                                                |                    |       |
+|      |     | on for every channel.                          |                                                |                    |       |
++------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
+| G4   | M   | The first design stopped the tail terms of all | Per-channel guard, as for G3.                  | overload (tail     | closed|
+|      |     | 16 channels after one channel's loss, although |                                                | unit)              |       |
+|      |     | the ring, delay line and tail-sample buffer    |                                                |                    |       |
+|      |     | are per channel.                               |                                                |                    |       |
++------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
+| G5   | M   | The first design's ring check waited at the    | Each sample of a channel is checked against    | overload (tail     | closed|
+|      |     | end of a job for the channel's next sample,    | the oldest FFT block of that channel whose     | unit)              |       |
+|      |     | which stalls the whole tail while that         | forward reads have not all returned. Nothing   |                    |       |
+|      |     | channel's samples pause (interface section 3.1 | waits.                                         |                    |       |
+|      |     | allows it).                                    |                                                |                    |       |
++------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
+| G6   | M   | The ready block register, its comparison and   | Section 4.4 defines R, its valid flag, the     | restart_silence,   | closed|
+|      |     | its clearing were not defined, so a register   | match on R or R-1 and the clears at activation | reenable (tail     |       |
+|      |     | left over from an earlier activation could     | and at every loss.                             | unit)              |       |
+|      |     | match.                                         |                                                |                    |       |
++------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
+| G7   | M   | A dropped sample beat without a write could    | None needed. A dropped beat never enters the   | overload (tail     | closed|
+|      |     | stall a pointer that waits for its B response. | write queue, whose sequence numbers count only | unit)              |       |
+|      |     |                                                | queued beats.                                  |                    |       |
++------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
+| G8   | M   | Interface section 3.4 said that every result   | Sentence corrected.                            | overload (top)     | closed|
+|      |     | counts as an underrun while the guard holds,   |                                                |                    |       |
+|      |     | which is wrong for the first 512 samples and   |                                                |                    |       |
+|      |     | for reads sent before the loss.                |                                                |                    |       |
++------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
+| G9   | H   | A hold counted in jobs of all channels assumes | Per-channel guard, as for G3, with every bound | overload (tail     | closed|
+|      |     | that every channel advances one hop per 256    | in the channel's own hops.                     | unit), Murphi load |       |
+|      |     | sample periods. Interface section 3.1 lets one |                                                | model              |       |
+|      |     | channel's samples come back to back, so the    |                                                |                    |       |
+|      |     | last job that uses a lost spectrum can end     |                                                |                    |       |
+|      |     | after the hold.                                |                                                |                    |       |
 +------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
 

@@ -480,7 +480,11 @@ The engine is brought up as follows.
 6. Present samples.
 
 PARTITIONS, DRAM_BASE and a channel's filter spectra are changed only while
-the channels that use them are disabled. DRAM_BASE must point at a valid window
+the channels that use them are disabled. A job that is running when its
+channel is disabled still ends its DRAM transfers in the old window, so that
+window's memory is kept for 2 ms after the last ENABLE bit falls. This covers
+12 jobs inside the load condition of the specification, section 4.4. No
+register shows that the tail is idle. DRAM_BASE must point at a valid window
 whenever a channel is enabled, also with P = 0, because the input-sample ring
 is written for every active channel. Taps can be changed at any time, with
 the outcome given in the interface specification, section 8.

@@ -326,8 +326,58 @@ and the result includes T only if it arrives in time.
 The returns are counted at the R handshake of the read on the AXI4 port, and k
 is the acceptance edge of the sample. A block is ready when the tail's job for
 it has finished (specification, section 4.2). Every result that lacks its
-tail term is counted, and every other result is exact. When the tail catches up
-again, results are exact from the next ready block on, without a reset.
+tail term is counted, and every other result is exact, under any load.
+
+Outside the load condition of the specification, section 4.4, a store of the
+tail can overrun. The table below gives the outcome for each store.
+
++--------------------------------+--------------------------------------------------------------+
+| Store that overruns            | Outcome                                                      |
++================================+==============================================================+
+| job queue (16 jobs)            | the job is dropped, and the overload guard acts on its       |
+|                                | channel                                                      |
++--------------------------------+--------------------------------------------------------------+
+| sample-beat queue (2 beats)    | the beat is dropped, and the overload guard acts on its      |
+|                                | channel                                                      |
++--------------------------------+--------------------------------------------------------------+
+| input-sample ring (2,048       | a sample written over before its forward read has returned   |
+| samples a channel)             | is found, and the overload guard acts on its channel         |
++--------------------------------+--------------------------------------------------------------+
+| tail-sample read queue (16     | the read is not sent, and the sample's T counts as 0 with an |
+| reads)                         | underrun                                                     |
++--------------------------------+--------------------------------------------------------------+
+| zero-term queue (8 samples)    | the sample gets no tail term, and it counts as 0 with an     |
+|                                | underrun                                                     |
++--------------------------------+--------------------------------------------------------------+
+| write queue, spectrum queue,   | cannot overrun: each holds back its source when full         |
+| FFT streams                    |                                                              |
++--------------------------------+--------------------------------------------------------------+
+
+When the overload guard acts on a channel at a sample of hop h, the channel's
+ready block is cleared, and no sample of the channel reads a tail sample until
+one of block h+2P+4 arrives (specification, section 4.4). Meanwhile every
+sample of the channel from block 2 on counts as an underrun with T = 0, apart
+from those whose reads were sent before the loss. The tail terms then come back
+with no reset and no software action. Other channels are not affected.
+
+Jobs of the channel run on through a loss, whatever their phase, as follows.
+
++--------------------------------+--------------------------------------------------------------+
+| Phase of the channel's job     | Outcome of a loss                                            |
++================================+==============================================================+
+| queued, not started            | the job runs when its turn comes and marks its block ready,  |
+|                                | but samples below block h+2P+4 read no tail sample           |
++--------------------------------+--------------------------------------------------------------+
+| forward reads outstanding      | as above. A sample of the job's hop j+4 that arrives now is  |
+|                                | itself a loss, which moves block h+2P+4 on                   |
++--------------------------------+--------------------------------------------------------------+
+| forward transform, CMAC,       | as above. The delay line, the accumulated spectrum and the   |
+| inverse transform or tail      | tail-sample buffer are rewritten only by later jobs, so the  |
+| writes                         | job's own data stay intact                                   |
++--------------------------------+--------------------------------------------------------------+
+| block marked ready             | the ready block is cleared, so the block's remaining samples |
+|                                | count as underruns                                           |
++--------------------------------+--------------------------------------------------------------+
 
 ============
 4. Registers

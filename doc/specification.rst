@@ -475,9 +475,56 @@ its job's entry to the queue (DRAM ordering notes, section 4)::
 
 At 16 channels, a 10,240-cycle sample period and E of 8,000 cycles (the write
 stall bound), every job must end within 162,840 cycles. At P = 187 the CMACs
-take 106,590 of them. The tail has no guard for either store, and outside the
-condition the results of the channels concerned are wrong without an
-underrun being counted.
+take 106,590 of them.
+
+Outside the condition a store of the tail can overrun, and the overload guard
+then keeps every result exact or counted. It detects three losses, each on one
+channel and at one of its samples.
+
+============================ ==================================================
+Loss                         Detected at
+============================ ==================================================
+sample beat dropped          the sample that completes a beat while the
+                             sample-beat queue (2 beats) is full, because the
+                             write queue has not taken the beats before it
+input samples overwritten    a sample of hop j+4 or later, while the forward
+                             reads of the channel's FFT block j have not all
+                             returned
+job dropped                  the channel's next sample, after a job of the
+                             channel found the job queue (16 jobs) full
+============================ ==================================================
+
+The ring holds 2,048 samples of a channel, so the first sample of hop j+4 is
+written over the first sample of FFT block j. The tail keeps, for each
+channel, the oldest FFT block whose forward reads have not all returned. Up to
+17 jobs of a channel can be outstanding (16 queued and one running), so the
+distance from it to the sample's hop is held in 5 bits.
+
+A lost job or beat, or a wrong FFT block, corrupts more than one output block.
+The spectrum X_j is used by output blocks j+1, j+3, ... up to j+2P-1, and a
+dropped beat of hop h belongs to FFT blocks h+1 to h+4. A loss at a sample of
+hop h can therefore reach output blocks up to h+2P+3 of its channel, and the
+guard acts on that channel as follows.
+
+* The channel's ready block is cleared, so that no later sample reads a tail
+  sample written before the loss.
+* No sample of the channel reads a tail sample until one of block h+2P+4
+  arrives. A later loss moves that block on.
+
+Jobs go on as before, so the spectra are rebuilt from the new samples. Samples
+that read no tail sample get T = 0 and are counted as underruns (interface
+specification, section 3.4), and every result with a tail term is exact. From
+block h+2P+4 on, results have their tail terms again with no reset and no
+software action. Other channels are not affected, and every rule counts in the
+channel's own hops, so it holds for any order and rate of samples. Under the
+load condition no loss occurs. A result then lacks its tail term only when its
+tail-sample read returns late (interface specification, section 3.4).
+
+Each channel keeps the number R of its last ready block and a valid flag. A
+sample of block b reads its tail sample when the flag is set and b is R or
+R-1 (modulo 512), since at small P the next block can be marked before the
+last samples of the current one arrive. The flag is cleared when the channel
+becomes active and at every loss of the channel.
 
 4.5 DRAM ordering
 -----------------
@@ -493,9 +540,11 @@ They are checked by the Murphi models of the tail, which make model runs.
   block two hops back.
 * The delay line and the accumulated spectrum buffer are rewritten only by a
   later job, and a job ends only after all its reads have returned.
-* The input-sample ring holds 2,048 samples per channel. It is not guarded,
-  because the reads of block j return within 1,024 sample periods of its last
-  sample whenever the load condition of section 4.4 holds.
+* The input-sample ring holds 2,048 samples per channel. The reads of block j
+  return within 1,024 sample periods of its last sample whenever the load
+  condition of section 4.4 holds. Outside it, the overload guard of section 4.4
+  finds a sample written over before its read has returned, and the blocks
+  that use it are not marked ready.
 
 Reads and writes of different regions are not ordered against each other. The
 tail relies on AXI4 ordering only within one ID.
@@ -717,9 +766,9 @@ pair. With the tail's edge 0.1 um from a strap, the ends of these M6 straps
 broke the spacing rule.
 
 The tail is 45.900 um tall. Its register files stand 33.6 um tall on its south
-edge, and with the core margin and their halo they take the first 35.4 um. The
-37 rows above them (10.0 um) hold the tail's logic next to its north pins, and
-the core margin of 0.54 um completes the height.
+edge, and with the core margin and their halo they take the first 35.37 um.
+The 37 rows above them (9.99 um) hold the tail's logic next to its north pins,
+and the core margin of 0.54 um completes the height.
 
 The top channel is 8.100 um, 30 rows, within the 12 um limit for channels
 between partitions. The partitions' halos of 0.54 um take two rows at each
@@ -775,7 +824,7 @@ of the top's 14,720 cells and 2,783 of its 3,588 flops.
 
 The outline below shows the regions and the pin edges. ::
 
-           north: AXI4 and FFT pins, 10.6 to 369.5 um
+           north: AXI4 and FFT pins, 12.1 to 369.4 um
     +--+-------------------------------------------------------------+-------------+
     |  | north margin, 3.24 um: port buffers                         | north-east  |
     |  +-------------------------------------------------------------+             |
@@ -909,13 +958,30 @@ delay. A top that comes up to 30 ps earlier is covered by the clock-to-output
 delay of the launching top flop, which is at least 31.7 ps at FF with the
 early derate of 0.95. Two levels at opposite ends of this band lie 60 ps
 apart. The skew over all registers is held to the same 60 ps, so that the
-spread inside each level comes out of that band too.
+spread inside each level comes out of that band too. The bar holds each level
+against the top, not one partition against another. A path between two
+partitions, such as the sample chain from C0 to C1, has no top flop to cover
+their difference, so flat timing across the levels at SS and FF is what
+proves those paths.
+
+The clock tree check also holds the largest register insertion delay at SS
+to 500 ps. This bar cannot be derived from what integration is given.
+The constraints set no clock latency, and every port budget counts from the
+mean register arrival, so the insertion delay takes nothing from a port
+budget. The views' latency file gives the mean register latency with the
+clock pin driven as the top's leaf buffers drive it (integration notes,
+section 2.1). That is a figure for the chip's clock tree to match at the flops
+that exchange data with the engine, not a limit, and it is measured on the
+same layout that the check reads. The bar is therefore a design target of the
+engine. It caps the latency that the chip must match, and a tree that grows
+past it fails the check.
 
 Inside a cluster each fakeram's clock pin hangs on the register tree through
 one buffer, tapped where the clock arrives about 50 ps before the mean
-register arrival. The read path from the fakeram to the window registers has
-about 500 ps of slack, which pays for this, and the early clock covers most of
-the fakerams' 50 ps of hold, so few hold buffers are needed. The tail's
+register arrival. The paths from registers to the fakeram's address, enable
+and data pins lose that much setup time, which the cluster's timing carries
+within its sign-off slack, and the early clock covers most of the fakerams'
+50 ps of hold, so few hold buffers are needed. The tail's
 register files are ordinary sinks of its tree. Their clock pins load 25 fF
 each, and an early branch carrying them would make the rest of that branch
 late. Nearly all of their inputs meet hold without an early clock. The hclk
@@ -942,7 +1008,7 @@ all          23,122 432.0 456.7 480.9 48.9
 The skew over all clk registers is 48.9 ps against the bar of 60 ps. Every
 partition lies within the bar of 30 ps, from 19.6 ps before the top's mean
 (C3) to 2.5 ps after it (C1). The insertion delay is at most 480.9 ps, under
-the check's bar of 500 ps. The clusters' fakerams are clocked 42.6 ps ahead
+the insertion bar. The clusters' fakerams are clocked 42.6 ps ahead
 of their registers, and the tail's register files 5.4 ps after. The 116
 registers on hclk lie within 2.5 ps of each other, at 115.9 to 118.4 ps.
 

@@ -138,6 +138,10 @@ module conv_tail
   logic                    ready_set;
   logic [CHANNEL_BITS-1:0] ready_channel;
   logic [8:0]              ready_block;
+  logic                    queue_full;
+  logic                    reads_done;
+  logic [CHANNEL_BITS-1:0] reads_channel;
+  logic [4:0]              reads_block;
   logic                    beat_valid;
   logic                    beat_ready;
   logic [21:0]             beat_address;
@@ -166,6 +170,10 @@ module conv_tail
     .ready_set       (ready_set),
     .ready_channel   (ready_channel),
     .ready_block     (ready_block),
+    .queue_full      (queue_full),
+    .reads_done      (reads_done),
+    .reads_channel   (reads_channel),
+    .reads_block     (reads_block),
     .beat_valid      (beat_valid),
     .beat_ready      (beat_ready),
     .beat_address    (beat_address),
@@ -274,6 +282,10 @@ module conv_tail
     .ready_set        (ready_set),
     .ready_channel    (ready_channel),
     .ready_block      (ready_block),
+    .queue_full       (queue_full),
+    .reads_done       (reads_done),
+    .reads_channel    (reads_channel),
+    .reads_block      (reads_block),
     .input_done       (input_done),
     .delay_idle       (delay_idle),
     .spectrum_idle    (spectrum_idle),

@@ -26,6 +26,12 @@ module conv_tail_input
   input  logic [CHANNEL_BITS-1:0] ready_channel,
   input  logic [8:0]              ready_block,
 
+  // Job queue state and forward reads returned, for the overload guard
+  input  logic                    queue_full,
+  input  logic                    reads_done,
+  input  logic [CHANNEL_BITS-1:0] reads_channel,
+  input  logic [4:0]              reads_block,
+
   // Sample beats to the write queue
   output logic                    beat_valid,
   input  logic                    beat_ready,
@@ -82,6 +88,10 @@ module conv_tail_input
   logic [7:0]  slot_table  [CHANNELS];
   logic [8:0]  ready_table [CHANNELS];
   logic        ready_valid [CHANNELS];
+  logic [8:0]  clean_table [CHANNELS];
+  logic        poisoned    [CHANNELS];
+  logic        job_lost    [CHANNELS];
+  logic [4:0]  reading     [CHANNELS];
 
   logic [8:0]  block;
   logic        high;
@@ -93,6 +103,15 @@ module conv_tail_input
   logic        beat_end;
   logic        early;
   logic        block_ready;
+  logic [8:0]  clean;
+  logic [4:0]  reading_distance;
+  logic        beat_lost;
+  logic        overwrite;
+  logic        sample_loss;
+  logic        withheld;
+  logic        queue_refused;
+  logic        beat_full;
+  logic [CHANNEL_BITS-1:0] head_channel;
 
   assign block                  = block_table[sample_channel];
   assign high                   = high_table[sample_channel];
@@ -105,6 +124,20 @@ module conv_tail_input
   assign block_ready            = ready_valid_of_channel &&
                                   ((ready_block_of_channel == block) ||
                                    (ready_block_of_channel == block + 9'd1));
+
+  // Overload guard. reading holds the oldest FFT block of the channel whose
+  // forward reads have not returned, and a sample of its hop j+4 is written
+  // over it. Up to 17 jobs of a channel are outstanding, which five bits of
+  // the distance cover, with 31 for none. A loss at a sample of hop h
+  // withholds the channel's tail samples below block h+2P+4, because the
+  // blocks before it may use an FFT block up to h+4.
+  assign clean            = clean_table[sample_channel];
+  assign reading_distance = block[4:0] - reading[sample_channel];
+  assign beat_lost        = beat_end && beat_full;
+  assign overwrite        = (partitions != 8'd0) && (reading_distance >= 5'd4) &&
+                            (reading_distance != 5'd31);
+  assign sample_loss      = sample_valid && (beat_lost || overwrite || job_lost[sample_channel]);
+  assign withheld         = sample_loss || (poisoned[sample_channel] && (block != clean));
 
   // Delay-line ring slot of FFT block j: (-(j div 2)) mod P. It steps back
   // when j becomes even, and it counts past the wrap of the 9-bit j.
@@ -124,6 +157,9 @@ module conv_tail_input
         high_table[c]  <= 1'b0;
         slot_table[c]  <= '0;
         ready_valid[c] <= 1'b0;
+        poisoned[c]    <= 1'b0;
+        job_lost[c]    <= 1'b0;
+        reading[c]     <= 5'd1;
       end
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
@@ -132,6 +168,9 @@ module conv_tail_input
           high_table[c]  <= 1'b0;
           slot_table[c]  <= '0;
           ready_valid[c] <= 1'b0;
+          poisoned[c]    <= 1'b0;
+          job_lost[c]    <= 1'b0;
+          reading[c]     <= 5'd1;
         end else begin
           if (sample_valid && (sample_channel == c[CHANNEL_BITS-1:0]) && block_end) begin
             block_table[c] <= block + 9'd1;
@@ -139,10 +178,39 @@ module conv_tail_input
             if (block == 9'h1FF)
               high_table[c] <= 1'b1;
           end
-          if (ready_set && (ready_channel == c[CHANNEL_BITS-1:0]))
-            ready_valid[c] <= 1'b1;
+
+          // A loss clears the ready block, so that no later sample reads a
+          // tail sample older than the loss
+          if (sample_loss && (sample_channel == c[CHANNEL_BITS-1:0])) begin
+            poisoned[c]    <= 1'b1;
+            ready_valid[c] <= 1'b0;
+          end else begin
+            if (sample_valid && (sample_channel == c[CHANNEL_BITS-1:0]) && (block == clean))
+              poisoned[c] <= 1'b0;
+            if (ready_set && (ready_channel == c[CHANNEL_BITS-1:0]))
+              ready_valid[c] <= 1'b1;
+          end
+
+          // A job refused by the full queue counts as a loss at the channel's
+          // next sample, whose hop is then known
+          if (queue_refused && (head_channel == c[CHANNEL_BITS-1:0])) begin
+            job_lost[c]    <= 1'b1;
+            ready_valid[c] <= 1'b0;
+          end else if (sample_valid && (sample_channel == c[CHANNEL_BITS-1:0])) begin
+            job_lost[c]    <= 1'b0;
+          end
+
+          if (reads_done && (reads_channel == c[CHANNEL_BITS-1:0]))
+            reading[c] <= reads_block + 5'd1;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (sample_loss && (sample_channel == c[CHANNEL_BITS-1:0]))
+        clean_table[c] <= block + {partitions, 1'b0} + 9'd4;
     end
   end
 
@@ -198,7 +266,6 @@ module conv_tail_input
   logic [127:0] beat_push_data;
   logic [127:0] beat_head;
   logic         beat_empty;
-  logic         beat_full;
   logic [1:0]   beat_count;
   logic         job_flag;
   logic [8:0]   job_block;
@@ -239,7 +306,6 @@ module conv_tail_input
   // marks only jobs already in its queue.
   logic [1:0]              old_beats [CHANNELS];
   logic [1:0]              beats_kept;
-  logic [CHANNEL_BITS-1:0] head_channel;
   logic                    old_job;
 
   assign beats_kept   = beat_count + {1'b0, beat_push} - {1'b0, beat_pop};
@@ -262,7 +328,8 @@ module conv_tail_input
 
   // The block-end beat carries its job, which records the sequence number
   // that this beat gets in the write queue.
-  assign job_valid = beat_pop && beat_head[127] && !old_job;
+  assign job_valid     = beat_pop && beat_head[127] && !old_job;
+  assign queue_refused = job_valid && queue_full;
   assign job_data  = {head_channel, beat_head[126], beat_head[125:117], beat_head[116:109],
                       input_queued + 12'd1};
 
@@ -275,7 +342,7 @@ module conv_tail_input
       read_valid <= 1'b0;
     end else begin
       zero_valid <= sample_valid && ((partitions == 8'd0) || early);
-      read_valid <= sample_valid && (partitions != 8'd0) && !early && block_ready;
+      read_valid <= sample_valid && (partitions != 8'd0) && !early && block_ready && !withheld;
     end
   end
 

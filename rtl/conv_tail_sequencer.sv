@@ -22,6 +22,12 @@ module conv_tail_sequencer
   output logic [CHANNEL_BITS-1:0] ready_channel,
   output logic [8:0]              ready_block,
 
+  // Job queue state and forward reads returned, for the overload guard
+  output logic                    queue_full,
+  output logic                    reads_done,
+  output logic [CHANNEL_BITS-1:0] reads_channel,
+  output logic [4:0]              reads_block,
+
   // Scoreboard and tail sample read counts
   input  logic [11:0]             input_done,
   input  logic                    delay_idle,
@@ -122,7 +128,6 @@ module conv_tail_sequencer
   logic [4:0]  queue_read;
   logic [33:0] queue_head;
   logic        queue_empty;
-  logic        queue_full;
   logic        queue_push;
   logic        queue_pop;
 
@@ -301,6 +306,11 @@ module conv_tail_sequencer
       endcase
     end
   end
+
+  // A stale job's reads belong to an earlier activation of its channel
+  assign reads_done    = (state == FORWARD) && request_done && response_done && !job_stale;
+  assign reads_channel = job_channel;
+  assign reads_block   = job_fft_block[4:0];
 
   assign phase_start = ((state == WAIT_INPUT) && input_written) ||
                        ((state == WAIT_SPECTRUM) && spectrum_idle && guard_met);
