@@ -184,10 +184,10 @@ rounding in place (81 cells added on spares beside the saturate stage).
 |      |     | the ring, delay line and tail-sample buffer    |                                                |                    |       |
 |      |     | are per channel.                               |                                                |                    |       |
 +------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
-| G5   | M   | The first design's ring check waited at the    | Each sample of a channel is checked against    | overload (tail     | closed|
-|      |     | end of a job for the channel's next sample,    | the oldest FFT block of that channel whose     | unit)              |       |
-|      |     | which stalls the whole tail while that         | forward reads have not all returned. Nothing   |                    |       |
-|      |     | channel's samples pause (interface section 3.1 | waits.                                         |                    |       |
+| G5   | M   | The first design's ring check waited at the    | The channel's hop count is read as the last    | overload (tail     | closed|
+|      |     | end of a job for the channel's next sample,    | forward read returns, so nothing waits. A late | unit)              |       |
+|      |     | which stalls the whole tail while that         | job counts as a loss at the channel's next     |                    |       |
+|      |     | channel's samples pause (interface section 3.1 | sample.                                        |                    |       |
 |      |     | allows it).                                    |                                                |                    |       |
 +------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
 | G6   | M   | The ready block register, its comparison and   | Section 4.4 defines R, its valid flag, the     | restart_silence,   | closed|

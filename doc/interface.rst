@@ -354,22 +354,23 @@ tail can overrun. The table below gives the outcome for each store.
 +--------------------------------+--------------------------------------------------------------+
 
 When the overload guard acts on a channel at a sample of hop h, the channel's
-ready block is cleared, and no sample of the channel reads a tail sample until
-one of block h+2P+4 arrives (specification, section 4.4). Meanwhile every
-sample of the channel from block 2 on counts as an underrun with T = 0, apart
-from those whose reads were sent before the loss. The tail terms then come back
-with no reset and no software action. Other channels are not affected.
+ready block is cleared, and the channel ignores its ready marks until a sample
+of block h+2P+4 arrives (specification, section 4.4). Meanwhile every sample of
+the channel from block 2 on counts as an underrun with T = 0, apart from those
+whose reads were sent before the loss. The tail terms come back with the first
+block marked after it, normally h+2P+5, with no reset and no software action.
+Other channels are not affected.
 
 Jobs of the channel run on through a loss, whatever their phase, as follows.
 
 +--------------------------------+--------------------------------------------------------------+
 | Phase of the channel's job     | Outcome of a loss                                            |
 +================================+==============================================================+
-| queued, not started            | the job runs when its turn comes and marks its block ready,  |
-|                                | but samples below block h+2P+4 read no tail sample           |
+| queued, not started            | the job runs when its turn comes, and its mark is ignored if |
+|                                | it comes before a sample of block h+2P+4                     |
 +--------------------------------+--------------------------------------------------------------+
-| forward reads outstanding      | as above. A sample of the job's hop j+4 that arrives now is  |
-|                                | itself a loss, which moves block h+2P+4 on                   |
+| forward reads outstanding      | as above. If the reads return after the channel has reached  |
+|                                | hop j+4, that is itself a loss, which moves block h+2P+4 on  |
 +--------------------------------+--------------------------------------------------------------+
 | forward transform, CMAC,       | as above. The delay line, the accumulated spectrum and the   |
 | inverse transform or tail      | tail-sample buffer are rewritten only by later jobs, so the  |
@@ -556,7 +557,10 @@ The forward request carries samples, sign-extended in bits [31:0] with zero in
 bits [63:32], and the first 1,024 - 256j beats of FFT block j (j < 4) are 0.
 The inverse request carries the beats of the specification, section 2.3. The
 tail uses response beats 0 to 512 of a forward job and the real parts of beats
-768 to 1023 of an inverse job.
+768 to 1023 of an inverse job. Outside the load condition of the
+specification, section 4.4, a forward job of a block whose samples were lost
+may carry ring words that no sample wrote, which need not be sign-extended.
+The overload guard withholds every result that uses it.
 
 ==========
 7. Resets

@@ -479,26 +479,28 @@ take 106,590 of them.
 
 Outside the condition a store of the tail can overrun, and the overload guard
 then keeps every result exact or counted. It detects three losses, each on one
-channel and at one of its samples.
+channel.
 
 ============================ ==================================================
-Loss                         Detected at
+Loss                         Detected when
 ============================ ==================================================
-sample beat dropped          the sample that completes a beat while the
-                             sample-beat queue (2 beats) is full, because the
-                             write queue has not taken the beats before it
-input samples overwritten    a sample of hop j+4 or later, while the forward
-                             reads of the channel's FFT block j have not all
-                             returned
-job dropped                  the channel's next sample, after a job of the
-                             channel found the job queue (16 jobs) full
+sample beat dropped          a sample completes a beat while the sample-beat
+                             queue (2 beats) is full, because the write queue
+                             has not taken the beats before it
+input samples overwritten    the last forward read of FFT block j returns
+                             after the job's channel has reached hop j+4
+job dropped                  a job of the channel finds the job queue (16
+                             jobs) full
 ============================ ==================================================
 
 The ring holds 2,048 samples of a channel, so the first sample of hop j+4 is
-written over the first sample of FFT block j. The tail keeps, for each
-channel, the oldest FFT block whose forward reads have not all returned. Up to
-17 jobs of a channel can be outstanding (16 queued and one running), so the
-distance from it to the sample's hop is held in 5 bits.
+written over the first sample of FFT block j. The channel's hop count is read
+as the last forward read returns, in 4 bits, because a job that waited 16 hops
+in the queue has also found it full. The check may report a loss one sample
+early, when the channel has just reached hop j+4, which happens only far
+outside the load condition. A lost beat counts at its own sample. A late or
+dropped job counts at the channel's next sample, whose hop h is then known,
+and which comes before any later job of the channel.
 
 A lost job or beat, or a wrong FFT block, corrupts more than one output block.
 The spectrum X_j is used by output blocks j+1, j+3, ... up to j+2P-1, and a
@@ -508,23 +510,25 @@ guard acts on that channel as follows.
 
 * The channel's ready block is cleared, so that no later sample reads a tail
   sample written before the loss.
-* No sample of the channel reads a tail sample until one of block h+2P+4
-  arrives. A later loss moves that block on.
+* The channel ignores its ready marks until a sample of block h+2P+4 arrives.
+  A later loss moves that block on. Reads resume with the first block marked
+  after it, normally block h+2P+5.
 
 Jobs go on as before, so the spectra are rebuilt from the new samples. Samples
 that read no tail sample get T = 0 and are counted as underruns (interface
-specification, section 3.4), and every result with a tail term is exact. From
-block h+2P+4 on, results have their tail terms again with no reset and no
-software action. Other channels are not affected, and every rule counts in the
-channel's own hops, so it holds for any order and rate of samples. Under the
-load condition no loss occurs. A result then lacks its tail term only when its
-tail-sample read returns late (interface specification, section 3.4).
+specification, section 3.4), and every result with a tail term is exact. The
+tail terms come back with no reset and no software action. Other channels are
+not affected, and every rule counts in the channel's own hops, so it holds for
+any order and rate of samples. Under the load condition no loss occurs. A
+result then lacks its tail term only when its tail-sample read returns late
+(interface specification, section 3.4).
 
 Each channel keeps the number R of its last ready block and a valid flag. A
 sample of block b reads its tail sample when the flag is set and b is R or
 R-1 (modulo 512), since at small P the next block can be marked before the
 last samples of the current one arrive. The flag is cleared when the channel
-becomes active and at every loss of the channel.
+becomes active and at every loss of the channel. While the channel ignores its
+marks, R holds block h+2P+4.
 
 4.5 DRAM ordering
 -----------------

@@ -9,16 +9,15 @@
 # new netlist. Those that the base layout lacks are added.
 set changed_registers {
   u_input.ready_valid*
+  u_input.ready_table*
   u_input.poisoned*
   u_input.job_lost*
-  u_input.reading*
-  u_input.clean_table*
   u_input.read_valid
 }
 
 # ----------------------------------------------------------------------------
 # Endpoints
 # ----------------------------------------------------------------------------
-set own_pins {u_input.ready_valid*/D u_input.poisoned*/D u_input.job_lost*/D u_input.reading*/D u_input.clean_table*/D u_input.read_valid*/D}
+set own_pins {u_input.ready_valid*/D u_input.ready_table*/D u_input.poisoned*/D u_input.job_lost*/D u_input.read_valid*/D}
 set watched_pins {}
 set slack_pins [dict create guard $own_pins]

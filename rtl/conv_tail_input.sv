@@ -30,7 +30,7 @@ module conv_tail_input
   input  logic                    queue_full,
   input  logic                    reads_done,
   input  logic [CHANNEL_BITS-1:0] reads_channel,
-  input  logic [4:0]              reads_block,
+  input  logic [3:0]              reads_block,
 
   // Sample beats to the write queue
   output logic                    beat_valid,
@@ -88,10 +88,8 @@ module conv_tail_input
   logic [7:0]  slot_table  [CHANNELS];
   logic [8:0]  ready_table [CHANNELS];
   logic        ready_valid [CHANNELS];
-  logic [8:0]  clean_table [CHANNELS];
   logic        poisoned    [CHANNELS];
   logic        job_lost    [CHANNELS];
-  logic [4:0]  reading     [CHANNELS];
 
   logic [8:0]  block;
   logic        high;
@@ -103,12 +101,12 @@ module conv_tail_input
   logic        beat_end;
   logic        early;
   logic        block_ready;
-  logic [8:0]  clean;
-  logic [4:0]  reading_distance;
-  logic        beat_lost;
-  logic        overwrite;
+  logic        block_marked;
+  logic [3:0]  reads_hop;
+  logic [3:0]  reads_distance;
+  logic        reads_late;
   logic        sample_loss;
-  logic        withheld;
+  logic [8:0]  release_block;
   logic        queue_refused;
   logic        beat_full;
   logic [CHANNEL_BITS-1:0] head_channel;
@@ -121,23 +119,22 @@ module conv_tail_input
   assign block_end              = (sample_count == 8'hFF);
   assign beat_end               = (sample_count[1:0] == 2'd3);
   assign early                  = !high && (block < 9'd2);
+  assign block_marked           = (ready_block_of_channel == block);
   assign block_ready            = ready_valid_of_channel &&
-                                  ((ready_block_of_channel == block) ||
-                                   (ready_block_of_channel == block + 9'd1));
+                                  (block_marked || (ready_block_of_channel == block + 9'd1));
 
-  // Overload guard. reading holds the oldest FFT block of the channel whose
-  // forward reads have not returned, and a sample of its hop j+4 is written
-  // over it. Up to 17 jobs of a channel are outstanding, which five bits of
-  // the distance cover, with 31 for none. A loss at a sample of hop h
-  // withholds the channel's tail samples below block h+2P+4, because the
-  // blocks before it may use an FFT block up to h+4.
-  assign clean            = clean_table[sample_channel];
-  assign reading_distance = block[4:0] - reading[sample_channel];
-  assign beat_lost        = beat_end && beat_full;
-  assign overwrite        = (partitions != 8'd0) && (reading_distance >= 5'd4) &&
-                            (reading_distance != 5'd31);
-  assign sample_loss      = sample_valid && (beat_lost || overwrite || job_lost[sample_channel]);
-  assign withheld         = sample_loss || (poisoned[sample_channel] && (block != clean));
+  // Overload guard. A job whose forward reads return after its channel has
+  // reached hop j+4 read samples that may have been written over. Four bits
+  // of the hop suffice, because a job that waited 16 hops has also met a
+  // full job queue. A lost job counts at the channel's next sample, whose hop
+  // h is then known, and a lost beat at its own sample. Blocks up to h+2P+3
+  // may use an FFT block up to h+4, so the ready table holds h+2P+4 while the
+  // channel ignores its ready marks, and a sample of that block ends it.
+  assign reads_hop      = block_table[reads_channel][3:0];
+  assign reads_distance = reads_hop - reads_block;
+  assign reads_late     = reads_done && (reads_distance >= 4'd4);
+  assign sample_loss    = sample_valid && ((beat_end && beat_full) || job_lost[sample_channel]);
+  assign release_block  = block + {partitions, 1'b0} + 9'd4;
 
   // Delay-line ring slot of FFT block j: (-(j div 2)) mod P. It steps back
   // when j becomes even, and it counts past the wrap of the 9-bit j.
@@ -159,7 +156,6 @@ module conv_tail_input
         ready_valid[c] <= 1'b0;
         poisoned[c]    <= 1'b0;
         job_lost[c]    <= 1'b0;
-        reading[c]     <= 5'd1;
       end
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
@@ -170,7 +166,6 @@ module conv_tail_input
           ready_valid[c] <= 1'b0;
           poisoned[c]    <= 1'b0;
           job_lost[c]    <= 1'b0;
-          reading[c]     <= 5'd1;
         end else begin
           if (sample_valid && (sample_channel == c[CHANNEL_BITS-1:0]) && block_end) begin
             block_table[c] <= block + 9'd1;
@@ -184,24 +179,20 @@ module conv_tail_input
           if (sample_loss && (sample_channel == c[CHANNEL_BITS-1:0])) begin
             poisoned[c]    <= 1'b1;
             ready_valid[c] <= 1'b0;
-          end else begin
-            if (sample_valid && (sample_channel == c[CHANNEL_BITS-1:0]) && (block == clean))
+          end else if (poisoned[c]) begin
+            if (sample_valid && (sample_channel == c[CHANNEL_BITS-1:0]) && block_marked)
               poisoned[c] <= 1'b0;
-            if (ready_set && (ready_channel == c[CHANNEL_BITS-1:0]))
-              ready_valid[c] <= 1'b1;
+          end else if (ready_set && (ready_channel == c[CHANNEL_BITS-1:0])) begin
+            ready_valid[c] <= 1'b1;
           end
 
-          // A job refused by the full queue counts as a loss at the channel's
-          // next sample, whose hop is then known
-          if (queue_refused && (head_channel == c[CHANNEL_BITS-1:0])) begin
-            job_lost[c]    <= 1'b1;
-            ready_valid[c] <= 1'b0;
-          end else if (sample_valid && (sample_channel == c[CHANNEL_BITS-1:0])) begin
-            job_lost[c]    <= 1'b0;
-          end
-
-          if (reads_done && (reads_channel == c[CHANNEL_BITS-1:0]))
-            reading[c] <= reads_block + 5'd1;
+          // A job refused by the full queue, or read too late, counts as a
+          // loss at the channel's next sample
+          if ((queue_refused && (head_channel == c[CHANNEL_BITS-1:0])) ||
+              (reads_late && (reads_channel == c[CHANNEL_BITS-1:0])))
+            job_lost[c] <= 1'b1;
+          else if (sample_valid && (sample_channel == c[CHANNEL_BITS-1:0]))
+            job_lost[c] <= 1'b0;
         end
       end
     end
@@ -210,13 +201,8 @@ module conv_tail_input
   always_ff @(posedge clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
       if (sample_loss && (sample_channel == c[CHANNEL_BITS-1:0]))
-        clean_table[c] <= block + {partitions, 1'b0} + 9'd4;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      if (ready_set && (ready_channel == c[CHANNEL_BITS-1:0]))
+        ready_table[c] <= release_block;
+      else if (ready_set && (ready_channel == c[CHANNEL_BITS-1:0]) && !poisoned[c])
         ready_table[c] <= ready_block;
     end
   end
@@ -342,7 +328,7 @@ module conv_tail_input
       read_valid <= 1'b0;
     end else begin
       zero_valid <= sample_valid && ((partitions == 8'd0) || early);
-      read_valid <= sample_valid && (partitions != 8'd0) && !early && block_ready && !withheld;
+      read_valid <= sample_valid && (partitions != 8'd0) && !early && block_ready && !sample_loss;
     end
   end
 
