@@ -21,11 +21,17 @@ BENCH_RUNS     := workload reset_core reset_ahb reset_both macro_overwrite resta
 # reset_both starts from random flop and memory contents
 BENCH_ARGS_reset_both := +verilator+rand+reset+2 +verilator+seed+7
 
+# tail_late with the overload phase breaks the tail's load condition. It takes
+# about 12 s, so it runs beside the sign-off bench (make bench-overload), not
+# among its twelve runs.
+BENCH_TEST_overload := tail_late
+BENCH_ARGS_overload := +overload
+
 BENCH_FLAGS    := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                   --x-initial unique --x-assign unique --top-module conv_tb
 BENCH_PROGRAM  := $(BENCH_BUILD)/obj/conv_tb
 
-.PHONY: bench-lint bench-build bench-run bench-clean bench-force
+.PHONY: bench-lint bench-build bench-run bench-overload bench-clean bench-force
 
 # ----------------------------------------------------------------------------
 # Build
@@ -48,7 +54,7 @@ bench-build: $(BENCH_PROGRAM)
 # passes when its last line before the simulator's report is BENCH PASS.
 bench-run-%: $(BENCH_PROGRAM) $(BENCH_DATA) bench-force
 	@start=$$(date +%s%N); \
-	$(BENCH_PROGRAM) +test=$* $(BENCH_ARGS_$*) +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/$*.log 2>&1; \
+	$(BENCH_PROGRAM) +test=$(or $(BENCH_TEST_$*),$*) $(BENCH_ARGS_$*) +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/$*.log 2>&1; \
 	end=$$(date +%s%N); \
 	verdict=$$(grep -v -e '^- ' -e '^FIGURE ' $(BENCH_BUILD)/$*.log | tail -1); \
 	printf '%-16s %8d ms  %s\n' $* $$(( (end - start) / 1000000 )) "$$verdict" | tee $(BENCH_BUILD)/$*.time; \
@@ -61,6 +67,8 @@ bench-run: $(BENCH_PROGRAM)
 	  $(MAKE) -s -f $(firstword $(MAKEFILE_LIST)) bench-run-$$run || status=1; \
 	done; \
 	exit $$status
+
+bench-overload: bench-run-overload
 
 bench-force:
 

@@ -57,6 +57,7 @@ module conv_tb;
   string test_name;
   bit    settings_read = 0;
   bit    round_even = 0;
+  bit    overload = 0;
 
   logic clk     = 0;
   logic hclk    = 0;
@@ -73,6 +74,7 @@ module conv_tb;
       test_name = "workload";
     if ($value$plusargs("revision=%s", revision))
       round_even = revision == "B" || revision == "b";
+    overload = $test$plusargs("overload");
     settings_read = 1;
   endfunction
 
@@ -1807,7 +1809,187 @@ module conv_tb;
       fail("STATUS.underrun not cleared by writing 1");
     reg_write(REG_UNDERRUN_COUNT, 32'h0);
     reg_check(REG_UNDERRUN_COUNT, 32'h0, "UNDERRUN_COUNT after its clear");
+    if (overload)
+      run_overload();
     finish_run(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // tail_late +overload
+  // ---------------------------------------------------------------------------
+  // Channel 0 runs near the highest accepted rate and channels 1 to 3 take
+  // every 16th sample in turn. From the end of block OVERLOAD_BLOCK of
+  // channel 0 the DRAM reads and the FFT engine are slow and AW/W stall, far
+  // outside the load condition. Then the load is normal again with no
+  // register write.
+  localparam int HOP_SAMPLES         = 256;
+  localparam int OVERLOAD_PARTITIONS = 2;
+  localparam int OVERLOAD_BLOCK      = 4;
+  localparam int OVERLOAD_READ       = 70000;
+  localparam int OVERLOAD_FFT        = 6000;
+  localparam int OVERLOAD_STALL      = 20000;
+  localparam int OVERLOAD_STALL_AT   = 10000;
+  localparam int OVERLOAD_LENGTH     = 76000;
+
+  // Edges between samples of channel 0, about 16/15 of 50
+  localparam int CHANNEL0_PERIOD     = 53;
+
+  // FFT engine idle this long while channel 0 streams means the job queue
+  // has caught up. A job of normal load leaves it idle for under 2,000
+  // edges between its forward and inverse transforms.
+  localparam int CAUGHT_UP_EDGES = 3000;
+
+  // Blocks of channel 0 beyond the guard's 2P+32 after which every result
+  // must carry its tail term
+  localparam int GUARD_SLACK = 3;
+
+  longint overload_idle;
+
+  // Samples until channel 0 has accepted `last`, or with `watch` set until
+  // the FFT engine has been idle for CAUGHT_UP_EDGES. Each pass of the loop
+  // takes one edge.
+  task automatic overload_stream(longint last, bit watch);
+    int turn;
+    int channel;
+    turn          = 0;
+    overload_idle = 0;
+    while (u_scoreboard.count[0] < last && !(watch && overload_idle >= CAUGHT_UP_EDGES)) begin
+      if (u_scoreboard.in_flight() < IN_FLIGHT_MAX) begin
+        channel = turn % 16 == 15 ? 1 + (turn / 16) % 3 : 0;
+        present(channel, sample_value(LOUD));
+        turn++;
+      end else begin
+        clk_wait(1);
+      end
+      overload_idle = u_fft.idle() ? overload_idle + 1 : 0;
+    end
+  endtask
+
+  task automatic run_overload();
+    logic [31:0] underruns;
+    logic [31:0] underruns_settled;
+    logic [31:0] value;
+    longint      missing_before;
+    longint      ambiguous_before;
+    longint      zero_before;
+    longint      forward_before;
+    longint      start_edge;
+    longint      overload_edge;
+    longint      stall_first;
+    longint      stall_last;
+    longint      caught_up_block;
+    longint      tail_block;
+    longint      missing;
+    longint      ambiguous;
+    longint      zero;
+    longint      jobs_expected;
+    longint      jobs_run;
+    int          ring_lost;
+    string       note;
+    logic [23:0]  sample;
+    logic [127:0] word;
+
+    // Setup at P = 2 on channels 0 to 3
+    set_enable(16'h0000);
+    configure(23, OVERLOAD_PARTITIONS);
+    for (int c = 1; c < 4; c++)
+      load_random_taps(c, 17);
+    for (int c = 0; c < 4; c++)
+      load_random_tail(c, OVERLOAD_PARTITIONS, 15);
+    reg_write(REG_UNDERRUN_COUNT, 32'h0);
+    missing_before   = u_scoreboard.tails_missing;
+    ambiguous_before = u_scoreboard.tails_ambiguous;
+    zero_before      = u_scoreboard.tails_zero;
+    forward_before   = u_fft.forward_jobs;
+
+    // The rings hold audio of an earlier activation. A dropped beat leaves
+    // its words as they were, and the FFT model rejects a word that was never
+    // written, since it is no sample.
+    for (int c = 0; c < 4; c++)
+      for (int w = 0; w < 512; w++) begin
+        for (int i = 0; i < 4; i++) begin
+          sample = sample_value(LOUD);
+          word[32*i +: 32] = {{8{sample[23]}}, sample};
+        end
+        u_dram.write_bytes(64'h340_0000 + longint'(c) * 64'h2000 + longint'(w) * 16, word, 16'hffff);
+      end
+    set_enable(16'h000f);
+    u_scoreboard.tail_optional = 1;
+    start_edge = edge_now();
+
+    // Normal load up to the end of block OVERLOAD_BLOCK
+    overload_stream(HOP_SAMPLES * OVERLOAD_BLOCK - 2, 0);
+    overload_edge = edge_now();
+
+    // Overload. The forward reads of block OVERLOAD_BLOCK are still open
+    // when the samples of 4 hops later arrive, and AW/W stall long enough
+    // to fill the write queue.
+    u_dram.ring_overrun  = 1;
+    u_dram.read_latency  = OVERLOAD_READ;
+    u_fft.latency        = OVERLOAD_FFT;
+    overload_stream(HOP_SAMPLES * OVERLOAD_BLOCK + 40, 0);
+    u_dram.read_latency  = 40;
+    overload_stream(HOP_SAMPLES * OVERLOAD_BLOCK + OVERLOAD_STALL_AT / CHANNEL0_PERIOD, 0);
+    stall_first          = u_scoreboard.count[0];
+    u_dram.aw_stall      = OVERLOAD_STALL;
+    u_dram.w_stall       = OVERLOAD_STALL;
+    overload_stream(u_scoreboard.count[0] + OVERLOAD_STALL / CHANNEL0_PERIOD, 0);
+    stall_last           = u_scoreboard.count[0];
+    overload_stream(HOP_SAMPLES * OVERLOAD_BLOCK + OVERLOAD_LENGTH / CHANNEL0_PERIOD, 0);
+    u_fft.latency        = 48;
+    note      = "";
+    ring_lost = ring_misses(0, stall_first, stall_last & ~longint'(3), note);
+
+    $display("overload: from edge %0d to %0d, %0d input-ring words written while a read of them was open, %0d samples of channel 0 missing from the ring after the %0d-edge write stall%s%s",
+             overload_edge, edge_now(), u_dram.ring_overlaps, ring_lost, OVERLOAD_STALL,
+             note == "" ? "" : ", first ", note);
+
+    // Back to normal load until the job queue has caught up
+    overload_stream(64'h7fff_ffff, 1);
+    caught_up_block = u_scoreboard.count[0] / HOP_SAMPLES;
+    jobs_expected   = 0;
+    for (int c = 0; c < 4; c++)
+      jobs_expected += u_scoreboard.count[c] / HOP_SAMPLES;
+    jobs_run = u_fft.forward_jobs - forward_before;
+    u_dram.ring_overrun = 0;
+    $display("overload: %0d forward FFT jobs for %0d completed blocks, job queue caught up in block %0d of channel 0 at edge %0d (%0d edges after the start)",
+             jobs_run, jobs_expected, caught_up_block, edge_now(), edge_now() - start_edge);
+    if (u_dram.ring_overlaps == 0 && ring_lost == 0 && jobs_run == jobs_expected)
+      fail("bench: the overload caused no loss that the bench can see");
+
+    // Every result without its tail term counted, and no other
+    tail_block = caught_up_block + 2 * OVERLOAD_PARTITIONS + 32 + GUARD_SLACK;
+    overload_stream(HOP_SAMPLES * tail_block, 0);
+    drain();
+    missing   = u_scoreboard.tails_missing - missing_before;
+    ambiguous = u_scoreboard.tails_ambiguous - ambiguous_before;
+    zero      = u_scoreboard.tails_zero - zero_before;
+    reg_read(REG_UNDERRUN_COUNT, underruns_settled);
+    $display("overload: %0d results without their tail term, %0d undecidable, %0d with a tail term of 0, UNDERRUN_COUNT %0d",
+             missing, ambiguous, zero, underruns_settled);
+    $display("overload: last result of channel 0 without its tail term from sample %0d (block %0d), tail terms required from block %0d",
+             u_scoreboard.missing_last[0], u_scoreboard.missing_last[0] / HOP_SAMPLES, tail_block);
+    if (missing == 0)
+      fail("overload: no result lacked its tail term");
+    if (underruns_settled < missing || underruns_settled > missing + ambiguous + zero)
+      fail($sformatf("overload: UNDERRUN_COUNT %0d, expected %0d to %0d", underruns_settled, missing,
+                     missing + ambiguous + zero));
+    reg_read(REG_STATUS, value);
+    if (!value[STATUS_UNDERRUN])
+      fail("overload: STATUS.underrun not set");
+
+    // Tail terms back within the guard's bound, counted from the catch-up
+    u_scoreboard.tail_optional = 0;
+    overload_stream(HOP_SAMPLES * (tail_block + 2), 0);
+    drain();
+    reg_read(REG_UNDERRUN_COUNT, underruns);
+    if (underruns != underruns_settled)
+      fail($sformatf("overload: UNDERRUN_COUNT rose from %0d to %0d after block %0d of channel 0",
+                     underruns_settled, underruns, tail_block));
+
+    reg_write(REG_STATUS, 32'h1 << STATUS_UNDERRUN);
+    reg_write(REG_UNDERRUN_COUNT, 32'h0);
+    $display("overload: %0d edges", edge_now() - start_edge);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2329,6 +2511,8 @@ module conv_tb;
   // Main sequence
   // ===========================================================================
   function automatic real watchdog_ns(string name);
+    if (overload && name == "tail_late")
+      return 4.0e6;
     case (name)
       "workload":        return 2.0e6;
       "restart_silence": return 2.0e6;

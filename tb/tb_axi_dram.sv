@@ -61,6 +61,12 @@ module tb_axi_dram
   // Reads of these IDs wait until release_reads
   logic [15:0] held_ids;
 
+  // Outside the load condition the tail may write the input-sample ring
+  // while a read of the same words is open. With ring_overrun set, such
+  // overlaps on ID 1 are counted instead of failing the run.
+  bit          ring_overrun;
+  longint      ring_overlaps;
+
   // ---------------------------------------------------------------------------
   // Storage and outstanding bursts
   // ---------------------------------------------------------------------------
@@ -132,6 +138,8 @@ module tb_axi_dram
     previous_base          = '0;
     previous_open          = 0;
     held_ids               = '0;
+    ring_overrun           = 0;
+    ring_overlaps          = 0;
     log_accesses           = 0;
     edge_count             = 0;
     next_read_edge         = 0;
@@ -389,13 +397,21 @@ module tb_axi_dram
         burst_t entry;
         check_burst("read", arid, araddr, arlen, arsize, arburst);
         foreach (write_queue[i])
-          if (overlaps(write_queue[i], araddr, arlen))
-            fail($sformatf("AXI read at %h issued before the B response of the write at %h",
-                           araddr, write_queue[i].address));
+          if (overlaps(write_queue[i], araddr, arlen)) begin
+            if (ring_overrun && arid == 4'd1 && write_queue[i].id == 4'd1)
+              ring_overlaps++;
+            else
+              fail($sformatf("AXI read at %h issued before the B response of the write at %h",
+                             araddr, write_queue[i].address));
+          end
         foreach (reply_queue[i])
-          if (overlaps(reply_queue[i], araddr, arlen))
-            fail($sformatf("AXI read at %h issued before the B response of the write at %h",
-                           araddr, reply_queue[i].address));
+          if (overlaps(reply_queue[i], araddr, arlen)) begin
+            if (ring_overrun && arid == 4'd1 && reply_queue[i].id == 4'd1)
+              ring_overlaps++;
+            else
+              fail($sformatf("AXI read at %h issued before the B response of the write at %h",
+                             araddr, reply_queue[i].address));
+          end
         entry.id      = arid;
         entry.address = araddr;
         entry.length  = arlen;
@@ -444,9 +460,13 @@ module tb_axi_dram
         if (awid == 4'd0)
           fail($sformatf("AXI write at %h into the filter region", awaddr));
         foreach (read_queue[i])
-          if (overlaps(read_queue[i], awaddr, awlen))
-            fail($sformatf("AXI write at %h issued while the read at %h is in progress",
-                           awaddr, read_queue[i].address));
+          if (overlaps(read_queue[i], awaddr, awlen)) begin
+            if (ring_overrun && awid == 4'd1 && read_queue[i].id == 4'd1)
+              ring_overlaps++;
+            else
+              fail($sformatf("AXI write at %h issued while the read at %h is in progress",
+                             awaddr, read_queue[i].address));
+          end
         entry.id      = awid;
         entry.address = awaddr;
         entry.length  = awlen;

@@ -93,6 +93,8 @@ module tb_scoreboard
   longint tail_results;
   longint tails_missing;
   longint tails_ambiguous;
+  longint tails_zero;
+  longint missing_last [CHANNELS];
   longint latency_min;
   longint latency_max;
   longint closing_accepted;
@@ -112,15 +114,17 @@ module tb_scoreboard
     tail_results     = 0;
     tails_missing    = 0;
     tails_ambiguous  = 0;
+    tails_zero       = 0;
     latency_min      = 64'h7fff_ffff_ffff_ffff;
     latency_max      = 0;
     closing_accepted = 0;
     closing_dropped  = 0;
     for (int c = 0; c < CHANNELS; c++) begin
-      active[c]  = 0;
-      closing[c] = 0;
-      closed[c]  = 0;
-      count[c]   = 0;
+      active[c]       = 0;
+      closing[c]      = 0;
+      closed[c]       = 0;
+      count[c]        = 0;
+      missing_last[c] = -1;
       for (int t = 0; t < HEAD_TAPS; t++)
         taps[c][t] = 0;
       for (int p = 0; p < BENCH_MAX_PARTITIONS; p++) begin
@@ -460,11 +464,17 @@ module tb_scoreboard
                      edge_number, entry.channel, entry.index, result_data, expected,
                      entry.head, entry.tail, hint));
     end
-    if (only_without_tail)
+    if (only_without_tail) begin
       tails_missing++;
-    else if (entry.tail_may_miss && entry.tail != 0 &&
-             output_value(entry.head, shift, round_even) == expected)
+      missing_last[entry.channel] = entry.index;
+    end else if (entry.tail_may_miss && entry.tail != 0 &&
+                 output_value(entry.head, shift, round_even) == expected) begin
       tails_ambiguous++;
+    end
+
+    // A tail term of exactly 0 gives the same result with or without it
+    if (entry.tail_may_miss && entry.tail == 0)
+      tails_zero++;
 
     if (entry.tail != 0)
       tail_results++;

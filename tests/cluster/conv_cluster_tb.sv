@@ -14,6 +14,10 @@ module conv_cluster_tb;
   localparam int CHAIN_LIMIT    = 760;
   localparam int CLEAR_CYCLES   = 256;
 
+  // Burst that runs while channel 3 is cleared
+  localparam int CLEAR_BURST [12] = '{0, 11, 1, 2, 4, 5, 6, 7, 8, 9, 10, 12};
+  localparam int CLEAR_RUN_CYCLES = (12 * TAPS_PER_CLUSTER + LANES - 1) / LANES;
+
   // --------------------------------------------------------------------------
   // Clock, reset and cycle count
   // --------------------------------------------------------------------------
@@ -225,6 +229,46 @@ module conv_cluster_tb;
     end
   end
 
+  // A partial still missing past the bound is reported once, at the first
+  // cycle past it, so that a sample held in a cluster shows without traffic
+  always @(posedge clk) begin
+    if (!in_reset) begin
+      for (int k = 0; k < CHAIN; k++) begin
+        if (part_expect[k].size() > 0 && cycle - part_expect[k][0].arrival == OWN_LIMIT + 1) begin
+          $display("ERROR cycle %0d: C%0d partial of ch %0d cnt %0d still missing %0d cycles after its sample",
+                   cycle, k, part_expect[k][0].channel, part_expect[k][0].count, OWN_LIMIT + 1);
+          errors++;
+        end
+      end
+    end
+  end
+
+  // cfg_clearing through every CFG_CLEAR
+  // Once risen, it must stay high up to and including the cfg_ack cycle. The
+  // port is sampled at the falling edge, because the request is driven from
+  // the same rising edge at which this monitor would otherwise run.
+  bit [CHAIN-1:0] clear_shown;
+
+  always @(negedge clk) begin
+    if (in_reset) begin
+      clear_shown = '0;
+    end else begin
+      for (int k = 0; k < CHAIN; k++) begin
+        if (cfg_req[k] && cfg_op[k] == CFG_CLEAR) begin
+          if (cfg_clearing[k]) begin
+            clear_shown[k] = 1'b1;
+          end else if (clear_shown[k] || cfg_ack[k]) begin
+            $display("ERROR cycle %0d: C%0d cfg_clearing low during its CFG_CLEAR of channel %0d%s",
+                     cycle, k, cfg_channel[k], cfg_ack[k] ? " at cfg_ack" : "");
+            errors++;
+          end
+          if (cfg_ack[k])
+            clear_shown[k] = 1'b0;
+        end
+      end
+    end
+  end
+
   // The sample buffer of a cluster never holds more than 16 entries
   always @(posedge clk) begin
     if (!in_reset) begin
@@ -402,21 +446,47 @@ module conv_cluster_tb;
     in_reset  = 1'b0;
   endtask
 
-  // Counts the cycles of cfg_clearing after reset in every cluster
+  // cfg_clearing of every cluster in every cycle after reset
+  // The clear follows the reset without a gap, so cfg_clearing must be high
+  // in every cycle from the first one with rst_n high until the clear ends.
+  // Cycles are sampled at the falling edge.
   task automatic check_reset_clear();
-    int high;
-    high = 0;
-    @(posedge clk);
-    while (cfg_clearing != '0) begin
-      @(posedge clk);
-      high++;
-      if (high > 2 * CLEAR_CYCLES)
-        break;
+    int high [CHAIN];
+    bit fell [CHAIN];
+    int fallen;
+
+    fallen = 0;
+    for (int k = 0; k < CHAIN; k++) begin
+      high[k] = 0;
+      fell[k] = 1'b0;
     end
-    $display("INFO history clear after reset: cfg_clearing high for %0d cycles", high);
-    if (high < CLEAR_CYCLES || high > CLEAR_CYCLES + 4) begin
-      $display("ERROR cycle %0d: history clear took %0d cycles", cycle, high);
-      errors++;
+
+    for (int n = 0; n < 2 * CLEAR_CYCLES && fallen < CHAIN; n++) begin
+      @(negedge clk);
+      for (int k = 0; k < CHAIN; k++) begin
+        if (fell[k]) begin
+          continue;
+        end else if (cfg_clearing[k]) begin
+          high[k]++;
+        end else begin
+          fell[k] = 1'b1;
+          fallen++;
+          if (high[k] == 0) begin
+            $display("ERROR cycle %0d: C%0d cfg_clearing low in the first cycle with rst_n high", cycle, k);
+            errors++;
+          end
+        end
+      end
+    end
+
+    @(posedge clk);
+
+    $display("INFO history clear after reset: cfg_clearing high for %0d cycles", high[0]);
+    for (int k = 0; k < CHAIN; k++) begin
+      if (high[k] < CLEAR_CYCLES || high[k] > CLEAR_CYCLES + 4) begin
+        $display("ERROR cycle %0d: C%0d history clear took %0d cycles", cycle, k, high[k]);
+        errors++;
+      end
     end
   endtask
 
@@ -446,6 +516,7 @@ module conv_cluster_tb;
   int burst_latency;
   int pass_run_distinct;
   int same_channel_latency;
+  int clear_run;
 
   initial begin
 
@@ -481,6 +552,13 @@ module conv_cluster_tb;
     for (int i = 0; i < 64; i++)
       check_tap($urandom_range(0, CHAIN - 1), $urandom_range(0, CHANNELS - 1),
                 $urandom_range(0, TAPS_PER_CLUSTER - 1));
+
+    // Two samples back to back into an idle chain, then silence. The second
+    // waits in the sample buffer while the first pass runs.
+    send(2, random_sample());
+    send(13, random_sample());
+    idle(OWN_LIMIT + 8);
+    drain();
 
     // Single samples, then back-to-back bursts of 16 distinct channels
     sparse(40, 120);
@@ -557,6 +635,64 @@ module conv_cluster_tb;
     drain();
     for (int i = 0; i < 300; i++)
       send((i % 3 == 0) ? 3 : ((i % 3 == 1) ? 12 : $urandom_range(0, CHANNELS - 1)), random_sample());
+    drain();
+
+    // History clear of a channel in C0 while its own history write is pending.
+    // The pass has started before the request, so the clear must wait for the
+    // write and then leave the whole history at zero.
+    for (int i = 0; i < 4; i++) begin
+      send(6, random_sample());
+      idle(4 + 6 * i);
+      clear_channel(0, 6);
+      for (int j = 0; j < 3; j++)
+        send(6, random_sample());
+      drain();
+    end
+
+    // History clear of channel 3 while passes of 12 other channels are queued,
+    // channel 11 second. Once C0 has given their partials, a tap of channel 3
+    // is written while three more passes run, and channel 3 then runs with it.
+    pass_run_max = 0;
+    fork
+      foreach (CLEAR_BURST[i])
+        send(CLEAR_BURST[i], random_sample());
+      begin
+        idle(4);
+        for (int k = 0; k < CHAIN; k++) begin
+          fork
+            automatic int kk = k;
+            begin
+              int value;
+              clear_channel(kk, 3);
+              if (kk == 0) begin
+                while (part_expect[0].size() > 0)
+                  @(posedge clk);
+                clear_run = pass_run_max;
+                for (int i = 0; i < 3; i++)
+                  send(CLEAR_BURST[i], random_sample());
+              end
+              do
+                value = random_sample();
+              while (value == coef_model[kk][3][0]);
+              write_tap(kk, 3, 0, value);
+              check_tap(kk, 3, 0);
+            end
+          join_none
+        end
+        wait fork;
+      end
+    join
+    $display("INFO clear during a burst of %0d channels: longest C0 pass run %0d cycles",
+             $size(CLEAR_BURST), clear_run);
+    if (clear_run < CLEAR_RUN_CYCLES) begin
+      $display("ERROR: C0 passes of %0d queued channels ran with gaps during a history clear (%0d cycles, expected %0d)",
+               $size(CLEAR_BURST), clear_run, CLEAR_RUN_CYCLES);
+      errors++;
+    end
+    for (int i = 0; i < 8; i++) begin
+      send(3, random_sample());
+      send(CLEAR_BURST[i], random_sample());
+    end
     drain();
 
     // Impulse at h[0] of every channel

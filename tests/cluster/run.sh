@@ -6,19 +6,20 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${CLUSTER_BUILD:-$root/build/cluster-test}
+source_dir=${CLUSTER_RTL:-$root/rtl}
 threads=${THREADS:-4}
 
 rtl=(
-  "$root/rtl/conv_pkg.sv"
-  "$root/rtl/conv_clock_gate.sv"
-  "$root/rtl/conv_sram_256x128.sv"
-  "$root/rtl/conv_cluster_queue.sv"
-  "$root/rtl/conv_cluster_config.sv"
-  "$root/rtl/conv_cluster_sched.sv"
-  "$root/rtl/conv_cluster_window.sv"
-  "$root/rtl/conv_mac_lane.sv"
-  "$root/rtl/conv_cluster_reduce.sv"
-  "$root/rtl/conv_cluster.sv"
+  "$source_dir/conv_pkg.sv"
+  "$source_dir/conv_clock_gate.sv"
+  "$source_dir/conv_sram_256x128.sv"
+  "$source_dir/conv_cluster_queue.sv"
+  "$source_dir/conv_cluster_config.sv"
+  "$source_dir/conv_cluster_sched.sv"
+  "$source_dir/conv_cluster_window.sv"
+  "$source_dir/conv_mac_lane.sv"
+  "$source_dir/conv_cluster_reduce.sv"
+  "$source_dir/conv_cluster.sv"
 )
 models=(
   "$root/macros/fakeram_256x128.v"

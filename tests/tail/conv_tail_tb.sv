@@ -32,6 +32,16 @@ module conv_tail_tb;
   int new_window        = 0;
   int base_stall        = 0;
   int min_checked       = 0;
+  int write_stall_at    = -1;
+  int write_stall       = 0;
+  int fft_stall_at      = -1;
+  int fft_stall         = 0;
+  int overload_checks   = 0;
+  int resume_margin     = 2;
+  int poison_unused     = 0;
+  int reenable_each_at  = -1;
+  int min_saturations   = 0;
+  int dc_input          = 0;
   string twiddle_file = "";
 
   initial begin
@@ -60,6 +70,16 @@ module conv_tail_tb;
     void'($value$plusargs("new_window=%d", new_window));
     void'($value$plusargs("base_stall=%d", base_stall));
     void'($value$plusargs("min_checked=%d", min_checked));
+    void'($value$plusargs("write_stall_at=%d", write_stall_at));
+    void'($value$plusargs("write_stall=%d", write_stall));
+    void'($value$plusargs("fft_stall_at=%d", fft_stall_at));
+    void'($value$plusargs("fft_stall=%d", fft_stall));
+    void'($value$plusargs("overload=%d", overload_checks));
+    void'($value$plusargs("resume_margin=%d", resume_margin));
+    void'($value$plusargs("poison_unused=%d", poison_unused));
+    void'($value$plusargs("reenable_each_at=%d", reenable_each_at));
+    void'($value$plusargs("min_saturations=%d", min_saturations));
+    void'($value$plusargs("dc_input=%d", dc_input));
     void'($value$plusargs("twiddle=%s", twiddle_file));
   end
 
@@ -237,7 +257,7 @@ module conv_tail_tb;
     if (biased > 96'sd2147483647)
       return 2147483647;
     if (biased < -96'sd2147483648)
-      return -2147483648;
+      return -64'sd2147483648;
     return longint'(biased);
   endfunction
 
@@ -245,27 +265,48 @@ module conv_tail_tb;
     if (value > 96'sd2147483647)
       return 2147483647;
     if (value < -96'sd2147483648)
-      return -2147483648;
+      return -64'sd2147483648;
     return longint'(value);
   endfunction
 
-  // One output bin; inverse uses W, forward uses conj(W)
-  task automatic engine_bin(input longint in_real [N], input longint in_imag [N], input bit inverse,
+  // One output bin; inverse uses W, forward uses conj(W). Every input is
+  // a 32-bit value, split into a signed high and an unsigned low 16 bits,
+  // so that both sums stay below 2^59 and the bin is exact in 64-bit
+  // arithmetic, which runs several times faster than a 96-bit sum.
+  task automatic engine_bin(const ref longint in_real [N], const ref longint in_imag [N], input bit inverse,
                             input int k, output longint out_real, output longint out_imag);
+    longint             high_real;
+    longint             high_imag;
+    longint             low_real;
+    longint             low_imag;
     logic signed [95:0] acc_real;
     logic signed [95:0] acc_imag;
-    acc_real = '0;
-    acc_imag = '0;
+    high_real = 0;
+    high_imag = 0;
+    low_real  = 0;
+    low_imag  = 0;
     for (int n = 0; n < N; n++) begin
       int     phase;
       longint c;
       longint s;
-      phase = (n * k) % N;
-      c = twiddle_cos[phase];
-      s = inverse ? twiddle_sin[phase] : -twiddle_sin[phase];
-      acc_real += 96'(in_real[n] * c - in_imag[n] * s);
-      acc_imag += 96'(in_imag[n] * c + in_real[n] * s);
+      longint real_high;
+      longint imag_high;
+      longint real_low;
+      longint imag_low;
+      phase     = (n * k) & (N - 1);
+      c         = twiddle_cos[phase];
+      s         = inverse ? twiddle_sin[phase] : -twiddle_sin[phase];
+      real_high = in_real[n] >>> 16;
+      imag_high = in_imag[n] >>> 16;
+      real_low  = in_real[n] & 64'hFFFF;
+      imag_low  = in_imag[n] & 64'hFFFF;
+      high_real += real_high * c - imag_high * s;
+      high_imag += imag_high * c + real_high * s;
+      low_real  += real_low * c - imag_low * s;
+      low_imag  += imag_low * c + real_low * s;
     end
+    acc_real = (96'(high_real) <<< 16) + 96'(low_real);
+    acc_imag = (96'(high_imag) <<< 16) + 96'(low_imag);
     out_real = engine_round(acc_real, inverse ? 40 : 33);
     out_imag = engine_round(acc_imag, inverse ? 40 : 33);
   endtask
@@ -287,8 +328,10 @@ module conv_tail_tb;
     return {4{32'hDEAD_BEEF}};
   endfunction
 
-  // Filter spectra, written as software would
+  // Filter spectra, written as software would. A full-scale DC input of
+  // the sign opposite to partition 1's DC gain drives Y_b[0] below -2^31.
   longint taps [CHANNELS][];
+  longint dc_value [CHANNELS];
 
   task automatic load_filters();
     longint in_real [N];
@@ -297,6 +340,10 @@ module conv_tail_tb;
       taps[c] = new[512 * (partitions + 1)];
       for (int i = 0; i < 512 * (partitions + 1); i++)
         taps[c][i] = longint'($signed(24'($urandom()))) >>> 4;
+      dc_value[c] = 0;
+      for (int i = 512; i < 1024 && i < 512 * (partitions + 1); i++)
+        dc_value[c] += taps[c][i];
+      dc_value[c] = (dc_value[c] > 0) ? -64'sd8388608 : 64'sd8388607;
       for (int p = 1; p <= partitions; p++) begin
         for (int m = 0; m < N; m++) begin
           in_real[m] = (m < 512) ? taps[c][512 * p + m] : 0;
@@ -352,6 +399,7 @@ module conv_tail_tb;
   } write_t;
 
   write_address_t write_addresses [$];
+  int             ring_writes_under_reads = 0;
   write_t         writes_waiting [$];
   write_t         write_data_queue [$];
   longint         write_count = 0;
@@ -371,8 +419,10 @@ module conv_tail_tb;
     return 4;
   endfunction
 
-  // Address channels held by the fabric around a DRAM_BASE write
+  // Address channels held by the fabric around a DRAM_BASE write, and
+  // write channels held by a long fabric stall
   logic base_stalling = 1'b0;
+  logic write_stalling = 1'b0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -384,8 +434,8 @@ module conv_tail_tb;
       writes_waiting.delete();
       pending_writes.delete();
     end else begin
-      awready <= ($urandom_range(99) >= stall_percent) && !base_stalling;
-      wready  <= ($urandom_range(99) >= stall_percent);
+      awready <= ($urandom_range(99) >= stall_percent) && !base_stalling && !write_stalling;
+      wready  <= ($urandom_range(99) >= stall_percent) && !write_stalling;
 
       if (awvalid && awready) begin
         write_address_t entry;
@@ -436,8 +486,15 @@ module conv_tail_tb;
         for (int i = 0; i < 16; i++)
           if (entry.strobe[i])
             word[8 * i +: 8] = entry.data[8 * i +: 8];
-        if (pending_reads.exists(entry.beat) && pending_reads[entry.beat] != 0)
-          fail($sformatf("write lands on beat %h while a read of it is open", entry.beat << 4));
+        // Outside the load condition a sample beat may overwrite a ring
+        // beat that a forward read still has open, which the overload
+        // guard must then find
+        if (pending_reads.exists(entry.beat) && pending_reads[entry.beat] != 0) begin
+          if (overload_checks != 0 && entry.id == 4'd1)
+            ring_writes_under_reads++;
+          else
+            fail($sformatf("write lands on beat %h while a read of it is open", entry.beat << 4));
+        end
         memory[entry.beat] = word;
         pending_writes[entry.beat]--;
         bvalid <= 1'b1;
@@ -628,6 +685,13 @@ module conv_tail_tb;
   longint result_due = 0;
   int     forward_jobs = 0;
   int     inverse_jobs = 0;
+  bit     fft_hold_armed = 1'b0;
+  bit     answer_inverse [$];
+
+  // Response beats that the tail must not use, sent in place of the
+  // transform when poison_unused is set
+  localparam longint UNUSED_REAL = 64'sd1515870810;
+  localparam longint UNUSED_IMAG = -64'sd1515870811;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -636,6 +700,7 @@ module conv_tail_tb;
       job_beats = 0;
       result_real.delete();
       result_imag.delete();
+      answer_inverse.delete();
     end else begin
       fft_req_ready <= ($urandom_range(99) >= stall_percent) && (result_real.size() == 0);
 
@@ -653,7 +718,12 @@ module conv_tail_tb;
           for (int k = 0; k < N; k++) begin
             longint out_real;
             longint out_imag;
-            engine_bin(job_real, job_imag, job_inverse, k, out_real, out_imag);
+            if (poison_unused != 0 && (job_inverse ? (k < 768) : (k > 512))) begin
+              out_real = UNUSED_REAL;
+              out_imag = UNUSED_IMAG;
+            end else begin
+              engine_bin(job_real, job_imag, job_inverse, k, out_real, out_imag);
+            end
             result_real.push_back(out_real);
             result_imag.push_back(out_imag);
           end
@@ -661,8 +731,12 @@ module conv_tail_tb;
             inverse_jobs++;
           else
             forward_jobs++;
+          answer_inverse.push_back(job_inverse);
           job_beats  = 0;
-          result_due = cycle + fft_latency;
+          result_due = cycle + (fft_hold_armed ? fft_stall : fft_latency);
+          if (fft_hold_armed)
+            $display("cycle %0d: FFT engine holds the response of this job for %0d cycles", cycle, fft_stall);
+          fft_hold_armed = 1'b0;
         end
       end
 
@@ -686,10 +760,12 @@ module conv_tail_tb;
   longint sample_values [CHANNELS][$];
   longint sample_cycles [CHANNELS][$];
   bit     sample_answered [CHANNELS][$];
+  int     last_answered [CHANNELS] = '{default: -1};
 
   longint block_x_real [string][];
   longint block_x_imag [string][];
   longint block_tail [string][];
+  int     negative_saturations = 0;
 
   task automatic spectrum_of_block(int c, int j, output longint x_real [], output longint x_imag []);
     string  key;
@@ -767,6 +843,8 @@ module conv_tail_tb;
       for (int k = 0; k <= 512; k++) begin
         y_real[k] = saturate32((acc_real[k] + 96'sd32768) >>> 16);
         y_imag[k] = saturate32((acc_imag[k] + 96'sd32768) >>> 16);
+        if (y_real[k] == -64'sd2147483648 || y_imag[k] == -64'sd2147483648)
+          negative_saturations++;
       end
       for (int m = 0; m < N; m++) begin
         if (m <= 512) begin
@@ -774,7 +852,7 @@ module conv_tail_tb;
           in_imag[m] = y_imag[m];
         end else begin
           in_real[m] = y_real[N - m];
-          in_imag[m] = (y_imag[N - m] == -2147483648) ? 2147483647 : -y_imag[N - m];
+          in_imag[m] = (y_imag[N - m] == -64'sd2147483648) ? 2147483647 : -y_imag[N - m];
         end
       end
       block_tail[key] = new[256];
@@ -792,6 +870,7 @@ module conv_tail_tb;
   // Sample stimulus
   // ==========================================================================
   int  next_sample [CHANNELS];
+  bit  channel_paused [CHANNELS];
   bit  sending = 1'b0;
   bit  paused = 1'b0;
   int  underruns_before = 0;
@@ -803,9 +882,11 @@ module conv_tail_tb;
     tin_valid <= 1'b0;
     if (rst_n && sending && !paused) begin
       for (int c = 0; c < channels; c++) begin
-        if (next_sample[c] < samples && (cycle % period) == (3 * c) % period) begin
+        if (next_sample[c] < samples && !channel_paused[c] && (cycle % period) == (3 * c) % period) begin
           longint value;
           value = longint'($signed(24'($urandom())));
+          if (dc_input != 0)
+            value = dc_value[c];
           tin_valid   <= 1'b1;
           tin_channel <= 4'(c);
           tin_count   <= 8'(next_sample[c]);
@@ -816,6 +897,8 @@ module conv_tail_tb;
           sample_cycles[c].push_back(cycle);
           sample_answered[c].push_back(1'b0);
           next_sample[c]++;
+          if (overload_checks != 0)
+            sample_losses(c, next_sample[c] - 1);
         end
       end
     end
@@ -826,6 +909,8 @@ module conv_tail_tb;
   // ==========================================================================
   int     touts = 0;
   int     checked = 0;
+  int     wrong = 0;
+  int     wrong_by_hop [int];
   int     late = 0;
   longint latency_max = 0;
 
@@ -847,21 +932,262 @@ module conv_tail_tb;
       end else begin
         longint latency;
         sample_answered[c][n] = 1'b1;
+        if (n <= last_answered[c])
+          fail($sformatf("tout for channel %0d sample %0d after the tout of its sample %0d", c, n, last_answered[c]));
+        last_answered[c] = n;
         latency = cycle - sample_cycles[c][n];
         if (latency > latency_max)
           latency_max = latency;
         if (latency > 700)
           late++;
-        if (n < 256 * (check_blocks + 2)) begin
+        if (overload_checks != 0 || n < 256 * (check_blocks + 2)) begin
           logic [55:0] expected;
           expected_tail(c, n, expected);
           checked++;
-          if (tout_data != expected)
+          if (tout_data != expected) begin
             fail($sformatf("channel %0d sample %0d: tout %h, expected %h", c, n, tout_data, expected));
+            wrong++;
+            wrong_by_hop[n / 256] = wrong_by_hop.exists(n / 256) ? wrong_by_hop[n / 256] + 1 : 1;
+          end
         end
       end
     end
   end
+
+  // ==========================================================================
+  // Overload stressors and loss monitors
+  // ==========================================================================
+  localparam int BEAT_LOSS = 0;
+  localparam int JOB_LOSS  = 1;
+  localparam int RING_LOSS = 2;
+
+  longint stress_start = -1;
+  int     losses [CHANNELS][3];
+  int     silent_from [CHANNELS][$];
+  int     silent_until [CHANNELS][$];
+  int     loss_hop_low [CHANNELS] = '{default: -1};
+  int     loss_hop_high [CHANNELS] = '{default: -1};
+  bit     job_refused [CHANNELS];
+  int     reading [CHANNELS] = '{default: 1};
+  int     overwritten_blocks = 0;
+  int     stale_blocks = 0;
+
+  initial begin
+    if (write_stall_at >= 0) begin
+      wait (next_sample[0] == write_stall_at);
+      if (stress_start < 0)
+        stress_start = cycle;
+      write_stalling = 1'b1;
+      $display("cycle %0d: AWREADY and WREADY held low for %0d cycles", cycle, write_stall);
+      repeat (write_stall) @(posedge clk);
+      write_stalling = 1'b0;
+    end
+  end
+
+  initial begin
+    if (fft_stall_at >= 0) begin
+      wait (next_sample[0] == fft_stall_at);
+      if (stress_start < 0)
+        stress_start = cycle;
+      fft_hold_armed = 1'b1;
+    end
+  end
+
+  // A loss of channel c at its samples first to last. No later sample of c
+  // reads a tail sample below block h+2P+4, h being the hop of the last.
+  function automatic void certain_loss(int c, int first, int last, int kind);
+    losses[c][kind]++;
+    silent_from[c].push_back(first);
+    silent_until[c].push_back(last / 256 + 2 * partitions + 4);
+    if (last / 256 > loss_hop_low[c])
+      loss_hop_low[c] = last / 256;
+    if (last / 256 > loss_hop_high[c])
+      loss_hop_high[c] = last / 256;
+  endfunction
+
+  // Dropped beats and jobs, read from the tail's own queue flags. A dropped
+  // job counts at the channel's next sample.
+  always @(posedge clk) begin
+    if (rst_n && overload_checks != 0) begin
+      if (dut.u_input.sample_valid && dut.u_input.beat_end && dut.u_input.beat_full) begin
+        int c;
+        c = int'(dut.u_input.sample_channel);
+        certain_loss(c, next_sample[c] - 1, next_sample[c] - 1, BEAT_LOSS);
+      end
+      if (dut.u_sequencer.job_valid && dut.u_sequencer.queue_full)
+        job_refused[int'(dut.u_sequencer.job_data[33:30])] = 1'b1;
+    end
+  end
+
+  // Per accepted sample: the loss of a dropped job, and the latest hop at
+  // which the sample may overwrite a block whose forward job has not ended.
+  // The forward job's end is later than its reads, so this bounds the
+  // overwrite losses from above.
+  task automatic sample_losses(int c, int n);
+    if (job_refused[c]) begin
+      certain_loss(c, n, n, JOB_LOSS);
+      job_refused[c] = 1'b0;
+    end
+    if (n / 256 >= reading[c] + 4 && n / 256 > loss_hop_high[c])
+      loss_hop_high[c] = n / 256;
+  endtask
+
+  // Forward jobs against the samples of their FFT block. Samples of hop j+4
+  // or later accepted before the first forward beat came surely before the
+  // reads had returned. A wrong sample equal to one 2,048 later shows the
+  // overwrite itself, any other wrong sample a dropped beat.
+  int forward_beat = 0;
+  int forward_channel;
+  int forward_block;
+  int forward_newer;
+  int forward_other;
+
+  always @(posedge clk) begin
+    if (rst_n && overload_checks != 0 && fft_req_valid && fft_req_ready && !fft_req_inverse) begin
+      int     n;
+      longint value;
+      if (forward_beat == 0) begin
+        forward_channel = int'(dut.u_sequencer.job_channel);
+        forward_block   = int'(dut.u_sequencer.job_fft_block);
+        forward_newer   = 0;
+        forward_other   = 0;
+        if (next_sample[forward_channel] > 256 * (forward_block + 4))
+          certain_loss(forward_channel, 256 * (forward_block + 4), next_sample[forward_channel] - 1, RING_LOSS);
+      end
+      n     = 256 * forward_block - 1024 + forward_beat;
+      value = longint'($signed(fft_req_data[31:0]));
+      if (n < 0) begin
+        if (value != 0)
+          forward_other++;
+      end else if (n < sample_values[forward_channel].size() &&
+                   value != sample_values[forward_channel][n]) begin
+        bit newer;
+        newer = 1'b0;
+        for (int k = 1; k <= 3; k++)
+          if (n + 2048 * k < sample_values[forward_channel].size() &&
+              value == sample_values[forward_channel][n + 2048 * k])
+            newer = 1'b1;
+        if (newer)
+          forward_newer++;
+        else
+          forward_other++;
+      end
+      forward_beat++;
+      if (fft_req_last) begin
+        if (forward_newer != 0)
+          overwritten_blocks++;
+        if (forward_other != 0)
+          stale_blocks++;
+        if (forward_newer != 0 || forward_other != 0)
+          $display("cycle %0d: forward job of channel %0d block %0d: %0d samples written over, %0d other wrong samples",
+                   cycle, forward_channel, forward_block, forward_newer, forward_other);
+        forward_beat = 0;
+      end
+    end
+  end
+
+  // End of a forward job, at its last response beat
+  always @(posedge clk) begin
+    if (rst_n && fft_rsp_valid && fft_rsp_ready && fft_rsp_last && answer_inverse.size() != 0) begin
+      if (!answer_inverse.pop_front() && overload_checks != 0)
+        reading[int'(dut.u_sequencer.job_channel)] = int'(dut.u_sequencer.job_fft_block) + 1;
+    end
+  end
+
+  // Samples of channel c accepted up to a cycle
+  function automatic int samples_by(int c, longint at);
+    int count;
+    count = 0;
+    while (count < sample_cycles[c].size() && sample_cycles[c][count] <= at)
+      count++;
+    return count;
+  endfunction
+
+  // Exact results before the stress, every kind of loss provoked, no tail
+  // sample for a channel's samples after a loss below block h+2P+4, and a
+  // tail sample for every sample from the upper bound of h+2P+4 on, plus a
+  // margin
+  task automatic check_overload();
+    int total [3];
+    total = '{0, 0, 0};
+    for (int c = 0; c < channels; c++)
+      for (int kind = 0; kind < 3; kind++)
+        total[kind] += losses[c][kind];
+    $display("losses: sample beats dropped %0d, jobs dropped %0d, samples of hop j+4 before the forward reads of block j %0d",
+             total[BEAT_LOSS], total[JOB_LOSS], total[RING_LOSS]);
+    $display("forward blocks with samples written over %0d, with other wrong samples %0d; sample beats landed under an open read %0d",
+             overwritten_blocks, stale_blocks, ring_writes_under_reads);
+    if (wrong != 0) begin
+      string tally;
+      tally = "";
+      foreach (wrong_by_hop[hop])
+        tally = {tally, $sformatf(" hop %0d: %0d,", hop, wrong_by_hop[hop])};
+      $display("wrong tail samples delivered %0d, by hop:%s", wrong, tally.substr(0, tally.len() - 2));
+    end
+    if (total[BEAT_LOSS] == 0)
+      fail("no sample beat met a full sample-beat queue");
+    if (total[JOB_LOSS] == 0)
+      fail("no job met a full job queue");
+    if (total[RING_LOSS] == 0)
+      fail("no sample of hop j+4 came before the forward reads of block j");
+    for (int c = 0; c < channels; c++) begin
+      int stressed;
+      int resume;
+      int first_answered;
+      int missing;
+      int early;
+      int silent_to;
+      stressed = samples_by(c, stress_start);
+      for (int n = 0; n < stressed; n++)
+        if (!sample_answered[c][n]) begin
+          fail($sformatf("channel %0d sample %0d before the stress got no tout", c, n));
+          break;
+        end
+      early = 0;
+      silent_to = 0;
+      for (int n = 0; n < sample_values[c].size(); n++) begin
+        bit silent;
+        silent = 1'b0;
+        for (int i = 0; i < silent_from[c].size(); i++)
+          if (n > silent_from[c][i] && n / 256 < silent_until[c][i])
+            silent = 1'b1;
+        if (silent && sample_answered[c][n]) begin
+          if (early == 0)
+            fail($sformatf("channel %0d sample %0d got a tout while its losses withhold block %0d",
+                           c, n, n / 256));
+          early++;
+        end
+      end
+      foreach (silent_until[c][i])
+        if (silent_until[c][i] > silent_to)
+          silent_to = silent_until[c][i];
+      if (loss_hop_high[c] < 0) begin
+        $display("channel %0d: no loss", c);
+        continue;
+      end
+      resume = 256 * (loss_hop_high[c] + 2 * partitions + 4 + resume_margin);
+      first_answered = -1;
+      for (int n = 256 * loss_hop_high[c]; n < sample_values[c].size(); n++)
+        if (sample_answered[c][n]) begin
+          first_answered = n;
+          break;
+        end
+      missing = 0;
+      for (int n = resume; n < sample_values[c].size(); n++)
+        if (!sample_answered[c][n]) begin
+          if (missing == 0)
+            fail($sformatf("channel %0d sample %0d, block %0d, got no tout", c, n, n / 256));
+          missing++;
+        end
+      $display("channel %0d: losses %0d beat, %0d job, %0d ring; last loss in hop %0d to %0d; withheld up to block %0d, %0d touts there; first tout from hop %0d for sample %0d (block %0d); %0d samples from block %0d on without tout",
+               c, losses[c][BEAT_LOSS], losses[c][JOB_LOSS], losses[c][RING_LOSS], loss_hop_low[c],
+               loss_hop_high[c], silent_to - 1, early, loss_hop_high[c], first_answered,
+               first_answered / 256, missing, resume / 256);
+      if (sample_values[c].size() < resume + 256)
+        fail($sformatf("channel %0d has %0d samples, fewer than a hop past block %0d",
+                       c, sample_values[c].size(), resume / 256));
+    end
+  endtask
 
   // ==========================================================================
   // CMAC rate
@@ -1040,9 +1366,28 @@ module conv_tail_tb;
       $display("cycle %0d: channel 0 enabled with P %0d at %h", cycle, partitions, dram_base);
     end
 
-    wait (next_sample[0] == samples);
+    for (int c = 0; c < channels; c++)
+      wait (next_sample[c] == samples);
     repeat (5000) @(posedge clk);
     finish_run();
+  end
+
+  // Re-enable of every channel in turn while the others keep running
+  initial begin
+    if (reenable_each_at > 0) begin
+      wait (next_sample[0] == reenable_each_at);
+      for (int c = 0; c < channels; c++) begin
+        channel_paused[c] = 1'b1;
+        repeat (1500) @(posedge clk);
+        cfg_enable[c] <= 1'b0;
+        repeat (30) @(posedge clk);
+        restart_channel(c);
+        cfg_enable[c] <= 1'b1;
+        repeat (5) @(posedge clk);
+        channel_paused[c] = 1'b0;
+        $display("cycle %0d: channel %0d enabled again", cycle, c);
+      end
+    end
   end
 
   // The new P and DRAM window of a configuration change, written at once
@@ -1065,6 +1410,7 @@ module conv_tail_tb;
     sample_values[c].delete();
     sample_cycles[c].delete();
     sample_answered[c].delete();
+    last_answered[c] = -1;
     next_sample[c] = 0;
     epoch[c]++;
   endtask
@@ -1083,6 +1429,10 @@ module conv_tail_tb;
     $display("FFT jobs: forward %0d inverse %0d; AXI writes %0d (input %0d delay %0d spectrum %0d tail %0d), read beats %0d",
              forward_jobs, inverse_jobs, write_count, region_writes[1], region_writes[2],
              region_writes[3], region_writes[4], read_beats);
+    if (negative_saturations != 0 || min_saturations != 0)
+      $display("bins of Y at -2^31 in the reference: %0d", negative_saturations);
+    if (negative_saturations < min_saturations)
+      fail($sformatf("%0d bins of Y saturated at -2^31, fewer than %0d", negative_saturations, min_saturations));
     if (passes != 0)
       $display("CMAC passes of at least %0d CMACs: %0d, rate per 100 cycles min %0d max %0d",
                rate_count, passes, rate_min, rate_max);
@@ -1094,6 +1444,8 @@ module conv_tail_tb;
     end
     if (underruns != 0 && read_error_beat < 0 && allow_underrun == 0)
       fail($sformatf("%0d samples got no tout", underruns));
+    if (overload_checks != 0)
+      check_overload();
     $display("payload changes before ready: AW %0d, AR %0d, W %0d", aw_changes, ar_changes, w_changes);
     if (checked < min_checked)
       fail($sformatf("%0d touts checked, fewer than %0d", checked, min_checked));

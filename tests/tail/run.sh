@@ -6,15 +6,17 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${TAIL_TEST_BUILD:-$root/build/tail-test}
+rtl=${TAIL_TEST_RTL:-$root/rtl}
+only=${TAIL_TEST_CASES:-}
 mkdir -p "$build"
 
 # Lint of the tail RTL. The package's constants for the other partitions
 # are unused here, hence the one waiver.
 verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module conv_tail \
-  "$root/rtl/conv_pkg.sv" \
-  "$root"/rtl/conv_tail*.sv \
-  "$root/rtl/conv_rf_128x64.sv" \
-  "$root/rtl/conv_clock_gate.sv" \
+  "$rtl/conv_pkg.sv" \
+  "$rtl"/conv_tail*.sv \
+  "$rtl/conv_rf_128x64.sv" \
+  "$rtl/conv_clock_gate.sv" \
   "$root/macros/fakeregfile_128x64.v" \
   "$root/tests/models/ICGx1_ASAP7_75t_R.v" > "$build/lint.log" 2>&1 || {
     grep -v '^ ' "$build/lint.log" | head -30
@@ -26,10 +28,10 @@ echo "PASS lint"
 verilator --binary --timing --timescale 1ns/1ps -j 4 --threads 1 -O2 \
   -Wno-fatal -Wno-lint -Wno-style \
   --top-module conv_tail_tb -Mdir "$build/obj" -o conv_tail_tb \
-  "$root/rtl/conv_pkg.sv" \
-  "$root"/rtl/conv_tail*.sv \
-  "$root/rtl/conv_rf_128x64.sv" \
-  "$root/rtl/conv_clock_gate.sv" \
+  "$rtl/conv_pkg.sv" \
+  "$rtl"/conv_tail*.sv \
+  "$rtl/conv_rf_128x64.sv" \
+  "$rtl/conv_clock_gate.sv" \
   "$root/macros/fakeregfile_128x64.v" \
   "$root/tests/models/ICGx1_ASAP7_75t_R.v" \
   "$root/tests/tail/conv_tail_tb.sv" > "$build/build.log" 2>&1 || {
@@ -56,6 +58,9 @@ cases=(
   "partitions_change   +partitions=2 +channels=1 +samples=2048 +config_change_at=768 +new_partitions=3 +slow_fft=16000 +allow_underrun=1 +check_blocks=6 +min_checked=2304"
   "base_change         +partitions=2 +channels=1 +samples=2048 +config_change_at=768 +new_window=1 +slow_fft=16000 +allow_underrun=1 +check_blocks=6 +min_checked=2304"
   "base_change_stall   +partitions=2 +channels=1 +samples=1280 +config_change_at=768 +new_window=1 +base_stall=4000 +check_blocks=3 +min_checked=2048"
+  "overload            +partitions=3 +channels=2 +period=100 +samples=10240 +write_stall_at=1600 +write_stall=16000 +fft_stall_at=2200 +fft_stall=256000 +allow_underrun=1 +overload=1 +poison_unused=1"
+  "reenable_each       +partitions=2 +channels=16 +period=512 +samples=1100 +reenable_each_at=700 +check_blocks=3 +min_checked=28000"
+  "y_saturation        +partitions=1 +channels=1 +samples=1280 +dc_input=1 +min_saturations=1"
 )
 
 # Cases that must fail: the tout comparison sees corrupted tail samples
@@ -63,9 +68,15 @@ failing=(
   "corrupt_tail        +partitions=1 +channels=1 +samples=700 +corrupt_tail=1"
 )
 
+# TAIL_TEST_CASES, when set, names the cases to run
+selected() {
+  [ -z "$only" ] || [[ " $only " == *" $1 "* ]]
+}
+
 status=0
 for entry in "${cases[@]}"; do
   read -r name arguments <<< "$entry"
+  selected "$name" || continue
   log="$build/$name.log"
   # shellcheck disable=SC2086
   "$build/obj/conv_tail_tb" +twiddle="$root/tests/cases/twiddle.hex" $arguments > "$log" 2>&1 || true
@@ -78,6 +89,7 @@ for entry in "${cases[@]}"; do
 done
 for entry in "${failing[@]}"; do
   read -r name arguments <<< "$entry"
+  selected "$name" || continue
   log="$build/$name.log"
   # shellcheck disable=SC2086
   "$build/obj/conv_tail_tb" +twiddle="$root/tests/cases/twiddle.hex" $arguments > "$log" 2>&1 || true
