@@ -65,3 +65,15 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
+
+# ----------------------------------------------------------------------------
+# Committed abstracts
+# ----------------------------------------------------------------------------
+# Integration builds the chip from these, so they must equal a fresh build
+[[rebuilt]]
+committed = "views/conv_cluster/conv_cluster.lef"
+built     = "build/conv_cluster/views/conv_cluster.lef"
+
+[[rebuilt]]
+committed = "views/conv_cluster/*.lib"
+built     = "build/conv_cluster/views/*.lib"

@@ -93,3 +93,15 @@ names  = ["fft_rsp_last", "cfg_dram_base[0]", "cfg_dram_base[1]", "cfg_dram_base
           "cfg_dram_base[20]", "cfg_dram_base[21]", "cfg_dram_base[22]", "cfg_dram_base[23]",
           "cfg_dram_base[24]", "cfg_dram_base[25]"]
 reason = "the DRAM window is 64 MB aligned, and the tail counts the 1,024 response beats of a job rather than reading the last flag"
+
+# ----------------------------------------------------------------------------
+# Committed abstracts
+# ----------------------------------------------------------------------------
+# Integration builds the chip from these, so they must equal a fresh build
+[[rebuilt]]
+committed = "views/conv_tail/conv_tail.lef"
+built     = "build/conv_tail/views/conv_tail.lef"
+
+[[rebuilt]]
+committed = "views/conv_tail/*.lib"
+built     = "build/conv_tail/views/*.lib"

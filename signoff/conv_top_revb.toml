@@ -25,3 +25,15 @@ gds   = "build/eco/conv_top_revb.gds"
 start  = "build/conv_top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "revision B puts the guard and sticky registers on two spare flops under their own names and removes the saturate gates of revision A that its rounding replaces"
+
+# ----------------------------------------------------------------------------
+# Committed abstracts
+# ----------------------------------------------------------------------------
+# Integration builds the chip from these, so they must equal a fresh build
+[[rebuilt]]
+committed = "views/conv_top_revb/conv_top_revb.lef"
+built     = "build/eco/views/conv_top_revb.lef"
+
+[[rebuilt]]
+committed = "views/conv_top_revb/*.lib"
+built     = "build/eco/views/*.lib"
