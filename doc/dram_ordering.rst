@@ -28,8 +28,10 @@ tables and the fabric. The pipeline model (murphi/tail_pipeline.m) follows the
 tail's job sequencer and tout path clock by clock, reading and writing the same
 tables that the message model exercises. Both run at the smallest size at which
 requests on one address meet. The load model (murphi/tail_load.m) follows the
-job queue and the input-sample ring of several channels over time, and shows
-that neither overflows while the tail keeps up. All three are checked by
+job queue and the input-sample ring of several channels over time. Under the
+load condition it shows that neither overflows while the tail keeps up.
+Beyond it, it checks that the overload guard of each channel
+leaves every wrong result counted. All three are checked by
 ``make -f murphi/model.mk model``, which runs outside CI.
 
 ================
@@ -147,8 +149,11 @@ Data tags                              4
 4.1 Scope
 ---------
 
-The load model holds several channels, the tail's job queue and one running
-job, with time in ticks of a fixed share of a hop. A channel may end a block at
+The load model has three runs, set by its constants OVERLOAD and
+EQUAL_RATES. The first (tail_load) keeps the load condition and is described
+here. The other two go beyond it and are described in section 4.4. The first
+run holds several channels, the tail's job queue and one running job, with
+time in ticks of a fixed share of a hop. A channel may end a block at
 any tick that is at least a hop after its previous block end, or stay quiet for
 any time, which covers disabled channels, re-enables and channels slower than
 the sample rate. The job is queued when its block-end beat enters the write
@@ -168,7 +173,9 @@ of the first block end (READ_DEADLINE = 1), which covers the ring with three
 hops to spare and also bounds the INPUT sequence counters. Between its sample
 beat and its input wait, a job that starts within one hop sees at most about
 16 x 65 = 1,040 INPUT writes of all channels, against the 2,048 that the
-12-bit compare allows.
+12-bit compare allows. A job that is still in the tail at the next block end
+of its channel leaves the first samples of its block without a ready mark, so
+that is an error as well (an underrun under the load condition).
 
 4.2 Load condition
 ------------------
@@ -206,7 +213,7 @@ hop.
 4.3 Size
 --------
 
-The load model has the following sizes, which meet the load condition with no
+The first run has the following sizes, which meet the load condition with no
 slack (6 x 3 + 2 x 1 = 20).
 
 ====================================== =====
@@ -221,6 +228,106 @@ Longest wait for the write queue       1
 Read deadline, block ends after the    1
 job's own (READ_DEADLINE)
 ====================================== =====
+
+4.4 Overload guard
+------------------
+
+The overload runs (tail_load_overload and tail_load_equal) follow the
+overload guard of the specification, section 4.4. They have no timing at
+all. Jobs take any time, forward reads return at any point of a job,
+block-end beats wait for the write queue for any time, and any beat can be
+dropped. A channel can be enabled and disabled at any time. In
+tail_load_overload it accepts samples and ends blocks at any rate relative
+to the other channel and may pause for any time while enabled. In
+tail_load_equal every enabled channel ends exactly one block a round, in any
+order within the round.
+
+Every channel has its own guard, and every rule counts in the channel's own
+hops. The losses are modelled as follows.
+
+========================== ============================================ ===================
+Loss                       Event in the model                           Counts at
+========================== ============================================ ===================
+sample beat dropped        any sample drops its beat, and a block-end   that sample
+                           beat is dropped when the sample-beat queue
+                           is full or the previous one of its channel
+                           is still held
+input samples overwritten  the last forward read of a job returns after the channel's next
+                           its channel has ended RING_LAPS blocks since sample
+                           the job's own
+job dropped                a job finds the job queue full               the channel's next
+                                                                        sample
+========================== ============================================ ===================
+
+A loss at a sample of hop h clears the channel's ready flag, sets its ready
+register R to h+RELEASE (the 2P+4 of the specification) and makes the channel
+ignore its ready marks. The sample at which the loss counts reads nothing, as
+in the RTL. A later loss moves R on. A sample of block R ends the hold, and
+the next mark sets the flag and R again. A sample of block b, from block 2
+on, reads its tail sample when the flag is set and R is b or b+1 modulo
+BLOCK_WRAP. Enable and disable clear the guard. No job ever waits for the
+guard. A job of a disabled channel becomes stale and is dropped at its start,
+or runs on without a mark if it was running, and its late read is no loss. A
+block-end beat of an earlier activation is not queued. R is held as the
+current block less R, modulo BLOCK_WRAP, so the block number adds no states.
+
+An observer follows the truth. A spectrum X_j is bad when its job was
+dropped, when a sample of hop j+RING_LAPS or later was accepted before the
+job's forward reads returned, or when a beat of one of the BLOCK_HOPS hops of
+FFT block j was dropped. A job is poisoned when its own spectrum is bad or
+one of the Pe-1 older spectra that it uses is bad. The observer also keeps
+the two tail-sample slots of each channel. The job for block b writes slot b
+modulo 2 at its end, with its poisoned flag. A sample that reads its tail
+sample is an error when the slot does not hold exactly its own block of the
+present activation, which covers a match of block numbers after a wrap and a
+slot rewritten by a later job, or when that block is poisoned. A poisoned
+block that is marked ready is no error by itself, because the guard only has
+to keep it from being read.
+
+The overload runs have the following sizes.
+
+======================================== ========= ==========================
+Item                                     Model     Tail
+======================================== ========= ==========================
+Channels (scalarset, symmetry reduced)   2         16
+Job queue entries (JOBS)                 1         16
+Block-end beats held (BEATS)             1         2 beats of any kind
+Partitions (P)                           2         1 to 187
+Hops per FFT block (BLOCK_HOPS)          4         4
+Overwrite after the job's block          2 hops    4 hops (ring of 8 hops)
+(RING_LAPS)
+Hold after a loss (RELEASE)              8         2P+4
+Block numbers modulo (BLOCK_WRAP)        16        512
+Hop count of the overwrite check         exact     4 bits
+Block ends counted per job (LAPS)        6         not applicable
+======================================== ========= ==========================
+
+Two channels share the queue, so one channel can fill it while the other
+pauses, which is the case of unequal rates. One queue entry lets a second job
+be dropped. P = 2 is the smallest P at which a spectrum is used by a later
+block, so a lost spectrum reaches a block after its own job's. The ring is
+taken as six hops, so that a channel reaches the overwrite at hop j+2 with
+one running job, one queued job and one held beat, before a drop would come
+first. RELEASE has the full term BLOCK_HOPS of a dropped beat, and a wrap of
+16 is larger than RELEASE, so the end of the hold is compared as in the tail,
+while a ready register left 15 blocks behind the channel would still be read
+as its block. A job that marks its block while its block count saturates at
+LAPS is reported, so that the saturation cannot hide a stale mark.
+
+Check (iv) is an invariant on the hops since the channel's last loss. While
+the channel ignores its marks, that count must not pass RELEASE, so the hold
+ends within 2P+4 of the channel's own hops after the last loss. That reads
+then resume needs a later job to end, and the model has no fairness, so that
+part is not checked.
+
+The guard of the first design was global. On any loss it cleared the marks of
+every channel and held them all back until 2P+32 jobs of a reference channel,
+the enabled channel of the lowest number, had left the queue. Its model
+failed check (i) in tail_load_overload. A beat of channel 1 was dropped, and
+channel 1 then sent no sample while channel 0, the reference, gave out the
+whole count of jobs, so the next job of channel 1 marked its block ready from
+the FFT block that missed the beat. The same error came with the count at
+2P+32, and the design was changed to the per-channel guard because of it.
 
 =========
 5. Checks
@@ -248,8 +355,16 @@ Order       A read is never sent while a write of the same address is queued,
 Deadlock    Message model: no state whose moves all leave it unchanged, and from
             every state a state with an empty port can be reached. Pipeline
             model: from every state a state with no running job can be reached
-Load        A job that finds the job queue full, and a block end of a job's
-            channel before its forward read has returned, are errors (load model)
+Load        A job that finds the job queue full, a block end of a job's channel
+            before its forward read has returned, and a job still in the tail at
+            that block end are errors (tail_load)
+Guard       (i) No sample reads a tail sample of a poisoned block. (ii) The job queue
+            never holds more than JOBS jobs (invariant). (iii) No sample reads a
+            slot that holds another block, which includes a match of block numbers
+            modulo BLOCK_WRAP. (iv) A channel ignores its marks for at most
+            RELEASE of its hops after its last loss (invariant). A job that marks
+            its block ready has not reached the model's LAPS (tail_load_overload
+            and tail_load_equal)
 =========== ======================================================================
 
 ==========
@@ -257,24 +372,33 @@ Load        A job that finds the job queue full, and a block end of a job's
 ==========
 
 The models were compiled by rumur v2025.02.02 with ``--threads 4`` and by the
-C compiler with -O2 -mcx16, and were run one after the other by make model on
-one machine. A full run of the target takes 5.6 minutes. The results of the
-run of 2026-12-26 are given below, with the wall time and peak memory of each
-verifier.
+C compiler with -O2 -mcx16. The first three were run by
+``make -f murphi/model.mk model`` on one machine. The two overload runs were
+made from the load model with the target's sed commands and run with the same
+compiler options, each alone. The wall time and peak memory of each verifier
+are given below.
 
-=================== ========== ============= ======== =========== =========
+=================== ========== ============= ======== =========== ===========
 Model               States     Rules fired   Time (s) Memory (kB) Verdict
-=================== ========== ============= ======== =========== =========
-tail_axi_messages   5,093,686  26,449,700    142      270,328     no error
-tail_pipeline       5,838,652  24,311,250    156      393,044     no error
-tail_load           5,993,834  12,029,157    25       195,968     no error
-=================== ========== ============= ======== =========== =========
+=================== ========== ============= ======== =========== ===========
+tail_axi_messages   5,093,686  26,449,700    145      270,768     no error
+tail_pipeline       5,838,652  24,311,250    148      391,648     no error
+tail_load           5,385,728  11,135,064    38       417,256     no error
+tail_load_equal     6,560,438  70,307,124    101      379,752     no error
+tail_load_overload  12,347,178 150,949,037   231      484,720     no error
+=================== ========== ============= ======== =========== ===========
+
+tail_load has the same state count as before the per-channel guard, because
+its run keeps none of the guard's state. tail_load_overload takes 231 of the
+300 seconds that the target allows.
 
 The verdicts of the first two models hold for the tail's scheme with two
 changes, described in section 8 (the TAIL snapshot and the stale flags), and
-under the work bound of section 3.1. The load model's verdict holds under the
-load condition of section 4.2. Each check of section 5 was seen to fail on a
-copy of a model with one rule removed or one size changed (section 8).
+under the work bound of section 3.1. The verdict of tail_load holds under the
+load condition of section 4.2, and those of the overload runs hold for the
+per-channel guard of section 4.4 at its sizes, at any rates of the channels.
+Each check of section 5 was seen to fail on a copy of a model with one rule
+removed or one size changed (section 8).
 
 ===============================
 7. Decisions made in the models
@@ -307,6 +431,18 @@ show.
 * The load model takes the ring's rewrite at the block end itself, which is
   earlier than the first beat of the next block, and lets a block end in the
   same tick as the end of a job come first. Both make the check stricter.
+* An idle sequencer takes the head of the job queue in the same step as the
+  event that frees it or fills the queue, in every run of the load model.
+* In the overload runs a sample is taken to rewrite the ring when it is
+  accepted, which is earlier than its beat's write. The overwrite check also
+  reports the first sample of hop j+RING_LAPS itself, which only holds marks
+  back.
+* The overload runs number the channels by a rank set at reset, so that the
+  lowest-numbered enabled channel is defined while symmetry reduction still
+  applies. A disable resets the channel's state, and the jobs of the channel
+  that have not ended become stale.
+* The observer clears the badness of spectra that no queued, held or later
+  job can use, so that states differ only in what can still matter.
 
 ============================
 8. Counterexamples and tests
@@ -323,15 +459,15 @@ stall longer. The input ring and the job queue are bounded by the load
 condition of section 4.2, under which the forward read returns within one hop
 and the queue never holds more jobs than there are channels.
 
-The tail has no guard for either outside that condition, and the load model
-reaches both there (second table below). The sequencer drops a job that finds
-its queue full, so X_j is never written. A forward read that returns after the
-fourth block end takes samples of a later block, so X_j is wrong. In both
-cases the output blocks that use X_j, up to P of them over about one second at
-P = 187, get a wrong tail term and no underrun is counted. This breaks the
-promise of the interface specification, section 3.4, that results are exact
-again once the tail catches up. These outcomes are read from the RTL and were
-not simulated.
+The tail of release 1.0 has no guard for either outside that condition, and
+the load model reaches both there (second table below). The sequencer drops a
+job that finds its queue full, so X_j is never written. A forward read that
+returns after the fourth block end takes samples of a later block, so X_j is
+wrong. In both cases the output blocks that use X_j, up to P of them over
+about one second at P = 187, get a wrong tail term and no underrun is
+counted. These outcomes are read from the RTL and were not simulated. The
+overload guard of the specification, section 4.4, detects both, and the
+overload runs check it as specified, not as the RTL builds it.
 
 ================================ ==================================== ======================================
 Fault                            Failing case (model run)             Change or open point
@@ -348,13 +484,24 @@ One-bit epoch                    Enable, disable, enable, disable,    An enable 
                                  the new activation reads its data
                                  (26,671 states)
 INPUT ring not guarded           Without the work bound, a sample     Bounded by the load condition. The
-                                 beat rewrites the ring word of a     RTL has no guard, so a longer lag
-                                 forward read in flight (64 states)   gives wrong results (above)
+                                 beat rewrites the ring word of a     overload check of the specification
+                                 forward read in flight (64 states)   finds a longer lag, and the
+                                                                      per-channel guard passes at any
+                                                                      rates (section 4.4)
 Full queues                      Tout queue overrun (16,122 states),  Tout: an underrun. Sample beats: a
-                                 sample beat queue overrun (172)      bounded stall (above). Job queue:
-                                                                      bounded by the load condition, and
-                                                                      a job that finds it full is dropped
+                                 sample beat queue overrun (172)      bounded stall (above), and a dropped
+                                                                      beat is a loss of the guard. Job
+                                                                      queue: bounded by the load
+                                                                      condition, and a dropped job is a
+                                                                      loss of the guard
+Global overload guard with       A channel loses a beat and then      The guard was changed to act on each
+unequal rates                    sends no sample while the reference  channel in its own hops (section 4.4),
+                                 channel gives out the hold-off       and both overload runs pass
+                                 count. Its next job marks its block
+                                 ready from the spoiled FFT block
 ================================ ==================================== ======================================
+
+The trace of the last row is described in section 4.4.
 
 The remaining rules held, and each was seen to fail when removed from a copy
 of a model.
@@ -378,8 +525,11 @@ Every write answered (fabric)             deadlock, port never drains    144,424
 The second figure of the last row comes from a run with the deadlock check
 turned off, so that the drain property fails on its own.
 
-Each check of the load model was seen to fail on a copy with the sizes below
-changed (runs of 2026-12-26). The first three rows break the load condition.
+Each check of the load model's first run was seen to fail on a copy with the
+sizes below changed (runs of 2026-12-26). The first six rows were run on the
+earlier model, and the last on the present one. With forward reads at the
+job's start the job-end check passes at 19 ticks, because a job may end in
+the same tick as the block end. The first three rows break the load condition.
 The fourth is one channel whose jobs are longer than a hop, with the tail's 16
 queue entries and its ring, and it ends with four jobs in the tail. With four
 threads the number of states before the first error differs from run to run.
@@ -395,12 +545,38 @@ entries, read deadline 4
 Five queue entries                        job queue overrun                813
 One channel, hop of 2, wait of 3 for the  block end while a job is held    10
 write queue
+Hop of 18 ticks, forward reads at the     block not ready at its first     57,920
+job's start                               sample
 ========================================= ================================ =========
 
 The fifth row fails because six jobs can enter the queue in one tick. The tail
 cannot do this, since it queues at most one job per cycle and an idle
 sequencer takes the head in the next cycle, so the row shows only that the
 queue check fires.
+
+Each check of the overload runs that could be run was seen to fail on a
+copy of tail_load_overload with one rule changed, built with ``--threads 2``.
+The copies were made under the build folder and are not kept in the
+repository.
+
+========================================= ================================ =========
+Change                                    First error                      States
+========================================= ================================ =========
+Hold until block h+2P, not h+2P+4         tail sample read from a lost,    512,468
+                                          spoiled or rewritten spectrum
+Late forward read is no loss              tail sample read from a lost,    1,253,823
+                                          spoiled or rewritten spectrum
+Marks not ignored during the hold         tail sample of another block     543
+                                          read
+========================================= ================================ =========
+
+Five more copies were started and had not ended when this table was
+written, so they give no verdict: the ready flag not cleared at a loss, a
+dropped job that is no loss, a hold that ends at block R+1 (for check iv),
+the sample at which a loss counts reading its tail sample, and a dropped
+job that counts at once instead of at the channel's next sample. The last
+should pass, because the channel cannot change its hop between the drop and
+its next sample, so counting at once only clears the flag earlier.
 
 Each trace of the message and pipeline models becomes a testbench test. The
 load model's cases have no test. The tests are listed below.
@@ -451,6 +627,22 @@ The models do not cover the following:
 * more than one channel in the pipeline model. The load model has six
   channels, and the step to 16 rests on the argument of section 4.2, not on a
   run;
+* the guard at the tail's sizes. The overload runs have two channels, one
+  queue entry, one held block-end beat, P = 2, a ring of six hops and block
+  numbers modulo 16 (section 4.4). At 16 channels, 16 entries and P up to
+  187 the guard rests on the argument of the specification, section 4.4;
+* the 4-bit hop count of the overwrite check. The model compares exact hop
+  counts. In the tail a running job with 16 queued jobs behind it can reach
+  a distance of 16 without a full queue, which reads as 0. The later jobs
+  of the channel are then late as well and count the loss, but no run shows
+  it;
+* the RTL of the guard. The runs follow the specification, and no trace has
+  been run on the tail;
+* liveness beyond the load condition, apart from check (iv). That reads
+  resume after the hold needs a later job to end, and the model has no
+  fairness;
+* ordinary sample beats. The overload runs keep only block-end beats and let
+  any other beat be dropped at any time;
 * the length of a job. The load model takes the longest job as given, with
   write stalls, FFT latency and DRAM latency, and no model or test shows that
   the tail's jobs stay within the 162,840 cycles of section 4.2 at 16 channels
@@ -458,7 +650,8 @@ The models do not cover the following:
 * the order in which block-end beats enter the write queue and the job queue's
   single push and pop per cycle, since the load model lets beats enter in any
   order and several jobs enter in one tick;
-* the tout queue and the sample beat queue in the load model;
+* the tout queue in the load model, and the sample-beat queue in its first
+  run;
 * the timing behind the work bound and the 800-cycle deadline, so a late tout
   that the combiner discards is not told apart from an exact one;
 * the INPUT and SPECTRUM regions in the message model, and FILTER and

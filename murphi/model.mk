@@ -4,13 +4,14 @@
 
 MODEL_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD   ?= build/murphi
-MODEL_NAMES   := tail_axi_messages tail_pipeline tail_load
+MODEL_NAMES   := tail_axi_messages tail_pipeline tail_load tail_load_equal \
+                 tail_load_overload
 MODEL_THREADS := 4
-MODEL_TIMEOUT := 300
+MODEL_TIMEOUT := 600
 MODEL_CFLAGS  := -std=gnu11 -O2 -mcx16
 
 .PHONY: model model-tools
-.PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier
+.PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier $(MODEL_BUILD)/%.m
 
 model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.log)
 
@@ -20,6 +21,21 @@ model-tools:
 
 $(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m | model-tools
 	@mkdir -p $(MODEL_BUILD)
+	rumur --threads $(MODEL_THREADS) --output $@ $<
+
+# The overload runs of the load model differ only in its OVERLOAD and
+# EQUAL_RATES constants, so their sources are made from it
+$(MODEL_BUILD)/tail_load_overload.m: $(MODEL_DIR)/tail_load.m
+	@mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  OVERLOAD      : 0;/  OVERLOAD      : 1;/' $< > $@
+
+$(MODEL_BUILD)/tail_load_equal.m: $(MODEL_DIR)/tail_load.m
+	@mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  OVERLOAD      : 0;/  OVERLOAD      : 1;/' \
+	    -e 's/^  EQUAL_RATES   : 0;/  EQUAL_RATES   : 1;/' $< > $@
+
+$(MODEL_BUILD)/tail_load_overload.c $(MODEL_BUILD)/tail_load_equal.c: \
+  $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m | model-tools
 	rumur --threads $(MODEL_THREADS) --output $@ $<
 
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
@@ -46,3 +62,5 @@ $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.verifier
 # The verifiers use four threads each, so they run one after the other
 $(MODEL_BUILD)/tail_pipeline.log: | $(MODEL_BUILD)/tail_axi_messages.log
 $(MODEL_BUILD)/tail_load.log: | $(MODEL_BUILD)/tail_pipeline.log
+$(MODEL_BUILD)/tail_load_equal.log: | $(MODEL_BUILD)/tail_load.log
+$(MODEL_BUILD)/tail_load_overload.log: | $(MODEL_BUILD)/tail_load_equal.log
