@@ -10,8 +10,9 @@ The table below holds every fault found in the reviews of the plan, R1 to R13
 from the architecture review and S1 to S4 from the second review, A1 to A5
 from the review of the architecture changes of release 1.0 (outline, tail
 shape and pins, clock balance, the job's copies of P and the window) and G1 to
-G9 from the review of the tail's overload guard, with the test or run that
-covers it. G9 was found by reasoning on the first design after that review.
+G10 from the review of the tail's overload guard, with the test or run that
+covers it. G9 and G10 were found by reasoning on the design after that
+review, G9 also by the Murphi load model.
 Severity is high (H) or medium (M). Tests named
 alone are runs of the top-level testbench. The model tests are those of the
 reference model, make model runs the DRAM ordering models, tests/cluster is
@@ -211,4 +212,11 @@ rounding in place (81 cells added on spares beside the saturate stage).
 |      |     | last job that uses a lost spectrum can end     |                                                |                    |       |
 |      |     | after the hold.                                |                                                |                    |       |
 +------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+
-
+| G10  | H   | The ring check compared the channel's hop with | The distance is held in 5 bits. Up to 16 it is | none; argued       | closed|
+|      |     | the job's FFT block in 4 bits, on the claim    | exact, and beyond it a job of the channel has  |                    |       |
+|      |     | that a job 16 hops late has found the queue    | been refused (specification, section 4.4).     |                    |       |
+|      |     | full. With the job running and 16 of its       |                                                |                    |       |
+|      |     | channel's jobs queued, the channel can be      |                                                |                    |       |
+|      |     | exactly 16 hops on with no job refused, and    |                                                |                    |       |
+|      |     | the 4-bit distance reads 0.                    |                                                |                    |       |
++------+-----+------------------------------------------------+------------------------------------------------+--------------------+-------+

@@ -196,9 +196,9 @@ transition of 20 ps at the pin. They are the same in both revisions.
 =============== ============= ============= ============== ==============
 View            clk min (ps)  clk max (ps)  hclk min (ps)  hclk max (ps)
 =============== ============= ============= ============== ==============
-slow (SS)       381.7         482.1         104.9          113.8
-typical (TT)    278.4         352.2         78.2           84.3
-fast (FF)       219.1         280.9         62.1           66.9
+slow (SS)       381.7         486.8         104.9          113.8
+typical (TT)    278.4         357.1         78.2           84.3
+fast (FF)       219.1         283.7         62.1           66.9
 =============== ============= ============= ============== ==============
 
 The port budgets of section 2.2 count from the mean register arrival, so the
@@ -588,7 +588,9 @@ conv_cluster and conv_tail. A flat analysis also reads the partitions'
 netlists and SPEF, as the project's flat timing check does.
 
 The partitions' views are in build/conv_cluster/views and
-build/conv_tail/views, with the same set of files. The top reads from them
+build/conv_tail/views, with the same set of files. The LEF and Liberty of
+every level and revision B are also committed in views/ and held equal to a
+rebuild by every whole sign-off run. The top reads from them
 the LEF abstract, the three Liberty views, the GDS and the latency file, and
 the chip receives them for checking only. Both revisions are timed with the
 sign-off constraints constraints/conv_top_func.sdc and
@@ -601,18 +603,29 @@ whose M4 supply bars start at the edge of the M4 obstruction, because the
 kit's bars lie too close to the pins, and the memories' layout must agree
 with these copies.
 
+Release 1.1 changes the tail's logic behind the same abstract. Integration
+takes again the tail's three Liberty views, netlist, SPEF and GDS, and both
+revisions' Liberty views and GDS, which hold the new tail. The LEF of every
+level is unchanged apart from its generator line, so the chip's floorplan,
+grid and routing stand. The tail's mean register latency is 250.9 ps at SS
+(233.8 ps in release 1.0), and the top's clk insertion at SS reaches 486.8 ps
+(482.1 ps), while the top's latency file is unchanged.
+
 =====================
 11. Known limitations
 =====================
 
 The engine has the following limitations that concern the chip.
 
-* The tail has no guard outside its load condition (Tail DRAM Ordering
-  Models, section 4.2). If a job does not end within the time of section 5.2,
-  or a write stall exceeds 8,000 cycles, a job can be dropped or take samples
-  of a later block. The tail term of up to P output blocks, about one second
-  at P = 187, is then wrong, and no underrun or other flag is raised. These
-  outcomes were read from the RTL and were not simulated.
+* Outside its load condition the tail drops jobs or sample beats, or reads
+  samples that were written over. Its overload guard then withholds the tail
+  terms of the channel concerned for about 2P+5 hops, up to two seconds at
+  P = 187, and counts each such result as an underrun (specification, section
+  4.4). Results with a tail term stay exact. While it holds, forward FFT jobs
+  of that channel may carry ring words that no sample wrote (interface
+  specification, section 6).
+* No register shows that the tail is idle, so after the last ENABLE bit falls
+  the old DRAM window is kept for 2 ms (section 7).
 * DRAM_BASE may be written while the last job of a disabled channel still
   runs. The job keeps the old window, but the sample writes and tail-sample
   reads that the channel still has queued take the new one, so its results

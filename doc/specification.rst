@@ -495,8 +495,9 @@ job dropped                  a job of the channel finds the job queue (16
 
 The ring holds 2,048 samples of a channel, so the first sample of hop j+4 is
 written over the first sample of FFT block j. The channel's hop count is read
-as the last forward read returns, in 4 bits, because a job that waited 16 hops
-in the queue has also found it full. The check may report a loss one sample
+as the last forward read returns, in 5 bits. With the job running and 16 jobs
+queued behind it, the channel is at most 16 hops on before one of its jobs is
+refused, so larger distances need not be told apart. The check may report a loss one sample
 early, when the channel has just reached hop j+4, which happens only far
 outside the load condition. A lost beat counts at its own sample. A late or
 dropped job counts at the channel's next sample, whose hop h is then known,

@@ -141,7 +141,7 @@ module conv_tail
   logic                    queue_full;
   logic                    reads_done;
   logic [CHANNEL_BITS-1:0] reads_channel;
-  logic [3:0]              reads_block;
+  logic [4:0]              reads_block;
   logic                    beat_valid;
   logic                    beat_ready;
   logic [21:0]             beat_address;

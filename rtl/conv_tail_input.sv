@@ -30,7 +30,7 @@ module conv_tail_input
   input  logic                    queue_full,
   input  logic                    reads_done,
   input  logic [CHANNEL_BITS-1:0] reads_channel,
-  input  logic [3:0]              reads_block,
+  input  logic [4:0]              reads_block,
 
   // Sample beats to the write queue
   output logic                    beat_valid,
@@ -102,8 +102,8 @@ module conv_tail_input
   logic        early;
   logic        block_ready;
   logic        block_marked;
-  logic [3:0]  reads_hop;
-  logic [3:0]  reads_distance;
+  logic [4:0]  reads_hop;
+  logic [4:0]  reads_distance;
   logic        reads_late;
   logic        sample_loss;
   logic [8:0]  release_block;
@@ -124,15 +124,15 @@ module conv_tail_input
                                   (block_marked || (ready_block_of_channel == block + 9'd1));
 
   // Overload guard. A job whose forward reads return after its channel has
-  // reached hop j+4 read samples that may have been written over. Four bits
-  // of the hop suffice, because a job that waited 16 hops has also met a
-  // full job queue. A lost job counts at the channel's next sample, whose hop
+  // reached hop j+4 read samples that may have been written over. With the
+  // job running and 16 queued behind it, the channel is at most 16 hops on
+  // before a job is refused, so five bits of the hop suffice. A lost job counts at the channel's next sample, whose hop
   // h is then known, and a lost beat at its own sample. Blocks up to h+2P+3
   // may use an FFT block up to h+4, so the ready table holds h+2P+4 while the
   // channel ignores its ready marks, and a sample of that block ends it.
-  assign reads_hop      = block_table[reads_channel][3:0];
+  assign reads_hop      = block_table[reads_channel][4:0];
   assign reads_distance = reads_hop - reads_block;
-  assign reads_late     = reads_done && (reads_distance >= 4'd4);
+  assign reads_late     = reads_done && (reads_distance >= 5'd4);
   assign sample_loss    = sample_valid && ((beat_end && beat_full) || job_lost[sample_channel]);
   assign release_block  = block + {partitions, 1'b0} + 9'd4;
 

@@ -26,7 +26,7 @@ module conv_tail_sequencer
   output logic                    queue_full,
   output logic                    reads_done,
   output logic [CHANNEL_BITS-1:0] reads_channel,
-  output logic [3:0]              reads_block,
+  output logic [4:0]              reads_block,
 
   // Scoreboard and tail sample read counts
   input  logic [11:0]             input_done,
@@ -310,7 +310,7 @@ module conv_tail_sequencer
   // A stale job's reads belong to an earlier activation of its channel
   assign reads_done    = (state == FORWARD) && request_done && response_done && !job_stale;
   assign reads_channel = job_channel;
-  assign reads_block   = job_fft_block[3:0];
+  assign reads_block   = job_fft_block[4:0];
 
   assign phase_start = ((state == WAIT_INPUT) && input_written) ||
                        ((state == WAIT_SPECTRUM) && spectrum_idle && guard_met);
