@@ -106,7 +106,7 @@ $(eval $(call eco_layout,$(ECO_BUILD),$(ECO_NAME),$(ECO_ENV),$(ECO_NETLIST),$(EC
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
-$(ECO_BUILD)/$(ECO_NAME).gds: $(ECO_BUILD)/$(ECO_NAME).odb flow/gds.py
+$(ECO_BUILD)/$(ECO_NAME).gds: $(ECO_BUILD)/$(ECO_NAME).odb flow/gds.py $(call eco_views,.gds)
 	GDS_TOP=conv_top GDS_DEF=$(abspath $(ECO_BUILD)/$(ECO_NAME).def) GDS_OUT=$(abspath $@) \
 	  MEMORY_LEFS="$(abspath $(ECO_MEMORY_LEFS))" BLOCK_LEFS="$(call eco_views,.lef)" \
 	  BLOCK_GDS="$(call eco_views,.gds)" \

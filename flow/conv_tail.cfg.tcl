@@ -77,6 +77,11 @@ set setup_margin       10.0
 # or more. They stay on the tree as ordinary sinks.
 set macro_clock_early   0.0
 set clock_root_buffer  BUFx12f_ASAP7_75t_R
+# Laid out again with release 1.1's guard, the tree came out eight levels deep
+# with leaves of up to 44 sinks, and its registers 17 to 27 ps later than in
+# release 1.0, beyond the top's skew bar. Leaves of at most 32 sinks give
+# seven levels and 271 to 295 ps at the tree stage.
+set clock_tree_options  {-sink_clustering_size 32}
 set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set memory_clock_buffer BUFx12f_ASAP7_75t_R
 set hold_margin         6.0

@@ -48,9 +48,13 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Register tree
 # ----------------------------------------------------------------------------
+if {![info exists clock_tree_options]} {
+  set clock_tree_options {}
+}
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
-  -buf_list $clock_buffers
+  -buf_list $clock_buffers \
+  {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
