@@ -4,9 +4,9 @@
 
 SIGNOFF_CI := build/signoff-ci
 
-.PHONY: check check-model check-bench check-flow check-early
+.PHONY: check check-model check-bench check-overload check-flow check-early
 
-check: check-model check-bench check-flow check-early check-floorplan check-equiv
+check: check-model check-bench check-overload check-flow check-early check-floorplan check-equiv
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -19,6 +19,10 @@ check-model:
 # ----------------------------------------------------------------------------
 check-bench:
 	signoff run signoff/conv_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/conv_top
+
+# The top bench's overload case runs beside the sign-off bench
+check-overload:
+	$(MAKE) bench-overload
 
 # ----------------------------------------------------------------------------
 # Flow through placement of the cluster, synthesis of the other levels

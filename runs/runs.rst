@@ -55,7 +55,22 @@ Run     Level         Stage        WNS (ps)  TNS (ps)   Hold      Overflow   DRC
 36      conv_top      final        +54.7     0          +2.4      n/a        0       n/a         leaf split after the balance, est.
 37      conv_top      sign-off     +49.9     0          +2.6      n/a        0       2,415       signoff/conv_top.txt (PASS)
 38      revision B    sign-off     +49.6     0          +2.6      n/a        0       2,421       signoff/conv_top_revb.txt (PASS)
-39      all four      release      as 33-38  0          as 33-38  n/a        0       as 33-38    signoff/release/ (make signoff, PASS)
+39      all four      release      as 33-38  0          as 33-38  n/a        0       as 33-38    release 1.0, make signoff (PASS)
+40      conv_tail     ECO edit     n/a       n/a        n/a       n/a        n/a     n/a         r09 trial 1, 389 cells added
+41      conv_tail     ECO edit     n/a       n/a        n/a       n/a        n/a     n/a         r09 trial 2, 1,427 cells added
+42      conv_tail     ECO edit     n/a       n/a        n/a       n/a        n/a     n/a         r09 trial 3, 1,152 cells added
+43      conv_tail     final        +39.2     0          +7.7      n/a        0       n/a         r09, laid out again, est.
+44      conv_tail     sign-off     +49.8     0          +7.2      n/a        0       6,999       r09, physical and timing checks only
+45      all levels    own checks   n/a       n/a        -1.6      n/a        n/a     n/a         r09, flat hold at FF
+46      conv_tail     final        +8.9      0          +8.3      n/a        0       n/a         r09, input hold lead, est.
+47      conv_tail     sign-off     +11.7     0          +8.2      n/a        0       6,979       FAIL on rebuilt only (no committed views yet)
+48      conv_tail     final        +28.9     0          +6.6      n/a        0       n/a         r09, 5-bit ring check, est.
+49      conv_cluster  sign-off     +38.3     0          +13.4     n/a        0       2,656       signoff/conv_cluster.txt (PASS)
+50      conv_tail     sign-off     +22.8     0          +6.6      n/a        0       6,945       PASS, then the clock tree check failed (r09)
+51      conv_tail     cts          n/a       n/a        n/a       n/a        n/a     n/a         r09, three leaf-cluster trials
+52      conv_tail     ECO edit     n/a       n/a        n/a       n/a        4,261   n/a         r09 trial 4, 993 cells added
+53      conv_tail     final        +9.0      0          +6.6      n/a        0       n/a         r09, leaves of 32 sinks, est.
+54      conv_tail     sign-off     +11.4     0          +7.2      n/a        0       6,991       signoff/conv_tail.txt (PASS)
 ======  ============  ===========  ========  =========  ========  =========  ======  ==========  ===============
 
 (1) Tracks over the capacity derated by 20% for global routing; every edge had free raw
@@ -78,4 +93,6 @@ Record                                 Subject
 ``r06_cluster_south_channel.rst``      routing channel under the cluster's SRAMs
 ``r07_top_outline.rst``                top outline at about 2.5:1
 ``r08_top_clock_balance.rst``          balance of the top's clock tree
+``r09_tail_overload_guard.rst``        the tail's overload guard and its layout
+``r10_mutant_tests.rst``               tests for the surviving mutants
 =====================================  ===============================================

@@ -19,18 +19,18 @@ conv_tail,bench_head_cycles,512
 conv_tail,bench_latency_max,800
 conv_tail,bench_latency_min,800
 conv_tail,bench_tail_cmac_pct,99
-conv_tail,cell_area_um2,6904.24
+conv_tail,cell_area_um2,6991.18
 conv_tail,core_area_um2,16029.5
 conv_tail,die_area_um2,16465.3
 conv_tail,excepted_endpoints,0
 conv_tail,exceptions,2
-conv_tail,hold_slack_ns,0.00751
+conv_tail,hold_slack_ns,0.007158
 conv_tail,period_ns,1.01725
-conv_tail,power_mw,50.9716
-conv_tail,setup_slack_ns,0.018012
-conv_tail,synth_cells,37774
-conv_tail,timed_endpoints,36396
-conv_tail,wire_length_um,317447
+conv_tail,power_mw,51.0062
+conv_tail,setup_slack_ns,0.011394
+conv_tail,synth_cells,38120
+conv_tail,timed_endpoints,36524
+conv_tail,wire_length_um,316846
 conv_top,bench_head_cycles,512
 conv_top,bench_latency_max,800
 conv_top,bench_latency_min,800
@@ -43,8 +43,8 @@ conv_top,exceptions,16
 conv_top,hold_slack_ns,0.002583
 conv_top,max_delays_ns,1
 conv_top,period_ns,1.01725
-conv_top,power_mw,145.298
-conv_top,setup_slack_ns,0.049936
+conv_top,power_mw,145.332
+conv_top,setup_slack_ns,0.066208
 conv_top,synth_cells,9541
 conv_top,timed_endpoints,16416
 conv_top,wire_length_um,321577
@@ -60,8 +60,8 @@ conv_top_revb,exceptions,16
 conv_top_revb,hold_slack_ns,0.002583
 conv_top_revb,max_delays_ns,1
 conv_top_revb,period_ns,1.01725
-conv_top_revb,power_mw,145.299
-conv_top_revb,setup_slack_ns,0.049593
+conv_top_revb,power_mw,145.333
+conv_top_revb,setup_slack_ns,0.065865
 conv_top_revb,synth_cells,9621
 conv_top_revb,timed_endpoints,16420
 conv_top_revb,wire_length_um,323081
