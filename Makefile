@@ -59,7 +59,7 @@ export LEVEL PLATFORM_DIR THREADS SDC_FUNC SDC_SHIFT
 export BUILD_DIR    = $(abspath $(BUILD))
 export NETLIST_FILE = $(abspath $(NETLIST))
 export BLOCK_LEFS BLOCK_LIBS_SLOW BLOCK_LIBS_FAST BLOCK_LIBS_TYPICAL BLOCK_LATENCIES
-export PIN_SOURCE_DEF := $(abspath $(PIN_SOURCE_DEF))
+export PIN_SOURCE_DEF
 
 STAGES := floorplan pdn scan place cts global_route route final
 

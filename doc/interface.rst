@@ -241,8 +241,11 @@ scan_out          out   4     chain outputs
 The top and the tail keep these rules at the tail's ports.
 
 * tin carries every accepted sample in the cycle it leaves the input stage.
-* The tail sends at most one tout for each tin, in the order of the tins, by
-  the rule of the specification, section 4.2.
+* The tail sends at most one tout for each tin, by the rule of the
+  specification, section 4.2. The touts of one channel come in the order of
+  its tins. Across channels a zero tail sample may pass another channel's
+  tail sample that is still being read, so the top matches each tout to its
+  result by channel and count.
 * cfg_enable[c] rises when channel c becomes active and falls when the last
   sample of c in flight has left after a disable. A bit that is low for at
   least one cycle resets the channel's state in the tail.
