@@ -944,7 +944,8 @@ the seam into the top channel and feeds each partition's clock pin and the
 top's own flops in the west column, the channel, the north-east region and
 the east strip. The top's tree is balanced to each partition's own mean
 register latency, which the partition's timing views give (231.2 ps for a
-cluster and 233.8 ps for the tail at SS, views of 2026-12-26). A partition is
+cluster and 233.8 ps for the tail of release 1.0 at SS). The top keeps that
+layout in release 1.1, whose tail gives 251.3 ps. A partition is
 measured at its clock pin, plus that latency, and the top's registers in
 groups, one for each leaf driver of the tree. After the tree is built, every
 group that comes early against the partitions' mean is delayed by a buffer
@@ -992,8 +993,8 @@ each, and an early branch carrying them would make the rest of that branch
 late. Nearly all of their inputs meet hold without an early clock. The hclk
 pin is in the east strip, and its tree stays there.
 
-The tree was measured on the flat timing run of 2026-12-26 06:04, made on the
-final layouts of that day at SS in func mode. The latency of each register is
+The tree was measured on the flat timing run of 2026-12-26 13:16, made on the
+final layouts of release 1.1 at SS in func mode. The latency of each register is
 taken midway between the early and late arrival at its clock pin. The clock
 tree check gives the figures below (ps).
 
@@ -1001,20 +1002,20 @@ tree check gives the figures below (ps).
 Level        Sinks  Min   Mean  Max   Spread Mean against
                                              the top's
 ============ ====== ===== ===== ===== ====== ================
-top          3,472  445.8 465.3 480.9 35.1   0.0
-C0           2,758  445.5 459.2 471.3 25.8   -6.1
-C1           2,758  454.1 467.8 479.9 25.8   +2.5
-C2           2,758  441.9 455.6 467.7 25.8   -9.7
-C3           2,758  432.0 445.7 457.8 25.8   -19.6
-tail         8,618  433.7 452.8 473.7 40.0   -12.5
-all          23,122 432.0 456.7 480.9 48.9
+top          3,472  445.8 465.4 483.5 37.8   0.0
+C0           2,758  445.5 459.2 471.3 25.8   -6.2
+C1           2,758  454.1 467.8 479.9 25.8   +2.4
+C2           2,758  439.5 453.2 465.3 25.8   -12.2
+C3           2,758  432.0 445.7 457.8 25.8   -19.7
+tail         8,650  455.1 472.2 484.2 29.1   +6.8
+all          23,154 432.0 463.7 484.2 52.2
 ============ ====== ===== ===== ===== ====== ================
 
-The skew over all clk registers is 48.9 ps against the bar of 60 ps. Every
-partition lies within the bar of 30 ps, from 19.6 ps before the top's mean
-(C3) to 2.5 ps after it (C1). The insertion delay is at most 480.9 ps, under
-the insertion bar. The clusters' fakerams are clocked 42.6 ps ahead
-of their registers, and the tail's register files 5.4 ps after. The 116
+The skew over all clk registers is 52.2 ps against the bar of 60 ps. Every
+partition lies within the bar of 30 ps, from 19.7 ps before the top's mean
+(C3) to 6.8 ps after it (the tail). The insertion delay is at most 484.2 ps,
+under the insertion bar. The clusters' fakerams are clocked 42.6 ps ahead
+of their registers, and the tail's register files 0.4 ps after. The 116
 registers on hclk lie within 2.5 ps of each other, at 115.9 to 118.4 ps.
 
 The constraints set no separate limit on clock slew, so the library's maximum

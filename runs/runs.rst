@@ -71,6 +71,9 @@ Run     Level         Stage        WNS (ps)  TNS (ps)   Hold      Overflow   DRC
 52      conv_tail     ECO edit     n/a       n/a        n/a       n/a        4,261   n/a         r09 trial 4, 993 cells added
 53      conv_tail     final        +9.0      0          +6.6      n/a        0       n/a         r09, leaves of 32 sinks, est.
 54      conv_tail     sign-off     +11.4     0          +7.2      n/a        0       6,991       signoff/conv_tail.txt (PASS)
+55      conv_top      sign-off     +66.2     0          +2.6      n/a        0       2,415       signoff/conv_top.txt (PASS)
+56      revision B    sign-off     +65.9     0          +2.6      n/a        0       2,421       signoff/conv_top_revb.txt (PASS)
+57      all four      release      as 49-56  0          as 49-56  n/a        0       as 49-56    signoff/release/ (make signoff, PASS)
 ======  ============  ===========  ========  =========  ========  =========  ======  ==========  ===============
 
 (1) Tracks over the capacity derated by 20% for global routing; every edge had free raw
