@@ -39,6 +39,11 @@ PIN_SOURCE_DEF   := $(if $(filter conv_tail,$(LEVEL)),$(TAIL_BASE_ROOT)/conv_tai
 layout_view  = $(if $(filter conv_tail,$(1)),$(TAIL_BASE_VIEWS),$(BUILD_ROOT)/$(1)/views)/$(1)$(2)
 handoff_view = $(BUILD_ROOT)/$(1)/views/$(1)$(2)
 
+# block_env: a function that gives the partitions' views of a suffix
+block_env = BLOCK_LEFS="$(call $(1),.lef)" BLOCK_LIBS_SLOW="$(call $(1),_slow.lib)" \
+            BLOCK_LIBS_TYPICAL="$(call $(1),_typical.lib)" BLOCK_LIBS_FAST="$(call $(1),_fast.lib)"
+handoff_views = $(abspath $(foreach part,$(BLOCKS),$(call handoff_view,$(part),$(1))))
+
 BLOCK_LEFS         := $(foreach part,$(BLOCKS),$(call layout_view,$(part),.lef))
 BLOCK_LIBS_SLOW    := $(foreach part,$(BLOCKS),$(call layout_view,$(part),_slow.lib))
 BLOCK_LIBS_FAST    := $(foreach part,$(BLOCKS),$(call layout_view,$(part),_fast.lib))
@@ -46,10 +51,7 @@ BLOCK_LIBS_TYPICAL := $(foreach part,$(BLOCKS),$(call layout_view,$(part),_typic
 BLOCK_LATENCIES    := $(foreach part,$(BLOCKS),$(call layout_view,$(part),_latency.tcl))
 BLOCK_GDS          := $(foreach part,$(BLOCKS),$(call handoff_view,$(part),.gds))
 HANDOFF_LIBS       := $(foreach corner,slow typical fast,$(foreach part,$(BLOCKS),$(call handoff_view,$(part),_$(corner).lib)))
-HANDOFF_ENV        := BLOCK_LEFS="$(abspath $(foreach part,$(BLOCKS),$(call handoff_view,$(part),.lef)))" \
-                      BLOCK_LIBS_SLOW="$(abspath $(foreach part,$(BLOCKS),$(call handoff_view,$(part),_slow.lib)))" \
-                      BLOCK_LIBS_TYPICAL="$(abspath $(foreach part,$(BLOCKS),$(call handoff_view,$(part),_typical.lib)))" \
-                      BLOCK_LIBS_FAST="$(abspath $(foreach part,$(BLOCKS),$(call handoff_view,$(part),_fast.lib)))"
+HANDOFF_ENV        := $(call block_env,handoff_views)
 
 # Every layout stage runs again when settings, constraints or the
 # partitions' timing views change, even where its input layout does not

@@ -117,8 +117,7 @@ $(ECO_BUILD)/$(ECO_NAME).gds: $(ECO_BUILD)/$(ECO_NAME).odb flow/gds.py $(call ec
 # ----------------------------------------------------------------------------
 # The same views as a level's, from the database of revision B
 ECO_VIEWS    := $(ECO_BUILD)/views
-ECO_VIEW_ENV := $(ECO_ENV) BLOCK_LEFS="$(call eco_views,.lef)" BLOCK_LIBS_SLOW="$(call eco_views,_slow.lib)" \
-  BLOCK_LIBS_FAST="$(call eco_views,_fast.lib)" BLOCK_LIBS_TYPICAL="$(call eco_views,_typical.lib)"
+ECO_VIEW_ENV := $(ECO_ENV) $(call block_env,eco_views)
 
 .NOTPARALLEL: eco-views
 eco-views: $(call view_files,$(ECO_VIEWS),$(ECO_NAME))

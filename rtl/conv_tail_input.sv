@@ -126,10 +126,11 @@ module conv_tail_input
   // Overload guard. A job whose forward reads return after its channel has
   // reached hop j+4 read samples that may have been written over. With the
   // job running and 16 queued behind it, the channel is at most 16 hops on
-  // before a job is refused, so five bits of the hop suffice. A lost job counts at the channel's next sample, whose hop
-  // h is then known, and a lost beat at its own sample. Blocks up to h+2P+3
-  // may use an FFT block up to h+4, so the ready table holds h+2P+4 while the
-  // channel ignores its ready marks, and a sample of that block ends it.
+  // before a job is refused, so five bits of the hop suffice. A lost job
+  // counts at the channel's next sample, whose hop h is then known, and a
+  // lost beat at its own sample. Blocks up to h+2P+3 may use an FFT block up
+  // to h+4, so the ready table holds h+2P+4 while the channel ignores its
+  // ready marks, and a sample of that block ends it.
   assign reads_hop      = block_table[reads_channel][4:0];
   assign reads_distance = reads_hop - reads_block;
   assign reads_late     = reads_done && (reads_distance >= 5'd4);

@@ -22,7 +22,7 @@ BENCH_RUNS     := workload reset_core reset_ahb reset_both macro_overwrite resta
 BENCH_ARGS_reset_both := +verilator+rand+reset+2 +verilator+seed+7
 
 # tail_late with the overload phase breaks the tail's load condition. It takes
-# about 12 s, so it runs beside the sign-off bench (make bench-overload), not
+# about 9 s, so it runs beside the sign-off bench (make bench-overload), not
 # among its twelve runs.
 BENCH_TEST_overload := tail_late
 BENCH_ARGS_overload := +overload

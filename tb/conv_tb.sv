@@ -1839,7 +1839,7 @@ module conv_tb;
   // edges between its forward and inverse transforms.
   localparam int CAUGHT_UP_EDGES = 3000;
 
-  // Blocks of channel 0 beyond the guard's 2P+32 after which every result
+  // Blocks of channel 0 beyond the guard's h+2P+5 after which every result
   // must carry its tail term
   localparam int GUARD_SLACK = 3;
 
@@ -1958,7 +1958,7 @@ module conv_tb;
       fail("bench: the overload caused no loss that the bench can see");
 
     // Every result without its tail term counted, and no other
-    tail_block = caught_up_block + 2 * OVERLOAD_PARTITIONS + 32 + GUARD_SLACK;
+    tail_block = caught_up_block + 2 * OVERLOAD_PARTITIONS + 5 + GUARD_SLACK;
     overload_stream(HOP_SAMPLES * tail_block, 0);
     drain();
     missing   = u_scoreboard.tails_missing - missing_before;

@@ -266,6 +266,15 @@ module tb_axi_dram
     return first_start < second_end && second_start < first_end;
   endfunction
 
+  // An ordering fault between two bursts of the input-sample ring is counted
+  // while ring_overrun is set, and any other fails the run
+  function automatic void ordering_fault(logic [3:0] id, burst_t other, string message);
+    if (ring_overrun && id == 4'd1 && other.id == 4'd1)
+      ring_overlaps++;
+    else
+      fail(message);
+  endfunction
+
   // Index of the burst that gives the next beat: the oldest due one, or with
   // reordering a random due one that is the oldest of its ID
   function automatic int pick(ref burst_t queue [$]);
@@ -397,21 +406,13 @@ module tb_axi_dram
         burst_t entry;
         check_burst("read", arid, araddr, arlen, arsize, arburst);
         foreach (write_queue[i])
-          if (overlaps(write_queue[i], araddr, arlen)) begin
-            if (ring_overrun && arid == 4'd1 && write_queue[i].id == 4'd1)
-              ring_overlaps++;
-            else
-              fail($sformatf("AXI read at %h issued before the B response of the write at %h",
-                             araddr, write_queue[i].address));
-          end
+          if (overlaps(write_queue[i], araddr, arlen))
+            ordering_fault(arid, write_queue[i], $sformatf("AXI read at %h issued before the B response of the write at %h",
+                                                           araddr, write_queue[i].address));
         foreach (reply_queue[i])
-          if (overlaps(reply_queue[i], araddr, arlen)) begin
-            if (ring_overrun && arid == 4'd1 && reply_queue[i].id == 4'd1)
-              ring_overlaps++;
-            else
-              fail($sformatf("AXI read at %h issued before the B response of the write at %h",
-                             araddr, reply_queue[i].address));
-          end
+          if (overlaps(reply_queue[i], araddr, arlen))
+            ordering_fault(arid, reply_queue[i], $sformatf("AXI read at %h issued before the B response of the write at %h",
+                                                           araddr, reply_queue[i].address));
         entry.id      = arid;
         entry.address = araddr;
         entry.length  = arlen;
@@ -460,13 +461,9 @@ module tb_axi_dram
         if (awid == 4'd0)
           fail($sformatf("AXI write at %h into the filter region", awaddr));
         foreach (read_queue[i])
-          if (overlaps(read_queue[i], awaddr, awlen)) begin
-            if (ring_overrun && awid == 4'd1 && read_queue[i].id == 4'd1)
-              ring_overlaps++;
-            else
-              fail($sformatf("AXI write at %h issued while the read at %h is in progress",
-                             awaddr, read_queue[i].address));
-          end
+          if (overlaps(read_queue[i], awaddr, awlen))
+            ordering_fault(awid, read_queue[i], $sformatf("AXI write at %h issued while the read at %h is in progress",
+                                                          awaddr, read_queue[i].address));
         entry.id      = awid;
         entry.address = awaddr;
         entry.length  = awlen;

@@ -82,7 +82,7 @@ Open:
   queued in the tail to the new window, so results of that channel still in flight may carry a
   wrong tail term (interface specification, DRAM_BASE).
 - The bench's twelve runs take about 50 s when sign-off builds them, against the aim of under
-  40 s. The top-level overload case (about 15 s) therefore runs beside them (`make bench-overload`),
+  40 s. The top-level overload case (about 9 s) therefore runs beside them (`make bench-overload`),
   so it counts in neither the sign-off bench nor its mutants.
 - Surviving mutants in the whole runs: cluster 4, 20, 24, 27 and control 106; tail 15, 17, 19 and control 92, 106; top and revision B 1, 16 and control 103, 104, 110. Each is killed by a unit-bench case or
   explained in record r10, except top control 104 (a coefficient access repeated until its
@@ -126,6 +126,12 @@ The overload cases, before and after:
 |---|---|---|
 | tail unit `overload` (2 channels, P = 3, write stall, held FFT job) | FAIL: 1,058 wrong tail samples, none counted | PASS: no wrong tail sample, tail samples back from block h+2P+4 |
 | top `tail_late +overload` (4 channels, P = 2, slow DRAM and FFT, write stall) | FAIL: a result that matches neither model value, not counted | PASS: 3,678 results without their tail term, UNDERRUN_COUNT 3,678 |
+
+Until the tag the top case required tail terms again from 2P+35 blocks after the job queue caught
+up, the bound of the first, global design. Since then it requires them from 2P+8 blocks, the
+specification's h+2P+5 with 3 blocks of slack. That run (make bench-overload, 2026-12-26 15:50,
+with the twelve sign-off runs passing beside it) passed in 8.5 s: tail terms were required from
+block 24, and the last result of channel 0 without one was in block 18.
 
 The ECO trials on the routed tail of release 1.0, by the scripts of revision B (`make tail-eco`
 repeats trial 4, on the built guard). Trials 1 to 3 were stopped before routing.
@@ -210,7 +216,7 @@ commit by itself, in `build/release-1.0/`.
 | `make eco` | revision B on the routed top of revision A, to GDS and views in `build/eco/views/`, and its generated [frozen] list |
 | `make abstracts` | copies the LEF and Liberty views of every level and revision B from a build into `views/` |
 | `make tail-eco` | repeats the trial of the overload guard as an ECO on release 1.0's routed tail; it stops at the limit of 150 added cells |
-| `make bench-overload` | the top bench's `tail_late` run with its overload phase (about 15 s, beside the twelve sign-off runs) |
+| `make bench-overload` | the top bench's `tail_late` run with its overload phase (about 9 s, beside the twelve sign-off runs) |
 | `make signoff` | everything above from a clean checkout, then the sign-off of every level and the project's own checks; `SIGNOFF_FLAGS=--release` gives the release runs |
 | `make LEVEL=<level> picture`, `make LEVEL=conv_top clock-picture` | placement and clock-tree pictures in `runs/` |
 | `make model` | the Murphi models of the tail's DRAM ordering (outside CI) |
