@@ -34,7 +34,9 @@ The table below compares the targets with the measured results. Sign-off figures
 whole runs with `--record` of 2026-12-26 (cluster 12:31 on the layout that make rebuilds
 identical to release 1.0's; tail 13:19, top 13:32 and revision B 13:48 on the layouts of
 commit `c3ab48e`). Own-check figures come from `runs/checks.txt` (runs of 13:16 to 13:48, same layouts), and
-layout estimates (marked est.) from the flow's own reports.
+layout estimates (marked est.) from the flow's own reports. Commits after the release commit
+`74b1e68` change documents, one comment of the RTL (the tail's netlist is unchanged by checksum),
+the top overload case's bound, the DRAM model's code and make variables, and no layout.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
