@@ -26,17 +26,7 @@ MEMORY_LEFS := $(BUILD)/macros/fakeram_256x128.lef $(BUILD)/macros/fakeregfile_1
 PARTITIONS := conv_cluster conv_tail
 BLOCKS     := $(if $(filter conv_top,$(LEVEL)),$(PARTITIONS))
 
-# Release 1.1 laid the tail out again on the floorplan and pins of release
-# 1.0, whose abstract it keeps. The top's layout stays the one laid out on
-# release 1.0's tail views, and takes the new tail's GDS, netlist and timing
-# only in its GDS, views and sign-off.
-TAIL_BASE_COMMIT := b8264f4f7179cf996216b70142951ccf62e6d340
-TAIL_BASE_ROOT   := $(BUILD_ROOT)/release-1.0
-TAIL_BASE_VIEWS  := $(TAIL_BASE_ROOT)/conv_tail/views
-PIN_SOURCE_DEF   := $(if $(filter conv_tail,$(LEVEL)),$(TAIL_BASE_ROOT)/conv_tail/floorplan.def)
-
-# layout_view: partition, suffix; handoff_view: partition, suffix
-layout_view  = $(if $(filter conv_tail,$(1)),$(TAIL_BASE_VIEWS),$(BUILD_ROOT)/$(1)/views)/$(1)$(2)
+# handoff_view: partition, suffix
 handoff_view = $(BUILD_ROOT)/$(1)/views/$(1)$(2)
 
 # block_env: a function that gives the partitions' views of a suffix
@@ -44,11 +34,11 @@ block_env = BLOCK_LEFS="$(call $(1),.lef)" BLOCK_LIBS_SLOW="$(call $(1),_slow.li
             BLOCK_LIBS_TYPICAL="$(call $(1),_typical.lib)" BLOCK_LIBS_FAST="$(call $(1),_fast.lib)"
 handoff_views = $(abspath $(foreach part,$(BLOCKS),$(call handoff_view,$(part),$(1))))
 
-BLOCK_LEFS         := $(foreach part,$(BLOCKS),$(call layout_view,$(part),.lef))
-BLOCK_LIBS_SLOW    := $(foreach part,$(BLOCKS),$(call layout_view,$(part),_slow.lib))
-BLOCK_LIBS_FAST    := $(foreach part,$(BLOCKS),$(call layout_view,$(part),_fast.lib))
-BLOCK_LIBS_TYPICAL := $(foreach part,$(BLOCKS),$(call layout_view,$(part),_typical.lib))
-BLOCK_LATENCIES    := $(foreach part,$(BLOCKS),$(call layout_view,$(part),_latency.tcl))
+BLOCK_LEFS         := $(foreach part,$(BLOCKS),$(call handoff_view,$(part),.lef))
+BLOCK_LIBS_SLOW    := $(foreach part,$(BLOCKS),$(call handoff_view,$(part),_slow.lib))
+BLOCK_LIBS_FAST    := $(foreach part,$(BLOCKS),$(call handoff_view,$(part),_fast.lib))
+BLOCK_LIBS_TYPICAL := $(foreach part,$(BLOCKS),$(call handoff_view,$(part),_typical.lib))
+BLOCK_LATENCIES    := $(foreach part,$(BLOCKS),$(call handoff_view,$(part),_latency.tcl))
 BLOCK_GDS          := $(foreach part,$(BLOCKS),$(call handoff_view,$(part),.gds))
 HANDOFF_LIBS       := $(foreach corner,slow typical fast,$(foreach part,$(BLOCKS),$(call handoff_view,$(part),_$(corner).lib)))
 HANDOFF_ENV        := $(call block_env,handoff_views)
@@ -61,7 +51,6 @@ export LEVEL PLATFORM_DIR THREADS SDC_FUNC SDC_SHIFT
 export BUILD_DIR    = $(abspath $(BUILD))
 export NETLIST_FILE = $(abspath $(NETLIST))
 export BLOCK_LEFS BLOCK_LIBS_SLOW BLOCK_LIBS_FAST BLOCK_LIBS_TYPICAL BLOCK_LATENCIES
-export PIN_SOURCE_DEF
 
 STAGES := floorplan pdn scan place cts global_route route final
 
@@ -82,8 +71,8 @@ endef
 $(STAMPS)/synth.md5: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk)
 
-$(STAMPS)/floorplan.md5: $(NETLIST) $(MEMORY_LEFS) $(SETTINGS) flow/floorplan.tcl $(PIN_SOURCE_DEF) FORCE
-	$(call stamp,$(NETLIST) $(MEMORY_LEFS) $(STAGE_INPUTS) flow/floorplan.tcl $(BLOCK_LEFS) $(PIN_SOURCE_DEF))
+$(STAMPS)/floorplan.md5: $(NETLIST) $(MEMORY_LEFS) $(SETTINGS) flow/floorplan.tcl FORCE
+	$(call stamp,$(NETLIST) $(MEMORY_LEFS) $(STAGE_INPUTS) flow/floorplan.tcl $(BLOCK_LEFS) $(wildcard flow/$(LEVEL)_pins.tcl))
 
 $(STAMPS)/pdn.md5: $(BUILD)/floorplan.odb flow/pdn.tcl FORCE
 	$(call stamp,$(BUILD)/floorplan.def $(STAGE_INPUTS) flow/pdn.tcl)

@@ -3,7 +3,7 @@
 # ============================================================================
 
 SIGNOFF_LEVELS := conv_cluster conv_tail conv_top conv_top_revb
-OWN_CHECKS     := check-scan check-xprop check-flat-timing check-targets check-floorplan bench-overload
+OWN_CHECKS     := check-scan check-xprop check-flat-timing check-targets check-floorplan check-spares bench-overload
 SIGNOFF_FLAGS  ?=
 
 .PHONY: signoff signoff-levels signoff-own

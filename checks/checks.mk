@@ -14,7 +14,7 @@ export PYTHONDONTWRITEBYTECODE = 1
 include tools/xcheck.mk
 include tools/equiv.mk
 
-.PHONY: check-scan check-flat-timing check-targets check-floorplan checks-ci checks-all
+.PHONY: check-scan check-flat-timing check-targets check-floorplan check-spares checks-ci checks-all
 
 # Elapsed time of a recipe, appended to the report
 define timed
@@ -86,9 +86,15 @@ check-floorplan:
 	  --report $(CHECKS_BUILD)/floorplan.txt)
 
 # ----------------------------------------------------------------------------
+# Spare cell groups
+# ----------------------------------------------------------------------------
+check-spares:
+	$(call timed,$(PYTHON) checks/spares.py --stage $(CHECKS_STAGE) --report $(CHECKS_BUILD)/spares.txt)
+
+# ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
 checks-ci: check-floorplan check-equiv check-xprop
 
 checks-all: FLOORPLAN_LEVELS = conv_cluster conv_tail conv_top
-checks-all: check-scan check-xprop check-flat-timing check-targets check-floorplan check-equiv
+checks-all: check-scan check-xprop check-flat-timing check-targets check-floorplan check-spares check-equiv

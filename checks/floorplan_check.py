@@ -89,8 +89,10 @@ def check_outline(build, design, masters, problems, lines):
     if not TOP_ASPECT[0] <= aspect <= TOP_ASPECT[1]:
         problems.append(f"aspect ratio {aspect:.2f}, plan {TOP_ASPECT[0]} to {TOP_ASPECT[1]}")
 
+    # Every level at its floorplan, before placement adds buffers and spares
     core = layout.area(layout.core_box(design, float(layout.setting("conv_top", "core_margin"))))
-    cells, macros = layout.cell_area(design, masters)
+    _, top_path = layout.stage_def(build, "conv_top", "floorplan")
+    cells, macros = layout.cell_area(layout.read_def(top_path), masters)
     for instance, level in layout.PARTITIONS.items():
         if instance not in design.components:
             raise layout.LayoutError(f"conv_top: partition {instance} is not placed")

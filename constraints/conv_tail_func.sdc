@@ -59,8 +59,13 @@ set data_outputs [get_ports {tout_* cfg_axi_error cfg_cmac_cycles* cfg_cmac_coun
                              m_axi_arid* m_axi_araddr* m_axi_arlen* m_axi_arsize* m_axi_arburst* m_axi_arvalid
                              m_axi_rready
                              fft_req_valid fft_req_data* fft_req_last fft_req_inverse fft_rsp_ready}]
-set_input_delay  {*}$outside -max $outside_share $data_inputs
-set_input_delay  {*}$outside -min 0              $data_inputs
+
+# The top drives some of these straight from its own ports, with no top flop
+# to cover a tail clocked later than the top. Their hold is held against a
+# launch 30 ps ahead of the tail's mean arrival, the clock balance bar.
+set input_hold_lead 30.0
+set_input_delay  {*}$outside -max $outside_share           $data_inputs
+set_input_delay  {*}$outside -min [expr {-$input_hold_lead}] $data_inputs
 set_output_delay {*}$outside -max $outside_share $data_outputs
 set_output_delay {*}$outside -min 0              $data_outputs
 

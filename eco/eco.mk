@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.mk : revision B and the tail of release 1.1, as ECOs
+# eco.mk : revision B as an ECO on the routed top
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -21,15 +21,14 @@ ECO_MEMORY_LEFS := $(ECO_BUILD)/macros/fakeram_256x128.lef $(ECO_BUILD)/macros/f
 ECO_SCRIPTS     := eco/setup.tcl eco/rev_b.tcl flow/setup.tcl flow/conv_top.cfg.tcl
 ECO_PARTITIONS  := conv_cluster conv_tail
 eco_views        = $(foreach part,$(ECO_PARTITIONS),$(abspath $(call handoff_view,$(part),$(1))))
-eco_layout_views = $(foreach part,$(ECO_PARTITIONS),$(abspath $(call layout_view,$(part),$(1))))
 
 ECO_ENV := LEVEL=conv_top \
   BUILD_DIR=$(abspath $(ECO_BUILD)) \
   SDC_FUNC=constraints/conv_top_func.sdc \
   SDC_SHIFT=constraints/conv_top_shift.sdc \
-  BLOCK_LEFS="$(call eco_layout_views,.lef)" \
-  BLOCK_LIBS_SLOW="$(call eco_layout_views,_slow.lib)" \
-  BLOCK_LIBS_FAST="$(call eco_layout_views,_fast.lib)" \
+  BLOCK_LEFS="$(call eco_views,.lef)" \
+  BLOCK_LIBS_SLOW="$(call eco_views,_slow.lib)" \
+  BLOCK_LIBS_FAST="$(call eco_views,_fast.lib)" \
   ECO_BASE=$(abspath $(ECO_BUILD)/base.odb) \
   ECO_STAGE=$(ECO_STAGE) \
   ECO_NETLIST=$(abspath $(ECO_NETLIST)) \
@@ -66,9 +65,6 @@ $(ECO_NETLIST): $(ECO_BUILD)/rtl/patched constraints/conv_top_func.sdc tools/syn
 memory_lef_recipe = mkdir -p $(dir $@) && $(call tcl_run,flow/memory_lef.tcl $(PLATFORM_DIR)/lef/$*.lef $@)
 
 $(ECO_BUILD)/macros/%.lef: flow/memory_lef.tcl
-	$(memory_lef_recipe)
-
-$(BUILD_ROOT)/tail-eco/macros/%.lef: flow/memory_lef.tcl
 	$(memory_lef_recipe)
 
 # ----------------------------------------------------------------------------
@@ -134,42 +130,3 @@ $(eval $(call view_rules,$(ECO_VIEWS),$(ECO_NAME),$(ECO_BUILD)/$(ECO_NAME),$(ECO
 $(ECO_FROZEN): $(ECO_BUILD)/edit.odb eco/frozen_except.py FORCE
 	python3 eco/frozen_except.py --title "cells of revision A that revision B changes" \
 	  $(ECO_BUILD)/reports/changes.txt $@
-
-# ============================================================================
-# Overload guard of release 1.1 as an ECO on the tail
-# ============================================================================
-# The guard was tried as an ECO on the routed tail of release 1.0, which is
-# rebuilt from that release's own sources. It added more cells than a late
-# change may, so the tail of release 1.1 is laid out again on the same
-# floorplan and pins. make tail-eco repeats the trial and stops at the limit.
-TAIL_BASE_FILES := $(TAIL_BASE_ROOT)/conv_tail/final.odb $(TAIL_BASE_ROOT)/conv_tail/final.spef \
-                   $(TAIL_BASE_ROOT)/conv_tail/floorplan.def $(call view_files,$(TAIL_BASE_VIEWS),conv_tail)
-
-$(TAIL_BASE_ROOT)/src/Makefile:
-	rm -rf $(TAIL_BASE_ROOT)/src
-	mkdir -p $(TAIL_BASE_ROOT)/src
-	git archive $(TAIL_BASE_COMMIT) | tar -x -C $(TAIL_BASE_ROOT)/src
-
-$(TAIL_BASE_FILES) &: $(TAIL_BASE_ROOT)/src/Makefile
-	$(MAKE) -C $(TAIL_BASE_ROOT)/src LEVEL=conv_tail BUILD_ROOT=$(abspath $(TAIL_BASE_ROOT)) THREADS=$(THREADS) views
-
-TAIL_ECO_BUILD   := $(BUILD_ROOT)/tail-eco
-TAIL_ECO_SCRIPTS := eco/setup.tcl eco/tail_guard.tcl flow/setup.tcl flow/conv_tail.cfg.tcl
-TAIL_ECO_ENV     := LEVEL=conv_tail \
-  BUILD_DIR=$(abspath $(TAIL_ECO_BUILD)) \
-  SDC_FUNC=constraints/conv_tail_func.sdc \
-  SDC_SHIFT=constraints/conv_tail_shift.sdc \
-  BLOCK_LEFS= BLOCK_LIBS_SLOW= BLOCK_LIBS_FAST= \
-  ECO_SETTINGS=eco/tail_guard.tcl \
-  ECO_BASE=$(abspath $(TAIL_ECO_BUILD)/base.odb) \
-  ECO_STAGE=final \
-  ECO_NETLIST=$(abspath $(BUILD_ROOT)/conv_tail/synth/conv_tail.v) \
-  ECO_CONE=$(abspath $(TAIL_ECO_BUILD)/cone.tsv) \
-  ECO_NAME=conv_tail_guard
-
-.PHONY: tail-eco
-tail-eco: $(TAIL_ECO_BUILD)/conv_tail_guard.odb
-
-$(eval $(call eco_layout,$(TAIL_ECO_BUILD),conv_tail_guard,$(TAIL_ECO_ENV),$(BUILD_ROOT)/conv_tail/synth/conv_tail.v, \
-  $(TAIL_ECO_BUILD)/macros/fakeram_256x128.lef $(TAIL_ECO_BUILD)/macros/fakeregfile_128x64.lef, \
-  $(TAIL_BASE_ROOT)/conv_tail/final.odb,$(TAIL_ECO_SCRIPTS)))

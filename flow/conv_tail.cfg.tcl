@@ -86,5 +86,4 @@ set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set memory_clock_buffer BUFx12f_ASAP7_75t_R
 set hold_margin         6.0
 set routed_hold_margin  2.0
-set input_hold_lead    30.0
 set route_adjustment    0.20

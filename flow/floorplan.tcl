@@ -198,33 +198,10 @@ if {![info exists pin_min_distance]} {
   set pin_min_distance 2
 }
 
-# A level laid out again keeps the pins of the layout it replaces, read from
-# that layout's floorplan, so that its abstract stays the same
-proc place_pins_from {def_file} {
-  set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
-  set input [open $def_file]
-  set text  [read $input]
-  close $input
-  set start [string first "\nPINS " $text]
-  set end   [string first "\nEND PINS" $text]
-  set count 0
-  foreach entry [lrange [split [string range $text $start $end] ";"] 1 end-1] {
-    if {![regexp {^\s*- (\S+) .*LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*PLACED \( (-?\d+) (-?\d+) \) N } \
-          $entry -> name layer x1 y1 x2 y2 x y]} {
-      error "floorplan: pin entry not understood in $def_file: [string range $entry 0 80]"
-    }
-    place_pin -pin_name $name -layer $layer \
-      -location [list [expr {double($x + ($x1 + $x2) / 2.0) / $dbu}] [expr {double($y + ($y1 + $y2) / 2.0) / $dbu}]] \
-      -pin_size [list [expr {double($x2 - $x1) / $dbu}] [expr {double($y2 - $y1) / $dbu}]]
-    incr count
-  }
-  if {$count != [llength [[ord::get_db_block] getBTerms]]} {
-    error "floorplan: $def_file places $count pins, the netlist has [llength [[ord::get_db_block] getBTerms]]"
-  }
-}
-
-if {[info exists ::env(PIN_SOURCE_DEF)] && $::env(PIN_SOURCE_DEF) ne ""} {
-  place_pins_from $::env(PIN_SOURCE_DEF)
+# A level whose pins were placed once keeps them from its pin script
+set pin_script $flow_dir/${level}_pins.tcl
+if {[file exists $pin_script]} {
+  source $pin_script
 } else {
   place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver \
     -corner_avoidance 2.0 -min_distance $pin_min_distance -min_distance_in_tracks {*}$excluded

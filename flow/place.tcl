@@ -14,7 +14,7 @@ buffer_ports -inputs -outputs
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -routability_driven -density $place_density
-if {[info exists spare_island] && $spare_island} { source $flow_dir/spares.tcl }
+source $flow_dir/spares.tcl
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

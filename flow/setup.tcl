@@ -106,13 +106,6 @@ proc read_constraints {} {
     set_multicycle_path -hold  4 -from $scan_enable
   }
 
-  # Inputs that the top drives straight from its ports have no top flop to
-  # cover a partition clocked later than the top. The flow repairs their hold
-  # for a launch input_hold_lead ps ahead of the partition's mean, the
-  # balance bar, which sign-off's own budget does not ask for.
-  if {[info exists ::input_hold_lead] && ![info exists ::conv_views]} {
-    set_input_delay {*}$::outside -min [expr {-$::input_hold_lead}] $::data_inputs
-  }
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
 }

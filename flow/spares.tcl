@@ -1,15 +1,44 @@
 # ============================================================================
-# spares.tcl : spare gates and flops beside the output stage
+# spares.tcl : spare cell groups across the standard-cell area
 # ============================================================================
 
+set spare_block [ord::get_db_block]
+set spare_dbu   [$spare_block getDbUnitsPerMicron]
+
 # ----------------------------------------------------------------------------
-# Spare cells
+# Group contents and pattern
+# ----------------------------------------------------------------------------
+# One group per cell of a 21.6 x 16.2 um grid (specification, section 8.5).
+# The gates are the LVT kinds that a small fix is built from, so that a fix
+# on long spare wires still meets the clock; the flop is the levels' own scan
+# flop, which joins a chain here.
+set spare_group {
+  INVx1_ASAP7_75t_L    2
+  BUFx2_ASAP7_75t_L    1
+  NAND2x1_ASAP7_75t_L  1
+  NOR2x1_ASAP7_75t_L   1
+  NAND3x1_ASAP7_75t_L  1
+  NOR3x1_ASAP7_75t_L   1
+  AOI21x1_ASAP7_75t_L  1
+  OAI21x1_ASAP7_75t_L  1
+  AO22x1_ASAP7_75t_L   1
+  XOR2x1_ASAP7_75t_L   1
+  SDFHx1_ASAP7_75t_R   1
+}
+set spare_pitch_x     21.6
+set spare_pitch_y     16.2
+set spare_tie         TIELOx1_ASAP7_75t_L
+set spare_chain_clock clk
+set block_keepout     1.08
+
+# ----------------------------------------------------------------------------
+# Island beside the top's output stage
 # ----------------------------------------------------------------------------
 # Kinds and counts follow the rounding cone of revision B, which is mostly
 # inverters, OR and AND chains and AO32 and OA33x gates, about half of it
 # here, in LVT and SLVT. Buffers are for the shift and sum nets that the new
 # cones load.
-set spare_cells {
+set island_cells {
   INVx1_ASAP7_75t_L      6
   INVx1_ASAP7_75t_SL     6
   OR2x2_ASAP7_75t_L      3
@@ -55,102 +84,95 @@ set spare_cells {
   BUFx2_ASAP7_75t_SL     4
   SDFHx1_ASAP7_75t_R     4
 }
-set spare_tie         TIELOx1_ASAP7_75t_L
-set spare_tie_loads   10
-set spare_stage       u_output_stage.*
-set spare_clock_from  u_output_stage.shift_value*
-set spare_chain_clock clk
-set spare_reach       30.0
-
-set spare_block [ord::get_db_block]
-set spare_dbu   [$spare_block getDbUnitsPerMicron]
+set island_stage      u_output_stage.*
+set island_clock_from u_output_stage.shift_value*
+set island_reach      30.0
+set island_tie_loads  10
 
 # ----------------------------------------------------------------------------
-# Centre of the output stage
+# Taken spans of the rows
 # ----------------------------------------------------------------------------
-set stage_x     0
-set stage_y     0
-set stage_count 0
-set clock_net   ""
-foreach inst [$spare_block getInsts] {
-  if {![string match $spare_stage [$inst getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set stage_x [expr {$stage_x + ([$box xMin] + [$box xMax]) / 2}]
-  set stage_y [expr {$stage_y + ([$box yMin] + [$box yMax]) / 2}]
-  incr stage_count
-  if {$clock_net eq "" && [string match $spare_clock_from [$inst getName]]} {
-    set clock_net [[$inst findITerm CLK] getNet]
-  }
-}
-if {$stage_count == 0 || $clock_net eq "" || $clock_net eq "NULL"} {
-  error "spares: no clocked cell matches $spare_stage"
-}
-set stage_x [expr {$stage_x / $stage_count}]
-set stage_y [expr {$stage_y / $stage_count}]
-
-# ----------------------------------------------------------------------------
-# Free sites near it
-# ----------------------------------------------------------------------------
-# Taken spans of each row within reach, from the cells as global placement
-# left them; the legalizer settles the small overlaps later.
-set reach [expr {round($spare_reach * $spare_dbu)}]
-set window [list [expr {$stage_x - $reach}] [expr {$stage_y - $reach}] \
-  [expr {$stage_x + $reach}] [expr {$stage_y + $reach}]]
-proc in_window {x_low y_low x_high y_high} {
-  global window
-  lassign $window window_x_low window_y_low window_x_high window_y_high
-  expr {$x_high > $window_x_low && $x_low < $window_x_high && $y_high > $window_y_low && $y_low < $window_y_high}
-}
-
-set row_spans [dict create]
-set row_data  [dict create]
-foreach row [$spare_block getRows] {
-  set box [$row getBBox]
-  if {![in_window [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
-    continue
-  }
-  dict set row_data $row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-    [[$row getSite] getWidth] [$row getOrient]]
-  dict set row_spans $row {}
-}
+# Cells as global placement left them, and blocks with a keep-out around
+# them. A window's spans are collected when it opens; the legalizer settles
+# the small overlaps later.
+set keepout [expr {round($block_keepout * $spare_dbu)}]
+set taken_boxes {}
+set block_boxes {}
 foreach inst [$spare_block getInsts] {
   if {![$inst isPlaced]} {
     continue
   }
   set box [$inst getBBox]
-  if {![in_window [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
-    continue
+  set is_block [[$inst getMaster] isBlock]
+  set margin [expr {$is_block ? $keepout : 0}]
+  set entry [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  lappend taken_boxes $entry
+  if {$is_block} {
+    lappend block_boxes $entry
   }
-  dict for {row data} $row_data {
-    lassign $data x_low y_low x_high y_high
-    if {[$box yMax] > $y_low && [$box yMin] < $y_high && [$box xMax] > $x_low && [$box xMin] < $x_high} {
-      dict lappend row_spans $row [list [$box xMin] [$box xMax]]
+}
+
+set all_rows {}
+foreach row [$spare_block getRows] {
+  set box [$row getBBox]
+  lappend all_rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+    [[$row getSite] getWidth] [$row getOrient]]
+}
+
+proc open_window {x_low y_low x_high y_high {taken taken_boxes}} {
+  global window all_rows $taken row_data row_spans
+  set boxes [set $taken]
+  set window [list $x_low $y_low $x_high $y_high]
+  set row_data  [dict create]
+  set row_spans [dict create]
+  set index 0
+  foreach row $all_rows {
+    lassign $row row_x_low row_y_low row_x_high row_y_high site orient
+    if {$row_y_high > $y_low && $row_y_low < $y_high && $row_x_high > $x_low && $row_x_low < $x_high} {
+      dict set row_data $index [list [expr {max($row_x_low, $x_low)}] $row_y_low \
+        [expr {min($row_x_high, $x_high)}] $row_y_high $site $orient $row_x_low]
+      dict set row_spans $index {}
+    }
+    incr index
+  }
+  foreach box $boxes {
+    lassign $box box_x_low box_y_low box_x_high box_y_high
+    if {$box_x_high <= $x_low || $box_x_low >= $x_high || $box_y_high <= $y_low || $box_y_low >= $y_high} {
+      continue
+    }
+    dict for {index data} $row_data {
+      lassign $data row_x_low row_y_low row_x_high row_y_high
+      if {$box_y_high > $row_y_low && $box_y_low < $row_y_high} {
+        dict lappend row_spans $index [list $box_x_low $box_x_high]
+      }
     }
   }
 }
 
+# Nearest free site span of a width within the open window: rows nearest the
+# target first, then the span nearest it along the row
 proc free_slot {width target_x target_y} {
   global row_spans row_data
   set best      ""
   set best_cost ""
-  dict for {row data} $row_data {
-    lassign $data x_low y_low x_high y_high site
+  dict for {index data} $row_data {
+    lassign $data x_low y_low x_high y_high site orient row_origin
     set row_cost [expr {abs(($y_low + $y_high) / 2 - $target_y)}]
     if {$best_cost ne "" && $row_cost >= $best_cost} {
       continue
     }
     set start $x_low
-    foreach span [concat [lsort -integer -index 0 [dict get $row_spans $row]] [list [list $x_high $x_high]]] {
+    foreach span [concat [lsort -integer -index 0 [dict get $row_spans $index]] [list [list $x_high $x_high]]] {
       lassign $span taken_low taken_high
+      set taken_low [expr {min($taken_low, $x_high)}]
       if {$taken_low - $start >= $width} {
         set x [expr {min(max($target_x - $width / 2, $start), $taken_low - $width)}]
-        set x [expr {$x_low + (($x - $x_low + $site - 1) / $site) * $site}]
+        set x [expr {$row_origin + (($x - $row_origin + $site - 1) / $site) * $site}]
         if {$x + $width <= $taken_low} {
           set cost [expr {$row_cost + abs($x + $width / 2 - $target_x)}]
           if {$best_cost eq "" || $cost < $best_cost} {
-            set best      [list $row $x $y_low]
+            set best      [list $index $x $y_low $orient]
             set best_cost $cost
           }
         }
@@ -161,57 +183,246 @@ proc free_slot {width target_x target_y} {
   return $best
 }
 
-proc place_spare {inst target_x target_y} {
-  global row_spans row_data
-  set width [[$inst getMaster] getWidth]
-  set slot [free_slot $width $target_x $target_y]
-  if {$slot eq ""} {
-    error "spares: no free site for [$inst getName] within reach of the output stage"
-  }
-  lassign $slot row x y
-  $inst setOrient [lindex [dict get $row_data $row] 5]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  dict lappend row_spans $row [list $x [expr {$x + $width}]]
+proc take_slot {index x width} {
+  global row_spans row_data taken_boxes
+  dict lappend row_spans $index [list $x [expr {$x + $width}]]
+  lassign [dict get $row_data $index] x_low y_low x_high y_high
+  lappend taken_boxes [list $x $y_low [expr {$x + $width}] $y_high]
 }
 
 # ----------------------------------------------------------------------------
-# Spares
+# Spare instances
 # ----------------------------------------------------------------------------
-# Kinds are dealt out in turn, so that every kind lies near the centre
-set queue {}
-set round 0
-set left 1
-while {$left} {
-  set left 0
-  foreach {master_name count} $spare_cells {
-    if {$round < $count} {
-      lappend queue $master_name
-      set left 1
-    }
-  }
-  incr round
-}
-
-set spares {}
-set gate_count 0
-set flop_count 0
-foreach master_name $queue {
+set spare_count [dict create gate 0 flop 0 tie 0]
+proc new_spare {master_name} {
+  global spare_block spare_count
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
     error "spares: no master $master_name"
   }
-  if {[$master isSequential]} {
-    set inst [odb::dbInst_create $spare_block $master spare_flop_$flop_count]
-    incr flop_count
-    [$inst findITerm CLK] connect $clock_net
-  } else {
-    set inst [odb::dbInst_create $spare_block $master spare_gate_$gate_count]
-    incr gate_count
-  }
-  place_spare $inst $stage_x $stage_y
-  lappend spares $inst
+  set kind [expr {[$master isSequential] ? "flop" : ([string match TIE* $master_name] ? "tie" : "gate")}]
+  set inst [odb::dbInst_create $spare_block $master spare_${kind}_[dict get $spare_count $kind]]
+  dict incr spare_count $kind
+  return $inst
 }
+
+# Kinds are dealt out in turn, so that every kind lies near the target
+proc dealt {cells} {
+  set queue {}
+  set round 0
+  set left 1
+  while {$left} {
+    set left 0
+    foreach {master_name count} $cells {
+      if {$round < $count} {
+        lappend queue $master_name
+        set left 1
+      }
+    }
+    incr round
+  }
+  return $queue
+}
+
+# Places every cell of a list near a target in the open window, or none
+proc place_cells {master_names target_x target_y} {
+  global row_spans taken_boxes
+  set saved_spans $row_spans
+  set saved_boxes $taken_boxes
+  set slots {}
+  foreach master_name $master_names {
+    set width [[[ord::get_db] findMaster $master_name] getWidth]
+    set slot [free_slot $width $target_x $target_y]
+    if {$slot eq ""} {
+      set row_spans   $saved_spans
+      set taken_boxes $saved_boxes
+      return {}
+    }
+    take_slot [lindex $slot 0] [lindex $slot 1] $width
+    lappend slots $slot
+  }
+  set insts {}
+  foreach master_name $master_names slot $slots {
+    lassign $slot index x y orient
+    set inst [new_spare $master_name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend insts $inst
+  }
+  return $insts
+}
+
+proc box_centre {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+}
+
+# One tie cell holds every unwired input of a group
+set tie_nets {}
+proc tie_group {insts target_x target_y} {
+  global spare_tie spare_block spare_count tie_nets
+  set tie [place_cells [list $spare_tie] $target_x $target_y]
+  if {$tie eq ""} {
+    error "spares: no free site for a tie cell near ($target_x, $target_y)"
+  }
+  set net [odb::dbNet_create $spare_block spare_tie_net_[expr {[dict get $spare_count tie] - 1}]]
+  [$tie findITerm L] connect $net
+  lappend tie_nets $tie $net
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL" && [[$iterm getMTerm] getName] ni {CLK SI SE}} {
+        $iterm connect $net
+      }
+    }
+  }
+}
+
+# The legalizer keeps a region's rows for its own cells, so a group that
+# stands in a region joins it
+proc join_region {insts x y} {
+  global spare_block
+  foreach region [$spare_block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        set group [lindex [$region getGroups] 0]
+        foreach inst $insts {
+          $group addInst $inst
+        }
+        return
+      }
+    }
+  }
+}
+
+set root_clock [[$spare_block findBTerm $spare_chain_clock] getNet]
+set spares {}
+
+# ----------------------------------------------------------------------------
+# Island
+# ----------------------------------------------------------------------------
+if {[info exists spare_island] && $spare_island} {
+  set stage_x 0
+  set stage_y 0
+  set stage_count 0
+  set island_clock ""
+  foreach inst [$spare_block getInsts] {
+    if {![string match $island_stage [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set stage_x [expr {$stage_x + ([$box xMin] + [$box xMax]) / 2}]
+    set stage_y [expr {$stage_y + ([$box yMin] + [$box yMax]) / 2}]
+    incr stage_count
+    if {$island_clock eq "" && [string match $island_clock_from [$inst getName]]} {
+      set island_clock [[$inst findITerm CLK] getNet]
+    }
+  }
+  if {$stage_count == 0 || $island_clock eq "" || $island_clock eq "NULL"} {
+    error "spares: no clocked cell matches $island_stage"
+  }
+  set stage_x [expr {$stage_x / $stage_count}]
+  set stage_y [expr {$stage_y / $stage_count}]
+  set reach [expr {round($island_reach * $spare_dbu)}]
+  open_window [expr {$stage_x - $reach}] [expr {$stage_y - $reach}] [expr {$stage_x + $reach}] [expr {$stage_y + $reach}]
+
+  set island {}
+  foreach master_name [dealt $island_cells] {
+    set inst [place_cells [list $master_name] $stage_x $stage_y]
+    if {$inst eq ""} {
+      error "spares: no free site for $master_name within reach of the output stage"
+    }
+    if {[[$inst getMaster] isSequential]} {
+      [$inst findITerm CLK] connect $island_clock
+    }
+    lappend island $inst
+  }
+
+  # Ties for runs of cells in placement order
+  set ordered [lsort -command {apply {{a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    expr {$ay != $by ? $ay - $by : $ax - $bx}
+  }}} $island]
+  for {set first 0} {$first < [llength $ordered]} {incr first $island_tie_loads} {
+    set run [lrange $ordered $first [expr {$first + $island_tie_loads - 1}]]
+    tie_group $run {*}[box_centre $run]
+  }
+  set spares [concat $spares $island]
+  puts [format "spares: island of %d cells beside %s, near (%.1f, %.1f)" [llength $island] $island_stage \
+    [expr {double($stage_x) / $spare_dbu}] [expr {double($stage_y) / $spare_dbu}]]
+}
+
+# ----------------------------------------------------------------------------
+# Groups on the pattern
+# ----------------------------------------------------------------------------
+# Each grid cell that holds a register of the level gets one group, as near
+# its centre as the free rows allow. Cells over the top's channels and seams
+# without registers get none, and so do cells too full to take a group.
+set core [$spare_block getCoreArea]
+set pitch_x [expr {round($spare_pitch_x * $spare_dbu)}]
+set pitch_y [expr {round($spare_pitch_y * $spare_dbu)}]
+set register_cells [dict create]
+foreach inst [$spare_block getInsts] {
+  if {![[$inst getMaster] isSequential] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set column [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $pitch_x}]
+  set row    [expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $pitch_y}]
+  dict set register_cells "$column $row" 1
+}
+set group_cells [dealt $spare_group]
+set group_count 0
+set crowded 0
+set skipped 0
+for {set y [$core yMin]} {$y < [$core yMax]} {incr y $pitch_y} {
+  for {set x [$core xMin]} {$x < [$core xMax]} {incr x $pitch_x} {
+    set cell_key "[expr {($x - [$core xMin]) / $pitch_x}] [expr {($y - [$core yMin]) / $pitch_y}]"
+    if {![dict exists $register_cells $cell_key]} {
+      continue
+    }
+    set x_high [expr {min($x + $pitch_x, [$core xMax])}]
+    set y_high [expr {min($y + $pitch_y, [$core yMax])}]
+    open_window $x $y $x_high $y_high
+    set centre_x [expr {($x + $x_high) / 2}]
+    set centre_y [expr {($y + $y_high) / 2}]
+    set group [place_cells $group_cells $centre_x $centre_y]
+
+    # Registers packed into a channel leave no free site after global
+    # placement. The group then goes beside them as if the cells were not
+    # there, and the legalizer makes room.
+    if {$group eq ""} {
+      open_window $x $y $x_high $y_high block_boxes
+      set group [place_cells $group_cells $centre_x $centre_y]
+      incr crowded
+      puts [format "spares: grid cell at (%.1f, %.1f) crowded%s" [expr {double($x) / $spare_dbu}] \
+        [expr {double($y) / $spare_dbu}] [expr {$group eq "" ? ", no room" : ""}]]
+    }
+    if {$group eq ""} {
+      incr skipped
+      continue
+    }
+    foreach inst $group {
+      if {[[$inst getMaster] isSequential]} {
+        [$inst findITerm CLK] connect $root_clock
+      }
+    }
+    tie_group $group {*}[box_centre $group]
+    join_region [concat $group [lindex $tie_nets end-1]] $centre_x $centre_y
+    set spares [concat $spares $group]
+    incr group_count
+  }
+}
+puts "spares: $group_count groups of [llength $group_cells] cells on a\
+  $spare_pitch_x x $spare_pitch_y um grid, [dict size $register_cells] grid cells with registers,\
+  $crowded of them crowded and $skipped without room"
 
 # ----------------------------------------------------------------------------
 # Spare flops on the chains
@@ -281,6 +492,18 @@ proc chain_flops {bit} {
   }
 }
 
+# A chain hop that runs through an inverter may share it with the member's
+# function, so a spare joins only behind a member whose QN feeds the next
+# scan input or the scan output straight
+proc direct_hop {member} {
+  set loads [chain_loads [[$member findITerm QN] getNet]]
+  if {[llength $loads] != 1} {
+    return 0
+  }
+  set load [lindex $loads 0]
+  expr {[string match *dbBTerm* $load] || [[$load getMTerm] getName] eq "SI"}
+}
+
 proc spare_distance {a b} {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
@@ -305,12 +528,12 @@ foreach inst $spares {
       continue
     }
     foreach member $members {
-      if {[string match $sync_first_stage [$member getName]]} {
+      if {[string match $sync_first_stage [$member getName]] || ![direct_hop $member]} {
         continue
       }
       set cost [spare_distance $member $inst]
-      if {[[$member findITerm CLK] getNet] ne $clock_net} {
-        incr cost [expr {100 * $reach}]
+      if {[[$member findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
+        incr cost [expr {100 * $pitch_x}]
       }
       if {$reference_cost eq "" || $cost < $reference_cost} {
         set reference      $member
@@ -343,46 +566,12 @@ dict for {bit members} $chain_members {
 }
 
 # ----------------------------------------------------------------------------
-# Tied inputs
+# Held cells
 # ----------------------------------------------------------------------------
-# One tie cell for each group of spares in placement order, in the free site
-# nearest the group
-set ordered [lsort -command {apply {{a b} {
-  lassign [$a getLocation] ax ay
-  lassign [$b getLocation] bx by
-  expr {$ay != $by ? $ay - $by : $ax - $bx}
-}}} $spares]
-
-set tie_master [[ord::get_db] findMaster $spare_tie]
-set tie_count 0
-set held {}
-for {set first 0} {$first < [llength $ordered]} {incr first $spare_tie_loads} {
-  set group [lrange $ordered $first [expr {$first + $spare_tie_loads - 1}]]
-  set x 0
-  set y 0
-  foreach inst $group {
-    lassign [$inst getLocation] inst_x inst_y
-    incr x $inst_x
-    incr y $inst_y
-  }
-  set tie [odb::dbInst_create $spare_block $tie_master spare_tie_$tie_count]
-  place_spare $tie [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-  set net [odb::dbNet_create $spare_block spare_tie_net_$tie_count]
-  [$tie findITerm L] connect $net
-  lappend held $tie $net
-  foreach inst $group {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
-        $iterm connect $net
-      }
-    }
-  }
-  incr tie_count
-}
-global_connect
-
 # Gates and ties are held once wired, so that repair keeps them. The flops
 # stay free, since the tree builder stops at a held flop.
+global_connect
+set held $tie_nets
 foreach inst $spares {
   if {![[$inst getMaster] isSequential]} {
     lappend held $inst
@@ -392,6 +581,5 @@ foreach object $held {
   $object setDoNotTouch 1
 }
 
-puts [format "spares: %d gates, %d flops and %d tie cells beside %s, near (%.1f, %.1f)" \
-  $gate_count $flop_count $tie_count $spare_stage \
-  [expr {double($stage_x) / $spare_dbu}] [expr {double($stage_y) / $spare_dbu}]]
+puts [format "spares: %d gates, %d flops and %d tie cells" \
+  [dict get $spare_count gate] [dict get $spare_count flop] [dict get $spare_count tie]]
