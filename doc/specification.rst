@@ -351,9 +351,36 @@ CFG_CLEAR   zeroes the 128 history samples of cfg_channel, after that
             channel's pending writes
 =========== =============================================================
 
-Configuration operations use cycles without a pass, after the pending history
-writes. A tap written while passes run is used by every pass that starts after
-cfg_ack. A pass in progress may use the old or the new value.
+A CFG_CLEAR uses cycles without a pass, after the pending history writes. A
+tap written while passes run is used by every pass that starts after cfg_ack.
+A pass in progress may use the old or the new value.
+
+A coefficient operation is taken two cycles after cfg_req rises. It does not
+wait for pending history writes, which use the other banks, and it is served
+in the first cycle from then on in which no pass runs or starts. The
+coefficient banks then see exactly the accesses below, counted in cycles from
+the cycle in which cfg_ack is high.
+
+===== =========================== ===================================
+Cycle CFG_READ                    CFG_WRITE
+===== =========================== ===================================
+-2    read of the tap's word      read of the tap's word
+-1    none                        write of the word with the new tap
+0     cfg_ack, tap in cfg_rdata   cfg_ack
+===== =========================== ===================================
+
+The operation makes no other bank access, and none after its write. Without a
+pass in the way, cfg_ack is high five cycles after cfg_req rises. The longest
+wait is a run of 16 queued passes that starts as the operation is taken
+(section 3.2), so cfg_ack follows cfg_req by at most 5 + 2,048/LANES cycles,
+which is 517 at LANES = 4 and 688 at LANES = 3.
+
+A pass whose first bank read would fall in cycle -1 of a write waits one
+cycle, because the banks have a single port. A write therefore delays the
+passes by at most one cycle, and a read delays none. The delay grows to two
+cycles when a pending history write takes the history banks in that same
+cycle (section 3.4). These are the two cycles allowed for a configuration
+operation in section 6.
 
 After a core reset every cluster clears both history banks in 256 cycles, all
 clusters in parallel. The coefficient banks are not cleared. They keep their
@@ -917,6 +944,71 @@ into 1.5% in each partition and 1.5% in the top, since the drops add. The
 analysis counts 2.0 mW per fakeram_256x128 and 1.2 mW per fakeregfile_128x64,
 39.2 mW for all macros.
 
+8.5 Spare cells
+---------------
+
+Every level carries spare cells, so that a fault found after tapeout can be
+mended by a change of the metal and via masks alone. They stand in groups on
+a regular grid, and each group holds the gates that a small fix is built from
+and one scan flop. The group's contents are given below.
+
+============== ===== =======================================================
+Cell           Count Use
+============== ===== =======================================================
+INVx1 (LVT)    2     polarity of a term or of the flop's QN
+BUFx2 (LVT)    1     a long spare wire or a new output
+NAND2x1,       1     each; sums of products and wide AND or OR terms in two
+NOR2x1,                levels
+NAND3x1,
+NOR3x1 (LVT)
+AOI21x1,       1     each; an enable or a select folded into a term
+OAI21x1,
+AO22x1 (LVT)
+XOR2x1 (LVT)   1     a compare or a parity
+SDFHx1 (RVT)   1     a new register, on the clock root and on a scan chain
+TIELOx1 (LVT)  1     holds every unused input of the group
+============== ===== =======================================================
+
+The grid's cells are 21.6 by 16.2 um (400 sites by 60 rows), counted from the
+core's lower-left corner. Every grid cell that holds a clocked instance of the
+level after global placement (a register, or a memory or partition by its
+centre) gets one group, placed on the free rows nearest the cell's centre.
+Where the standard cells leave no free site, as in the top's channel between
+the tail and the clusters, the group is placed as if they were not there and
+the legalizer makes room. A group inside a placement region joins that
+region. Cells over the top's channels and seams that hold no register get no
+group, and neither do cells whose rows lie wholly under a memory or partition.
+A register therefore has a group within one cell's Manhattan extent,
+21.6 + 16.2 = 37.8 um, and this bar is held on every level's final layout by
+the project's spare check, so that a fix built from the groups next to the
+registers it reads runs on short wires.
+
+The gates are LVT so that a fix on long spare wires still meets the clock, and
+the flop is the levels' own RVT scan flop. The gates and tie cells are held
+against repair, and the flops are not, because the clock tree builder stops
+at a held flop. Repair may therefore give a spare flop a stronger drive. The
+flop's clock is the level's clock root, so that the tree builder puts it on a
+leaf, and it joins the shortest scan chain behind its nearest member.
+
+The counts of the base layouts are given below. The top also keeps the island
+of 84 cells and 9 tie cells beside the output stage for revision B (section
+5.3).
+
+============ ====== ============ ========== ==============
+Level        Groups Spare cells  Share of   Largest
+                    with ties    the cells  distance (um)
+============ ====== ============ ========== ==============
+conv_cluster 29     377          2.1%       17.6
+conv_tail    50     650          1.4%       19.0
+conv_top     55     715 and 93   4.8%       18.6
+                    in the island
+============ ====== ============ ========== ==============
+
+The top's share is larger because its registers are spread over the channels
+and the north-east region, at about 3,600 registers in 17,000 cells. The
+figures come from the spare check of the base layouts signed off on
+2026-12-26 (run record r11).
+
 ===========
 9. Clocking
 ===========
@@ -962,7 +1054,11 @@ partition may therefore lie up to 30 ps from the top's. For hold, a partition
 checks its inputs with the outside launch at its own mean and 0 ps of outside
 delay. A top that comes up to 30 ps earlier is covered by the clock-to-output
 delay of the launching top flop, which is at least 31.7 ps at FF with the
-early derate of 0.95. Two levels at opposite ends of this band lie 60 ps
+early derate of 0.95. The tail's inputs are the exception, because the top
+drives some of them straight from its own ports, with no top flop between.
+The tail's constraints therefore check their hold against a launch 30 ps
+before the tail's mean, so its layout, views and sign-off all hold them to
+the bar. Two levels at opposite ends of this band lie 60 ps
 apart. The skew over all registers is held to the same 60 ps, so that the
 spread inside each level comes out of that band too. The bar holds each level
 against the top, not one partition against another. A path between two

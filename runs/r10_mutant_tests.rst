@@ -65,13 +65,36 @@ case reenable_each kills it::
 
   ERROR cycle 262191: channel 14 sample 512: tout 00000000000000, expected ffffcf30000000
 
-3. Open
+3. Mutant 104
+-------------
+
+Top control mutant 104 holds ``u_cluster2.u_sched.coef_issued`` at 0
+(rtl/conv_cluster_sched.sv:200, the lane's reset stuck at 0 in its logic). The
+acknowledge still comes in the same cycle and the bank data are the same, but
+a write then makes a second read and a second write, the latter one cycle
+after cfg_ack, where its store holds back a pass. The specification, section
+3.5, now gives the bank cycles of every coefficient operation counted from
+cfg_ack and bounds cfg_req to cfg_ack by 5 + 2,048/LANES cycles (517 at four
+lanes, 688 at three). The cluster unit bench checks both on every operation of
+every cluster, and in a step that writes a tap beside C0's passes and one that
+requests a write as 16 passes start. It passes on the RTL at both lane counts
+and fails on a scratch copy with the mutation applied to every cluster::
+
+  ERROR cycle 21: C1 CFG_WRITE coefficient bank cycles from cfg_ack: read at -2 write at -1 read at 0
+  ERROR cycle 12304: C0 coefficient bank write at cfg_ack + 1, after its CFG_WRITE ended
+
+The acknowledge bound was seen to fail on another scratch copy whose cfg_ack
+came one cycle late::
+
+  ERROR cycle 233963: C0 CFG_WRITE acknowledged 518 cycles after cfg_req, limit 517
+
+The case adds under a second to each lane count's run. The whole sign-off runs
+still list mutant 104, since they run the top-level testbench alone.
+
+4. Open
 -------
 
-Mutant 104 stays open. It delays a pass by up to 2 cycles per coefficient
-write, and a scratch run with 80 writes during 16-sample bursts moved C0's
-worst latency from 703 to 710 cycles at three lanes, against the bound of 730.
-No worst-case search was made. The arguments for cluster 24 and tail 106 are
+The arguments for cluster 24 and tail 106 are
 by hand, not proofs, and those for tail 17 and top 15 rest on argument and on
 runs at a few read latencies. The whole sign-off runs still report every
 survivor that only a unit bench kills, since sign-off runs the top-level

@@ -305,6 +305,154 @@ module conv_cluster_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Coefficient bank cycles of every configuration operation
+  // --------------------------------------------------------------------------
+  // cfg_ack comes five cycles after cfg_req at the earliest, later by at most
+  // the longest run of pass cycles
+  localparam int ACK_FIRST = 5;
+  localparam int ACK_LIMIT = ACK_FIRST + BURST_CYCLES;
+
+  int coef_operations [CHAIN];
+  int coef_wait_max   [CHAIN];
+  int coef_holds      [CHAIN];
+
+  for (genvar k = 0; k < CHAIN; k++) begin : g_coef_watch
+    logic       bank_access;
+    logic       bank_store;
+    logic       pass_held;
+    bit         open;
+    bit         armed;
+    logic [1:0] op;
+    int         request_cycle;
+    int         ack_cycle;
+    int         access_cycles [$];
+    bit         access_store  [$];
+    int         hold_cycles   [$];
+
+    assign bank_access = |g_cluster[k].u_dut.coef_enable && !g_cluster[k].u_dut.slot_pass;
+    assign bank_store  = |g_cluster[k].u_dut.coef_write;
+    assign pass_held   = g_cluster[k].u_dut.u_sched.ready
+                      && !g_cluster[k].u_dut.u_sched.run_valid
+                      && g_cluster[k].u_dut.u_sched.store_coef;
+
+    function automatic string op_name(input logic [1:0] code);
+      case (code)
+        CFG_READ:  return "CFG_READ";
+        CFG_WRITE: return "CFG_WRITE";
+        CFG_CLEAR: return "CFG_CLEAR";
+        default:   return "no operation";
+      endcase
+    endfunction
+
+    function automatic string access_name(input bit store);
+      if (store)
+        return "write";
+      return "read";
+    endfunction
+
+    function automatic string bank_cycles();
+      string text;
+      text = "";
+      foreach (access_cycles[i])
+        text = {text, $sformatf(" %s at %0d", access_name(access_store[i]), access_cycles[i] - cycle)};
+      if (text == "")
+        text = " none";
+      return text;
+    endfunction
+
+    // Sampled at the rising edge like the cluster's own input flops, so that
+    // cfg_req is seen in the same cycle as by the cluster
+    always @(posedge clk) begin
+      if (in_reset) begin
+        open  = 1'b0;
+        armed = 1'b1;
+        access_cycles.delete();
+        access_store.delete();
+        hold_cycles.delete();
+      end else begin
+
+        // Request taken once cfg_req has been low since the last cfg_ack
+        if (!cfg_req[k]) begin
+          armed = 1'b1;
+        end else if (armed && !open) begin
+          open          = 1'b1;
+          armed         = 1'b0;
+          op            = cfg_op[k];
+          request_cycle = cycle;
+        end
+
+        if (bank_access) begin
+          if (open) begin
+            access_cycles.push_back(cycle);
+            access_store.push_back(bank_store);
+          end else begin
+            $display("ERROR cycle %0d: C%0d coefficient bank %s at cfg_ack + %0d, after its %s ended",
+                     cycle, k, access_name(bank_store), cycle - ack_cycle, op_name(op));
+            errors++;
+          end
+        end
+
+        if (pass_held) begin
+          if (open) begin
+            hold_cycles.push_back(cycle);
+          end else begin
+            $display("ERROR cycle %0d: C%0d pass held by a coefficient store at cfg_ack + %0d, after its %s ended",
+                     cycle, k, cycle - ack_cycle, op_name(op));
+            errors++;
+          end
+        end
+
+        // Bank cycles and the request-to-acknowledge time at cfg_ack
+        if (open && cfg_ack[k]) begin
+          bit expected;
+          bit coefficient;
+
+          coefficient = (op == CFG_READ) || (op == CFG_WRITE);
+          case (op)
+            CFG_READ:  expected = access_cycles.size() == 1 && access_cycles[0] == cycle - 2
+                                  && !access_store[0];
+            CFG_WRITE: expected = access_cycles.size() == 2 && access_cycles[0] == cycle - 2
+                                  && !access_store[0] && access_cycles[1] == cycle - 1
+                                  && access_store[1];
+            default:   expected = access_cycles.size() == 0;
+          endcase
+          if (!expected) begin
+            $display("ERROR cycle %0d: C%0d %s coefficient bank cycles from cfg_ack:%s",
+                     cycle, k, op_name(op), bank_cycles());
+            errors++;
+          end
+
+          foreach (hold_cycles[i]) begin
+            if (op != CFG_WRITE || hold_cycles[i] != cycle - 2) begin
+              $display("ERROR cycle %0d: C%0d pass held by a coefficient store at %0d from cfg_ack of its %s",
+                       cycle, k, hold_cycles[i] - cycle, op_name(op));
+              errors++;
+            end
+          end
+          coef_holds[k] += hold_cycles.size();
+
+          if (coefficient) begin
+            if (cycle - request_cycle > ACK_LIMIT) begin
+              $display("ERROR cycle %0d: C%0d %s acknowledged %0d cycles after cfg_req, limit %0d",
+                       cycle, k, op_name(op), cycle - request_cycle, ACK_LIMIT);
+              errors++;
+            end
+            if (cycle - request_cycle > coef_wait_max[k])
+              coef_wait_max[k] = cycle - request_cycle;
+            coef_operations[k]++;
+          end
+
+          open      = 1'b0;
+          ack_cycle = cycle;
+          access_cycles.delete();
+          access_store.delete();
+          hold_cycles.delete();
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Sample source
   // --------------------------------------------------------------------------
   // At most 16 samples enter in any 800 cycles, as the input stage allows
@@ -510,6 +658,35 @@ module conv_cluster_tb;
     end
   endtask
 
+  // C0 pass start after a single sample, beside a rewrite of one C0 tap that
+  // keeps its value. A negative offset sends the sample first.
+  int   c0_arrival;
+  int   c0_pass_rise;
+  logic c0_pass_before = 1'b0;
+
+  always @(posedge clk) begin
+    c0_pass_before <= cfg_pass_active[0];
+    if (cfg_pass_active[0] && !c0_pass_before)
+      c0_pass_rise <= cycle;
+    if (smp_valid[0])
+      c0_arrival <= cycle;
+  end
+
+  task automatic pass_beside_write(input int offset, input bit with_write, output int latency);
+    fork
+      if (with_write) begin
+        idle((offset < 0) ? -offset : 0);
+        write_tap(0, 15, 9, coef_model[0][15][9]);
+      end
+      begin
+        idle((offset > 0) ? offset : 0);
+        send(4, random_sample());
+      end
+    join
+    idle(200);
+    latency = c0_pass_rise - c0_arrival;
+  endtask
+
   // --------------------------------------------------------------------------
   // Test sequence
   // --------------------------------------------------------------------------
@@ -613,6 +790,62 @@ module conv_cluster_tb;
       end
     join
     drain();
+
+    // Coefficient write beside C0 passes. A write stores in exactly one cycle,
+    // so it can hold back one pass by one cycle, at a single sample offset.
+    begin
+      int base;
+      int latency;
+      int tried;
+      int delayed;
+      int delayed_offset;
+
+      pass_beside_write(0, 1'b0, base);
+      tried = 0;
+      delayed = 0;
+      delayed_offset = 0;
+      for (int offset = -12; offset <= 12; offset++) begin
+        pass_beside_write(offset, 1'b1, latency);
+        tried++;
+        if (latency != base) begin
+          delayed++;
+          delayed_offset = offset;
+        end
+        if (latency > base + 1) begin
+          $display("ERROR: C0 pass started %0d cycles late beside a coefficient write at offset %0d",
+                   latency - base, offset);
+          errors++;
+        end
+      end
+      $display("INFO coefficient write beside a C0 pass: %0d of %0d offsets delay the pass, last at %0d",
+               delayed, tried, delayed_offset);
+      if (delayed != 1) begin
+        $display("ERROR: %0d sample offsets delay a C0 pass beside a coefficient write, expected 1", delayed);
+        errors++;
+      end
+    end
+    drain();
+
+    // Coefficient write requested as 16 passes start in C0, the longest wait
+    coef_wait_max[0] = 0;
+    for (int offset = 0; offset < 8; offset++) begin
+      fork
+        for (int c = 0; c < IN_FLIGHT_MAX; c++)
+          send(c, random_sample());
+        begin
+          idle(offset);
+          write_tap(0, 15, 9, coef_model[0][15][9]);
+        end
+      join
+      drain();
+    end
+    $display("INFO coefficient write behind 16 queued C0 passes: cfg_ack %0d cycles after cfg_req, limit %0d",
+             coef_wait_max[0], ACK_LIMIT);
+    if (coef_wait_max[0] != ACK_LIMIT) begin
+      $display("ERROR: longest C0 coefficient write took %0d cycles to cfg_ack, expected the limit %0d",
+               coef_wait_max[0], ACK_LIMIT);
+      errors++;
+    end
 
     // History clear of two channels while other channels run
     for (int i = 0; i < 300; i++)
@@ -734,6 +967,9 @@ module conv_cluster_tb;
     end
     $display("INFO worst C0 smp_in to C3 part: %0d cycles (16 distinct channels %0d, 16 of one channel %0d)",
              chain_latency_max, burst_latency, same_channel_latency);
+    for (int k = 0; k < CHAIN; k++)
+      $display("INFO C%0d: %0d coefficient operations, cfg_req to cfg_ack at most %0d cycles, %0d passes held by a store",
+               k, coef_operations[k], coef_wait_max[k], coef_holds[k]);
     $display("INFO %0d partials and %0d evictions checked", parts_checked, evicts_checked);
     if (errors == 0 && parts_checked > 0)
       $display("1 passed, 0 failed");
