@@ -46,6 +46,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("arrivals", help="clock latencies of the flat timing session (tsv)")
     parser.add_argument("--report", default="build/checks/clock_tree.txt")
+    parser.add_argument("--pending", help="the project's pending list; a row keyed clock_tree leaves misses open")
     options = parser.parse_args()
 
     if not os.path.isfile(options.arrivals):
@@ -98,14 +99,29 @@ def main():
                 problems.append(f"{clock}: {level} macros lead by {lead:.1f} ps, "
                                 f"plan {planned:.0f} +-{MACRO_LEAD_RANGE:.0f} ps")
 
+    # A miss listed on the pending list stays open, as sign-off's own do, and
+    # a row with nothing missed under it fails
+    listed = False
+    if options.pending:
+        with open(options.pending) as handle:
+            listed = any(line.split()[:1] == ["clock_tree"] for line in handle)
     lines += [f"miss: {problem}" for problem in problems]
-    lines.append(f"clock tree: {'FAIL' if problems else 'PASS'}")
+    if problems and listed:
+        verdict = "OPEN (listed in the pending list)"
+    elif problems:
+        verdict = "FAIL"
+    elif listed:
+        lines.append("miss: the pending list keeps a clock_tree row, but nothing is missed")
+        verdict = "FAIL"
+    else:
+        verdict = "PASS"
+    lines.append(f"clock tree: {verdict}")
     report = "\n".join(lines)
     print(report)
     os.makedirs(os.path.dirname(options.report), exist_ok=True)
     with open(options.report, "w") as handle:
         handle.write(report + "\n")
-    sys.exit(1 if problems else 0)
+    sys.exit(1 if verdict == "FAIL" else 0)
 
 
 if __name__ == "__main__":

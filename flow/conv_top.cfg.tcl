@@ -116,6 +116,10 @@ set spare_island        1
 set setup_margin       10.0
 set macro_clock_early  50.0
 set clock_root_buffer  BUFx12f_ASAP7_75t_R
+# A gated branch whose registers the placer strung along the 3.2 um strip
+# above the tail came 90 ps after the top's mean through one leaf; leaves
+# span at most 40 um
+set clock_tree_options  {-sink_clustering_max_diameter 40}
 set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set memory_clock_buffer BUFx12f_ASAP7_75t_R
 # The top's leaves and the partitions' pins are balanced by delay buffers
@@ -130,5 +134,12 @@ set clock_balance_buffer   BUFx4_ASAP7_75t_R
 # at SS here; leaves over 58 ps at SS are split after the balance
 set clock_slew_limit       58.0
 set hold_margin         6.0
-set routed_hold_margin  2.0
+# With 2 ps the sign-off found a partial-stage path 1.3 ps short of hold at
+# FF, since the routed repair's parasitics and the sign-off's extraction
+# differ by a few ps
+set routed_hold_margin 12.0
+# The sign-off read a 109 um net on the north margin at 329 ps of slew, which
+# the routed repair's own extraction put at 300 ps against the limit of 320,
+# so that repair keeps 12% in hand
+set routed_slew_margin 12
 set route_adjustment    0.20

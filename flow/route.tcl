@@ -68,9 +68,11 @@ if {[info exists clock_balance] && $clock_balance} {
 # ----------------------------------------------------------------------------
 # Global routes foretell hold at the fast corner to about 10 ps, so the last
 # repair runs on extracted wires, routes again and checks the result.
+set routed_design_args [expr {[info exists routed_slew_margin] ? [list -slew_margin $routed_slew_margin] : {}}]
 repair_routed_timing \
   -setup_margin 0 \
   -hold_margin  $routed_hold_margin \
+  -design_args  $routed_design_args \
   -extract_args "-ext_model_file $platform/rcx_patterns.rules"
 detailed_route -check_only -output_drc $build_dir/reports/route_drc.rpt
 report_stage route
