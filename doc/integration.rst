@@ -279,6 +279,15 @@ rst_n, and reset the FFT engine's client port for this engine with rst_n. On
 that reset the FFT engine drops only this client's open job, and its other
 clients are not affected.
 
+After a core reset STATUS.tail_idle reads 1 from the fifth clk edge after
+rst_n falls, although the fabric may still hold writes that it took from the
+engine before the reset, among them an address whose data beat was cut. By
+the time rst_n rises, every transaction that the port took from this master
+must therefore have completed or been discarded. Where the fabric passes
+writes on beyond the port and cannot promise this, the chip gives a drain
+time after the rise of rst_n, and software does not reuse the engine's window
+before that time has passed (section 7).
+
 ==============
 3. AXI4 master
 ==============
@@ -287,7 +296,11 @@ The master uses 128-bit data, 40-bit addresses and 4-bit IDs, INCR bursts of
 16-byte beats and single-beat writes. Its transactions are described in the
 interface specification, section 5. The port has no AxLOCK, AxCACHE, AxPROT,
 AxQOS or user signals. They are tied at the fabric to normal, non-exclusive
-data accesses of a non-secure master.
+data accesses of a non-secure master. The writes must be non-bufferable
+(AWCACHE[0] = 0), or the fabric must give a write's B response only once the
+write is seen by every master. STATUS.tail_idle counts a write as done at its
+B response, so a response from a buffer on the way would let software reuse
+the old window while a write to it is still pending (section 7).
 
 The engine holds every AW, W and AR request unchanged from its valid to its
 handshake, which the top-level testbench checks, and it takes every R and B
@@ -479,15 +492,44 @@ The engine is brought up as follows.
 5. Write ENABLE and wait until STATUS.clearing reads 0.
 6. Present samples.
 
-PARTITIONS, DRAM_BASE and a channel's filter spectra are changed only while
-the channels that use them are disabled. A job that is running when its
-channel is disabled still ends its DRAM transfers in the old window, so that
-window's memory is kept for 2 ms after the last ENABLE bit falls. This covers
-12 jobs inside the load condition of the specification, section 4.4. No
-register shows that the tail is idle. DRAM_BASE must point at a valid window
-whenever a channel is enabled, also with P = 0, because the input-sample ring
-is written for every active channel. Taps can be changed at any time, with
-the outcome given in the interface specification, section 8.
+A channel's filter spectra are changed only while the channels that use them
+are disabled. PARTITIONS and DRAM_BASE are changed, and the old window's
+memory reused, as follows.
+
+1. Write ENABLE = 0.
+2. Read ENABLE until it reads 0.
+3. Read STATUS until tail_idle reads 1, with the timeout of the interface
+   specification, section 4.4.
+4. Reuse the old window's memory, or carry out steps 3 and 4 of the bring-up,
+   before any ENABLE bit is set again. Then continue with step 5 of the
+   bring-up.
+
+A job that is running when its channel is disabled still ends its DRAM
+transfers in the old window, and step 3 waits for it. The interface
+specification, section 4.4, bounds this wait inside the load condition and
+shows why a sample accepted just before step 1 cannot end step 3 early.
+
+A read of 1 in step 3 counts only if STATUS.axi_error has not been set since
+the last core reset, because an AXI4 error can make tail_idle wrong either way
+(interface specification, section 4.3). Where step 3 times out or such an
+error was seen, the old window is kept. Software then leaves its memory
+unused, or resets the core and reuses the window after the drain time of
+section 2.3, and brings the engine up again. A core reset during these steps
+is handled in the same way. After an AHB reset during these steps, software
+starts again at step 1.
+
+The layouts and views named in these notes (release 1.1) do not have
+tail_idle. STATUS bit 3 always reads 0 in them, and the ID is the same. A
+STATUS read after a core reset, before any channel is enabled, tells the two
+apart, because bit 3 then reads 1 only in the design with tail_idle. For
+release 1.1 software keeps step 2, and instead of step 3 it keeps the old
+window for 2 ms from the read of step 2 that returns 0. This covers 12 jobs
+inside the load condition.
+
+DRAM_BASE must point at a valid window whenever a channel is enabled, also
+with P = 0, because the input-sample ring is written for every active
+channel. Taps can be changed at any time, with the outcome given in the
+interface specification, section 8.
 
 =================
 8. Test and scan
@@ -624,17 +666,18 @@ The engine has the following limitations that concern the chip.
   4.4). Results with a tail term stay exact. While it holds, forward FFT jobs
   of that channel may carry ring words that no sample wrote (interface
   specification, section 6).
-* No register shows that the tail is idle, so after the last ENABLE bit falls
-  the old DRAM window is kept for 2 ms (section 7).
-* DRAM_BASE may be written while the last job of a disabled channel still
-  runs. The job keeps the old window, but the sample writes and tail-sample
-  reads that the channel still has queued take the new one, so its results
-  still in flight may carry a wrong tail term. The interface allows this, and
-  it was not tested.
-* The tail holds P for all of its logic while a job runs. A channel enabled
-  after a PARTITIONS write, while the old configuration's last job still runs
-  for longer than the new activation's first 256 samples, takes its first
-  block's ring slot from the old P. The case has no bench test.
+* The tail's DRAM traffic can outlast the last ENABLE bit by about one job,
+  so software polls STATUS.tail_idle before it reuses the old DRAM window or
+  changes DRAM_BASE or PARTITIONS (section 7). The bit relies on the fabric's
+  B responses (section 3) and is not specified after an AXI4 error until the
+  next core reset. Release 1.1 has no such bit, and software keeps the old
+  window for 2 ms instead.
+* A PARTITIONS or DRAM_BASE write before tail_idle has read 1 is not refused.
+  Each access then takes the old or the new window, or between the two
+  DRAM_BASE writes a window of one old and one new half, as the interface
+  specification, section 8, gives. Results of a disabled channel still in
+  flight may then carry a wrong tail term that is not counted. The sequence of
+  section 7 avoids this, and the case was not tested.
 * The memories have typical views only. Their slow and fast timing is the
   typical view derated (fakeram read data at about 240 ps at SS against 218 ps
   typical), and their power is a fixed estimate, so every timing figure of a

@@ -232,6 +232,7 @@ cfg_dram_base     in    40    DRAM window base, bits [25:0] zero
 cfg_axi_error     out   1     one-cycle pulse for each error response or unknown ID
 cfg_cmac_cycles   out   24    cycles from first to last CMAC of the last job
 cfg_cmac_count    out   24    CMACs of the last job
+tail_idle         out   1     no work that leads to a DRAM access (section 4.3)
 m_axi_*, fft_*                as conv_top
 scan_en           in    1     scan shift enable
 scan_in           in    4     chain inputs
@@ -249,8 +250,10 @@ The top and the tail keep these rules at the tail's ports.
 * cfg_enable[c] rises when channel c becomes active and falls when the last
   sample of c in flight has left after a disable. A bit that is low for at
   least one cycle resets the channel's state in the tail.
-* cfg_partitions and cfg_dram_base are static while any cfg_enable bit is
-  high.
+* cfg_partitions and cfg_dram_base follow PARTITIONS and DRAM_BASE, which
+  software changes only as section 4.4 allows.
+* tail_idle is driven by a flop of the tail without reset, and the top reads
+  it only as STATUS.tail_idle.
 * cfg_cmac_cycles and cfg_cmac_count are loaded at the end of each job's CMAC
   phase and held until the next.
 
@@ -422,8 +425,8 @@ Offset           Name              Access      Reset        Fields
 0x000C           PARTITIONS        RW          0            [7:0] P
 0x0010           DRAM_BASE_LO      RW          0            [31:26] base bits [31:26]
 0x0014           DRAM_BASE_HI      RW          0            [7:0] base bits [39:32]
-0x0018           STATUS            RW1C, RO    0            [0] underrun, [1] axi_error,
-                                                            [2] clearing
+0x0018           STATUS            RW1C, RO    0x8          [0] underrun, [1] axi_error,
+                                                            [2] clearing, [3] tail_idle
 0x001C           DROP_COUNT        RO, write   0            [31:0] dropped samples
                                    clears
 0x0020           UNDERRUN_COUNT    RO, write   0            [31:0] results without their
@@ -440,6 +443,8 @@ Offset           Name              Access      Reset        Fields
 Bits not listed read 0 and ignore writes. A write to a read-only register is
 ignored with an OKAY response, except that a write clears a counter. All registers are in the core and
 take their reset values on rst_n. An AHB reset alone leaves them unchanged.
+STATUS takes 0x8 at a core reset, but clearing is high during the history
+clear that follows, so software reads 0xC until that clear has ended.
 
 4.3 Fields
 ----------
@@ -455,19 +460,14 @@ ENABLE[c]      0 to 1 starts channel c's enable clear. The channel's samples in
                stops accepting samples of c. Samples of c in flight still give
                their results. Writing the value a bit already has does nothing.
 SHIFT          s of the specification, section 5.3, for every channel.
-PARTITIONS     P. A write above 187 stores 187. It must be written only while
-               every channel is disabled. A tail job that still runs then
-               keeps the P it started with. The FILTER layout depends on P, so
-               software writes the filter spectra again after a change.
+PARTITIONS     P. A write above 187 stores 187. It is written by the sequence
+               of section 4.4, and other writes have the outcome of section 8.
+               The FILTER layout depends on P, so software writes the filter
+               spectra again after a change.
 DRAM_BASE      base = {DRAM_BASE_HI[7:0], DRAM_BASE_LO[31:26], 26'b0}, the start
-               of a 64 MB window. Bits [25:0] of DRAM_BASE_LO read 0. It must be
-               written only while every channel is disabled. A tail job that
-               still runs then makes all its remaining DRAM accesses in the old
-               window. Later jobs, and every access of a channel enabled after
-               the write, use the new window. Sample writes and tail-sample
-               reads that a disabled channel still has queued in the tail take
-               the new window, so results of that channel still in flight may
-               carry a wrong tail term.
+               of a 64 MB window. Bits [25:0] of DRAM_BASE_LO read 0. It is
+               written by the sequence of section 4.4, and other writes have the
+               outcome of section 8.
 STATUS[0]      underrun, set by every result without its tail term. Sticky,
                cleared by writing 1.
 STATUS[1]      axi_error, set by every AXI4 response other than OKAY and by a
@@ -475,6 +475,23 @@ STATUS[1]      axi_error, set by every AXI4 response other than OKAY and by a
                writing 1.
 STATUS[2]      clearing, high during the history clear after reset and from an
                ENABLE write that sets a bit until that channel is active.
+STATUS[3]      tail_idle, high while the tail holds no job, no sample beat or
+               tail-sample read that waits, and no AXI4 transaction without its
+               last R beat or its B response (specification, section 4.6).
+               Writes do not change it. A read returns the value at the clk
+               edge at which the core performs the read (section 4.4), and the
+               value at edge t shows the tail after edge t-2. A sample accepted
+               at edge e makes it read 0 at edge e+4 and from then on until the
+               sample's DRAM accesses and job are done. With no further sample
+               accepted, it reads 1 at the latest from the 37th clk edge after
+               the later of the tail's last R or B handshake and the last
+               acceptance. It takes at most 5 edges when the tail has no queued
+               job left, and 2 more for each queued job that the tail drops
+               because the job's channel has cfg_enable low (section 2.2). It
+               reads 1 after a core reset (section 7.1). An AXI4 error
+               response or a response with an unknown ID can make it wrong
+               either way, so it is not specified from such a response
+               (STATUS[1]) until the next core reset.
 DROP_COUNT     samples dropped (section 3.2). Saturates at 0xFFFFFFFF. Any
                write clears it.
 UNDERRUN_COUNT results without their tail term (section 3.4). Saturates at
@@ -493,6 +510,76 @@ COEF           tap t of channel c in cluster k at offset 0x8000 + k x 0x2000 +
 ============== ==================================================================
 
 The tap h[i] of a channel is tap i mod 128 of cluster floor(i / 128).
+
+4.4 Changing the DRAM window or P
+---------------------------------
+
+A tail job that runs when its channel is disabled still completes its DRAM
+accesses. Software therefore changes DRAM_BASE or PARTITIONS, or reuses the
+memory of the old window, only after the sequence below.
+
+1. Write ENABLE with every bit 0.
+2. Read ENABLE until it reads 0.
+3. Read STATUS until tail_idle reads 1, for at most 0.2 ms.
+4. Write PARTITIONS and DRAM_BASE, and reuse the old window. No ENABLE bit is
+   set before these writes.
+
+The read of step 2 returns 0 only once the write of step 1 has taken effect in
+the core, so the sequence holds also where a bridge or write buffer answers
+the write before the engine has it. On a plain AHB-Lite path the first read
+already returns 0.
+
+The core performs each register access at one clk edge inside the transfer's
+data phase, and at least 8 clk edges after the access before it, at any hclk
+frequency. A STATUS read returns tail_idle as it is at that edge. A sample
+that was accepted just before step 1 must not let step 3 end early. The table
+below counts clk edges from the edge W at which the core performs the ENABLE
+write of step 1.
+
+======================================================= ==================
+Event                                                   clk edge
+======================================================= ==================
+ENABLE write is performed                               W
+last sample that can still be accepted is presented     W+1
+that sample enters the tail                             W+3
+tail_idle reads 0 for it                                W+5
+read of step 2 that returns 0 is performed              W+8 or later
+first read of step 3 is performed                       W+16 or later
+======================================================= ==================
+
+The edges follow from the RTL. The input stage accepts a sample by its own
+copy of the channel state, which follows ENABLE through the channel control
+and the input stage in one edge each, so samples presented from edge W+2 on
+are dropped. A sample presented and accepted at edge e then passes the input
+stage's output register and reaches the tail at edge e+2, and tail_idle shows
+it from edge e+4. The spacing of 8 edges comes from the clock crossing. The
+core raises its acknowledge 1 edge after the access, drops it 3 edges after
+the request has fallen, and performs the next access 4 edges after the next
+request has risen, because the request reaches clk through a two-flop
+synchronizer. The hclk half only adds to this. The first read of step 3 is
+therefore performed at least 11 edges after the last sample shows in
+tail_idle, so a read of 1 cannot miss it. After that no DRAM access follows
+until an ENABLE bit is set again, provided that the fabric gives its B
+responses as the integration notes, section 3, require.
+
+Step 3 reads 1 by edge W + J + 840 when the load condition of the
+specification, section 4.4, holds, every job ends within J cycles of its start
+(integration notes, section 5.2), and every other read and write of the tail
+is answered within J. The job that runs at W ends by W + J. A queued job of a
+disabled channel is dropped only once the tail's copy of the channel's
+cfg_enable is low. The last sample, accepted at W+1, leaves at W+801, and
+cfg_enable and its copy follow in one edge each, so the last job starts by
+W+803 and ends by W + 803 + J. tail_idle then reads 1 within 37 edges. At
+J = 162,840 the bound is 163,680 edges (0.17 ms), which the timeout of 0.2 ms
+covers. Outside the load condition the wait has no bound.
+
+A read of 1 in step 3 ends the sequence only if STATUS.axi_error has not been
+set since the last core reset, because tail_idle is not specified after an
+AXI4 error (section 4.3). Where step 3 times out or such an error was seen,
+the old window is kept. Software then leaves its memory unused, or resets the
+core and reuses the window once the fabric has drained (integration notes,
+section 2.3), and brings the engine up again. A core reset during the sequence
+is handled in the same way.
 
 ==============
 5. AXI4 master
@@ -594,6 +681,12 @@ is an ERROR. After the reset the
 registers hold their reset values, so every channel is disabled, and
 STATUS.clearing is high for the 256-cycle history clear. Taps are kept.
 
+STATUS.tail_idle is 1 from the fifth clk edge after rst_n falls, through the
+reset and after it until a sample is accepted. It does not cover AXI4
+transactions that the fabric took before the reset or that the reset cut. The
+fabric ends them by the time rst_n rises, or within the drain time that the
+chip gives (integration notes, section 2.3).
+
 7.2 AHB reset alone
 -------------------
 
@@ -604,14 +697,16 @@ flops that carry a data phase across the reset's release have no reset. The
 transfer in
 progress is abandoned and lands whole or not at all. The core keeps running,
 and samples, results, the AXI4 and FFT ports and all registers are not
-affected.
+affected. STATUS.tail_idle goes on following the tail. A sequence of section
+4.4 that an AHB reset cuts is started again at step 1.
 
 7.3 Both resets
 ---------------
 
 When both resets are asserted together, each has the effect given above. They
 may be released in either order. While the core is still in reset, AHB
-transfers end with an ERROR response.
+transfers end with an ERROR response. STATUS.tail_idle behaves as for the core
+reset alone.
 
 7.4 First access after a reset
 ------------------------------
@@ -627,11 +722,14 @@ sample after rst_n  At edges r to r+3 it is ignored or dropped and counted (eith
                     enabled and active.
 AHB after rst_n     A transfer whose address phase is 8 hclk cycles or more after rst_n
                     rises is performed. An earlier one ends with an ERROR response and
-                    no effect, or is performed.
+                    no effect, or is performed. A STATUS read that is performed returns
+                    tail_idle = 1.
 AHB after hresetn   A transfer whose address phase is at the first hclk edge with
                     hresetn high, or later, is performed and never lost. If the slave's
                     internal reset has not ended, ahb_hreadyout stays low in its data
-                    phase until it has, and then the transfer is performed.
+                    phase until it has, and then the transfer is performed. A STATUS
+                    read returns tail_idle as it is, since the AHB reset does not reach
+                    the tail.
 result after rst_n  The first result is presented 800 cycles after the first accepted
                     sample.
 AXI4 after rst_n    No transaction until a channel is active and its first four samples
@@ -696,6 +794,26 @@ transfer is the cycle in which its data phase ends.
 | PARTITIONS or DRAM_BASE write  | Not allowed. If done, results of the enabled channels are not  |
 | while a channel is enabled     | specified until they are disabled and enabled again. The       |
 |                                | engine does not hang.                                          |
++--------------------------------+----------------------------------------------------------------+
+| PARTITIONS or DRAM_BASE write  | Performed, although section 4.4 does not allow it. The tail    |
+| while every channel is         | takes the new values one edge after the write. A job takes P   |
+| disabled, before a read of     | and the window at its start and keeps them to its end. A       |
+| step 3 of section 4.4 has      | sample write or tail-sample read takes the window as its       |
+| returned tail_idle = 1         | address enters the AXI4 port's register slice and keeps it     |
+|                                | while it waits there. Which of the queued accesses and jobs    |
+|                                | take the old values and which the new is free. Between the     |
+|                                | writes of DRAM_BASE_LO and DRAM_BASE_HI the window holds one   |
+|                                | old and one new half, and the accesses and jobs that take it   |
+|                                | then use it. A queued job keeps the ring slot computed under   |
+|                                | the old P, and a job that starts under a new P of 0 is         |
+|                                | dropped. Results of a disabled channel still in flight may     |
+|                                | carry a wrong tail term, which is not counted as an underrun.  |
+|                                | The engine does not hang.                                      |
++--------------------------------+----------------------------------------------------------------+
+| PARTITIONS or DRAM_BASE write  | No DRAM access in the old window follows, provided that the    |
+| after a read of step 3 of      | fabric gives its B responses as the integration notes, section |
+| section 4.4 has returned       | 3, require. Every result keeps its exact or counted tail term. |
+| tail_idle = 1                  |                                                                |
 +--------------------------------+----------------------------------------------------------------+
 | counter write and a counted    | The counter ends at 0 or 1 (free).                             |
 | event in one clk cycle         |                                                                |

@@ -581,6 +581,63 @@ They are checked by the Murphi models of the tail, which make model runs.
 Reads and writes of different regions are not ordered against each other. The
 tail relies on AXI4 ordering only within one ID.
 
+4.6 Idle status
+---------------
+
+The tail shows software when it has no more work that leads to a DRAM access,
+so that the old DRAM window can be reused and DRAM_BASE or PARTITIONS changed
+once every channel is disabled (interface specification, section 4.4). Its
+output tail_idle is driven by one register, which software reads as
+STATUS.tail_idle. The register's next state is high when every store below is
+empty.
+
+The stores that the register watches are listed below.
+
+================================= ============================================================
+Store                             Empty when
+================================= ============================================================
+sample input register             no sample was taken from tin at the last edge
+tail-sample request register      no tail-sample read was requested at the last edge
+sample-beat queue (2 beats)       no beat waits for the write queue
+tail-sample read queue (16 reads) every queued read has had its R beat
+job queue (16 jobs)               no job waits
+job sequencer                     no job runs
+write queue                       no write waits, and every issued write has its B response
+prefetch buffers A and B          no space is reserved, so every burst has returned and its
+                                  data has been used
+================================= ============================================================
+
+Every AXI4 transaction of the tail is held in one of these stores from the edge
+at which its sample enters the tail until its last R beat or its B response
+has been taken. Work passes from one store to the next at a single clk edge,
+so the stores never all read empty in between. A job's reads and writes end
+before the sequencer leaves the job. FFT jobs, zero tail samples and the
+staging registers of incomplete beats are not watched, because they lead to no
+DRAM access.
+
+The register adds one clk edge and the top's read path another, so a STATUS
+read performed at edge t shows the stores as they were after edge t-2. A
+sample accepted at edge e enters the sample input register at edge e+2, so
+tail_idle reads 0 at edge e+4. A B response or R beat taken at edge h leaves
+its store at edge h+1. When h is the B response of a job's last tail-sample
+write, the sequencer leaves the job at edge h+3. It drops each queued job whose
+channel has cfg_enable low in two edges, up to 16 of them. The bounds at the
+ports are given with the field (interface specification, section 4.3).
+
+The register has no reset, so that a spare scan flop, which has none, can take
+it. Every register that it watches is cleared by the core reset, so tail_idle
+is 1 from the fifth clk edge after rst_n falls (section 10). The next state is
+an OR of 51 terms over 63 register bits. Twelve of the terms are the bit XORs
+of three queue pointer comparisons, and the other 39 are register bits.
+
+The bit is added to the routed tail and tops as a metal-only change on the
+spare groups that every level carries (section 8.5). In the tail it takes 43
+spare gates (12 XOR2, NAND3, NOR3, NAND2, NOR2 and two inverters, one of them
+for the port) and a spare flop as the register, which is already on a clock
+leaf and a scan chain. The top reads the tail's port in STATUS without a
+register of its own, on 9 spare gates. The tail gains one output port, so its
+LEF and views change.
+
 ===========================
 5. Input stage and combiner
 ===========================
@@ -1136,6 +1193,9 @@ because no ASAP7 scan flop has one. The core reset then reaches every core
 flop and the partitions' rst_n ports through up to two pipeline stages, as a
 synchronous reset, and each partition registers its rst_n once more at its
 boundary. The partitions' rst_n is therefore a synchronous active-low reset.
+The tail's idle register (section 4.6) has no reset, although it drives a
+status output. tail_idle is 1 from the fifth clk edge after rst_n falls and
+stays 1 after the reset until a sample is accepted.
 
 ======== ====== ================ =====================================================
 Reset    Clock  Minimum length   Resets

@@ -27,11 +27,20 @@ BENCH_ARGS_reset_both := +verilator+rand+reset+2 +verilator+seed+7
 BENCH_TEST_overload := tail_late
 BENCH_ARGS_overload := +overload
 
+# Runs of STATUS.tail_idle and the window change of the interface
+# specification, section 4.4. They need the RTL with the idle status and run
+# beside the sign-off bench (make bench-idle), not among its twelve runs.
+BENCH_IDLE_RUNS := idle_window idle_overload idle_status idle_reset idle_base_write
+
+# idle_reset starts from random flop and memory contents
+BENCH_ARGS_idle_reset := +verilator+rand+reset+2 +verilator+seed+11
+
 BENCH_FLAGS    := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                   --x-initial unique --x-assign unique --top-module conv_tb
 BENCH_PROGRAM  := $(BENCH_BUILD)/obj/conv_tb
+BENCH_EXTRA    ?=
 
-.PHONY: bench-lint bench-build bench-run bench-overload bench-clean bench-force
+.PHONY: bench-lint bench-build bench-run bench-overload bench-idle-runs bench-clean bench-force
 
 # ----------------------------------------------------------------------------
 # Build
@@ -54,7 +63,7 @@ bench-build: $(BENCH_PROGRAM)
 # passes when its last line before the simulator's report is BENCH PASS.
 bench-run-%: $(BENCH_PROGRAM) $(BENCH_DATA) bench-force
 	@start=$$(date +%s%N); \
-	$(BENCH_PROGRAM) +test=$(or $(BENCH_TEST_$*),$*) $(BENCH_ARGS_$*) +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/$*.log 2>&1; \
+	$(BENCH_PROGRAM) +test=$(or $(BENCH_TEST_$*),$*) $(BENCH_ARGS_$*) $(BENCH_EXTRA) +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/$*.log 2>&1; \
 	end=$$(date +%s%N); \
 	verdict=$$(grep -v -e '^- ' -e '^FIGURE ' $(BENCH_BUILD)/$*.log | tail -1); \
 	printf '%-16s %8d ms  %s\n' $* $$(( (end - start) / 1000000 )) "$$verdict" | tee $(BENCH_BUILD)/$*.time; \
@@ -69,6 +78,13 @@ bench-run: $(BENCH_PROGRAM)
 	exit $$status
 
 bench-overload: bench-run-overload
+
+bench-idle-runs: $(BENCH_PROGRAM)
+	@status=0; \
+	for run in $(BENCH_IDLE_RUNS); do \
+	  $(MAKE) -s -f $(firstword $(MAKEFILE_LIST)) bench-run-$$run || status=1; \
+	done; \
+	exit $$status
 
 bench-force:
 

@@ -58,6 +58,7 @@ module conv_tb;
   bit    settings_read = 0;
   bit    round_even = 0;
   bit    overload = 0;
+  bit    has_tail_idle = 0;
 
   logic clk     = 0;
   logic hclk    = 0;
@@ -75,6 +76,7 @@ module conv_tb;
     if ($value$plusargs("revision=%s", revision))
       round_even = revision == "B" || revision == "b";
     overload = $test$plusargs("overload");
+    has_tail_idle = $test$plusargs("tail_idle");
     settings_read = 1;
   endfunction
 
@@ -555,10 +557,11 @@ module conv_tb;
     check_duration(address);
   endtask
 
-  task automatic reg_check(logic [15:0] address, logic [31:0] expected, string what);
+  task automatic reg_check(logic [15:0] address, logic [31:0] expected, string what,
+                           logic [31:0] mask = '1);
     logic [31:0] value;
     reg_read(address, value);
-    if (value !== expected)
+    if ((value & mask) !== (expected & mask))
       fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
   endtask
 
@@ -1321,7 +1324,8 @@ module conv_tb;
       begin
         wait (stream_sent >= 20);
         reg_write(REG_ENABLE, 32'h3);
-        reg_check(REG_STATUS, 32'h0, "STATUS after rewriting ENABLE");
+        // tail_idle may read either value while traffic runs at P = 0
+        reg_check(REG_STATUS, 32'h0, "STATUS after rewriting ENABLE", 32'h7);
       end
     join
     finish_run(0);
@@ -1422,7 +1426,7 @@ module conv_tb;
     // Register map
     reg_check(REG_ID, ID_VALUE, "ID");
     reg_check(REG_ID | 16'h3, ID_VALUE, "ID with HADDR[1:0] set");
-    reg_check(REG_STATUS, 32'h0, "STATUS at reset");
+    reg_check(REG_STATUS, has_tail_idle ? 32'h8 : 32'h0, "STATUS at reset");
     reg_check(REG_DRAM_BASE_LO, 32'h0, "DRAM_BASE_LO at reset");
     reg_check(REG_DRAM_BASE_HI, 32'h0, "DRAM_BASE_HI at reset");
     reg_check(REG_DROP_COUNT, 32'h0, "DROP_COUNT at reset");
@@ -2508,6 +2512,696 @@ module conv_tb;
   endtask
 
   // ===========================================================================
+  // Idle status
+  // ===========================================================================
+  localparam int          STATUS_TAIL_IDLE = 3;
+  localparam logic [31:0] STATUS_RESET     = 32'h8;
+
+  // Edges from the later of the last R or B handshake and the last
+  // acceptance until tail_idle reads 1, and the bound without any job
+  localparam int IDLE_BOUND        = 37;
+  localparam int IDLE_BOUND_NO_JOB = 5;
+
+  // The core performs a read at least this many edges before its response,
+  // because the acknowledge crosses two hclk flops (5 ns)
+  localparam int IDLE_ACK_EDGES = 5;
+
+  // A busy stretch must begin this many edges before the address phase for
+  // the read to fall inside it, since a read shows the tail two edges back
+  localparam int IDLE_LEAD = 4;
+
+  bit          idle_watch         = 0;
+  int          idle_bound         = IDLE_BOUND;
+  longint      core_edges         = 0;
+  longint      idle_activity      = 0;
+  longint      busy_since         = -1;
+  longint      quiet_since        = 0;
+  longint      late_zero_edge     = -1;
+  longint      late_zero_activity = 0;
+  bit          access_barred      = 0;
+  bit          error_seen         = 0;
+  logic [15:0] enable_value       = '0;
+
+  // Last STATUS read seen on the bus
+  longint      status_address_edge  = 0;
+  longint      status_response_edge = 0;
+  int          status_busy_reads    = 0;
+
+  function automatic string open_work();
+    string work;
+    work = "";
+    if (u_dram.read_queue.size() > 0 || m_axi_arvalid)
+      work = "an AXI4 read";
+    if (u_dram.write_queue.size() > 0 || u_dram.reply_queue.size() > 0 || m_axi_awvalid)
+      work = {work, work == "" ? "" : " and ", "an AXI4 write"};
+    if (!u_fft.idle())
+      work = {work, work == "" ? "" : " and ", "an FFT job"};
+    return work;
+  endfunction
+
+  // Port view of the tail
+  always @(posedge clk) begin
+    bit busy;
+    core_edges++;
+    if (!rst_n) begin
+      busy_since     = -1;
+      quiet_since    = core_edges;
+      late_zero_edge = -1;
+      access_barred  = 0;
+      error_seen     = 0;
+      enable_value   = '0;
+    end else begin
+      // tail_idle is not specified after an error response until the
+      // next core reset
+      if ((m_axi_rvalid && m_axi_rready && m_axi_rresp != 2'b00) ||
+          (m_axi_bvalid && m_axi_bready && m_axi_bresp != 2'b00))
+        error_seen = 1;
+      if ((m_axi_rvalid && m_axi_rready) || (m_axi_bvalid && m_axi_bready))
+        idle_activity = core_edges;
+      if (u_scoreboard.last_accept_edge > idle_activity)
+        idle_activity = u_scoreboard.last_accept_edge;
+      if (late_zero_edge >= 0 && idle_activity > late_zero_edge)
+        late_zero_edge = -1;
+
+      busy = !u_dram.quiet() || !u_fft.idle();
+      if (!busy)
+        busy_since = -1;
+      else if (busy_since < 0)
+        busy_since = core_edges;
+      if (busy)
+        quiet_since = -1;
+      else if (quiet_since < 0)
+        quiet_since = core_edges;
+
+      // A read of 0 is late only if no R, B or acceptance follows it, which
+      // is known once the ports have stayed quiet for TAIL_QUIET_EDGES
+      if (idle_watch && !error_seen && late_zero_edge >= 0 && quiet_since >= 0 &&
+          core_edges - (quiet_since > late_zero_edge ? quiet_since : late_zero_edge) >= TAIL_QUIET_EDGES)
+        fail($sformatf("STATUS.tail_idle read 0 at edge %0d, %0d edges after the last R or B handshake or acceptance (edge %0d), with the AXI4 and FFT ports quiet since edge %0d (bound %0d edges)",
+                       late_zero_edge, late_zero_edge - late_zero_activity, late_zero_activity,
+                       quiet_since, idle_bound));
+
+      if (access_barred && m_axi_arvalid)
+        fail($sformatf("AXI read request at %h after STATUS.tail_idle read 1 with ENABLE at 0", m_axi_araddr));
+      if (access_barred && m_axi_awvalid)
+        fail($sformatf("AXI write request at %h after STATUS.tail_idle read 1 with ENABLE at 0", m_axi_awaddr));
+    end
+  end
+
+  function automatic void status_seen(longint address_edge, logic [31:0] value);
+    status_address_edge  = address_edge;
+    status_response_edge = core_edges;
+    if (!idle_watch || error_seen)
+      return;
+    if (busy_since >= 0 && busy_since <= address_edge - IDLE_LEAD) begin
+      status_busy_reads++;
+      if (value[STATUS_TAIL_IDLE])
+        fail($sformatf("STATUS.tail_idle read 1 in edges %0d to %0d while %s was open from edge %0d",
+                       address_edge, core_edges, open_work(), busy_since));
+    end
+    if (!value[STATUS_TAIL_IDLE] && late_zero_edge < 0 && address_edge >= idle_activity + idle_bound) begin
+      late_zero_edge     = address_edge;
+      late_zero_activity = idle_activity;
+    end
+    if (value[STATUS_TAIL_IDLE] && enable_value == '0)
+      access_barred = 1;
+  endfunction
+
+  // Transfers on the bus, whoever starts them
+  logic [15:0] watched_address;
+  bit          watched_write;
+  bit          watched_open = 0;
+  longint      watched_edge;
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      watched_open = 0;
+    end else begin
+      if (watched_open && ahb_hreadyout) begin
+        watched_open = 0;
+        if (!ahb_hresp && watched_write && watched_address[15:2] == REG_ENABLE[15:2])
+          enable_value = ahb_hwdata[15:0];
+        if (!ahb_hresp && !watched_write && watched_address[15:2] == REG_STATUS[15:2])
+          status_seen(watched_edge, ahb_hrdata);
+      end
+      if (ahb_hsel && ahb_htrans[1] && ahb_hready) begin
+        watched_open    = 1;
+        watched_address = ahb_haddr;
+        watched_write   = ahb_hwrite;
+        watched_edge    = core_edges;
+        if (ahb_hwrite && ahb_haddr[15:2] == REG_ENABLE[15:2])
+          access_barred = 0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Window change
+  // ---------------------------------------------------------------------------
+  // Timeout of step 3 (0.2 ms). The bench has no fallback for it, so a run
+  // that reaches it fails.
+  localparam real IDLE_TIMEOUT_NS = 200000.0;
+
+  task automatic poll_tail_idle(string what);
+    logic [31:0] value;
+    longint      start;
+    realtime     started;
+    int          reads;
+    start   = core_edges;
+    started = $realtime;
+    reads   = 0;
+    forever begin
+      reg_read(REG_STATUS, value);
+      reads++;
+      if (value[STATUS_TAIL_IDLE]) begin
+        if (value[STATUS_AXI_ERROR])
+          fail($sformatf("bench: %s: STATUS.axi_error set, so tail_idle does not count", what));
+        $display("%s: tail_idle read 1 after %0d STATUS reads, %0d edges", what, reads, core_edges - start);
+        return;
+      end
+      if ($realtime - started > IDLE_TIMEOUT_NS)
+        fail($sformatf("%s: STATUS.tail_idle still 0 after the step 3 timeout (%0d edges)", what,
+                       core_edges - start));
+    end
+  endtask
+
+  // The sequence software follows for a new DRAM window and P. The old
+  // window is given up once the new base is written.
+  task automatic change_window(logic [39:0] base, int partitions, string what);
+    logic [31:0] value;
+    logic [39:0] old_base;
+    old_base = u_dram.window_base;
+
+    disable_in_traffic(16'h0000);
+
+    for (int read = 0; read < 8; read++) begin
+      reg_read(REG_ENABLE, value);
+      if (value[15:0] == '0)
+        break;
+      if (read == 7)
+        fail($sformatf("%s: ENABLE reads %h after its write of 0", what, value));
+    end
+
+    poll_tail_idle(what);
+
+    u_dram.previous_base = old_base;
+    u_dram.previous_open = 1;
+    u_dram.window_base   = base;
+    configure(23, partitions, base);
+    u_dram.release_window(old_base);
+  endtask
+
+  // Work that must be under way when ENABLE falls
+  task automatic show_work(string what);
+    if (u_fft.idle() && u_dram.read_queue.size() == 0)
+      fail($sformatf("bench: %s without a running job", what));
+    $display("%s at edge %0d: %0d reads and %0d writes open, FFT engine %s, %0d samples in flight",
+             what, core_edges, u_dram.read_queue.size(), u_dram.write_queue.size() + u_dram.reply_queue.size(),
+             u_fft.idle() ? "idle" : "busy", u_scoreboard.in_flight());
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // idle_window
+  // ---------------------------------------------------------------------------
+  // Channels 0 and 1 at P = 1 are disabled eight samples into block 2, while
+  // the job of channel 0 runs and the tail-sample reads of block 2 are sent.
+  // They start again at P = 2 in a new window and run to block 2 there.
+  task automatic run_idle_window();
+    longint tails_before;
+    idle_watch              = 1;
+    u_dram.separate_windows = 1;
+    configure(23, 1);
+    for (int c = 0; c < 2; c++) begin
+      load_random_taps(c, 17);
+      load_random_tail(c, 1, 15);
+    end
+    set_enable(16'h0003);
+
+    fork
+      stream(16'h0003, 2 * 560, LOUD);
+      begin
+        wait (stream_sent >= 2 * 520);
+        show_work("idle_window: ENABLE written 0");
+        change_window(DRAM_BASE_MOVED, 2, "idle_window");
+      end
+    join
+    drain();
+
+    tails_before = u_scoreboard.tail_results;
+    load_random_tail(0, 2, 15);
+    load_random_tail(1, 2, 15);
+    set_enable(16'h0003);
+    stream(16'h0003, 2 * (2 * HOP_SAMPLES + 16), LOUD);
+    drain();
+    if (u_scoreboard.tail_results == tails_before)
+      fail("idle_window: no tail term in the new window");
+    $display("idle_window: %0d STATUS reads fell in open work", status_busy_reads);
+    finish_run(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // idle_overload
+  // ---------------------------------------------------------------------------
+  // Slow DRAM reads and a slow FFT engine from block 1 on put two channels
+  // far outside the load condition, so their jobs queue up. ENABLE falls
+  // in block 2. The step 3 wait then has no bound in the interface, and it
+  // must still end within the software timeout here.
+  localparam int IDLE_OVERLOAD_READ = 1000;
+  localparam int IDLE_OVERLOAD_FFT  = 8000;
+
+  task automatic run_idle_overload();
+    logic [31:0] underruns;
+    longint      missing;
+    longint      ambiguous;
+    longint      zero;
+    longint      forward_before;
+    idle_watch              = 1;
+    u_dram.separate_windows = 1;
+    configure(23, 1);
+    for (int c = 0; c < 2; c++) begin
+      load_random_taps(c, 17);
+      load_random_tail(c, 1, 15);
+    end
+    set_enable(16'h0003);
+    u_scoreboard.tail_optional = 1;
+
+    fork
+      stream(16'h0003, 2 * 560, LOUD);
+      begin
+        wait (stream_sent >= 2 * 250);
+        u_dram.read_latency = IDLE_OVERLOAD_READ;
+        u_fft.latency       = IDLE_OVERLOAD_FFT;
+        wait (stream_sent >= 2 * 530);
+        show_work("idle_overload: ENABLE written 0");
+        change_window(DRAM_BASE_MOVED, 2, "idle_overload");
+      end
+    join
+    u_dram.read_latency = 40;
+    u_fft.latency       = 48;
+    drain();
+
+    missing   = u_scoreboard.tails_missing;
+    ambiguous = u_scoreboard.tails_ambiguous;
+    zero      = u_scoreboard.tails_zero;
+    reg_read(REG_UNDERRUN_COUNT, underruns);
+    $display("idle_overload: %0d results without their tail term, %0d undecidable, %0d with a tail term of 0, UNDERRUN_COUNT %0d",
+             missing, ambiguous, zero, underruns);
+    if (missing == 0)
+      fail("bench: the slow DRAM and FFT engine left every tail term in time");
+    if (underruns < missing || underruns > missing + ambiguous + zero)
+      fail($sformatf("idle_overload: UNDERRUN_COUNT %0d, expected %0d to %0d", underruns, missing,
+                     missing + ambiguous + zero));
+    reg_write(REG_UNDERRUN_COUNT, 32'h0);
+    reg_write(REG_STATUS, 32'h1 << STATUS_UNDERRUN);
+    u_scoreboard.tail_optional = 0;
+
+    // Normal load in the new window, through the job of block 1
+    forward_before = u_fft.forward_jobs;
+    load_random_tail(0, 2, 15);
+    load_random_tail(1, 2, 15);
+    set_enable(16'h0003);
+    stream(16'h0003, 2 * (HOP_SAMPLES + 16), LOUD);
+    drain();
+    wait_tail_idle(100000, "idle_overload: jobs in the new window");
+    if (u_fft.forward_jobs - forward_before != 2)
+      fail($sformatf("idle_overload: %0d forward FFT jobs in the new window, expected 2",
+                     u_fft.forward_jobs - forward_before));
+    $display("idle_overload: %0d STATUS reads fell in open work", status_busy_reads);
+    finish_run(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // idle_status
+  // ---------------------------------------------------------------------------
+  // 16 samples at consecutive edges e to e+15, one per channel, around a
+  // STATUS read. Every channel's count is 0 to 2 mod 4, so no beat completes
+  // and the samples lead to no DRAM access. The read must be performed in
+  // edges e+4 to e+19 and return 0, and a read from edge e+20 on returns 1.
+  // The samples are silent, since only channels 0 and 1 have taps.
+  task automatic idle_burst(int offset);
+    logic [31:0] value;
+    longint      first;
+    longint      low;
+    longint      high;
+    drain();
+    first = edge_now() + 8;
+    fork
+      for (int c = 0; c < CHANNELS; c++)
+        present_at(first + c, c, sample_value(SILENT));
+      begin
+        clk_wait(int'(first + offset - edge_now()));
+        reg_read(REG_STATUS, value);
+      end
+    join
+    low  = status_address_edge + 1;
+    high = status_response_edge - IDLE_ACK_EDGES;
+    $display("idle_status: burst at edges %0d to %0d, STATUS read performed in edges %0d to %0d, tail_idle %0d",
+             first, first + 15, low, high, value[STATUS_TAIL_IDLE]);
+    if (low < first + 4 || high > first + 19)
+      fail($sformatf("bench: STATUS read performed in edges %0d to %0d, outside edges %0d to %0d",
+                     low, high, first + 4, first + 19));
+    if (value[STATUS_TAIL_IDLE])
+      fail($sformatf("STATUS.tail_idle read 1 in edges %0d to %0d, while samples accepted at edges %0d to %0d entered the tail",
+                     low, high, first, first + 15));
+
+    if (edge_now() < first + 15 + IDLE_BOUND_NO_JOB)
+      clk_wait(int'(first + 15 + IDLE_BOUND_NO_JOB - edge_now()));
+    reg_read(REG_STATUS, value);
+    if (!value[STATUS_TAIL_IDLE])
+      fail($sformatf("STATUS.tail_idle read 0 at edge %0d, %0d edges after the last acceptance with no DRAM access or job",
+                     status_address_edge, status_address_edge - (first + 15)));
+  endtask
+
+  // STATUS reads while one piece of work is open, each of which must
+  // return 0, then the poll until tail_idle reads 1
+  task automatic idle_reads_during(string what, int reads);
+    logic [31:0] value;
+    int          busy_before;
+    int          waited;
+    busy_before = status_busy_reads;
+    waited      = 0;
+    while (u_dram.quiet() && u_fft.idle()) begin
+      clk_wait(1);
+      waited++;
+      if (waited > 200)
+        fail($sformatf("bench: no %s", what));
+    end
+    repeat (reads)
+      reg_read(REG_STATUS, value);
+    if (status_busy_reads - busy_before < reads / 2)
+      fail($sformatf("bench: only %0d of %0d STATUS reads fell in %s", status_busy_reads - busy_before,
+                     reads, what));
+    poll_tail_idle({"idle_status: ", what});
+  endtask
+
+  task automatic wait_fft_busy(int limit);
+    int waited;
+    waited = 0;
+    while (u_fft.idle()) begin
+      clk_wait(1);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("bench: no FFT job %0d edges after sample 255", limit));
+    end
+  endtask
+
+  task automatic run_idle_status();
+    logic [31:0] value;
+    longint      forward_before;
+    idle_watch = 1;
+    idle_bound = IDLE_BOUND_NO_JOB;
+    reg_check(REG_STATUS, STATUS_RESET, "STATUS after reset");
+    reg_write(REG_STATUS, 32'hffff_ffff);
+    reg_check(REG_STATUS, STATUS_RESET, "STATUS after a write of ones");
+
+    // Acceptances at P = 0. A STATUS read started 3 or 4 edges into the
+    // burst has its address phase by edge e+7 and is performed by e+19.
+    configure(23, 0);
+    load_random_taps(0, 17);
+    load_random_taps(1, 17);
+    set_enable(16'hffff);
+    idle_burst(3);
+    idle_burst(4);
+    idle_burst(3);
+
+    // Sample write held by AWREADY, then by its B response. Every channel's
+    // next sample completes a beat.
+    drain();
+    u_dram.aw_stall = 600;
+    present(0, sample_value(LOUD));
+    idle_reads_during("sample write waiting for AWREADY", 12);
+    u_dram.write_response_latency = 600;
+    present(1, sample_value(LOUD));
+    idle_reads_during("sample write waiting for its B response", 12);
+    u_dram.write_response_latency = 12;
+    drain();
+
+    // Job of block 1 at P = 1 with a slow FFT engine, a STATUS write of
+    // ones in the middle
+    set_enable(16'h0000);
+    poll_tail_idle("idle_status: P = 0");
+    idle_bound = IDLE_BOUND;
+    configure(23, 1);
+    load_random_tail(0, 1, 15);
+    set_enable(16'h0001);
+    stream(16'h0001, HOP_SAMPLES - 1, LOUD);
+    drain();
+    wait_tail_idle(20000, "idle_status: sample writes of block 0");
+    forward_before = u_fft.forward_jobs;
+    u_fft.latency  = 3000;
+    present(0, sample_value(LOUD));
+    wait_fft_busy(2000);
+    reg_write(REG_STATUS, 32'hffff_ffff);
+    idle_reads_during("job of block 1", 40);
+    if (u_fft.forward_jobs - forward_before != 1 || !u_fft.idle())
+      fail("bench: the job of block 1 did not run alone");
+    u_fft.latency = 48;
+    reg_check(REG_STATUS, STATUS_RESET, "STATUS after the job of block 1");
+
+    // Tail-sample reads of block 2, held by ARREADY, then by a slow read.
+    // Both return within 760 edges, so the results keep their tail terms.
+    stream(16'h0001, HOP_SAMPLES, LOUD);
+    drain();
+    wait_tail_idle(100000, "idle_status: job of block 2");
+    u_dram.ar_stall = 500;
+    present(0, sample_value(LOUD));
+    idle_reads_during("tail-sample read waiting for ARREADY", 12);
+    u_dram.read_latency = 600;
+    present(0, sample_value(LOUD));
+    idle_reads_during("tail-sample read waiting for its data", 12);
+    u_dram.read_latency = 40;
+    drain();
+    if (u_scoreboard.tail_results == 0)
+      fail("idle_status: no tail term in block 2");
+    $display("idle_status: %0d STATUS reads fell in open work", status_busy_reads);
+    finish_run(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // idle_reset
+  // ---------------------------------------------------------------------------
+  // STATUS read with its address phase at the first hclk edge after a reset
+  // ends. It must end OKAY after hresetn alone, may end ERROR within 8 hclk
+  // cycles of the release of rst_n, and must end ERROR while rst_n is low.
+  localparam int FIRST_OKAY   = 0;
+  localparam int FIRST_EITHER = 1;
+  localparam int FIRST_ERROR  = 2;
+
+  task automatic first_status_read(string what, int outcome, int expected);
+    logic [31:0] value;
+    int          status;
+    ahb_read(REG_STATUS, value, status);
+    if (status == AHB_ABORTED)
+      fail($sformatf("%s: STATUS read cut by an AHB reset", what));
+    if (status == AHB_ERROR && outcome == FIRST_OKAY)
+      fail($sformatf("%s: STATUS read ended with ERROR", what));
+    if (status == AHB_OKAY && outcome == FIRST_ERROR)
+      fail($sformatf("%s: STATUS read during the core reset ended OKAY", what));
+    if (status == AHB_OKAY && expected >= 0 && value[STATUS_TAIL_IDLE] != expected[0])
+      fail($sformatf("%s: STATUS reads %h, tail_idle %0d expected", what, value, expected));
+    $display("%s: first STATUS read %s, value %h", what, status_name(status), value);
+  endtask
+
+  // After a core reset tail_idle reads 1 through the history clear and
+  // after the enable, until a sample is accepted
+  task automatic idle_after_core_reset(string what);
+    logic [31:0] value;
+    int          reads;
+    enabled_mask = '0;
+    reads        = 0;
+    do begin
+      read_status(value);
+      reads++;
+      if (!value[STATUS_TAIL_IDLE])
+        fail($sformatf("%s: STATUS reads %h in the history clear", what, value));
+      if (reads > 2000)
+        fail($sformatf("%s: STATUS.clearing still high after 2000 reads", what));
+    end while (value[STATUS_CLEARING]);
+    configure(23, 0);
+    set_enable(16'h0003);
+    reg_check(REG_STATUS, STATUS_RESET, {what, ", channels enabled, no sample yet"});
+  endtask
+
+  task automatic idle_traffic_until_open();
+    wait (stream_sent >= 40);
+    while (u_dram.quiet())
+      clk_wait(1);
+  endtask
+
+  // Each reset alone and both together, while sample writes wait for their
+  // B responses. rst_n is held 16 clk cycles and hresetn 8 hclk cycles, the
+  // minimum lengths, except where hresetn is released first.
+  task automatic run_idle_reset();
+    idle_watch = 1;
+    reg_check(REG_STATUS, STATUS_RESET, "STATUS after reset from a random state");
+    configure(23, 0);
+    load_random_taps(0, 17);
+    load_random_taps(1, 17);
+    set_enable(16'h0003);
+    u_dram.write_response_latency = 300;
+
+    // Core reset alone
+    fork
+      stream(16'h0003, 100000, LOUD);
+      begin
+        idle_traffic_until_open();
+        $display("idle_reset: rst_n falls at edge %0d with %s open", core_edges, open_work());
+        core_reset(16);
+        first_status_read("idle_reset: rst_n alone", FIRST_EITHER, 1);
+      end
+    join
+    idle_after_core_reset("idle_reset: rst_n alone");
+
+    // AHB reset alone, with a write waiting for its B response and with
+    // the tail idle
+    u_dram.write_response_latency = 2000;
+    fork
+      stream(16'h0003, 100000, LOUD);
+      begin
+        idle_traffic_until_open();
+        while (u_dram.reply_queue.size() == 0)
+          clk_wait(1);
+        ahb_reset(8);
+        first_status_read("idle_reset: hresetn alone, write open", FIRST_OKAY, 0);
+        stream_stop = 1;
+      end
+    join
+    u_dram.write_response_latency = 300;
+    drain();
+    poll_tail_idle("idle_reset: after hresetn");
+    ahb_reset(8);
+    first_status_read("idle_reset: hresetn alone, tail idle", FIRST_OKAY, 1);
+
+    // Both, rst_n released first. The STATUS read follows hresetn.
+    fork
+      stream(16'h0003, 100000, LOUD);
+      begin
+        idle_traffic_until_open();
+        @(posedge clk);
+        #(CLK_DRIVE);
+        rst_n   = 0;
+        hresetn = 0;
+        fork
+          begin
+            clk_wait(10);
+            stream_stop = 1;
+            clk_wait(6);
+            rst_n = 1;
+          end
+          begin
+            hclk_wait(8);
+            hresetn = 1;
+          end
+        join
+        first_status_read("idle_reset: both, rst_n first", FIRST_EITHER, 1);
+      end
+    join
+    idle_after_core_reset("idle_reset: both, rst_n first");
+
+    // Both, hresetn released first. A read while rst_n is still low ends
+    // with ERROR, and the next read follows rst_n.
+    fork
+      stream(16'h0003, 100000, LOUD);
+      begin
+        idle_traffic_until_open();
+        @(posedge clk);
+        #(CLK_DRIVE);
+        rst_n   = 0;
+        hresetn = 0;
+        fork
+          begin
+            clk_wait(54);
+            stream_stop = 1;
+            clk_wait(6);
+            rst_n = 1;
+          end
+          begin
+            hclk_wait(8);
+            hresetn = 1;
+            first_status_read("idle_reset: both, hresetn first", FIRST_ERROR, -1);
+            if (rst_n)
+              fail("bench: rst_n released before the STATUS read in its reset ended");
+          end
+        join
+        first_status_read("idle_reset: both, hresetn first, after rst_n", FIRST_EITHER, 1);
+      end
+    join
+    idle_after_core_reset("idle_reset: both, hresetn first");
+    stream(16'h0003, 80, LOUD);
+    finish_run(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // idle_base_write
+  // ---------------------------------------------------------------------------
+  // PARTITIONS and DRAM_BASE are written while every channel is disabled and
+  // the job of FFT block 2 holds its forward reads, so tail_idle reads 0.
+  // The write is performed, and the job keeps P = 1 and the old window: X_2
+  // takes slot 0, which is slot 1 at P = 2. Later jobs use the new ones.
+  task automatic run_idle_base_write();
+    logic [31:0] value;
+    longint      tails_before;
+    int          misses;
+    string       note;
+    idle_watch = 1;
+    configure(23, 1);
+    load_random_taps(0, 17);
+    load_random_tail(0, 1, 15);
+    set_enable(16'h0001);
+    stream(16'h0001, 2 * HOP_SAMPLES - 1, LOUD);
+    drain();
+    wait_tail_idle(100000, "idle_base_write: job of block 1");
+
+    u_dram.held_ids = 16'h000f;
+    present(0, sample_value(LOUD));
+    drain();
+    set_enable(16'h0000);
+    reg_read(REG_STATUS, value);
+    if (value[STATUS_TAIL_IDLE])
+      fail("idle_base_write: STATUS.tail_idle reads 1 while the job of block 2 waits for its reads");
+
+    u_dram.access_log.delete();
+    u_dram.log_accesses  = 1;
+    u_dram.previous_base = DRAM_BASE;
+    u_dram.previous_open = 1;
+    configure(23, 2, DRAM_BASE_MOVED);
+    reg_check(REG_PARTITIONS, 32'd2, "idle_base_write: PARTITIONS written while tail_idle reads 0");
+    reg_check(REG_DRAM_BASE_LO, DRAM_BASE_MOVED[31:0], "idle_base_write: DRAM_BASE_LO written while tail_idle reads 0");
+    u_dram.release_reads();
+    poll_tail_idle("idle_base_write: job of block 2");
+    u_dram.log_accesses = 0;
+
+    misses = 0;
+    note   = "";
+    foreach (u_dram.access_log[i])
+      if (u_dram.access_log[i].address[39:26] != DRAM_BASE[39:26]) begin
+        if (note == "")
+          note = $sformatf("%s at %h, ID %0d, edge %0d", u_dram.access_log[i].write ? "write" : "read",
+                           u_dram.access_log[i].address, u_dram.access_log[i].id,
+                           u_dram.access_log[i].edge_index);
+        misses++;
+      end
+    $display("idle_base_write: %0d accesses of the started job after the write, %0d outside the old window",
+             u_dram.access_log.size(), misses);
+    if (u_dram.access_log.size() == 0)
+      fail("bench: the job of block 2 made no access after the write");
+    if (misses > 0)
+      fail($sformatf("idle_base_write: %0d accesses of the started job outside its window at %h (first %s)",
+                     misses, DRAM_BASE, note));
+    check_delay_line(0, 1, 1, 2);
+    u_dram.release_window(DRAM_BASE);
+
+    tails_before = u_scoreboard.tail_results;
+    load_random_tail(0, 2, 15);
+    set_enable(16'h0001);
+    stream(16'h0001, 2 * HOP_SAMPLES + 16, LOUD);
+    drain();
+    if (u_scoreboard.tail_results == tails_before)
+      fail("idle_base_write: no tail term at P = 2 in the new window");
+    finish_run(0);
+  endtask
+
+  // ===========================================================================
   // Main sequence
   // ===========================================================================
   function automatic real watchdog_ns(string name);
@@ -2551,6 +3245,11 @@ module conv_tb;
       "tail_scaling":    run_tail_scaling();
       "random":          run_random();
       "limits":          run_limits();
+      "idle_window":     run_idle_window();
+      "idle_overload":   run_idle_overload();
+      "idle_status":     run_idle_status();
+      "idle_reset":      run_idle_reset();
+      "idle_base_write": run_idle_base_write();
       default:           fail($sformatf("unknown run %s", test_name));
     endcase
   end

@@ -61,6 +61,13 @@ module tb_axi_dram
   // Reads of these IDs wait until release_reads
   logic [15:0] held_ids;
 
+  // With separate_windows set, each 64 MB window has storage of its own,
+  // so that data left in a window that software has moved away from is not
+  // found in the new one. A released window may not be accessed again.
+  bit           separate_windows;
+  logic [39:26] released [$];
+  longint       released_edge [$];
+
   // Outside the load condition the tail may write the input-sample ring
   // while a read of the same words is open. With ring_overrun set, such
   // overlaps on ID 1 are counted instead of failing the run.
@@ -138,6 +145,7 @@ module tb_axi_dram
     previous_base          = '0;
     previous_open          = 0;
     held_ids               = '0;
+    separate_windows       = 0;
     ring_overrun           = 0;
     ring_overlaps          = 0;
     log_accesses           = 0;
@@ -181,23 +189,30 @@ module tb_axi_dram
     return {4{32'hbad0_0000 | 32'(index[15:0])}};
   endfunction
 
-  function automatic logic [127:0] read_word(longint offset);
-    longint index;
-    index = offset >> 4;
-    if (memory.exists(index))
-      return memory[index];
-    return fill_pattern(index);
+  // Storage key of a word: its index in the window, or in the whole
+  // address space with separate windows
+  function automatic longint word_key(logic [39:0] base, longint offset);
+    if (separate_windows)
+      return longint'({base[39:26], offset[25:4]});
+    return offset >> 4;
   endfunction
 
-  function automatic void write_bytes(longint offset, logic [127:0] data, logic [15:0] strobes);
-    logic [127:0] word;
+  function automatic logic [127:0] read_word(longint offset, logic [39:0] base = window_base);
     longint index;
-    index = offset >> 4;
-    word  = read_word(offset);
+    index = word_key(base, offset);
+    if (memory.exists(index))
+      return memory[index];
+    return fill_pattern(offset >> 4);
+  endfunction
+
+  function automatic void write_bytes(longint offset, logic [127:0] data, logic [15:0] strobes,
+                                      logic [39:0] base = window_base);
+    logic [127:0] word;
+    word = read_word(offset, base);
     for (int lane = 0; lane < 16; lane++)
       if (strobes[lane])
         word[8*lane +: 8] = data[8*lane +: 8];
-    memory[index] = word;
+    memory[word_key(base, offset)] = word;
   endfunction
 
   function automatic void write_double(longint offset, logic [63:0] value);
@@ -225,7 +240,21 @@ module tb_axi_dram
     return -1;
   endfunction
 
+  function automatic int released_index(logic [39:0] address);
+    foreach (released[i])
+      if (released[i] == address[39:26])
+        return i;
+    return -1;
+  endfunction
+
+  function automatic void check_released(logic [39:0] address, string kind);
+    if (released_index(address) >= 0)
+      fail($sformatf("AXI %s at %h in the DRAM window at %h, released by software at edge %0d", kind,
+                     address, {address[39:26], 26'h0}, released_edge[released_index(address)]));
+  endfunction
+
   function automatic longint window_offset(logic [39:0] address, string kind);
+    check_released(address, kind);
     if (address[39:26] != window_base[39:26] &&
         !(previous_open && address[39:26] == previous_base[39:26]))
       fail($sformatf("AXI %s address %h outside the DRAM window at %h", kind, address, window_base));
@@ -314,6 +343,27 @@ module tb_axi_dram
     held_ids = '0;
   endfunction
 
+  // Software reuses the window from now on. Every transaction in it must
+  // have ended, and none may follow.
+  function automatic void release_window(logic [39:0] base);
+    foreach (read_queue[i])
+      if (read_queue[i].address[39:26] == base[39:26])
+        fail($sformatf("AXI read at %h (ID %0d) still open when software released the DRAM window at %h",
+                       read_queue[i].address, read_queue[i].id, base));
+    foreach (write_queue[i])
+      if (write_queue[i].address[39:26] == base[39:26])
+        fail($sformatf("AXI write at %h (ID %0d) without its data when software released the DRAM window at %h",
+                       write_queue[i].address, write_queue[i].id, base));
+    foreach (reply_queue[i])
+      if (reply_queue[i].address[39:26] == base[39:26])
+        fail($sformatf("AXI write at %h (ID %0d) without its B response when software released the DRAM window at %h",
+                       reply_queue[i].address, reply_queue[i].id, base));
+    released.push_back(base[39:26]);
+    released_edge.push_back(edge_count);
+    if (previous_open && previous_base[39:26] == base[39:26])
+      previous_open = 0;
+  endfunction
+
   function automatic void record(bit write, logic [3:0] id, logic [39:0] address);
     access_t entry;
     if (!log_accesses)
@@ -357,6 +407,12 @@ module tb_axi_dram
       rvalid  <= 0;
       rlast   <= 0;
     end else begin
+
+      // Requests into a released window, before any handshake
+      if (arvalid)
+        check_released(araddr, "read request");
+      if (awvalid)
+        check_released(awaddr, "write request");
 
       // Held payloads
       if (aw_waiting && (!awvalid || aw_held != {awid, awaddr, awlen}))
@@ -437,7 +493,7 @@ module tb_axi_dram
         if (wstrb != 16'hffff && wdata[127:64] != wdata[63:0])
           fail($sformatf("AXI 8-byte write at %h does not carry its value in both halves",
                          write_queue[0].address));
-        write_bytes(offset, wdata, wstrb);
+        write_bytes(offset, wdata, wstrb, write_queue[0].address);
         if (wlast != (write_beat == int'(write_queue[0].length)))
           fail($sformatf("AXI WLAST wrong on beat %0d of the write at %h (AWLEN %0d)",
                          write_beat, write_queue[0].address, write_queue[0].length));
@@ -480,7 +536,8 @@ module tb_axi_dram
           rvalid <= 1;
           rid    <= read_queue[read_shown].id;
           rdata  <= read_word(window_offset(read_queue[read_shown].address, "read")
-                              + 16 * longint'(read_queue[read_shown].beat));
+                              + 16 * longint'(read_queue[read_shown].beat),
+                              read_queue[read_shown].address);
           rresp  <= read_errors > 0 ? 2'b10 : 2'b00;
           rlast  <= read_queue[read_shown].beat == read_queue[read_shown].length;
           if (read_errors > 0)

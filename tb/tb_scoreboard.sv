@@ -99,6 +99,7 @@ module tb_scoreboard
   longint latency_max;
   longint closing_accepted;
   longint closing_dropped;
+  longint last_accept_edge;
 
   initial begin
     shift            = 23;
@@ -119,6 +120,7 @@ module tb_scoreboard
     latency_max      = 0;
     closing_accepted = 0;
     closing_dropped  = 0;
+    last_accept_edge = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       active[c]       = 0;
       closing[c]      = 0;
@@ -502,10 +504,12 @@ module tb_scoreboard
         fail($sformatf("bench and model disagree on accepting the sample at edge %0d (bench %0d)",
                        edge_number, accepted));
     end
-    if (accepted)
+    if (accepted) begin
       pending.push_back(accept(int'(sample_channel), sample_data, edge_number));
-    else
+      last_accept_edge = edge_number;
+    end else begin
       predicted_drops++;
+    end
   endfunction
 
 endmodule
