@@ -4,9 +4,9 @@
 
 SIGNOFF_CI := build/signoff-ci
 
-.PHONY: check check-model check-bench check-overload check-flow check-early
+.PHONY: check check-model check-bench check-overload check-idle check-flow check-early
 
-check: check-model check-bench check-overload check-flow check-early check-floorplan check-equiv
+check: check-model check-bench check-overload check-idle check-flow check-early check-floorplan check-equiv
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -17,25 +17,28 @@ check-model:
 # ----------------------------------------------------------------------------
 # Lock, design description, testbench and mutants
 # ----------------------------------------------------------------------------
-check-bench:
+# The top's configuration reads the RTL with the idle status
+check-bench: $(IDLE_BUILD)/rtl/patched
 	signoff run signoff/conv_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/conv_top
 
-# The top bench's overload case runs beside the sign-off bench
+# The top bench's overload case and idle runs go beside the sign-off bench
 check-overload:
 	$(MAKE) bench-overload
 
+check-idle:
+	$(MAKE) bench-idle
+
 # ----------------------------------------------------------------------------
-# Flow through placement of the cluster, synthesis of the other levels
+# Flow through placement of the cluster, synthesis of the tail and top with the idle status
 # ----------------------------------------------------------------------------
 check-flow:
 	$(MAKE) place LEVEL=conv_cluster
-	$(MAKE) synth LEVEL=conv_tail
-	$(MAKE) synth LEVEL=conv_top
+	$(MAKE) $(IDLE_BUILD)/synth/conv_tail.v $(IDLE_BUILD)/synth/conv_top.v
 
 # ----------------------------------------------------------------------------
 # Constraints and taps of every level before routing
 # ----------------------------------------------------------------------------
 check-early: check-flow
 	signoff run signoff/conv_cluster.toml --early build/conv_cluster/place.def --out $(SIGNOFF_CI)/conv_cluster.early
-	signoff run signoff/conv_tail.toml --early build/conv_tail/synth/conv_tail.v --out $(SIGNOFF_CI)/conv_tail.early
-	signoff run signoff/conv_top.toml --early build/conv_top/synth/conv_top.v --out $(SIGNOFF_CI)/conv_top.early
+	signoff run signoff/conv_tail.toml --early $(IDLE_BUILD)/synth/conv_tail.v --out $(SIGNOFF_CI)/conv_tail.early
+	signoff run signoff/conv_top.toml --early $(IDLE_BUILD)/synth/conv_top.v --out $(SIGNOFF_CI)/conv_top.early

@@ -3,20 +3,23 @@
 # ============================================================================
 
 SIGNOFF_LEVELS := conv_cluster conv_tail conv_top conv_top_revb
-OWN_CHECKS     := check-scan check-xprop check-flat-timing check-targets check-floorplan check-spares bench-overload
+OWN_CHECKS     := check-scan check-xprop check-flat-timing check-targets check-floorplan check-spares bench-overload bench-idle
 SIGNOFF_FLAGS  ?=
 
 .PHONY: signoff signoff-levels signoff-own
 
 # Partitions first, then the top and its revision; every step runs, and the
 # target fails if any of them failed. SIGNOFF_FLAGS=--release gives the
-# release runs.
-signoff: all-levels eco
+# release runs. The levels signed off are the base cluster and the tail and
+# both tops with the idle status, which the own checks read too.
+OWN_CHECK_LAYOUTS := CHECK_LAYOUTS=$(BUILD_ROOT)/release FLAT_BUILD=$(BUILD_ROOT)/release
+
+signoff: all-levels eco release-layouts
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	$(MAKE) -k $(OWN_CHECKS) FLOORPLAN_LEVELS="conv_cluster conv_tail conv_top" || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) FLOORPLAN_LEVELS="conv_cluster conv_tail conv_top" $(OWN_CHECK_LAYOUTS) || status=1; \
 	exit $$status
 
 signoff-levels:
@@ -26,5 +29,5 @@ signoff-levels:
 	done; \
 	exit $$status
 
-signoff-own:
-	$(MAKE) -k $(OWN_CHECKS) FLOORPLAN_LEVELS="conv_cluster conv_tail conv_top"
+signoff-own: release-layouts
+	$(MAKE) -k $(OWN_CHECKS) FLOORPLAN_LEVELS="conv_cluster conv_tail conv_top" $(OWN_CHECK_LAYOUTS)

@@ -5,6 +5,7 @@
 # this file from the Makefile.
 
 CHECKS_BUILD    ?= build/checks
+CHECK_LAYOUTS   ?= build
 CHECKS_STAGE    ?= final
 FLOORPLAN_STAGE ?= place
 PYTHON          ?= python3
@@ -30,7 +31,7 @@ endef
 # ----------------------------------------------------------------------------
 check-scan:
 	$(call timed,for level in conv_cluster conv_tail conv_top; do \
-	  $(PYTHON) checks/scan_shift.py $$level --work $(CHECKS_BUILD)/scan || status=1; \
+	  $(PYTHON) checks/scan_shift.py $$level --build $(CHECK_LAYOUTS) --work $(CHECKS_BUILD)/scan || status=1; \
 	done; [ $$status -eq 0 ])
 
 # ----------------------------------------------------------------------------
@@ -68,10 +69,10 @@ check-flat-timing:
 # the flat timing run.
 check-targets:
 	$(call timed,\
-	$(PYTHON) checks/utilization.py --stage $(CHECKS_STAGE) --report $(CHECKS_BUILD)/utilization.txt || status=1; \
-	$(PYTHON) checks/slvt_share.py --stage $(CHECKS_STAGE) --report $(CHECKS_BUILD)/slvt_share.txt || status=1; \
-	$(PYTHON) checks/clock_tree.py $(FLAT_OUT)/func_slow_clock.tsv --report $(CHECKS_BUILD)/clock_tree.txt || status=1; \
-	$(PYTHON) checks/channels.py --stage $(CHECKS_STAGE) --report $(CHECKS_BUILD)/channels.txt || status=1; \
+	$(PYTHON) checks/utilization.py --build $(CHECK_LAYOUTS) --stage $(CHECKS_STAGE) --report $(CHECKS_BUILD)/utilization.txt || status=1; \
+	$(PYTHON) checks/slvt_share.py --build $(CHECK_LAYOUTS) --stage $(CHECKS_STAGE) --report $(CHECKS_BUILD)/slvt_share.txt || status=1; \
+	$(PYTHON) checks/clock_tree.py $(FLAT_OUT)/func_slow_clock.tsv --pending signoff/pending --report $(CHECKS_BUILD)/clock_tree.txt || status=1; \
+	$(PYTHON) checks/channels.py --build $(CHECK_LAYOUTS) --stage $(CHECKS_STAGE) --report $(CHECKS_BUILD)/channels.txt || status=1; \
 	$(PYTHON) checks/ir_share.py --signoff build/signoff --report $(CHECKS_BUILD)/ir_share.txt || status=1; \
 	[ $$status -eq 0 ])
 
@@ -89,7 +90,7 @@ check-floorplan:
 # Spare cell groups
 # ----------------------------------------------------------------------------
 check-spares:
-	$(call timed,$(PYTHON) checks/spares.py --stage $(CHECKS_STAGE) --report $(CHECKS_BUILD)/spares.txt)
+	$(call timed,$(PYTHON) checks/spares.py --build $(CHECK_LAYOUTS) --stage $(CHECKS_STAGE) --report $(CHECKS_BUILD)/spares.txt)
 
 # ----------------------------------------------------------------------------
 # Groups

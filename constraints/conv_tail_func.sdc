@@ -60,6 +60,9 @@ set data_outputs [get_ports {tout_* cfg_axi_error cfg_cmac_cycles* cfg_cmac_coun
                              m_axi_rready
                              fft_req_valid fft_req_data* fft_req_last fft_req_inverse fft_rsp_ready}]
 
+# The idle status port comes with the ECO of release 1.2, on top of the base
+set data_outputs [concat $data_outputs [get_ports -quiet tail_idle]]
+
 # The top drives some of these straight from its own ports, with no top flop
 # to cover a tail clocked later than the top. Their hold is held against a
 # launch 30 ps ahead of the tail's mean arrival, the clock balance bar.

@@ -56,6 +56,7 @@ set data_outputs [get_ports {tout_* cfg_axi_error cfg_cmac_cycles* cfg_cmac_coun
                              m_axi_arid* m_axi_araddr* m_axi_arlen* m_axi_arsize* m_axi_arburst* m_axi_arvalid
                              m_axi_rready
                              fft_req_valid fft_req_data* fft_req_last fft_req_inverse fft_rsp_ready}]
+set data_outputs [concat $data_outputs [get_ports -quiet tail_idle]]
 set_input_delay  {*}$outside -max $outside_share $data_inputs
 set_input_delay  {*}$outside -min 0              $data_inputs
 set_output_delay {*}$outside -max $outside_share $data_outputs
