@@ -1051,20 +1051,20 @@ The counts of the base layouts are given below. The top also keeps the island
 of 84 cells and 9 tie cells beside the output stage for revision B (section
 5.3).
 
-============ ====== ============ ========== ==============
-Level        Groups Spare cells  Share of   Largest
-                    with ties    the cells  distance (um)
-============ ====== ============ ========== ==============
-conv_cluster 29     377          2.1%       17.6
-conv_tail    50     650          1.4%       19.0
-conv_top     55     715 and 93   4.8%       18.6
+============ ====== ============= ========== ==============
+Level        Groups Spare cells   Share of   Largest
+                    with ties     the cells  distance (um)
+============ ====== ============= ========== ==============
+conv_cluster 29     377           2.1%       17.6
+conv_tail    50     650           1.4%       19.0
+conv_top     55     715, and 93   4.7%       18.6
                     in the island
-============ ====== ============ ========== ==============
+============ ====== ============= ========== ==============
 
 The top's share is larger because its registers are spread over the channels
 and the north-east region, at about 3,600 registers in 17,000 cells. The
-figures come from the spare check of the base layouts signed off on
-2026-12-26 (run record r11).
+figures come from the spare check of the release layouts of 2026-12-26 (run
+record r11).
 
 ===========
 9. Clocking

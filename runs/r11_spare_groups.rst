@@ -75,16 +75,17 @@ the combiner's source registers, whose gated branches ran along the 3.2 um
 strip above the tail, where the placer had strung 55 registers of one source.
 Three attempts followed:
 
-======================================= ============= ========= =========== =================
-Attempt                                 Setup / hold  Flat hold Skew        Insertion
-                                        (flow, ps)    (ps)      (ps)        (ps)
-======================================= ============= ========= =========== =================
-layout above                            +42.9 / -8.3  -0.8      127.5       594.3
-leaves at most 40 um across             +63.6 / +12.1 +6.9      120.7       571.2
+======================================= =========================================================
+Attempt                                 Result
+======================================= =========================================================
+layout above                            flow +42.9 / -8.3 ps; flat hold -0.8 ps, skew 127.5 ps,
+                                        insertion 594.3 ps
+leaves at most 40 um across             flow +63.6 / +12.1 ps; flat hold +6.9 ps, skew 120.7 ps,
+                                        insertion 571.2 ps
 the same with levels balanced           identical DEF
 combiner registers kept out of the      placement stopped: regions close their rows to all
-channel and the strip by a region       other cells (125% of the remaining rows)
-======================================= ============= ========= =========== =================
+channel and the strip by a region       other cells, 125% of the remaining rows were needed
+======================================= =========================================================
 
 The base keeps the leaves of at most 40 um. Its flat timing passes, and the
 skew and insertion bars stay open in the pending list with these figures; the

@@ -74,6 +74,21 @@ Run     Level         Stage        WNS (ps)  TNS (ps)   Hold      Overflow   DRC
 55      conv_top      sign-off     +66.2     0          +2.6      n/a        0       2,415       signoff/conv_top.txt (PASS)
 56      revision B    sign-off     +65.9     0          +2.6      n/a        0       2,421       signoff/conv_top_revb.txt (PASS)
 57      all four      release      as 49-56  0          as 49-56  n/a        0       as 49-56    signoff/release/ (make signoff, PASS)
+58      conv_cluster  place        n/a       n/a        n/a       n/a        n/a     n/a         r11, equivalence of the placed cluster failed (chain hop)
+59      conv_top      final        +42.9     0          -8.3      n/a        0       n/a         r11, spare groups in every grid cell with a register, est.
+60      conv_top      sign-off     passes    0          -1.3      n/a        n/a     n/a         r11, slack and electrical only (one slew pin 0.3292 ns)
+61      conv_cluster  sign-off     +51.2     0          +11.2     n/a        0       2,805       signoff/conv_cluster.txt (PASS, base)
+62      conv_tail     sign-off     +8.6      0          +6.9      n/a        0       7,028       signoff/base/conv_tail.txt (PASS, base)
+63      conv_top      sign-off     +75.2     0          +0.9      n/a        0       2,667       signoff/base/conv_top.txt (PASS, base)
+64      revision B    sign-off     +72.0     0          +2.2      n/a        0       2,672       signoff/base/conv_top_revb.txt (PASS, base)
+65      all levels    own checks   +24.0     0          -0.8      n/a        n/a     n/a         r11, flat hold at SS, clock skew 127.5 ps
+66      conv_top      final        +63.6     0          +12.1     n/a        0       n/a         r11, leaves of at most 40 um, est.
+67      conv_tail     ECO edit     n/a       n/a        n/a       n/a        0       n/a         r12, 43 spare gates and a flop, 0 added
+68      conv_tail     sign-off     n/a       n/a        n/a       n/a        0       n/a         r12, FAIL on frozen pin_order (port before scan_in[0])
+69      conv_tail     sign-off     n/a       n/a        n/a       n/a        0       n/a         r12, FAIL on constrained (tail_idle unconstrained)
+70      conv_tail     sign-off     +1.0      0          +6.9      n/a        0       7,028       signoff/conv_tail.txt (PASS, release 1.2)
+71      conv_top      sign-off     +55.0     0          +7.9      n/a        0       2,673       signoff/conv_top.txt (PASS, release 1.2)
+72      revision B    sign-off     +55.2     0          +7.9      n/a        0       2,678       signoff/conv_top_revb.txt (PASS, release 1.2)
 ======  ============  ===========  ========  =========  ========  =========  ======  ==========  ===============
 
 (1) Tracks over the capacity derated by 20% for global routing; every edge had free raw
@@ -98,4 +113,6 @@ Record                                 Subject
 ``r08_top_clock_balance.rst``          balance of the top's clock tree
 ``r09_tail_overload_guard.rst``        the tail's overload guard and its layout
 ``r10_mutant_tests.rst``               tests for the surviving mutants
+``r11_spare_groups.rst``               spare cell groups in every level
+``r12_tail_idle_eco.rst``              the tail-idle status as a metal-only ECO
 =====================================  ===============================================

@@ -6,89 +6,88 @@ form in four FIR cluster partitions (`conv_cluster`, 128 taps and four 256x128 S
 tail, up to one second, runs as uniformly partitioned frequency-domain convolution in the tail
 partition (`conv_tail`, six 128x64 register files, an AXI4 master to DRAM and the chip's FFT
 engine). An overload guard in the tail keeps every result exact or counted as an underrun under
-any load of the shared FFT engine and DRAM. The top level (`conv_top`) sums the partials with the
-tail sample, shifts and saturates to 24 bits, and gives every result exactly 800 cycles after its
-sample. Revision A truncates the shifted sum. Revision B, made as a scripted ECO on revision A's
-routed database, rounds half to even.
+any load of the shared FFT engine and DRAM, and STATUS.tail_idle tells software when the tail has
+no more DRAM traffic. The top level (`conv_top`) sums the partials with the tail sample, shifts
+and saturates to 24 bits, and gives every result exactly 800 cycles after its sample. Revision A
+truncates the shifted sum. Revision B, made as a scripted ECO on revision A's routed database,
+rounds half to even. Every level carries groups of spare cells, and the idle status was added to
+the routed tail and both tops with metal and vias alone.
 
 ![Top-level placement: partitions, memories and cells by unit](runs/conv_top.png)
 
 ## Status
 
-Release 1.1 is **signed off** at every level: `SIGNOFF PASS` for `conv_cluster` (29 checks),
-`conv_tail` (29 checks), `conv_top` (30 checks, its levels check among them) and revision B
-(`conv_top_revb`, 31 checks, frozen among them), in the whole runs with `--record` of
-2026-12-26 excerpted in `runs/signoff/`. Each run's rebuilt check holds the committed abstracts in
-`views/` equal to a fresh build. Every project check passes on the same layouts (`runs/checks.txt`):
-scan shift, X after reset, flat timing, the targets across levels and the floorplan check. The
-pending list is empty. The release runs of every level passed too (Release 1.1).
-
-The tail of release 1.1 carries the overload guard of the specification, section 4.4. It was
-tried as an ECO on the routed tail of release 1.0 in four trials, which added 389 to 1,427 cells
-against the late-change limit of 150, so the tail was laid out again from its RTL on release 1.0's
-floorplan and pins (record `runs/r09_tail_overload_guard.rst`). Its LEF equals release 1.0's
-apart from the generator line, so the top and revision B keep their layouts and take the new tail
-in their GDS, views and sign-off.
+Release 1.2 passes the sign-off command at every level: `SIGNOFF PASS` for
+`conv_cluster` (29 checks), `conv_tail` (30 checks, frozen against its base among them),
+`conv_top` (31 checks, levels and frozen among them) and revision B (`conv_top_revb`,
+31 checks, frozen among them), in the whole runs with `--record` of 2026-12-26 excerpted in `runs/signoff/`. The
+tail and both tops are the base of release 1.2 with the idle status added as a metal-only ECO;
+the cluster is the base itself. Each run's rebuilt check holds the committed abstracts in `views/`
+equal to a fresh build. The project's own checks on the same layouts pass (`runs/checks.txt`),
+except the clock tree's skew and insertion bars of the specification, section 9, which stay open
+in `signoff/pending` (below), so the release is not signed off in full. The release runs from a clean checkout of the release commit follow it (Release 1.2).
 
 The table below compares the targets with the measured results. Sign-off figures come from the
-whole runs with `--record` of 2026-12-26 (cluster 12:31 on the layout that make rebuilds
-identical to release 1.0's; tail 13:19, top 13:32 and revision B 13:48 on the layouts of
-commit `c3ab48e`). Own-check figures come from `runs/checks.txt` (runs of 13:16 to 13:48, same layouts), and
-layout estimates (marked est.) from the flow's own reports. Commits after the release commit
-`74b1e68` change documents, one comment of the RTL (the tail's netlist is unchanged by checksum),
-the top overload case's bound, the DRAM model's code and make variables, and no layout.
+whole runs with `--record` of 2026-12-26 (cluster 16:59 on the base; tail 19:12, top
+19:30 and revision B 19:52 on the layouts with the idle status, built from commit
+`876d7c3`). Own-check figures come from `runs/checks.txt` (runs of 19:19 to 19:53 on the same
+layouts), and layout estimates (marked est.) from the flow's own reports.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.01725 ns, 30 ps setup and 8 ps hold uncertainty | cluster +38.3 ps setup, +13.4 ps hold; tail +11.4 / +7.2 ps; top +66.2 / +2.6 ps; revision B +65.9 / +2.6 ps (both modes, SS/TT/FF) | sign-off slack |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.01725 ns, 30 ps setup and 8 ps hold uncertainty | cluster +51.2 ps setup, +11.2 ps hold; tail +1.0 / +6.9 ps (the worst setup path is the new port's, +9.1 ps inside); top +55.0 / +7.9 ps; revision B +55.2 / +7.9 ps (both modes, SS/TT/FF) | sign-off slack |
 | AHB clock | 2.5 ns, 75 ps | passes at the top | sign-off slack |
 | Modes | func and 200 MHz shift | both timed at every level | sign-off corners, slack |
 | Port budgets | west 400, east 450, FFT 500, AXI 550, AHB 1,100 ps | held | sign-off sdc |
 | Fixed latency | 800 cycles | 800 min, 800 max | bench figure |
 | Head cycles | 512 | 512 | bench figure |
 | Tail CMAC rate | at least 90 per 100 cycles | 99 | bench figure |
-| Overload | every result exact or counted, under any load | tail unit case `overload`: 1,058 wrong tail samples on release 1.0, none on 1.1; top case `tail_late +overload`: an uncounted wrong result on 1.0, 3,678 results without tail term all counted on 1.1 | r09 |
+| Overload | every result exact or counted, under any load | tail unit case `overload` and top case `tail_late +overload` pass (record r09) | r09, make bench-overload |
+| Tail idle status | STATUS.tail_idle reads 1 only with no tail DRAM work, within 37 edges after it (specification, section 4.6) | the five idle runs fail on release 1.1's RTL and pass with the change | r12, make bench-idle |
 | Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 | top 99.1% lines, 98.0% branches, 28 of 30, 17 of 20; revision B 28 of 30, 17 of 20; cluster 100% / 100%, 26 of 30, 19 of 20; tail 97.9% / 96.7%, 27 of 30, 18 of 20 | sign-off coverage, mutants; r10 |
-| SLVT share | at most 25% | 4.9% of 129,273 cells (cluster 4.6%, tail 5.4%, top 5.1%) | own check |
-| Outline | about 2.5:1 at 53%, at most 78,000 um2 | 441.018 x 176.040 um, 2.51:1, 77,637 um2; flat block 53.9% at the floorplan, 58.0% final | own checks, sign-off goals |
+| SLVT share | at most 25% | 9.3% of 135,248 cells (cluster 11.4%, tail 7.3%, top 5.7%) | own check |
+| Outline | about 2.5:1 at 53%, at most 78,000 um2 | 441.018 x 176.040 um, 2.51:1, 77,637 um2; flat block 53.2% at the floorplan | own checks, sign-off goals |
 | Routing layers | M1-M5, M1-M6, M1-M7 | held at each level | sign-off routing |
 | Channels between partitions | at most 12 um | 3.96 to 4.01 um seams, 8.1 um top channel | own check |
-| Static IR drop | 1.5% per level | cluster 0.30% / 0.45%, tail 0.65% / 0.74%, top 1.29% / 1.04% at the tail's pins (VDD / VSS) | sign-off ir |
+| Static IR drop | 1.5% per level | cluster 0.32% / 0.33%, tail 0.65% / 0.74%, top 1.29% / 1.04% at the tail's pins (VDD / VSS) | sign-off ir |
 | DRC and LVS | no class beyond a stock block's | pass at every level | sign-off drc, lvs |
-| Flat timing across levels | no negative slack | setup +30.2 ps, hold +3.2 ps (FF), every net annotated | own check |
-| Clock tree | skew 60 ps, balance 30 ps (specification, section 9) | skew 52.2 ps over all registers, partitions -19.7 to +6.8 ps from the top's mean, insertion 484.2 ps | own check |
-| Size | about 122,000 cells, 22 macros | 129,273 cells as placed (est.), 22 macros | flow reports |
-| Revision B | at most 150 cells added, 300 moved | 80 added, 71 spares used, 0 moved, 0 router violations | ECO report |
-| Overload guard as a late change | at most 150 cells added, 300 moved | missed in four ECO trials (389, 1,427, 1,152 and 993 added; the last moved none and left 4,261 router violations); tail laid out again | r09 |
+| Flat timing across levels | no negative slack | setup +24.0 ps, hold +6.9 ps (FF), every net annotated | own check |
+| Clock tree | skew 60 ps, balance 30 ps, insertion 500 ps (specification, section 9) | skew 120.5 ps over all registers (top 114.6 ps, partitions 22.1 to 35.5 ps), partitions' means -13.9 to +4.6 ps from the top's, insertion 571.2 ps; skew and insertion open | own check; open |
+| Spare cells | groups of the specification, section 8.5, every register within 37.8 um of one | cluster 29 groups (2.1% of cells), tail 50 (1.4%), top 55 and revision B's island (4.8%); worst distance 17.6, 19.0 and 18.6 um | own check, r11 |
+| Size | about 122,000 cells, 22 macros | 135,248 cells as placed (est.), 22 macros | flow reports |
+| Revision B | at most 150 cells added, 300 moved | 70 cells added, 80 spares used, 2 buffers, 46 removed, 0 moved, 0 router violations | ECO report |
+| Idle status as a metal-only change | no cell added, removed, moved or resized, fill unchanged | tail 44 spares used, top and revision B 9 each; 0 added, moved or resized; frozen base layers pass | ECO reports, sign-off frozen, r12 |
 
 Closed: every sign-off check at every level and for revision B, with the committed abstracts
-equal to a rebuild; the overload guard, with its cases at the tail and the top, its review (rows
-G1 to G10 of the design review) and the Murphi load model at loads beyond the condition; the review
-of release 1.0's architecture changes (rows A1 to A5, A1 open); the outline at about 2.5:1 and 53%;
-the clock tree's balance to the partitions; function on the RTL and on both netlists in all twelve
-testbench runs; the 800-cycle slot, head cycles and the tail's CMAC rate; scan shift through all
-24 chains; flat timing across the levels; the clock balance's derates read from the constraints;
+equal to a rebuild; the spare groups of every level; the idle status with its cases, its review
+(rows I1 to I11 of the design review, and A1 closed by the idle runs) and its metal-only ECO on the
+tail and both tops; the tail's input hold lead in its constraints; a cluster unit case that holds
+the coefficient access cycles and kills top control mutant 104; the overload guard; the outline
+at about 2.5:1 and 53%; function on the RTL and on both netlists in all twelve testbench runs; scan
+shift through all 24 chains with every spare flop on a chain; flat timing across the levels;
 hand-off views of every level and of revision B.
 
 Open:
-- The tail guard could not be made as an ECO within 150 added cells (best trial 389, and 993 for
-  the built per-channel guard). A correct guard needs state in every channel, and the cone copy
-  of the ECO scripts takes each changed register's whole fan-in cone, since the base keeps only
-  register names. The tail was laid out again instead (r09).
-- After a loss the guard withholds a channel's tail terms for about 2P+5 hops, up to two seconds
-  at P = 187, all counted as underruns. While it holds, forward FFT jobs of that channel may carry
-  ring words that no sample wrote (interface specification, section 6).
-- No register shows that the tail is idle, so software keeps the old DRAM window for 2 ms after the
-  last ENABLE bit falls (design review A1, integration notes section 7).
-- A DRAM_BASE write sends sample writes and tail-sample reads that a disabled channel still has
-  queued in the tail to the new window, so results of that channel still in flight may carry a
-  wrong tail term (interface specification, DRAM_BASE).
-- The bench's twelve runs take about 50 s when sign-off builds them, against the aim of under
-  40 s. The top-level overload case (about 9 s) therefore runs beside them (`make bench-overload`),
-  so it counts in neither the sign-off bench nor its mutants.
-- Surviving mutants in the whole runs: cluster 4, 20, 24, 27 and control 106; tail 15, 17, 19 and control 92, 106; top and revision B 1, 16 and control 103, 104, 110. Each is killed by a unit-bench case or
-  explained in record r10, except top control 104 (a coefficient access repeated until its
-  acknowledge), which is neither killed nor shown equivalent.
+- The clock tree's skew over all registers is 120.5 ps against 60 ps, and its insertion
+  571.2 ps against 500 ps (`signoff/pending`, record r11). The placer strings the
+  combiner's source registers along the 3.2 um strip above the tail, and their gated branches come
+  about 100 ps after the top's mean. Three attempts (leaves of at most 40 um across, levels
+  balanced, a region for the combiner) brought it from 127.5 ps and 594.3 ps to these figures.
+  The partitions' means lie within the balance bar of 30 ps of the top's, and flat timing passes.
+- The base of the top as laid out now (leaves of at most 40 um) was signed off only with the idle
+  status on it; the whole runs of the base alone ran on the layout before that change of its clock
+  tree (top +75.2 / +0.9 ps, revision B passing too) and are excerpted in `runs/signoff/base/`.
+- After a loss the overload guard withholds a channel's tail terms for about 2P+5 hops, up to two
+  seconds at P = 187, all counted as underruns (interface specification, section 6).
+- A DRAM_BASE or PARTITIONS write before a step-3 read of tail_idle has returned 1 may still give a
+  wrong tail term; the interface specification, section 8, gives the outcome, and software must
+  follow the sequence of section 4.4. The fabric must answer writes only once they are visible
+  (integration notes, section 3), which the project cannot test.
+- The bench's twelve runs take about 55 s when sign-off builds them, against the aim of under
+  40 s. The overload case and the five idle runs therefore run beside them (`make bench-overload`,
+  `make bench-idle`), so they count in neither the sign-off bench nor its mutants.
+- Surviving mutants in the whole runs: cluster 4, 20, 24, 27 and control 106; tail 15, 17, 19 and control 92, 106; top 1, 16 and control 103, 104, 110 (104 is killed by the new cluster unit case). Each is killed by a unit-bench case or
+  explained in record r10; the whole runs list them because sign-off runs the top bench alone.
 - The write queue's 64 x 27 addresses are built from flops, storage of register-file shape.
 - The top's drop meets 1.5% with straps on the lines where the check loads each partition's current
   (record r05). The Murphi models run at two channels, not at the tail's 16.
@@ -97,10 +96,84 @@ Open:
 - The insertion bar of 500 ps is a design target of the engine, not derived (specification, section 9).
 - The floorplan places the partitions up to 36 nm off their configured corners, so the seams are
   3.960 to 4.008 um.
+- rtl/ holds the base; the idle status is the patch `eco/tail_idle.patch`, which make applies to a
+  copy, as the ECO rule of the requirements asks.
+
+## Release 1.2
+
+Release 1.2 is commit the commit whose message begins "Release 1.2:". It gives every level spare cells, so that a fault found after
+tapeout can be mended in metal alone, and shows that with a real change: the tail-idle status that
+design review A1 asked for, added to the routed tail and both tops with metal and vias only.
+
+What changed, and why:
+- Spare groups in every level (specification, section 8.5): 11 gates (LVT inverters, a buffer,
+  NAND2, NOR2, NAND3, NOR3, AOI21, OAI21, AO22, XOR2), a scan flop on the clock root and a
+  scan chain, and a tie cell, in every 21.6 x 16.2 um grid cell that holds a register. The top keeps
+  revision B's island. `make check-spares` holds the count by kind, the share and the 37.8 um
+  distance bar, and fails on release 1.1's layouts (record r11).
+- The base is laid out from its own sources. The tail's pins come from a committed pin script
+  generated from release 1.1's floorplan, which keeps their order by edge; the pin placer on the new
+  netlist had moved 716 of 777. The top is laid out on the current tail views, and make builds no
+  other release. The tail's 30 ps input hold lead moved from the flow into its constraints, so its
+  views and sign-off carry what its layout was closed against.
+- Revision B laid again by its scripts on the new revision A: 70 cells added, 80 spares used, 2 buffers, 46 removed, 0 moved, 0 router violations.
+- The top's routed repair aims at 12 ps of hold and keeps 12% of slew in hand, and its leaves span
+  at most 40 um, after the first base layouts missed sign-off's hold by 1.3 ps and its slew limit on
+  one pin, and then flat timing's hold by 0.8 ps (record r11).
+- STATUS.tail_idle (specification, section 4.6; interface specification, sections 4.2 to 4.4, 7 and
+  8): one tail register with no reset over the stores that lead to a DRAM access, a new tail port
+  `tail_idle`, and STATUS bit 3 in the top. Software clears ENABLE, reads ENABLE back and polls
+  STATUS until tail_idle reads 1 before it reuses the old DRAM window or changes DRAM_BASE or
+  PARTITIONS; this replaces the 2 ms rule. The specification was reviewed before the change was
+  built (rows I1 to I11); its cases were written first, from the specification.
+- The change as a metal-only ECO (`eco/metal.tcl` with `eco/idle_tail.tcl` and
+  `eco/idle_top.tcl`, record r12): each gate takes the nearest free spare of its kind, the register
+  takes a spare flop and its name, and only the changed nets are routed again. The RTL of the change
+  is `eco/tail_idle.patch`, applied by make to a copy of `rtl/`, and each ECO netlist proves equal
+  to it in sign-off's equiv and rtl checks.
+- Top control mutant 104 is killed by a new cluster unit case that holds the coefficient bank
+  cycles and the cfg_req to cfg_ack bound of the specification, section 3.5 (record r10).
+
+The spare plan's figures per level (spare check on the release layouts, `runs/checks.txt`):
+
+| Level | Groups | Spare cells with ties | Share of the cells | Worst register distance |
+|---|---|---|---|---|
+| `conv_cluster` | 29 | 377 | 2.07% | 17.6 um |
+| `conv_tail` | 50 | 650 | 1.44% | 19.0 um |
+| `conv_top` | 55 and the island | 808 (island 93) | 4.74% | 18.6 um |
+
+The metal-only ECO's figures per level (ECO reports and sign-off's frozen check):
+
+| Level | Spares used | Cells added, removed, moved, resized | Nets rerouted | Router violations | Frozen against its base |
+|---|---|---|---|---|---|
+| `conv_tail` | 43 gates and a flop | 0, 0, 0, 0; one port added | 126 | 0 | PASS (base layers, placement, clock tree, pins and pin order but the new port) |
+| `conv_top` | 9 gates | 0, 0, 0, 0 | 32 | 0 | PASS (ports, base layers, placement, clock tree, pins, pin order, outline) |
+| `conv_top_revb` | 9 gates | 0, 0, 0, 0 | 32 | 0 | PASS against revision B's base (the same items) |
+
+The idle cases, before and after (make bench-idle; record r12):
+
+| Run | Release 1.1's RTL (the base) | With the change |
+|---|---|---|
+| `idle_window` | FAIL: tail_idle read 0 49 edges after the last activity, bound 37 | PASS |
+| `idle_overload` | FAIL: tail_idle read 0 45 edges after the last activity | PASS |
+| `idle_status` | FAIL: STATUS reads 0 after reset, expected 8 | PASS |
+| `idle_reset` | FAIL: STATUS reads 0 after reset from a random state, expected 8 | PASS |
+| `idle_base_write` | FAIL: tail_idle read 0 56 edges after the last activity | PASS |
+
+With the poll of STATUS left out, the DRAM model flags the old window's use after its release,
+and the scoreboard the wrong result that nothing counts, so the runs also hold the sequence itself.
+
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of the release commit is recorded in the commit after it.
+
+Integration takes again every view of every level, since the base was laid out again: LEF,
+Liberty, netlist, SPEF, GDS and SDC of the cluster, the tail and both tops. The tail's LEF gains
+the output pin `tail_idle` on M5 at the south edge (x = 349.692 um), and its SDC constrains it
+like the other tail outputs. Software follows the new sequence of the interface specification,
+section 4.4, and the integration notes, section 7.
 
 ## Release 1.1
 
-Release 1.1 is commit `74b1e68`, tagged `v1.1`. It makes the tail's results exact or counted
+Release 1.1 is commit `74b1e68`. It makes the tail's results exact or counted
 under every load, as the interface specification, section 3.4, promises. The chip's FFT engine and
 DRAM are shared with other blocks, so a neighbour can break the tail's load condition, and release
 1.0 then put out wrong tail terms that nothing flagged.
@@ -135,8 +208,8 @@ specification's h+2P+5 with 3 blocks of slack. That run (make bench-overload, 20
 with the twelve sign-off runs passing beside it) passed in 8.5 s: tail terms were required from
 block 24, and the last result of channel 0 without one was in block 18.
 
-The ECO trials on the routed tail of release 1.0, by the scripts of revision B (`make tail-eco`
-repeats trial 4, on the built guard). Trials 1 to 3 were stopped before routing.
+The ECO trials on the routed tail of release 1.0, by the scripts of revision B (release 1.1's
+`make tail-eco` repeats trial 4, on the built guard). Trials 1 to 3 were stopped before routing.
 
 | Trial | Guard | Changed registers | Cells added | Moved | Router violations |
 |---|---|---|---|---|---|
@@ -168,8 +241,9 @@ figures of `runs/checks.txt` again (flat timing +30.2 / +3.2 ps, clock skew 52.2
 overload case passed in 15.6 s. The lock check was not
 applicable there, because the clone stands outside the workspace that holds the locked limits;
 the whole runs in the workspace passed it. CI (`.ci/run` on a fresh clone with an empty HOME)
-passed on `74b1e68`. To rebuild the release, clone the repository, check out `v1.1` (commit
-`74b1e68`), link or create an empty `build/`, and run `make signoff SIGNOFF_FLAGS=--release`.
+passed on `74b1e68`. To rebuild the release, clone the repository, check out commit `74b1e68`,
+link or create an empty `build/`, and run `make signoff SIGNOFF_FLAGS=--release`; its make
+builds release 1.0's tail from commit `b8264f4` by itself.
 
 Integration takes again the tail's three Liberty views, netlist, SPEF and GDS, and the Liberty
 views and GDS of both top revisions. Every LEF is unchanged apart from its generator line
@@ -177,7 +251,7 @@ views and GDS of both top revisions. Every LEF is unchanged apart from its gener
 
 ## Release 1.0
 
-Release 1.0 is commit `b8264f4`, tagged `v1.0`. Its design was signed off in the whole runs of
+Release 1.0 is commit `b8264f4`. Its design was signed off in the whole runs of
 05:58 to 07:41 on 2026-12-26: RTL of commit `16b9aa7` with revision B as the patch in `eco/`, and
 the flow of commit `31f1b8e`. Later
 commits change documents, and tidy the route, floorplan and clock-balance scripts, the tail unit
@@ -204,20 +278,21 @@ X after reset, flat timing (setup +30.2 ps, hold +3.2 ps), targets (clock-tree s
 floorplan (2.51:1, 53.9%). The lock check was not applicable there, because the clone stands
 outside the workspace that holds the locked limits; the whole runs in the workspace passed it.
 What was open at that release is listed in its own README. To rebuild it, clone the repository,
-check out `v1.0` (commit `b8264f4`), link or create an empty `build/`, and run
-`make signoff SIGNOFF_FLAGS=--release`. Release 1.1's make rebuilds release 1.0's tail from that
-commit by itself, in `build/release-1.0/`.
+check out commit `b8264f4`, link or create an empty `build/`, and run
+`make signoff SIGNOFF_FLAGS=--release`.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command (run by `.ci/run`): model tests, lock/design/bench/mutants, the top bench's overload case, flow through placement of the cluster with synthesis of the other levels, early checks of every level, floorplan check, equivalence of the placed cluster |
+| `make check` | the test command (run by `.ci/run`): model tests, lock/design/bench/mutants, the top bench's overload case and idle runs, flow through placement of the cluster with synthesis of the tail and top with the idle status, early checks of every level, floorplan check, equivalence of the placed cluster |
 | `make all-levels` | every level from synthesis to GDS and hand-off views (cluster, tail, then top) |
 | `make LEVEL=<level> views` | the hand-off views of one level in `build/<level>/views/` (table below) |
 | `make eco` | revision B on the routed top of revision A, to GDS and views in `build/eco/views/`, and its generated [frozen] list |
-| `make abstracts` | copies the LEF and Liberty views of every level and revision B from a build into `views/` |
-| `make tail-eco` | repeats the trial of the overload guard as an ECO on release 1.0's routed tail; it stops at the limit of 150 added cells |
+| `make abstracts` | copies the LEF and Liberty views of the release's levels (base cluster, tail and both tops with the idle status) from a build into `views/` |
+| `make idle` | the idle status as a metal-only ECO on the tail, the top and revision B, with GDS, views and generated [frozen] lists in `build/idle-tail/`, `build/idle-top/` and `build/idle-revb-top/` |
+| `make bench-idle` | the five idle runs of the top bench on the RTL with the change (about 10 s) |
+| `make check-spares` | the spare plan's check on every level's final layout |
 | `make bench-overload` | the top bench's `tail_late` run with its overload phase (about 9 s, beside the twelve sign-off runs) |
 | `make signoff` | everything above from a clean checkout, then the sign-off of every level and the project's own checks; `SIGNOFF_FLAGS=--release` gives the release runs |
 | `make LEVEL=<level> picture`, `make LEVEL=conv_top clock-picture` | placement and clock-tree pictures in `runs/` |
@@ -226,8 +301,8 @@ commit by itself, in `build/release-1.0/`.
 
 The hand-off views of each level land in `build/<level>/views/` and those of revision B in
 `build/eco/views/`, as listed below. The LEF and Liberty of each are also committed in `views/`.
-The top's layout stages read release 1.0's tail views from `build/release-1.0/`, which make
-builds from commit `b8264f4`, and its GDS, views and sign-off the current tail's.
+The release's tail and tops are those of `make idle`, whose views land beside their layouts; the
+base's in `build/<level>/views/` are the start of that ECO.
 
 | View | File | Target |
 |---|---|---|
@@ -256,9 +331,9 @@ with numpy and pytest, and `rumur` for the Murphi models.
 | `model/` | bit-exact reference model, its tests and the vector generator |
 | `constraints/` | SDC of each level in functional and scan shift mode |
 | `flow/` | one Tcl script per layout stage, with the settings of each level |
-| `eco/` | ECO stages, revision B's RTL patch and settings, and the settings of the tail guard's ECO trial |
+| `eco/` | ECO stages, revision B's RTL patch and settings, the idle status's RTL patch, metal-only edit and settings |
 | `views/` | committed LEF and Liberty views of every level and revision B (generated) |
-| `checks/` | the project's own checks (scan shift, X after reset, flat timing, cross-level targets, floorplan) |
+| `checks/` | the project's own checks (scan shift, X after reset, flat timing, cross-level targets, floorplan, spares) |
 | `murphi/` | DRAM ordering models |
 | `signoff/`, `designs/` | sign-off configurations, pending list and design descriptions |
 | `doc/` | specification, interface, integration notes, design review, DRAM ordering |
