@@ -518,8 +518,8 @@ section 2.3, and brings the engine up again. A core reset during these steps
 is handled in the same way. After an AHB reset during these steps, software
 starts again at step 1.
 
-The layouts and views named in these notes (release 1.1) do not have
-tail_idle. STATUS bit 3 always reads 0 in them, and the ID is the same. A
+The layouts and views of release 1.1 do not have tail_idle. STATUS bit 3
+always reads 0 in them, and the ID is the same. A
 STATUS read after a core reset, before any channel is enabled, tells the two
 apart, because bit 3 then reads 1 only in the design with tail_idle. For
 release 1.1 software keeps step 2, and instead of step 3 it keeps the old
@@ -629,8 +629,11 @@ one extraction. The top's netlist and SPEF hold the partitions as instances of
 conv_cluster and conv_tail. A flat analysis also reads the partitions'
 netlists and SPEF, as the project's flat timing check does.
 
-The partitions' views are in build/conv_cluster/views and
-build/conv_tail/views, with the same set of files. The LEF and Liberty of
+The views of release 1.2 are those of the tail and both tops with the idle
+status, in build/idle-tail/views, build/idle-top/views and
+build/idle-revb-top/views, and the cluster's in build/conv_cluster/views, with
+the same set of files. The base's views in build/LEVEL/views are the start of
+that change. The LEF and Liberty of
 every level and revision B are also committed in views/ and held equal to a
 rebuild by every whole sign-off run. The top reads from them
 the LEF abstract, the three Liberty views, the GDS and the latency file, and
@@ -645,7 +648,14 @@ whose M4 supply bars start at the edge of the M4 obstruction, because the
 kit's bars lie too close to the pins, and the memories' layout must agree
 with these copies.
 
-Release 1.1 changes the tail's logic behind the same abstract. Integration
+Release 1.2 lays every level out again with spare cells, so integration
+takes again every view of every level. The tail's LEF gains the output pin
+tail_idle on M5 at its south edge (x = 349.692 um, behind the edge's last
+pin), which the top wires to STATUS bit 3, and its SDC gives that pin the
+budget of the other tail outputs. The top's clk insertion at SS reaches
+571.2 ps, over the 500 ps of the specification, section 9.
+
+Release 1.1 changed the tail's logic behind the same abstract. Integration
 takes again the tail's three Liberty views, netlist, SPEF and GDS, and both
 revisions' Liberty views and GDS, which hold the new tail. The LEF of every
 level is unchanged apart from its generator line, so the chip's floorplan,
