@@ -97,18 +97,18 @@ $(eval $(call metal_layout,$(IDLE_B_BUILD),conv_top_revb,$(IDLE_B_ENV),$(ECO_BUI
 # ----------------------------------------------------------------------------
 # GDS and hand-off views
 # ----------------------------------------------------------------------------
-# idle_gds: build folder, name, top cell, partitions' GDS
+# idle_gds: build folder, name, top cell, partitions' GDS, partitions' LEFs
 define idle_gds
 $(1)/$(2).gds: $(1)/$(2).odb flow/gds.py $(4)
 	GDS_TOP=$(3) GDS_DEF=$(abspath $(1)/$(2).def) GDS_OUT=$(abspath $$@) \
 	  MEMORY_LEFS="$(abspath $(1)/macros/fakeram_256x128.lef $(1)/macros/fakeregfile_128x64.lef)" \
-	  BLOCK_LEFS="$(call idle_views,.lef)" BLOCK_GDS="$(strip $(4))" \
+	  BLOCK_LEFS="$(strip $(5))" BLOCK_GDS="$(strip $(4))" \
 	  $$(call klayout_run,flow/gds.py,$(1)/logs/gds.log)
 endef
 
-$(eval $(call idle_gds,$(IDLE_TAIL_BUILD),conv_tail,conv_tail,))
-$(eval $(call idle_gds,$(IDLE_TOP_BUILD),conv_top,conv_top,$(call idle_views,.gds)))
-$(eval $(call idle_gds,$(IDLE_B_BUILD),conv_top_revb,conv_top,$(call idle_views,.gds)))
+$(eval $(call idle_gds,$(IDLE_TAIL_BUILD),conv_tail,conv_tail,,))
+$(eval $(call idle_gds,$(IDLE_TOP_BUILD),conv_top,conv_top,$(call idle_views,.gds),$(call idle_views,.lef)))
+$(eval $(call idle_gds,$(IDLE_B_BUILD),conv_top_revb,conv_top,$(call idle_views,.gds),$(call idle_views,.lef)))
 
 IDLE_VIEW_INPUTS := eco/setup.tcl flow/setup.tcl constraints/conv_tail_func.sdc constraints/conv_tail_shift.sdc \
                     constraints/conv_top_func.sdc constraints/conv_top_shift.sdc

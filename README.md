@@ -53,7 +53,7 @@ layouts), and layout estimates (marked est.) from the flow's own reports.
 | DRC and LVS | no class beyond a stock block's | pass at every level | sign-off drc, lvs |
 | Flat timing across levels | no negative slack | setup +24.0 ps, hold +6.9 ps (FF), every net annotated | own check |
 | Clock tree | skew 60 ps, balance 30 ps, insertion 500 ps (specification, section 9) | skew 120.5 ps over all registers (top 114.6 ps, partitions 22.1 to 35.5 ps), partitions' means -13.9 to +4.6 ps from the top's, insertion 571.2 ps; skew and insertion open | own check; open |
-| Spare cells | groups of the specification, section 8.5, every register within 37.8 um of one | cluster 29 groups (2.1% of cells), tail 50 (1.4%), top 55 and revision B's island (4.8%); worst distance 17.6, 19.0 and 18.6 um | own check, r11 |
+| Spare cells | groups of the specification, section 8.5, every register within 37.8 um of one | cluster 29 groups (2.1% of cells), tail 50 (1.4%), top 55 and revision B's island (4.7%); worst distance 17.6, 19.0 and 18.6 um | own check, r11 |
 | Size | about 122,000 cells, 22 macros | 135,248 cells as placed (est.), 22 macros | flow reports |
 | Revision B | at most 150 cells added, 300 moved | 70 cells added, 80 spares used, 2 buffers, 46 removed, 0 moved, 0 router violations | ECO report |
 | Idle status as a metal-only change | no cell added, removed, moved or resized, fill unchanged | tail 44 spares used, top and revision B 9 each; 0 added, moved or resized; frozen base layers pass | ECO reports, sign-off frozen, r12 |
@@ -101,8 +101,8 @@ Open:
 
 ## Release 1.2
 
-Release 1.2 is commit the commit whose message begins "Release 1.2:". It gives every level spare cells, so that a fault found after
-tapeout can be mended in metal alone, and shows that with a real change: the tail-idle status that
+Release 1.2 is the commit that its release runs below name. It gives every level spare cells, so
+that a fault found after tapeout can be mended in metal alone, and shows that with a real change: the tail-idle status that
 design review A1 asked for, added to the routed tail and both tops with metal and vias only.
 
 What changed, and why:
