@@ -89,6 +89,7 @@ Run     Level         Stage        WNS (ps)  TNS (ps)   Hold      Overflow   DRC
 70      conv_tail     sign-off     +1.0      0          +6.9      n/a        0       7,028       signoff/conv_tail.txt (PASS, release 1.2)
 71      conv_top      sign-off     +55.0     0          +7.9      n/a        0       2,673       signoff/conv_top.txt (PASS, release 1.2)
 72      revision B    sign-off     +55.2     0          +7.9      n/a        0       2,678       signoff/conv_top_revb.txt (PASS, release 1.2)
+73      all four      release      as above  0          as above  n/a        0       as above    signoff/release-1.2/ (make signoff, PASS)
 ======  ============  ===========  ========  =========  ========  =========  ======  ==========  ===============
 
 (1) Tracks over the capacity derated by 20% for global routing; every edge had free raw

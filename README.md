@@ -25,13 +25,14 @@ tail and both tops are the base of release 1.2 with the idle status added as a m
 the cluster is the base itself. Each run's rebuilt check holds the committed abstracts in `views/`
 equal to a fresh build. The project's own checks on the same layouts pass (`runs/checks.txt`),
 except the clock tree's skew and insertion bars of the specification, section 9, which stay open
-in `signoff/pending` (below), so the release is not signed off in full. The release runs from a clean checkout of the release commit follow it (Release 1.2).
+in `signoff/pending` (below), so the release is not signed off in full. The release runs of all four passed from a clean checkout of the release commit `66f10cf` (Release 1.2).
 
 The table below compares the targets with the measured results. Sign-off figures come from the
 whole runs with `--record` of 2026-12-26 (cluster 16:59 on the base; tail 19:12, top
 19:30 and revision B 19:52 on the layouts with the idle status, built from commit
 `876d7c3`). Own-check figures come from `runs/checks.txt` (runs of 19:19 to 19:53 on the same
-layouts), and layout estimates (marked est.) from the flow's own reports.
+layouts), and layout estimates (marked est.) from the flow's own reports. Commits after the
+release commit `66f10cf` add the release runs' excerpts and this README's account of them.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -77,6 +78,9 @@ Open:
 - The base of the top as laid out now (leaves of at most 40 um) was signed off only with the idle
   status on it; the whole runs of the base alone ran on the layout before that change of its clock
   tree (top +75.2 / +0.9 ps, revision B passing too) and are excerpted in `runs/signoff/base/`.
+- The tail's worst setup path is now the idle change's own, +1.0 ps from the idle register to the
+  new port through a spare INVx1 over about 145 um of wire (record r12); a spare buffer nearer
+  the port would give it more.
 - After a loss the overload guard withholds a channel's tail terms for about 2P+5 hops, up to two
   seconds at P = 187, all counted as underruns (interface specification, section 6).
 - A DRAM_BASE or PARTITIONS write before a step-3 read of tail_idle has returned 1 may still give a
@@ -101,7 +105,7 @@ Open:
 
 ## Release 1.2
 
-Release 1.2 is the commit that its release runs below name. It gives every level spare cells, so
+Release 1.2 is commit `66f10cf`. It gives every level spare cells, so
 that a fault found after tapeout can be mended in metal alone, and shows that with a real change: the tail-idle status that
 design review A1 asked for, added to the routed tail and both tops with metal and vias only.
 
@@ -163,7 +167,23 @@ The idle cases, before and after (make bench-idle; record r12):
 With the poll of STATUS left out, the DRAM model flags the old window's use after its release,
 and the scoreboard the wrong result that nothing counts, so the runs also hold the sequence itself.
 
-`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of the release commit is recorded in the commit after it.
+`make signoff SIGNOFF_FLAGS=--release` ran on a clean clone of commit `66f10cf` with an empty
+`build/` on 2026-12-26 from 20:22 and exited 0 at 22:01. It laid out every level, revision B and the idle
+change, whose DEFs equal the signed-off ones by checksum (all seven compared), ran the release
+sign-off of all four and then the project's own checks (log excerpts in
+`runs/signoff/release-1.2/`):
+
+| Level | Verdict (release) | Setup / hold | Record and rebuilt checks |
+|---|---|---|---|
+| `conv_cluster` | SIGNOFF PASS, 29 checks | +51.2 / +11.2 ps | pass (18 figures), pass |
+| `conv_tail` | SIGNOFF PASS, 30 checks, frozen among them | +1.0 / +6.9 ps | pass (18), pass |
+| `conv_top` | SIGNOFF PASS, 31 checks, levels and frozen among them | +55.0 / +7.9 ps | pass (19), pass |
+| `conv_top_revb` | SIGNOFF PASS, 31 checks, frozen among them | +55.2 / +7.9 ps | pass (19), pass |
+
+The own checks of the same run passed: scan shift through every chain, X after reset, flat timing (setup +24.0 ps, hold +6.9 ps), targets with the clock tree open as listed, floorplan, spares, the overload case and the five idle runs. The lock check was not applicable there, because the clone stands outside the
+workspace that holds the locked limits; the whole runs in the workspace passed it. To rebuild the
+release, clone the repository, check out commit `66f10cf`, link or create an empty `build/`, and
+run `make signoff SIGNOFF_FLAGS=--release`.
 
 Integration takes again every view of every level, since the base was laid out again: LEF,
 Liberty, netlist, SPEF, GDS and SDC of the cluster, the tail and both tops. The tail's LEF gains
