@@ -1084,18 +1084,7 @@ foreach inst [concat $added $used_spares] {
   }
 }
 if {$routed} {
-  foreach net_name [dict keys $touched] {
-    set net [$block findNet $net_name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route \
-    -bottom_routing_layer $min_layer \
-    -top_routing_layer    $max_layer \
-    -output_drc           $report_dir/route_drc.rpt \
-    -verbose 1
+  route_changed_nets [dict keys $touched] $report_dir
 }
 
 # ----------------------------------------------------------------------------

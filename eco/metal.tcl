@@ -358,19 +358,7 @@ apply_change
 # ----------------------------------------------------------------------------
 # Routes
 # ----------------------------------------------------------------------------
-# Every net with a new or changed pin loses its wires and is routed again
-foreach net_name [dict keys $touched] {
-  set net [$block findNet $net_name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route \
-  -bottom_routing_layer $min_layer \
-  -top_routing_layer    $max_layer \
-  -output_drc           $report_dir/route_drc.rpt \
-  -verbose 1
+route_changed_nets [dict keys $touched] $report_dir
 
 # ----------------------------------------------------------------------------
 # Changes

@@ -101,3 +101,21 @@ proc worst_setup_slack {patterns} {
   }
   return [format %.1f $worst]
 }
+
+# Nets with a new or changed pin lose their wires and are routed again
+proc route_changed_nets {net_names report_dir} {
+  global min_layer max_layer
+  set block [ord::get_db_block]
+  foreach net_name $net_names {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route \
+    -bottom_routing_layer $min_layer \
+    -top_routing_layer    $max_layer \
+    -output_drc           $report_dir/route_drc.rpt \
+    -verbose 1
+}

@@ -32,7 +32,9 @@ whole runs with `--record` of 2026-12-26 (cluster 16:59 on the base; tail 19:12,
 19:30 and revision B 19:52 on the layouts with the idle status, built from commit
 `876d7c3`). Own-check figures come from `runs/checks.txt` (runs of 19:19 to 19:53 on the same
 layouts), and layout estimates (marked est.) from the flow's own reports. Commits after the
-release commit `66f10cf` add the release runs' excerpts and this README's account of them.
+release commit `66f10cf` add the release runs' excerpts and this README's account of them, and
+move the routing that both ECO edits share into one procedure; revision B and the three layouts
+with the idle status rebuild identical to the signed-off ones by DEF checksum.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
