@@ -71,7 +71,7 @@ check-targets:
 	$(call timed,\
 	$(PYTHON) checks/utilization.py --build $(CHECK_LAYOUTS) --stage $(CHECKS_STAGE) --report $(CHECKS_BUILD)/utilization.txt || status=1; \
 	$(PYTHON) checks/slvt_share.py --build $(CHECK_LAYOUTS) --stage $(CHECKS_STAGE) --report $(CHECKS_BUILD)/slvt_share.txt || status=1; \
-	$(PYTHON) checks/clock_tree.py $(FLAT_OUT)/func_slow_clock.tsv --pending signoff/pending --report $(CHECKS_BUILD)/clock_tree.txt || status=1; \
+	$(PYTHON) checks/clock_tree.py $(FLAT_OUT)/func_slow_clock.tsv $(if $(wildcard signoff/pending),--pending signoff/pending) --report $(CHECKS_BUILD)/clock_tree.txt || status=1; \
 	$(PYTHON) checks/channels.py --build $(CHECK_LAYOUTS) --stage $(CHECKS_STAGE) --report $(CHECKS_BUILD)/channels.txt || status=1; \
 	$(PYTHON) checks/ir_share.py --signoff build/signoff --report $(CHECKS_BUILD)/ir_share.txt || status=1; \
 	[ $$status -eq 0 ])

@@ -1097,11 +1097,20 @@ cluster and 233.8 ps for the tail of release 1.0 at SS). The top keeps that
 layout in release 1.1, whose tail gives 251.3 ps. A partition is
 measured at its clock pin, plus that latency, and the top's registers in
 groups, one for each leaf driver of the tree. After the tree is built, every
-group that comes early against the partitions' mean is delayed by a buffer
-ahead of its driver, in rounds, until no group is more than 5 ps early and no
-partition more than 15 ps. The same balance runs again on extracted wires
-after routing. In the build of 2026-12-26 it added 67 buffers after the tree
-and 88 after routing.
+group that comes more than 18 ps early against the partitions' mean is
+delayed by a buffer ahead of its driver, in rounds, and so is every partition
+more than 15 ps early. A buffer ahead of a leaf adds about 36 ps, so a group
+less early would end further from the target. Clock buffers whose loads all
+lie in one region join it, so that the leaves of the partial stages'
+registers stand in the channel beside them. The balance runs again on
+extracted wires after routing, in passes, and there a group that comes more
+than 10 ps late is brought forward: a tree buffer above it is taken out where
+it drives only tree buffers and clock gates, its clock gate or leaf joins the
+net one level up, or its leaf buffer becomes the next larger one. A move is
+made only where every group that it shifts is more than 10 ps late, the
+largest error among them shrinks, and none ends more than 25 ps early.
+Placement estimates put the combiner's gated branches on the strip above the
+tail nearly on time, and routed wires up to 100 ps late (run record r13).
 
 The balance bar follows from this budget, in which each share is counted from
 the mean register arrival of its own level. A partition checks its port paths

@@ -180,14 +180,298 @@ proc is_partition_pin {key block_latency} {
   return [dict exists $block_latency [lindex [split $key /] 0]]
 }
 
+# ----------------------------------------------------------------------------
+# Late groups
+# ----------------------------------------------------------------------------
+# Buffers only delay, so a group that comes late on routed wires is brought
+# forward in three ways, each judged on the delays that the timer gives:
+# - a tree buffer above it is taken out, its loads joining the net that
+#   drives it, where it drives only tree buffers and clock gates and every
+#   group below it is late;
+# - a clock gate or a leaf joins the net one level up, as if the buffer that
+#   drives it were taken out for it alone;
+# - a leaf buffer becomes the next larger clock buffer.
+# A move is made only where all groups that it shifts are late by more than
+# the tolerance, the largest error among them shrinks, and none ends more
+# than the overshoot early. The tree builder balances gated branches against
+# free ones only coarsely, and the balance at the tree stage had delayed
+# leaves on the 3.2 um strip above the tail that routed wires then put up to
+# 100 ps late.
+
+# The driving instance of a net, or ""
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# The instances from a net up to a port, nearest first, or "" where the way
+# ends elsewhere
+proc clock_path_up {net} {
+  set path {}
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return [expr {[llength [$net getBTerms]] > 0 ? $path : ""}]
+    }
+    if {[llength $path] > 64} {
+      return ""
+    }
+    lappend path $driver
+    set input [clock_input $driver]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+}
+
+# Midpoint delay of a tree buffer, input to output
+proc buffer_delay {inst} {
+  set in  [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+  set out [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+  if {![string is double -strict $in] || ![string is double -strict $out] || abs($out) > 1e6} {
+    return ""
+  }
+  return [expr {($out - $in) * $::clock_midpoint_share}]
+}
+
+# Whether a buffer drives only tree buffers and clock gates
+proc drives_tree_only {inst} {
+  global clock_buffers
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] ni $clock_buffers && ![string match ICG* [$master getName]]} {
+      return 0
+    }
+    incr loads
+  }
+  return [expr {$loads > 0}]
+}
+
+# Whether taking a delay away from the groups below serves: all of them are
+# late by more than the tolerance, the largest error among them shrinks, and
+# none ends earlier than the overshoot allows. Returns the least lateness and
+# the decision.
+proc advance_gain {name keys remaining delay tolerance} {
+  set least 1e30
+  set most -1e30
+  foreach key $keys {
+    set late [dict get $remaining $key]
+    set least [expr {min($least, $late)}]
+    set most  [expr {max($most, $late)}]
+  }
+  set take [expr {$least > $tolerance && $delay < $least + $most && $least - $delay >= -$::clock_advance_overshoot}]
+  return [list $least $take]
+}
+
+# Removes tree buffers above late groups; returns the nets whose pins changed
+proc remove_late_buffers {stage means target tolerance} {
+  global clock_buffers
+  set block [ord::get_db_block]
+  # The earliest lateness below each tree buffer, and its depth
+  set lateness [dict create]
+  set depth    [dict create]
+  set below    [dict create]
+  set remaining [dict create]
+  dict for {key mean} $means {
+    set iterm [$block findITerm $key]
+    if {$iterm ne "NULL"} {
+      set net [$iterm getNet]
+    } else {
+      set net [[clock_input [$block findInst $key]] getNet]
+    }
+    set path [clock_path_up $net]
+    set late [expr {$mean - $target}]
+    dict set remaining $key $late
+    set level [llength $path]
+    foreach inst $path {
+      set name [$inst getName]
+      dict lappend below $name $key
+      dict set depth $name $level
+      incr level -1
+      if {![dict exists $lateness $name] || $late < [dict get $lateness $name]} {
+        dict set lateness $name $late
+      }
+    }
+  }
+
+  set candidates {}
+  dict for {name late} $lateness {
+    set inst [$block findInst $name]
+    if {$late <= $tolerance || [[$inst getMaster] getName] ni $clock_buffers || ![drives_tree_only $inst]} {
+      continue
+    }
+    set delay [buffer_delay $inst]
+    if {$delay eq "" || $late - $delay < -$::clock_advance_overshoot} {
+      continue
+    }
+    lappend candidates [list $name [dict get $depth $name] $late $delay]
+  }
+
+  # Each group's lateness falls by the delay of every buffer taken out above
+  # it, so that buffers in a row go only while the groups below stay late
+  set touched {}
+  foreach candidate [lsort -integer -index 1 $candidates] {
+    lassign $candidate name level late delay
+    lassign [advance_gain $name [dict get $below $name] $remaining $delay $tolerance] least take
+    if {!$take} {
+      continue
+    }
+    foreach key [dict get $below $name] {
+      dict set remaining $key [expr {[dict get $remaining $key] - $delay}]
+    }
+    set inst [$block findInst $name]
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    lappend touched [$input getName]
+    puts [format "%s: %s taken out (%.1f ps), every group below it %.1f ps or more late" $stage $name $delay $least]
+  }
+  lappend touched {*}[bypass_late_pins $stage $lateness $below remaining $tolerance]
+  lappend touched {*}[upsize_late_leaves $stage remaining $tolerance]
+  return $touched
+}
+
+# A leaf whose group stays late after that gets the next larger clock buffer
+# (the settings list them from the smallest), which drives its registers
+# faster.
+proc upsize_late_leaves {stage remaining_name tolerance} {
+  global clock_buffers
+  upvar 1 $remaining_name remaining
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  set touched {}
+  dict for {key late} $remaining {
+    set inst [$block findInst $key]
+    if {$inst eq "NULL" || $late <= $tolerance} {
+      continue
+    }
+    set index [lsearch -exact $clock_buffers [[$inst getMaster] getName]]
+    if {$index < 0 || $index + 1 >= [llength $clock_buffers]} {
+      continue
+    }
+    set larger [lindex $clock_buffers [expr {$index + 1}]]
+    $inst swapMaster [$db findMaster $larger]
+    lappend touched [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+    puts [format "%s: %s comes %.1f ps late and becomes %s" $stage $key $late $larger]
+  }
+  return $touched
+}
+
+# A clock gate or a leaf whose groups all stay late after that joins the
+# net one level up, that of the tree buffer that drives it, as if that
+# buffer were taken out for it alone: the wire keeps its way, and the group
+# gains the buffer's delay. Gates go first, and a buffer left driving
+# nothing goes too.
+proc bypass_late_pins {stage lateness below remaining_name tolerance} {
+  global clock_buffers
+  upvar 1 $remaining_name remaining
+  set block [ord::get_db_block]
+  set movable {}
+  dict for {name late} $lateness {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [string match ICG* [[$inst getMaster] getName]]} {
+      lappend movable [list $name [$inst findITerm CLK] [dict get $below $name]]
+    }
+  }
+  dict for {key late} $remaining {
+    set inst [$block findInst $key]
+    if {$inst ne "NULL" && [$inst findITerm A] ne "NULL"} {
+      lappend movable [list $key [$inst findITerm A] [list $key]]
+    }
+  }
+
+  set touched {}
+  foreach item $movable {
+    lassign $item name pin keys
+    set net    [$pin getNet]
+    set driver [net_driver $net]
+    if {$driver eq "" || [[$driver getMaster] getName] ni $clock_buffers} {
+      continue
+    }
+    set delay [buffer_delay $driver]
+    if {$delay eq ""} {
+      continue
+    }
+    lassign [advance_gain $name $keys $remaining $delay $tolerance] least take
+    if {!$take} {
+      continue
+    }
+    set up [[$driver findITerm A] getNet]
+    $pin disconnect
+    $pin connect $up
+    lappend touched [$up getName]
+    puts [format "%s: %s comes %.1f ps late and passes %s (%.1f ps)" $stage $name $least [$driver getName] $delay]
+    foreach key $keys {
+      dict set remaining $key [expr {[dict get $remaining $key] - $delay}]
+    }
+    # Buffers left driving nothing go, up the way
+    while {1} {
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          incr loads
+        }
+      }
+      set driver [net_driver $net]
+      if {$loads > 0 || $driver eq "" || [[$driver getMaster] getName] ni $clock_buffers} {
+        if {$loads > 0} {
+          lappend touched [$net getName]
+        }
+        break
+      }
+      set up [[$driver findITerm A] getNet]
+      puts "$stage: [$driver getName] drives nothing and is taken out"
+      [$driver findITerm A] disconnect
+      [$driver findITerm Y] disconnect
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $up
+    }
+  }
+  return $touched
+}
+
 # Rounds of measurement and delay; returns the nets whose pins changed
-proc balance_clock {stage update_parasitics rounds} {
+proc balance_clock {stage update_parasitics rounds {advance 1}} {
   global clock_balance_clock clock_balance_tolerance clock_balance_partition_tolerance
   global clock_balance_buffer
   set block_register_latency [partition_latencies $clock_balance_clock]
   set block   [ord::get_db_block]
   set dbu     [$block getDbUnitsPerMicron]
   set count   0
+  set moves   0
   set touched {}
   for {set round 0} {$round < $rounds} {incr round} {
     uplevel #0 $update_parasitics
@@ -206,6 +490,18 @@ proc balance_clock {stage update_parasitics rounds} {
       set ::clock_balance_target [expr {[tcl::mathop::+ {*}$partition_means] / double([llength $partition_means])}]
     }
     set target $::clock_balance_target
+
+    # Late groups come forward first, and the next round measures again
+    if {$advance && [info exists ::clock_advance_tolerance] && $stage in $::clock_advance_stages} {
+      set advanced [remove_late_buffers $stage $means $target $::clock_advance_tolerance]
+      if {[llength $advanced] > 0} {
+        lappend touched {*}$advanced
+        incr moves
+        join_clock_regions
+        detailed_placement
+        continue
+      }
+    }
 
     set early {}
     dict for {key mean} $means {
@@ -238,9 +534,10 @@ proc balance_clock {stage update_parasitics rounds} {
       lappend touched [[$input getNet] getName]
       incr count
     }
+    join_clock_regions
     detailed_placement
   }
-  puts "$stage: $count balance buffers"
+  puts "$stage: $count balance buffers, $moves rounds that took buffers out"
   return [lsort -unique $touched]
 }
 
@@ -311,6 +608,7 @@ proc split_slow_leaves {clock limit} {
     incr count
   }
   if {$count > 0} {
+    join_clock_regions
     detailed_placement
   }
   return $touched

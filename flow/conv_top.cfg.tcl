@@ -127,9 +127,21 @@ set memory_clock_buffer BUFx12f_ASAP7_75t_R
 set clock_balance           1
 set clock_balance_clock     clk
 set clock_balance_rounds    4
-set clock_balance_tolerance 5.0
+# A delay buffer ahead of a leaf adds about 36 ps, so a group less than half
+# of that early would end further from the target with one
+set clock_balance_tolerance 18.0
 set clock_balance_partition_tolerance 15.0
 set clock_balance_buffer   BUFx4_ASAP7_75t_R
+# A group more than 10 ps after the target on routed wires is brought
+# forward by taking tree buffers out above it, by joining a net one level up,
+# or by a larger leaf buffer (clock_balance.tcl). The combiner's gated
+# branches on the strip above the tail came up to 100 ps late there, while
+# placement estimates had them nearly on time, so nothing moves at the tree
+# stage.
+set clock_advance_tolerance 10.0
+set clock_advance_stages    {route}
+# A group may end up to 25 ps early by that, as the tail's registers do
+set clock_advance_overshoot 25.0
 # Sign-off holds register clock pins to 60 ps at TT, which is about 63.5 ps
 # at SS here; leaves over 58 ps at SS are split after the balance
 set clock_slew_limit       58.0

@@ -56,6 +56,11 @@ clock_tree_synthesis \
   -buf_list $clock_buffers \
   {*}$clock_tree_options
 set_propagated_clock [all_clocks]
+set joined [join_clock_regions]
+if {$joined > 0} {
+  puts "cts: $joined clock buffers join the region of their loads"
+  detailed_placement
+}
 estimate_parasitics -placement
 
 set register_arrivals {}
@@ -222,6 +227,7 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin {*}$::hold_repair_options
+join_clock_regions
 detailed_placement
 check_placement -verbose
 

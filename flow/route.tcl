@@ -50,9 +50,11 @@ proc reroute_nets {names} {
 
 if {[info exists clock_balance] && $clock_balance} {
   source $flow_dir/clock_balance.tcl
-  for {set pass 0} {$pass < 3} {incr pass} {
+  # Passes that take buffers out of late branches alternate with passes that
+  # delay early ones, and the last two only delay
+  for {set pass 0} {$pass < 9} {incr pass} {
     global_route -start_incremental
-    if {![reroute_nets [balance_clock route extract_for_timing 1]]} {
+    if {![reroute_nets [balance_clock route extract_for_timing 1 [expr {$pass % 2 == 0 && $pass < 7}]]]} {
       break
     }
   }

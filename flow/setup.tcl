@@ -145,6 +145,49 @@ proc load_stage {stage} {
   set_layout_layers
 }
 
+# Clock buffers join no region when the tree builder or the balance makes
+# them, and legalization then puts those whose registers stand in a region
+# outside it: leaves of the partial stages' registers in the channel came to
+# rest 50 um away, in the west column and on the strip above the tail. A
+# clock buffer whose loads all lie in one region therefore joins it, from the
+# leaves upwards; returns how many joined.
+proc join_clock_regions {} {
+  global clock_buffers
+  set block  [ord::get_db_block]
+  set joined 0
+  set again  1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getName] ni $clock_buffers} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set group ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set load_group [[$iterm getInst] getGroup]
+        if {$load_group eq "NULL" || ($group ne "" && [$load_group getName] ne [$group getName])} {
+          set group ""
+          break
+        }
+        set group $load_group
+      }
+      if {$group ne ""} {
+        $group addInst $inst
+        incr joined
+        set again 1
+      }
+    }
+  }
+  return $joined
+}
+
 # Settings that only the layout tool knows come from the tool layer
 set hold_repair_options {}
 proc source_tool_settings {} {

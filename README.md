@@ -17,15 +17,20 @@ the routed tail and both tops with metal and vias alone.
 
 ## Status
 
-Release 1.2 passes the sign-off command at every level: `SIGNOFF PASS` for
-`conv_cluster` (29 checks), `conv_tail` (30 checks, frozen against its base among them),
-`conv_top` (31 checks, levels and frozen among them) and revision B (`conv_top_revb`,
-31 checks, frozen among them), in the whole runs with `--record` of 2026-12-26 excerpted in `runs/signoff/`. The
-tail and both tops are the base of release 1.2 with the idle status added as a metal-only ECO;
-the cluster is the base itself. Each run's rebuilt check holds the committed abstracts in `views/`
-equal to a fresh build. The project's own checks on the same layouts pass (`runs/checks.txt`),
-except the clock tree's skew and insertion bars of the specification, section 9, which stay open
-in `signoff/pending` (below), so the release is not signed off in full. The release runs of all four passed from a clean checkout of the release commit `66f10cf` (Release 1.2).
+This commit lays the top out again with a new balance of its clock tree on routed wires
+(record r13): late groups of registers are brought forward by taking tree buffers out, by
+joining a net one level up and by larger leaf buffers, and clock buffers join the region of their
+loads. The clusters and the tail rebuild identical by DEF checksum. On the layouts of this commit
+the project's flat timing run (2026-12-27 00:58) passes (+24.0 / +6.9 ps) and the clock tree
+check passes for the first time at release 1.2: skew 51.0 ps over all registers against 60 ps,
+insertion 493.2 ps against 500 ps, partitions' means -2.6 to +15.0 ps from the top's. The top's
+whole sign-off run of this layout (2026-12-27 01:02, `--record`) passed 30 checks with
++59.4 / +10.7 ps and failed `levels` alone, since the partitions' GDS files were written anew
+and no run of their own has judged them yet. The release runs of all four levels from a clean
+checkout of this commit are the next step; until they pass, release 1.2 is not signed off.
+
+The figures below that name 2026-12-26 come from the earlier candidate of release 1.2, commit
+`66f10cf`, whose layouts differ from this commit's only in the top's clock tree and repair.
 
 The table below compares the targets with the measured results. Sign-off figures come from the
 whole runs with `--record` of 2026-12-26 (cluster 16:59 on the base; tail 19:12, top
@@ -55,13 +60,15 @@ with the idle status rebuild identical to the signed-off ones by DEF checksum.
 | Static IR drop | 1.5% per level | cluster 0.32% / 0.33%, tail 0.65% / 0.74%, top 1.29% / 1.04% at the tail's pins (VDD / VSS) | sign-off ir |
 | DRC and LVS | no class beyond a stock block's | pass at every level | sign-off drc, lvs |
 | Flat timing across levels | no negative slack | setup +24.0 ps, hold +6.9 ps (FF), every net annotated | own check |
-| Clock tree | skew 60 ps, balance 30 ps, insertion 500 ps (specification, section 9) | skew 120.5 ps over all registers (top 114.6 ps, partitions 22.1 to 35.5 ps), partitions' means -13.9 to +4.6 ps from the top's, insertion 571.2 ps; skew and insertion open | own check; open |
+| Clock tree | skew 60 ps, balance 30 ps, insertion 500 ps (specification, section 9) | skew 51.0 ps over all registers (top 38.3 ps, partitions 22.1 to 35.5 ps), partitions' means -2.6 to +15.0 ps from the top's, insertion 493.2 ps (flat run of 2026-12-27 00:58 on this commit's layouts) | own check, r13 |
 | Spare cells | groups of the specification, section 8.5, every register within 37.8 um of one | cluster 29 groups (2.1% of cells), tail 50 (1.4%), top 55 and revision B's island (4.7%); worst distance 17.6, 19.0 and 18.6 um | own check, r11 |
 | Size | about 122,000 cells, 22 macros | 135,248 cells as placed (est.), 22 macros | flow reports |
 | Revision B | at most 150 cells added, 300 moved | 70 cells added, 80 spares used, 2 buffers, 46 removed, 0 moved, 0 router violations | ECO report |
 | Idle status as a metal-only change | no cell added, removed, moved or resized, fill unchanged | tail 44 spares used, top and revision B 9 each; 0 added, moved or resized; frozen base layers pass | ECO reports, sign-off frozen, r12 |
 
-Closed: every sign-off check at every level and for revision B, with the committed abstracts
+Closed: on this commit's layouts, the clock tree's skew, balance and insertion bars and flat
+timing (own checks). On the earlier candidate's layouts, and still to be run again on this
+commit's: every sign-off check at every level and for revision B, with the committed abstracts
 equal to a rebuild; the spare groups of every level; the idle status with its cases, its review
 (rows I1 to I11 of the design review, and A1 closed by the idle runs) and its metal-only ECO on the
 tail and both tops; the tail's input hold lead in its constraints; a cluster unit case that holds
@@ -71,15 +78,7 @@ shift through all 24 chains with every spare flop on a chain; flat timing across
 hand-off views of every level and of revision B.
 
 Open:
-- The clock tree's skew over all registers is 120.5 ps against 60 ps, and its insertion
-  571.2 ps against 500 ps (`signoff/pending`, record r11). The placer strings the
-  combiner's source registers along the 3.2 um strip above the tail, and their gated branches come
-  about 100 ps after the top's mean. Three attempts (leaves of at most 40 um across, levels
-  balanced, a region for the combiner) brought it from 127.5 ps and 594.3 ps to these figures.
-  The partitions' means lie within the balance bar of 30 ps of the top's, and flat timing passes.
-- The base of the top as laid out now (leaves of at most 40 um) was signed off only with the idle
-  status on it; the whole runs of the base alone ran on the layout before that change of its clock
-  tree (top +75.2 / +0.9 ps, revision B passing too) and are excerpted in `runs/signoff/base/`.
+- Release 1.2's runs of all four levels on this commit's layouts are still to be made (above).
 - The tail's worst setup path is now the idle change's own, +1.0 ps from the idle register to the
   new port through a spare INVx1 over about 145 um of wire (record r12); a spare buffer nearer
   the port would give it more.
@@ -357,7 +356,7 @@ with numpy and pytest, and `rumur` for the Murphi models.
 | `views/` | committed LEF and Liberty views of every level and revision B (generated) |
 | `checks/` | the project's own checks (scan shift, X after reset, flat timing, cross-level targets, floorplan, spares) |
 | `murphi/` | DRAM ordering models |
-| `signoff/`, `designs/` | sign-off configurations, pending list and design descriptions |
+| `signoff/`, `designs/` | sign-off configurations and design descriptions |
 | `doc/` | specification, interface, integration notes, design review, DRAM ordering |
 | `runs/` | run table, run records, sign-off excerpts and layout pictures |
 | `tools/` | everything that names a particular tool |
