@@ -170,25 +170,26 @@ hclk   433.164      2.5 ns (400 MHz)             5.0 ns     75 ps, 75 ps
 ====== ============ ============================ ========== ===================
 
 The insertion delay from each clock pin to the register clock pins was
-measured on the flat timing run of 2026-12-26 07:25 over the top layout of
-07:02 and both partitions (build/checks/flat, func_slow_clock.tsv and
-func_fast_clock.tsv), by the project's clock-tree check. Each figure is the
-midpoint of the early and late arrival of the rising edge with 5% derate.
+measured on the flat timing run of 2026-12-27 00:58 over the layouts of
+release 1.2 (the base cluster, and the tail and top with the idle status;
+build/checks/flat, func_slow_clock.tsv and func_fast_clock.tsv), by the
+project's clock-tree check. Each figure is the midpoint of the early and late
+arrival of the rising edge with 5% derate.
 
 ====== ====== ========== ======== ========= ======== =========
 Clock  Corner Registers  Min (ps) Mean (ps) Max (ps) Skew (ps)
 ====== ====== ========== ======== ========= ======== =========
-clk    SS     23,122     432.0    456.8     483.5    51.5
-clk    FF     23,122     242.7    257.7     277.0    34.3
-hclk   SS     116        115.9    117.1     118.4    2.5
-hclk   FF     116        65.2     66.2      66.9     1.8
+clk    SS     23,375     442.1    465.9     493.2    51.0
+clk    FF     23,375     240.8    256.7     283.0    42.2
+hclk   SS     116        122.7    123.7     124.5    1.8
+hclk   FF     116        68.3     69.2      70.1     1.8
 ====== ====== ========== ======== ========= ======== =========
 
-At SS the mean register arrival of each level lies between 445.7 ps
-(u_cluster3) and 467.8 ps (u_cluster1), and the check met its bars of 60 ps
-skew and 30 ps between levels. The clusters' fakeram clock pins are tapped
-42.6 ps ahead of their registers (399.4 to 428.9 ps at SS) and are not counted
-above.
+At SS the mean register arrival of each level lies between 459.1 ps
+(the tail) and 476.7 ps (u_cluster2), and the check met its bars of 60 ps
+skew, 30 ps between levels and 500 ps of insertion. The clusters' fakeram
+clock pins are tapped 42.1 ps ahead of their registers (418.7 to 437.4 ps at
+SS) and are not counted above.
 
 The Liberty views carry the clock tree paths below for a rising edge with a
 transition of 20 ps at the pin. They are the same in both revisions.
@@ -196,16 +197,16 @@ transition of 20 ps at the pin. They are the same in both revisions.
 =============== ============= ============= ============== ==============
 View            clk min (ps)  clk max (ps)  hclk min (ps)  hclk max (ps)
 =============== ============= ============= ============== ==============
-slow (SS)       381.7         486.8         104.9          113.8
-typical (TT)    278.4         357.1         78.2           84.3
-fast (FF)       219.1         283.7         62.1           66.9
+slow (SS)       402.0         494.4         112.2          119.5
+typical (TT)    290.9         362.5         83.0           88.4
+fast (FF)       227.1         286.3         65.4           70.0
 =============== ============= ============= ============== ==============
 
 The port budgets of section 2.2 count from the mean register arrival, so the
 chip's flops that exchange data with the engine should see their clock edge
 at the engine's mean register latency. The views' latency file gives it at SS
-with the pin driven by a BUFx4_ASAP7_75t_R, 460.6 ps for clk and 112.7 ps for
-hclk (460.7 and 112.7 ps in revision B). A timer that reads the Liberty views
+with the pin driven by a BUFx4_ASAP7_75t_R, 457.0 ps for clk and 119.3 ps for
+hclk (457.1 and 119.3 ps in revision B). A timer that reads the Liberty views
 with propagated clocks takes this from the clock tree paths.
 
 2.2 Port timing
@@ -653,7 +654,9 @@ takes again every view of every level. The tail's LEF gains the output pin
 tail_idle on M5 at its south edge (x = 349.692 um, behind the edge's last
 pin), which the top wires to STATUS bit 3, and its SDC gives that pin the
 budget of the other tail outputs. The top's clk insertion at SS reaches
-571.2 ps, over the 500 ps of the specification, section 9.
+493.2 ps, within the 500 ps of the specification, section 9, and the
+registers of all levels lie within 51.0 ps of each other (flat timing run of
+2026-12-27 00:58).
 
 Release 1.1 changed the tail's logic behind the same abstract. Integration
 takes again the tail's three Liberty views, netlist, SPEF and GDS, and both

@@ -1155,30 +1155,31 @@ each, and an early branch carrying them would make the rest of that branch
 late. Nearly all of their inputs meet hold without an early clock. The hclk
 pin is in the east strip, and its tree stays there.
 
-The tree was measured on the flat timing run of 2026-12-26 13:16, made on the
-final layouts of release 1.1 at SS in func mode. The latency of each register is
-taken midway between the early and late arrival at its clock pin. The clock
-tree check gives the figures below (ps).
+The tree was measured on the flat timing run of 2026-12-27 00:58, made on the
+layouts of release 1.2 (the base cluster, and the tail and top with the idle
+status) at SS in func mode. The latency of each register is taken midway
+between the early and late arrival at its clock pin. The clock tree check
+gives the figures below (ps).
 
 ============ ====== ===== ===== ===== ====== ================
 Level        Sinks  Min   Mean  Max   Spread Mean against
                                              the top's
 ============ ====== ===== ===== ===== ====== ================
-top          3,472  445.8 465.4 483.5 37.8   0.0
-C0           2,758  445.5 459.2 471.3 25.8   -6.2
-C1           2,758  454.1 467.8 479.9 25.8   +2.4
-C2           2,758  439.5 453.2 465.3 25.8   -12.2
-C3           2,758  432.0 445.7 457.8 25.8   -19.7
-tail         8,650  455.1 472.2 484.2 29.1   +6.8
-all          23,154 432.0 463.7 484.2 52.2
+top          3,527  442.1 461.7 480.4 38.3   0.0
+C0           2,787  453.9 472.9 489.4 35.5   +11.2
+C1           2,787  455.0 474.0 490.5 35.5   +12.3
+C2           2,787  457.7 476.7 493.2 35.5   +15.0
+C3           2,787  447.8 466.8 483.3 35.5   +5.1
+tail         8,700  449.4 459.1 471.5 22.1   -2.6
+all          23,375 442.1 465.9 493.2 51.0
 ============ ====== ===== ===== ===== ====== ================
 
-The skew over all clk registers is 52.2 ps against the bar of 60 ps. Every
-partition lies within the bar of 30 ps, from 19.7 ps before the top's mean
-(C3) to 6.8 ps after it (the tail). The insertion delay is at most 484.2 ps,
-under the insertion bar. The clusters' fakerams are clocked 42.6 ps ahead
-of their registers, and the tail's register files 0.4 ps after. The 116
-registers on hclk lie within 2.5 ps of each other, at 115.9 to 118.4 ps.
+The skew over all clk registers is 51.0 ps against the bar of 60 ps. Every
+partition lies within the bar of 30 ps, from 2.6 ps before the top's mean
+(the tail) to 15.0 ps after it (C2). The insertion delay is at most 493.2 ps,
+under the insertion bar. The clusters' fakerams are clocked 42.1 ps ahead
+of their registers, and the tail's register files 2.7 ps after. The 116
+registers on hclk lie within 1.8 ps of each other, at 122.7 to 124.5 ps.
 
 The constraints set no separate limit on clock slew, so the library's maximum
 transition applies to the clock nets too, and sign-off's electrical check

@@ -88,8 +88,10 @@ channel and the strip by a region       other cells, 125% of the remaining rows 
 ======================================= =========================================================
 
 The base keeps the leaves of at most 40 um. Its flat timing passes, and the
-skew and insertion bars stay open in the pending list with these figures; the
-partitions' means lie within the balance bar of 30 ps of the top's.
+skew and insertion bars stayed open in the pending list with these figures;
+the partitions' means lie within the balance bar of 30 ps of the top's.
+Record r13 closes both bars with a balance on routed wires that brings late
+groups forward.
 
 3. Check
 --------

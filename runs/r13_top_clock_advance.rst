@@ -93,5 +93,40 @@ The flow keeps the last attempt (``flow/clock_balance.tcl``, settings in
 5. Result
 ---------
 
-The result of the release build and of the check stands in section 6, once
-run.
+The build of this change at the default 4 threads made the same moves as the
+scratch build at 8 and the same final report (+59.6 / +12.2 ps). At the tree
+stage 19 clock buffers joined the partial stages' regions and the balance
+added 66 buffers (177 before). On routed wires it took out six tree buffers,
+joined two clock gates and seven leaves to the net one level up, gave 36
+leaves a larger buffer (45 steps) and added 105 delay buffers.
+
+The project's flat timing run of 2026-12-27 00:58 on the layouts with the
+idle status (the release layouts) passed (+24.0 / +6.9 ps), and the clock
+tree check passed:
+
+============ ====== ===== ===== ===== ====== ===================
+Level        Sinks  Min   Mean  Max   Spread Mean against the top
+============ ====== ===== ===== ===== ====== ===================
+top          3,527  442.1 461.7 480.4 38.3   0.0
+C0 to C3     2,787  447.8 466.8 483.3 35.5   +5.1 to +15.0
+             each   to    to    to
+                    457.7 476.7 493.2
+tail         8,700  449.4 459.1 471.5 22.1   -2.6
+all          23,375 442.1 465.9 493.2 51.0
+============ ====== ===== ===== ===== ====== ===================
+
+Skew 51.0 ps against 60 ps and insertion 493.2 ps against 500 ps; the top's
+own registers now spread over 38.3 ps (114.6 ps before). The clock tree row
+of the pending list is removed. The top's whole sign-off run of 01:02 on the
+same layout passed 30 checks with +59.4 / +10.7 ps and failed ``levels``
+alone: the partitions' GDS files were written anew by the rebuild, and no run
+of their own had judged them. The whole runs with ``--record`` of the four
+levels from 01:53 then passed in order: the cluster (29 checks), the tail (30),
+the top (31, +59.4 / +10.7 ps, levels and frozen among them) and revision B
+(31, +61.8 / +10.7 ps). A clean clone of the commit with an empty build folder
+laid out all seven layouts identical to these by DEF checksum.
+
+The insertion bar holds with 6.8 ps to spare, at the cluster C2's latest
+registers. The method judges its moves on the timer's delays of the routed
+tree and does not foresee the wire that a move adds; the passes that follow
+measure again.

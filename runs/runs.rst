@@ -90,6 +90,20 @@ Run     Level         Stage        WNS (ps)  TNS (ps)   Hold      Overflow   DRC
 71      conv_top      sign-off     +55.0     0          +7.9      n/a        0       2,673       signoff/conv_top.txt (PASS, release 1.2)
 72      revision B    sign-off     +55.2     0          +7.9      n/a        0       2,678       signoff/conv_top_revb.txt (PASS, release 1.2)
 73      all four      release      as above  0          as above  n/a        0       as above    signoff/release-1.2/ (make signoff, PASS)
+74      conv_top      final        -228.2    -7,430     +12.3     18,089     n/a     n/a         r13, combiner sources in the stages' regions, est.
+75      conv_top      final        -123.6    -5,686     n/a       n/a        n/a     n/a         r13, late groups joined to earlier nets, est.
+76      conv_top      final        +41.6     0          +12.1     n/a        n/a     n/a         r13, tree buffers taken out, top max 537.1 ps, est.
+77      conv_top      final        +58.3     0          +12.2     n/a        n/a     n/a         r13, clock buffers in regions, max 559.8 ps, est.
+78      conv_top      final        +63.4     0          +12.1     n/a        n/a     n/a         r13, gates and leaves one level up, max 526.1 ps, est.
+79      conv_top      final        +80.9     0          +12.2     n/a        n/a     n/a         r13, largest error shrinks, max 510.9 ps, est.
+80      conv_top      final        +59.6     0          +12.2     n/a        0       n/a         r13, larger leaves, max 490.0 ps, est.
+81      all levels    own checks   +24.0     0          +6.9      n/a        n/a     n/a         r13, flat run, clock skew 51.0 ps, insertion 493.2 ps
+82      conv_top      sign-off     +59.4     0          +10.7     n/a        0       2,660       r13, FAIL on levels only (partitions' GDS new)
+83      all four      release      n/a       n/a        n/a       n/a        n/a     n/a         clean clone of 41206ff: --release --record refused; 7 DEFs equal
+84      conv_cluster  sign-off     +51.2     0          +11.2     n/a        0       2,805       signoff/conv_cluster.txt (PASS, release 1.2)
+85      conv_tail     sign-off     +1.0      0          +6.9      n/a        0       7,028       signoff/conv_tail.txt (PASS, release 1.2)
+86      conv_top      sign-off     +59.4     0          +10.7     n/a        0       2,660       signoff/conv_top.txt (PASS, release 1.2)
+87      revision B    sign-off     +61.8     0          +10.7     n/a        0       2,665       signoff/conv_top_revb.txt (PASS, release 1.2)
 ======  ============  ===========  ========  =========  ========  =========  ======  ==========  ===============
 
 (1) Tracks over the capacity derated by 20% for global routing; every edge had free raw
@@ -116,4 +130,5 @@ Record                                 Subject
 ``r10_mutant_tests.rst``               tests for the surviving mutants
 ``r11_spare_groups.rst``               spare cell groups in every level
 ``r12_tail_idle_eco.rst``              the tail-idle status as a metal-only ECO
+``r13_top_clock_advance.rst``          late branches of the top's clock tree
 =====================================  ===============================================

@@ -35,33 +35,33 @@ conv_top,bench_head_cycles,512
 conv_top,bench_latency_max,800
 conv_top,bench_latency_min,800
 conv_top,bench_tail_cmac_pct,99
-conv_top,cell_area_um2,2672.69
+conv_top,cell_area_um2,2660.22
 conv_top,core_area_um2,76971.6
 conv_top,die_area_um2,77636.8
 conv_top,excepted_endpoints,364
 conv_top,exceptions,16
-conv_top,hold_slack_ns,0.007855
+conv_top,hold_slack_ns,0.010726
 conv_top,max_delays_ns,1
 conv_top,period_ns,1.01725
-conv_top,power_mw,147.136
-conv_top,setup_slack_ns,0.055024
+conv_top,power_mw,147.088
+conv_top,setup_slack_ns,0.059447
 conv_top,synth_cells,9518
 conv_top,timed_endpoints,16526
-conv_top,wire_length_um,335111
+conv_top,wire_length_um,335762
 conv_top_revb,bench_head_cycles,512
 conv_top_revb,bench_latency_max,800
 conv_top_revb,bench_latency_min,800
 conv_top_revb,bench_tail_cmac_pct,99
-conv_top_revb,cell_area_um2,2678.17
+conv_top_revb,cell_area_um2,2665.78
 conv_top_revb,core_area_um2,76971.6
 conv_top_revb,die_area_um2,77636.8
 conv_top_revb,excepted_endpoints,364
 conv_top_revb,exceptions,16
-conv_top_revb,hold_slack_ns,0.007855
+conv_top_revb,hold_slack_ns,0.010725
 conv_top_revb,max_delays_ns,1
 conv_top_revb,period_ns,1.01725
-conv_top_revb,power_mw,147.137
-conv_top_revb,setup_slack_ns,0.05516
+conv_top_revb,power_mw,147.089
+conv_top_revb,setup_slack_ns,0.061765
 conv_top_revb,synth_cells,9607
 conv_top_revb,timed_endpoints,16530
-conv_top_revb,wire_length_um,336877
+conv_top_revb,wire_length_um,337505
