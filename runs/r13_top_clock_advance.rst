@@ -124,7 +124,10 @@ of their own had judged them. The whole runs with ``--record`` of the four
 levels from 01:53 then passed in order: the cluster (29 checks), the tail (30),
 the top (31, +59.4 / +10.7 ps, levels and frozen among them) and revision B
 (31, +61.8 / +10.7 ps). A clean clone of the commit with an empty build folder
-laid out all seven layouts identical to these by DEF checksum.
+laid out all seven layouts identical to these by DEF checksum, and the
+release run (``make signoff SIGNOFF_FLAGS=--release``) on a clean clone of
+the commit that holds these runs' record, c85f2b0, exited 0 at 04:31 with all
+four levels and every own check passing.
 
 The insertion bar holds with 6.8 ps to spare, at the cluster C2's latest
 registers. The method judges its moves on the timer's delays of the routed

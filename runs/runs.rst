@@ -104,6 +104,7 @@ Run     Level         Stage        WNS (ps)  TNS (ps)   Hold      Overflow   DRC
 85      conv_tail     sign-off     +1.0      0          +6.9      n/a        0       7,028       signoff/conv_tail.txt (PASS, release 1.2)
 86      conv_top      sign-off     +59.4     0          +10.7     n/a        0       2,660       signoff/conv_top.txt (PASS, release 1.2)
 87      revision B    sign-off     +61.8     0          +10.7     n/a        0       2,665       signoff/conv_top_revb.txt (PASS, release 1.2)
+88      all four      release      as above  0          as above  n/a        0       as above    signoff/release-1.2/ (make signoff on c85f2b0, PASS)
 ======  ============  ===========  ========  =========  ========  =========  ======  ==========  ===============
 
 (1) Tracks over the capacity derated by 20% for global routing; every edge had free raw

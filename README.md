@@ -17,8 +17,9 @@ the routed tail and both tops with metal and vias alone.
 
 ## Status
 
-Release 1.2 is commit `41206ff`. Its whole runs with `--record` of 2026-12-27 pass the sign-off
-command at every level: `SIGNOFF PASS` for `conv_cluster` (29 checks), `conv_tail` (30 checks,
+Release 1.2 is commit `c85f2b0`: the design and flow of `41206ff` with the records of its whole
+runs, which a release run compares against. Its whole runs with `--record` of 2026-12-27 pass the
+sign-off command at every level: `SIGNOFF PASS` for `conv_cluster` (29 checks), `conv_tail` (30 checks,
 frozen against its base among them), `conv_top` (31 checks, levels and frozen among them) and
 revision B (`conv_top_revb`, 31 checks, frozen among them), excerpted in `runs/signoff/`. The
 tail and both tops are the base of release 1.2 with the idle status added as a metal-only ECO; the
@@ -27,20 +28,25 @@ equal to a fresh build. The project's own checks on the same layouts pass (`runs
 the clock tree's skew, balance and insertion bars among them, which the earlier candidate
 `66f10cf` missed and the top's balance on routed wires of record r13 meets.
 
-The release runs with `--release` were not made on this commit. A first try
-(`make signoff SIGNOFF_FLAGS="--release --record"` on a clean clone of `41206ff` with an empty
-`build/`, 2026-12-27 from 01:26) stopped each sign-off at once, since the command compares a
+`make signoff SIGNOFF_FLAGS=--release` on a clean clone of `c85f2b0` ran on 2026-12-27 from 03:06
+and exited 0 at 04:31: `SIGNOFF PASS` with the release bars for all four levels (cluster 30 checks,
+tail 31, top 32, revision B 32, the lock, record and rebuilt checks among them), and then the
+project's own checks, which all passed: scan shift through every chain with every spare flop,
+X after reset, flat timing (+24.0 / +6.9 ps), the targets with the clock tree's skew of 51.0 ps
+and insertion of 493.2 ps and the drop share, floorplan, spares, the overload case and the five
+idle runs. Its build folder was the one that the same clone had made from empty
+at `41206ff`, the parent commit, which differs in records and documents only, so no stage ran
+again; that build's seven DEFs equal the ones signed off here by checksum. A first try with
+`--release --record` on `41206ff` had been refused at each level, since the command compares a
 release run's figures with the committed record and wants that record written by a run of its
-own. The same clean build laid out every level, revision B and the idle change, and all seven DEFs
-equal those signed off here by checksum; its own checks passed but the drop share, which reads
-the sign-off runs that had stopped (`runs/checks.txt`). So release 1.2 is signed off by whole
-runs, and its release runs stay open (below).
+own. Excerpts of the release run are in `runs/signoff/release-1.2/`.
 
 The table below compares the targets with the measured results. Sign-off figures come from the
 whole runs with `--record` of 2026-12-27 (cluster 01:53, tail 02:08, top 02:25 and revision B
-02:45), made on the layouts built from commit `41206ff`. Own-check figures come from
-`runs/checks.txt` (runs of 01:49 to 02:24 on the clean build of this commit, and the drop share at 03:05 on the same layouts), and layout estimates (marked est.)
-from the flow's own reports.
+02:45), made on the layouts built from commit `41206ff`; the release run's record check found
+the same figures. Own-check figures come from `runs/checks.txt` (the release run's own checks,
+04:14 to 04:31), and layout estimates (marked est.) from the flow's own reports. CI (`.ci/run`)
+was not run on this session's commits before they landed; it passed on `876d7c3` and `66f10cf`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -78,8 +84,6 @@ chains with every spare flop on a chain; flat timing across the levels; hand-off
 level and of revision B.
 
 Open:
-- The release runs with `--release` of commit `41206ff`, and `make signoff` on its clean checkout
-  exiting 0, are not made (Status). The clean build of that commit reproduced all seven layouts.
 - The base of the top as laid out now (balanced on routed wires, record r13) was signed off only
   with the idle status on it; the whole runs of the base alone ran on its first layout, before the
   two changes of its clock tree (top +75.2 / +0.9 ps, revision B passing too), and are excerpted
@@ -111,7 +115,7 @@ Open:
 
 ## Release 1.2
 
-Release 1.2 is commit `41206ff`. It gives every level spare cells, so
+Release 1.2 is commit `c85f2b0` (design of `41206ff`). It gives every level spare cells, so
 that a fault found after tapeout can be mended in metal alone, and shows that with a real change: the tail-idle status that
 design review A1 asked for, added to the routed tail and both tops with metal and vias only.
 
@@ -180,24 +184,25 @@ The idle cases, before and after (make bench-idle; record r12):
 With the poll of STATUS left out, the DRAM model flags the old window's use after its release,
 and the scoreboard the wrong result that nothing counts, so the runs also hold the sequence itself.
 
-The release runs belong to the earlier candidate, `66f10cf`: `make signoff
-SIGNOFF_FLAGS=--release` ran on its clean clone with an empty `build/` on 2026-12-26 from 20:22
-and exited 0 at 22:01, with all seven DEFs equal to that candidate's signed-off ones (excerpts in
+`make signoff SIGNOFF_FLAGS=--release` ran on a clean clone of commit `c85f2b0` on 2026-12-27 from
+03:06 and exited 0 at 04:31, in the build folder that the clone had made from empty at `41206ff` (no
+stage ran again; its seven DEFs equal the signed-off ones by checksum). It ran the release
+sign-off of all four levels and then the project's own checks (excerpts in
 `runs/signoff/release-1.2/`):
 
-| Level | Verdict (release, `66f10cf`) | Setup / hold | Record and rebuilt checks |
+| Level | Verdict (release) | Setup / hold | Lock, record and rebuilt checks |
 |---|---|---|---|
-| `conv_cluster` | SIGNOFF PASS, 29 checks | +51.2 / +11.2 ps | pass (18 figures), pass |
-| `conv_tail` | SIGNOFF PASS, 30 checks, frozen among them | +1.0 / +6.9 ps | pass (18), pass |
-| `conv_top` | SIGNOFF PASS, 31 checks, levels and frozen among them | +55.0 / +7.9 ps | pass (19), pass |
-| `conv_top_revb` | SIGNOFF PASS, 31 checks, frozen among them | +55.2 / +7.9 ps | pass (19), pass |
+| `conv_cluster` | SIGNOFF PASS, 30 checks | +51.2 / +11.2 ps | pass, pass (18 figures), pass |
+| `conv_tail` | SIGNOFF PASS, 31 checks, frozen among them | +1.0 / +6.9 ps | pass, pass (18), pass |
+| `conv_top` | SIGNOFF PASS, 32 checks, levels and frozen among them | +59.4 / +10.7 ps | pass, pass (19), pass |
+| `conv_top_revb` | SIGNOFF PASS, 32 checks, levels and frozen among them | +61.8 / +10.7 ps | pass, pass (19), pass |
 
-Its own checks passed too, except the clock tree's skew and insertion, then listed as open. The
-cluster's and the tail's layouts of `41206ff` equal that candidate's by DEF checksum; the tops
-differ in their clock tree and repair. On `41206ff` the whole runs with `--record` above pass at
-every level; its release runs are not made (Status). To rebuild the release, clone the repository,
-check out commit `41206ff`, link or create an empty `build/`, and run `make signoff` (with
-`SIGNOFF_FLAGS=--release` for the release bars).
+The own checks of the same run all passed (`runs/signoff/release-1.2/own_checks.txt`). An
+earlier candidate, `66f10cf`, had passed its release runs on
+2026-12-26 but missed the clock tree's skew and insertion bars; its tops differ from these in their
+clock tree and repair, and its clusters and tail are the same. To rebuild the release, clone the
+repository, check out commit `c85f2b0`, link or create an empty `build/`, and run
+`make signoff SIGNOFF_FLAGS=--release`.
 
 Integration takes again every view of every level, since the base was laid out again: LEF,
 Liberty, netlist, SPEF, GDS and SDC of the cluster, the tail and both tops. The tail's LEF gains
