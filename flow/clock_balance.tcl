@@ -80,12 +80,28 @@ proc clock_arrival {pin} {
 
 # The instance that drives the net of a register's clock pin, or ""
 proc clock_pin_driver {pin} {
-  foreach other [[[[ord::get_db_block] findITerm [get_full_name $pin]] getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      return [$other getInst]
+  return [net_driver [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]]
+}
+
+# The driving instance of a net, or ""
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
     }
   }
   return ""
+}
+
+# The clock input of a buffer, clock gate or register, or NULL
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return "NULL"
 }
 
 # Each partition instance's register latency, from its hand-off views
@@ -165,14 +181,8 @@ proc group_input {key} {
     }
     return $iterm
   }
-  set inst [$block findInst $key]
-  foreach name {A CLK} {
-    set input [$inst findITerm $name]
-    if {$input ne "NULL"} {
-      return $input
-    }
-  }
-  return ""
+  set input [clock_input [$block findInst $key]]
+  return [expr {$input eq "NULL" ? "" : $input}]
 }
 
 # Group keys are leaf drivers, or the clock pins of partitions
@@ -197,26 +207,6 @@ proc is_partition_pin {key block_latency} {
 # free ones only coarsely, and the balance at the tree stage had delayed
 # leaves on the 3.2 um strip above the tail that routed wires then put up to
 # 100 ps late.
-
-# The driving instance of a net, or ""
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-proc clock_input {inst} {
-  foreach name {A CLK} {
-    set iterm [$inst findITerm $name]
-    if {$iterm ne "NULL"} {
-      return $iterm
-    }
-  }
-  return "NULL"
-}
 
 # The instances from a net up to a port, nearest first, or "" where the way
 # ends elsewhere
@@ -268,6 +258,24 @@ proc drives_tree_only {inst} {
     incr loads
   }
   return [expr {$loads > 0}]
+}
+
+# Takes a tree buffer out: its loads join the net that drives it, and its
+# own net goes. Returns that driving net.
+proc take_out_buffer {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  [$inst findITerm A] disconnect
+  [$inst findITerm Y] disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return $input
 }
 
 # Whether taking a delay away from the groups below serves: all of them are
@@ -342,19 +350,7 @@ proc remove_late_buffers {stage means target tolerance} {
     foreach key [dict get $below $name] {
       dict set remaining $key [expr {[dict get $remaining $key] - $delay}]
     }
-    set inst [$block findInst $name]
-    set input  [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-      if {![$iterm isOutputSignal]} {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    [$inst findITerm A] disconnect
-    [$inst findITerm Y] disconnect
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+    set input [take_out_buffer [$block findInst $name]]
     lappend touched [$input getName]
     puts [format "%s: %s taken out (%.1f ps), every group below it %.1f ps or more late" $stage $name $delay $least]
   }
@@ -451,13 +447,8 @@ proc bypass_late_pins {stage lateness below remaining_name tolerance} {
         }
         break
       }
-      set up [[$driver findITerm A] getNet]
       puts "$stage: [$driver getName] drives nothing and is taken out"
-      [$driver findITerm A] disconnect
-      [$driver findITerm Y] disconnect
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $net
-      set net $up
+      set net [take_out_buffer $driver]
     }
   }
   return $touched

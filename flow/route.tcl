@@ -50,11 +50,14 @@ proc reroute_nets {names} {
 
 if {[info exists clock_balance] && $clock_balance} {
   source $flow_dir/clock_balance.tcl
-  # Passes that take buffers out of late branches alternate with passes that
-  # delay early ones, and the last two only delay
+  # Passes that bring late groups forward alternate with passes that delay
+  # early ones, and the last two only delay. A pass that may bring groups
+  # forward and changes nothing ends the balance; one that only delays may
+  # leave late groups for the next.
   for {set pass 0} {$pass < 9} {incr pass} {
+    set advance [expr {$pass % 2 == 0 && $pass < 7}]
     global_route -start_incremental
-    if {![reroute_nets [balance_clock route extract_for_timing 1 [expr {$pass % 2 == 0 && $pass < 7}]]]} {
+    if {![reroute_nets [balance_clock route extract_for_timing 1 $advance]] && $advance} {
       break
     }
   }
