@@ -47,6 +47,10 @@ whole runs with `--record` of 2026-12-27 (cluster 01:53, tail 02:08, top 02:25 a
 the same figures. Own-check figures come from `runs/checks.txt` (the release run's own checks,
 04:14 to 04:31), and layout estimates (marked est.) from the flow's own reports. CI (`.ci/run`)
 was not run on this session's commits before they landed; it passed on `876d7c3` and `66f10cf`.
+Commit `4576e2e`, after the release, tidies the clock balance script (shared helpers, and a routed
+loop that stops only after a pass that may bring groups forward); every level, revision B and the
+idle layouts rebuilt from it with DEFs identical to the signed-off ones, and no sign-off was run on
+it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
