@@ -45,8 +45,10 @@ The table below compares the targets with the measured results. Sign-off figures
 whole runs with `--record` of 2026-12-27 (cluster 01:53, tail 02:08, top 02:25 and revision B
 02:45), made on the layouts built from commit `41206ff`; the release run's record check found
 the same figures. Own-check figures come from `runs/checks.txt` (the release run's own checks,
-04:14 to 04:31), and layout estimates (marked est.) from the flow's own reports. CI (`.ci/run`)
-was not run on this session's commits before they landed; it passed on `876d7c3` and `66f10cf`.
+04:14 to 04:31), and layout estimates (marked est.) from the flow's own reports. CI (`.ci/run`
+on a fresh clone with an empty HOME) passed on `671639f` (05:06 to 05:37). An earlier CI try of
+that commit failed in the benches' C++ builds on a full disk, so `.ci/run` now stops first, with a
+plain message, where less than 4 GB is free.
 Commit `4576e2e`, after the release, tidies the clock balance script (shared helpers, and a routed
 loop that stops only after a pass that may bring groups forward); every level, revision B and the
 idle layouts rebuilt from it with DEFs identical to the signed-off ones, and no sign-off was run on
