@@ -33,7 +33,7 @@ rounds it half to even (section 5.3).
 The units are listed below with the standard cells of the first plan and of
 synthesis. The synthesized counts, which now stand as the size of each level,
 come from the synthesis of every level with all modules kept, run on
-2026-12-26 from commit 6657bf6 at LANES = 4 (tools/synth_units.tcl). That run
+2026-12-27 from commit 4b0b265 at LANES = 4 (tools/synth_units.tcl). That run
 optimizes across module borders before it groups the cells into modules, so its
 totals equal those of the flow's synthesis of each level. Macros, the clock
 tree, hold and repair buffers are not counted. The first plan's total of
@@ -45,7 +45,7 @@ Unit                Level     Plan   Synthesized Function
 conv_cluster (x4)   partition 23,000 15,406      LANES multiply-accumulate lanes with
                                                  56-bit accumulators, two coefficient
                                                  and two history banks, sample chain
-conv_tail           partition 20,000 37,848      complex multiply-accumulate (CMAC),
+conv_tail           partition 20,000 38,120      complex multiply-accumulate (CMAC),
                                                  AXI4 master, six register files, FFT
                                                  streams
 conv_top            top       10,000 9,541       input stage, combiner, result queue,
@@ -90,32 +90,32 @@ the same run. Sub-instances of 500 cells or more are listed under their unit.
 =========================== =================== ====== ===== ======
 Instance                    Module              Cells  Flops Macros
 =========================== =================== ====== ===== ======
-u_a_burst                   conv_tail_burst        330    82      0
-u_a_prefetch                conv_tail_prefetch     405    29      2
-u_axi_read                  conv_tail_axi_read   1,086   355      0
-u_axi_write                 conv_tail_axi_write  8,379 2,249      2
-u_axi_write.u_address_queue conv_tail_fifo       5,483 1,742      0
-u_axi_write.u_address_slice conv_tail_skid         838    54      0
-u_axi_write.u_data_slice    conv_tail_skid         575   290      0
-u_b_burst                   conv_tail_burst        298    82      0
+u_a_burst                   conv_tail_burst        325    82      0
+u_a_prefetch                conv_tail_prefetch     395    29      2
+u_axi_read                  conv_tail_axi_read   1,182   383      0
+u_axi_write                 conv_tail_axi_write  8,362 2,277      2
+u_axi_write.u_address_queue conv_tail_fifo       5,461 1,742      0
+u_axi_write.u_address_slice conv_tail_skid         887    82      0
+u_axi_write.u_data_slice    conv_tail_skid         576   290      0
+u_b_burst                   conv_tail_burst        301    82      0
 u_b_prefetch                conv_tail_prefetch     368    28      2
-u_cmac                      conv_tail_cmac      12,484 1,352      0
+u_cmac                      conv_tail_cmac      12,420 1,352      0
 u_fft_port                  conv_tail_fft_port   1,017   462      0
-u_fft_port.u_response_queue conv_tail_fifo         537   262      0
-u_input                     conv_tail_input      4,391 1,960      0
-u_input.u_beat_queue        conv_tail_fifo       1,150   260      0
-u_sequencer                 conv_tail_sequencer  5,473 1,506      0
-u_sequencer.u_y_queue       conv_tail_fifo       1,600   520      0
-u_tout                      conv_tail_tout       1,572   412      0
-(own logic)                 conv_tail            2,045    40      0
-total                       conv_tail           37,848 8,557      6
+u_fft_port.u_response_queue conv_tail_fifo         538   262      0
+u_input                     conv_tail_input      4,746 1,992      0
+u_input.u_beat_queue        conv_tail_fifo       1,171   260      0
+u_sequencer                 conv_tail_sequencer  5,522 1,511      0
+u_sequencer.u_y_queue       conv_tail_fifo       1,581   520      0
+u_tout                      conv_tail_tout       1,288   412      0
+(own logic)                 conv_tail            2,194    40      0
+total                       conv_tail           38,120 8,650      6
 =========================== =================== ====== ===== ======
 
-The tail is 89% larger than planned. A third of it is the CMAC (12,484 cells),
+The tail is 91% larger than planned. A third of it is the CMAC (12,420 cells),
 whose four 32 x 32 products are each built from two 32 x 17 halves in a
 six-stage pipeline with 72-bit accumulators. The write queue's address FIFO
-takes 5,483 cells, the sample input with its per-channel staging and tables
-4,391, and the sequencer with its job queue and scaled-spectrum queue 5,473.
+takes 5,461 cells, the sample input with its per-channel staging and tables
+4,746, and the sequencer with its job queue and scaled-spectrum queue 5,522.
 
 Every store that the plan puts in macros is built from them. Each cluster's
 coefficient and history banks are its four fakeram_256x128, and the tail's
@@ -127,11 +127,13 @@ flops, taken from the register record of the same run, are listed below.
 Array                             Instance                     Size       Bits
 ================================= ============================ ========== =====
 write queue addresses             u_axi_write.u_address_queue  64 x 27    1,728
+result queue (top)                u_result_queue               16 x 81    1,296
 sample staging, three per channel u_input                      48 x 24    1,152
 pass queue                        u_queue (each cluster)       16 x 43    688
 job queue                         u_sequencer                  16 x 34    544
 scaled-spectrum queue             u_sequencer.u_y_queue        8 x 64     512
-channel tables                    u_input                      16 x 30    480
+channel tables                    u_input                      16 x 32    512
+partial holding registers (top)   u_combiner                   5 x 68     340
 sample beat queue                 u_input.u_beat_queue         2 x 128    256
 FFT response queue                u_fft_port.u_response_queue  4 x 64     256
 pending tout queue                u_tout                       16 x 13    208
@@ -139,13 +141,15 @@ pending tout queue                u_tout                       16 x 13    208
 
 The write queue's addresses are storage of register-file shape built from
 flops. They are a 64-deep FIFO with one write and one read per cycle, the
-access of the 128 x 64 register files, and they take 5,483 cells (14% of the
-tail) and 811 um2 of cells, against 281 um2 for one fakeregfile_128x64, which
+access of the 128 x 64 register files, and they take 5,461 cells (14% of the
+tail) and 810 um2 of cells, against 281 um2 for one fakeregfile_128x64, which
 would hold them in half its words. A register file would need a look-ahead
 read, because the queue's head is used in the cycle it is popped. The sample
 staging is read three words at a time with the fourth sample, which one
-register-file port cannot do, and the other arrays hold fewer than 1,000 bits
-each.
+register-file port cannot do. The top's result queue compares each arriving
+partial's tag with all 16 entries in one cycle (section 5.3), so its tags must
+be flops, and its 16 sums of 59 bits are far too few words for the 128 x 64
+register file. The other arrays hold fewer than 1,000 bits each.
 
 LANES (conv_pkg::LANES) is the sizing parameter of the clusters. The plan uses
 4, and the design must also work at 3.

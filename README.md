@@ -111,8 +111,6 @@ Open:
 - The write queue's 64 x 27 addresses are built from flops, storage of register-file shape.
 - The top's drop meets 1.5% with straps on the lines where the check loads each partition's current
   (record r05). The Murphi models run at two channels, not at the tail's 16.
-- The unit sizes in the specification, section 1, come from the RTL of commit 6657bf6, before the
-  tail's per-job copies and the overload guard.
 - The insertion bar of 500 ps is a design target of the engine, not derived (specification, section 9).
 - The floorplan places the partitions up to 36 nm off their configured corners, so the seams are
   3.960 to 4.008 um.
