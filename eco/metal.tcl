@@ -217,10 +217,13 @@ proc spare_gate {name kind inputs} {
 
 # A register of the change on a spare flop, under the register's name. The
 # flop keeps its clock leaf, scan enable and chain place, and its QN stays
-# on the chain.
-proc spare_register {name data} {
+# on the chain. It is taken near its data input unless a place is given.
+proc spare_register {name data {place {}}} {
   global renamed
-  set spare [take_spare SDFH {*}[inputs_centre [list D $data]] $name]
+  if {$place eq ""} {
+    set place [inputs_centre [list D $data]]
+  }
+  set spare [take_spare SDFH {*}$place $name]
   lappend renamed [list [$spare getName] $name]
   [$spare findITerm D] connect $data
   touch $data
@@ -241,19 +244,16 @@ proc rewire {inst_name pin_name net} {
   touch $net
 }
 
-# A new output port behind the last pin of an edge, on its layer and at the
-# size of a pin of that edge named as the template, so that no pin of the
-# base changes its place or its neighbours
-proc new_output_port {name net template_name} {
-  global block new_ports
+# The pin shape of a port named as a template, and the place along its
+# edge behind the edge's last pin on the same layer, where a new port goes
+proc port_slot {template_name} {
+  global block
   set template [$block findBTerm $template_name]
   if {$template eq "NULL"} {
     error "eco: no port $template_name"
   }
   set template_box [lindex [[lindex [$template getBPins] 0] getBoxes] 0]
   set layer    [$template_box getTechLayer]
-  set width    [expr {[$template_box xMax] - [$template_box xMin]}]
-  set height   [expr {[$template_box yMax] - [$template_box yMin]}]
   set pitch    [$layer getPitch]
   set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
 
@@ -278,7 +278,28 @@ proc new_output_port {name net template_name} {
       }
     }
   }
-  set place [expr {$last + 2 * $pitch}]
+  list $template_box [expr {$last + 2 * $pitch}]
+}
+
+# The centre of a new port's pin, before it is made
+proc new_port_centre {template_name} {
+  lassign [port_slot $template_name] template_box place
+  if {[[$template_box getTechLayer] getDirection] eq "VERTICAL"} {
+    return [list $place [expr {([$template_box yMin] + [$template_box yMax]) / 2}]]
+  }
+  list [expr {([$template_box xMin] + [$template_box xMax]) / 2}] $place
+}
+
+# A new output port behind the last pin of an edge, on its layer and at the
+# size of a pin of that edge named as the template, so that no pin of the
+# base changes its place or its neighbours
+proc new_output_port {name net template_name} {
+  global block new_ports
+  lassign [port_slot $template_name] template_box place
+  set layer    [$template_box getTechLayer]
+  set width    [expr {[$template_box xMax] - [$template_box xMin]}]
+  set height   [expr {[$template_box yMax] - [$template_box yMin]}]
+  set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
 
   set bterm [odb::dbBTerm_create $net $name]
   $bterm setIoType OUTPUT

@@ -102,3 +102,6 @@ equal to the patched RTL before sign-off (eqcheck, 43 s).
 Not checked: the tail's new flop holds no reset and its value before the
 first clock edge of a reset is not simulated on the netlist beyond the twelve
 sign-off runs and the five idle runs on the RTL.
+
+Record r14 later took the idle register's spare flop next to the port, which
+moved the long wire onto its data input and raised the port path to +134.7 ps.

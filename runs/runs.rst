@@ -105,6 +105,10 @@ Run     Level         Stage        WNS (ps)  TNS (ps)   Hold      Overflow   DRC
 86      conv_top      sign-off     +59.4     0          +10.7     n/a        0       2,660       signoff/conv_top.txt (PASS, release 1.2)
 87      revision B    sign-off     +61.8     0          +10.7     n/a        0       2,665       signoff/conv_top_revb.txt (PASS, release 1.2)
 88      all four      release      as above  0          as above  n/a        0       as above    signoff/release-1.2/ (make signoff on c85f2b0, PASS)
+89      conv_tail     ECO          -17.1     n/a        +6.9      n/a        n/a     n/a         r14, spare buffer as a repeater on the port wire, est.
+90      conv_tail     ECO          +6.3      0          +6.9      n/a        0       n/a         r14, idle register beside the port (port +95.1), est.
+91      conv_tail     sign-off     +9.7      0          +6.9      n/a        0       7,028       r14 (PASS, port +134.7)
+92      conv_top      sign-off     +59.6     0          +10.7     n/a        0       2,660       r14 (PASS)
 ======  ============  ===========  ========  =========  ========  =========  ======  ==========  ===============
 
 (1) Tracks over the capacity derated by 20% for global routing; every edge had free raw
@@ -132,4 +136,5 @@ Record                                 Subject
 ``r11_spare_groups.rst``               spare cell groups in every level
 ``r12_tail_idle_eco.rst``              the tail-idle status as a metal-only ECO
 ``r13_top_clock_advance.rst``          late branches of the top's clock tree
+``r14_tail_idle_port.rst``            the tail's idle register beside its port
 =====================================  ===============================================

@@ -24,13 +24,13 @@ conv_tail,core_area_um2,16029.5
 conv_tail,die_area_um2,16465.3
 conv_tail,excepted_endpoints,0
 conv_tail,exceptions,2
-conv_tail,hold_slack_ns,0.006867
+conv_tail,hold_slack_ns,0.006877
 conv_tail,period_ns,1.01725
-conv_tail,power_mw,50.956
-conv_tail,setup_slack_ns,0.001033
+conv_tail,power_mw,50.9559
+conv_tail,setup_slack_ns,0.009656
 conv_tail,synth_cells,37903
 conv_tail,timed_endpoints,36628
-conv_tail,wire_length_um,325379
+conv_tail,wire_length_um,325380
 conv_top,bench_head_cycles,512
 conv_top,bench_latency_max,800
 conv_top,bench_latency_min,800
@@ -44,10 +44,10 @@ conv_top,hold_slack_ns,0.010726
 conv_top,max_delays_ns,1
 conv_top,period_ns,1.01725
 conv_top,power_mw,147.088
-conv_top,setup_slack_ns,0.059447
+conv_top,setup_slack_ns,0.059582
 conv_top,synth_cells,9518
 conv_top,timed_endpoints,16526
-conv_top,wire_length_um,335762
+conv_top,wire_length_um,335763
 conv_top_revb,bench_head_cycles,512
 conv_top_revb,bench_latency_max,800
 conv_top_revb,bench_latency_min,800
@@ -61,7 +61,7 @@ conv_top_revb,hold_slack_ns,0.010725
 conv_top_revb,max_delays_ns,1
 conv_top_revb,period_ns,1.01725
 conv_top_revb,power_mw,147.089
-conv_top_revb,setup_slack_ns,0.061765
+conv_top_revb,setup_slack_ns,0.0619
 conv_top_revb,synth_cells,9607
 conv_top_revb,timed_endpoints,16530
 conv_top_revb,wire_length_um,337505

@@ -443,6 +443,29 @@ module conv_tb;
   bit          stream_stop     = 0;
   int          stream_sent     = 0;
 
+  realtime     clk_rise_time   = 0;
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  // With IN_FLIGHT_MAX samples in flight the server sleeps until the edge that
+  // frees a place, or until the stream is stopped, instead of a poll at every
+  // edge. It then goes on at the time of the next poll, CLK_DRIVE after a
+  // rising edge, so that every sample and stop takes effect as with the poll.
+  task automatic wait_for_room();
+    realtime poll_time;
+    @(u_scoreboard.room or posedge stream_stop);
+    if (u_scoreboard.in_flight() < IN_FLIGHT_MAX) begin
+      #(CLK_DRIVE);
+      return;
+    end
+    poll_time = clk_rise_time + CLK_DRIVE;
+    if ($realtime < poll_time - 0.0005)
+      #(poll_time - $realtime);
+    else if ($realtime > poll_time + 0.0005)
+      clk_wait(1);
+  endtask
+
   // Stream server, channels in turn while fewer than 16 are in flight
   initial begin
     int channel;
@@ -457,12 +480,19 @@ module conv_tb;
           present(channel, sample_value(stream_style));
           stream_sent++;
         end else begin
-          clk_wait(1);
+          wait_for_room();
         end
       end
       stream_served = stream_requests;
     end
   end
+
+  // Every wait on the stream count shares one trigger, since each distinct
+  // wait expression adds a trigger that the simulator checks at every step
+  task automatic wait_sent(int samples);
+    while (stream_sent < samples)
+      @(stream_sent);
+  endtask
 
   task automatic stream(logic [15:0] channels, int samples, int style);
     stream_channels = channels;
@@ -1164,7 +1194,7 @@ module conv_tb;
     fork
       stream(16'h0003, 400, LOUD);
       begin
-        wait (stream_sent >= 60);
+        wait_sent(60);
         fork
           begin
             ahb_write(coef_address(12, 5), coef_word(new_value), status);
@@ -1203,7 +1233,7 @@ module conv_tb;
     fork
       stream(16'h0003, 2000, LOUD);
       begin
-        wait (stream_sent >= 40);
+        wait_sent(40);
         stream_stop = 1;
         @(posedge clk);
         #(CLK_DRIVE);
@@ -1322,7 +1352,7 @@ module conv_tb;
     fork
       stream(16'h0003, 60, LOUD);
       begin
-        wait (stream_sent >= 20);
+        wait_sent(20);
         reg_write(REG_ENABLE, 32'h3);
         // tail_idle may read either value while traffic runs at P = 0
         reg_check(REG_STATUS, 32'h0, "STATUS after rewriting ENABLE", 32'h7);
@@ -1350,7 +1380,7 @@ module conv_tb;
     fork
       stream(16'h0001, 1000, LOUD);
       begin
-        wait (stream_sent >= 20);
+        wait_sent(20);
         core_reset(16);
         stream_stop = 1;
       end
@@ -1364,7 +1394,7 @@ module conv_tb;
     fork
       stream(16'h0001, 40, LOUD);
       begin
-        wait (stream_sent >= 20);
+        wait_sent(20);
         ahb_reset(8);
       end
     join
@@ -1376,7 +1406,7 @@ module conv_tb;
       fork
         stream(16'h0001, 1000, LOUD);
         begin
-          wait (stream_sent >= 20);
+          wait_sent(20);
           fork
             core_reset(16);
             begin
@@ -1553,7 +1583,7 @@ module conv_tb;
     fork
       stream(16'h0002, 200, LOUD);
       begin
-        wait (stream_sent >= 20);
+        wait_sent(20);
         set_enable(16'h0002);
         set_enable(16'h0003);
       end
@@ -1702,7 +1732,7 @@ module conv_tb;
     fork
       stream(16'h0001, 100000, LOUD);
       begin
-        wait (stream_sent >= 256);
+        wait_sent(256);
         waited = 0;
         while (!(read_burst_beat == 5 && m_axi_rvalid && !m_axi_rlast)) begin
           @(posedge clk);
@@ -1766,20 +1796,20 @@ module conv_tb;
     fork
       stream(16'h0001, 1280, LOUD);
       begin
-        wait (stream_sent >= 250);
+        wait_sent(250);
         u_dram.read_latency  = 3000;
         u_dram.read_beat_gap = 8;
-        wait (stream_sent >= 520);
+        wait_sent(520);
         u_dram.read_latency  = 24;
         u_dram.read_beat_gap = 1;
 
         // Tail-sample reads of block 3 slow for 60 samples, far more than
         // are in flight
-        wait (stream_sent >= 800);
+        wait_sent(800);
         u_dram.read_latency  = 3000;
-        wait (stream_sent >= 860);
+        wait_sent(860);
         u_dram.read_latency  = 24;
-        wait (stream_sent >= 1030);
+        wait_sent(1030);
         u_scoreboard.tail_optional = 0;
       end
     join
@@ -2243,7 +2273,7 @@ module conv_tb;
     fork
       stream(RESTARTED, 16, LOUD);
       begin
-        wait (stream_sent >= 4);
+        wait_sent(4);
         disable_in_traffic(TAILED & ~RESTARTED);
       end
     join
@@ -2740,7 +2770,7 @@ module conv_tb;
     fork
       stream(16'h0003, 2 * 560, LOUD);
       begin
-        wait (stream_sent >= 2 * 520);
+        wait_sent(2 * 520);
         show_work("idle_window: ENABLE written 0");
         change_window(DRAM_BASE_MOVED, 2, "idle_window");
       end
@@ -2788,10 +2818,10 @@ module conv_tb;
     fork
       stream(16'h0003, 2 * 560, LOUD);
       begin
-        wait (stream_sent >= 2 * 250);
+        wait_sent(2 * 250);
         u_dram.read_latency = IDLE_OVERLOAD_READ;
         u_fft.latency       = IDLE_OVERLOAD_FFT;
-        wait (stream_sent >= 2 * 530);
+        wait_sent(2 * 530);
         show_work("idle_overload: ENABLE written 0");
         change_window(DRAM_BASE_MOVED, 2, "idle_overload");
       end
@@ -3023,7 +3053,7 @@ module conv_tb;
   endtask
 
   task automatic idle_traffic_until_open();
-    wait (stream_sent >= 40);
+    wait_sent(40);
     while (u_dram.quiet())
       clk_wait(1);
   endtask

@@ -69,7 +69,11 @@ package conv_tb_pkg;
   // ---------------------------------------------------------------------------
   // Exact rounding steps
   // ---------------------------------------------------------------------------
-  function automatic longint saturate32(logic signed [127:0] value);
+  // The rounding functions are static, since the models call them from their
+  // clock processes. The simulator inlines them there, and automatic wide
+  // locals would be cleared at every edge. transform stays automatic, so
+  // that its sums are kept in registers.
+  function longint saturate32(logic signed [127:0] value);
     if (value > 128'sd2147483647)
       return 64'sd2147483647;
     if (value < -128'sd2147483648)
@@ -78,7 +82,7 @@ package conv_tb_pkg;
   endfunction
 
   // floor((value + 2^(shift-1)) / 2^shift), saturated to 32 bits
-  function automatic longint round_saturate32(logic signed [127:0] value, int shift);
+  function longint round_saturate32(logic signed [127:0] value, int shift);
     logic signed [127:0] biased;
     biased = value + (128'sd1 <<< (shift - 1));
     return saturate32(biased >>> shift);
@@ -87,7 +91,7 @@ package conv_tb_pkg;
   // Sums of 64-bit products are kept as a signed high part and an unsigned
   // low part, so the inner loops stay in 64-bit arithmetic and the result
   // is exact up to 2048 terms.
-  function automatic logic signed [127:0] join_parts(longint high, longint low);
+  function logic signed [127:0] join_parts(longint high, longint low);
     logic signed [127:0] wide_high;
     logic signed [127:0] wide_low;
     wide_high = {{64{high[63]}}, high};
@@ -168,7 +172,7 @@ package conv_tb_pkg;
   // ---------------------------------------------------------------------------
   // Revision A shifts with floor, revision B rounds half to even. Both
   // saturate to 24 bits.
-  function automatic logic [23:0] output_value(logic signed [63:0] sum, int shift, bit round_even);
+  function logic [23:0] output_value(logic signed [63:0] sum, int shift, bit round_even);
     logic signed [127:0] wide;
     logic signed [127:0] quotient;
     logic signed [127:0] remainder;

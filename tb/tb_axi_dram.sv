@@ -185,19 +185,21 @@ module tb_axi_dram
   // ---------------------------------------------------------------------------
   // Word access, also used by the test for preloads
   // ---------------------------------------------------------------------------
-  function automatic logic [127:0] fill_pattern(longint index);
+  // Functions that the channel process calls are static. The simulator
+  // inlines them into it, and automatic locals would be cleared at every edge.
+  function logic [127:0] fill_pattern(longint index);
     return {4{32'hbad0_0000 | 32'(index[15:0])}};
   endfunction
 
   // Storage key of a word: its index in the window, or in the whole
   // address space with separate windows
-  function automatic longint word_key(logic [39:0] base, longint offset);
+  function longint word_key(logic [39:0] base, longint offset);
     if (separate_windows)
       return longint'({base[39:26], offset[25:4]});
     return offset >> 4;
   endfunction
 
-  function automatic logic [127:0] read_word(longint offset, logic [39:0] base = window_base);
+  function logic [127:0] read_word(longint offset, logic [39:0] base = window_base);
     longint index;
     index = word_key(base, offset);
     if (memory.exists(index))
@@ -205,8 +207,8 @@ module tb_axi_dram
     return fill_pattern(offset >> 4);
   endfunction
 
-  function automatic void write_bytes(longint offset, logic [127:0] data, logic [15:0] strobes,
-                                      logic [39:0] base = window_base);
+  function void write_bytes(longint offset, logic [127:0] data, logic [15:0] strobes,
+                            logic [39:0] base = window_base);
     logic [127:0] word;
     word = read_word(offset, base);
     for (int lane = 0; lane < 16; lane++)
@@ -226,7 +228,7 @@ module tb_axi_dram
   // Burst checks
   // ---------------------------------------------------------------------------
   // Each region of the window has its own ID
-  function automatic int region_id(longint offset);
+  function int region_id(longint offset);
     if (offset < 64'h0c0_6000)
       return 0;
     if (offset >= 64'h100_0000 && offset < 64'h301_0000)
@@ -240,20 +242,20 @@ module tb_axi_dram
     return -1;
   endfunction
 
-  function automatic int released_index(logic [39:0] address);
+  function int released_index(logic [39:0] address);
     foreach (released[i])
       if (released[i] == address[39:26])
         return i;
     return -1;
   endfunction
 
-  function automatic void check_released(logic [39:0] address, string kind);
+  function void check_released(logic [39:0] address, string kind);
     if (released_index(address) >= 0)
       fail($sformatf("AXI %s at %h in the DRAM window at %h, released by software at edge %0d", kind,
                      address, {address[39:26], 26'h0}, released_edge[released_index(address)]));
   endfunction
 
-  function automatic longint window_offset(logic [39:0] address, string kind);
+  function longint window_offset(logic [39:0] address, string kind);
     check_released(address, kind);
     if (address[39:26] != window_base[39:26] &&
         !(previous_open && address[39:26] == previous_base[39:26]))
@@ -261,8 +263,8 @@ module tb_axi_dram
     return longint'(address[25:0]);
   endfunction
 
-  function automatic void check_burst(string kind, logic [3:0] id, logic [39:0] address,
-                                      logic [7:0] length, logic [2:0] size, logic [1:0] burst);
+  function void check_burst(string kind, logic [3:0] id, logic [39:0] address,
+                            logic [7:0] length, logic [2:0] size, logic [1:0] burst);
     longint offset;
     longint bytes;
     offset = window_offset(address, kind);
@@ -283,7 +285,7 @@ module tb_axi_dram
                      region_id(offset)));
   endfunction
 
-  function automatic bit overlaps(burst_t first, logic [39:0] address, logic [7:0] length);
+  function bit overlaps(burst_t first, logic [39:0] address, logic [7:0] length);
     longint first_start;
     longint first_end;
     longint second_start;
@@ -297,7 +299,7 @@ module tb_axi_dram
 
   // An ordering fault between two bursts of the input-sample ring is counted
   // while ring_overrun is set, and any other fails the run
-  function automatic void ordering_fault(logic [3:0] id, burst_t other, string message);
+  function void ordering_fault(logic [3:0] id, burst_t other, string message);
     if (ring_overrun && id == 4'd1 && other.id == 4'd1)
       ring_overlaps++;
     else
@@ -305,22 +307,28 @@ module tb_axi_dram
   endfunction
 
   // Index of the burst that gives the next beat: the oldest due one, or with
-  // reordering a random due one that is the oldest of its ID
+  // reordering a random due one that is the oldest of its ID. Each ID gives
+  // one candidate at most.
+  int pick_candidates [16];
+
   function automatic int pick(ref burst_t queue [$]);
-    int candidates [$];
+    int candidates;
     bit id_seen [16];
+    candidates = 0;
     for (int i = 0; i < 16; i++)
       id_seen[i] = 0;
     foreach (queue[i]) begin
-      if (!id_seen[queue[i].id] && queue[i].due <= edge_count)
-        candidates.push_back(i);
+      if (!id_seen[queue[i].id] && queue[i].due <= edge_count) begin
+        pick_candidates[candidates] = i;
+        candidates++;
+      end
       id_seen[queue[i].id] = 1;
       if (!reorder)
         break;
     end
-    if (candidates.size() == 0)
+    if (candidates == 0)
       return -1;
-    return candidates[$urandom_range(candidates.size() - 1)];
+    return pick_candidates[$urandom_range(candidates - 1)];
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -328,7 +336,7 @@ module tb_axi_dram
   // ---------------------------------------------------------------------------
   // Each ready is held low for stretches of 1 to stall_longest edges, which
   // start with a chance of stall_chance in 1000 at every edge
-  function automatic int next_stall(int left);
+  function int next_stall(int left);
     if (left > 0)
       return left - 1;
     if (stall_chance > 0 && int'($urandom_range(999)) < stall_chance)
@@ -364,7 +372,7 @@ module tb_axi_dram
       previous_open = 0;
   endfunction
 
-  function automatic void record(bit write, logic [3:0] id, logic [39:0] address);
+  function void record(bit write, logic [3:0] id, logic [39:0] address);
     access_t entry;
     if (!log_accesses)
       return;
@@ -375,7 +383,7 @@ module tb_axi_dram
     access_log.push_back(entry);
   endfunction
 
-  function automatic bit quiet();
+  function bit quiet();
     return read_queue.size() == 0 && write_queue.size() == 0 && reply_queue.size() == 0 &&
            !awvalid && !wvalid && !arvalid;
   endfunction

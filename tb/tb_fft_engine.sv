@@ -75,7 +75,9 @@ module tb_fft_engine
     load_twiddles();
   end
 
-  function automatic void run_job(int slot);
+  // Static functions, so that the clock process does not clear their locals
+  // at every edge
+  function void run_job(int slot);
     for (int n = 0; n < FFT_POINTS; n++) begin
       transform_in_re[n] = request_re[n];
       transform_in_im[n] = request_im[n];
@@ -91,7 +93,7 @@ module tb_fft_engine
 
   // Request ready low and response gaps in stretches of 1 to stall_longest
   // edges, each starting with a chance of stall_chance in 1000
-  function automatic int next_stall(int left);
+  function int next_stall(int left);
     if (left > 0)
       return left - 1;
     if (stall_chance > 0 && int'($urandom_range(999)) < stall_chance)
@@ -99,7 +101,7 @@ module tb_fft_engine
     return 0;
   endfunction
 
-  function automatic bit idle();
+  function bit idle();
     return result_count == 0 && request_beats == 0 && !req_valid;
   endfunction
 

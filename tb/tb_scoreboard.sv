@@ -83,6 +83,10 @@ module tb_scoreboard
   model_result_t model_results [$];
   model_accept_t model_accepts [$];
 
+  // Raised at the edge that frees a place after IN_FLIGHT_MAX were in flight
+  event          room;
+  bit            was_full = 0;
+
   // ---------------------------------------------------------------------------
   // Counters read by the test
   // ---------------------------------------------------------------------------
@@ -235,8 +239,12 @@ module tb_scoreboard
   // ---------------------------------------------------------------------------
   // Tail blocks
   // ---------------------------------------------------------------------------
+  // The functions below run at every clock edge and are static on purpose.
+  // The simulator inlines them into the edge process, and automatic locals
+  // would be cleared and their queues allocated at every edge, called or not.
+
   // X_j of a completed FFT block, then output block j+1
-  function automatic void complete_block(int c, longint j);
+  function void complete_block(int c, longint j);
     int     slot;
     longint first_sample;
     longint source;
@@ -306,7 +314,7 @@ module tb_scoreboard
   // ---------------------------------------------------------------------------
   // One accepted sample
   // ---------------------------------------------------------------------------
-  function automatic expectation_t accept(int c, logic [23:0] data, longint edge_index);
+  function expectation_t accept(int c, logic [23:0] data, longint edge_index);
     expectation_t entry;
     longint n;
     longint head;
@@ -318,7 +326,7 @@ module tb_scoreboard
 
     head = 0;
     for (longint i = 0; i < HEAD_TAPS && i <= n; i++)
-      head += taps[c][i] * history[c][(n - i) % HISTORY];
+      head += taps[c][i] * history[c][(n - i) & (HISTORY - 1)];
 
     tail  = 0;
     block = n / HOP;
@@ -368,13 +376,23 @@ module tb_scoreboard
       check_result();
       check_sample();
     end
+
+    if (was_full && pending.size() < IN_FLIGHT_MAX)
+      -> room;
+    was_full = pending.size() >= IN_FLIGHT_MAX;
   end
 
   // Values the result may take, and whether each lacks the tail term
-  function automatic void allowed_values(expectation_t entry, ref logic [23:0] values [$],
-                                         ref bit lacks_tail [$]);
+  logic [23:0] result_values [$];
+  bit          result_lacks_tail [$];
+
+  function void allowed_values(expectation_t entry);
     int     shifts [$];
     longint heads [$];
+    result_values.delete();
+    result_lacks_tail.delete();
+    shifts.delete();
+    heads.delete();
     shifts.push_back(shift);
     if (edge_number < shift_settle_edge)
       shifts.push_back(shift_previous);
@@ -383,24 +401,22 @@ module tb_scoreboard
       heads.push_back(entry.head_other);
     foreach (shifts[s])
       foreach (heads[h]) begin
-        values.push_back(output_value(heads[h] + entry.tail, shifts[s], round_even));
-        lacks_tail.push_back(0);
+        result_values.push_back(output_value(heads[h] + entry.tail, shifts[s], round_even));
+        result_lacks_tail.push_back(0);
         if (entry.tail_may_miss) begin
-          values.push_back(output_value(heads[h], shifts[s], round_even));
-          lacks_tail.push_back(entry.tail != 0);
+          result_values.push_back(output_value(heads[h], shifts[s], round_even));
+          result_lacks_tail.push_back(entry.tail != 0);
         end
       end
   endfunction
 
-  function automatic void check_result();
+  function void check_result();
     expectation_t  entry;
     model_result_t model;
     bit            due;
     bit            matched;
     bit            only_without_tail;
     logic [23:0]   expected;
-    logic [23:0]   values [$];
-    bit            lacks_tail [$];
     string         hint;
     due = pending.size() > 0 && pending[0].due == edge_number;
 
@@ -450,13 +466,13 @@ module tb_scoreboard
       fail($sformatf("result at edge %0d has channel %0d, expected %0d", edge_number,
                      result_channel, entry.channel));
 
-    allowed_values(entry, values, lacks_tail);
+    allowed_values(entry);
     matched           = 0;
     only_without_tail = 1;
-    foreach (values[i])
-      if (result_data === values[i]) begin
+    foreach (result_values[i])
+      if (result_data === result_values[i]) begin
         matched = 1;
-        if (!lacks_tail[i])
+        if (!result_lacks_tail[i])
           only_without_tail = 0;
       end
     if (!matched) begin
@@ -487,7 +503,7 @@ module tb_scoreboard
       latency_max = edge_number - entry.sample_edge;
   endfunction
 
-  function automatic void check_sample();
+  function void check_sample();
     bit accepted;
     model_accept_t model;
     if (sample_valid === 1'b0)

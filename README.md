@@ -17,17 +17,20 @@ the routed tail and both tops with metal and vias alone.
 
 ## Status
 
-Release 1.2 is commit `c85f2b0`: the design and flow of `41206ff` with the records of its whole
-runs, which a release run compares against. Its whole runs with `--record` of 2026-12-27 pass the
-sign-off command at every level: `SIGNOFF PASS` for `conv_cluster` (29 checks), `conv_tail` (30 checks,
-frozen against its base among them), `conv_top` (31 checks, levels and frozen among them) and
-revision B (`conv_top_revb`, 31 checks, frozen among them), excerpted in `runs/signoff/`. The
-tail and both tops are the base of release 1.2 with the idle status added as a metal-only ECO; the
-cluster is the base itself. Each run's rebuilt check holds the committed abstracts in `views/`
+The design of release 1.2 passes the sign-off command at every level in its whole runs with
+`--record` of 2026-12-27: `SIGNOFF PASS` for `conv_cluster` (29 checks, 01:53), `conv_tail` (30
+checks, frozen against its base among them, 06:16), `conv_top` (31 checks, levels and frozen among
+them, 06:37) and revision B (`conv_top_revb`, 31 checks, frozen among them, 06:59), excerpted in
+`runs/signoff/`. The tail and both tops are the base of release 1.2 with the idle status added as
+a metal-only ECO; the cluster is the base itself. The tail, top and revision B runs are of this
+commit's layouts, in which the tail's idle register sits next to its port (record r14); the
+cluster's layout is unchanged since its run. Each run's rebuilt check holds the committed abstracts in `views/`
 equal to a fresh build. The project's own checks on the same layouts pass (`runs/checks.txt`),
 the clock tree's skew, balance and insertion bars among them, which the earlier candidate
 `66f10cf` missed and the top's balance on routed wires of record r13 meets.
 
+The release run of this commit is still to come. The earlier candidate `c85f2b0`, whose tail had
+the idle register next to its data input (tail +1.0 ps), passed its release run:
 `make signoff SIGNOFF_FLAGS=--release` on a clean clone of `c85f2b0` ran on 2026-12-27 from 03:06
 and exited 0 at 04:31: `SIGNOFF PASS` with the release bars for all four levels (cluster 30 checks,
 tail 31, top 32, revision B 32, the lock, record and rebuilt checks among them), and then the
@@ -42,10 +45,11 @@ release run's figures with the committed record and wants that record written by
 own. Excerpts of the release run are in `runs/signoff/release-1.2/`.
 
 The table below compares the targets with the measured results. Sign-off figures come from the
-whole runs with `--record` of 2026-12-27 (cluster 01:53, tail 02:08, top 02:25 and revision B
-02:45), made on the layouts built from commit `41206ff`; the release run's record check found
-the same figures. Own-check figures come from `runs/checks.txt` (the release run's own checks,
-04:14 to 04:31), and layout estimates (marked est.) from the flow's own reports. CI (`.ci/run`
+whole runs with `--record` of 2026-12-27 (cluster 01:53 on the layout of `41206ff`; tail 06:16,
+top 06:37 and revision B 06:59 on this commit's layouts). Own-check figures come from
+`runs/checks.txt` (the release run of `c85f2b0`, 04:14 to 04:31); the own checks ran again on this
+commit's layouts from 07:21 and gave the same flat timing, skew, insertion, scan, floorplan and
+spare figures. Layout estimates (marked est.) come from the flow's own reports. CI (`.ci/run`
 on a fresh clone with an empty HOME) passed on `671639f` (05:06 to 05:37). An earlier CI try of
 that commit failed in the benches' C++ builds on a full disk, so `.ci/run` now stops first, with a
 plain message, where less than 4 GB is free.
@@ -56,7 +60,7 @@ it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.01725 ns, 30 ps setup and 8 ps hold uncertainty | cluster +51.2 ps setup, +11.2 ps hold; tail +1.0 / +6.9 ps (the worst setup path is the new port's, +9.1 ps inside); top +59.4 / +10.7 ps; revision B +61.8 / +10.7 ps (both modes, SS/TT/FF) | sign-off slack |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.01725 ns, 30 ps setup and 8 ps hold uncertainty | cluster +51.2 ps setup, +11.2 ps hold; tail +9.7 / +6.9 ps (the new port's path +134.7 ps); top +59.6 / +10.7 ps; revision B +61.9 / +10.7 ps (both modes, SS/TT/FF) | sign-off slack |
 | AHB clock | 2.5 ns, 75 ps | passes at the top | sign-off slack |
 | Modes | func and 200 MHz shift | both timed at every level | sign-off corners, slack |
 | Port budgets | west 400, east 450, FFT 500, AXI 550, AHB 1,100 ps | held | sign-off sdc |
@@ -94,18 +98,19 @@ Open:
   with the idle status on it; the whole runs of the base alone ran on its first layout, before the
   two changes of its clock tree (top +75.2 / +0.9 ps, revision B passing too), and are excerpted
   in `runs/signoff/base/`.
-- The tail's worst setup path is now the idle change's own, +1.0 ps from the idle register to the
-  new port through a spare INVx1 over about 145 um of wire (record r12); a spare buffer nearer
-  the port would give it more.
 - After a loss the overload guard withholds a channel's tail terms for about 2P+5 hops, up to two
   seconds at P = 187, all counted as underruns (interface specification, section 6).
 - A DRAM_BASE or PARTITIONS write before a step-3 read of tail_idle has returned 1 may still give a
   wrong tail term; the interface specification, section 8, gives the outcome, and software must
   follow the sequence of section 4.4. The fabric must answer writes only once they are visible
   (integration notes, section 3), which the project cannot test.
-- The bench's twelve runs take about 55 s when sign-off builds them, against the aim of under
-  40 s. The overload case and the five idle runs therefore run beside them (`make bench-overload`,
-  `make bench-idle`), so they count in neither the sign-off bench nor its mutants.
+- The bench's twelve runs take about 47 s when sign-off builds them (57 s before the bench's
+  clock-edge functions were made static and its stream server stopped polling, both measured
+  one run at a time on a loaded machine), against the aim of under 40 s. A quiet machine was not
+  measured. The stimulus at the ports is the same, by a hash of every port at both clocks' edges
+  in all eighteen runs, and no mutant kill was lost at any level. The overload case and the five
+  idle runs run beside the twelve (`make bench-overload`, `make bench-idle`), so they count in
+  neither the sign-off bench nor its mutants.
 - Surviving mutants in the whole runs: cluster 4, 20, 24, 27 and control 106; tail 15, 17, 19 and control 92, 106; top 1, 16 and control 103, 104, 110 (104 is killed by the new cluster unit case). Each is killed by a unit-bench case or
   explained in record r10; the whole runs list them because sign-off runs the top bench alone.
 - The write queue's 64 x 27 addresses are built from flops, storage of register-file shape.
@@ -119,7 +124,7 @@ Open:
 
 ## Release 1.2
 
-Release 1.2 is commit `c85f2b0` (design of `41206ff`). It gives every level spare cells, so
+Release 1.2 gives every level spare cells, so
 that a fault found after tapeout can be mended in metal alone, and shows that with a real change: the tail-idle status that
 design review A1 asked for, added to the routed tail and both tops with metal and vias only.
 
@@ -152,8 +157,9 @@ What changed, and why:
   PARTITIONS; this replaces the 2 ms rule. The specification was reviewed before the change was
   built (rows I1 to I11); its cases were written first, from the specification.
 - The change as a metal-only ECO (`eco/metal.tcl` with `eco/idle_tail.tcl` and
-  `eco/idle_top.tcl`, record r12): each gate takes the nearest free spare of its kind, the register
-  takes a spare flop and its name, and only the changed nets are routed again. The RTL of the change
+  `eco/idle_top.tcl`, records r12 and r14): each gate takes the nearest free spare of its kind,
+  the register takes the spare flop nearest the new port and its name, so that the long wire
+  lies on its data input, and only the changed nets are routed again. The RTL of the change
   is `eco/tail_idle.patch`, applied by make to a copy of `rtl/`, and each ECO netlist proves equal
   to it in sign-off's equiv and rtl checks.
 - Top control mutant 104 is killed by a new cluster unit case that holds the coefficient bank
@@ -171,7 +177,7 @@ The metal-only ECO's figures per level (ECO reports and sign-off's frozen check)
 
 | Level | Spares used | Cells added, removed, moved, resized | Nets rerouted | Router violations | Frozen against its base |
 |---|---|---|---|---|---|
-| `conv_tail` | 43 gates and a flop | 0, 0, 0, 0; one port added | 126 | 0 | PASS (base layers, placement, clock tree, pins and pin order but the new port) |
+| `conv_tail` | 43 gates and a flop | 0, 0, 0, 0; one port added | 127 | 0 | PASS (base layers, placement, clock tree, pins and pin order but the new port) |
 | `conv_top` | 9 gates | 0, 0, 0, 0 | 32 | 0 | PASS (ports, base layers, placement, clock tree, pins, pin order, outline) |
 | `conv_top_revb` | 9 gates | 0, 0, 0, 0 | 32 | 0 | PASS against revision B's base (the same items) |
 
