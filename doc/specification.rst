@@ -638,9 +638,11 @@ The bit is added to the routed tail and tops as a metal-only change on the
 spare groups that every level carries (section 8.5). In the tail it takes 43
 spare gates (12 XOR2, NAND3, NOR3, NAND2, NOR2 and two inverters, one of them
 for the port) and a spare flop as the register, which is already on a clock
-leaf and a scan chain. The top reads the tail's port in STATUS without a
-register of its own, on 9 spare gates. The tail gains one output port, so its
-LEF and views change.
+leaf and a scan chain. The register takes the spare flop nearest the new port,
+so the wire of about 140 um from the OR tree lies on its data input, which has
+over 300 ps to spare, and not on the port's output budget. The top reads the
+tail's port in STATUS without a register of its own, on 9 spare gates. The tail
+gains one output port, so its LEF and views change.
 
 ===========================
 5. Input stage and combiner
