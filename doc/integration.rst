@@ -170,22 +170,22 @@ hclk   433.164      2.5 ns (400 MHz)             5.0 ns     75 ps, 75 ps
 ====== ============ ============================ ========== ===================
 
 The insertion delay from each clock pin to the register clock pins was
-measured on the flat timing run of 2026-12-27 00:58 over the layouts of
-release 1.2 (the base cluster, and the tail and top with the idle status;
-build/checks/flat, func_slow_clock.tsv and func_fast_clock.tsv), by the
-project's clock-tree check. Each figure is the midpoint of the early and late
-arrival of the rising edge with 5% derate.
+measured on the flat timing of the release run of 2026-12-27 (09:28) over the
+layouts of release 1.2 (the base cluster, and the tail and top with the idle
+status; build/checks/flat, func_slow_clock.tsv and func_fast_clock.tsv), by
+the project's clock-tree check. Each figure is the midpoint of the early and
+late arrival of the rising edge with 5% derate.
 
 ====== ====== ========== ======== ========= ======== =========
 Clock  Corner Registers  Min (ps) Mean (ps) Max (ps) Skew (ps)
 ====== ====== ========== ======== ========= ======== =========
-clk    SS     23,375     442.1    465.9     493.2    51.0
+clk    SS     23,375     442.1    466.0     493.2    51.0
 clk    FF     23,375     240.8    256.7     283.0    42.2
 hclk   SS     116        122.7    123.7     124.5    1.8
 hclk   FF     116        68.3     69.2      70.1     1.8
 ====== ====== ========== ======== ========= ======== =========
 
-At SS the mean register arrival of each level lies between 459.1 ps
+At SS the mean register arrival of each level lies between 459.2 ps
 (the tail) and 476.7 ps (u_cluster2), and the check met its bars of 60 ps
 skew, 30 ps between levels and 500 ps of insertion. The clusters' fakeram
 clock pins are tapped 42.1 ps ahead of their registers (418.7 to 437.4 ps at
@@ -655,8 +655,8 @@ tail_idle on M5 at its south edge (x = 349.692 um, behind the edge's last
 pin), which the top wires to STATUS bit 3, and its SDC gives that pin the
 budget of the other tail outputs. The top's clk insertion at SS reaches
 493.2 ps, within the 500 ps of the specification, section 9, and the
-registers of all levels lie within 51.0 ps of each other (flat timing run of
-2026-12-27 00:58).
+registers of all levels lie within 51.0 ps of each other (flat timing of the
+release run of 2026-12-27, 09:28).
 
 Release 1.1 changed the tail's logic behind the same abstract. Integration
 takes again the tail's three Liberty views, netlist, SPEF and GDS, and both

@@ -1161,11 +1161,11 @@ each, and an early branch carrying them would make the rest of that branch
 late. Nearly all of their inputs meet hold without an early clock. The hclk
 pin is in the east strip, and its tree stays there.
 
-The tree was measured on the flat timing run of 2026-12-27 00:58, made on the
-layouts of release 1.2 (the base cluster, and the tail and top with the idle
-status) at SS in func mode. The latency of each register is taken midway
-between the early and late arrival at its clock pin. The clock tree check
-gives the figures below (ps).
+The tree was measured on the flat timing of the release run of 2026-12-27
+(09:28), made on the layouts of release 1.2 (the base cluster, and the tail
+and top with the idle status) at SS in func mode. The latency of each register
+is taken midway between the early and late arrival at its clock pin. The clock
+tree check gives the figures below (ps).
 
 ============ ====== ===== ===== ===== ====== ================
 Level        Sinks  Min   Mean  Max   Spread Mean against
@@ -1176,12 +1176,12 @@ C0           2,787  453.9 472.9 489.4 35.5   +11.2
 C1           2,787  455.0 474.0 490.5 35.5   +12.3
 C2           2,787  457.7 476.7 493.2 35.5   +15.0
 C3           2,787  447.8 466.8 483.3 35.5   +5.1
-tail         8,700  449.4 459.1 471.5 22.1   -2.6
-all          23,375 442.1 465.9 493.2 51.0
+tail         8,700  449.5 459.2 471.6 22.1   -2.5
+all          23,375 442.1 466.0 493.2 51.0
 ============ ====== ===== ===== ===== ====== ================
 
 The skew over all clk registers is 51.0 ps against the bar of 60 ps. Every
-partition lies within the bar of 30 ps, from 2.6 ps before the top's mean
+partition lies within the bar of 30 ps, from 2.5 ps before the top's mean
 (the tail) to 15.0 ps after it (C2). The insertion delay is at most 493.2 ps,
 under the insertion bar. The clusters' fakerams are clocked 42.1 ps ahead
 of their registers, and the tail's register files 2.7 ps after. The 116

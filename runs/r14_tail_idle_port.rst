@@ -56,9 +56,12 @@ Tail worst setup, sign-off SS (ps)   +1.0             +9.7
 Tail worst hold, sign-off FF (ps)    +6.9             +6.9
 Spares used                          43 gates, 1 flop 43 gates, 1 flop
 Nets rerouted                        126              127
+Worst register to whole group (um)   19.3             25.7
 ==================================== ================ ================
 
 The tail's worst setup path is now the input ``m_axi_rdata[69]``, as in the
-base. The top's layouts change only in the routing of the idle ECO's nets, and
-its except lists are unchanged. No cell was added, moved or resized at any
-level.
+base. The spare flop taken now stands in a group nearer the south edge, so
+that group no longer holds every kind, and the farthest register from a whole
+group is 25.7 um, within the bar of 37.8 um. The top's layouts change only in
+the routing of the idle ECO's nets, and its except lists are unchanged. No
+cell was added, moved or resized at any level.

@@ -109,6 +109,9 @@ Run     Level         Stage        WNS (ps)  TNS (ps)   Hold      Overflow   DRC
 90      conv_tail     ECO          +6.3      0          +6.9      n/a        0       n/a         r14, idle register beside the port (port +95.1), est.
 91      conv_tail     sign-off     +9.7      0          +6.9      n/a        0       7,028       r14 (PASS, port +134.7)
 92      conv_top      sign-off     +59.6     0          +10.7     n/a        0       2,660       r14 (PASS)
+93      revision B    sign-off     +61.9     0          +10.7     n/a        0       2,665       r14 (PASS)
+94      all levels    own checks   +24.0     0          +6.9      n/a        n/a     n/a         r14, same figures as run 81; tail spare distance 25.7 um
+95      all four      release      as above  0          as above  n/a        0       as above    signoff/release-1.2/ (make signoff on a1c43a7 from empty, PASS)
 ======  ============  ===========  ========  =========  ========  =========  ======  ==========  ===============
 
 (1) Tracks over the capacity derated by 20% for global routing; every edge had free raw

@@ -17,46 +17,33 @@ the routed tail and both tops with metal and vias alone.
 
 ## Status
 
-The design of release 1.2 passes the sign-off command at every level in its whole runs with
-`--record` of 2026-12-27: `SIGNOFF PASS` for `conv_cluster` (29 checks, 01:53), `conv_tail` (30
-checks, frozen against its base among them, 06:16), `conv_top` (31 checks, levels and frozen among
-them, 06:37) and revision B (`conv_top_revb`, 31 checks, frozen among them, 06:59), excerpted in
-`runs/signoff/`. The tail and both tops are the base of release 1.2 with the idle status added as
-a metal-only ECO; the cluster is the base itself. The tail, top and revision B runs are of this
-commit's layouts, in which the tail's idle register sits next to its port (record r14); the
-cluster's layout is unchanged since its run. Each run's rebuilt check holds the committed abstracts in `views/`
-equal to a fresh build. The project's own checks on the same layouts pass (`runs/checks.txt`),
-the clock tree's skew, balance and insertion bars among them, which the earlier candidate
-`66f10cf` missed and the top's balance on routed wires of record r13 meets.
+Release 1.2 is commit `a1c43a7`. `make signoff SIGNOFF_FLAGS=--release` on a clean clone of it,
+with an empty build folder, ran on 2026-12-27 from 07:52 and exited 0 at 09:52. It laid out every
+level, revision B and the idle status from the committed sources by 08:13, with all seven DEFs
+equal by checksum to those of the whole runs below, and then gave `SIGNOFF PASS` with the release
+bars for all four levels: `conv_cluster` (30 checks), `conv_tail` (31, frozen against its base
+among them), `conv_top` (32, levels and frozen among them) and revision B (`conv_top_revb`, 32,
+frozen among them), each with the lock, record and rebuilt checks passing. The project's own
+checks that followed all passed: scan shift through every chain with every spare flop, X after
+reset, flat timing, the targets with the clock tree's skew, balance and insertion and the drop
+share, floorplan, spares, the overload case and the five idle runs. Excerpts are in
+`runs/signoff/release-1.2/` and `runs/checks.txt`.
 
-The release run of this commit is still to come. The earlier candidate `c85f2b0`, whose tail had
-the idle register next to its data input (tail +1.0 ps), passed its release run:
-`make signoff SIGNOFF_FLAGS=--release` on a clean clone of `c85f2b0` ran on 2026-12-27 from 03:06
-and exited 0 at 04:31: `SIGNOFF PASS` with the release bars for all four levels (cluster 30 checks,
-tail 31, top 32, revision B 32, the lock, record and rebuilt checks among them), and then the
-project's own checks, which all passed: scan shift through every chain with every spare flop,
-X after reset, flat timing (+24.0 / +6.9 ps), the targets with the clock tree's skew of 51.0 ps
-and insertion of 493.2 ps and the drop share, floorplan, spares, the overload case and the five
-idle runs. Its build folder was the one that the same clone had made from empty
-at `41206ff`, the parent commit, which differs in records and documents only, so no stage ran
-again; that build's seven DEFs equal the ones signed off here by checksum. A first try with
-`--release --record` on `41206ff` had been refused at each level, since the command compares a
-release run's figures with the committed record and wants that record written by a run of its
-own. Excerpts of the release run are in `runs/signoff/release-1.2/`.
+The whole runs with `--record` of 2026-12-27, which the release run compares against, also pass at
+every level: `conv_cluster` (29 checks, 01:53), `conv_tail` (30 checks, 06:16), `conv_top` (31
+checks, 06:37) and revision B (31 checks, 06:59), excerpted in `runs/signoff/`. The tail and both
+tops are the base of release 1.2 with the idle status added as a metal-only ECO, and the cluster is
+the base itself. In these layouts the tail's idle register sits next to its port (record r14). The
+earlier candidate `c85f2b0`, whose idle register sat next to its data input (tail +1.0 ps), had
+passed its own release run from 03:06 to 04:31, and `66f10cf` before it had missed the clock
+tree's skew and insertion bars, which the top's balance on routed wires of record r13 meets.
 
 The table below compares the targets with the measured results. Sign-off figures come from the
-whole runs with `--record` of 2026-12-27 (cluster 01:53 on the layout of `41206ff`; tail 06:16,
-top 06:37 and revision B 06:59 on this commit's layouts). Own-check figures come from
-`runs/checks.txt` (the release run of `c85f2b0`, 04:14 to 04:31); the own checks ran again on this
-commit's layouts from 07:21 and gave the same flat timing, skew, insertion, scan, floorplan and
-spare figures. Layout estimates (marked est.) come from the flow's own reports. CI (`.ci/run`
-on a fresh clone with an empty HOME) passed on `671639f` (05:06 to 05:37). An earlier CI try of
-that commit failed in the benches' C++ builds on a full disk, so `.ci/run` now stops first, with a
-plain message, where less than 4 GB is free.
-Commit `4576e2e`, after the release, tidies the clock balance script (shared helpers, and a routed
-loop that stops only after a pass that may bring groups forward); every level, revision B and the
-idle layouts rebuilt from it with DEFs identical to the signed-off ones, and no sign-off was run on
-it.
+release run, which equal those of the whole runs. Own-check figures come from `runs/checks.txt`
+(the release run's own checks, 09:20 to 09:52), and layout estimates (marked est.) from the
+flow's own reports. CI (`.ci/run` on a fresh clone with an empty HOME) passed on `a1c43a7` (07:52
+to 08:22) and on `671639f`. An earlier CI try of `671639f` failed in the benches' C++ builds on a
+full disk, so `.ci/run` now stops first, with a plain message, where less than 4 GB is free.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -77,8 +64,8 @@ it.
 | Static IR drop | 1.5% per level | cluster 0.32% / 0.33%, tail 0.65% / 0.74%, top 1.29% / 1.04% at the tail's pins (VDD / VSS) | sign-off ir |
 | DRC and LVS | no class beyond a stock block's | pass at every level | sign-off drc, lvs |
 | Flat timing across levels | no negative slack | setup +24.0 ps, hold +6.9 ps (FF), every net annotated | own check, r13 |
-| Clock tree | skew 60 ps, balance 30 ps, insertion 500 ps (specification, section 9) | skew 51.0 ps over all registers (top 38.3 ps, partitions 22.1 to 35.5 ps), partitions' means -2.6 to +15.0 ps from the top's, insertion 493.2 ps | own check, r13 |
-| Spare cells | groups of the specification, section 8.5, every register within 37.8 um of one | cluster 29 groups (2.1% of cells), tail 50 (1.4%), top 55 and revision B's island (4.8%); worst distance 17.6, 19.0 and 18.6 um | own check, r11 |
+| Clock tree | skew 60 ps, balance 30 ps, insertion 500 ps (specification, section 9) | skew 51.0 ps over all registers (top 38.3 ps, partitions 22.1 to 35.5 ps), partitions' means -2.5 to +15.0 ps from the top's, insertion 493.2 ps | own check, r13 |
+| Spare cells | groups of the specification, section 8.5, every register within 37.8 um of one | cluster 29 groups (2.1% of cells), tail 50 (1.4%), top 55 and revision B's island (4.8%); worst distance 17.6, 19.0 and 18.6 um in the base, 25.7 um in the tail with the idle status | own check, r11, r14 |
 | Size | about 122,000 cells, 22 macros | 134,935 cells as placed (est.), 22 macros | flow reports |
 | Revision B | at most 150 cells added, 300 moved | 71 cells added, 81 spares used, 4 buffers, 46 removed, 0 moved, 0 router violations | ECO report |
 | Idle status as a metal-only change | no cell added, removed, moved or resized, fill unchanged | tail 44 spares used, top and revision B 9 each; 0 added, moved or resized; frozen base layers pass | ECO reports, sign-off frozen, r12 |
@@ -104,13 +91,13 @@ Open:
   wrong tail term; the interface specification, section 8, gives the outcome, and software must
   follow the sequence of section 4.4. The fabric must answer writes only once they are visible
   (integration notes, section 3), which the project cannot test.
-- The bench's twelve runs take about 47 s when sign-off builds them (57 s before the bench's
-  clock-edge functions were made static and its stream server stopped polling, both measured
-  one run at a time on a loaded machine), against the aim of under 40 s. A quiet machine was not
-  measured. The stimulus at the ports is the same, by a hash of every port at both clocks' edges
-  in all eighteen runs, and no mutant kill was lost at any level. The overload case and the five
-  idle runs run beside the twelve (`make bench-overload`, `make bench-idle`), so they count in
-  neither the sign-off bench nor its mutants.
+- The bench's twelve runs take 47 to 54 s when sign-off builds them on a loaded machine (46.8 s
+  against 57.2 s before the bench's clock-edge functions were made static and its stream server
+  stopped polling, the two benches run one after the other), against the aim of under 40 s. A
+  quiet machine was not measured. The stimulus at the ports is the same, by a hash of every port
+  at both clocks' edges in all eighteen runs, and no mutant kill was lost at any level. The
+  overload case and the five idle runs run beside the twelve (`make bench-overload`, `make
+  bench-idle`), so they count in neither the sign-off bench nor its mutants.
 - Surviving mutants in the whole runs: cluster 4, 20, 24, 27 and control 106; tail 15, 17, 19 and control 92, 106; top 1, 16 and control 103, 104, 110 (104 is killed by the new cluster unit case). Each is killed by a unit-bench case or
   explained in record r10; the whole runs list them because sign-off runs the top bench alone.
 - The write queue's 64 x 27 addresses are built from flops, storage of register-file shape.
@@ -165,7 +152,10 @@ What changed, and why:
 - Top control mutant 104 is killed by a new cluster unit case that holds the coefficient bank
   cycles and the cfg_req to cfg_ack bound of the specification, section 3.5 (record r10).
 
-The spare plan's figures per level (spare check on the release layouts, `runs/checks.txt`):
+The spare plan's figures per level (spare check on the base layouts). In the tail with the idle
+status, the group whose flop became the idle register no longer holds every kind, so the check
+counts 49 groups and 649 spares there, and the farthest register lies 25.7 um from a whole group
+(`runs/checks.txt`), within the bar of 37.8 um.
 
 | Level | Groups | Spare cells with ties | Share of the cells | Worst register distance |
 |---|---|---|---|---|
@@ -194,25 +184,25 @@ The idle cases, before and after (make bench-idle; record r12):
 With the poll of STATUS left out, the DRAM model flags the old window's use after its release,
 and the scoreboard the wrong result that nothing counts, so the runs also hold the sequence itself.
 
-`make signoff SIGNOFF_FLAGS=--release` ran on a clean clone of commit `c85f2b0` on 2026-12-27 from
-03:06 and exited 0 at 04:31, in the build folder that the clone had made from empty at `41206ff` (no
-stage ran again; its seven DEFs equal the signed-off ones by checksum). It ran the release
-sign-off of all four levels and then the project's own checks (excerpts in
-`runs/signoff/release-1.2/`):
+`make signoff SIGNOFF_FLAGS=--release` ran on a clean clone of commit `a1c43a7` with an empty
+`build/` on 2026-12-27 from 07:52 and exited 0 at 09:52. It laid out every level, revision B and
+the idle layouts (07:52 to 08:13), ran the release sign-off of all four levels (08:13 to 09:20) and
+then the project's own checks (excerpts in `runs/signoff/release-1.2/`):
 
 | Level | Verdict (release) | Setup / hold | Lock, record and rebuilt checks |
 |---|---|---|---|
 | `conv_cluster` | SIGNOFF PASS, 30 checks | +51.2 / +11.2 ps | pass, pass (18 figures), pass |
-| `conv_tail` | SIGNOFF PASS, 31 checks, frozen among them | +1.0 / +6.9 ps | pass, pass (18), pass |
-| `conv_top` | SIGNOFF PASS, 32 checks, levels and frozen among them | +59.4 / +10.7 ps | pass, pass (19), pass |
-| `conv_top_revb` | SIGNOFF PASS, 32 checks, levels and frozen among them | +61.8 / +10.7 ps | pass, pass (19), pass |
+| `conv_tail` | SIGNOFF PASS, 31 checks, frozen among them | +9.7 / +6.9 ps | pass, pass (18), pass |
+| `conv_top` | SIGNOFF PASS, 32 checks, levels and frozen among them | +59.6 / +10.7 ps | pass, pass (19), pass |
+| `conv_top_revb` | SIGNOFF PASS, 32 checks, levels and frozen among them | +61.9 / +10.7 ps | pass, pass (19), pass |
 
-The own checks of the same run all passed (`runs/signoff/release-1.2/own_checks.txt`). An
-earlier candidate, `66f10cf`, had passed its release runs on
-2026-12-26 but missed the clock tree's skew and insertion bars; its tops differ from these in their
-clock tree and repair, and its clusters and tail are the same. To rebuild the release, clone the
-repository, check out commit `c85f2b0`, link or create an empty `build/`, and run
-`make signoff SIGNOFF_FLAGS=--release`.
+The own checks of the same run all passed (`runs/checks.txt`). The bench checks' twelve runs took
+47 to 54 s there, with the local CI run beside the first two. Earlier candidates passed their
+release runs too: `c85f2b0` (tail +1.0 ps, the idle register next to its data input) on
+2026-12-27, and `66f10cf` on 2026-12-26, which missed the clock tree's skew and insertion bars;
+both differ from this release only in the tail's idle register and, for `66f10cf`, the tops'
+clock tree and repair. To rebuild the release, clone the repository, check out commit `a1c43a7`,
+link or create an empty `build/`, and run `make signoff SIGNOFF_FLAGS=--release`.
 
 Integration takes again every view of every level, since the base was laid out again: LEF,
 Liberty, netlist, SPEF, GDS and SDC of the cluster, the tail and both tops. The tail's LEF gains
