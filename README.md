@@ -40,10 +40,11 @@ tree's skew and insertion bars, which the top's balance on routed wires of recor
 
 The table below compares the targets with the measured results. Sign-off figures come from the
 release run, which equal those of the whole runs. Own-check figures come from `runs/checks.txt`
-(the release run's own checks, 09:20 to 09:52), and layout estimates (marked est.) from the
-flow's own reports. CI (`.ci/run` on a fresh clone with an empty HOME) passed on `a1c43a7` (07:52
-to 08:22) and on `671639f`. An earlier CI try of `671639f` failed in the benches' C++ builds on a
-full disk, so `.ci/run` now stops first, with a plain message, where less than 4 GB is free.
+(the release run's own checks, 09:20 to 09:52), and layout estimates (marked est.) from the flow's
+own reports. CI (`.ci/run` on a fresh clone with an empty HOME) passed on `a1c43a7` (07:52 to
+08:22), on `11fc089` (09:56 to 10:25) and on `671639f`. An earlier CI try of `671639f` failed in
+the benches' C++ builds on a full disk, so `.ci/run` now stops first, with a plain message, where
+less than 4 GB is free.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -91,11 +92,11 @@ Open:
   wrong tail term; the interface specification, section 8, gives the outcome, and software must
   follow the sequence of section 4.4. The fabric must answer writes only once they are visible
   (integration notes, section 3), which the project cannot test.
-- The bench's twelve runs take 47 to 54 s when sign-off builds them on a loaded machine (46.8 s
-  against 57.2 s before the bench's clock-edge functions were made static and its stream server
-  stopped polling, the two benches run one after the other), against the aim of under 40 s. A
-  quiet machine was not measured. The stimulus at the ports is the same, by a hash of every port
-  at both clocks' edges in all eighteen runs, and no mutant kill was lost at any level. The
+- The bench's twelve runs took 47 to 54 s in the sign-off bench checks of 2026-12-27 (the release
+  run's four and CI's), against the aim of under 40 s. Run one after the other on the same
+  machine, the bench took 46.8 s against 57.2 s before its clock-edge functions were made static
+  and its stream server stopped polling. The stimulus at the ports is the same, by a hash of every
+  port at both clocks' edges in all eighteen runs, and no mutant kill was lost at any level. The
   overload case and the five idle runs run beside the twelve (`make bench-overload`, `make
   bench-idle`), so they count in neither the sign-off bench nor its mutants.
 - Surviving mutants in the whole runs: cluster 4, 20, 24, 27 and control 106; tail 15, 17, 19 and control 92, 106; top 1, 16 and control 103, 104, 110 (104 is killed by the new cluster unit case). Each is killed by a unit-bench case or
