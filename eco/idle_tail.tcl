@@ -52,8 +52,8 @@ proc apply_change {} {
   }
 
   # The register goes next to the new port, so that the long wire is on its
-  # data input, which has 400 ps to spare, and not after its output, which
-  # has the port's budget of 356 ps
+  # data input, which keeps over 300 ps to spare, and not after its output,
+  # which has the port's budget of 356 ps
   set port_centre [new_port_centre {cfg_dram_base[9]}]
   set idle_not [spare_register {tail_idle$_DFF_P_} $idle_next $port_centre]
   new_output_port tail_idle [spare_gate idle_out INV [list A $idle_not]] {cfg_dram_base[9]}
