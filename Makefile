@@ -187,11 +187,10 @@ $(eval $(call view_rules,$(VIEWS),$(LEVEL),$(BUILD)/final,$(BUILD)/logs,$(HANDOF
 # Committed abstracts
 # ----------------------------------------------------------------------------
 # Integration builds the chip from the LEF and Liberty of each level, so those
-# of the release are kept in views/: the base cluster, and the tail and both
-# tops with the idle status. Sign-off's rebuilt check holds them equal
+# of the release are kept in views/. Sign-off's rebuilt check holds them equal
 # to a fresh build; this target copies a fresh build over them.
-ABSTRACT_LEVELS := conv_cluster:$(BUILD_ROOT)/conv_cluster/views conv_tail:$(BUILD_ROOT)/idle-tail/views \
-                   conv_top:$(BUILD_ROOT)/idle-top/views conv_top_revb:$(BUILD_ROOT)/idle-revb-top/views
+ABSTRACT_LEVELS := conv_cluster:$(BUILD_ROOT)/conv_cluster/views conv_tail:$(BUILD_ROOT)/conv_tail/views \
+                   conv_top:$(BUILD_ROOT)/conv_top/views conv_top_revb:$(BUILD_ROOT)/eco/views
 
 .PHONY: abstracts
 abstracts:
@@ -237,10 +236,20 @@ FORCE:
 # ----------------------------------------------------------------------------
 # Testbench, checks, revision B, integration and sign-off
 # ----------------------------------------------------------------------------
+# The bench reads the tail's idle status in STATUS only when told that the
+# RTL has it
+BENCH_EXTRA ?= +tail_idle
+
 include tb/bench.mk
 include checks/checks.mk
 include eco/eco.mk
-include eco/idle.mk
 include ci.mk
 include signoff.mk
 include murphi/model.mk
+
+# ----------------------------------------------------------------------------
+# Idle-status runs of the bench
+# ----------------------------------------------------------------------------
+.PHONY: bench-idle
+bench-idle:
+	$(MAKE) -s bench-idle-runs

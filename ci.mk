@@ -17,8 +17,7 @@ check-model:
 # ----------------------------------------------------------------------------
 # Lock, design description, testbench and mutants
 # ----------------------------------------------------------------------------
-# The top's configuration reads the RTL with the idle status
-check-bench: $(IDLE_BUILD)/rtl/patched
+check-bench:
 	signoff run signoff/conv_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/conv_top
 
 # The top bench's overload case and idle runs go beside the sign-off bench
@@ -29,16 +28,17 @@ check-idle:
 	$(MAKE) bench-idle
 
 # ----------------------------------------------------------------------------
-# Flow through placement of the cluster, synthesis of the tail and top with the idle status
+# Flow through placement of the cluster, synthesis of the tail and top
 # ----------------------------------------------------------------------------
 check-flow:
 	$(MAKE) place LEVEL=conv_cluster
-	$(MAKE) $(IDLE_BUILD)/synth/conv_tail.v $(IDLE_BUILD)/synth/conv_top.v
+	$(MAKE) synth LEVEL=conv_tail
+	$(MAKE) synth LEVEL=conv_top
 
 # ----------------------------------------------------------------------------
 # Constraints and taps of every level before routing
 # ----------------------------------------------------------------------------
 check-early: check-flow
 	signoff run signoff/conv_cluster.toml --early build/conv_cluster/place.def --out $(SIGNOFF_CI)/conv_cluster.early
-	signoff run signoff/conv_tail.toml --early $(IDLE_BUILD)/synth/conv_tail.v --out $(SIGNOFF_CI)/conv_tail.early
-	signoff run signoff/conv_top.toml --early $(IDLE_BUILD)/synth/conv_top.v --out $(SIGNOFF_CI)/conv_top.early
+	signoff run signoff/conv_tail.toml --early build/conv_tail/synth/conv_tail.v --out $(SIGNOFF_CI)/conv_tail.early
+	signoff run signoff/conv_top.toml --early build/conv_top/synth/conv_top.v --out $(SIGNOFF_CI)/conv_top.early

@@ -10,16 +10,13 @@ SIGNOFF_FLAGS  ?=
 
 # Partitions first, then the top and its revision; every step runs, and the
 # target fails if any of them failed. SIGNOFF_FLAGS=--release gives the
-# release runs. The levels signed off are the base cluster and the tail and
-# both tops with the idle status, which the own checks read too.
-OWN_CHECK_LAYOUTS := CHECK_LAYOUTS=$(BUILD_ROOT)/release FLAT_BUILD=$(BUILD_ROOT)/release
-
-signoff: all-levels eco release-layouts
+# release runs.
+signoff: all-levels eco
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	$(MAKE) -k $(OWN_CHECKS) FLOORPLAN_LEVELS="conv_cluster conv_tail conv_top" $(OWN_CHECK_LAYOUTS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) FLOORPLAN_LEVELS="conv_cluster conv_tail conv_top" || status=1; \
 	exit $$status
 
 signoff-levels:
@@ -29,5 +26,5 @@ signoff-levels:
 	done; \
 	exit $$status
 
-signoff-own: release-layouts
-	$(MAKE) -k $(OWN_CHECKS) FLOORPLAN_LEVELS="conv_cluster conv_tail conv_top" $(OWN_CHECK_LAYOUTS)
+signoff-own:
+	$(MAKE) -k $(OWN_CHECKS) FLOORPLAN_LEVELS="conv_cluster conv_tail conv_top"

@@ -23,8 +23,11 @@ from statistics import mean
 # at opposite ends of that band lie 60 ps apart. The skew over all registers
 # is held to the same 60 ps, so that the spread inside each level comes out
 # of that band too. The clusters' memories are clocked
-# about 50 ps ahead of their registers, and the tail's register files are
-# ordinary sinks of its tree. The insertion bar is the team's.
+# about 50 ps ahead of their registers, and the tail's register files at
+# their registers' mean. Each register file's read and write clocks come
+# through gates of their own, and a read of the word being written returns
+# the old word only while the read clock is no later than the write clock.
+# The insertion bar is the team's.
 BALANCE_PS            = 30.0
 MACRO_LEAD_PS         = {"u_tail": 0.0}
 MACRO_LEAD_CLUSTER_PS = 50.0
@@ -54,11 +57,15 @@ def main():
         sys.exit(1)
     registers = defaultdict(lambda: defaultdict(list))
     macros = defaultdict(lambda: defaultdict(list))
+    ports = defaultdict(dict)
     with open(options.arrivals) as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
             latency = float(row["latency_ps"])
             group = macros if row["cell"].startswith("fake") else registers
             group[row["clock"]][level_of(row["pin"])].append(latency)
+            instance, _, port = row["pin"].rpartition("/")
+            if row["cell"].startswith("fakeregfile") and port in ("rclk", "wclk"):
+                ports[instance][port] = latency
     if not registers:
         print(f"clock tree: FAIL no register clock pin in {options.arrivals}")
         sys.exit(1)
@@ -98,6 +105,16 @@ def main():
             if not abs(lead - planned) <= MACRO_LEAD_RANGE:
                 problems.append(f"{clock}: {level} macros lead by {lead:.1f} ps, "
                                 f"plan {planned:.0f} +-{MACRO_LEAD_RANGE:.0f} ps")
+
+    # Register files: read clock no later than the write clock
+    for instance in sorted(ports):
+        if set(ports[instance]) != {"rclk", "wclk"}:
+            problems.append(f"{instance}: arrival of {' and '.join(sorted({'rclk', 'wclk'} - set(ports[instance])))} missing")
+            continue
+        lead = ports[instance]["wclk"] - ports[instance]["rclk"]
+        lines.append(f"{'':<6} {instance:<40} read clock {lead:.1f} ps ahead of write clock")
+        if lead < 0.0:
+            problems.append(f"{instance}: read clock {-lead:.1f} ps after the write clock")
 
     # A miss listed on the pending list stays open, as sign-off's own do, and
     # a row with nothing missed under it fails

@@ -201,7 +201,15 @@ if {$mode eq "func"} {
   set arrival_file [open $out_dir/${tag}_clock.tsv w]
   puts $arrival_file "pin\tcell\tclock\tlatency_ps"
   set no_arrival 0
-  foreach pin [all_registers -edge_triggered -clock_pins] {
+
+  # A register file's write clock pin has no register arc, so it is added
+  set clock_pins [all_registers -edge_triggered -clock_pins]
+  foreach pin [get_pins -quiet -hierarchical */wclk] {
+    if {[lsearch -exact $clock_pins $pin] < 0} {
+      lappend clock_pins $pin
+    }
+  }
+  foreach pin $clock_pins {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
     if {[string match ICG* $cell]} {
       continue

@@ -44,6 +44,7 @@ PIN_EDGES = {
         ("tin_*",     "south"),
         ("tout_*",    "south"),
         ("cfg_*",     "south"),
+        ("tail_idle", "south"),
         ("clk",       "south"),
         ("rst_n",     "south"),
         ("scan_*",    "south"),

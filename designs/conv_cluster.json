@@ -67,18 +67,18 @@
   ],
   "seconds": 10,
   "plusargs": [
-   "+test=workload",
-   "+test=reset_core",
-   "+test=reset_ahb",
-   "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
-   "+test=macro_overwrite",
-   "+test=restart_silence",
-   "+test=same_channel",
-   "+test=axi_reset",
-   "+test=tail_late",
-   "+test=tail_scaling",
-   "+test=random",
-   "+test=limits"
+   "+test=workload +tail_idle",
+   "+test=reset_core +tail_idle",
+   "+test=reset_ahb +tail_idle",
+   "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7 +tail_idle",
+   "+test=macro_overwrite +tail_idle",
+   "+test=restart_silence +tail_idle",
+   "+test=same_channel +tail_idle",
+   "+test=axi_reset +tail_idle",
+   "+test=tail_late +tail_idle",
+   "+test=tail_scaling +tail_idle",
+   "+test=random +tail_idle",
+   "+test=limits +tail_idle"
   ],
   "timescale": "1ns/1ps",
   "instance": "dut.u_cluster0"

@@ -1,42 +1,42 @@
 {
  "top": "conv_top",
  "files": [
-  "build/idle/rtl/conv_pkg.sv",
-  "build/idle/rtl/conv_clock_gate.sv",
-  "build/idle/rtl/conv_sram_256x128.sv",
-  "build/idle/rtl/conv_cluster_config.sv",
-  "build/idle/rtl/conv_cluster_queue.sv",
-  "build/idle/rtl/conv_cluster_sched.sv",
-  "build/idle/rtl/conv_cluster_window.sv",
-  "build/idle/rtl/conv_mac_lane.sv",
-  "build/idle/rtl/conv_cluster_reduce.sv",
-  "build/idle/rtl/conv_cluster.sv",
-  "build/idle/rtl/conv_rf_128x64.sv",
-  "build/idle/rtl/conv_tail_fifo.sv",
-  "build/idle/rtl/conv_tail_skid.sv",
-  "build/idle/rtl/conv_tail_axi_read.sv",
-  "build/idle/rtl/conv_tail_axi_write.sv",
-  "build/idle/rtl/conv_tail_burst.sv",
-  "build/idle/rtl/conv_tail_cmac.sv",
-  "build/idle/rtl/conv_tail_fft_port.sv",
-  "build/idle/rtl/conv_tail_input.sv",
-  "build/idle/rtl/conv_tail_prefetch.sv",
-  "build/idle/rtl/conv_tail_sequencer.sv",
-  "build/idle/rtl/conv_tail_tout.sv",
-  "build/idle/rtl/conv_tail.sv",
-  "build/idle/rtl/conv_sync.sv",
-  "build/idle/rtl/conv_reset_sync.sv",
-  "build/idle/rtl/conv_ahb_slave.sv",
-  "build/idle/rtl/conv_bus_crossing_hclk.sv",
-  "build/idle/rtl/conv_bus_crossing_core.sv",
-  "build/idle/rtl/conv_registers.sv",
-  "build/idle/rtl/conv_channel_control.sv",
-  "build/idle/rtl/conv_input_stage.sv",
-  "build/idle/rtl/conv_tag_stage.sv",
-  "build/idle/rtl/conv_result_queue.sv",
-  "build/idle/rtl/conv_combiner.sv",
-  "build/idle/rtl/conv_output_stage.sv",
-  "build/idle/rtl/conv_top.sv"
+  "rtl/conv_pkg.sv",
+  "rtl/conv_clock_gate.sv",
+  "rtl/conv_sram_256x128.sv",
+  "rtl/conv_cluster_config.sv",
+  "rtl/conv_cluster_queue.sv",
+  "rtl/conv_cluster_sched.sv",
+  "rtl/conv_cluster_window.sv",
+  "rtl/conv_mac_lane.sv",
+  "rtl/conv_cluster_reduce.sv",
+  "rtl/conv_cluster.sv",
+  "rtl/conv_rf_128x64.sv",
+  "rtl/conv_tail_fifo.sv",
+  "rtl/conv_tail_skid.sv",
+  "rtl/conv_tail_axi_read.sv",
+  "rtl/conv_tail_axi_write.sv",
+  "rtl/conv_tail_burst.sv",
+  "rtl/conv_tail_cmac.sv",
+  "rtl/conv_tail_fft_port.sv",
+  "rtl/conv_tail_input.sv",
+  "rtl/conv_tail_prefetch.sv",
+  "rtl/conv_tail_sequencer.sv",
+  "rtl/conv_tail_tout.sv",
+  "rtl/conv_tail.sv",
+  "rtl/conv_sync.sv",
+  "rtl/conv_reset_sync.sv",
+  "rtl/conv_ahb_slave.sv",
+  "rtl/conv_bus_crossing_hclk.sv",
+  "rtl/conv_bus_crossing_core.sv",
+  "rtl/conv_registers.sv",
+  "rtl/conv_channel_control.sv",
+  "rtl/conv_input_stage.sv",
+  "rtl/conv_tag_stage.sv",
+  "rtl/conv_result_queue.sv",
+  "rtl/conv_combiner.sv",
+  "rtl/conv_output_stage.sv",
+  "rtl/conv_top.sv"
  ],
  "inc": [],
  "clocks": [

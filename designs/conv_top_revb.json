@@ -1,42 +1,42 @@
 {
  "top": "conv_top",
  "files": [
-  "build/idle-revb/rtl/conv_pkg.sv",
-  "build/idle-revb/rtl/conv_clock_gate.sv",
-  "build/idle-revb/rtl/conv_sram_256x128.sv",
-  "build/idle-revb/rtl/conv_cluster_config.sv",
-  "build/idle-revb/rtl/conv_cluster_queue.sv",
-  "build/idle-revb/rtl/conv_cluster_sched.sv",
-  "build/idle-revb/rtl/conv_cluster_window.sv",
-  "build/idle-revb/rtl/conv_mac_lane.sv",
-  "build/idle-revb/rtl/conv_cluster_reduce.sv",
-  "build/idle-revb/rtl/conv_cluster.sv",
-  "build/idle-revb/rtl/conv_rf_128x64.sv",
-  "build/idle-revb/rtl/conv_tail_fifo.sv",
-  "build/idle-revb/rtl/conv_tail_skid.sv",
-  "build/idle-revb/rtl/conv_tail_axi_read.sv",
-  "build/idle-revb/rtl/conv_tail_axi_write.sv",
-  "build/idle-revb/rtl/conv_tail_burst.sv",
-  "build/idle-revb/rtl/conv_tail_cmac.sv",
-  "build/idle-revb/rtl/conv_tail_fft_port.sv",
-  "build/idle-revb/rtl/conv_tail_input.sv",
-  "build/idle-revb/rtl/conv_tail_prefetch.sv",
-  "build/idle-revb/rtl/conv_tail_sequencer.sv",
-  "build/idle-revb/rtl/conv_tail_tout.sv",
-  "build/idle-revb/rtl/conv_tail.sv",
-  "build/idle-revb/rtl/conv_sync.sv",
-  "build/idle-revb/rtl/conv_reset_sync.sv",
-  "build/idle-revb/rtl/conv_ahb_slave.sv",
-  "build/idle-revb/rtl/conv_bus_crossing_hclk.sv",
-  "build/idle-revb/rtl/conv_bus_crossing_core.sv",
-  "build/idle-revb/rtl/conv_registers.sv",
-  "build/idle-revb/rtl/conv_channel_control.sv",
-  "build/idle-revb/rtl/conv_input_stage.sv",
-  "build/idle-revb/rtl/conv_tag_stage.sv",
-  "build/idle-revb/rtl/conv_result_queue.sv",
-  "build/idle-revb/rtl/conv_combiner.sv",
-  "build/idle-revb/rtl/conv_output_stage.sv",
-  "build/idle-revb/rtl/conv_top.sv"
+  "build/eco/rtl/conv_pkg.sv",
+  "build/eco/rtl/conv_clock_gate.sv",
+  "build/eco/rtl/conv_sram_256x128.sv",
+  "build/eco/rtl/conv_cluster_config.sv",
+  "build/eco/rtl/conv_cluster_queue.sv",
+  "build/eco/rtl/conv_cluster_sched.sv",
+  "build/eco/rtl/conv_cluster_window.sv",
+  "build/eco/rtl/conv_mac_lane.sv",
+  "build/eco/rtl/conv_cluster_reduce.sv",
+  "build/eco/rtl/conv_cluster.sv",
+  "build/eco/rtl/conv_rf_128x64.sv",
+  "build/eco/rtl/conv_tail_fifo.sv",
+  "build/eco/rtl/conv_tail_skid.sv",
+  "build/eco/rtl/conv_tail_axi_read.sv",
+  "build/eco/rtl/conv_tail_axi_write.sv",
+  "build/eco/rtl/conv_tail_burst.sv",
+  "build/eco/rtl/conv_tail_cmac.sv",
+  "build/eco/rtl/conv_tail_fft_port.sv",
+  "build/eco/rtl/conv_tail_input.sv",
+  "build/eco/rtl/conv_tail_prefetch.sv",
+  "build/eco/rtl/conv_tail_sequencer.sv",
+  "build/eco/rtl/conv_tail_tout.sv",
+  "build/eco/rtl/conv_tail.sv",
+  "build/eco/rtl/conv_sync.sv",
+  "build/eco/rtl/conv_reset_sync.sv",
+  "build/eco/rtl/conv_ahb_slave.sv",
+  "build/eco/rtl/conv_bus_crossing_hclk.sv",
+  "build/eco/rtl/conv_bus_crossing_core.sv",
+  "build/eco/rtl/conv_registers.sv",
+  "build/eco/rtl/conv_channel_control.sv",
+  "build/eco/rtl/conv_input_stage.sv",
+  "build/eco/rtl/conv_tag_stage.sv",
+  "build/eco/rtl/conv_result_queue.sv",
+  "build/eco/rtl/conv_combiner.sv",
+  "build/eco/rtl/conv_output_stage.sv",
+  "build/eco/rtl/conv_top.sv"
  ],
  "inc": [],
  "clocks": [

@@ -628,21 +628,17 @@ write, the sequencer leaves the job at edge h+3. It drops each queued job whose
 channel has cfg_enable low in two edges, up to 16 of them. The bounds at the
 ports are given with the field (interface specification, section 4.3).
 
-The register has no reset, so that a spare scan flop, which has none, can take
-it. Every register that it watches is cleared by the core reset, so tail_idle
-is 1 from the fifth clk edge after rst_n falls (section 10). The next state is
-an OR of 51 terms over 63 register bits. Twelve of the terms are the bit XORs
-of three queue pointer comparisons, and the other 39 are register bits.
+The register has no reset. Every register that it watches is cleared by the
+core reset, so tail_idle is 1 from the fifth clk edge after rst_n falls
+(section 10). The next state is an OR of 51 terms over 63 register bits.
+Twelve of the terms are the bit XORs of three queue pointer comparisons, and
+the other 39 are register bits.
 
-The bit is added to the routed tail and tops as a metal-only change on the
-spare groups that every level carries (section 8.5). In the tail it takes 43
-spare gates (12 XOR2, NAND3, NOR3, NAND2, NOR2 and two inverters, one of them
-for the port) and a spare flop as the register, which is already on a clock
-leaf and a scan chain. The register takes the spare flop nearest the new port,
-so the wire of about 140 um from the OR tree lies on its data input, which has
-over 300 ps to spare, and not on the port's output budget. The top reads the
-tail's port in STATUS without a register of its own, on 9 spare gates. The tail
-gains one output port, so its LEF and views change.
+Release 1.2 added the bit to the routed tail and tops as a metal-only change
+on their spare groups. From release 1.3 it is part of the RTL and is laid out
+with the rest of the tail. Its port tail_idle keeps the place that release 1.2
+gave it on the tail's south edge, and the top reads it in STATUS without a
+register of its own.
 
 ===========================
 5. Input stage and combiner
@@ -783,10 +779,12 @@ ports. The project uses its own models, with plain overwrite, and relies only
 on the behaviour below.
 
 * fakeram_256x128: read data is valid in the cycle after the access. Every
-  access, a write too, updates rd_out with the old word. rd_out is not used
-  while ce_in is low.
+  access, a write too, updates rd_out with the old word. rd_out is used only
+  in the cycle after an access.
 * fakeregfile_128x64: a read of the address being written in the same cycle
-  returns the old word.
+  returns the old word. Since each port is clocked through its own gate
+  (section 12.2), this holds only while the read clock arrives no later than
+  the write clock, which the clock tree check holds at each register file.
 
 The fakeram read data arrives 218 ps after the clock in the typical view,
 which is the only one. It is derated by 10% to about 240 ps at SS, and this
@@ -1285,4 +1283,110 @@ scan_in/out     Level       Clock  Flops
 Clock gates are conv_clock_gate wrappers around ICGx1_ASAP7_75t_R with the test
 enable on scan_en, so every gated clock runs during shift. They gate the lanes,
 the window registers, the tail's CMAC and its staging registers, each while it
-has no work.
+has no work, and each memory's clock pins outside its access cycles (section
+12.2). The layout sizes the memories' gates up to ICGx4_ASAP7_75t_R.
+
+=========
+12. Power
+=========
+
+Power is judged at sign-off at the typical corner, on the activity of the
+top-level testbench's sustained workload, with the extracted parasitics of
+each level. Each memory adds its fixed figure from the limits (2.0 mW for a
+fakeram_256x128, 1.2 mW for a fakeregfile_128x64) to what its Liberty view
+gives, and the top counts each partition at its own sign-off figure.
+
+12.1 Where the power goes
+-------------------------
+
+Release 1.2 draws 147.09 mW. Run record r15 splits that figure by unit and
+cell class, and its main results are given below.
+
+============================= ========= ======== ===========================
+Part                          mW        Share    Remark
+============================= ========= ======== ===========================
+memory clock pins             74.04     50.3%    1.345 pJ a clock edge on
+                                                 every clk, rclk and wclk,
+                                                 enabled or not
+memory fixed figures          39.20     26.7%    limits, unchanged by design
+clock networks of the logic   27.37     18.6%    tree, gates and register
+                                                 clock pins, four clusters,
+                                                 tail and top
+hold-mux flops                12.15     8.3%     10,605 flops clocked every
+                                                 cycle, mostly clock pin
+other logic                   about 7   about 5% counted once in the rows
+                                                 above where they overlap
+============================= ========= ======== ===========================
+
+The memories' enables are high in few cycles of the workload. A cluster's
+coefficient banks are enabled in 6.7% of the cycles and its history banks in
+12.6%, and the tail's register-file ports in 0.7% to 1.5%. The kit's views
+charge the clock pin's energy on every edge whatever the enable, so a memory
+clock that runs only in its access cycles saves nearly all of it.
+
+12.2 Memory clock gates
+-----------------------
+
+Each memory wrapper stops its macro's clock in the cycles without an access.
+conv_sram_256x128 clocks its macro through a conv_clock_gate enabled by
+chip_enable, and conv_rf_128x64 clocks rclk through one enabled by
+read_enable and wclk through another enabled by write_enable. The test enable
+of each gate is scan_en, so the memories are clocked in every shift cycle as
+before.
+
+The change must keep the following.
+
+* Function. A fakeram_256x128 updates rd_out and its contents only with
+  ce_in high, and a fakeregfile_128x64 reads only with ren_in and writes only
+  with wen_in high. With ce_in low and the clock running, both models do
+  nothing, which is the same as no clock edge. With the clock stopped exactly
+  in the other cycles, every port is cycle-exact to release 1.2. The enables
+  come from the same registers and logic as in release 1.2.
+* Timing. The gate adds its own delay between the tree and the macro, and
+  the macro keeps its planned arrival (section 9). The layout sizes each gate
+  up to ICGx4_ASAP7_75t_R, places it beside the macro's clock pins, and taps
+  its clock input where the clock arrives earlier by the gate's delay. The
+  enable must then reach the gate's latch that much earlier than it reached
+  the macro's enable pin before, and sign-off times it as a clock gating
+  check at every corner.
+* The register files' two ports. A read of the word being written returns
+  the old word only while the read clock is no later than the write clock
+  (section 7). The two gates of a register file are the same cell, placed
+  side by side on the same tree net, and the clock tree check fails where the
+  read clock arrives after the write clock.
+* Reset. No gate has a reset. Each gate's enable is 0 or 1 once reset is
+  asserted, because it comes from reset registers or their logic, and an
+  access in the first cycle after reset is clocked as in release 1.2.
+* Scan. The gates add no register. The memories are not on the scan chains,
+  and in shift mode their clocks run as before.
+* The 800-cycle slot and the 512 head cycles. No pipeline stage and no cycle
+  of latency changes.
+
+The change saves 9.56 mW in each cluster and 31.35 mW in the tail by the
+estimate of r15, 69.57 mW in all, which is 47% of release 1.2's figure. That
+estimate leaves out the 28 gates, whose clock pins toggle every cycle. The
+measured saving, net of the gates, is given in run record r16.
+
+12.3 Candidates not taken
+-------------------------
+
+The candidates below were estimated in r15 and not taken in this release. The
+memory gates alone bring the engine's figure well below its target, and each
+of these touches more logic for less saving.
+
+=============================================== ============= ==============================
+Change                                          Saving (mW)   Reason not taken
+=============================================== ============= ==============================
+row clock gates on the flop queues and tables   up to 8.61    changes the write path of
+(tail write and job queues, cluster pass queue)               eleven arrays, each with its
+                                                              own scan and clock balance
+shared gates for the other hold-mux registers   up to 3.45    spread over many small
+                                                              registers
+a top tree without its 171 delay buffers        up to 0.28    the buffers hold the top's
+                                                              balance to the partitions
+size and threshold-voltage recovery             below 0.1     cell leakage at TT is 0.03 mW
+                                                              in a cluster, 0.06 mW in the
+                                                              tail
+operand isolation of the lanes' multipliers     below 0.7     the four lanes together take
+                                                              2.9% of a cluster
+=============================================== ============= ==============================

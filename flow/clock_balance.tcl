@@ -260,6 +260,19 @@ proc drives_tree_only {inst} {
   return [expr {$loads > 0}]
 }
 
+# Loads of the driving net once a tree buffer is taken out
+proc joined_fanout {inst} {
+  set count -1
+  foreach net [list [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 # Takes a tree buffer out: its loads join the net that drives it, and its
 # own net goes. Returns that driving net.
 proc take_out_buffer {inst} {
@@ -344,7 +357,7 @@ proc remove_late_buffers {stage means target tolerance} {
   foreach candidate [lsort -integer -index 1 $candidates] {
     lassign $candidate name level late delay
     lassign [advance_gain $name [dict get $below $name] $remaining $delay $tolerance] least take
-    if {!$take} {
+    if {!$take || [joined_fanout [$block findInst $name]] > $::clock_take_out_fanout} {
       continue
     }
     foreach key [dict get $below $name] {
@@ -353,6 +366,17 @@ proc remove_late_buffers {stage means target tolerance} {
     set input [take_out_buffer [$block findInst $name]]
     lappend touched [$input getName]
     puts [format "%s: %s taken out (%.1f ps), every group below it %.1f ps or more late" $stage $name $delay $least]
+
+    # The driver now carries the loads of both, so it becomes the largest
+    # clock buffer. Left small, a BUFx4 that took over a BUFx12f's loads
+    # came 198 ps slow, and the groups below ended later than before.
+    set driver [net_driver $input]
+    set largest [lindex $clock_buffers end]
+    if {$driver ne "" && [[$driver getMaster] getName] in $clock_buffers && [[$driver getMaster] getName] ne $largest} {
+      $driver swapMaster [[ord::get_db] findMaster $largest]
+      lappend touched [[[$driver findITerm A] getNet] getName]
+      puts "$stage: [$driver getName] takes the loads and becomes $largest"
+    }
   }
   lappend touched {*}[bypass_late_pins $stage $lateness $below remaining $tolerance]
   lappend touched {*}[upsize_late_leaves $stage remaining $tolerance]

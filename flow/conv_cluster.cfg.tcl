@@ -76,6 +76,8 @@ set macro_clock_early  50.0
 set clock_root_buffer  BUFx12f_ASAP7_75t_R
 set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set memory_clock_buffer BUFx12f_ASAP7_75t_R
+set memory_clock_gate  ICGx4_ASAP7_75t_R
+set memory_read_clock_gate ICGx5_ASAP7_75t_R
 set hold_margin         6.0
 # Sign-off read 3 ps less hold than the router's last repair on the input
 # ports, and flat timing reads a few ps less inside the block than alone

@@ -74,7 +74,8 @@ set max_wire_length     0.0
 set setup_margin       10.0
 # Placed with ideal clocks, all but 12 of the register files' 480 inputs
 # meet their 50 ps hold with 6 ps to spare, and their setup slack is 130 ps
-# or more. They stay on the tree as ordinary sinks.
+# or more. Behind their clock gates they are hung on the tree at the mean
+# register arrival.
 set macro_clock_early   0.0
 set clock_root_buffer  BUFx12f_ASAP7_75t_R
 # Laid out again with release 1.1's guard, the tree came out eight levels deep
@@ -84,6 +85,8 @@ set clock_root_buffer  BUFx12f_ASAP7_75t_R
 set clock_tree_options  {-sink_clustering_size 32}
 set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set memory_clock_buffer BUFx12f_ASAP7_75t_R
+set memory_clock_gate  ICGx4_ASAP7_75t_R
+set memory_read_clock_gate ICGx5_ASAP7_75t_R
 set hold_margin         6.0
 set routed_hold_margin  2.0
 set route_adjustment    0.20

@@ -142,6 +142,9 @@ set clock_advance_tolerance 10.0
 set clock_advance_stages    {route}
 # A group may end up to 25 ps early by that, as the tail's registers do
 set clock_advance_overshoot 25.0
+# A taken-out buffer's loads join its driver's net, which then drives at
+# most eight, so that the driver does not slow the groups it keeps
+set clock_take_out_fanout   8
 # Sign-off holds register clock pins to 60 ps at TT, which is about 63.5 ps
 # at SS here; leaves over 58 ps at SS are split after the balance
 set clock_slew_limit       58.0

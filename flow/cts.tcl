@@ -18,10 +18,23 @@ proc pin_arrival {pin} {
 # ----------------------------------------------------------------------------
 # Memory clock pins
 # ----------------------------------------------------------------------------
-# With macro_clock_early at 0 the memories stay on the tree as ordinary
-# sinks, and the tree builder balances them with the registers. Otherwise
-# they leave the tree here and are hung on it early, further down.
+# With macro_clock_early at 0 and no memory clock gates the memories stay on
+# the tree as ordinary sinks, and the tree builder balances them with the
+# registers. Otherwise they leave the tree here and are hung on it early,
+# further down. A memory behind its own clock gate leaves with the gate,
+# whose clock pin is hung in the memory's place.
+proc memory_gate {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    set inst [$other getInst]
+    if {[$other isOutputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+  }
+  return ""
+}
+
 set memory_clock_pins [dict create]
+set memory_hang_pins  [dict create]
 set memory_clock_nets {}
 set block_clock_pins  {}
 foreach inst [$block getInsts] {
@@ -38,8 +51,28 @@ foreach inst [$block getInsts] {
       continue
     }
     dict lappend memory_clock_pins [$inst getName] $iterm
-    lappend memory_clock_nets [[$iterm getNet] getName]
-    if {$macro_clock_early > 0} {
+    set gate [memory_gate $iterm]
+    if {$gate ne ""} {
+      dict lappend memory_hang_pins [$inst getName] [$gate findITerm CLK]
+    } else {
+      dict lappend memory_hang_pins [$inst getName] $iterm
+    }
+  }
+}
+
+set memory_taps [expr {$macro_clock_early > 0}]
+dict for {inst_name iterms} $memory_hang_pins {
+  foreach iterm $iterms {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      set memory_taps 1
+    }
+  }
+}
+
+if {$memory_taps} {
+  dict for {inst_name iterms} $memory_hang_pins {
+    foreach iterm $iterms {
+      lappend memory_clock_nets [[$iterm getNet] getName]
       $iterm disconnect
     }
   }
@@ -120,7 +153,7 @@ proc best_tap {taps wanted x y} {
   return $best
 }
 
-if {$macro_clock_early > 0} {
+if {$memory_taps} {
   set taps {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $clock_buffers} {
@@ -141,6 +174,7 @@ if {$macro_clock_early > 0} {
   puts "cts: [llength $taps] tree nets to choose from"
 
   dict for {inst_name iterms} $memory_clock_pins {
+    set hang_pins [dict get $memory_hang_pins $inst_name]
     set inst [$block findInst $inst_name]
     set box  [$inst getBBox]
     set pin_x 0.0
@@ -163,14 +197,47 @@ if {$macro_clock_early > 0} {
     # A first guess of buffer and wire delay, then the measured one
     set delay 60.0
     set tap [best_tap $taps [expr {$target - $delay}] $buffer_x $pin_y]
-    foreach iterm $iterms {
+    foreach iterm $hang_pins {
       $iterm connect [lindex $tap 0]
     }
-    set buffer [insert_buffer -buffer_cell $memory_clock_buffer \
-      -load_pins [lmap iterm $iterms {get_pins $inst_name/[[$iterm getMTerm] getName]}] \
-      -location [list $buffer_x $pin_y] -buffer_name memory_clock -net_name memory_clock]
-    set buffer_inst [$block findInst [get_full_name $buffer]]
-    set first_pin   [get_pins $inst_name/[[[lindex $iterms 0] getMTerm] getName]]
+
+    # A memory's own clock gates drive its pins from beside them, sized up
+    # for the 25 fF, and take the tap's net straight; an ungated memory gets
+    # a buffer there
+    #
+    # A register file's read gate is a size larger and goes nearest the
+    # pins, so that its read clock leads the write clock: a read of the word
+    # being written must return the old word.
+    set gates {}
+    foreach iterm $iterms {
+      set gate [memory_gate $iterm]
+      if {$gate ne ""} {
+        set read [expr {[[$iterm getMTerm] getName] eq "rclk"}]
+        lappend gates [list $gate $read]
+      }
+    }
+    set gates [lsort -integer -decreasing -index 1 $gates]
+    if {[llength $gates] > 0} {
+      set drivers {}
+      foreach entry $gates {
+        lassign $entry gate read
+        set master [expr {$read ? $memory_read_clock_gate : $memory_clock_gate}]
+        $gate swapMaster [[ord::get_db] findMaster $master]
+        set width [expr {double([[$gate getMaster] getWidth]) / $dbu}]
+        set gate_x [expr {$buffer_x < $left ? $buffer_x - $width : $buffer_x}]
+        $gate setLocation [expr {round($gate_x * $dbu)}] [expr {round($pin_y * $dbu)}]
+        set buffer_x [expr {$buffer_x < $left ? $buffer_x - $width - 0.5 : $buffer_x + $width + 0.5}]
+        lappend drivers $gate
+      }
+      set inputs [lmap gate $drivers {$gate findITerm CLK}]
+    } else {
+      set buffer [insert_buffer -buffer_cell $memory_clock_buffer \
+        -load_pins [lmap iterm $hang_pins {get_pins $inst_name/[[$iterm getMTerm] getName]}] \
+        -location [list $buffer_x $pin_y] -buffer_name memory_clock -net_name memory_clock]
+      set drivers [list [$block findInst [get_full_name $buffer]]]
+      set inputs  [list [[lindex $drivers 0] findITerm A]]
+    }
+    set first_pin [get_pins $inst_name/[[[lindex $iterms 0] getMTerm] getName]]
 
     set best_error 1e30
     for {set try 0} {$try < 3} {incr try} {
@@ -186,16 +253,23 @@ if {$macro_clock_early > 0} {
       }
       set delay [expr {$arrival - [lindex $tap 1]}]
       set tap [best_tap $taps [expr {$target - $delay}] $buffer_x $pin_y]
-      [$buffer_inst findITerm A] disconnect
-      [$buffer_inst findITerm A] connect [lindex $tap 0]
+      foreach input $inputs {
+        $input disconnect
+        $input connect [lindex $tap 0]
+      }
     }
     if {$tap ne $best_tap} {
       set tap $best_tap
-      [$buffer_inst findITerm A] disconnect
-      [$buffer_inst findITerm A] connect [lindex $tap 0]
+      foreach input $inputs {
+        $input disconnect
+        $input connect [lindex $tap 0]
+      }
     }
-    set_dont_touch $buffer
-    puts [format "cts: %s on %s through %s" $inst_name [[lindex $tap 0] getName] [$buffer_inst getName]]
+    foreach driver $drivers {
+      set_dont_touch [get_cells [$driver getName]]
+    }
+    puts [format "cts: %s on %s through %s, %.1f ps" $inst_name [[lindex $tap 0] getName] \
+      [join [lmap driver $drivers {$driver getName}] ", "] [pin_arrival $first_pin]]
   }
   estimate_parasitics -placement
 }

@@ -30,7 +30,13 @@ def main():
         f"# {options.output.rsplit('/', 1)[-1]} : pin places of the level",
         "# " + "=" * 76,
     ]
+
+    # Supply pins come from the power grid, not from this script
+    supplies = 0
     for entry in entries:
+        if re.search(r"\+\s+USE\s+(POWER|GROUND)\b", entry):
+            supplies += 1
+            continue
         match = ENTRY.search(entry)
         if not match:
             sys.exit(f"pin_script: entry not understood: {entry.strip()[:80]}")
@@ -39,11 +45,11 @@ def main():
         lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} "
                      f"-location {{{(x + (x1 + x2) / 2) / units:.4f} {(y + (y1 + y2) / 2) / units:.4f}}} "
                      f"-pin_size {{{(x2 - x1) / units:.4f} {(y2 - y1) / units:.4f}}}")
-    if len(lines) - 4 != declared:
-        sys.exit(f"pin_script: {len(lines) - 4} pins read, the DEF declares {declared}")
+    if len(lines) - 4 + supplies != declared:
+        sys.exit(f"pin_script: {len(lines) - 4 + supplies} pins read, the DEF declares {declared}")
     with open(options.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"pin_script: {declared} pins written to {options.output}")
+    print(f"pin_script: {len(lines) - 4} pins written to {options.output}, {supplies} supply pins left out")
 
 
 if __name__ == "__main__":

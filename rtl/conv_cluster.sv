@@ -230,6 +230,7 @@ module conv_cluster
   // --------------------------------------------------------------------------
   conv_sram_256x128 u_hist_even (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (hist_enable[0]),
     .write_enable (hist_write[0]),
     .address      (hist_address[0]),
@@ -239,6 +240,7 @@ module conv_cluster
 
   conv_sram_256x128 u_hist_odd (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (hist_enable[1]),
     .write_enable (hist_write[1]),
     .address      (hist_address[1]),
@@ -248,6 +250,7 @@ module conv_cluster
 
   conv_sram_256x128 u_coef_even (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (coef_enable[0]),
     .write_enable (coef_write[0]),
     .address      (coef_address[0]),
@@ -257,6 +260,7 @@ module conv_cluster
 
   conv_sram_256x128 u_coef_odd (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (coef_enable[1]),
     .write_enable (coef_write[1]),
     .address      (coef_address[1]),

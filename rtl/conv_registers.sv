@@ -32,6 +32,7 @@ module conv_registers
   input  logic                    clearing,
   input  logic                    pass_active,
   input  logic                    axi_error,
+  input  logic                    tail_idle,
   input  logic [23:0]             cmac_cycles,
   input  logic [23:0]             cmac_count,
 
@@ -190,7 +191,7 @@ module conv_registers
       ADDRESS_PARTITIONS:     read_value = 32'(partitions);
       ADDRESS_DRAM_BASE_LO:   read_value = {dram_base_low, 26'd0};
       ADDRESS_DRAM_BASE_HI:   read_value = 32'(dram_base_high);
-      ADDRESS_STATUS:         read_value = {29'd0, clearing, status_axi_error, status_underrun};
+      ADDRESS_STATUS:         read_value = {28'd0, tail_idle, clearing, status_axi_error, status_underrun};
       ADDRESS_DROP_COUNT:     read_value = drop_count;
       ADDRESS_UNDERRUN_COUNT: read_value = underrun_count;
       ADDRESS_HEAD_CYCLES:    read_value = 32'(head_cycles);

@@ -3,6 +3,7 @@
 // ============================================================================
 module conv_sram_256x128 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         chip_enable,
   input  logic         write_enable,
   input  logic [7:0]   address,
@@ -10,8 +11,19 @@ module conv_sram_256x128 (
   output logic [127:0] read_data
 );
 
+  logic macro_clk;
+
+  // The macro's clock pin draws its full energy on every edge, selected or
+  // not, so the clock stops in the cycles without an access
+  conv_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (chip_enable),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (chip_enable),
     .we_in   (write_enable),
     .addr_in (address),

@@ -26,6 +26,7 @@ module conv_tail
   output logic                    cfg_axi_error,
   output logic [23:0]             cfg_cmac_cycles,
   output logic [23:0]             cfg_cmac_count,
+  output logic                    tail_idle,
 
   // AXI4 master, write address
   output logic [3:0]              m_axi_awid,
@@ -155,6 +156,7 @@ module conv_tail
   logic [CHANNEL_BITS-1:0] request_channel;
   logic [COUNT_BITS-1:0]   request_count;
   logic                    request_parity;
+  logic                    sample_valid;
 
   conv_tail_input u_input (
     .clk             (clk),
@@ -185,7 +187,8 @@ module conv_tail
     .read_valid      (read_valid),
     .request_channel (request_channel),
     .request_count   (request_count),
-    .request_parity  (request_parity)
+    .request_parity  (request_parity),
+    .sample_valid    (sample_valid)
   );
 
   // ==========================================================================
@@ -198,6 +201,8 @@ module conv_tail
   logic [127:0] tout_return_data;
   logic [7:0]   tout_queued;
   logic [7:0]   tout_returned;
+  logic [4:0]   tout_write_pointer;
+  logic [4:0]   tout_head_pointer;
 
   conv_tail_tout u_tout (
     .clk             (clk),
@@ -217,7 +222,9 @@ module conv_tail
     .tout_valid      (tout_valid),
     .tout_channel    (tout_channel),
     .tout_count      (tout_count),
-    .tout_data       (tout_data)
+    .tout_data       (tout_data),
+    .write_pointer   (tout_write_pointer),
+    .head_pointer    (tout_head_pointer)
   );
 
   // ==========================================================================
@@ -225,7 +232,7 @@ module conv_tail
   // ==========================================================================
   logic         delay_idle;
   logic         spectrum_idle;
-  logic         tail_idle;
+  logic         tail_writes_idle;
   logic         job_write_valid;
   logic         job_write_ready;
   logic [2:0]   job_write_id;
@@ -269,6 +276,9 @@ module conv_tail
   logic         response_valid;
   logic [63:0]  response_data;
   logic         response_pop;
+  logic [4:0]   queue_write;
+  logic [4:0]   queue_read;
+  logic [3:0]   sequencer_state;
 
   conv_tail_sequencer u_sequencer (
     .clk              (clk),
@@ -289,7 +299,7 @@ module conv_tail
     .input_done       (input_done),
     .delay_idle       (delay_idle),
     .spectrum_idle    (spectrum_idle),
-    .tail_idle        (tail_idle),
+    .tail_idle        (tail_writes_idle),
     .tout_queued      (tout_queued),
     .tout_returned    (tout_returned),
     .write_valid      (job_write_valid),
@@ -329,7 +339,10 @@ module conv_tail
     .response_valid   (response_valid),
     .response_data    (response_data),
     .response_pop     (response_pop),
-    .job_window       (job_window)
+    .job_window       (job_window),
+    .queue_write      (queue_write),
+    .queue_read       (queue_read),
+    .job_state        (sequencer_state)
   );
 
   // ==========================================================================
@@ -400,6 +413,8 @@ module conv_tail
   logic [7:0]   b_position;
 
   logic [127:0] read_data;
+  logic [8:0]   a_reserved;
+  logic [8:0]   b_reserved;
 
   conv_tail_burst u_a_burst (
     .clk              (clk),
@@ -448,6 +463,7 @@ module conv_tail
   conv_tail_prefetch u_a_prefetch (
     .clk            (clk),
     .rst_n          (reset_n),
+    .scan_en        (scan_en),
     .write_valid    (a_write_valid),
     .write_low      (a_write_low),
     .write_high     (a_write_high),
@@ -463,13 +479,15 @@ module conv_tail
     .read_position  (x_origin),
     .reserve        (a_burst_grant),
     .reserve_count  (a_burst_entries),
-    .space          (a_space)
+    .space          (a_space),
+    .reserved       (a_reserved)
   );
 
   // Filter spectra, read at the pop like the delay line
   conv_tail_prefetch u_b_prefetch (
     .clk            (clk),
     .rst_n          (reset_n),
+    .scan_en        (scan_en),
     .write_valid    (b_write_valid),
     .write_low      (b_write_low),
     .write_high     (b_write_high),
@@ -485,12 +503,16 @@ module conv_tail
     .read_position  (b_position),
     .reserve        (b_burst_grant),
     .reserve_count  (b_burst_entries),
-    .space          (b_space)
+    .space          (b_space),
+    .reserved       (b_reserved)
   );
 
   // ==========================================================================
   // AXI4 master
   // ==========================================================================
+  logic [7:0]   write_data_count;
+  logic [6:0]   write_outstanding;
+
   conv_tail_axi_read u_axi_read (
     .clk               (clk),
     .rst_n             (reset_n),
@@ -560,7 +582,7 @@ module conv_tail
     .input_done     (input_done),
     .delay_idle     (delay_idle),
     .spectrum_idle  (spectrum_idle),
-    .tail_idle      (tail_idle),
+    .tail_idle      (tail_writes_idle),
     .m_axi_awid     (m_axi_awid),
     .m_axi_awaddr   (m_axi_awaddr),
     .m_axi_awlen    (m_axi_awlen),
@@ -577,7 +599,9 @@ module conv_tail
     .m_axi_bresp    (m_axi_bresp),
     .m_axi_bvalid   (m_axi_bvalid),
     .m_axi_bready   (m_axi_bready),
-    .error          (write_error)
+    .error          (write_error),
+    .data_count     (write_data_count),
+    .outstanding    (write_outstanding)
   );
 
   // ==========================================================================
@@ -605,5 +629,19 @@ module conv_tail
     .fft_rsp_data    (fft_rsp_data),
     .fft_rsp_last    (fft_rsp_last)
   );
+
+  // ==========================================================================
+  // Idle status
+  // ==========================================================================
+  // No reset, so that a spare scan flop without reset can take this bit. The
+  // watched registers are all cleared by reset_n, so the flop reads idle from
+  // the second edge after reset_n falls.
+  always_ff @(posedge clk) begin
+    tail_idle <= !(sample_valid || read_valid || beat_valid ||
+                   (tout_write_pointer != tout_head_pointer) ||
+                   (queue_write != queue_read) || (sequencer_state != 4'd0) ||
+                   (write_data_count != 8'd0) || (write_outstanding != 7'd0) ||
+                   (a_reserved != 9'd0) || (b_reserved != 9'd0));
+  end
 
 endmodule

@@ -53,7 +53,11 @@ module conv_tail_axi_write (
   input  logic         m_axi_bvalid,
   output logic         m_axi_bready,
 
-  output logic         error
+  output logic         error,
+
+  // Write counts, for the idle status
+  output logic [7:0]   data_count,
+  output logic [6:0]   outstanding
 );
 
   localparam logic [2:0] ID_INPUT    = 3'd1;
@@ -68,7 +72,6 @@ module conv_tail_axi_write (
   logic [6:0]   address_count;
   logic [7:0]   data_write_pointer;
   logic [7:0]   data_read_pointer;
-  logic [7:0]   data_count;
   logic         data_issue;
   logic         address_issue;
   logic         push;
@@ -114,7 +117,6 @@ module conv_tail_axi_write (
   logic [26:0] address_head;
   logic        address_empty;
   logic        address_slice_ready;
-  logic [6:0]  outstanding;
   logic [13:0] issue_window;
   logic [39:0] address_slice_out;
   logic        half_full;
@@ -215,6 +217,7 @@ module conv_tail_axi_write (
 
   conv_rf_128x64 u_stage_low (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (data_issue),
     .read_address  (data_read_pointer[6:0]),
     .read_data     (low_read_data),
@@ -225,6 +228,7 @@ module conv_tail_axi_write (
 
   conv_rf_128x64 u_stage_high (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (data_issue),
     .read_address  (data_read_pointer[6:0]),
     .read_data     (high_read_data),

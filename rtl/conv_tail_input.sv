@@ -48,7 +48,10 @@ module conv_tail_input
   output logic                    read_valid,
   output logic [CHANNEL_BITS-1:0] request_channel,
   output logic [COUNT_BITS-1:0]   request_count,
-  output logic                    request_parity
+  output logic                    request_parity,
+
+  // Sample register, for the idle status
+  output logic                    sample_valid
 );
 
   localparam logic [21:0] INPUT_BASE = 22'h34_0000;
@@ -56,7 +59,6 @@ module conv_tail_input
   // ==========================================================================
   // Sample capture
   // ==========================================================================
-  logic                    sample_valid;
   logic [CHANNEL_BITS-1:0] sample_channel;
   logic [COUNT_BITS-1:0]   sample_count;
   logic [SAMPLE_BITS-1:0]  sample_data;

@@ -4,6 +4,7 @@
 module conv_tail_prefetch (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Read beats from the AXI read unit
   input  logic         write_valid,
@@ -30,12 +31,14 @@ module conv_tail_prefetch (
   // Space reserved by issued bursts
   input  logic         reserve,
   input  logic [5:0]   reserve_count,
-  output logic [8:0]   space
+  output logic [8:0]   space,
+
+  // Reserved entries, for the idle status
+  output logic [8:0]   reserved
 );
 
   logic [8:0]  write_pointer;
   logic [8:0]  read_pointer;
-  logic [8:0]  reserved;
   logic [8:0]  freed;
   logic        output_valid;
   logic        output_bank;
@@ -118,6 +121,7 @@ module conv_tail_prefetch (
   // Register files
   conv_rf_128x64 u_bank0 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (bank0_read),
     .read_address  (read_address[7:1]),
     .read_data     (bank0_read_data),
@@ -128,6 +132,7 @@ module conv_tail_prefetch (
 
   conv_rf_128x64 u_bank1 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (bank1_read),
     .read_address  (read_address[7:1]),
     .read_data     (bank1_read_data),

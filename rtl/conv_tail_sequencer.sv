@@ -84,7 +84,12 @@ module conv_tail_sequencer
   output logic                    response_pop,
 
   // DRAM window of the running job
-  output logic [13:0]             job_window
+  output logic [13:0]             job_window,
+
+  // Job queue pointers and state, for the idle status
+  output logic [4:0]              queue_write,
+  output logic [4:0]              queue_read,
+  output logic [3:0]              job_state
 );
 
   // Region bases in 256-byte units for reads, 16-byte units for writes,
@@ -116,6 +121,8 @@ module conv_tail_sequencer
 
   state_t state;
 
+  assign job_state = state;
+
   // ==========================================================================
   // Job queue
   // ==========================================================================
@@ -124,8 +131,6 @@ module conv_tail_sequencer
   // never be marked ready.
   logic [33:0] queue_entries [16];
   logic [15:0] queue_stale;
-  logic [4:0]  queue_write;
-  logic [4:0]  queue_read;
   logic [33:0] queue_head;
   logic        queue_empty;
   logic        queue_push;

@@ -29,7 +29,11 @@ module conv_tail_tout
   output logic                    tout_valid,
   output logic [CHANNEL_BITS-1:0] tout_channel,
   output logic [COUNT_BITS-1:0]   tout_count,
-  output logic [ACC_BITS-1:0]     tout_data
+  output logic [ACC_BITS-1:0]     tout_data,
+
+  // Pending read pointers, for the idle status
+  output logic [4:0]              write_pointer,
+  output logic [4:0]              head_pointer
 );
 
   localparam logic [21:0] TAIL_BASE = 22'h35_0000;
@@ -43,9 +47,7 @@ module conv_tail_tout
   logic [CHANNEL_BITS-1:0] pending_channel [16];
   logic [COUNT_BITS-1:0]   pending_count   [16];
   logic                    pending_parity  [16];
-  logic [4:0]              write_pointer;
   logic [4:0]              issue_pointer;
-  logic [4:0]              head_pointer;
   logic                    pending_full;
   logic                    pending_push;
 

@@ -325,6 +325,7 @@ module conv_top
   logic                    axi_error;
   logic [23:0]             cmac_cycles;
   logic [23:0]             cmac_count;
+  logic                    tail_idle;
   logic [39:0]             tail_awaddr;
   logic [7:0]              tail_awlen;
   logic [2:0]              tail_awsize;
@@ -352,6 +353,7 @@ module conv_top
     .cfg_axi_error   (axi_error),
     .cfg_cmac_cycles (cmac_cycles),
     .cfg_cmac_count  (cmac_count),
+    .tail_idle       (tail_idle),
     .m_axi_awid      (m_axi_awid),
     .m_axi_awaddr    (tail_awaddr),
     .m_axi_awlen     (tail_awlen),
@@ -667,6 +669,7 @@ module conv_top
     .clearing            (clearing),
     .pass_active         (pass_active[0]),
     .axi_error           (axi_error),
+    .tail_idle           (tail_idle),
     .cmac_cycles         (cmac_cycles),
     .cmac_count          (cmac_count),
     .enable              (enable),

@@ -1,27 +1,13 @@
 # ============================================================================
 # conv_tail.toml : sign-off configuration of the tail
 # ============================================================================
-include = ["signoff/conv_tail.limits.toml", "signoff/conv_tail.idle.toml"]
+include = "signoff/conv_tail.limits.toml"
 design  = "designs/conv_tail.json"
 
 [files]
-synth = "build/idle/synth/conv_tail.v"
-def   = "build/idle-tail/conv_tail.def"
-gds   = "build/idle-tail/conv_tail.gds"
-
-# ----------------------------------------------------------------------------
-# Frozen against the base
-# ----------------------------------------------------------------------------
-# The idle status is wired onto the base's spare cells with metal and vias
-# alone. Its register takes a spare flop and its name, so that spare leaves
-# and the register comes new on the spare's clock leaf, and the new port
-# tail_idle is the one pin the change adds. The except list names cells of
-# the base layout, so make writes it into the included conv_tail.idle.toml
-# from the ECO's changes report.
-[frozen]
-start  = "build/conv_tail/final.def"
-keep   = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the idle register takes a spare flop under its own name, and the status adds the port tail_idle"
+synth = "build/conv_tail/synth/conv_tail.v"
+def   = "build/conv_tail/final.def"
+gds   = "build/conv_tail/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -114,8 +100,8 @@ reason = "the DRAM window is 64 MB aligned, and the tail counts the 1,024 respon
 # Integration builds the chip from these, so they must equal a fresh build
 [[rebuilt]]
 committed = "views/conv_tail/conv_tail.lef"
-built     = "build/idle-tail/views/conv_tail.lef"
+built     = "build/conv_tail/views/conv_tail.lef"
 
 [[rebuilt]]
 committed = "views/conv_tail/*.lib"
-built     = "build/idle-tail/views/*.lib"
+built     = "build/conv_tail/views/*.lib"

@@ -33,9 +33,9 @@ lib  = { slow = "build/conv_cluster/views/conv_cluster_slow.lib", typical = "bui
 
 [[macro]]
 name = "conv_tail"
-lef  = "build/idle-tail/views/conv_tail.lef"
-gds  = "build/idle-tail/views/conv_tail.gds"
-lib  = { slow = "build/idle-tail/views/conv_tail_slow.lib", typical = "build/idle-tail/views/conv_tail_typical.lib", fast = "build/idle-tail/views/conv_tail_fast.lib" }
+lef  = "build/conv_tail/views/conv_tail.lef"
+gds  = "build/conv_tail/views/conv_tail.gds"
+lib  = { slow = "build/conv_tail/views/conv_tail_slow.lib", typical = "build/conv_tail/views/conv_tail_typical.lib", fast = "build/conv_tail/views/conv_tail_fast.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"
