@@ -4,15 +4,27 @@
 
 SIGNOFF_CI := build/signoff-ci
 
-.PHONY: check check-model check-bench check-overload check-idle check-flow check-early
+.PHONY: check check-model check-units check-bench check-overload check-idle check-flow check-early
 
-check: check-model check-bench check-overload check-idle check-flow check-early check-floorplan check-equiv
+check: check-model check-units check-bench check-overload check-idle check-flow check-early check-floorplan check-equiv
 
 # ----------------------------------------------------------------------------
 # Reference model
 # ----------------------------------------------------------------------------
 check-model:
 	python3 -m pytest -q model
+
+# ----------------------------------------------------------------------------
+# Unit testbenches
+# ----------------------------------------------------------------------------
+check-units:
+	@mkdir -p build
+	@status=0; \
+	for unit in cluster tail top; do \
+	  bash tests/$$unit/run.sh > build/unit-$$unit.log 2>&1 && echo "unit $$unit: pass" \
+	    || { echo "unit $$unit: FAIL (build/unit-$$unit.log)"; tail -20 build/unit-$$unit.log; status=1; }; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Lock, design description, testbench and mutants

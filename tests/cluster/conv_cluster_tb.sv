@@ -453,6 +453,87 @@ module conv_cluster_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Memory clock gates
+  // --------------------------------------------------------------------------
+  // While scan_en is low, a macro's clock pin must rise once in every cycle
+  // with ce_in high and never in a cycle with ce_in low. An edge is checked
+  // at the pin, where ce_in still holds its value of the cycle that ends, as
+  // the macro samples it. A missing edge is looked for one cycle later,
+  // because the pin's edge and the rising edge of clk come in the same time
+  // step in either order.
+  localparam int    MEMORIES = 4;
+  localparam string MEMORY_NAMES [MEMORIES] = '{"u_hist_even", "u_hist_odd", "u_coef_even", "u_coef_odd"};
+
+  int memory_edges       [CHAIN][MEMORIES];
+  int memory_enabled     [CHAIN][MEMORIES];
+  int memory_idle        [CHAIN][MEMORIES];
+  int memory_wrong       [CHAIN][MEMORIES];
+  int memory_missing     [CHAIN][MEMORIES];
+  int memory_edge_cycle  [CHAIN][MEMORIES] = '{default: '{default: -1}};
+  int memory_edge_before [CHAIN][MEMORIES] = '{default: '{default: -1}};
+
+  // The gate's latch keeps its initial value up to the first falling edge
+  // of clk, so cycle 0 is left unchecked
+  function automatic void gate_edge(input int k, input int m, input logic enable, input logic scan);
+    if (cycle == 0 || scan)
+      return;
+    memory_edges[k][m]++;
+    if (!enable || memory_edge_cycle[k][m] == cycle) begin
+      memory_wrong[k][m]++;
+      if (memory_wrong[k][m] == 1 && !enable)
+        $display("ERROR cycle %0d: C%0d %s clock pin rose with ce_in 0", cycle, k, MEMORY_NAMES[m]);
+      else if (memory_wrong[k][m] == 1)
+        $display("ERROR cycle %0d: C%0d %s clock pin rose a second time in the cycle", cycle, k, MEMORY_NAMES[m]);
+      errors++;
+    end
+    memory_edge_before[k][m] = memory_edge_cycle[k][m];
+    memory_edge_cycle[k][m]  = cycle;
+  endfunction
+
+  for (genvar k = 0; k < CHAIN; k++) begin : g_gate_watch
+    logic [MEMORIES-1:0] pin_enable;
+    logic [MEMORIES-1:0] pin_scan;
+    bit   [MEMORIES-1:0] expected = '0;
+
+    always @(posedge g_cluster[k].u_dut.u_hist_even.u_macro.clk)
+      gate_edge(k, 0, g_cluster[k].u_dut.u_hist_even.u_macro.ce_in, g_cluster[k].u_dut.u_hist_even.scan_en);
+    always @(posedge g_cluster[k].u_dut.u_hist_odd.u_macro.clk)
+      gate_edge(k, 1, g_cluster[k].u_dut.u_hist_odd.u_macro.ce_in, g_cluster[k].u_dut.u_hist_odd.scan_en);
+    always @(posedge g_cluster[k].u_dut.u_coef_even.u_macro.clk)
+      gate_edge(k, 2, g_cluster[k].u_dut.u_coef_even.u_macro.ce_in, g_cluster[k].u_dut.u_coef_even.scan_en);
+    always @(posedge g_cluster[k].u_dut.u_coef_odd.u_macro.clk)
+      gate_edge(k, 3, g_cluster[k].u_dut.u_coef_odd.u_macro.ce_in, g_cluster[k].u_dut.u_coef_odd.scan_en);
+
+    // Enabled cycles, and the edge of the cycle before
+    assign pin_enable = {g_cluster[k].u_dut.u_coef_odd.u_macro.ce_in,
+                         g_cluster[k].u_dut.u_coef_even.u_macro.ce_in,
+                         g_cluster[k].u_dut.u_hist_odd.u_macro.ce_in,
+                         g_cluster[k].u_dut.u_hist_even.u_macro.ce_in};
+    assign pin_scan   = {g_cluster[k].u_dut.u_coef_odd.scan_en,
+                         g_cluster[k].u_dut.u_coef_even.scan_en,
+                         g_cluster[k].u_dut.u_hist_odd.scan_en,
+                         g_cluster[k].u_dut.u_hist_even.scan_en};
+
+    always @(posedge clk) begin
+      for (int m = 0; m < MEMORIES; m++) begin
+        if (expected[m] && memory_edge_cycle[k][m] != cycle - 1 && memory_edge_before[k][m] != cycle - 1) begin
+          memory_missing[k][m]++;
+          if (memory_missing[k][m] == 1)
+            $display("ERROR cycle %0d: C%0d %s clock pin did not rise with ce_in 1", cycle - 1, k, MEMORY_NAMES[m]);
+          errors++;
+        end
+        expected[m] = cycle != 0 && !pin_scan[m] && pin_enable[m];
+        if (cycle != 0 && !pin_scan[m]) begin
+          if (pin_enable[m])
+            memory_enabled[k][m]++;
+          else
+            memory_idle[k][m]++;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Sample source
   // --------------------------------------------------------------------------
   // At most 16 samples enter in any 800 cycles, as the input stage allows
@@ -970,6 +1051,26 @@ module conv_cluster_tb;
     for (int k = 0; k < CHAIN; k++)
       $display("INFO C%0d: %0d coefficient operations, cfg_req to cfg_ack at most %0d cycles, %0d passes held by a store",
                k, coef_operations[k], coef_wait_max[k], coef_holds[k]);
+
+    // Clock gate totals
+    for (int k = 0; k < CHAIN; k++) begin
+      for (int m = 0; m < MEMORIES; m++) begin
+        $display("INFO C%0d %s: %0d clock pin edges, %0d cycles with ce_in high, %0d with ce_in low, %0d edges wrong, %0d missing",
+                 k, MEMORY_NAMES[m], memory_edges[k][m], memory_enabled[k][m], memory_idle[k][m],
+                 memory_wrong[k][m], memory_missing[k][m]);
+        if (memory_wrong[k][m] != 0 || memory_missing[k][m] != 0 || memory_edges[k][m] != memory_enabled[k][m]) begin
+          $display("ERROR: C%0d %s clock gate does not follow ce_in: %0d edges for %0d enabled cycles, %0d edges wrong, %0d missing",
+                   k, MEMORY_NAMES[m], memory_edges[k][m], memory_enabled[k][m], memory_wrong[k][m],
+                   memory_missing[k][m]);
+          errors++;
+        end
+        if (memory_enabled[k][m] == 0 || memory_idle[k][m] == 0) begin
+          $display("ERROR: C%0d %s clock gate seen with ce_in at one value only, so it is not checked",
+                   k, MEMORY_NAMES[m]);
+          errors++;
+        end
+      end
+    end
     $display("INFO %0d partials and %0d evictions checked", parts_checked, evicts_checked);
     if (errors == 0 && parts_checked > 0)
       $display("1 passed, 0 failed");

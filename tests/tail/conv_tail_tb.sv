@@ -1225,6 +1225,127 @@ module conv_tail_tb;
   end
 
   // ==========================================================================
+  // Register file clock gates
+  // ==========================================================================
+  // While scan_en is low, each port's clock pin must rise once in every
+  // cycle with its enable high and never in a cycle with it low. An edge is
+  // checked at the pin, where the enable still holds its value of the cycle
+  // that ends, as the macro samples it. A missing edge is looked for one
+  // cycle later, because the pin's edge and the rising edge of clk come in
+  // the same time step in either order.
+  localparam int    PORTS = 12;
+  localparam string PORT_NAMES [PORTS] = '{
+    "u_a_prefetch.u_bank0 read",     "u_a_prefetch.u_bank0 write",
+    "u_a_prefetch.u_bank1 read",     "u_a_prefetch.u_bank1 write",
+    "u_b_prefetch.u_bank0 read",     "u_b_prefetch.u_bank0 write",
+    "u_b_prefetch.u_bank1 read",     "u_b_prefetch.u_bank1 write",
+    "u_axi_write.u_stage_low read",  "u_axi_write.u_stage_low write",
+    "u_axi_write.u_stage_high read", "u_axi_write.u_stage_high write"
+  };
+
+  int     port_edges       [PORTS];
+  int     port_enabled     [PORTS];
+  int     port_idle        [PORTS];
+  int     port_wrong       [PORTS];
+  int     port_missing     [PORTS];
+  longint port_edge_cycle  [PORTS] = '{default: -1};
+  longint port_edge_before [PORTS] = '{default: -1};
+  bit     port_expected    [PORTS];
+
+  // The gate's latch keeps its initial value up to the first falling edge
+  // of clk, so cycle 0 is left unchecked
+  function automatic void gate_edge(int p, logic enable, logic scan);
+    if (cycle == 0 || scan)
+      return;
+    port_edges[p]++;
+    if (!enable || port_edge_cycle[p] == cycle) begin
+      port_wrong[p]++;
+      if (port_wrong[p] == 1 && !enable)
+        fail($sformatf("%s clock pin rose with the enable at 0", PORT_NAMES[p]));
+      else if (port_wrong[p] == 1)
+        fail($sformatf("%s clock pin rose a second time in the cycle", PORT_NAMES[p]));
+    end
+    port_edge_before[p] = port_edge_cycle[p];
+    port_edge_cycle[p]  = cycle;
+  endfunction
+
+  always @(posedge dut.u_a_prefetch.u_bank0.u_macro.rclk)
+    gate_edge(0, dut.u_a_prefetch.u_bank0.u_macro.ren_in, dut.u_a_prefetch.u_bank0.scan_en);
+  always @(posedge dut.u_a_prefetch.u_bank0.u_macro.wclk)
+    gate_edge(1, dut.u_a_prefetch.u_bank0.u_macro.wen_in, dut.u_a_prefetch.u_bank0.scan_en);
+  always @(posedge dut.u_a_prefetch.u_bank1.u_macro.rclk)
+    gate_edge(2, dut.u_a_prefetch.u_bank1.u_macro.ren_in, dut.u_a_prefetch.u_bank1.scan_en);
+  always @(posedge dut.u_a_prefetch.u_bank1.u_macro.wclk)
+    gate_edge(3, dut.u_a_prefetch.u_bank1.u_macro.wen_in, dut.u_a_prefetch.u_bank1.scan_en);
+  always @(posedge dut.u_b_prefetch.u_bank0.u_macro.rclk)
+    gate_edge(4, dut.u_b_prefetch.u_bank0.u_macro.ren_in, dut.u_b_prefetch.u_bank0.scan_en);
+  always @(posedge dut.u_b_prefetch.u_bank0.u_macro.wclk)
+    gate_edge(5, dut.u_b_prefetch.u_bank0.u_macro.wen_in, dut.u_b_prefetch.u_bank0.scan_en);
+  always @(posedge dut.u_b_prefetch.u_bank1.u_macro.rclk)
+    gate_edge(6, dut.u_b_prefetch.u_bank1.u_macro.ren_in, dut.u_b_prefetch.u_bank1.scan_en);
+  always @(posedge dut.u_b_prefetch.u_bank1.u_macro.wclk)
+    gate_edge(7, dut.u_b_prefetch.u_bank1.u_macro.wen_in, dut.u_b_prefetch.u_bank1.scan_en);
+  always @(posedge dut.u_axi_write.u_stage_low.u_macro.rclk)
+    gate_edge(8, dut.u_axi_write.u_stage_low.u_macro.ren_in, dut.u_axi_write.u_stage_low.scan_en);
+  always @(posedge dut.u_axi_write.u_stage_low.u_macro.wclk)
+    gate_edge(9, dut.u_axi_write.u_stage_low.u_macro.wen_in, dut.u_axi_write.u_stage_low.scan_en);
+  always @(posedge dut.u_axi_write.u_stage_high.u_macro.rclk)
+    gate_edge(10, dut.u_axi_write.u_stage_high.u_macro.ren_in, dut.u_axi_write.u_stage_high.scan_en);
+  always @(posedge dut.u_axi_write.u_stage_high.u_macro.wclk)
+    gate_edge(11, dut.u_axi_write.u_stage_high.u_macro.wen_in, dut.u_axi_write.u_stage_high.scan_en);
+
+  // Enabled cycles, and the edge of the cycle before
+  logic [PORTS-1:0] port_enable;
+  logic [PORTS-1:0] port_scan;
+
+  assign port_enable = {
+    dut.u_axi_write.u_stage_high.u_macro.wen_in, dut.u_axi_write.u_stage_high.u_macro.ren_in,
+    dut.u_axi_write.u_stage_low.u_macro.wen_in,  dut.u_axi_write.u_stage_low.u_macro.ren_in,
+    dut.u_b_prefetch.u_bank1.u_macro.wen_in,     dut.u_b_prefetch.u_bank1.u_macro.ren_in,
+    dut.u_b_prefetch.u_bank0.u_macro.wen_in,     dut.u_b_prefetch.u_bank0.u_macro.ren_in,
+    dut.u_a_prefetch.u_bank1.u_macro.wen_in,     dut.u_a_prefetch.u_bank1.u_macro.ren_in,
+    dut.u_a_prefetch.u_bank0.u_macro.wen_in,     dut.u_a_prefetch.u_bank0.u_macro.ren_in
+  };
+  assign port_scan = {
+    {2{dut.u_axi_write.u_stage_high.scan_en}}, {2{dut.u_axi_write.u_stage_low.scan_en}},
+    {2{dut.u_b_prefetch.u_bank1.scan_en}},     {2{dut.u_b_prefetch.u_bank0.scan_en}},
+    {2{dut.u_a_prefetch.u_bank1.scan_en}},     {2{dut.u_a_prefetch.u_bank0.scan_en}}
+  };
+
+  always @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (port_expected[p] && port_edge_cycle[p] != cycle - 1 && port_edge_before[p] != cycle - 1) begin
+        port_missing[p]++;
+        if (port_missing[p] == 1)
+          fail($sformatf("%s clock pin did not rise in the cycle before, with the enable at 1", PORT_NAMES[p]));
+      end
+      port_expected[p] = cycle != 0 && !port_scan[p] && port_enable[p];
+      if (cycle != 0 && !port_scan[p]) begin
+        if (port_enable[p])
+          port_enabled[p]++;
+        else
+          port_idle[p]++;
+      end
+    end
+  end
+
+  // Totals, one line for each port. Without tail partitions the prefetch
+  // buffers stay unused, so a port whose enable never rose is only noted.
+  task automatic check_clock_gates();
+    for (int p = 0; p < PORTS; p++) begin
+      $display("INFO %s: %0d clock pin edges, %0d cycles with the enable high, %0d with it low, %0d edges wrong, %0d missing",
+               PORT_NAMES[p], port_edges[p], port_enabled[p], port_idle[p], port_wrong[p], port_missing[p]);
+      if (port_enabled[p] + port_idle[p] == 0)
+        fail($sformatf("%s clock gate not checked in any cycle", PORT_NAMES[p]));
+      else if (port_enabled[p] == 0)
+        $display("INFO %s: enable never high, only the gated cycles are checked", PORT_NAMES[p]);
+      if (port_wrong[p] != 0 || port_missing[p] != 0 || port_edges[p] != port_enabled[p])
+        fail($sformatf("%s clock gate does not follow its enable: %0d edges for %0d enabled cycles, %0d edges wrong, %0d missing",
+                       PORT_NAMES[p], port_edges[p], port_enabled[p], port_wrong[p], port_missing[p]));
+    end
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -1451,6 +1572,7 @@ module conv_tail_tb;
       fail($sformatf("%0d touts checked, fewer than %0d", checked, min_checked));
     if (passes != 0 && rate_min < min_rate)
       fail($sformatf("CMAC rate %0d below %0d", rate_min, min_rate));
+    check_clock_gates();
     if (errors == 0)
       $display("PASS");
     else
