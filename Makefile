@@ -253,3 +253,24 @@ include murphi/model.mk
 .PHONY: bench-idle
 bench-idle:
 	$(MAKE) -s bench-idle-runs
+
+# ----------------------------------------------------------------------------
+# Power breakdown of the last whole sign-off runs
+# ----------------------------------------------------------------------------
+# Reads each level's power check in build/signoff/LEVEL; the top counts each
+# partition at its own run's figure, as sign-off does.
+POWER_RUNS := build/signoff
+POWER_OUT  ?= runs/power/latest
+POWER_RUN  ?= the whole sign-off runs in $(POWER_RUNS)
+power_mw    = $(shell python3 -c "import json; print(json.load(open('$(POWER_RUNS)/$(1)/report.json'))['figures']['power_mw'])")
+power_fixed_conv_cluster := --fixed fakeram_256x128=2.0
+power_fixed_conv_tail    := --fixed fakeregfile_128x64=1.2
+power_fixed_conv_top      = --fixed conv_cluster=$(call power_mw,conv_cluster) --fixed conv_tail=$(call power_mw,conv_tail)
+
+.PHONY: power-breakdown
+power-breakdown:
+	mkdir -p $(POWER_OUT)
+	$(foreach level,conv_cluster conv_tail conv_top,python3 tools/power_breakdown.py $(POWER_RUNS)/$(level)/power/instances.tsv \
+	  --netlist $(BUILD_ROOT)/$(level)/final.v --activity $(POWER_RUNS)/$(level)/activity/activity.tcl \
+	  --report $(POWER_RUNS)/$(level)/report.json $(power_fixed_$(level)) --level $(level) \
+	  --run "$(POWER_RUN)" > $(POWER_OUT)/$(level).txt &&) true

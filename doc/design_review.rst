@@ -15,7 +15,11 @@ covers it. G9 and G10 were found by reasoning on the design after that
 review, G9 also by the Murphi load model. I1 to I11 come from the review of
 the idle status change (STATUS.tail_idle), which was made before the change
 was built. Their runs are those of make bench-idle, which fail on the RTL of
-release 1.1 and pass on the RTL with the change (run record r12).
+release 1.1 and pass on the RTL with the change (run record r12). P1 to P5 come
+from the review of the memory clock gates of release 1.3 (specification,
+sections 7 and 12), made while their first trial layouts ran and before the
+layouts of the release, by a reviewer who had only the requirements, the
+changed sections and the wrappers' RTL and models.
 Severity is high (H), medium (M) or low (L). Tests named
 alone are runs of the top-level testbench. The model tests are those of the
 reference model, make model runs the DRAM ordering models, tests/cluster is
@@ -287,9 +291,9 @@ rounding in place (81 cells added on spares beside the saturate stage).
 |      |     | new P and window. The RTL copies P and the     |                                                |                    |            |
 |      |     | window only at a job's start.                  |                                                |                    |            |
 +------+-----+------------------------------------------------+------------------------------------------------+--------------------+------------+
-| I10  | L   | Specification section 4.6 said that the bit    | Section 4.6 now says only that the change uses | none; the change   | open       |
-|      |     | can be added to a routed tail as a late        | the spare groups of every level: about 40 two- | has not been laid  |            |
-|      |     | change, where the flow reviewed had spare      | and three-input gates and a spare flop,        | out                |            |
+| I10  | L   | Specification section 4.6 said that the bit    | Section 4.6 now says only that the change uses | release 1.2's      | closed     |
+|      |     | can be added to a routed tail as a late        | the spare groups of every level: about 40 two- | metal-only layouts |            |
+|      |     | change, where the flow reviewed had spare      | and three-input gates and a spare flop,        | (r12, r14)         |            |
 |      |     | cells only in the top, and it counted about 30 | already on a scan chain, in the tail, and 9    |                    |            |
 |      |     | gates.                                         | gates in the top. The tail gains one port, so  |                    |            |
 |      |     |                                                | its LEF and views change.                      |                    |            |
@@ -297,4 +301,34 @@ rounding in place (81 cells added on spares beside the saturate stage).
 | I11  | L   | Specification section 4.6 gave 12 of the terms | Sentence corrected.                            | none; wording      | closed     |
 |      |     | as comparisons of queue pointers. They are the |                                                |                    |            |
 |      |     | 12 bit XORs of three pointer comparisons.      |                                                |                    |            |
++------+-----+------------------------------------------------+------------------------------------------------+--------------------+------------+
+| P1   | M   | Section 12.2 said the memories keep their      | The macro keeps its planned arrival; the flow  | gating checks of   | closed     |
+|      |     | clock arrivals, but the new gate adds its      | taps the gate's clock input earlier by the     | the memory gates   |            |
+|      |     | delay between the tree and the macro. Either   | gate's delay, and the enable is timed as a     | (r16); sign-off    |            |
+|      |     | the macro clock comes later (hold at 2,208     | clock gating check. Sections 9 and 12.2 say    | slack              |            |
+|      |     | fakeram inputs and the history read loop lose  | so.                                            |                    |            |
+|      |     | the gate's delay) or the gate's clock comes    |                                                |                    |            |
+|      |     | earlier and its enable must arrive earlier     |                                                |                    |            |
+|      |     | than the old ce_in.                            |                                                |                    |            |
++------+-----+------------------------------------------------+------------------------------------------------+--------------------+------------+
+| P2   | M   | Each register-file port now has its own gate,  | Both gates are the same cell, side by side on  | own check clock    | closed     |
+|      |     | so the old-word rule for a read of the word    | one tree net. The clock tree check reads both  | tree (make         |            |
+|      |     | being written depends on the skew between rclk | arrivals from flat timing and fails where the  | check-flat-timing  |            |
+|      |     | and wclk. With the read clock 2 ps after the   | read clock comes after the write clock.        | check-targets;     |            |
+|      |     | write clock the read returns the new word.     |                                                | r16)               |            |
++------+-----+------------------------------------------------+------------------------------------------------+--------------------+------------+
+| P3   | L   | Section 7 said rd_out is not used while ce_in  | Section 7 says rd_out is used only in the      | none; wording      | closed     |
+|      |     | is low, but read data is used in the cycle     | cycle after an access; section 12.2 no longer  |                    |            |
+|      |     | after the access, when ce_in may be low, and   | relies on it holding.                          |                    |            |
+|      |     | section 12.2 relied on rd_out holding.         |                                                |                    |            |
++------+-----+------------------------------------------------+------------------------------------------------+--------------------+------------+
+| P4   | L   | Section 12.2 claimed every memory enable is    | The claim is replaced by: each gate's enable   | X-after-reset      | closed     |
+|      |     | low in reset and the first cycle after it,     | is 0 or 1 once reset is asserted. An access in | check; top bench   |            |
+|      |     | which the documents do not show; the gates     | the first cycle after reset is clocked as      | runs reset_core,   |            |
+|      |     | need only an enable that is known.             | before.                                        | reset_both,        |            |
+|      |     |                                                |                                                | idle_reset         |            |
++------+-----+------------------------------------------------+------------------------------------------------+--------------------+------------+
+| P5   | L   | The estimated 69.57 mW saving leaves out the   | r16 gives the measured saving net of the gates | r16; sign-off      | closed     |
+|      |     | 28 added gates, whose clock pins toggle every  | and the gates' own power.                      | power              |            |
+|      |     | cycle.                                         |                                                |                    |            |
 +------+-----+------------------------------------------------+------------------------------------------------+--------------------+------------+

@@ -138,17 +138,18 @@ drop, at the tail's pins, to the worst partition's own drop.
 =================== ======= ============ ============ ==================================
 Level               Share   VDD drop     VSS drop     Run
 =================== ======= ============ ============ ==================================
-conv_cluster        1.5%    0.30%        0.45%        cluster sign-off, 2026-12-26 05:58
-conv_tail           1.5%    0.65%        0.74%        tail sign-off, 2026-12-26 06:12
-conv_top            1.5%    1.29%        1.04%        top sign-off, 2026-12-26 07:08
-stacked             3.0%    1.94%        1.78%        \-
-unused of the 3%    \-      1.06%        1.22%        \-
+conv_cluster        1.5%    0.23%        0.26%        cluster sign-off, 2026-12-27 12:45
+conv_tail           1.5%    0.33%        0.34%        tail sign-off, 2026-12-27 12:59
+conv_top            1.5%    0.48%        0.39%        top sign-off, 2026-12-27 13:14
+stacked             3.0%    0.81%        0.73%        \-
+unused of the 3%    \-      2.19%        2.27%        \-
 =================== ======= ============ ============ ==================================
 
 The drops are taken at the engine's power in the sign-off workload, which is
-145.3 mW at TT (top sign-off of 07:08, with each partition counted at the
-power of its own run). The memories count 2.0 mW per fakeram_256x128 and 1.2 mW per
-fakeregfile_128x64, 39.2 mW for all 22, which is an estimate (section 11).
+75.50 mW at TT (top sign-off of 13:14, with each partition counted at the
+power of its own run). The memories count 2.0 mW per fakeram_256x128 and 1.2
+mW per fakeregfile_128x64, 39.2 mW for all 22, on top of their views' pin
+energy, which is an estimate (section 11).
 
 =====================
 2. Clocks and resets
@@ -170,25 +171,25 @@ hclk   433.164      2.5 ns (400 MHz)             5.0 ns     75 ps, 75 ps
 ====== ============ ============================ ========== ===================
 
 The insertion delay from each clock pin to the register clock pins was
-measured on the flat timing of the release run of 2026-12-27 (09:28) over the
-layouts of release 1.2 (the base cluster, and the tail and top with the idle
-status; build/checks/flat, func_slow_clock.tsv and func_fast_clock.tsv), by
-the project's clock-tree check. Each figure is the midpoint of the early and
+measured on the flat timing of 2026-12-27 (12:45) over the layouts of release
+1.3 that the whole sign-off runs judged (build/checks/flat,
+func_slow_clock.tsv and func_fast_clock.tsv), by the project's clock-tree
+check. Each figure is the midpoint of the early and
 late arrival of the rising edge with 5% derate.
 
 ====== ====== ========== ======== ========= ======== =========
 Clock  Corner Registers  Min (ps) Mean (ps) Max (ps) Skew (ps)
 ====== ====== ========== ======== ========= ======== =========
-clk    SS     23,375     442.1    466.0     493.2    51.0
-clk    FF     23,375     240.8    256.7     283.0    42.2
-hclk   SS     116        122.7    123.7     124.5    1.8
-hclk   FF     116        68.3     69.2      70.1     1.8
+clk    SS     23,380     429.6    452.2     480.3    50.7
+clk    FF     23,380     231.9    249.0     271.5    39.6
+hclk   SS     116        115.3    117.1     118.4    3.1
+hclk   FF     116        63.1     65.4      66.8     3.7
 ====== ====== ========== ======== ========= ======== =========
 
-At SS the mean register arrival of each level lies between 459.2 ps
-(the tail) and 476.7 ps (u_cluster2), and the check met its bars of 60 ps
+At SS the mean register arrival of each level lies between 447.8 ps
+(the top) and 458.8 ps (u_cluster2), and the check met its bars of 60 ps
 skew, 30 ps between levels and 500 ps of insertion. The clusters' fakeram
-clock pins are tapped 42.1 ps ahead of their registers (418.7 to 437.4 ps at
+clock pins are clocked 49.4 ps ahead of their registers (388.8 to 422.4 ps at
 SS) and are not counted above.
 
 The Liberty views carry the clock tree paths below for a rising edge with a
@@ -197,16 +198,16 @@ transition of 20 ps at the pin. They are the same in both revisions.
 =============== ============= ============= ============== ==============
 View            clk min (ps)  clk max (ps)  hclk min (ps)  hclk max (ps)
 =============== ============= ============= ============== ==============
-slow (SS)       402.0         494.4         112.2          119.5
-typical (TT)    290.9         362.5         83.0           88.4
-fast (FF)       227.1         286.3         65.4           70.0
+slow (SS)       373.1         482.4         102.7          112.1
+typical (TT)    268.2         347.9         75.7           83.2
+fast (FF)       206.2         273.2         59.5           66.2
 =============== ============= ============= ============== ==============
 
 The port budgets of section 2.2 count from the mean register arrival, so the
 chip's flops that exchange data with the engine should see their clock edge
 at the engine's mean register latency. The views' latency file gives it at SS
-with the pin driven by a BUFx4_ASAP7_75t_R, 457.0 ps for clk and 119.3 ps for
-hclk (457.1 and 119.3 ps in revision B). A timer that reads the Liberty views
+with the pin driven by a BUFx4_ASAP7_75t_R, 442.8 ps for clk and 111.9 ps for
+hclk (442.9 and 111.9 ps in revision B). A timer that reads the Liberty views
 with propagated clocks takes this from the clock tree paths.
 
 2.2 Port timing
@@ -630,11 +631,9 @@ one extraction. The top's netlist and SPEF hold the partitions as instances of
 conv_cluster and conv_tail. A flat analysis also reads the partitions'
 netlists and SPEF, as the project's flat timing check does.
 
-The views of release 1.2 are those of the tail and both tops with the idle
-status, in build/idle-tail/views, build/idle-top/views and
-build/idle-revb-top/views, and the cluster's in build/conv_cluster/views, with
-the same set of files. The base's views in build/LEVEL/views are the start of
-that change. The LEF and Liberty of
+The views of every level are built in build/LEVEL/views and those of
+revision B in build/eco/views, with the same set of files. The LEF and
+Liberty of
 every level and revision B are also committed in views/ and held equal to a
 rebuild by every whole sign-off run. The top reads from them
 the LEF abstract, the three Liberty views, the GDS and the latency file, and
@@ -648,6 +647,16 @@ layout. Every level was laid out with run-time copies of their abstracts
 whose M4 supply bars start at the edge of the M4 obstruction, because the
 kit's bars lie too close to the pins, and the memories' layout must agree
 with these copies.
+
+Release 1.3 lays every level out again, with the memories' clock gates and
+the idle status in the RTL, so integration takes again every view of every
+level. Each LEF keeps the size and every pin place of release 1.2, tail_idle
+included, because pin scripts generated from release 1.2's layouts place the
+pins, so the chip's floorplan and routing to the blocks stand. The top's clk
+insertion at SS reaches 480.3 ps, and the registers of all levels lie within
+50.7 ps of each other (flat timing on the layouts of the whole runs of
+2026-12-27, section 2). The engine's power at sign-off is 75.50 mW at TT on
+the testbench's workload, against 147.09 mW in release 1.2.
 
 Release 1.2 lays every level out again with spare cells, so integration
 takes again every view of every level. The tail's LEF gains the output pin
@@ -693,8 +702,12 @@ The engine has the following limitations that concern the chip.
   section 7 avoids this, and the case was not tested.
 * The memories have typical views only. Their slow and fast timing is the
   typical view derated (fakeram read data at about 240 ps at SS against 218 ps
-  typical), and their power is a fixed estimate, so every timing figure of a
-  path through a memory and every drop figure rests on estimates.
+  typical), and their power is the kit's view plus a fixed estimate, so
+  every timing figure of a path through a memory and every power and drop
+  figure rests on estimates. The view charges its clock pin in full on every
+  edge, which the memory clock gates of release 1.3 avoid outside the access
+  cycles. The chip's own memories may draw less clock energy with their
+  enable low, and then the gates save less than the 69.59 mW found here.
 * The memories are empty in the GDS (section 10), so the DRC and LVS of the
   macro do not cover their layout.
 * Capture in test mode is not timed (section 8).

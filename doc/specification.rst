@@ -33,7 +33,7 @@ rounds it half to even (section 5.3).
 The units are listed below with the standard cells of the first plan and of
 synthesis. The synthesized counts, which now stand as the size of each level,
 come from the synthesis of every level with all modules kept, run on
-2026-12-27 from commit 4b0b265 at LANES = 4 (tools/synth_units.tcl). That run
+2026-12-27 from commit 5c0d3e0 at LANES = 4 (tools/synth_units.tcl). That run
 optimizes across module borders before it groups the cells into modules, so its
 totals equal those of the flow's synthesis of each level. Macros, the clock
 tree, hold and repair buffers are not counted. The first plan's total of
@@ -42,13 +42,13 @@ tree, hold and repair buffers are not counted. The first plan's total of
 =================== ========= ====== =========== ====================================
 Unit                Level     Plan   Synthesized Function
 =================== ========= ====== =========== ====================================
-conv_cluster (x4)   partition 23,000 15,406      LANES multiply-accumulate lanes with
+conv_cluster (x4)   partition 23,000 15,033      LANES multiply-accumulate lanes with
                                                  56-bit accumulators, two coefficient
                                                  and two history banks, sample chain
-conv_tail           partition 20,000 38,120      complex multiply-accumulate (CMAC),
+conv_tail           partition 20,000 38,344      complex multiply-accumulate (CMAC),
                                                  AXI4 master, six register files, FFT
                                                  streams
-conv_top            top       10,000 9,541       input stage, combiner, result queue,
+conv_top            top       10,000 9,518       input stage, combiner, result queue,
                                                  output stage, AHB-Lite slave, clock
                                                  crossing, registers
 =================== ========= ====== =========== ====================================
@@ -61,25 +61,25 @@ module borders.
 ================ =================== ====== ===== ======
 Instance         Module              Cells  Flops Macros
 ================ =================== ====== ===== ======
-g_lane[0].u_lane conv_mac_lane        1,890   239      0
+g_lane[0].u_lane conv_mac_lane        1,903   239      0
 g_lane[1].u_lane conv_mac_lane        1,888   239      0
-g_lane[2].u_lane conv_mac_lane        1,885   239      0
-g_lane[3].u_lane conv_mac_lane        1,893   239      0
-u_coef_even      conv_sram_256x128      130     0      1
-u_coef_odd       conv_sram_256x128      130     0      1
-u_config         conv_cluster_config    208    68      0
-u_hist_even      conv_sram_256x128      134     0      1
-u_hist_odd       conv_sram_256x128      134     0      1
-u_queue          conv_cluster_queue   3,241   925      0
-u_reduce         conv_cluster_reduce    769   199      0
+g_lane[2].u_lane conv_mac_lane        1,923   239      0
+g_lane[3].u_lane conv_mac_lane        1,916   239      0
+u_coef_even      conv_sram_256x128      133     0      1
+u_coef_odd       conv_sram_256x128      133     0      1
+u_config         conv_cluster_config    209    68      0
+u_hist_even      conv_sram_256x128      135     0      1
+u_hist_odd       conv_sram_256x128      135     0      1
+u_queue          conv_cluster_queue   2,782   925      0
+u_reduce         conv_cluster_reduce    770   199      0
 u_sched          conv_cluster_sched     812   200      0
-u_window         conv_cluster_window  1,765   408      0
-(own logic)      conv_cluster           527     2      0
-total            conv_cluster        15,406 2,758      4
+u_window         conv_cluster_window  1,768   408      0
+(own logic)      conv_cluster           526     2      0
+total            conv_cluster        15,033 2,758      4
 ================ =================== ====== ===== ======
 
 The cluster is a third smaller than planned. Its four lanes take half of it,
-about 1,890 cells each, and take the coefficient as radix-4 digits that the
+about 1,910 cells each, and take the coefficient as radix-4 digits that the
 window unit recodes after the bank read. The coefficient and history banks
 are SRAM macros, so the cluster holds only 2,758 flops, most of them in the
 pass queue, the window registers and the lanes' pipelines.
@@ -90,32 +90,32 @@ the same run. Sub-instances of 500 cells or more are listed under their unit.
 =========================== =================== ====== ===== ======
 Instance                    Module              Cells  Flops Macros
 =========================== =================== ====== ===== ======
-u_a_burst                   conv_tail_burst        325    82      0
-u_a_prefetch                conv_tail_prefetch     395    29      2
-u_axi_read                  conv_tail_axi_read   1,182   383      0
-u_axi_write                 conv_tail_axi_write  8,362 2,277      2
-u_axi_write.u_address_queue conv_tail_fifo       5,461 1,742      0
-u_axi_write.u_address_slice conv_tail_skid         887    82      0
+u_a_burst                   conv_tail_burst        333    82      0
+u_a_prefetch                conv_tail_prefetch     392    29      2
+u_axi_read                  conv_tail_axi_read   1,163   383      0
+u_axi_write                 conv_tail_axi_write  8,354 2,277      2
+u_axi_write.u_address_queue conv_tail_fifo       5,423 1,742      0
+u_axi_write.u_address_slice conv_tail_skid         893    82      0
 u_axi_write.u_data_slice    conv_tail_skid         576   290      0
-u_b_burst                   conv_tail_burst        301    82      0
-u_b_prefetch                conv_tail_prefetch     368    28      2
-u_cmac                      conv_tail_cmac      12,420 1,352      0
-u_fft_port                  conv_tail_fft_port   1,017   462      0
-u_fft_port.u_response_queue conv_tail_fifo         538   262      0
-u_input                     conv_tail_input      4,746 1,992      0
-u_input.u_beat_queue        conv_tail_fifo       1,171   260      0
-u_sequencer                 conv_tail_sequencer  5,522 1,511      0
-u_sequencer.u_y_queue       conv_tail_fifo       1,581   520      0
-u_tout                      conv_tail_tout       1,288   412      0
-(own logic)                 conv_tail            2,194    40      0
-total                       conv_tail           38,120 8,650      6
+u_b_burst                   conv_tail_burst        293    82      0
+u_b_prefetch                conv_tail_prefetch     380    28      2
+u_cmac                      conv_tail_cmac      12,526 1,352      0
+u_fft_port                  conv_tail_fft_port   1,019   462      0
+u_fft_port.u_response_queue conv_tail_fifo         539   262      0
+u_input                     conv_tail_input      4,756 1,992      0
+u_input.u_beat_queue        conv_tail_fifo       1,147   260      0
+u_sequencer                 conv_tail_sequencer  5,565 1,511      0
+u_sequencer.u_y_queue       conv_tail_fifo       1,640   520      0
+u_tout                      conv_tail_tout       1,293   412      0
+(own logic)                 conv_tail            2,270    41      0
+total                       conv_tail           38,344 8,651      6
 =========================== =================== ====== ===== ======
 
-The tail is 91% larger than planned. A third of it is the CMAC (12,420 cells),
+The tail is 92% larger than planned. A third of it is the CMAC (12,526 cells),
 whose four 32 x 32 products are each built from two 32 x 17 halves in a
 six-stage pipeline with 72-bit accumulators. The write queue's address FIFO
-takes 5,461 cells, the sample input with its per-channel staging and tables
-4,746, and the sequencer with its job queue and scaled-spectrum queue 5,522.
+takes 5,423 cells, the sample input with its per-channel staging and tables
+4,756, and the sequencer with its job queue and scaled-spectrum queue 5,565.
 
 Every store that the plan puts in macros is built from them. Each cluster's
 coefficient and history banks are its four fakeram_256x128, and the tail's
@@ -141,7 +141,7 @@ pending tout queue                u_tout                       16 x 13    208
 
 The write queue's addresses are storage of register-file shape built from
 flops. They are a 64-deep FIFO with one write and one read per cycle, the
-access of the 128 x 64 register files, and they take 5,461 cells (14% of the
+access of the 128 x 64 register files, and they take 5,423 cells (14% of the
 tail) and 810 um2 of cells, against 281 um2 for one fakeregfile_128x64, which
 would hold them in half its words. A register file would need a look-ahead
 read, because the queue's head is used in the cycle it is popped. The sample
@@ -1148,42 +1148,45 @@ same layout that the check reads. The bar is therefore a design target of the
 engine. It caps the latency that the chip must match, and a tree that grows
 past it fails the check.
 
-Inside a cluster each fakeram's clock pin hangs on the register tree through
-one buffer, tapped where the clock arrives about 50 ps before the mean
-register arrival. The paths from registers to the fakeram's address, enable
-and data pins lose that much setup time, which the cluster's timing carries
-within its sign-off slack, and the early clock covers most of the fakerams'
-50 ps of hold, so few hold buffers are needed. The tail's
-register files are ordinary sinks of its tree. Their clock pins load 25 fF
-each, and an early branch carrying them would make the rest of that branch
-late. Nearly all of their inputs meet hold without an early clock. The hclk
-pin is in the east strip, and its tree stays there.
+Every memory clock pin is driven by the memory's own clock gate (section
+12.2), which the layout sizes up to drive the pin's 25 fF, places beside the
+pins and hangs on the register tree at the net whose arrival, with the gate
+and its wire, comes nearest the memory's target. Inside a cluster the target
+is about 50 ps before the mean register arrival. The paths from registers to
+the fakeram's address, enable and data pins lose that much setup time, which
+the cluster's timing carries within its sign-off slack, and the early clock
+covers most of the fakerams' 50 ps of hold, so few hold buffers are needed.
+The tail's register files are clocked at the mean register arrival, since
+nearly all of their inputs meet hold without an early clock. Each register
+file's read gate is one size larger than its write gate and stands nearer the
+pins, so that the read clock leads the write clock by a few picoseconds
+(section 7). The hclk pin is in the east strip, and its tree stays there.
 
-The tree was measured on the flat timing of the release run of 2026-12-27
-(09:28), made on the layouts of release 1.2 (the base cluster, and the tail
-and top with the idle status) at SS in func mode. The latency of each register
-is taken midway between the early and late arrival at its clock pin. The clock
-tree check gives the figures below (ps).
+The tree was measured on the flat timing of 2026-12-27 (12:45), made on the
+layouts of release 1.3 that the whole sign-off runs judged, at SS in func
+mode. The latency of each register is taken midway between the early and late
+arrival at its clock pin. The clock tree check gives the figures below (ps).
 
 ============ ====== ===== ===== ===== ====== ================
 Level        Sinks  Min   Mean  Max   Spread Mean against
                                              the top's
 ============ ====== ===== ===== ===== ====== ================
-top          3,527  442.1 461.7 480.4 38.3   0.0
-C0           2,787  453.9 472.9 489.4 35.5   +11.2
-C1           2,787  455.0 474.0 490.5 35.5   +12.3
-C2           2,787  457.7 476.7 493.2 35.5   +15.0
-C3           2,787  447.8 466.8 483.3 35.5   +5.1
-tail         8,700  449.5 459.2 471.6 22.1   -2.5
-all          23,375 442.1 466.0 493.2 51.0
+top          3,526  429.6 447.8 479.1 49.5   0.0
+C0           2,788  443.0 453.9 470.3 27.3   +6.1
+C1           2,788  445.3 456.2 472.6 27.3   +8.4
+C2           2,788  447.9 458.8 475.2 27.3   +11.0
+C3           2,788  440.3 451.2 467.6 27.3   +3.4
+tail         8,702  435.0 450.5 480.3 45.3   +2.7
+all          23,380 429.6 452.2 480.3 50.7
 ============ ====== ===== ===== ===== ====== ================
 
-The skew over all clk registers is 51.0 ps against the bar of 60 ps. Every
-partition lies within the bar of 30 ps, from 2.5 ps before the top's mean
-(the tail) to 15.0 ps after it (C2). The insertion delay is at most 493.2 ps,
-under the insertion bar. The clusters' fakerams are clocked 42.1 ps ahead
-of their registers, and the tail's register files 2.7 ps after. The 116
-registers on hclk lie within 1.8 ps of each other, at 122.7 to 124.5 ps.
+The skew over all clk registers is 50.7 ps against the bar of 60 ps. Every
+partition lies within the bar of 30 ps, from 2.7 ps (the tail) to 11.0 ps
+(C2) after the top's mean. The insertion delay is at most 480.3 ps, under the
+insertion bar. The clusters' fakerams are clocked 49.4 ps ahead of their
+registers, the tail's register files 9.5 ps ahead, and each register file's
+read clock 3.0 to 6.6 ps ahead of its write clock. The 116 registers on hclk
+lie within 3.1 ps of each other, at 115.3 to 118.4 ps.
 
 The constraints set no separate limit on clock slew, so the library's maximum
 transition applies to the clock nets too, and sign-off's electrical check

@@ -112,6 +112,13 @@ Run     Level         Stage        WNS (ps)  TNS (ps)   Hold      Overflow   DRC
 93      revision B    sign-off     +61.9     0          +10.7     n/a        0       2,665       r14 (PASS)
 94      all levels    own checks   +24.0     0          +6.9      n/a        n/a     n/a         r14, same figures as run 81; tail spare distance 25.7 um
 95      all four      release      as above  0          as above  n/a        0       as above    signoff/release-1.2/ (make signoff on a1c43a7 from empty, PASS)
+96      conv_cluster  final        +38.4     0          +9.0      n/a        0       n/a         r16, memory gates behind a buffer: memories 7-18 ps after the mean, est.
+97      conv_tail     final        +7.9      0          +6.5      n/a        0       n/a         r16, register files 60-115 ps late, est.
+98      conv_top      route        n/a       n/a        n/a       15 edges   4,589   n/a         r16, pins moved by place_pins; route stopped
+99      conv_top      sign-off     passes    0          passes    n/a        0       2,581       r16, FAIL: clock slew, port skew; own skew 126.3 ps
+100     conv_cluster  sign-off     +37.1     0          +8.9      n/a        0       2,677       r16 (PASS, 13.03 mW)
+101     conv_tail     sign-off     +5.9      0          +7.5      n/a        0       7,071       r16 (PASS, 19.05 mW)
+102     conv_top      sign-off     +62.5     0          +10.5     n/a        0       2,561       r16 (PASS, engine 75.50 mW)
 ======  ============  ===========  ========  =========  ========  =========  ======  ==========  ===============
 
 (1) Tracks over the capacity derated by 20% for global routing; every edge had free raw
@@ -139,5 +146,7 @@ Record                                 Subject
 ``r11_spare_groups.rst``               spare cell groups in every level
 ``r12_tail_idle_eco.rst``              the tail-idle status as a metal-only ECO
 ``r13_top_clock_advance.rst``          late branches of the top's clock tree
-``r14_tail_idle_port.rst``            the tail's idle register beside its port
+``r14_tail_idle_port.rst``              the tail's idle register beside its port
+``r15_power_breakdown.rst``            where the power of release 1.2 goes
+``r16_memory_clock_gates.rst``         memory clock gates of release 1.3
 =====================================  ===============================================

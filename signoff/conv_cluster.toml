@@ -77,3 +77,41 @@ built     = "build/conv_cluster/views/conv_cluster.lef"
 [[rebuilt]]
 committed = "views/conv_cluster/*.lib"
 built     = "build/conv_cluster/views/*.lib"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# No level may draw more than in release 1.2 (22.88 mW). The parts of the
+# figure are goals without a bound, so that the record holds them too.
+[[goal]]
+figure = "power_release_mw"
+value  = "power_mw"
+max    = 22.88
+
+[[goal]]
+figure = "power_internal_mw"
+value  = "internal_power_mw"
+
+[[goal]]
+figure = "power_switching_mw"
+value  = "switching_power_mw"
+
+[[goal]]
+figure = "power_leakage_mw"
+value  = "leakage_power_mw"
+
+[[goal]]
+figure = "power_clock_mw"
+value  = "clock_power_mw"
+
+[[goal]]
+figure = "power_sequential_mw"
+value  = "sequential_power_mw"
+
+[[goal]]
+figure = "power_combinational_mw"
+value  = "combinational_power_mw"
+
+[[goal]]
+figure = "power_macro_mw"
+value  = "macro_power_mw"

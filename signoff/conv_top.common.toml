@@ -97,3 +97,47 @@ names  = ["m_axi_wlast", "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]"
           "m_axi_awlen[0]", "m_axi_awlen[1]", "m_axi_awlen[2]", "m_axi_awlen[3]",
           "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]"]
 reason = "every transfer is a 16-byte aligned INCR burst of at most 16 beats, and every write a single beat"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# No level may draw more than in release 1.2 (147.09 mW). The parts of the
+# figure are goals without a bound, so that the record holds them too.
+[[goal]]
+figure = "power_release_mw"
+value  = "power_mw"
+max    = 147.09
+
+# The engine's target: 10% below release 1.2's 147.09 mW on the same workload
+[[goal]]
+figure = "power_target_mw"
+value  = "power_mw"
+max    = 132.4
+
+[[goal]]
+figure = "power_internal_mw"
+value  = "internal_power_mw"
+
+[[goal]]
+figure = "power_switching_mw"
+value  = "switching_power_mw"
+
+[[goal]]
+figure = "power_leakage_mw"
+value  = "leakage_power_mw"
+
+[[goal]]
+figure = "power_clock_mw"
+value  = "clock_power_mw"
+
+[[goal]]
+figure = "power_sequential_mw"
+value  = "sequential_power_mw"
+
+[[goal]]
+figure = "power_combinational_mw"
+value  = "combinational_power_mw"
+
+[[goal]]
+figure = "power_macro_mw"
+value  = "macro_power_mw"
