@@ -34,6 +34,10 @@ releases are listed below.
 |         |         |                            | STATUS.tail_idle as a metal-only   |         |
 |         |         |                            | ECO                                |         |
 +---------+---------+----------------------------+------------------------------------+---------+
+| 1.3     | see 4.4 | see section 4.4            | memory clock gates (power 147.09   | 4       |
+|         |         |                            | to 75.50 mW), idle status in the   |         |
+|         |         |                            | RTL                                |         |
++---------+---------+----------------------------+------------------------------------+---------+
 
 ================
 1. Release 1.0
@@ -658,3 +662,95 @@ and the base's views in ``build/<level>/views/`` are the start of that ECO.
 | Mean register latency behind   | <name>_latency.tcl       | same                   |
 | each clock pin                 |                          |                        |
 +--------------------------------+--------------------------+------------------------+
+
+================
+4. Release 1.3
+================
+
+Release 1.3 recovers power on the same workload, with the same limits and
+constraints. The engine's sign-off figure falls from 147.09 mW to 75.50 mW,
+48.7% below release 1.2 and within the target of 132.4 mW, and no level draws
+more than before. The base is laid out anew with the idle status of release
+1.2 in its RTL.
+
+4.1 Changes
+-----------
+
+The release made the changes below, each for the reason given.
+
+* Record r15 splits release 1.2's power by unit and cell class with the
+  project's ``tools/power_breakdown.py``. Half of the 147.09 mW was the
+  memories' clock pins, which the kit's views charge 1.345 pJ on every edge
+  whatever the enable, while the workload enables the memories in 0.7% to
+  12.6% of the cycles.
+* Each memory wrapper clocks its macro through its own conv_clock_gate,
+  enabled by the access (specification, section 12.2, record r16). The
+  layout sizes the gates up, places them beside the pins and taps them so
+  that the memories keep their planned clock arrival. A register file's read
+  gate is one size larger, so that its read clock leads its write clock. The
+  plan was reviewed before the release's layouts (design review, rows P1 to
+  P5).
+* The idle status of release 1.2 is part of ``rtl/``. ``eco/tail_idle.patch``,
+  the metal-only stage and its frozen lists leave the build, and release 1.2
+  keeps them at its commit. Revision B is the scripted ECO on the new
+  revision A, with 75 cells added, 87 spares used, 36 removed and 0 moved.
+* Pin scripts generated from release 1.2's layouts place the pins of the
+  cluster, the tail and the top, since the pin placer on the new netlists had
+  moved 178 of the top's ports and the cluster's pins. The top's ports and
+  their places are those of release 1.2.
+* The top's clock balance on routed wires takes a tree buffer out only where
+  its driver then drives at most eight loads, and a smaller driver becomes a
+  BUFx12f. Without that, one layout left a BUFx4 with a BUFx12f's loads at
+  198 ps and the top's registers spread over 126.3 ps.
+* The unit benches of the cluster and the tail check every memory clock edge
+  against its enable, and ``make check`` runs the three unit benches.
+* ``runs/signoff.csv`` keeps each level's power parts, which the
+  configurations give as goals, so that the record check holds them too.
+  Each level's power has a goal of at most its release 1.2 figure, and the
+  top's a goal of at most 132.4 mW.
+
+4.2 Power
+---------
+
+The sign-off figures of release 1.2 (record r15) and of the whole runs of
+release 1.3 (section 4.3) are compared below, in mW at TT.
+
+============ ======== ======== ======== ========= ======= ===== ==========
+Level        1.2      1.3      internal switching leakage clock macro
+                               (1.3)    (1.3)     (1.3)   (1.3) (1.3)
+============ ======== ======== ======== ========= ======= ===== ==========
+conv_cluster 22.879   13.027   3.438    1.058     0.531   1.094 9.578
+conv_tail    50.956   19.047   8.631    2.371     0.846   3.446 8.361
+conv_top     147.088  75.496   3.181    1.136     0.025   1.890 71.154
+============ ======== ======== ======== ========= ======= ===== ==========
+
+Of the saving of 71.59 mW, 69.59 mW is the memories' clock pins (11.137 to
+1.578 mW in each cluster, 32.510 to 1.160 mW in the tail), 1.43 mW the
+partitions' clock trees, which lost the buffers that release 1.2 had in front
+of the memories, and 0.27 mW the top's own cells. The 28 gates draw 0.035 mW.
+The candidates that were not taken are listed in the specification, section
+12.3.
+
+4.3 Whole runs
+--------------
+
+The whole runs with ``--record`` of 2026-12-27 on the release's layouts gave
+the verdicts below. The power parts were then recorded by runs of the power,
+goals and record checks alone.
+
++---------------+------------------+---------------+------------------+
+| Level         | Verdict          | Time          | Setup / hold     |
++===============+==================+===============+==================+
+| conv_cluster  | pass, 29 checks  | 12:45 - 12:59 | +37.1 / +8.9 ps  |
++---------------+------------------+---------------+------------------+
+| conv_tail     | pass, 29 checks  | 12:59 - 13:14 | +5.9 / +7.5 ps   |
++---------------+------------------+---------------+------------------+
+| conv_top      | pass, 30 checks  | 13:14 - 13:34 | +62.5 / +10.5 ps |
++---------------+------------------+---------------+------------------+
+| conv_top_revb | pass, 31 checks  | 13:34 - 13:57 | +62.5 / +10.5 ps |
++---------------+------------------+---------------+------------------+
+
+The mutants that survive are those of release 1.2 at every level (top 1, 16,
+103, 104 and 110, cluster 4, 20, 24, 27 and 106, tail 15, 17, 19, 92 and 106),
+with the cases of record r10, and the change adds none.
+
