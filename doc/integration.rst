@@ -652,7 +652,8 @@ Release 1.3 lays every level out again, with the memories' clock gates and
 the idle status in the RTL, so integration takes again every view of every
 level. Each LEF keeps the size and every pin place of release 1.2, tail_idle
 included, because pin scripts generated from release 1.2's layouts place the
-pins, so the chip's floorplan and routing to the blocks stand. The top's clk
+pins, so the chip's floorplan and routing to the blocks stand. No report of
+the release's runs calls for a pin to move. The top's clk
 insertion at SS reaches 480.3 ps, and the registers of all levels lie within
 50.7 ps of each other (flat timing on the layouts of the whole runs of
 2026-12-27, section 2). The engine's power at sign-off is 75.50 mW at TT on

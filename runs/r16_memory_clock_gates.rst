@@ -85,7 +85,8 @@ The memory clock pins now draw 1.578 mW in a cluster (four fakerams, 11.137
 before) and 1.160 mW in the tail (six register files, 32.510 before); the
 fixed figures are unchanged. The 28 memory gates draw 0.035 mW in all
 (0.007 mW in each cluster, 0.006 mW in the tail, from the power checks'
-instance tables). The clock trees of the cluster and the tail also
+instance tables). The breakdown by unit and cell class after the change is in
+``runs/power/release-1.3/`` (``make power-breakdown`` on the whole runs). The clock trees of the cluster and the tail also
 fell (1.272 to 1.063 mW and 3.978 to 3.385 mW), because the memory buffers of
 release 1.2 are gone. The engine draws 75.50 mW, 48.7% below release 1.2,
 within the target of 132.4 mW. The top's own cells draw 4.341 mW (4.615
@@ -109,6 +110,21 @@ cluster memories ahead of the mean 42.1            49.4
 tail register files ahead          -2.7            9.5
 read clock ahead of write clock    (one pin)       3.0 to 6.6
 ================================== =============== ===============
+
+Sign-off's worst slack of each level in func mode at each corner is given
+below, in ps, from the same runs.
+
+============ ======== ======== ======== ======= ======= =======
+Level        Setup SS Setup TT Setup FF Hold SS Hold TT Hold FF
+============ ======== ======== ======== ======= ======= =======
+conv_cluster +37.1    +153.9   +198.6   +27.2   +15.4   +8.9
+conv_tail    +5.9     +106.1   +154.5   +23.9   +13.5   +7.5
+conv_top     +62.5    +184.2   +240.3   +31.0   +19.2   +10.5
+revision B   +62.5    +184.8   +239.6   +31.0   +19.2   +10.5
+============ ======== ======== ======== ======= ======= =======
+
+The tail's worst setup path is an input port path (m_axi_rdata[13] to its
+beat register), timed against the port budget of the constraints.
 
 The gating figures come from the flow's timer on the final layouts with their
 extraction, at the slow and the fast corner, over the enables of the 28
