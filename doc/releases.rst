@@ -34,7 +34,7 @@ releases are listed below.
 |         |         |                            | STATUS.tail_idle as a metal-only   |         |
 |         |         |                            | ECO                                |         |
 +---------+---------+----------------------------+------------------------------------+---------+
-| 1.3     | see 4.4 | see section 4.4            | memory clock gates (power 147.09   | 4       |
+| 1.3     | e3d2549 | 2026-12-27, 14:04 to 15:31 | memory clock gates (power 147.09   | 4       |
 |         |         |                            | to 75.50 mW), idle status in the   |         |
 |         |         |                            | RTL                                |         |
 +---------+---------+----------------------------+------------------------------------+---------+
@@ -753,4 +753,71 @@ goals and record checks alone.
 The mutants that survive are those of release 1.2 at every level (top 1, 16,
 103, 104 and 110, cluster 4, 20, 24, 27 and 106, tail 15, 17, 19, 92 and 106),
 with the cases of record r10, and the change adds none.
+
+4.4 Release run
+---------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean clone of commit
+``e3d2549`` with an empty ``build/`` on 2026-12-27 from 14:04 and exited 0 at
+15:31. It laid out every level and revision B from the committed sources
+(14:04 to 14:14), with all four DEFs equal by checksum to those of the whole
+runs of section 4.3. It then ran the release sign-off of all four levels
+(14:14 to 15:13) and the project's own checks (15:13 to 15:31). Excerpts are
+in ``runs/signoff/release-1.3/`` and ``runs/checks.txt``. The release
+sign-off gave the verdicts below.
+
++---------------+--------------------------------+------------------+----------------------+
+| Level         | Verdict (release)              | Setup / hold     | Lock, record and     |
+|               |                                |                  | rebuilt checks       |
++===============+================================+==================+======================+
+| conv_cluster  | SIGNOFF PASS, 30 checks        | +37.1 / +8.9 ps  | pass, pass (26       |
+|               |                                |                  | figures), pass       |
++---------------+--------------------------------+------------------+----------------------+
+| conv_tail     | SIGNOFF PASS, 30 checks        | +5.9 / +7.5 ps   | pass, pass (26),     |
+|               |                                |                  | pass                 |
++---------------+--------------------------------+------------------+----------------------+
+| conv_top      | SIGNOFF PASS, 31 checks,       | +62.5 / +10.5 ps | pass, pass (28),     |
+|               | levels among them              |                  | pass                 |
++---------------+--------------------------------+------------------+----------------------+
+| conv_top_revb | SIGNOFF PASS, 32 checks,       | +62.5 / +10.5 ps | pass, pass (28),     |
+|               | levels and frozen among them   |                  | pass                 |
++---------------+--------------------------------+------------------+----------------------+
+
+The power figures equal those of the whole runs (cluster 13.027, tail 19.047,
+top 75.496 and revision B 75.497 mW), and every power goal passed. The own
+checks of the same run all passed: scan shift through every chain with every
+spare flop, X after reset, flat timing (setup +30.5 ps, hold +7.7 ps at FF),
+the targets with the clock tree's skew (50.7 ps), balance, insertion (480.3
+ps) and read-clock lead, the drop share, floorplan, spares, the overload case
+and the five idle runs. The bench checks' twelve runs took 47 to 55 s.
+
+CI (``.ci/run`` on a fresh clone with an empty HOME) passed on ``ba501aa``
+(13:43 to 14:11), which has every design and flow input of ``e3d2549``.
+
+To rebuild release 1.3, clone the repository, check out commit ``e3d2549``,
+link or create an empty ``build/`` and run
+``make signoff SIGNOFF_FLAGS=--release``.
+
+4.5 Open items
+--------------
+
+The items below stay open in release 1.3.
+
+* The power saving rests on the kit's memory views, which charge a full
+  clock-pin energy on every edge, enabled or not. A compiled memory that draws
+  less with its enable low saves less behind its gate (integration notes,
+  section 11).
+* The candidates of the specification, section 12.3, were not taken. The
+  tail's write-queue addresses (1,742 hold-mux flops, 2.04 mW) are now its
+  largest logic item.
+* The unit benches keep scan_en low, so no simulation checks that the memory
+  clocks run in every shift cycle. Sign-off times the gates in shift mode
+  with their test enable held high.
+* The items of section 3.9 that concern the design stand: the overload
+  guard's 2P+5 hops, DRAM_BASE or PARTITIONS writes before tail_idle reads 1,
+  the bench's time over 40 s, the surviving mutants of record r10, the write
+  queue in flops, the Murphi models at two channels, the insertion bar that is
+  not derived, and the seams of 3.960 to 4.008 um. The items of the metal-only
+  idle change and of the base signed off only with it are closed, since the
+  status is part of the RTL and the base is the release.
 

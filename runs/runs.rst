@@ -119,6 +119,9 @@ Run     Level         Stage        WNS (ps)  TNS (ps)   Hold      Overflow   DRC
 100     conv_cluster  sign-off     +37.1     0          +8.9      n/a        0       2,677       r16 (PASS, 13.03 mW)
 101     conv_tail     sign-off     +5.9      0          +7.5      n/a        0       7,071       r16 (PASS, 19.05 mW)
 102     conv_top      sign-off     +62.5     0          +10.5     n/a        0       2,561       r16 (PASS, engine 75.50 mW)
+103     revision B    sign-off     +62.5     0          +10.5     n/a        0       2,567       r16 (PASS, 75.50 mW)
+104     all levels    own checks   +30.5     0          +7.7      n/a        n/a     n/a         r16, clock skew 50.7 ps, insertion 480.3 ps
+105     all four      release      as above  0          as above  n/a        0       as above    signoff/release-1.3/ (make signoff on e3d2549 from empty, PASS)
 ======  ============  ===========  ========  =========  ========  =========  ======  ==========  ===============
 
 (1) Tracks over the capacity derated by 20% for global routing; every edge had free raw

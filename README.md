@@ -40,13 +40,14 @@ views are estimates.
 
 ## Status
 
-The layouts are those of commit `5c0d3e0`; later commits change no layout input. The whole runs
-gave `SIGNOFF PASS` at all four levels, and the own checks of flat timing, clock tree, targets,
-floorplan and spares passed on the same layouts. The release run, `make signoff
-SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder, is pending on this commit.
-Release 1.2 is commit `a1c43a7`.
+Release 1.3 is commit `e3d2549`. Its release run, `make signoff SIGNOFF_FLAGS=--release` on a
+clean clone with an empty build folder (2026-12-27, 14:04 to 15:31), gave `SIGNOFF PASS` at all
+four levels with the lock, record and rebuilt checks passing, and every own check passed after it.
+Its four DEFs equal those of the whole runs, whose figures the table gives (excerpts in
+`runs/signoff/release-1.3/` and `runs/checks.txt`). CI (`.ci/run`) passed on `ba501aa`; later
+commits change records and documents only. Release 1.2 is commit `a1c43a7`.
 
-Closed: every sign-off check at every level and for revision B in the whole runs, the power target,
+Closed: every sign-off check at every level and for revision B, the power target,
 the clock tree's bars, the spare groups, the overload guard, the idle status, scan shift through
 all 24 chains, flat timing and the hand-off views, with the committed abstracts equal to a
 rebuild.
@@ -56,7 +57,7 @@ Open (reasons in [Convolution Engine Releases](doc/releases.rst), sections 3.9 a
 - The power saving rests on the kit's memory views, which charge every clock edge in full.
 - After a loss the overload guard withholds a channel's tail terms for about 2P+5 hops.
 - A DRAM_BASE or PARTITIONS write before tail_idle reads 1 may give a wrong tail term.
-- The bench's twelve runs take about 50 s, against the aim of under 40 s.
+- The bench's twelve runs took 47 to 55 s in the release run, against the aim of under 40 s.
 - Surviving mutants, each killed by a unit-bench case or explained in record r10.
 - The write queue's addresses are flops, the Murphi models run at two channels, the 500 ps
   insertion bar is not derived, and the seams are 3.960 to 4.008 um.
