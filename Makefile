@@ -251,15 +251,14 @@ include murphi/model.mk
 # Idle-status runs of the bench
 # ----------------------------------------------------------------------------
 .PHONY: bench-idle
-bench-idle:
-	$(MAKE) -s bench-idle-runs
+bench-idle: bench-idle-runs
 
 # ----------------------------------------------------------------------------
 # Power breakdown of the last whole sign-off runs
 # ----------------------------------------------------------------------------
 # Reads each level's power check in build/signoff/LEVEL; the top counts each
 # partition at its own run's figure, as sign-off does.
-POWER_RUNS := build/signoff
+POWER_RUNS := $(BUILD_ROOT)/signoff
 POWER_OUT  ?= runs/power/latest
 POWER_RUN  ?= the whole sign-off runs in $(POWER_RUNS)
 power_mw    = $(shell python3 -c "import json; print(json.load(open('$(POWER_RUNS)/$(1)/report.json'))['figures']['power_mw'])")

@@ -700,8 +700,9 @@ The release made the changes below, each for the reason given.
   their places are those of release 1.2.
 * The top's clock balance on routed wires takes a tree buffer out only where
   its driver then drives at most eight loads, and a smaller driver becomes a
-  BUFx12f. Without that, one layout left a BUFx4 with a BUFx12f's loads at
-  198 ps and the top's registers spread over 126.3 ps.
+  BUFx12f. Before that, one layout left a BUFx4 with a BUFx12f's loads at
+  198 ps and the top's registers spread over 126.3 ps. The next layout spread
+  them over 49.5 ps, and record r16 says what of that was not measured.
 * The unit benches of the cluster and the tail check every memory clock edge
   against its enable, and ``make check`` runs the three unit benches.
 * ``runs/signoff.csv`` keeps each level's power parts, which the

@@ -35,6 +35,7 @@ proc memory_gate {iterm} {
 
 set memory_clock_pins [dict create]
 set memory_hang_pins  [dict create]
+set memory_gates      [dict create]
 set memory_clock_nets {}
 set block_clock_pins  {}
 foreach inst [$block getInsts] {
@@ -54,20 +55,14 @@ foreach inst [$block getInsts] {
     set gate [memory_gate $iterm]
     if {$gate ne ""} {
       dict lappend memory_hang_pins [$inst getName] [$gate findITerm CLK]
+      dict lappend memory_gates [$inst getName] [list $gate [expr {[[$iterm getMTerm] getName] eq "rclk"}]]
     } else {
       dict lappend memory_hang_pins [$inst getName] $iterm
     }
   }
 }
 
-set memory_taps [expr {$macro_clock_early > 0}]
-dict for {inst_name iterms} $memory_hang_pins {
-  foreach iterm $iterms {
-    if {[[$iterm getMTerm] getName] eq "CLK"} {
-      set memory_taps 1
-    }
-  }
-}
+set memory_taps [expr {$macro_clock_early > 0 || [dict size $memory_gates] > 0}]
 
 if {$memory_taps} {
   dict for {inst_name iterms} $memory_hang_pins {
@@ -209,14 +204,9 @@ if {$memory_taps} {
     # pins, so that its read clock leads the write clock: a read of the word
     # being written must return the old word.
     set gates {}
-    foreach iterm $iterms {
-      set gate [memory_gate $iterm]
-      if {$gate ne ""} {
-        set read [expr {[[$iterm getMTerm] getName] eq "rclk"}]
-        lappend gates [list $gate $read]
-      }
+    if {[dict exists $memory_gates $inst_name]} {
+      set gates [lsort -integer -decreasing -index 1 [dict get $memory_gates $inst_name]]
     }
-    set gates [lsort -integer -decreasing -index 1 $gates]
     if {[llength $gates] > 0} {
       set drivers {}
       foreach entry $gates {

@@ -58,7 +58,11 @@ clock badly on routed wires: taking out buffers left a BUFx4 driving a
 BUFx12f's loads at 198 ps, the top's registers spread over 126.3 ps with
 547.6 ps of insertion, and sign-off's clock slew and port skew checks failed.
 A buffer now goes only where its driver then drives at most eight loads, and
-a smaller driver becomes a BUFx12f.
+a smaller driver becomes a BUFx12f. The next layout, which also started again
+from the floorplan with the new settings, balanced on routed wires with groups
+from 442.7 to 486.6 ps. Its route log shows no driver upsized, and the
+stage does not log a take-out that the fanout limit refused, so how much of
+the better balance is due to the limit was not measured.
 
 The cluster's sign-off bench first failed its macro_overwrite run, since its
 runs lacked +tail_idle now that the RTL has the status bit.
