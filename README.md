@@ -44,7 +44,7 @@ Release 1.3 is commit `e3d2549`. Its release run, `make signoff SIGNOFF_FLAGS=--
 clean clone with an empty build folder (2026-12-27, 14:04 to 15:31), gave `SIGNOFF PASS` at all
 four levels with the lock, record and rebuilt checks passing, and every own check passed after it.
 Its four DEFs equal those of the whole runs, whose figures the table gives (excerpts in
-`runs/signoff/release-1.3/` and `runs/checks.txt`). CI (`.ci/run`) passed on `5c957c7`. Later
+`runs/signoff/release-1.3/` and `runs/checks.txt`). CI (`.ci/run`) passed on `5c957c7` and on `c472944`. Later
 commits change records and documents, and `d64ce5c` simplifies `flow/cts.tcl` without changing a
 layout (the cluster's and tail's tree stages came out identical). Release 1.2 is commit `a1c43a7`.
 
