@@ -55,7 +55,7 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        shift_valid    <= 1'b0;
-@@ -62,9 +96,17 @@
+@@ -62,9 +96,18 @@
      shift_value    <= shifted[SAMPLE_BITS-1:0];
      shift_positive <= ~upper[SUM_BITS-SAMPLE_BITS] & (|upper);
      shift_negative <= upper[SUM_BITS-SAMPLE_BITS] & ~(&upper);
@@ -65,15 +65,16 @@
  
    // Saturate stage
 +  // Half to even: up when the rest is over half, or exactly half and the
-+  // value odd. A carry out of the largest value saturates.
++  // value odd. A carry out of the largest value saturates, but a negative
++  // overflow also reads 0x7FFFFF in its low bits and stays at the minimum.
 +  assign round_up    = shift_guard & (shift_sticky | shift_value[0]);
 +  assign rounded     = shift_value + SAMPLE_BITS'(round_up);
-+  assign round_carry = round_up & (shift_value == MAX_VALUE);
++  assign round_carry = round_up & ~shift_negative & (shift_value == MAX_VALUE);
 +
    always_ff @(posedge clk) begin
      if (!rst_n)
        saturate_valid <= 1'b0;
-@@ -74,12 +116,12 @@
+@@ -74,12 +117,12 @@
  
    always_ff @(posedge clk) begin
      saturate_channel <= shift_channel;

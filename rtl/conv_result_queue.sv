@@ -57,6 +57,7 @@ module conv_result_queue
 
   logic [ENTRIES-1:0]      write_select;
   logic [ENTRIES-1:0]      hit;
+  logic [ENTRIES-1:0]      tail_taken;
   logic [ENTRIES-1:0]      fresh_next;
   logic [ENTRIES-1:0]      match;
   logic [ENTRIES-1:0]      read_select;
@@ -150,7 +151,11 @@ module conv_result_queue
       end
     end
 
+    // An entry counts as having its tail sample from the match stage on
+    assign tail_taken[e] = entry_tail[e] | (match[e] & match_tail) | (target[e] & target_tail);
+
     assign hit[e] = entry_valid[e]
+                  & ~(select_tail & tail_taken[e])
                   & (entry_channel[e] == select_channel)
                   & (entry_count[e] == select_count);
   end
@@ -169,8 +174,9 @@ module conv_result_queue
 
   // Accumulation in three stages: tag match, read and add
   // An addend that matches no entry (a tail sample whose result has left) is
-  // dropped at the match. The read takes the sum of the add stage when both
-  // work on one entry, so addends for one entry may follow back to back.
+  // dropped at the match, and so is a tail sample for an entry that already
+  // has one. The read takes the sum of the add stage when both work on one
+  // entry, so addends for one entry may follow back to back.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       match       <= '0;

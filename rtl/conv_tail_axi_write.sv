@@ -119,9 +119,15 @@ module conv_tail_axi_write (
   logic        address_slice_ready;
   logic [13:0] issue_window;
   logic [39:0] address_slice_out;
-  logic        half_full;
+  logic [3:0]  data_ahead;
+  logic        data_slice_ready;
+  logic        ahead_full;
 
-  assign address_issue = !address_empty && address_slice_ready && !half_full &&
+  // data_ahead counts the issued writes whose beat has not entered the W
+  // slice. A beat in the slice's spare register is not presented yet either,
+  // so the limit of eight writes is reached one earlier while it is full.
+  assign ahead_full    = data_ahead[3] || ((data_ahead[2:0] == 3'd7) && !data_slice_ready);
+  assign address_issue = !address_empty && address_slice_ready && !ahead_full &&
                          (outstanding < 7'd64);
 
   conv_tail_fifo #(.WIDTH(27), .DEPTH_BITS(6)) u_address_queue (
@@ -164,10 +170,11 @@ module conv_tail_axi_write (
   // ==========================================================================
   logic [1:0]   half_head;
   logic         half_empty;
-  logic [3:0]   unused_half_count;
+  logic         unused_half_full;
+  logic [3:0]   half_count;
+  logic         head_presented;
   logic         data_output_valid;
   logic         data_take;
-  logic         data_slice_ready;
   logic [1:0]   data_output_half;
   logic [63:0]  low_read_data;
   logic [63:0]  high_read_data;
@@ -175,9 +182,10 @@ module conv_tail_axi_write (
   logic [143:0] data_slice_out;
 
   // The strobe kind of each write moves from the address queue into this
-  // queue when its address is presented, and a data beat leaves only after
-  // its address. This never waits for AWREADY, and it keeps the address at
-  // most eight writes ahead of the data.
+  // queue as its address enters the AW slice. The newest address may still
+  // wait in the slice's spare register, so a beat is read only for an older
+  // one, which is in the output register or gone. This never waits for
+  // AWREADY.
   conv_tail_fifo #(.WIDTH(2), .DEPTH_BITS(3)) u_half_queue (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -186,19 +194,22 @@ module conv_tail_axi_write (
     .pop       (data_issue),
     .head      (half_head),
     .empty     (half_empty),
-    .full      (half_full),
-    .count     (unused_half_count)
+    .full      (unused_half_full),
+    .count     (half_count)
   );
 
-  assign data_take  = data_output_valid && data_slice_ready;
-  assign data_issue = !half_empty && (!data_output_valid || data_take);
+  assign head_presented = address_slice_ready ? !half_empty : (half_count > 4'd1);
+  assign data_take      = data_output_valid && data_slice_ready;
+  assign data_issue     = head_presented && (!data_output_valid || data_take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       data_write_pointer <= '0;
       data_read_pointer  <= '0;
       data_output_valid  <= 1'b0;
+      data_ahead         <= '0;
     end else begin
+      data_ahead <= data_ahead + {3'd0, address_issue} - {3'd0, data_take};
       if (push)
         data_write_pointer <= data_write_pointer + 8'd1;
       if (data_issue)

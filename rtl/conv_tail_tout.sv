@@ -38,6 +38,16 @@ module conv_tail_tout
 
   localparam logic [21:0] TAIL_BASE = 22'h35_0000;
 
+  // A read expires EXPIRY_CYCLES edges after its push, and its beat then
+  // sends no tail sample. The read of the sample accepted at edge k is pushed
+  // at edge k+4, so the last beat used is taken at edge k+3+EXPIRY_CYCLES.
+  // Its tail sample reaches the result queue's match register 5 edges after
+  // the beat and is added 2 edges later, which must be at edge k+795 at the
+  // latest, before the head read at k+796. Every beat up to edge k+760 must
+  // be used. The limit therefore lies between 757 and 785.
+  localparam int                   TIME_BITS     = 10;
+  localparam logic [TIME_BITS-1:0] EXPIRY_CYCLES = TIME_BITS'(785);
+
   // ==========================================================================
   // Pending reads
   // ==========================================================================
@@ -47,6 +57,8 @@ module conv_tail_tout
   logic [CHANNEL_BITS-1:0] pending_channel [16];
   logic [COUNT_BITS-1:0]   pending_count   [16];
   logic                    pending_parity  [16];
+  logic [TIME_BITS-1:0]    pending_due     [16];
+  logic [TIME_BITS-1:0]    now;
   logic [4:0]              issue_pointer;
   logic                    pending_full;
   logic                    pending_push;
@@ -74,6 +86,7 @@ module conv_tail_tout
       pending_channel[write_pointer[3:0]] <= request_channel;
       pending_count[write_pointer[3:0]]   <= request_count;
       pending_parity[write_pointer[3:0]]  <= request_parity;
+      pending_due[write_pointer[3:0]]     <= now + EXPIRY_CYCLES;
     end
   end
 
@@ -91,6 +104,34 @@ module conv_tail_tout
         reads_queued <= reads_queued + 8'd1;
       if (return_valid)
         reads_returned <= reads_returned + 8'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Read expiry
+  // ==========================================================================
+  // The expiry pointer stays on the oldest read that has neither returned
+  // nor expired, and only that read is compared. Pushes come at most one a
+  // cycle, so every later read is due at least one cycle later and is the
+  // one compared in its due cycle, and the time left never exceeds the
+  // limit. A read that returns after the pointer has passed it counts as
+  // returned but sends no tail sample.
+  logic [4:0]           expiry_pointer;
+  logic                 expiry_step;
+  logic                 return_live;
+
+  assign return_live = return_valid && (expiry_pointer == head_pointer);
+  assign expiry_step = return_live || ((expiry_pointer != write_pointer) &&
+                                       (pending_due[expiry_pointer[3:0]] == now));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now            <= '0;
+      expiry_pointer <= '0;
+    end else begin
+      now <= now + 1'b1;
+      if (expiry_step)
+        expiry_pointer <= expiry_pointer + 5'd1;
     end
   end
 
@@ -139,7 +180,7 @@ module conv_tail_tout
     if (!rst_n)
       tout_valid <= 1'b0;
     else
-      tout_valid <= return_valid || zero_pop;
+      tout_valid <= return_live || zero_pop;
   end
 
   always_ff @(posedge clk) begin

@@ -42,6 +42,13 @@ module conv_tail_tb;
   int reenable_each_at  = -1;
   int min_saturations   = 0;
   int dc_input          = 0;
+  int awready_low       = 0;
+  int wready_low        = 0;
+  int ready_lows        = 1;
+  int ready_gap         = 500;
+  int late_read_at      = -1;
+  int late_read         = 0;
+  int late_reenable_at  = -1;
   string twiddle_file = "";
 
   initial begin
@@ -80,6 +87,13 @@ module conv_tail_tb;
     void'($value$plusargs("reenable_each_at=%d", reenable_each_at));
     void'($value$plusargs("min_saturations=%d", min_saturations));
     void'($value$plusargs("dc_input=%d", dc_input));
+    void'($value$plusargs("awready_low=%d", awready_low));
+    void'($value$plusargs("wready_low=%d", wready_low));
+    void'($value$plusargs("ready_lows=%d", ready_lows));
+    void'($value$plusargs("ready_gap=%d", ready_gap));
+    void'($value$plusargs("late_read_at=%d", late_read_at));
+    void'($value$plusargs("late_read=%d", late_read));
+    void'($value$plusargs("late_reenable_at=%d", late_reenable_at));
     void'($value$plusargs("twiddle=%s", twiddle_file));
   end
 
@@ -419,10 +433,13 @@ module conv_tail_tb;
     return 4;
   endfunction
 
-  // Address channels held by the fabric around a DRAM_BASE write, and
-  // write channels held by a long fabric stall
+  // Address channels held by the fabric around a DRAM_BASE write, write
+  // channels held by a long fabric stall, and AWREADY or WREADY alone held
+  // low in turns
   logic base_stalling = 1'b0;
   logic write_stalling = 1'b0;
+  logic aw_holding = 1'b0;
+  logic w_holding = 1'b0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -434,8 +451,8 @@ module conv_tail_tb;
       writes_waiting.delete();
       pending_writes.delete();
     end else begin
-      awready <= ($urandom_range(99) >= stall_percent) && !base_stalling && !write_stalling;
-      wready  <= ($urandom_range(99) >= stall_percent) && !write_stalling;
+      awready <= ($urandom_range(99) >= stall_percent) && !base_stalling && !write_stalling && !aw_holding;
+      wready  <= ($urandom_range(99) >= stall_percent) && !write_stalling && !w_holding;
 
       if (awvalid && awready) begin
         write_address_t entry;
@@ -526,6 +543,23 @@ module conv_tail_tb;
   int     war_tail_reads = 0;
   logic   war_window;
 
+  // Tail sample read of sample late_read_at answered late_read cycles after
+  // its AR, and tail sample reads held until release_tail_reads is called.
+  // The ID-4 reads behind a late one wait for it.
+  localparam longint HELD = 64'sd1 << 40;
+
+  longint late_sent = -1;
+  bit     late_armed = 1'b1;
+  bit     holding_tail_reads = 1'b0;
+  longint tail_returns = 0;
+
+  function automatic void release_tail_reads();
+    holding_tail_reads = 1'b0;
+    foreach (reads_waiting[k])
+      if (reads_waiting[k].due >= HELD)
+        reads_waiting[k].due = cycle;
+  endfunction
+
   // Bursts of one ID return in order, bursts of different IDs in order of
   // their due cycles
   function automatic int next_read();
@@ -576,6 +610,13 @@ module conv_tail_tb;
         end
         if (arid == 4'd4) begin
           reads_tail++;
+          if (late_sent >= 0 && late_armed) begin
+            late_armed = 1'b0;
+            entry.due  = cycle + late_read;
+            $display("cycle %0d: tail sample read at %h answered %0d cycles after its AR", cycle, araddr, late_read);
+          end
+          if (holding_tail_reads)
+            entry.due = HELD;
           if (war_sent >= 0 && war_tail_reads < 3) begin
             war_tail_reads++;
             if (war_tail_reads == 3) begin
@@ -604,6 +645,8 @@ module conv_tail_tb;
         pending_reads[beat]--;
         read_beats++;
         if (read_beat_index == entry.length - 1) begin
+          if (entry.id == 4'd4)
+            tail_returns++;
           read_beat_index = 0;
           reads_waiting.delete(read_current);
           read_current = -1;
@@ -670,6 +713,67 @@ module conv_tail_tb;
       aw_waiting <= aw_payload;
       ar_waiting <= ar_payload;
       w_waiting  <= w_payload;
+    end
+  end
+
+  // ==========================================================================
+  // AXI write ordering
+  // ==========================================================================
+  // Writes are numbered in order as their address and their data beat are
+  // first presented, valid high whether or not ready is. The beat of a
+  // write comes in the cycle of its address or later, and at most 8
+  // presented addresses lack their beat.
+  longint aw_presented = 0;
+  longint w_presented = 0;
+  bit     aw_waiting_ready = 1'b0;
+  bit     w_waiting_ready = 1'b0;
+  longint ahead_max = 0;
+  int     early_beats = 0;
+  int     far_addresses = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      aw_presented     = 0;
+      w_presented      = 0;
+      aw_waiting_ready = 1'b0;
+      w_waiting_ready  = 1'b0;
+    end else begin
+      if (awvalid && !aw_waiting_ready)
+        aw_presented++;
+      if (wvalid && !w_waiting_ready) begin
+        w_presented++;
+        if (w_presented > aw_presented) begin
+          early_beats++;
+          fail($sformatf("data beat of write %0d presented before its address, %0d addresses presented",
+                         w_presented, aw_presented));
+        end
+      end
+      if (awvalid && !aw_waiting_ready && aw_presented - w_presented > 8) begin
+        far_addresses++;
+        fail($sformatf("address of write %0d presented with %0d data beats presented",
+                       aw_presented, w_presented));
+      end
+      if (aw_presented - w_presented > ahead_max)
+        ahead_max = aw_presented - w_presented;
+      aw_waiting_ready = awvalid && !awready;
+      w_waiting_ready  = wvalid && !wready;
+    end
+  end
+
+  // AWREADY or WREADY held low a number of times from sample 8 on
+  initial begin
+    if (awready_low > 0 || wready_low > 0) begin
+      wait (next_sample[0] == 8);
+      repeat (ready_lows) begin
+        aw_holding = awready_low > 0;
+        w_holding  = wready_low > 0;
+        $display("cycle %0d: %s held low for %0d cycles", cycle, aw_holding ? "AWREADY" : "WREADY",
+                 aw_holding ? awready_low : wready_low);
+        repeat (aw_holding ? awready_low : wready_low) @(posedge clk);
+        aw_holding = 1'b0;
+        w_holding  = 1'b0;
+        repeat (ready_gap) @(posedge clk);
+      end
     end
   end
 
@@ -893,6 +997,8 @@ module conv_tail_tb;
           tin_data    <= 24'(value);
           if (c == 0 && next_sample[c] == war_at)
             war_sent = cycle;
+          if (c == 0 && next_sample[c] == late_read_at)
+            late_sent = cycle;
           sample_values[c].push_back(value);
           sample_cycles[c].push_back(cycle);
           sample_answered[c].push_back(1'b0);
@@ -1477,8 +1583,11 @@ module conv_tail_tb;
       wait (cycle >= stall_end);
       base_stalling = 1'b0;
       repeat (1000) @(posedge clk);
-      if (!sample_answered[0][change_at - 1])
-        fail($sformatf("sample %0d got no tout across the DRAM_BASE write", change_at - 1));
+      // The waiting read returns after its sample's result slot, so the
+      // tail may drop its tout. A tout that does come is checked as exact.
+      if (tail_returns != reads_tail)
+        fail($sformatf("%0d of %0d tail sample reads returned across the DRAM_BASE write",
+                       tail_returns, reads_tail));
       restart_channel(0);
       cfg_enable[0] <= 1'b1;
       restarted = 1'b1;
@@ -1508,6 +1617,32 @@ module conv_tail_tb;
         channel_paused[c] = 1'b0;
         $display("cycle %0d: channel %0d enabled again", cycle, c);
       end
+    end
+  end
+
+  // Disable and enable of channel 0 while the fabric holds the tail sample
+  // reads of 16 samples. The held reads are answered 38 cycles into the
+  // new activation, whose first 16 samples come back to back.
+  initial begin
+    if (late_reenable_at > 0) begin
+      wait (next_sample[0] == late_reenable_at + 1);
+      holding_tail_reads = 1'b1;
+      wait (next_sample[0] == late_reenable_at + 16);
+      paused = 1'b1;
+      holding_tail_reads = 1'b0;
+      repeat (850) @(posedge clk);
+      cfg_enable[0] <= 1'b0;
+      repeat (300) @(posedge clk);
+      restart_channel(0);
+      samples = 16;
+      period  = 1;
+      cfg_enable[0] <= 1'b1;
+      repeat (5) @(posedge clk);
+      paused = 1'b0;
+      $display("cycle %0d: channel 0 enabled again, %0d tail sample reads held", cycle, reads_tail - tail_returns);
+      repeat (38) @(posedge clk);
+      release_tail_reads();
+      $display("cycle %0d: held tail sample reads answered", cycle);
     end
   end
 
@@ -1568,6 +1703,8 @@ module conv_tail_tb;
     if (overload_checks != 0)
       check_overload();
     $display("payload changes before ready: AW %0d, AR %0d, W %0d", aw_changes, ar_changes, w_changes);
+    $display("write order: %0d addresses and %0d data beats presented, %0d beats before their address, %0d addresses more than 8 ahead, most ahead %0d",
+             aw_presented, w_presented, early_beats, far_addresses, ahead_max);
     if (checked < min_checked)
       fail($sformatf("%0d touts checked, fewer than %0d", checked, min_checked));
     if (passes != 0 && rate_min < min_rate)

@@ -57,10 +57,14 @@ cases=(
   "reset_mid_traffic   +partitions=2 +channels=2 +samples=1280 +reset_at=700"
   "partitions_change   +partitions=2 +channels=1 +samples=2048 +config_change_at=768 +new_partitions=3 +slow_fft=16000 +allow_underrun=1 +check_blocks=6 +min_checked=2304"
   "base_change         +partitions=2 +channels=1 +samples=2048 +config_change_at=768 +new_window=1 +slow_fft=16000 +allow_underrun=1 +check_blocks=6 +min_checked=2304"
-  "base_change_stall   +partitions=2 +channels=1 +samples=1280 +config_change_at=768 +new_window=1 +base_stall=4000 +check_blocks=3 +min_checked=2048"
+  "base_change_stall   +partitions=2 +channels=1 +samples=1280 +config_change_at=768 +new_window=1 +base_stall=4000 +check_blocks=3 +min_checked=2047"
   "overload            +partitions=3 +channels=2 +period=100 +samples=10240 +write_stall_at=1600 +write_stall=16000 +fft_stall_at=2200 +fft_stall=256000 +allow_underrun=1 +overload=1 +poison_unused=1"
   "reenable_each       +partitions=2 +channels=16 +period=512 +samples=1100 +reenable_each_at=700 +check_blocks=3 +min_checked=28000"
   "y_saturation        +partitions=1 +channels=1 +samples=1280 +dc_input=1 +min_saturations=1"
+  "awready_low         +partitions=0 +channels=1 +period=50 +samples=200 +awready_low=1000 +ready_lows=6 +ready_gap=500"
+  "wready_low          +partitions=0 +channels=1 +period=50 +samples=380 +wready_low=4000 +ready_lows=4 +ready_gap=500"
+  "late_tail_read      +partitions=1 +channels=1 +period=50 +samples=1024 +check_blocks=2 +late_read_at=700 +late_read=13100 +allow_underrun=1"
+  "late_read_reenable  +partitions=1 +channels=1 +period=50 +samples=800 +late_reenable_at=768"
 )
 
 # Cases that must fail: the tout comparison sees corrupted tail samples

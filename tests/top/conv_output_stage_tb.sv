@@ -45,17 +45,59 @@ module conv_output_stage_tb;
     .result_data      (result_data)
   );
 
-  // Revision A: floor, then saturate to 24 bits
+  // Revision A floors, revision B (REVISION_B defined) rounds half to even,
+  // and both then saturate to 24 bits
   function automatic logic [SAMPLE_BITS-1:0] reference(input logic [SUM_BITS-1:0] sum,
                                                        input int                  s);
-    longint value;
+    longint      value;
+    logic [63:0] rest;
+    logic [63:0] half;
     value = longint'($signed(sum)) >>> s;
+`ifdef REVISION_B
+    if (s > 0) begin
+      rest = 64'(longint'($signed(sum))) & ((64'd1 << s) - 64'd1);
+      half = 64'd1 << (s - 1);
+      if (rest > half || (rest == half && value[0]))
+        value++;
+    end
+`endif
     if (value > 64'sd8388607)
       return 24'h7FFFFF;
     if (value < -64'sd8388608)
       return 24'h800000;
     return value[SAMPLE_BITS-1:0];
   endfunction
+
+  // Sums near both limits: whole * 2^s + quarters * 2^(s-2) + lsb
+  typedef struct {
+    longint whole;
+    longint quarters;
+    longint lsb;
+    int     revision_a;
+    int     revision_b;
+  } limit_case_t;
+
+  limit_case_t limit_cases [13] = '{
+    '{-8388609, 2,  0, -8388608, -8388608},
+    '{-8388609, 2,  1, -8388608, -8388608},
+    '{-8388609, 2, -1, -8388608, -8388608},
+    '{-8388609, 3,  0, -8388608, -8388608},
+    '{-8388609, 1,  0, -8388608, -8388608},
+    '{-8388609, 0,  0, -8388608, -8388608},
+    '{-8388608, 2,  0, -8388608, -8388608},
+    '{-8388607, 2,  0, -8388607, -8388606},
+    '{ 8388607, 2,  0,  8388607,  8388607},
+    '{ 8388607, 3,  0,  8388607,  8388607},
+    '{ 8388607, 1,  0,  8388607,  8388607},
+    '{ 8388606, 2,  0,  8388606,  8388606},
+    '{ 8388608, 0,  0,  8388607,  8388607}
+  };
+
+`ifdef REVISION_B
+  localparam string REVISION = "revision B";
+`else
+  localparam string REVISION = "revision A";
+`endif
 
   int errors = 0;
   int checked = 0;
@@ -73,6 +115,25 @@ module conv_output_stage_tb;
     head_underrun = underrun;
   endtask
 
+  // A sum with a known result, which the reference must give as well
+  task automatic present_known(input longint value, input int s,
+                               input int revision_a, input int revision_b);
+    int                     expected;
+    logic [SAMPLE_BITS-1:0] modelled;
+`ifdef REVISION_B
+    expected = revision_b;
+`else
+    expected = revision_a;
+`endif
+    modelled = reference(SUM_BITS'(value), s);
+    if (modelled != SAMPLE_BITS'(expected)) begin
+      $display("ERROR: reference gives %0d for sum %0d shift %0d, expected %0d",
+               $signed(modelled), value, s, expected);
+      errors++;
+    end
+    present(SUM_BITS'(value), s, 4'(s), 1'b0);
+  endtask
+
   task automatic idle();
     @(negedge clk);
     head_valid = 1'b0;
@@ -84,12 +145,16 @@ module conv_output_stage_tb;
   logic [2:0]                   expect_underrun = '0;
   logic [2:0][CHANNEL_BITS-1:0] expect_channel;
   logic [2:0][SAMPLE_BITS-1:0]  expect_data;
+  logic [2:0][SUM_BITS-1:0]     expect_sum;
+  logic [2:0][5:0]              expect_shift;
 
   always @(posedge clk) begin
     expect_valid    <= {expect_valid[1:0], head_valid};
     expect_underrun <= {expect_underrun[1:0], head_valid & head_underrun};
     expect_channel  <= {expect_channel[1:0], head_channel};
     expect_data     <= {expect_data[1:0], reference(head_sum, int'(shift))};
+    expect_sum      <= {expect_sum[1:0], head_sum};
+    expect_shift    <= {expect_shift[1:0], shift};
   end
 
   always @(negedge clk) begin
@@ -97,8 +162,9 @@ module conv_output_stage_tb;
       if (expect_valid[2]) begin
         checked++;
         if (!result_valid || result_channel != expect_channel[2] || result_data != expect_data[2]) begin
-          $display("ERROR: got %b %h %h, expected %h %h", result_valid, result_channel,
-                   result_data, expect_channel[2], expect_data[2]);
+          $display("ERROR: sum %0d shift %0d: got %b %h %0d, expected %h %0d",
+                   $signed(expect_sum[2]), expect_shift[2], result_valid, result_channel,
+                   $signed(result_data), expect_channel[2], $signed(expect_data[2]));
           errors++;
         end
       end else if (result_valid || result_channel != '0 || result_data != '0) begin
@@ -121,11 +187,22 @@ module conv_output_stage_tb;
     repeat (2) @(posedge clk);
 
     // Examples of the specification at s = 23
-    present(SUM_BITS'(3 * (64'sd1 << 22)), 23, 4'd1, 1'b0);
-    present(SUM_BITS'(64'sd1 << 22), 23, 4'd2, 1'b0);
-    present(SUM_BITS'(-(64'sd1 << 22)), 23, 4'd3, 1'b0);
-    present(SUM_BITS'(5 * (64'sd1 << 22)), 23, 4'd4, 1'b0);
-    present(SUM_BITS'(64'sd1 << 47), 23, 4'd5, 1'b0);
+    present_known(3 * (64'sd1 << 22), 23, 1, 2);
+    present_known(64'sd1 << 22, 23, 0, 0);
+    present_known(-(64'sd1 << 22), 23, -1, 0);
+    present_known(5 * (64'sd1 << 22), 23, 2, 2);
+    present_known(64'sd1 << 47, 23, 8388607, 8388607);
+    idle();
+
+    // Both limits, with the rest in quarters of a step and one LSB either side
+    for (s = 2; s <= 34; s++) begin
+      foreach (limit_cases[i]) begin
+        longint value;
+        value = (limit_cases[i].whole <<< s) + (limit_cases[i].quarters <<< (s - 2))
+              + limit_cases[i].lsb;
+        present_known(value, s, limit_cases[i].revision_a, limit_cases[i].revision_b);
+      end
+    end
     idle();
 
     // Edges of the range at every shift
@@ -152,10 +229,10 @@ module conv_output_stage_tb;
     repeat (4) idle();
 
     if (errors == 0 && checked > RANDOM) begin
-      $display("PASS output stage arithmetic (%0d results)", checked);
+      $display("PASS output stage arithmetic, %s (%0d results)", REVISION, checked);
       passed++;
     end else begin
-      $display("FAIL output stage arithmetic (%0d errors, %0d checked)", errors, checked);
+      $display("FAIL output stage arithmetic, %s (%0d errors, %0d checked)", REVISION, errors, checked);
       failed++;
     end
     $display("%0d passed, %0d failed", passed, failed);

@@ -23,6 +23,11 @@ module conv_top_tb;
   localparam logic [SAMPLE_BITS-1:0] SKIP_DATA = 24'h5A5A5A;
   localparam int TIMEOUT = 4000;
 
+  // Write data of a master in reset, as SHIFT and a tap read it back
+  localparam logic [31:0] CUT_SHIFT_BUS [5] = '{32'h12, 32'h31, 32'h29, 32'h3E, 32'h05};
+  localparam logic [31:0] CUT_TAP_BUS   [5] = '{32'h007D_A30A, 32'hFF8F_7981, 32'h0032_7FBA,
+                                               32'hFFC0_0001, 32'h0000_0000};
+
   // --------------------------------------------------------------------------
   // Clocks and resets
   // --------------------------------------------------------------------------
@@ -381,6 +386,31 @@ module conv_top_tb;
     hresetn = 1'b1;
   endtask
 
+  // A write whose address phase is at edge a, with hresetn falling a given
+  // time after that edge. The master in reset drives IDLE and reset_data on
+  // the bus, so edge a+1 sees neither the transfer nor its data.
+  task automatic cut_write(input logic [15:0] address,
+                           input logic [31:0] write_data,
+                           input logic [31:0] reset_data,
+                           input realtime     fall);
+    ahb_hsel   = 1'b1;
+    ahb_haddr  = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_hsize  = 3'd2;
+    @(posedge hclk);
+    #0.1;
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = write_data;
+    #(fall - 0.1);
+    hresetn    = 1'b0;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = reset_data;
+    hclk_cycles(8);
+    hresetn = 1'b1;
+  endtask
+
   // --------------------------------------------------------------------------
   // Tests
   // --------------------------------------------------------------------------
@@ -509,6 +539,37 @@ module conv_top_tb;
     end
     finish_group("first transfer after hresetn");
 
+    // AHB reset in the first cycle of a write's data phase, at five points
+    // of the cycle, to SHIFT and to a tap of C2
+    for (int target = 0; target < 2; target++) begin
+      for (int point = 0; point < 5; point++) begin
+        logic [15:0] address;
+        logic [31:0] old_data;
+        logic [31:0] written;
+        logic [31:0] bus;
+        if (target == 0) begin
+          address  = ADDRESS_SHIFT;
+          old_data = 32'd23;
+          written  = 32'd20;
+          bus      = CUT_SHIFT_BUS[point];
+        end else begin
+          address  = 16'h8000 | 16'(2 << 13) | 16'(6 << 9) | 16'(9 << 2);
+          old_data = 32'h0012_3450 + 32'(point);
+          written  = 32'h0065_4320 + 32'(point);
+          bus      = CUT_TAP_BUS[point];
+        end
+        ahb_write(address, old_data);
+        cut_write(address, written, bus, 0.3 + 0.5 * point);
+        hclk_cycles(2);
+        ahb_read(address, data);
+        if (data != old_data && data != written)
+          fail($sformatf("%s after a write cut %0.1f ns after its address phase reads %h, not %h or %h%s",
+                         target == 0 ? "SHIFT" : "tap", 0.3 + 0.5 * point, data, old_data, written,
+                         data == bus ? ", the bus's data in reset" : ""));
+      end
+    end
+    finish_group("AHB reset in the first data cycle");
+
     // Samples: exact latency, in-flight limit, drops, underruns
     reset_both();
     model_shift = 18;
@@ -578,6 +639,30 @@ module conv_top_tb;
       fail($sformatf("%0d results missing", expected.size()));
     ahb_expect(ADDRESS_DROP_COUNT, 32'(model_drops));
     finish_group("disable and enable in traffic");
+
+    // Tail samples beside the model's own: a second one for an open entry,
+    // before its partials and after them, and one whose tag has no open
+    // entry yet. Channel 1 is enabled again so that its counts start at 0.
+    ahb_write(ADDRESS_ENABLE, 32'h0000_0004);
+    model_active = 16'h0004;
+    ahb_write(ADDRESS_ENABLE, 32'h0000_0006);
+    wait_active();
+    model_active = 16'h0006;
+    send_sample(4'd1, 24'h01_2345);
+    dut.u_tail.send_tail(4'd1, 8'd0, 56'h00_0031_4150_0000, 30);
+    sample_idle(2);
+    send_sample(4'd1, 24'hFF_0F00);
+    dut.u_tail.send_tail(4'd1, 8'd1, 56'hFF_FF27_1820_0000, 400);
+    dut.u_tail.send_tail(4'd1, 8'd4, 56'h00_0016_1800_0000, 10);
+    sample_idle(60);
+    send_sample(4'd1, 24'h00_7777);
+    send_sample(4'd1, 24'h10_0001);
+    send_sample(4'd1, SKIP_DATA);
+    sample_idle(900);
+    if (expected.size() != 0)
+      fail($sformatf("%0d results missing", expected.size()));
+    ahb_expect(ADDRESS_UNDERRUN_COUNT, 32'(model_underruns));
+    finish_group("one tail sample for each entry");
 
     // Port rules of the partition models
     if (dut.u_tail.enable_errors != 0)

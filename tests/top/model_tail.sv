@@ -5,6 +5,8 @@
 
 // The tail sample of x is x * 2^22, sent 6 cycles after its tin. A sample
 // whose data is SKIP_DATA gets no tail sample, so its result has an underrun.
+// send_tail adds a tail sample with any tag and data at a later cycle, in
+// the first cycle from then on that the delay line leaves free.
 module conv_tail
   import conv_pkg::*;
 (
@@ -81,7 +83,23 @@ module conv_tail
   logic [CHANNELS-1:0]     enable_previous;
   logic                    seen_reset = 1'b0;
 
+  typedef struct {
+    int                      due;
+    logic [CHANNEL_BITS-1:0] channel;
+    logic [COUNT_BITS-1:0]   count;
+    logic [ACC_BITS-1:0]     data;
+  } extra_t;
+
+  extra_t extra [$];
+
   initial enable_errors = 0;
+
+  task automatic send_tail(input logic [CHANNEL_BITS-1:0] channel,
+                           input logic [COUNT_BITS-1:0]   count,
+                           input logic [ACC_BITS-1:0]     data,
+                           input int                      delay);
+    extra.push_back('{cycle + delay, channel, count, data});
+  endtask
 
   // Every tin must find its channel enabled, and the channel must stay
   // enabled until the tin's result has left
@@ -116,6 +134,7 @@ module conv_tail
       for (int i = 0; i < DELAY; i++)
         delay_valid[i] <= 1'b0;
       tout_valid <= 1'b0;
+      extra.delete();
     end else begin
       delay_valid[0]   <= tin_valid && tin_data != SKIP_DATA;
       delay_channel[0] <= tin_channel;
@@ -131,6 +150,20 @@ module conv_tail
       tout_channel <= delay_channel[DELAY-1];
       tout_count   <= delay_count[DELAY-1];
       tout_data    <= ACC_BITS'($signed(delay_data[DELAY-1])) <<< 22;
+
+      // Added tail samples
+      if (!delay_valid[DELAY-1]) begin
+        for (int i = 0; i < extra.size(); i++) begin
+          if (extra[i].due <= cycle) begin
+            tout_valid   <= 1'b1;
+            tout_channel <= extra[i].channel;
+            tout_count   <= extra[i].count;
+            tout_data    <= extra[i].data;
+            extra.delete(i);
+            break;
+          end
+        end
+      end
     end
   end
 

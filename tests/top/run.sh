@@ -58,18 +58,20 @@ passed=0
 failed=0
 if [ "$lint" = 0 ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
 
+# run NAME TOP SOURCES: one testbench, built and run in its own folder
 run() {
   local name=$1
-  shift
+  local top=$2
+  shift 2
   local out=$build/$name
   mkdir -p "$out"
-  if ! verilator "${flags[@]}" --top-module "$name" --Mdir "$out/obj" -o "$name" \
+  if ! verilator "${flags[@]}" --top-module "$top" --Mdir "$out/obj" -o "$top" \
        "$@" > "$out/build.log" 2>&1; then
     tail -30 "$out/build.log"
     failed=$((failed + 1))
     return
   fi
-  "$out/obj/$name" +verilator+rand+reset+2 +verilator+seed+${SEED:-1} | tee "$out/sim.log"
+  "$out/obj/$top" +verilator+rand+reset+2 +verilator+seed+${SEED:-1} | tee "$out/sim.log"
   if grep -q "^[1-9][0-9]* passed, 0 failed" "$out/sim.log"; then
     passed=$((passed + 1))
   else
@@ -77,9 +79,24 @@ run() {
   fi
 }
 
-run conv_output_stage_tb "$root/rtl/conv_pkg.sv" "$root/rtl/conv_output_stage.sv" \
-  "$root/tests/top/conv_output_stage_tb.sv"
-run conv_top_tb "${top_rtl[@]}" "$root/tests/models/ICGx1_ASAP7_75t_R.v" \
+run conv_output_stage_tb conv_output_stage_tb "$root/rtl/conv_pkg.sv" \
+  "$root/rtl/conv_output_stage.sv" "$root/tests/top/conv_output_stage_tb.sv"
+
+# Revision B is the ECO's patch on a copy of the RTL in the build folder
+revision_b=$build/revision_b
+rm -rf "$revision_b"
+mkdir -p "$revision_b"
+cp -r "$root/rtl" "$revision_b/rtl"
+if patch -p1 -d "$revision_b" < "$root/eco/rev_b.patch" > "$revision_b/patch.log" 2>&1; then
+  run conv_output_stage_rev_b conv_output_stage_tb +define+REVISION_B \
+    "$revision_b/rtl/conv_pkg.sv" "$revision_b/rtl/conv_output_stage.sv" \
+    "$root/tests/top/conv_output_stage_tb.sv"
+else
+  cat "$revision_b/patch.log"
+  failed=$((failed + 1))
+fi
+
+run conv_top_tb conv_top_tb "${top_rtl[@]}" "$root/tests/models/ICGx1_ASAP7_75t_R.v" \
   "$root/tests/top/model_cluster.sv" "$root/tests/top/model_tail.sv" \
   "$root/tests/top/conv_top_tb.sv"
 
