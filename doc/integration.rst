@@ -316,9 +316,9 @@ tail queues up to 56 sample beats of four samples each while the write
 channels are stalled. At the highest rate of accepted samples (16 in any 800
 cycles), this covers a stall of 8,000 clk cycles (8.1 us), so the fabric must
 not hold m_axi_awready or m_axi_wready low for longer than that at a time. A
-longer stall can lose input samples, which no flag reports, and the tail
-results of that channel are then wrong for as long as the affected spectra
-stay in the delay line, up to about one second. The fabric and the FFT engine
+longer stall can drop sample beats. The overload guard then withholds the tail
+terms of the channel concerned, and each result without its term is counted
+as an underrun (specification, section 4.4). The fabric and the FFT engine
 together must also let every tail job end within the time of section 5.2.
 
 ==========================
@@ -359,9 +359,9 @@ The place of each item is given below for channel c (0 to 15), bin k (0 to
 512), partition p (1 to P), FFT block j, output block b and the channel's
 sample number n.
 
-========= ====================================== ================================================
+========= ====================================== =================================================
 Region    Item                                   Offset
-========= ====================================== ================================================
+========= ====================================== =================================================
 FILTER    H_p[k] of channel c                    ((c x 513 + k) x P + (p-1)) x 8
 INPUT     x[n] of channel c                      0x340_0000 + c x 0x2000 + (n mod 2048) x 4
 DELAY     X_j[k] of channel c                    0x100_0000 + ((c x 2 + r) x 513 x P + k x P + s)
@@ -369,7 +369,7 @@ DELAY     X_j[k] of channel c                    0x100_0000 + ((c x 2 + r) x 513
 SPECTRUM  beat m of the inverse request          0x348_0000 + m x 8, m = 0 to 1023
 TAIL      tail sample i of output block b of c   0x350_0000 + (c x 2 + (b mod 2)) x 0x400 + i x 4,
                                                  i = 0 to 255
-========= ====================================== ================================================
+========= ====================================== =================================================
 
 The spectrum regions are dense. The FILTER values of one channel are one
 linear block of 513 x P values, bin by bin, with the P values of a bin

@@ -109,7 +109,7 @@ m_axi_wready    in    1     write data taken
 m_axi_bid       in    4     response ID
 m_axi_bresp     in    2     write response
 m_axi_bvalid    in    1     write response valid
-m_axi_bready    out   1     high out of reset
+m_axi_bready    out   1     high out of reset (section 5)
 m_axi_arid      out   4     read ID, the DRAM region
 m_axi_araddr    out   40    read address
 m_axi_arlen     out   8     burst length minus 1, 0 to 15
@@ -122,7 +122,7 @@ m_axi_rdata     in    128   read data
 m_axi_rresp     in    2     read response
 m_axi_rlast     in    1     last beat of a burst
 m_axi_rvalid    in    1     read data valid
-m_axi_rready    out   1     high out of reset
+m_axi_rready    out   1     high out of reset (section 5)
 =============== ===== ===== ==================================================
 
 1.5 AHB-Lite slave
@@ -407,9 +407,10 @@ returns its data on ahb_hrdata in that cycle. An ERROR response takes two
 cycles, the first with ahb_hreadyout low and ahb_hresp high, the second with
 both high. ahb_hrdata is not specified outside the last cycle of a read.
 
-A register transfer ends within 32 hclk cycles of its address phase. A COEF
-transfer ends within 1,024 hclk cycles while STATUS.clearing is low. It can
-take longer during an enable clear, which uses the same cluster ports.
+A register transfer ends within 32 hclk cycles of its address phase at 400 MHz
+or slower, and within 80 ns at a faster hclk. A COEF transfer ends within
+1,024 hclk cycles while STATUS.clearing is low. It can take longer during an
+enable clear, which uses the same cluster ports.
 
 4.2 Register map
 ----------------
@@ -460,21 +461,28 @@ ENABLE[c]      0 to 1 starts channel c's enable clear. The channel's samples in
                stops accepting samples of c. Samples of c in flight still give
                their results. Writing the value a bit already has does nothing.
 SHIFT          s of the specification, section 5.3, for every channel.
-PARTITIONS     P. A write above 187 stores 187. It is written by the sequence
-               of section 4.4, and other writes have the outcome of section 8.
+PARTITIONS     P. A write whose 32-bit value is above 187 stores 187. It is
+               written by the sequence of section 4.4, and other writes have
+               the outcome of section 8.
                The FILTER layout depends on P, so software writes the filter
                spectra again after a change.
 DRAM_BASE      base = {DRAM_BASE_HI[7:0], DRAM_BASE_LO[31:26], 26'b0}, the start
                of a 64 MB window. Bits [25:0] of DRAM_BASE_LO read 0. It is
                written by the sequence of section 4.4, and other writes have the
                outcome of section 8.
-STATUS[0]      underrun, set by every result without its tail term. Sticky,
-               cleared by writing 1.
+STATUS[0]      underrun, set by every result without its tail term at the edge
+               at which UNDERRUN_COUNT counts it. Sticky, cleared by writing 1.
 STATUS[1]      axi_error, set by every AXI4 response other than OKAY and by a
                response with an unknown ID (section 5). Sticky, cleared by
                writing 1.
 STATUS[2]      clearing, high during the history clear after reset and from an
                ENABLE write that sets a bit until that channel is active.
+               Channels are cleared one after another, each after its samples
+               in flight have left. After an ENABLE write made while it reads
+               0, and with no later ENABLE write, it falls within 18,530 clk
+               cycles of the edge at which the core performs the write (24,082
+               at LANES = 3), under any sample and COEF traffic
+               (specification, section 6).
 STATUS[3]      tail_idle, high while the tail holds no job, no sample beat or
                tail-sample read that waits, and no AXI4 transaction without its
                last R beat or its B response (specification, section 4.6).
@@ -492,10 +500,12 @@ STATUS[3]      tail_idle, high while the tail holds no job, no sample beat or
                response or a response with an unknown ID can make it wrong
                either way, so it is not specified from such a response
                (STATUS[1]) until the next core reset.
-DROP_COUNT     samples dropped (section 3.2). Saturates at 0xFFFFFFFF. Any
+DROP_COUNT     samples dropped (section 3.2). A drop of the sample presented
+               at edge e is counted at edge e+3. Saturates at 0xFFFFFFFF. Any
                write clears it.
-UNDERRUN_COUNT results without their tail term (section 3.4). Saturates at
-               0xFFFFFFFF. Any write clears it.
+UNDERRUN_COUNT results without their tail term (section 3.4). An underrun of
+               the result due at edge k+800 is counted at edge k+798.
+               Saturates at 0xFFFFFFFF. Any write clears it.
 HEAD_CYCLES    longest run of consecutive cycles with cfg_pass_active of C0
                high since the last clear. Saturates at 0xFFFF. Any write clears
                it.
@@ -607,17 +617,20 @@ of 16. Writes are single beats. No burst crosses a 256-byte boundary, so none
 crosses 4 KB. Write strobes are all set, except for a delay-line value, which
 sets 0x00FF or 0xFF00 and carries the 8-byte value in both halves. Write
 data beats follow the order of their write addresses. A data beat is
-presented only after its address has been presented, without waiting for
-m_axi_awready, and the addresses run at most 8 writes ahead of the data. m_axi_bready and m_axi_rready are high whenever the core is out of
-reset.
+presented in the cycle in which its address is first presented or later,
+without waiting for m_axi_awready, and the addresses run at most 8 writes
+ahead of the data. m_axi_bready and m_axi_rready are high from the sixth clk
+edge after rst_n rises until the next core reset (section 7.1).
 
 The tail relies on AXI4 ordering only within one ID. R beats of different IDs
 may be interleaved in any way, and B responses of different IDs may come in
 any order. At most 64 writes are outstanding, and reads are limited by the
 space reserved for their data. The tail never reads an address of a write of
 its own before that write's B response. It writes an address only after every
-read of it that it sent earlier has returned. For the input-sample ring this
-holds while the work bound of the specification, section 4.4, holds. Any RRESP
+read of it that it sent earlier has returned. For the input-sample ring both
+rules hold while the load condition of the specification, section 4.4, holds,
+and the second does not hold for the reads of a job whose channel has been
+disabled since the job started, whose data is not used. Any RRESP
 or BRESP other than OKAY, and any RID or BID that the tail has no transaction
 for, sets STATUS.axi_error. The data is then used as returned and the transaction
 counts as done. There is no retry.
@@ -661,7 +674,9 @@ The overload guard withholds every result that uses it.
 
 Within five clk edges after rst_n falls, every core output is at its reset
 value. Results due at these edges may or may not be presented, and no result
-is presented after them until new samples are accepted. Samples presented
+is presented after them until new samples are accepted. A result presented at
+these edges is the sample's result (section 3.3) with the SHIFT of before the
+reset or its reset value, with or without its tail term. Samples presented
 while the core is in reset are ignored and not counted, and samples in flight
 give no result.
 
@@ -671,15 +686,16 @@ burst or an FFT job in progress is cut. The fabric's AXI4 port and the FFT
 engine's client port are reset with rst_n (integration notes, section 2).
 
 AHB transfers to the core during the core reset end with an ERROR response and
-have no effect. A transfer in progress when rst_n falls ends with an ERROR
-response, and a write cut this way lands whole or not at all. The one exception
-is a transfer that the core completed before its reset took effect. Its
-response reaches the AHB side through the clock crossing, and it ends OKAY no
-later than the seventh hclk edge after rst_n falls. Such a write has landed
-whole. A response at a later edge, up to the first transfer after the reset,
-is an ERROR. After the reset the
-registers hold their reset values, so every channel is disabled, and
-STATUS.clearing is high for the 256-cycle history clear. Taps are kept.
+have no effect, apart from those of section 7.4. A transfer in progress when
+rst_n falls ends with an ERROR response, and a write cut this way lands whole
+or not at all. A cut write that lands does so before the first transfer after
+the reset is performed. The one exception is a transfer that the core completed
+before its reset took effect. Its response reaches the AHB side through the
+clock crossing, and it ends OKAY no later than the seventh hclk edge after
+rst_n falls. Such a write has landed whole. A response at a later edge, up to
+the first transfer after the reset, is an ERROR. After the reset the registers
+hold their reset values, so every channel is disabled, and STATUS.clearing is
+high for the 256-cycle history clear. Taps are kept.
 
 STATUS.tail_idle is 1 from the fifth clk edge after rst_n falls, through the
 reset and after it until a sample is accepted. It does not cover AXI4
@@ -690,23 +706,23 @@ chip gives (integration notes, section 2.3).
 7.2 AHB reset alone
 -------------------
 
-From the second hclk edge after hresetn falls until the first transfer after
+From the first hclk edge after hresetn falls until the first transfer after
 the reset, ahb_hreadyout is high and ahb_hresp is low. At power-up, with
 hresetn low from the start, this holds from the third hclk edge, because the
 flops that carry a data phase across the reset's release have no reset. The
-transfer in
-progress is abandoned and lands whole or not at all. The core keeps running,
-and samples, results, the AXI4 and FFT ports and all registers are not
-affected. STATUS.tail_idle goes on following the tail. A sequence of section
-4.4 that an AHB reset cuts is started again at step 1.
+transfer in progress is abandoned and lands whole or not at all. A cut write
+that lands does so before the first transfer after the reset is performed. The
+core keeps running, and samples, results, the AXI4 and FFT ports and all
+registers are not affected. STATUS.tail_idle goes on following the tail. A
+sequence of section 4.4 that an AHB reset cuts is started again at step 1.
 
 7.3 Both resets
 ---------------
 
 When both resets are asserted together, each has the effect given above. They
 may be released in either order. While the core is still in reset, AHB
-transfers end with an ERROR response. STATUS.tail_idle behaves as for the core
-reset alone.
+transfers end with an ERROR response, apart from those of section 7.4.
+STATUS.tail_idle behaves as for the core reset alone.
 
 7.4 First access after a reset
 ------------------------------
@@ -721,8 +737,10 @@ sample after rst_n  At edges r to r+3 it is ignored or dropped and counted (eith
                     From edge r+4 on it is dropped and counted until its channel is
                     enabled and active.
 AHB after rst_n     A transfer whose address phase is 8 hclk cycles or more after rst_n
-                    rises is performed. An earlier one ends with an ERROR response and
-                    no effect, or is performed. A STATUS read that is performed returns
+                    rises is performed. One whose address phase is in the last 2 hclk
+                    cycles before rst_n rises (3 at an hclk below 330 MHz), or less
+                    than 8 cycles after it, ends with an ERROR response and no effect,
+                    or is performed. A STATUS read that is performed returns
                     tail_idle = 1.
 AHB after hresetn   A transfer whose address phase is at the first hclk edge with
                     hresetn high, or later, is performed and never lost. If the slave's
@@ -765,7 +783,11 @@ transfer is the cycle in which its data phase ends.
 | place is freed                 |                                                                |
 +--------------------------------+----------------------------------------------------------------+
 | tail write and a read of the   | The read returns the written data, because it is sent only     |
-| same address                   | after the write's B response.                                  |
+| same address                   | after the write's B response. For the input-sample ring this   |
+|                                | holds while the load condition of the specification, section   |
+|                                | 4.4, holds. A read of a job whose channel has been disabled    |
+|                                | since the job started may also return a later write, and its   |
+|                                | data is not used.                                              |
 +--------------------------------+----------------------------------------------------------------+
 | tail-sample slot rewritten     | The new block's writes wait until every read of the old block  |
 | while its old block is read    | sent before the job has returned. Results are exact.           |
@@ -821,10 +843,12 @@ transfer is the cycle in which its data phase ends.
 | STATUS write of 1 and a new    | The bit stays set.                                             |
 | event in one clk cycle         |                                                                |
 +--------------------------------+----------------------------------------------------------------+
-| rst_n during an AHB transfer   | ERROR response. A write lands whole or not at all (section     |
-|                                | 7.1).                                                          |
+| rst_n during an AHB transfer   | ERROR response. A write lands whole or not at all, and before  |
+|                                | the first transfer after the reset is performed (section 7.1). |
 +--------------------------------+----------------------------------------------------------------+
-| hresetn during an AHB transfer | The transfer is abandoned. A write lands whole or not at all.  |
+| hresetn during an AHB transfer | The transfer is abandoned. A write lands whole or not at all,  |
+|                                | and before the first transfer after the reset is performed     |
+|                                | (section 7.2).                                                 |
 +--------------------------------+----------------------------------------------------------------+
 | rst_n during an AXI4 burst     | The burst is cut. The fabric port is reset with rst_n.         |
 +--------------------------------+----------------------------------------------------------------+

@@ -453,6 +453,14 @@ on tout_* as follows, in the order of the samples.
 * When block b is ready, it reads the tail sample from DRAM and sends it.
 * Otherwise it sends nothing, and the combiner counts an underrun.
 
+A tail-sample read is queued at edge k+4 for the sample accepted at edge k
+and expires 785 edges later. A beat taken after edge k+788 sends no tail
+sample, because the sum of a tail sample sent later would be written after
+the result queue reads the entry at edge k+796. Such a result is counted as an
+underrun. A late read can therefore not give its term to a later sample with
+the same tag, which a count that wraps at 256 or restarts at an enable would
+give it.
+
 The accumulated spectrum needs 513 x 64 = 32,832 bits, more than twice the
 16,384 bits of the two write-staging register files. It is held in DRAM for
 this reason. Computing the bins a second time would double the CMAC work, and
@@ -571,6 +579,8 @@ They are checked by the Murphi models of the tail, which make model runs.
 * A read of data that the tail wrote is sent only after that write's B
   response (read-after-response rule). It applies to the input-sample ring,
   the delay line, the accumulated spectrum buffer and the tail-sample buffer.
+  For the input-sample ring it holds while the load condition of section 4.4
+  holds.
 * A tail-sample slot is written only after every read sent before the job
   started has returned, because the slot still serves the last samples of the
   block two hops back.
@@ -580,7 +590,9 @@ They are checked by the Murphi models of the tail, which make model runs.
   return within 1,024 sample periods of its last sample whenever the load
   condition of section 4.4 holds. Outside it, the overload guard of section 4.4
   finds a sample written over before its read has returned, and the blocks
-  that use it are not marked ready.
+  that use it are not marked ready. A ring address may also be written while
+  a read of it is out when the read belongs to a job whose channel has been
+  disabled since the job started. Such a job's data is not used (section 4.3).
 
 Reads and writes of different regions are not ordered against each other. The
 tail relies on AXI4 ordering only within one ID.
@@ -677,7 +689,8 @@ The result queue has 16 entries, one for each sample in flight. An entry holds
 the sample's tag and acceptance time, a running sum and a flag for the tail
 term. Partials and tail samples are matched to entries by tag. At most 16
 samples are in flight and a channel's count wraps at 256, so a tag names at
-most one entry. A tail sample whose tag matches no open entry is discarded.
+most one entry. A tail sample whose tag matches no open entry is discarded,
+and so is one for an entry that has already taken its tail sample.
 An entry closes a few cycles before its result is due. A tail term still
 missing then counts as zero, sets STATUS.underrun and increments
 UNDERRUN_COUNT.
@@ -743,6 +756,45 @@ Without write waits and configuration operations, 16 samples of different
 channels are ready after about 540 cycles at LANES = 4 and 710 at LANES = 3.
 A cluster's own share, from its smp_in to its part_* output, is at most 550
 cycles at LANES = 4 and 730 at LANES = 3.
+
+An enable clear is bounded in the same way. The channel control clears the
+channels whose ENABLE bits have risen one after another, lowest first. Each
+channel waits for its own samples in flight to leave, its CFG_CLEAR may wait
+for a coefficient operation that holds the cluster ports, and in the clusters
+the CFG_CLEAR uses only cycles without a pass or a pending history write
+(section 3.5). The budget below is for an ENABLE write that sets all 16 bits
+while STATUS.clearing reads 0 and is followed by no other ENABLE write,
+counted in clk edges from the edge W at which the core performs the write. It
+takes every allowance at once, with the samples of the channels already
+active arriving at the highest rate (16 in any 800 cycles).
+
+================================================= ========= =========
+Step (clk edges after W)                          LANES = 4 LANES = 3
+================================================= ========= =========
+rise seen by the channel control                  1         1
+16 channels without waits (16 x 44)               704       704
+samples in flight from a disable just before W    784       784
+16 coefficient operations (521 or 692 each)       8,336     11,072
+16 waits for passes and writes (544 or 720 each)  8,704     11,520
+register read path to STATUS                      1         1
+bound (STATUS.clearing reads 0 from W + bound)    18,530    24,082
+================================================= ========= =========
+
+The steps follow from the RTL. A channel without waits takes 44 edges: its
+start, 9 edges of settle, the drain check, the request to the four clusters
+and their take of it (3), the 16 history words up to cfg_ack, the return of
+cfg_ack to the channel control (4), 9 more edges of settle and the end. A
+sample of a channel disabled at least 8 edges before W (interface
+specification, section 4.4) is accepted at edge W-7 at the latest and leaves
+at W+793. The drain that waits for it ends at W+796, 784 edges after the
+first channel's drain would end without it, and every sample in flight has
+left by then, so this counts once. A coefficient operation that takes the
+ports just before a CFG_CLEAR holds them until its cfg_ack, at most 517 or
+688 cycles (section 3.5), and for 4 edges more. A CFG_CLEAR waits at most for
+16 passes with their history writes, because no more arrive in 800 cycles and
+they take 16 x (32 + 2) cycles at LANES = 4 and 16 x (43 + 2) at LANES = 3,
+where passes separated by writes are not packed. With no sample in flight and
+no coefficient operation, STATUS.clearing reads 0 from edge W+706.
 
 The tail sample needs no such budget, because a block is computed 257 sample
 periods ahead. The tail reads each tail sample from DRAM after the sample's
@@ -1241,7 +1293,10 @@ kept. The AXI4 fabric port and the FFT engine's client port must be reset with
 rst_n (integration notes, section 2).
 
 An AHB reset alone aborts the access in progress and leaves the core running,
-with its registers, samples and results untouched. The address phase of a
+with its registers, samples and results untouched. The slave and the hclk half
+of the crossing take their reset from the synchronizer's output as well as from
+the register after it, so they are held from the moment hresetn falls, and no
+access starts and no bus input is captured after the fall. The address phase of a
 transfer is captured in flops without reset, which hold IDLE while hresetn is
 low. A transfer whose address phase falls while the slave's internal reset is
 still asserted, in the first cycles after hresetn rises, is held with
