@@ -15,7 +15,7 @@ export PYTHONDONTWRITEBYTECODE = 1
 include tools/xcheck.mk
 include tools/equiv.mk
 
-.PHONY: check-scan check-flat-timing check-targets check-floorplan check-spares checks-ci checks-all
+.PHONY: check-scan check-scan-cut check-flat-timing check-targets check-floorplan check-spares checks-ci checks-all
 
 # Elapsed time of a recipe, appended to the report
 define timed
@@ -29,10 +29,25 @@ endef
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
 # ----------------------------------------------------------------------------
+SCAN_LEVELS ?= conv_cluster conv_tail conv_top conv_top_revb
+
 check-scan:
-	$(call timed,for level in conv_cluster conv_tail conv_top; do \
+	$(call timed,for level in $(SCAN_LEVELS); do \
 	  $(PYTHON) checks/scan_shift.py $$level --build $(CHECK_LAYOUTS) --work $(CHECKS_BUILD)/scan || status=1; \
 	done; [ $$status -eq 0 ])
+
+# The same shift on a copy of revision B's netlist with one chain link cut,
+# which must fail
+SCAN_CUT_CHAIN ?= 20
+
+check-scan-cut:
+	@mkdir -p $(CHECKS_BUILD)/scan-cut
+	$(PYTHON) checks/cut_chain.py $(CHECK_LAYOUTS)/eco/conv_top_revb.v $(CHECKS_BUILD)/scan-cut/conv_top_revb.v \
+	  --chain $(SCAN_CUT_CHAIN)
+	@if $(PYTHON) checks/scan_shift.py conv_top_revb --build $(CHECK_LAYOUTS) --work $(CHECKS_BUILD)/scan-cut \
+	  --netlist conv_top=$(CHECKS_BUILD)/scan-cut/conv_top_revb.v; then \
+	  echo "check-scan-cut: the cut chain passed"; exit 1; \
+	else echo "check-scan-cut: the cut chain failed, as it must"; fi
 
 # ----------------------------------------------------------------------------
 # Flat timing

@@ -28,6 +28,9 @@ LEVELS = {
     "conv_top":     {"chains": 24, "clocks": ["clk", "hclk"], "high": ["rst_n", "hresetn", "scan_en", "scan_mode"]},
 }
 
+# Revision B is the top's module in the ECO's netlist
+LEVELS["conv_top_revb"] = dict(LEVELS["conv_top"], module="conv_top", netlist="eco/conv_top_revb.v")
+
 MARGIN_CYCLES = 64
 SPARE_FLOP = re.compile(r"spare_flop_\d+$")
 
@@ -221,6 +224,7 @@ def write_cell_models(work, masters, memories):
 def write_bench(work, level, chains, cycles):
     setting = LEVELS[level]
     clocks = setting["clocks"]
+    top_module = setting.get("module", level)
     lines = [
         "module scan_bench;",
         f"  localparam int CHAINS = {chains};",
@@ -231,7 +235,7 @@ def write_bench(work, level, chains, cycles):
         "  logic [CHAINS-1:0] pattern [0:CYCLES];",
         "  integer            trace_file;",
         "",
-        f"  {level} dut (",
+        f"  {top_module} dut (",
     ]
     connections = [f"    .{clock} (clock)" for clock in clocks]
     connections += [f"    .{port} (1'b1)" for port in setting["high"]]
@@ -300,11 +304,13 @@ def main():
     started = time.time()
 
     level = options.level
+    top_name = LEVELS[level].get("module", level)
     paths = {name: os.path.join(options.build, name, "final.v") for name in LEVELS}
+    paths[top_name] = os.path.join(options.build, LEVELS[level].get("netlist", f"{level}/final.v"))
     for override in options.netlist:
         name, path = override.split("=", 1)
         paths[name] = path
-    wanted = [level] + (list(PARTITIONS) if level == "conv_top" else [])
+    wanted = [top_name] + (list(PARTITIONS) if top_name == "conv_top" else [])
     for name in wanted:
         if not os.path.isfile(paths[name]):
             fail(f"{level}: netlist {paths[name]} is missing")
@@ -323,7 +329,7 @@ def main():
     views = {name: Connectivity(modules[name], modules) for name in wanted}
 
     chain_count = LEVELS[level]["chains"]
-    top = modules[level]
+    top = modules[top_name]
     if top.ranges.get("scan_in") != (chain_count - 1, 0) or top.ranges.get("scan_out") != (chain_count - 1, 0):
         fail(f"{level}: scan ports are not [{chain_count - 1}:0]")
 
@@ -333,7 +339,7 @@ def main():
     chained = set()
     for bit in range(chain_count):
         try:
-            flops, parity, port = trace(modules, views, level, f"scan_in[{bit}]")
+            flops, parity, port = trace(modules, views, top_name, f"scan_in[{bit}]")
         except ScanError as error:
             problems.append(str(error))
             chains.append(None)
@@ -345,7 +351,7 @@ def main():
         on_chains += len(flops)
         chained.update(flops)
         chains.append((len(flops), parity))
-    total_flops = count_scan_flops(modules, level)
+    total_flops = count_scan_flops(modules, top_name)
     if on_chains != total_flops:
         problems.append(f"{total_flops - on_chains} of {total_flops} scan flops are on no chain")
 
