@@ -33,7 +33,7 @@ rounds it half to even (section 5.3).
 The units are listed below with the standard cells of the first plan and of
 synthesis. The synthesized counts, which now stand as the size of each level,
 come from the synthesis of every level with all modules kept, run on
-2026-12-27 from commit 5c0d3e0 at LANES = 4 (tools/synth_units.tcl). That run
+2026-12-28 from commit 455d3ee at LANES = 4 (tools/synth_units.tcl). That run
 optimizes across module borders before it groups the cells into modules, so its
 totals equal those of the flow's synthesis of each level. Macros, the clock
 tree, hold and repair buffers are not counted. The first plan's total of
@@ -45,10 +45,10 @@ Unit                Level     Plan   Synthesized Function
 conv_cluster (x4)   partition 23,000 15,033      LANES multiply-accumulate lanes with
                                                  56-bit accumulators, two coefficient
                                                  and two history banks, sample chain
-conv_tail           partition 20,000 38,344      complex multiply-accumulate (CMAC),
+conv_tail           partition 20,000 38,457      complex multiply-accumulate (CMAC),
                                                  AXI4 master, six register files, FFT
                                                  streams
-conv_top            top       10,000 9,518       input stage, combiner, result queue,
+conv_top            top       10,000 9,509       input stage, combiner, result queue,
                                                  output stage, AHB-Lite slave, clock
                                                  crossing, registers
 =================== ========= ====== =========== ====================================
@@ -90,32 +90,32 @@ the same run. Sub-instances of 500 cells or more are listed under their unit.
 =========================== =================== ====== ===== ======
 Instance                    Module              Cells  Flops Macros
 =========================== =================== ====== ===== ======
-u_a_burst                   conv_tail_burst        333    82      0
-u_a_prefetch                conv_tail_prefetch     392    29      2
-u_axi_read                  conv_tail_axi_read   1,163   383      0
-u_axi_write                 conv_tail_axi_write  8,354 2,277      2
-u_axi_write.u_address_queue conv_tail_fifo       5,423 1,742      0
-u_axi_write.u_address_slice conv_tail_skid         893    82      0
-u_axi_write.u_data_slice    conv_tail_skid         576   290      0
-u_b_burst                   conv_tail_burst        293    82      0
-u_b_prefetch                conv_tail_prefetch     380    28      2
-u_cmac                      conv_tail_cmac      12,526 1,352      0
+u_a_burst                   conv_tail_burst        332    82      0
+u_a_prefetch                conv_tail_prefetch     397    29      2
+u_axi_read                  conv_tail_axi_read   1,168   383      0
+u_axi_write                 conv_tail_axi_write  8,372 2,281      2
+u_axi_write.u_address_queue conv_tail_fifo       5,441 1,742      0
+u_axi_write.u_address_slice conv_tail_skid         886    82      0
+u_axi_write.u_data_slice    conv_tail_skid         574   290      0
+u_b_burst                   conv_tail_burst        290    82      0
+u_b_prefetch                conv_tail_prefetch     370    28      2
+u_cmac                      conv_tail_cmac      12,153 1,352      0
 u_fft_port                  conv_tail_fft_port   1,019   462      0
-u_fft_port.u_response_queue conv_tail_fifo         539   262      0
-u_input                     conv_tail_input      4,756 1,992      0
-u_input.u_beat_queue        conv_tail_fifo       1,147   260      0
-u_sequencer                 conv_tail_sequencer  5,565 1,511      0
-u_sequencer.u_y_queue       conv_tail_fifo       1,640   520      0
-u_tout                      conv_tail_tout       1,293   412      0
-(own logic)                 conv_tail            2,270    41      0
-total                       conv_tail           38,344 8,651      6
+u_fft_port.u_response_queue conv_tail_fifo         537   262      0
+u_input                     conv_tail_input      4,717 1,992      0
+u_input.u_beat_queue        conv_tail_fifo       1,153   260      0
+u_sequencer                 conv_tail_sequencer  5,486 1,511      0
+u_sequencer.u_y_queue       conv_tail_fifo       1,568   520      0
+u_tout                      conv_tail_tout       2,018   587      0
+(own logic)                 conv_tail            2,135    41      0
+total                       conv_tail           38,457 8,830      6
 =========================== =================== ====== ===== ======
 
-The tail is 92% larger than planned. A third of it is the CMAC (12,526 cells),
+The tail is 92% larger than planned. A third of it is the CMAC (12,153 cells),
 whose four 32 x 32 products are each built from two 32 x 17 halves in a
 six-stage pipeline with 72-bit accumulators. The write queue's address FIFO
-takes 5,423 cells, the sample input with its per-channel staging and tables
-4,756, and the sequencer with its job queue and scaled-spectrum queue 5,565.
+takes 5,441 cells, the sample input with its per-channel staging and tables
+4,717, and the sequencer with its job queue and scaled-spectrum queue 5,486.
 
 Every store that the plan puts in macros is built from them. Each cluster's
 coefficient and history banks are its four fakeram_256x128, and the tail's
@@ -133,15 +133,15 @@ pass queue                        u_queue (each cluster)       16 x 43    688
 job queue                         u_sequencer                  16 x 34    544
 scaled-spectrum queue             u_sequencer.u_y_queue        8 x 64     512
 channel tables                    u_input                      16 x 32    512
+pending tout queue                u_tout                       16 x 23    368
 partial holding registers (top)   u_combiner                   5 x 68     340
 sample beat queue                 u_input.u_beat_queue         2 x 128    256
 FFT response queue                u_fft_port.u_response_queue  4 x 64     256
-pending tout queue                u_tout                       16 x 13    208
 ================================= ============================ ========== =====
 
 The write queue's addresses are storage of register-file shape built from
 flops. They are a 64-deep FIFO with one write and one read per cycle, the
-access of the 128 x 64 register files, and they take 5,423 cells (14% of the
+access of the 128 x 64 register files, and they take 5,441 cells (14% of the
 tail) and 810 um2 of cells, against 281 um2 for one fakeregfile_128x64, which
 would hold them in half its words. A register file would need a look-ahead
 read, because the queue's head is used in the cycle it is popped. The sample
