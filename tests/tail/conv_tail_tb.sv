@@ -49,6 +49,8 @@ module conv_tail_tb;
   int late_read_at      = -1;
   int late_read         = 0;
   int late_reenable_at  = -1;
+  int expiry_at         = -1;
+  int expiry_beat       = 786;
   string twiddle_file = "";
 
   initial begin
@@ -94,6 +96,8 @@ module conv_tail_tb;
     void'($value$plusargs("late_read_at=%d", late_read_at));
     void'($value$plusargs("late_read=%d", late_read));
     void'($value$plusargs("late_reenable_at=%d", late_reenable_at));
+    void'($value$plusargs("expiry_at=%d", expiry_at));
+    void'($value$plusargs("expiry_beat=%d", expiry_beat));
     void'($value$plusargs("twiddle=%s", twiddle_file));
   end
 
@@ -527,6 +531,7 @@ module conv_tail_tb;
     int         length;
     logic [3:0] id;
     longint     due;
+    int         probe;
   } read_t;
 
   read_t  reads_waiting [$];
@@ -552,6 +557,26 @@ module conv_tail_tb;
   bit     late_armed = 1'b1;
   bit     holding_tail_reads = 1'b0;
   longint tail_returns = 0;
+
+  // Tail sample reads of samples expiry_at to expiry_at+3 of channel 0. The
+  // first two are answered by a beat taken expiry_beat edges after the edge
+  // that took their tin, and the last two by a beat one edge later. The read
+  // is pushed two edges after its tin and the beat reaches the pending reads
+  // one edge after it is taken, so with the limit of 785 edges from the push
+  // the last beat that still sends a tail sample is taken 786 edges after
+  // the tin. An odd sample period puts each pair's stamps at one even and
+  // one odd cycle.
+  localparam int PROBES = 4;
+
+  longint probe_tin [PROBES] = '{default: -1};
+  longint probe_beat [PROBES] = '{default: -1};
+  longint probe_tout [PROBES] = '{default: -1};
+  bit     probe_exact [PROBES];
+  int     probe_reads = 0;
+
+  function automatic int probe_offset(int p);
+    return expiry_beat + ((p < PROBES / 2) ? 0 : 1);
+  endfunction
 
   function automatic void release_tail_reads();
     holding_tail_reads = 1'b0;
@@ -592,6 +617,7 @@ module conv_tail_tb;
         entry.length = int'(arlen) + 1;
         entry.id     = arid;
         entry.due    = cycle + dram_latency;
+        entry.probe  = -1;
         if (arsize != 3'd4 || arburst != 2'd1 || arlen > 8'd15)
           fail($sformatf("read burst len %0d size %0d burst %0d", arlen, arsize, arburst));
         if (araddr[39:26] != window_of(arid != 4'd4) || araddr[3:0] != 4'd0)
@@ -617,6 +643,14 @@ module conv_tail_tb;
           end
           if (holding_tail_reads)
             entry.due = HELD;
+          if (probe_reads < PROBES && probe_tin[probe_reads] >= 0) begin
+            if (araddr[14:4] != {4'd0, 1'((expiry_at + probe_reads) >> 8), 6'((expiry_at + probe_reads) >> 2)})
+              fail($sformatf("tail sample read at %h is not the read of sample %0d", araddr,
+                             expiry_at + probe_reads));
+            entry.probe = probe_reads;
+            entry.due   = probe_tin[probe_reads] + probe_offset(probe_reads);
+            probe_reads++;
+          end
           if (war_sent >= 0 && war_tail_reads < 3) begin
             war_tail_reads++;
             if (war_tail_reads == 3) begin
@@ -642,6 +676,8 @@ module conv_tail_tb;
         rdata  <= memory_read(beat) ^ ((corrupt_tail != 0 && entry.id == 4'd4) ? 128'h1_0000_0001_0000_0001 : 128'd0);
         rresp  <= (read_beats == longint'(read_error_beat)) ? 2'd2 : 2'd0;
         rlast  <= (read_beat_index == entry.length - 1);
+        if (entry.probe >= 0)
+          probe_beat[entry.probe] = cycle;
         pending_reads[beat]--;
         read_beats++;
         if (read_beat_index == entry.length - 1) begin
@@ -999,6 +1035,8 @@ module conv_tail_tb;
             war_sent = cycle;
           if (c == 0 && next_sample[c] == late_read_at)
             late_sent = cycle;
+          if (c == 0 && expiry_at >= 0 && next_sample[c] >= expiry_at && next_sample[c] < expiry_at + PROBES)
+            probe_tin[next_sample[c] - expiry_at] = cycle;
           sample_values[c].push_back(value);
           sample_cycles[c].push_back(cycle);
           sample_answered[c].push_back(1'b0);
@@ -1056,9 +1094,59 @@ module conv_tail_tb;
             wrong_by_hop[n / 256] = wrong_by_hop.exists(n / 256) ? wrong_by_hop[n / 256] + 1 : 1;
           end
         end
+        if (c == 0 && expiry_at >= 0 && n >= expiry_at && n < expiry_at + PROBES) begin
+          logic [55:0] probe_expected;
+          expected_tail(c, n, probe_expected);
+          probe_tout[n - expiry_at]  = cycle;
+          probe_exact[n - expiry_at] = (tout_data == probe_expected);
+        end
       end
     end
   end
+
+  // Expiry probes: every beat taken at its planned edge, a tout with the
+  // exact value for each of the first two and none for the last two. The
+  // count returned is that of the last two without tout, which finish_run
+  // leaves out of the underruns.
+  function automatic int check_expiry();
+    int silent;
+    silent = 0;
+    for (int pair = 0; pair < PROBES; pair += 2)
+      if (probe_tin[pair] >= 0 && probe_tin[pair + 1] >= 0 && probe_tin[pair][0] == probe_tin[pair + 1][0])
+        fail($sformatf("samples %0d and %0d come at cycles of one parity, so their reads share a stamp parity",
+                       expiry_at + pair, expiry_at + pair + 1));
+    for (int p = 0; p < PROBES; p++) begin
+      int    n;
+      bit    used;
+      string result;
+      n    = expiry_at + p;
+      used = p < PROBES / 2;
+      if (probe_tin[p] < 0 || probe_beat[p] < 0) begin
+        fail($sformatf("expiry probe sample %0d: tin at %0d, R beat at %0d", n, probe_tin[p], probe_beat[p]));
+        continue;
+      end
+      if (probe_tout[p] < 0)
+        result = "no tout";
+      else if (probe_exact[p])
+        result = $sformatf("exact tout at edge %0d", probe_tout[p]);
+      else
+        result = $sformatf("wrong tout at edge %0d", probe_tout[p]);
+      $display("INFO expiry probe sample %0d: tin taken at edge %0d, R beat at edge %0d (%0d after), %s",
+               n, probe_tin[p] + 1, probe_beat[p] + 1, probe_beat[p] - probe_tin[p], result);
+      if (probe_beat[p] - probe_tin[p] != probe_offset(p))
+        fail($sformatf("expiry probe sample %0d: R beat taken %0d edges after its tin, not %0d",
+                       n, probe_beat[p] - probe_tin[p], probe_offset(p)));
+      else if (used && probe_tout[p] < 0)
+        fail($sformatf("sample %0d: no tout for the R beat taken %0d edges after its tin", n, probe_offset(p)));
+      else if (used && !probe_exact[p])
+        fail($sformatf("sample %0d: wrong tout for the R beat taken %0d edges after its tin", n, probe_offset(p)));
+      else if (!used && probe_tout[p] >= 0)
+        fail($sformatf("sample %0d: tout for the expired read, R beat taken %0d edges after its tin", n, probe_offset(p)));
+      else if (!used)
+        silent++;
+    end
+    return silent;
+  endfunction
 
   // ==========================================================================
   // Overload stressors and loss monitors
@@ -1673,11 +1761,13 @@ module conv_tail_tb;
 
   task automatic finish_run();
     int underruns;
+    int expired;
     underruns = 0;
     for (int c = 0; c < channels; c++)
       for (int n = 0; n < sample_values[c].size(); n++)
         if (!sample_answered[c][n])
           underruns++;
+    expired = (expiry_at >= 0) ? check_expiry() : 0;
     $display("settings: partitions %0d channels %0d period %0d samples %0d dram latency %0d stall %0d%%",
              partitions, channels, period, samples, dram_latency, stall_percent);
     $display("touts %0d, checked against the reference %0d, without tout %0d (before a restart %0d), later than 700 cycles %0d, longest %0d",
@@ -1698,8 +1788,8 @@ module conv_tail_tb;
     end else if (error_pulses != 0) begin
       fail("cfg_axi_error without an error response");
     end
-    if (underruns != 0 && read_error_beat < 0 && allow_underrun == 0)
-      fail($sformatf("%0d samples got no tout", underruns));
+    if (underruns != expired && read_error_beat < 0 && allow_underrun == 0)
+      fail($sformatf("%0d samples got no tout", underruns - expired));
     if (overload_checks != 0)
       check_overload();
     $display("payload changes before ready: AW %0d, AR %0d, W %0d", aw_changes, ar_changes, w_changes);

@@ -65,6 +65,7 @@ cases=(
   "wready_low          +partitions=0 +channels=1 +period=50 +samples=380 +wready_low=4000 +ready_lows=4 +ready_gap=500"
   "late_tail_read      +partitions=1 +channels=1 +period=50 +samples=1024 +check_blocks=2 +late_read_at=700 +late_read=13100 +allow_underrun=1"
   "late_read_reenable  +partitions=1 +channels=1 +period=50 +samples=800 +late_reenable_at=768"
+  "tail_expiry_edge    +partitions=1 +channels=1 +period=61 +samples=700 +check_blocks=2 +expiry_at=640 +expiry_beat=786"
 )
 
 # Cases that must fail: the tout comparison sees corrupted tail samples
