@@ -113,6 +113,7 @@ set sync_first_stage   *stage1*
 set place_density       0.60
 set max_wire_length   100.0
 set spare_island        1
+set spare_reach        30.0
 set setup_margin       10.0
 set macro_clock_early  50.0
 set clock_root_buffer  BUFx12f_ASAP7_75t_R

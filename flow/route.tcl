@@ -79,6 +79,10 @@ repair_routed_timing \
   -hold_margin  $routed_hold_margin \
   -design_args  $routed_design_args \
   -extract_args "-ext_model_file $platform/rcx_patterns.rules"
+if {[info exists spare_reach]} {
+  source $flow_dir/spare_reach.tcl
+}
+
 detailed_route -check_only -output_drc $build_dir/reports/route_drc.rpt
 report_stage route
 
