@@ -706,7 +706,7 @@ chip gives (integration notes, section 2.3).
 7.2 AHB reset alone
 -------------------
 
-From the first hclk edge after hresetn falls until the first transfer after
+From the second hclk edge after hresetn falls until the first transfer after
 the reset, ahb_hreadyout is high and ahb_hresp is low. At power-up, with
 hresetn low from the start, this holds from the third hclk edge, because the
 flops that carry a data phase across the reset's release have no reset. The

@@ -1091,10 +1091,16 @@ the tail and the clusters, the group is placed as if they were not there and
 the legalizer makes room. A group inside a placement region joins that
 region. Cells over the top's channels and seams that hold no register get no
 group, and neither do cells whose rows lie wholly under a memory or partition.
-A register therefore has a group within one cell's Manhattan extent,
-21.6 + 16.2 = 37.8 um, and this bar is held on every level's final layout by
-the project's spare check, so that a fix built from the groups next to the
-registers it reads runs on short wires.
+The legalizer can still move a register far from the grid cell that global
+placement gave it. At the top it moves registers of the channel control from
+the crowded mouth of the seam between C1 and C2 down into the seam. At the end
+of the top's routing, every register that lies more than 30 um from a complete
+group therefore gets a group on the free sites beside it, with its flop on the
+nearest clock leaf of a tree buffer and on the shortest chain, and only the
+new cells' nets are routed again. A register thus has a group within one
+cell's Manhattan extent, 21.6 + 16.2 = 37.8 um, and this bar is held on every
+level's final layout by the project's spare check, so that a fix built from
+the groups next to the registers it reads runs on short wires.
 
 The gates are LVT so that a fix on long spare wires still meets the clock, and
 the flop is the levels' own RVT scan flop. The gates and tie cells are held
@@ -1111,16 +1117,16 @@ of 84 cells and 9 tie cells beside the output stage for revision B (section
 Level        Groups Spare cells   Share of   Largest
                     with ties     the cells  distance (um)
 ============ ====== ============= ========== ==============
-conv_cluster 29     377           2.1%       17.6
-conv_tail    50     650           1.4%       19.0
-conv_top     55     715, and 93   4.7%       18.6
+conv_cluster 30     390           2.3%       16.3
+conv_tail    51     663           1.5%       19.4
+conv_top     56     728, and 93   5.0%       18.6
                     in the island
 ============ ====== ============= ========== ==============
 
 The top's share is larger because its registers are spread over the channels
-and the north-east region, at about 3,600 registers in 17,000 cells. The
-figures come from the spare check of the release layouts of 2026-12-26 (run
-record r11).
+and the north-east region, at about 3,600 registers in 17,000 cells. Two of
+the top's groups are those added after routing. The figures come from the
+spare check of the layouts of release 1.4.
 
 ===========
 9. Clocking
@@ -1293,10 +1299,11 @@ kept. The AXI4 fabric port and the FFT engine's client port must be reset with
 rst_n (integration notes, section 2).
 
 An AHB reset alone aborts the access in progress and leaves the core running,
-with its registers, samples and results untouched. The slave and the hclk half
-of the crossing take their reset from the synchronizer's output as well as from
-the register after it, so they are held from the moment hresetn falls, and no
-access starts and no bus input is captured after the fall. The address phase of a
+with its registers, samples and results untouched. The hclk half of the
+crossing raises its request one edge after it takes the held address and data.
+Its reset falls one edge after hresetn, so an access whose data phase hresetn
+cuts is cleared before its request rises, and no access starts with the data
+of a master in reset. The address phase of a
 transfer is captured in flops without reset, which hold IDLE while hresetn is
 low. A transfer whose address phase falls while the slave's internal reset is
 still asserted, in the first cycles after hresetn rises, is held with

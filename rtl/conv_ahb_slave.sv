@@ -49,7 +49,7 @@ module conv_ahb_slave (
   // rises, while rst_n is still low, is kept. phase_fresh marks such an
   // address phase and holds its data phase for two cycles, until rst_n is
   // high. A data phase that began before the reset is not marked, so it is
-  // cleared at the first edge after hresetn falls.
+  // cleared at the second edge after hresetn falls.
   always_ff @(posedge hclk) begin
     phase_fresh      <= ahb_hready & ahb_hsel & ahb_transfer & ~rst_n;
     phase_fresh_late <= phase_fresh;
@@ -68,8 +68,7 @@ module conv_ahb_slave (
   // Data phase
   assign phase_open   = phase_valid & ~response_done;
   assign refuse       = (phase_size != SIZE_WORD) | core_in_reset;
-  // rst_n falls with hresetn, ahead of the edge that would start the access
-  assign access_start = rst_n & (state == SLAVE_IDLE) & phase_open & ~refuse & access_ready;
+  assign access_start = (state == SLAVE_IDLE) & phase_open & ~refuse & access_ready;
 
   always_ff @(posedge hclk) begin
     if (!rst_n) begin

@@ -32,6 +32,7 @@ module conv_bus_crossing_hclk (
   logic acknowledge_sync;
   logic core_ready_sync;
   logic core_running_sync;
+  logic start_pending;
 
   // Synchronizers from the clk domain
   conv_sync #(
@@ -80,22 +81,29 @@ module conv_bus_crossing_hclk (
   // the core half to be out of reset and to have seen the request low. The
   // core half drops core_ready when it is reset, so a request that it will
   // never answer ends as an abort.
+  //
+  // The request rises one edge after the held data are taken. rst_n falls
+  // one edge after hresetn, so a write whose data phase hresetn cut is
+  // cleared here before it starts, and never with the data of a master in
+  // reset.
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
-      request      <= 1'b0;
-      access_done  <= 1'b0;
-      access_abort <= 1'b0;
+      start_pending <= 1'b0;
+      request       <= 1'b0;
+      access_done   <= 1'b0;
+      access_abort  <= 1'b0;
     end else begin
-      access_done  <= request & acknowledge_sync;
-      access_abort <= request & ~acknowledge_sync & ~core_ready_sync;
-      if (access_start)
+      start_pending <= access_start;
+      access_done   <= request & acknowledge_sync;
+      access_abort  <= request & ~acknowledge_sync & ~core_ready_sync;
+      if (start_pending)
         request <= 1'b1;
       else if (acknowledge_sync || !core_ready_sync)
         request <= 1'b0;
     end
   end
 
-  assign access_ready = ~request & ~access_done & ~access_abort
+  assign access_ready = ~start_pending & ~request & ~access_done & ~access_abort
                       & ~acknowledge_sync & core_ready_sync;
 
   // Response capture

@@ -98,7 +98,6 @@ module conv_top
   logic                  tail_reset_n;
   logic                  hclk_reset_sync_n;
   logic                  hclk_reset_n;
-  logic                  hclk_bus_reset_n;
 
   conv_reset_sync u_core_reset_sync (
     .clk         (clk),
@@ -127,12 +126,6 @@ module conv_top
   always_ff @(posedge hclk) begin
     hclk_reset_n <= hclk_reset_sync_n;
   end
-
-  // The bus logic also takes the synchronizer's output, which falls with
-  // hresetn. hclk_reset_n falls one edge later, and a write in its data
-  // phase would otherwise start at that edge with the bus's data of a master
-  // in reset.
-  assign hclk_bus_reset_n = hclk_reset_n & hclk_reset_sync_n;
 
   // ==========================================================================
   // Input stage and sample chain
@@ -578,7 +571,7 @@ module conv_top
 
   conv_ahb_slave u_ahb_slave (
     .hclk           (hclk),
-    .rst_n          (hclk_bus_reset_n),
+    .rst_n          (hclk_reset_n),
     .ahb_hsel       (ahb_hsel),
     .ahb_haddr      (ahb_haddr[15:2]),
     .ahb_transfer   (ahb_htrans[1]),
@@ -598,7 +591,7 @@ module conv_top
 
   conv_bus_crossing_hclk u_bus_crossing_hclk (
     .hclk              (hclk),
-    .rst_n             (hclk_bus_reset_n),
+    .rst_n             (hclk_reset_n),
     .access_start      (access_start),
     .access_address    (access_address),
     .access_write      (access_write),

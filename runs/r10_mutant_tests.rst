@@ -65,6 +65,18 @@ case reenable_each kills it::
 
   ERROR cycle 262191: channel 14 sample 512: tout 00000000000000, expected ffffcf30000000
 
+The whole runs of release 1.4 draw the tail's mutants anew, since the tail's
+RTL changed. Tail 20 inverts bit 0 of the read stamp
+(``now + EXPIRY_CYCLES``, rtl/conv_tail_tout.sv), which moves a read's expiry
+one edge earlier or later by the parity of ``now``. The top-level testbench
+sends no R beat at the expiry edge. The tail unit case tail_expiry_edge takes
+the beats of four reads exactly at the last edge that sends a tail sample and
+one edge later, with stamps of both parities, and fails on the mutant and on
+expiry limits of 784 and 786::
+
+  ERROR cycle 47700: sample 640: no tout for the R beat taken 786 edges after its tin
+  ERROR cycle 47700: sample 643: tout for the expired read, R beat taken 787 edges after its tin
+
 3. Mutant 104
 -------------
 
