@@ -77,6 +77,16 @@ expiry limits of 784 and 786::
   ERROR cycle 47700: sample 640: no tout for the R beat taken 786 edges after its tin
   ERROR cycle 47700: sample 643: tout for the expired read, R beat taken 787 edges after its tin
 
+The top's control mutant 111 of release 1.4 (110 before) names the value
+that an enable rise gives ``u_input.poisoned`` (rtl/conv_tail_input.sv:170)
+stuck at 0. That value is 0 already, so read literally the mutant leaves the
+RTL unchanged. Read as the enable rise no longer clearing the poison, it
+survives the tail bench's cases. The tail case reenable_poisoned poisons a
+channel by an FFT response held 45,000 cycles, disables and enables it, and
+checks its first five blocks exactly. On that reading it fails::
+
+  ERROR cycle 204920: 2048 samples got no tout
+
 3. Mutant 104
 -------------
 

@@ -23,6 +23,7 @@ module conv_tail_tb;
   int allow_underrun    = 0;
   int corrupt_tail      = 0;
   int reenable_at       = -1;
+  int reenable_poisoned = 0;
   int reenable_twice_at = -1;
   int slow_fft          = -1;
   int war_at            = -1;
@@ -70,6 +71,7 @@ module conv_tail_tb;
     void'($value$plusargs("allow_underrun=%d", allow_underrun));
     void'($value$plusargs("corrupt_tail=%d", corrupt_tail));
     void'($value$plusargs("reenable_at=%d", reenable_at));
+    void'($value$plusargs("reenable_poisoned=%d", reenable_poisoned));
     void'($value$plusargs("double_reenable_at=%d", reenable_twice_at));
     void'($value$plusargs("slow_fft=%d", slow_fft));
     void'($value$plusargs("tail_war_at=%d", war_at));
@@ -1581,11 +1583,15 @@ module conv_tail_tb;
       fft_latency = normal_latency;
     end
 
-    // Re-enable of channel 0 after a quiet spell
+    // Re-enable of channel 0 after a quiet spell. With reenable_poisoned
+    // the channel must still be poisoned at its disable, so that the new
+    // activation shows whether the enable releases the guard.
     if (reenable_at > 0) begin
       wait (next_sample[0] == reenable_at);
       paused = 1'b1;
       repeat (1500) @(posedge clk);
+      if (reenable_poisoned != 0 && !dut.u_input.poisoned[0])
+        fail("channel 0 is not poisoned at its disable");
       cfg_enable[0] <= 1'b0;
       repeat (30) @(posedge clk);
       restart_channel(0);

@@ -52,6 +52,7 @@ cases=(
   "p16_rate            +partitions=16 +channels=1 +samples=8704 +check_blocks=1 +min_rate=90 +rate_count=8208"
   "read_error          +partitions=1 +channels=1 +samples=900 +read_error_beat=100 +check_blocks=0"
   "reenable            +partitions=2 +channels=2 +samples=1280 +reenable_at=1000"
+  "reenable_poisoned   +partitions=2 +channels=1 +period=40 +samples=2560 +fft_stall_at=1040 +fft_stall=45000 +reenable_at=2400 +reenable_poisoned=1"
   "double_reenable     +partitions=1 +channels=1 +samples=1536 +double_reenable_at=520 +slow_fft=20000 +allow_underrun=1 +check_blocks=4"
   "tail_war            +partitions=1 +channels=1 +samples=1280 +tail_war_at=767 +allow_underrun=1"
   "reset_mid_traffic   +partitions=2 +channels=2 +samples=1280 +reset_at=700"
