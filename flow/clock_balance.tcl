@@ -629,3 +629,116 @@ proc split_slow_leaves {clock limit} {
   return $touched
 }
 
+# A tree buffer whose input slew is over the limit gets the largest clock
+# buffer, or a clock gate the ICGx5 of its threshold, as its driver; returns
+# the nets to route again
+proc upsize_slow_clock_drivers {limit} {
+  global clock_buffers
+  set block   [ord::get_db_block]
+  set largest [[ord::get_db] findMaster [lindex $clock_buffers end]]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set input [$inst findITerm A]
+    if {[[$inst getMaster] getName] ni $clock_buffers || [[$input getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set slew [get_property [get_pins [$inst getName]/A] slew_max_rise]
+    if {![string is double -strict $slew] || $slew <= $limit} {
+      continue
+    }
+    set driver [net_driver [$input getNet]]
+    set master ""
+    if {$driver ne "" && [[$driver getMaster] getName] in $clock_buffers} {
+      set master $largest
+    } elseif {$driver ne "" && [regexp {^ICGx\d+(_ASAP7_75t_\w+)$} [[$driver getMaster] getName] -> flavour]} {
+      set master [[ord::get_db] findMaster ICGx5$flavour]
+    }
+    if {$master eq "" || $master eq "NULL" || [$driver getMaster] eq $master} {
+      puts [format "route: %s input slew %.1f ps, driver not upsized" [$inst getName] $slew]
+      continue
+    }
+    puts [format "route: %s upsized to %s for %s (input slew %.1f ps)" [$driver getName] \
+      [$master getName] [$inst getName] $slew]
+    $driver swapMaster $master
+    set output [expr {[$driver findITerm Y] ne "NULL" ? [$driver findITerm Y] : [$driver findITerm GCLK]}]
+    lappend touched [[$output getNet] getName]
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend touched [[$iterm getNet] getName]
+      }
+    }
+  }
+  if {[llength $touched] > 0} {
+    detailed_placement
+  }
+  return [lsort -unique $touched]
+}
+
+# A clock net whose tree buffer loads stay over the limit after the upsizing
+# gives its far half to a new largest clock buffer at their centre; returns
+# the nets to route again
+proc split_slow_tree_loads {limit} {
+  global clock_buffers
+  set block   [ord::get_db_block]
+  set largest [[ord::get_db] findMaster [lindex $clock_buffers end]]
+  set nets {}
+  foreach inst [$block getInsts] {
+    set input [$inst findITerm A]
+    if {[[$inst getMaster] getName] ni $clock_buffers || [[$input getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set slew [get_property [get_pins [$inst getName]/A] slew_max_rise]
+    if {[string is double -strict $slew] && $slew > $limit} {
+      lappend nets [[$input getNet] getName]
+    }
+  }
+  set touched {}
+  set count 0
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set output [expr {[$driver findITerm Y] ne "NULL" ? [$driver findITerm Y] : [$driver findITerm GCLK]}]
+    lassign [$output getAvgXY] found driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
+      }
+    }
+    if {[llength $loads] < 2} {
+      continue
+    }
+    set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    foreach load $far {
+      set sum_x [expr {$sum_x + [lindex $load 1]}]
+      set sum_y [expr {$sum_y + [lindex $load 2]}]
+    }
+    set split_name "clock_tree_split_$count"
+    set buffer [odb::dbInst_create $block $largest $split_name]
+    $buffer setLocation [expr {int($sum_x / [llength $far])}] [expr {int($sum_y / [llength $far])}]
+    $buffer setPlacementStatus PLACED
+    set split_net [odb::dbNet_create $block ${split_name}_net]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $split_net
+    foreach load $far {
+      set iterm [lindex $load 3]
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    lappend touched $name ${split_name}_net
+    puts [format "route: %s split, %d of %d tree buffers moved to %s" $name [llength $far] [llength $loads] $split_name]
+    incr count
+  }
+  if {$count > 0} {
+    global_connect
+    detailed_placement
+  }
+  return $touched
+}

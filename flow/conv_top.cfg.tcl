@@ -149,11 +149,19 @@ set clock_take_out_fanout   8
 # Sign-off holds register clock pins to 60 ps at TT, which is about 63.5 ps
 # at SS here; leaves over 58 ps at SS are split after the balance
 set clock_slew_limit       58.0
+# Sign-off holds every pin to 320 ps at SS. A tree buffer driving leaves far
+# apart left their inputs at 370 ps, so a driver whose loads see more than
+# 250 ps after the balance becomes the largest clock buffer.
+set clock_buffer_slew_limit 250.0
 set hold_margin         6.0
 # With 2 ps the sign-off found a partial-stage path 1.3 ps short of hold at
 # FF, since the routed repair's parasitics and the sign-off's extraction
 # differ by a few ps
 set routed_hold_margin 12.0
+# The routed repair prices most nets roughly. It left an input port path at
+# +12.1 ps of hold and a gated clock net within the slew limit, which the
+# final extraction put at -6.1 ps and 326 ps, so it extracts every net.
+set routed_exact_extraction 1
 # The sign-off read a 109 um net on the north margin at 329 ps of slew, which
 # the routed repair's own extraction put at 300 ps against the limit of 320,
 # so that repair keeps 12% in hand

@@ -65,24 +65,49 @@ if {[info exists clock_balance] && $clock_balance} {
   extract_for_timing
   global_route -start_incremental
   reroute_nets [split_slow_leaves $clock_balance_clock $clock_slew_limit]
+  if {[info exists clock_buffer_slew_limit]} {
+    extract_for_timing
+    global_route -start_incremental
+    reroute_nets [upsize_slow_clock_drivers $clock_buffer_slew_limit]
+    extract_for_timing
+    global_route -start_incremental
+    reroute_nets [split_slow_tree_loads $clock_buffer_slew_limit]
+  }
   file delete $build_dir/route_balance.spef
+}
+
+# ----------------------------------------------------------------------------
+# Spare groups for registers out of reach
+# ----------------------------------------------------------------------------
+if {[info exists spare_reach]} {
+  source $flow_dir/spare_reach.tcl
 }
 
 # ----------------------------------------------------------------------------
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
+# Port budgets count from the mean register arrival, which the balance and
+# the spare groups moved, so the constraints are read again on extracted
+# wires before the repair.
+if {[info exists clock_balance] && $clock_balance} {
+  extract_for_timing
+  read_constraints
+  set_propagated_clock [all_clocks]
+  file delete $build_dir/route_balance.spef
+}
+
 # Global routes foretell hold at the fast corner to about 10 ps, so the last
 # repair runs on extracted wires, routes again and checks the result.
 set routed_design_args [expr {[info exists routed_slew_margin] ? [list -slew_margin $routed_slew_margin] : {}}]
+set routed_extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+if {[info exists routed_exact_extraction] && $routed_exact_extraction} {
+  lappend routed_extract_args -exact
+}
 repair_routed_timing \
   -setup_margin 0 \
   -hold_margin  $routed_hold_margin \
   -design_args  $routed_design_args \
-  -extract_args "-ext_model_file $platform/rcx_patterns.rules"
-if {[info exists spare_reach]} {
-  source $flow_dir/spare_reach.tcl
-}
-
+  -extract_args $routed_extract_args
 detailed_route -check_only -output_drc $build_dir/reports/route_drc.rpt
 report_stage route
 

@@ -336,14 +336,16 @@ proc spare_distance {a b} {
   expr {abs($ax - $bx) + abs($ay - $by)}
 }
 
-proc join_chain {inst} {
+# With any_chain set, the nearest member of every chain of the clock is
+# taken, for a flop added on a routed layout, whose chain hop is not repaired
+proc join_chain {inst {any_chain 0}} {
   global chain_members sync_first_stage pitch_x spare_chain_clock spare_block
   set shortest [tcl::mathfunc::min {*}[lmap members [dict values $chain_members] {llength $members}]]
   set reference ""
   set reference_bit ""
   set reference_cost ""
   dict for {bit members} $chain_members {
-    if {[llength $members] != $shortest} {
+    if {!$any_chain && [llength $members] != $shortest} {
       continue
     }
     foreach member $members {

@@ -142,8 +142,8 @@ foreach inst [$spare_block getInsts] {
   $tie setDoNotTouch 1
   $tie_net setDoNotTouch 1
 
-  # The flop takes the register's own clock leaf, and its chain's nets are
-  # routed again with the others
+  # The flop takes the nearest buffered clock leaf and the nearest chain
+  # member, and its nets are routed again with the others
   foreach cell $group {
     if {![[$cell getMaster] isSequential]} {
       $cell setDoNotTouch 1
@@ -152,7 +152,7 @@ foreach inst [$spare_block getInsts] {
     set leaf [nearest_leaf $cell]
     [$cell findITerm CLK] connect $leaf
     lappend touched $leaf
-    join_chain $cell
+    join_chain $cell 1
     foreach pin {SI QN SE} {
       lappend touched [[$cell findITerm $pin] getNet]
     }
