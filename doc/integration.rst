@@ -14,12 +14,14 @@ its south edge carries the AHB-Lite port, the clocks, the resets and the scan
 ports. The ports and their behaviour are given in the interface
 specification, section 1.
 
-Layout figures are read from the top layout of 2026-12-26 07:02 in
-build/conv_top (revision A), with its hand-off views of 07:07, and from the
-revision B ECO of 2026-12-26 07:07 in build/eco. The partitions in
-them are the tail layout of 2026-12-26 05:50 (build/conv_tail) and the cluster
-layout of 2026-12-25 23:19 (build/conv_cluster). The DRAM sizes, bandwidths and
-job times are derived from the plan and are not measurements.
+Layout figures are read from the layouts of release 1.4, built on
+2026-12-28: the top (revision A) of 05:21 in build/conv_top with its hand-off
+views, revision B's ECO of 05:25 in build/eco, the tail of 02:16 in
+build/conv_tail and the cluster of 01:33 in build/conv_cluster, whose layout
+equals release 1.3's. Sign-off figures come from the whole sign-off runs of
+these layouts, and clock figures from the project's flat timing of the same
+layouts (05:36). The DRAM sizes, bandwidths and job times are derived from
+the plan and are not measurements.
 
 =========
 1. Layout
@@ -55,8 +57,8 @@ slave and the registers.
 
 The 754 signal pins are placed by edge as below. Positions are pin centres
 along the edge, in um from the lower left corner. The map was extracted from
-the LEF abstract of 05:58 (build/conv_top/views/conv_top.lef), and the final
-DEF of 07:02 and the abstracts of 07:07 of both revisions give the same map.
+revision A's LEF abstract (build/conv_top/views/conv_top.lef), and the final
+DEFs of both revisions and revision B's abstract give the same map.
 
 ====== ===== ===== ============================================ ======== ========
 Edge   Layer Pins  Ports                                        From     To
@@ -138,15 +140,15 @@ drop, at the tail's pins, to the worst partition's own drop.
 =================== ======= ============ ============ ==================================
 Level               Share   VDD drop     VSS drop     Run
 =================== ======= ============ ============ ==================================
-conv_cluster        1.5%    0.23%        0.26%        cluster sign-off, 2026-12-27 12:45
-conv_tail           1.5%    0.33%        0.34%        tail sign-off, 2026-12-27 12:59
-conv_top            1.5%    0.48%        0.39%        top sign-off, 2026-12-27 13:14
-stacked             3.0%    0.81%        0.73%        \-
-unused of the 3%    \-      2.19%        2.27%        \-
+conv_cluster        1.5%    0.23%        0.26%        cluster sign-off, 2026-12-28 05:48
+conv_tail           1.5%    0.31%        0.27%        tail sign-off, 2026-12-28 05:59
+conv_top            1.5%    0.49%        0.40%        top sign-off, 2026-12-28 06:13
+stacked             3.0%    0.80%        0.67%        \-
+unused of the 3%    \-      2.20%        2.33%        \-
 =================== ======= ============ ============ ==================================
 
 The drops are taken at the engine's power in the sign-off workload, which is
-75.50 mW at TT (top sign-off of 13:14, with each partition counted at the
+75.41 mW at TT (top sign-off of 06:13, with each partition counted at the
 power of its own run). The memories count 2.0 mW per fakeram_256x128 and 1.2
 mW per fakeregfile_128x64, 39.2 mW for all 22, on top of their views' pin
 energy, which is an estimate (section 11).
@@ -171,26 +173,27 @@ hclk   433.164      2.5 ns (400 MHz)             5.0 ns     75 ps, 75 ps
 ====== ============ ============================ ========== ===================
 
 The insertion delay from each clock pin to the register clock pins was
-measured on the flat timing of 2026-12-27 (12:45) over the layouts of release
-1.3 that the whole sign-off runs judged (build/checks/flat,
-func_slow_clock.tsv and func_fast_clock.tsv), by the project's clock-tree
-check. Each figure is the midpoint of the early and
-late arrival of the rising edge with 5% derate.
+measured on the flat timing of the layouts named at the start
+(build/checks/flat, func_slow_clock.tsv and func_fast_clock.tsv) and grouped
+by the project's clock-tree check. Each figure is the midpoint of the early
+and late arrival of the rising edge with 5% derate.
 
 ====== ====== ========== ======== ========= ======== =========
 Clock  Corner Registers  Min (ps) Mean (ps) Max (ps) Skew (ps)
 ====== ====== ========== ======== ========= ======== =========
-clk    SS     23,380     429.6    452.2     480.3    50.7
-clk    FF     23,380     231.9    249.0     271.5    39.6
-hclk   SS     116        115.3    117.1     118.4    3.1
-hclk   FF     116        63.1     65.4      66.8     3.7
+clk    SS     23,561     381.2    460.7     498.9    117.7
+clk    FF     23,561     231.9    256.6     295.6    63.7
+hclk   SS     117        113.8    115.3     116.4    2.5
+hclk   FF     117        63.1     64.8      66.1     3.0
 ====== ====== ========== ======== ========= ======== =========
 
-At SS the mean register arrival of each level lies between 447.8 ps
-(the top) and 458.8 ps (u_cluster2), and the check met its bars of 60 ps
-skew, 30 ps between levels and 500 ps of insertion. The clusters' fakeram
-clock pins are clocked 49.4 ps ahead of their registers (388.8 to 422.4 ps at
-SS) and are not counted above.
+At SS the mean register arrival of each level lies between 455.5 ps
+(u_tail) and 472.0 ps (u_cluster2), within the check's bar of 30 ps between
+levels, and the insertion stays within 500 ps. The top's own registers spread
+from 381.2 to 498.9 ps, since the gated branch of the combiner's C1 source
+comes about 75 ps early, so the layout misses the check's bar of 60 ps skew
+(section 11). The clusters' fakeram clock pins are clocked 49.4 ps ahead of
+their registers (399.1 to 435.7 ps at SS) and are not counted above.
 
 The Liberty views carry the clock tree paths below for a rising edge with a
 transition of 20 ps at the pin. They are the same in both revisions.
@@ -198,16 +201,16 @@ transition of 20 ps at the pin. They are the same in both revisions.
 =============== ============= ============= ============== ==============
 View            clk min (ps)  clk max (ps)  hclk min (ps)  hclk max (ps)
 =============== ============= ============= ============== ==============
-slow (SS)       373.1         482.4         102.7          112.1
-typical (TT)    268.2         347.9         75.7           83.2
-fast (FF)       206.2         273.2         59.5           66.2
+slow (SS)       362.6         494.8         102.5          111.7
+typical (TT)    274.7         366.4         75.9           83.0
+fast (FF)       213.5         297.3         60.0           66.1
 =============== ============= ============= ============== ==============
 
 The port budgets of section 2.2 count from the mean register arrival, so the
 chip's flops that exchange data with the engine should see their clock edge
 at the engine's mean register latency. The views' latency file gives it at SS
-with the pin driven by a BUFx4_ASAP7_75t_R, 442.8 ps for clk and 111.9 ps for
-hclk (442.9 and 111.9 ps in revision B). A timer that reads the Liberty views
+with the pin driven by a BUFx4_ASAP7_75t_R, 449.9 ps for clk and 110.7 ps for
+hclk (450.0 and 110.7 ps in revision B). A timer that reads the Liberty views
 with propagated clocks takes this from the clock tree paths.
 
 2.2 Port timing
@@ -551,22 +554,23 @@ Test mode is entered by driving scan_mode and scan_en high and running both
 clocks at 200 MHz. rst_n and hresetn then act directly, without their
 synchronizers, and the clock gates are open. The design is full scan with 24
 chains, scan_in[i] to scan_out[i], and the reset synchronizers are not on the
-chains. The chains and their lengths, from the scan stage logs of the layout
-runs named at the start, are listed below.
+chains. The chains and their lengths in both revisions, as the project's scan
+shift check traced them in the final netlists, are listed below.
 
 =============== =========== ====== ============================= ====================
 Chains          Level       Clock  Flops                         Length
 =============== =========== ====== ============================= ====================
-0 to 15         C0 to C3    clk    four chains per cluster, C0   689 (even chains),
-                                   first                         690 (odd chains)
-16 to 19        conv_tail   clk    tail                          2,154 (16, 18),
-                                                                 2,155 (17, 19)
-20 to 22        conv_top    clk    top's clk flops               1,155 (20, 21),
-                                                                 1,156 (22)
-23              conv_top    hclk   top's hclk flops              114
+0 to 15         C0 to C3    clk    four chains per cluster, C0   697
+                                   first
+16 to 19        conv_tail   clk    tail                          2,221 (16),
+                                                                 2,220 (17 to 19)
+20 to 22        conv_top    clk    top's clk flops               1,177 (20),
+                                                                 1,175 (21),
+                                                                 1,174 (22)
+23              conv_top    hclk   top's hclk flops              115
 =============== =========== ====== ============================= ====================
 
-The longest chain takes 2,155 shift cycles, 10.8 us at 200 MHz. A capture
+The longest chain takes 2,221 shift cycles, 11.1 us at 200 MHz. A capture
 cycle with scan_mode high and scan_en low has no constraints of its own.
 
 ====================
@@ -587,15 +591,15 @@ B          rounded half to even  make eco, on revision A's routed  build/eco/vie
 ========== ===================== ================================= ===========================
 
 The two abstracts are identical in outline, pins, obstructions and supply
-pins (the LEF views of 07:07 are byte for byte the same), so the chip's floorplan,
-grid and routing serve both. Every view of both revisions names the cell
-conv_top, so a chip library holds one revision at a time, with all of its
-views from one folder. Revision B changes only the top, with 80 cells added,
-71 spare cells used, 46 removed and none moved (build/eco/reports/figures.txt,
-07:07). Its slow Liberty view gives a minimum clk period of 957.4 ps, against
-914.0 ps for revision A. make eco starts from a copy of revision A's routed
-database, so revision B must be made again after every new layout of
-revision A.
+pins, and the two LEF views differ only in the comment that names the
+database they were written from, so the chip's floorplan, grid and routing
+serve both. Every view of both revisions names the cell conv_top, so a chip
+library holds one revision at a time, with all of its views from one folder.
+Revision B changes only the top, with 77 cells added, 75 spare cells used, 51
+removed and none moved (build/eco/reports/figures.txt). Its slow Liberty view
+gives a minimum clk period of 926.8 ps, against 920.6 ps for revision A. make
+eco starts from a copy of revision A's routed database, so revision B must be
+made again after every new layout of revision A.
 
 ==================
 10. Hand-off views
@@ -647,6 +651,14 @@ layout. Every level was laid out with run-time copies of their abstracts
 whose M4 supply bars start at the edge of the M4 obstruction, because the
 kit's bars lie too close to the pins, and the memories' layout must agree
 with these copies.
+
+Release 1.4 lays the tail and the top out again for four port faults, and
+makes revision B again. Each LEF keeps the size and every pin place of
+release 1.3, so integration takes again the Liberty views, the GDS and the
+netlists of the tail, the top and revision B. A register transfer on the AHB
+port takes one hclk cycle more than before. The top's clk insertion at SS
+reaches 498.9 ps, and the registers of all levels spread over 117.7 ps
+(section 2). The engine's power at sign-off is 75.41 mW at TT.
 
 Release 1.3 lays every level out again, with the memories' clock gates and
 the idle status in the RTL, so integration takes again every view of every
@@ -701,6 +713,11 @@ The engine has the following limitations that concern the chip.
   specification, section 8, gives. Results of a disabled channel still in
   flight may then carry a wrong tail term that is not counted. The sequence of
   section 7 avoids this, and the case was not tested.
+* The top's registers spread over 117.7 ps at SS, against the 60 ps of the
+  specification, section 9, because the gated branch of the combiner's C1
+  source comes about 75 ps before the mean (section 2.1). Flat timing across
+  the levels passes at every corner, and the port budgets count from the
+  mean register arrival.
 * The memories have typical views only. Their slow and fast timing is the
   typical view derated (fakeram read data at about 240 ps at SS against 218 ps
   typical), and their power is the kit's view plus a fixed estimate, so

@@ -1096,8 +1096,8 @@ placement gave it. At the top it moves registers of the channel control from
 the crowded mouth of the seam between C1 and C2 down into the seam. At the end
 of the top's routing, every register that lies more than 30 um from a complete
 group therefore gets a group on the free sites beside it, with its flop on the
-nearest clock leaf of a tree buffer and on the shortest chain, and only the
-new cells' nets are routed again. A register thus has a group within one
+nearest clock leaf of a tree buffer and on the chain of its nearest member,
+and only the new cells' nets are routed again. A register thus has a group within one
 cell's Manhattan extent, 21.6 + 16.2 = 37.8 um, and this bar is held on every
 level's final layout by the project's spare check, so that a fix built from
 the groups next to the registers it reads runs on short wires.
@@ -1173,6 +1173,11 @@ made only where every group that it shifts is more than 10 ps late, the
 largest error among them shrinks, and none ends more than 25 ps early.
 Placement estimates put the combiner's gated branches on the strip above the
 tail nearly on time, and routed wires up to 100 ps late (run record r13).
+After the balance, a tree buffer or clock gate whose loads see more than
+250 ps of slew becomes the largest clock buffer or an ICGx5, and a net still
+over that limit gives its far half to a new BUFx12f. In release 1.4 this made
+the clock gate of the combiner's C1 source an ICGx5, and its branch comes
+about 75 ps early, which the balance does not correct (run record r17).
 
 The balance bar follows from this budget, in which each share is counted from
 the mean register arrival of its own level. A partition checks its port paths

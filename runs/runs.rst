@@ -122,6 +122,20 @@ Run     Level         Stage        WNS (ps)  TNS (ps)   Hold      Overflow   DRC
 103     revision B    sign-off     +62.5     0          +10.5     n/a        0       2,567       r16 (PASS, 75.50 mW)
 104     all levels    own checks   +30.5     0          +7.7      n/a        n/a     n/a         r16, clock skew 50.7 ps, insertion 480.3 ps
 105     all four      release      as above  0          as above  n/a        0       as above    signoff/release-1.3/ (make signoff on e3d2549 from empty, PASS)
+106     conv_tail     final        +31.4     0          +2.6      n/a        0       n/a         r17, new RTL, est.
+107     conv_tail     sign-off     +30.4     0          +4.3      n/a        0       7,090       r17, FAIL: rebuilt only (views copied after the start)
+108     conv_top      final        +93.8     0          +12.5     n/a        0       n/a         r17, spare check FAIL (71.3 um), est.
+109     conv_top      glob. route  n/a       n/a        n/a       156%       n/a     n/a         r17, seams without rows; GRT-0116
+110     conv_top      route        -344      -6,045     n/a       n/a        3,726   n/a         r17, two groups per seam before repair, est.
+111     conv_top      final        -350.5    -351       +12.2     n/a        0       n/a         r17, groups after legalization, est.
+112     conv_top      sign-off     passes    0          passes    n/a        0       n/a         r17, groups after routing; FAIL: crossings, slew
+113     conv_top      final        -14.2     n/a        -5.7      n/a        0       n/a         r17, request one edge later, est.; sign-off slew 0.370 ns
+114     conv_top      final        -14.7     n/a        -6.1      n/a        0       n/a         r17, gate upsized, est.; sign-off hold -1.6 ps, slew 0.326 ns
+115     conv_top      final        -10.7     n/a        +9.4      n/a        0       n/a         r17, budgets read again, est.; sign-off slack passes
+116     conv_top      final        -10.0     n/a        +7.5      n/a        0       n/a         r17, gate moved, est.; slew 0.350 ns on two pins
+117     conv_top      final        -10.2     n/a        +10.2     n/a        0       n/a         r17, net split, est.; slack, slew, clocks pass
+118     conv_top      final        -11.4     n/a        +2.0      n/a        0       n/a         r17, trial without the gate upsizing, est.; hold -2.4 ps
+119     conv_top      sign-off     +57.3     0          +3.5      n/a        0       2,712       r17, run 117; FAIL: levels (older partition runs)
 ======  ============  ===========  ========  =========  ========  =========  ======  ==========  ===============
 
 (1) Tracks over the capacity derated by 20% for global routing; every edge had free raw
@@ -152,4 +166,6 @@ Record                                 Subject
 ``r14_tail_idle_port.rst``              the tail's idle register beside its port
 ``r15_power_breakdown.rst``            where the power of release 1.2 goes
 ``r16_memory_clock_gates.rst``         memory clock gates of release 1.3
+``r17_port_faults_layout.rst``         four port faults and the layout of release 1.4
+``r18_revb_scan_shift.rst``            scan shift of revision B
 =====================================  ===============================================

@@ -10,15 +10,15 @@ conv_cluster,excepted_endpoints,0
 conv_cluster,exceptions,2
 conv_cluster,hold_slack_ns,0.008915
 conv_cluster,period_ns,1.01725
-conv_cluster,power_clock_mw,1.09395
-conv_cluster,power_combinational_mw,0.531745
-conv_cluster,power_internal_mw,3.4379
-conv_cluster,power_leakage_mw,0.530641
-conv_cluster,power_macro_mw,9.57758
-conv_cluster,power_mw,13.0266
-conv_cluster,power_release_mw,13.0266
-conv_cluster,power_sequential_mw,1.82328
-conv_cluster,power_switching_mw,1.05801
+conv_cluster,power_clock_mw,1.08822
+conv_cluster,power_combinational_mw,0.50114
+conv_cluster,power_internal_mw,3.35173
+conv_cluster,power_leakage_mw,0.530752
+conv_cluster,power_macro_mw,9.51503
+conv_cluster,power_mw,12.9129
+conv_cluster,power_release_mw,12.9129
+conv_cluster,power_sequential_mw,1.80849
+conv_cluster,power_switching_mw,1.0304
 conv_cluster,setup_slack_ns,0.037075
 conv_cluster,synth_cells,15033
 conv_cluster,timed_endpoints,12518
@@ -27,52 +27,52 @@ conv_tail,bench_head_cycles,512
 conv_tail,bench_latency_max,800
 conv_tail,bench_latency_min,800
 conv_tail,bench_tail_cmac_pct,99
-conv_tail,cell_area_um2,7071.4
+conv_tail,cell_area_um2,7090.24
 conv_tail,core_area_um2,16029.5
 conv_tail,die_area_um2,16465.3
 conv_tail,excepted_endpoints,0
 conv_tail,exceptions,2
-conv_tail,hold_slack_ns,0.007508
+conv_tail,hold_slack_ns,0.00431
 conv_tail,period_ns,1.01725
-conv_tail,power_clock_mw,3.44579
-conv_tail,power_combinational_mw,0.201131
-conv_tail,power_internal_mw,8.63107
-conv_tail,power_leakage_mw,0.845674
-conv_tail,power_macro_mw,8.36046
-conv_tail,power_mw,19.0474
-conv_tail,power_release_mw,19.0474
-conv_tail,power_sequential_mw,7.03999
-conv_tail,power_switching_mw,2.37062
-conv_tail,setup_slack_ns,0.00585
-conv_tail,synth_cells,38344
-conv_tail,timed_endpoints,36656
-conv_tail,wire_length_um,333149
+conv_tail,power_clock_mw,3.60406
+conv_tail,power_combinational_mw,0.1939
+conv_tail,power_internal_mw,8.91554
+conv_tail,power_leakage_mw,0.836608
+conv_tail,power_macro_mw,8.33782
+conv_tail,power_mw,19.3773
+conv_tail,power_release_mw,19.3773
+conv_tail,power_sequential_mw,7.24151
+conv_tail,power_switching_mw,2.42515
+conv_tail,setup_slack_ns,0.030372
+conv_tail,synth_cells,38457
+conv_tail,timed_endpoints,37372
+conv_tail,wire_length_um,331410
 conv_top,bench_head_cycles,512
 conv_top,bench_latency_max,800
 conv_top,bench_latency_min,800
 conv_top,bench_tail_cmac_pct,99
-conv_top,cell_area_um2,2560.5
+conv_top,cell_area_um2,2712.38
 conv_top,core_area_um2,76971.6
 conv_top,die_area_um2,77636.8
 conv_top,excepted_endpoints,364
 conv_top,exceptions,16
-conv_top,hold_slack_ns,0.010482
+conv_top,hold_slack_ns,0.003505
 conv_top,max_delays_ns,1
 conv_top,period_ns,1.01725
-conv_top,power_clock_mw,1.88979
-conv_top,power_combinational_mw,0.111147
-conv_top,power_internal_mw,3.18087
-conv_top,power_leakage_mw,0.0248102
-conv_top,power_macro_mw,71.1536
-conv_top,power_mw,75.4957
-conv_top,power_release_mw,75.4957
-conv_top,power_sequential_mw,2.34114
-conv_top,power_switching_mw,1.1364
-conv_top,power_target_mw,75.4957
-conv_top,setup_slack_ns,0.062527
-conv_top,synth_cells,9518
-conv_top,timed_endpoints,16524
-conv_top,wire_length_um,334298
+conv_top,power_clock_mw,1.93146
+conv_top,power_combinational_mw,0.113485
+conv_top,power_internal_mw,3.14769
+conv_top,power_leakage_mw,0.0260893
+conv_top,power_macro_mw,71.0288
+conv_top,power_mw,75.408
+conv_top,power_release_mw,75.408
+conv_top,power_sequential_mw,2.33418
+conv_top,power_switching_mw,1.20533
+conv_top,power_target_mw,75.408
+conv_top,setup_slack_ns,0.057307
+conv_top,synth_cells,9517
+conv_top,timed_endpoints,16532
+conv_top,wire_length_um,349504
 conv_top_revb,bench_head_cycles,512
 conv_top_revb,bench_latency_max,800
 conv_top_revb,bench_latency_min,800
