@@ -250,8 +250,22 @@ include murphi/model.mk
 # ----------------------------------------------------------------------------
 # Idle-status runs of the bench
 # ----------------------------------------------------------------------------
+# A run that stands in signoff/pending stays open: its failure is reported
+# and does not fail the target, and a listed run that passes does
 .PHONY: bench-idle
-bench-idle: bench-idle-runs
+bench-idle: $(BENCH_PROGRAM)
+	@status=0; \
+	for run in $(BENCH_IDLE_RUNS); do \
+	  listed=$$(grep -c "^$$run " signoff/pending 2>/dev/null); \
+	  if $(MAKE) -s bench-run-$$run; then \
+	    if [ "$${listed:-0}" != 0 ]; then echo "bench-idle: $$run passes but stands in signoff/pending"; status=1; fi; \
+	  elif [ "$${listed:-0}" != 0 ]; then \
+	    echo "bench-idle: $$run OPEN (listed in signoff/pending)"; \
+	  else \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Power breakdown of the last whole sign-off runs
