@@ -14,14 +14,16 @@ its south edge carries the AHB-Lite port, the clocks, the resets and the scan
 ports. The ports and their behaviour are given in the interface
 specification, section 1.
 
-Layout figures are read from the layouts of release 1.4, built on
-2026-12-28: the top (revision A) of 05:21 in build/conv_top with its hand-off
-views, revision B's ECO of 05:25 in build/eco, the tail of 02:16 in
-build/conv_tail and the cluster of 01:33 in build/conv_cluster, whose layout
-equals release 1.3's. Sign-off figures come from the whole sign-off runs of
-these layouts, and clock figures from the project's flat timing of the same
-layouts (05:36). The DRAM sizes, bandwidths and job times are derived from
-the plan and are not measurements.
+Layout figures are read from the layouts of release 1.4, built in build/ on
+2026-12-28: the cluster of 01:33 (build/conv_cluster), the tail of 02:16
+(build/conv_tail), the top of 05:21 (build/conv_top, revision A) with its
+hand-off views of 05:22 and revision B's ECO of 05:25 (build/eco). Sign-off
+figures come from the whole sign-off runs of the same day on these layouts
+(cluster 05:48 to 05:59, tail 05:59 to 06:12, top 06:13 to 06:28, revision B
+06:28 to 06:49). The clock and scan figures come from the project's own
+checks of the same layouts (scan shift of 05:26 to 05:33, flat timing of
+05:33 to 05:40, clock tree check of 06:32). The DRAM sizes, bandwidths and
+job times are derived from the plan and are not measurements.
 
 =========
 1. Layout
@@ -140,16 +142,16 @@ drop, at the tail's pins, to the worst partition's own drop.
 =================== ======= ============ ============ ==================================
 Level               Share   VDD drop     VSS drop     Run
 =================== ======= ============ ============ ==================================
-conv_cluster        1.5%    0.23%        0.26%        cluster sign-off, 2026-12-28 05:48
-conv_tail           1.5%    0.31%        0.27%        tail sign-off, 2026-12-28 05:59
-conv_top            1.5%    0.49%        0.40%        top sign-off, 2026-12-28 06:13
-stacked             3.0%    0.80%        0.67%        \-
-unused of the 3%    \-      2.20%        2.33%        \-
+conv_cluster        1.5%    0.23%        0.26%        cluster sign-off
+conv_tail           1.5%    0.31%        0.27%        tail sign-off
+conv_top            1.5%    0.49%        0.40%        top sign-off
+stacked             3.0%    0.80%        0.66%        \-
+unused of the 3%    \-      2.20%        2.34%        \-
 =================== ======= ============ ============ ==================================
 
 The drops are taken at the engine's power in the sign-off workload, which is
-75.41 mW at TT (top sign-off of 06:13, with each partition counted at the
-power of its own run). The memories count 2.0 mW per fakeram_256x128 and 1.2
+75.41 mW at TT (top sign-off, with each partition counted at the power of
+its own run). The memories count 2.0 mW per fakeram_256x128 and 1.2
 mW per fakeregfile_128x64, 39.2 mW for all 22, on top of their views' pin
 energy, which is an estimate (section 11).
 
@@ -653,12 +655,13 @@ kit's bars lie too close to the pins, and the memories' layout must agree
 with these copies.
 
 Release 1.4 lays the tail and the top out again for four port faults, and
-makes revision B again. Each LEF keeps the size and every pin place of
-release 1.3, so integration takes again the Liberty views, the GDS and the
-netlists of the tail, the top and revision B. A register transfer on the AHB
-port takes one hclk cycle more than before. The top's clk insertion at SS
-reaches 498.9 ps, and the registers of all levels spread over 117.7 ps
-(section 2). The engine's power at sign-off is 75.41 mW at TT.
+makes revision B again. Every LEF is the same as release 1.3's, so the chip's
+floorplan, grid and routing stand, and integration takes again every other
+view of the tail, the top and revision B. The cluster's Liberty views are
+also the same as release 1.3's. A register transfer on the AHB port takes one
+hclk cycle more than before. The top's clk insertion at SS reaches
+498.9 ps, and the registers of all levels spread over 117.7 ps (section 2.1).
+The engine's power at sign-off is 75.41 mW at TT.
 
 Release 1.3 lays every level out again, with the memories' clock gates and
 the idle status in the RTL, so integration takes again every view of every
@@ -668,7 +671,7 @@ pins, so the chip's floorplan and routing to the blocks stand. No report of
 the release's runs calls for a pin to move. The top's clk
 insertion at SS reaches 480.3 ps, and the registers of all levels lie within
 50.7 ps of each other (flat timing on the layouts of the whole runs of
-2026-12-27, section 2). The engine's power at sign-off is 75.50 mW at TT on
+2026-12-27). The engine's power at sign-off is 75.50 mW at TT on
 the testbench's workload, against 147.09 mW in release 1.2.
 
 Release 1.2 lays every level out again with spare cells, so integration
@@ -725,7 +728,8 @@ The engine has the following limitations that concern the chip.
   figure rests on estimates. The view charges its clock pin in full on every
   edge, which the memory clock gates of release 1.3 avoid outside the access
   cycles. The chip's own memories may draw less clock energy with their
-  enable low, and then the gates save less than the 69.59 mW found here.
+  enable low, and then the gates save less than the 69.59 mW that run record
+  r16 found against the ungated memory clocks of release 1.2.
 * The memories are empty in the GDS (section 10), so the DRC and LVS of the
   macro do not cover their layout.
 * Capture in test mode is not timed (section 8).

@@ -822,3 +822,100 @@ The items below stay open in release 1.3.
   idle change and of the base signed off only with it are closed, since the
   status is part of the RTL and the base is the release.
 
+
+==============
+5. Release 1.4
+==============
+
+Release 1.4 mends four faults at the ports of conv_top and lays the tail and
+the top out again, with revision B made again on the new revision A. It is
+not signed off as a whole: every level and revision B passes its whole
+sign-off run, and two of the project's own checks stay open (section 5.4).
+
+5.1 Changes
+-----------
+
+The release made the changes below, each for the reason given (record r17).
+
+* A write cut by hresetn before the end of its first data cycle landed with
+  the data of a master in reset. The crossing's hclk half now raises its
+  request one hclk edge after it takes the held address and data, so its
+  reset, which falls one edge after hresetn, clears the access first. A
+  register transfer takes one hclk cycle more. A first mend that fed the
+  reset synchronizer's output into the bus logic failed sign-off's crossings
+  check.
+* The tail presented write data before its address and ran up to 10
+  addresses ahead of the data. A beat is now read only for an address that
+  is presented, and a count of issued writes without a beat in the W slice
+  limits them to 8.
+* A tail-sample read answered late, or across a disable and enable, gave its
+  term to a later sample with the same tag. A read now expires 785 edges
+  after it is queued, and a result-queue entry takes one tail sample.
+* Revision B turned sums just below -2^23 x 2^s into +8,388,607. Its
+  rounding carry is now qualified by the negative overflow.
+* Revision B's final netlist is shifted through all 24 chains in make signoff,
+  and check-scan-cut shows the check failing on a cut chain (record r18).
+* The top's route stage gives a group of spare cells to every register that
+  the legalizer moved beyond 30 um of a group, reads the port budgets again
+  after the clock balance, extracts every net for its repair, and makes a
+  clock gate or tree buffer larger, or splits its net, where its loads see
+  more than 250 ps of slew.
+* The documents were corrected where they were false or silent on the ring
+  ordering, stalls, resets, register fields and event edges.
+* The metal-only ECO of release 1.2 is kept in ``eco/retired/``, outside the
+  build and CI. It runs at commit ``a1c43a7``.
+
+5.2 Whole runs
+--------------
+
+The whole runs with ``--record`` of 2026-12-28 on the release's layouts gave
+the verdicts below.
+
++---------------+------------------+---------------+------------------+----------+
+| Level         | Verdict          | Time          | Setup / hold     | Power    |
++===============+==================+===============+==================+==========+
+| conv_cluster  | pass, 29 checks  | 05:48 - 05:59 | +37.1 / +8.9 ps  | 12.91 mW |
++---------------+------------------+---------------+------------------+----------+
+| conv_tail     | pass, 29 checks  | 05:59 - 06:12 | +30.4 / +4.3 ps  | 19.38 mW |
++---------------+------------------+---------------+------------------+----------+
+| conv_top      | pass, 30 checks  | 06:13 - 06:28 | +57.3 / +3.5 ps  | 75.41 mW |
++---------------+------------------+---------------+------------------+----------+
+| conv_top_revb | pass, 31 checks  | 06:28 - 06:49 | +57.3 / +3.5 ps  | 75.41 mW |
++---------------+------------------+---------------+------------------+----------+
+
+The layouts are those of commit ``9749271``, with the RTL of ``7ccda92``.
+Earlier runs of the cluster and tail on the RTL before the final crossing
+mend also passed, and the top's run on them failed the levels check only,
+since their reports were older than that RTL. The mutants that survive are
+top 1, 16, 103, 104 and 111, cluster 4, 20, 24, 27 and 106, and tail 15, 17,
+19, 20, 92 and 106. Tail 20 and top 111 are new, and each has a unit-bench
+case (record r10). The engine draws 75.41 mW, within the target of 132.4 mW.
+
+5.3 Own checks
+--------------
+
+The own checks on the same layouts gave the figures below. Scan shift passed
+through every chain of the cluster, the tail and both revisions of the top,
+with 23,674 scan flops at the top. X after reset, flat timing (setup +30.5 ps,
+hold +8.3 ps at FF), floorplan, spares (worst 16.3, 19.4 and 18.8 um), the
+overload case and four of the five idle runs passed. check-scan-cut failed
+as it must.
+
+5.4 Open items
+--------------
+
+The items below stay open in release 1.4.
+
+* The top's register skew is 117.7 ps against the 60 ps bar of the
+  specification, section 9. The gated branch of u_combiner.g_source[1] comes
+  about 75 ps before the top's mean register arrival, since the route stage
+  made its clock gate an ICGx5 to bring the slew of its leaf net under the
+  320 ps limit. A trial that split the net without the larger gate missed
+  hold by 2.4 ps and the slew limit at sign-off. Flat timing passes.
+* The top bench's idle_status run fails its own window check (a STATUS read
+  performed in edges 35137 to 35151, outside edges 35134 to 35149), since a
+  register transfer takes one hclk cycle more. An asynchronously cleared
+  request flop would keep the transfer time and meet the crossings check, and
+  was not tried.
+* No release run from an empty build was made for 1.4.
+* The items of section 4.5 stand.

@@ -77,25 +77,25 @@ conv_top_revb,bench_head_cycles,512
 conv_top_revb,bench_latency_max,800
 conv_top_revb,bench_latency_min,800
 conv_top_revb,bench_tail_cmac_pct,99
-conv_top_revb,cell_area_um2,2566.59
+conv_top_revb,cell_area_um2,2718.35
 conv_top_revb,core_area_um2,76971.6
 conv_top_revb,die_area_um2,77636.8
 conv_top_revb,excepted_endpoints,364
 conv_top_revb,exceptions,16
-conv_top_revb,hold_slack_ns,0.010478
+conv_top_revb,hold_slack_ns,0.003505
 conv_top_revb,max_delays_ns,1
 conv_top_revb,period_ns,1.01725
-conv_top_revb,power_clock_mw,1.89057
-conv_top_revb,power_combinational_mw,0.111358
-conv_top_revb,power_internal_mw,3.18082
-conv_top_revb,power_leakage_mw,0.024859
-conv_top_revb,power_macro_mw,71.1536
-conv_top_revb,power_mw,75.4966
-conv_top_revb,power_release_mw,75.4966
-conv_top_revb,power_sequential_mw,2.34109
-conv_top_revb,power_switching_mw,1.13734
-conv_top_revb,power_target_mw,75.4966
-conv_top_revb,setup_slack_ns,0.062527
-conv_top_revb,synth_cells,9607
-conv_top_revb,timed_endpoints,16528
-conv_top_revb,wire_length_um,336300
+conv_top_revb,power_clock_mw,1.93228
+conv_top_revb,power_combinational_mw,0.113638
+conv_top_revb,power_internal_mw,3.14766
+conv_top_revb,power_leakage_mw,0.0261075
+conv_top_revb,power_macro_mw,71.0288
+conv_top_revb,power_mw,75.4089
+conv_top_revb,power_release_mw,75.4089
+conv_top_revb,power_sequential_mw,2.33416
+conv_top_revb,power_switching_mw,1.20631
+conv_top_revb,power_target_mw,75.4089
+conv_top_revb,setup_slack_ns,0.057306
+conv_top_revb,synth_cells,9580
+conv_top_revb,timed_endpoints,16536
+conv_top_revb,wire_length_um,351551

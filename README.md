@@ -13,55 +13,60 @@ even.
 
 ## Targets and results
 
-The table compares the targets with the results of release 1.3, from the whole sign-off runs with
-`--record` of 2026-12-27 (12:45 to 13:57) and the project's own checks on the same layouts.
-Estimates (est.) come from the flow's reports. Figures that rest on the memories' typical-only
-views are estimates.
+The table compares the targets with the results of the layouts of release 1.4, from the whole
+sign-off runs with `--record` of 2026-12-28 (05:48 to 06:49) and the project's own checks on the same
+layouts. Estimates (est.) come from the flow's reports. Figures that rest on the memories'
+typical-only views are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, SS, 0.63 V, 100 C, 5% OCV | 1.01725 ns, 30 / 8 ps setup / hold uncertainty | setup / hold: cluster +37.1 / +8.9 ps, tail +5.9 / +7.5 ps, top +62.5 / +10.5 ps, revision B +62.5 / +10.5 ps (both modes, SS/TT/FF) | sign-off slack |
+| Core clock, SS, 0.63 V, 100 C, 5% OCV | 1.01725 ns, 30 / 8 ps setup / hold uncertainty | setup / hold: cluster +37.1 / +8.9 ps, tail +30.4 / +4.3 ps, top +57.3 / +3.5 ps, revision B +57.3 / +3.5 ps (both modes, SS/TT/FF) | sign-off slack |
 | AHB clock, modes | 2.5 ns, 75 ps; func and 200 MHz shift | both modes timed at every level | sign-off corners, slack |
 | Port budgets | west 400, east 450, FFT 500, AXI 550, AHB 1,100 ps | held | sign-off sdc |
-| Power, TT, sign-off workload | engine at most 132.4 mW, no level above release 1.2 | engine 75.50 mW (1.2: 147.09), cluster 13.03 (22.88), tail 19.05 (50.96) | sign-off power, r15, r16 |
+| Power, TT, sign-off workload | engine at most 132.4 mW, no level above release 1.2 | engine 75.41 mW (1.3: 75.50), cluster 12.91 (13.03), tail 19.38 (19.05) | sign-off power |
 | Latency, head, tail rate | 800 cycles, 512 cycles, 90 per 100 cycles | 800 min and max, 512, 99 | bench figures |
-| Overload, idle status | every result exact or counted; idle within 37 edges | overload cases and five idle runs pass | r09, r12 |
-| Coverage and mutants | 90% lines and branches, mutants 85% of 30, 70% of 20 | top 99.1% / 98.0%, 28 / 17; cluster 100% / 100%, 26 / 19; tail 97.9% / 96.7%, 27 / 18 | sign-off coverage, mutants; r10 |
-| SLVT share | at most 25% | 6.1% of 130,346 cells | own check |
-| Outline, layers | about 2.5:1 at 53%, at most 78,000 um2; M1-M5, M1-M6, M1-M7 | 441.018 x 176.040 um, 77,637 um2, 53.2% at the floorplan; layers held | own checks, sign-off |
+| Overload, idle status | every result exact or counted; idle within 37 edges | overload case and four of five idle runs pass; idle_status fails its window check (open) | r09, r12, r17 |
+| Coverage and mutants | 90% lines and branches, mutants 85% of 30, 70% of 20 | top 99.2% / 98.0%, 28 / 17; cluster 100% / 100%, 26 / 19; tail 98.0% / 96.8%, 26 / 18 | sign-off coverage, mutants; r10 |
+| SLVT share | at most 25% | 5.8% of 131,809 cells | own check |
+| Outline, layers | about 2.5:1 at 53%, at most 78,000 um2; M1-M5, M1-M6, M1-M7 | 441.018 x 176.040 um, 77,637 um2, 53.3% at the floorplan; layers held | own checks, sign-off |
 | Channels | at most 12 um | 3.96 to 4.01 um seams, 8.1 um top channel | own check |
-| Static IR drop (VDD / VSS) | 1.5% per level | cluster 0.23% / 0.26%, tail 0.33% / 0.34%, top 0.48% / 0.39% | sign-off ir |
+| Static IR drop (VDD / VSS) | 1.5% per level | cluster 0.23% / 0.26%, tail 0.31% / 0.27%, top 0.49% / 0.40% | sign-off ir |
 | DRC and LVS | no class beyond a stock block's | pass at every level | sign-off drc, lvs |
-| Flat timing | no negative slack | setup +30.5 ps, hold +7.7 ps (FF) | own check |
-| Clock tree | skew 60, balance 30, insertion 500 ps | skew 50.7 ps, partition means +2.7 to +11.0 ps from the top's, insertion 480.3 ps; read clocks 3.0 to 6.6 ps ahead of write clocks | own check, r16 |
-| Spare cells | specification, section 8.5, within 37.8 um | 30, 51 and 54 groups plus the island; worst 16.3, 18.6, 27.4 um | own check, r11 |
-| Size | about 122,000 cells, 22 macros | 130,346 cells as placed (est.), 22 macros | own check |
-| Revision B | at most 150 cells added, 300 moved | 75 added, 87 spares used, 36 removed, 0 moved | ECO report |
+| Flat timing | no negative slack | setup +30.5 ps, hold +8.3 ps (FF) | own check |
+| Clock tree | skew 60, balance 30, insertion 500 ps | skew 117.7 ps (open), partition means -0.6 to +15.9 ps from the top's, insertion 498.9 ps; read clocks 2.9 to 5.4 ps ahead of write clocks | own check, r17 |
+| Spare cells | specification, section 8.5, within 37.8 um | 30, 51 and 56 groups plus the island; worst 16.3, 19.4, 18.8 um | own check, r17 |
+| Size | about 122,000 cells, 22 macros | 131,809 cells as placed (est.), 22 macros | own check |
+| Revision B | at most 150 cells added, 300 moved | 77 added, 75 spares used, 51 removed, 0 moved | ECO report |
+| Scan | every chain shifts | 24 chains in revisions A and B: 697 (x16), 2,221 / 2,220 (x3), 1,177 / 1,175 / 1,174, 115; 23,674 scan flops | own check, r18 |
 
 ## Status
 
-Release 1.3 is commit `e3d2549`. Its release run, `make signoff SIGNOFF_FLAGS=--release` on a
-clean clone with an empty build folder (2026-12-27, 14:04 to 15:31), gave `SIGNOFF PASS` at all
-four levels with the lock, record and rebuilt checks passing, and every own check passed after it.
-Its four DEFs equal those of the whole runs, whose figures the table gives (excerpts in
-`runs/signoff/release-1.3/` and `runs/checks.txt`). CI (`.ci/run`) passed on `5c957c7` and on `c472944`. Later
-commits change records and documents, and `d64ce5c` simplifies `flow/cts.tcl` without changing a
-layout (the cluster's and tail's tree stages came out identical). Release 1.2 is commit `a1c43a7`.
+Release 1.4 is not signed off as a whole. Its layouts are those of commit `9749271`: the tail
+and the top laid out again for four port faults (record r17), the cluster as in release 1.3, and
+revision B made again by its scripts. Every level and revision B passed its whole sign-off run
+(SIGNOFF PASS; excerpts in `runs/signoff/`), and the own checks passed apart from the two rows of
+`signoff/pending`, which they report as open. No release run from an empty build was made for
+1.4. Release 1.3 (`e3d2549`) is the last release signed off in full.
 
-Closed: every sign-off check at every level and for revision B, the power target,
-the clock tree's bars, the spare groups, the overload guard, the idle status, scan shift through
-all 24 chains, flat timing and the hand-off views, with the committed abstracts equal to a
-rebuild.
+Closed: every sign-off check at every level and for revision B, the power target, the spare
+groups, the overload guard, scan shift through all 24 chains of both revisions, flat timing and
+the hand-off views, with the committed abstracts equal to a rebuild.
 
-Open (reasons in [Convolution Engine Releases](doc/releases.rst), sections 3.9 and 4, and in
-`runs/`):
+Open (reasons in [Convolution Engine Releases](doc/releases.rst), section 5, and in `runs/`):
+- The top's register skew is 117.7 ps against 60 ps: the gated branch of the combiner's C1
+  source comes 75 ps early since its clock gate was made an ICGx5 to meet the slew limit.
+- The top bench's idle_status run fails its own bound on when a STATUS read is performed, since
+  a register transfer now takes one hclk cycle more.
 - The power saving rests on the kit's memory views, which charge every clock edge in full.
 - After a loss the overload guard withholds a channel's tail terms for about 2P+5 hops.
 - A DRAM_BASE or PARTITIONS write before tail_idle reads 1 may give a wrong tail term.
-- The bench's twelve runs took 47 to 55 s in the release run, against the aim of under 40 s.
+- The bench's twelve runs take about 50 s, against the aim of under 40 s.
 - Surviving mutants, each killed by a unit-bench case or explained in record r10.
 - The write queue's addresses are flops, the Murphi models run at two channels, the 500 ps
   insertion bar is not derived, and the seams are 3.960 to 4.008 um.
+
+The metal-only ECO of release 1.2's idle status, which the current layouts do not use, is kept
+in `eco/retired/`; it runs at commit `a1c43a7`.
 
 The project's sign-off is the installed `signoff` command, and only `SIGNOFF PASS` is signed off.
 The project also needs the synthesis, place-and-route, four-state simulation and equivalence tools
@@ -80,13 +85,14 @@ named in `tools/README.rst`, OpenROAD, Verilator, KLayout, Python 3 with numpy a
 | `make bench-idle` | the five idle runs of the top bench (about 10 s) |
 | `make power-breakdown` | power by unit and cell class from the last whole sign-off runs (`tools/power_breakdown.py`) |
 | `make check-spares` | the spare plan's check on every level's final layout |
+| `make check-scan`, `make check-scan-cut` | scan shift through every chain of the three levels and revision B; the same shift on revision B's netlist with one chain link cut, which must fail |
 | `make bench-overload` | the top bench's `tail_late` run with its overload phase (about 9 s, beside the twelve sign-off runs) |
 | `make signoff` | everything above from a clean checkout, then the sign-off of every level and the project's own checks; `SIGNOFF_FLAGS=--release` gives the release runs |
 | `make LEVEL=<level> picture`, `make LEVEL=conv_top clock-picture` | placement and clock-tree pictures in `runs/` |
 | `make model` | the Murphi models of the tail's DRAM ordering (outside CI) |
 | `make bench-run` | the twelve runs of the top-level testbench in Verilator |
 
-To rebuild a release, clone the repository, check out its commit (release 1.2 is `a1c43a7`),
+To rebuild a release, clone the repository, check out its commit (release 1.3 is `e3d2549`),
 link or create an empty `build/`, and run `make signoff SIGNOFF_FLAGS=--release`. The history of
 every release is in [Convolution Engine Releases](doc/releases.rst).
 
