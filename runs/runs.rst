@@ -136,6 +136,11 @@ Run     Level         Stage        WNS (ps)  TNS (ps)   Hold      Overflow   DRC
 117     conv_top      final        -10.2     n/a        +10.2     n/a        0       n/a         r17, net split, est.; slack, slew, clocks pass
 118     conv_top      final        -11.4     n/a        +2.0      n/a        0       n/a         r17, trial without the gate upsizing, est.; hold -2.4 ps
 119     conv_top      sign-off     +57.3     0          +3.5      n/a        0       2,712       r17, run 117; FAIL: levels (older partition runs)
+120     conv_cluster  sign-off     +37.1     0          +8.9      n/a        0       2,677       r17 (PASS, 12.91 mW)
+121     conv_tail     sign-off     +30.4     0          +4.3      n/a        0       7,090       r17 (PASS, 19.38 mW)
+122     conv_top      sign-off     +57.3     0          +3.5      n/a        0       2,712       r17 (PASS, engine 75.41 mW)
+123     revision B    sign-off     +57.3     0          +3.5      n/a        0       2,718       r17, r18 (PASS, 75.41 mW)
+124     all levels    own checks   +30.5     0          +8.3      n/a        n/a     n/a         r17, clock skew 117.7 ps (open), idle_status window (open)
 ======  ============  ===========  ========  =========  ========  =========  ======  ==========  ===============
 
 (1) Tracks over the capacity derated by 20% for global routing; every edge had free raw

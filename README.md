@@ -49,8 +49,9 @@ revision B made again by its scripts. Every level and revision B passed its whol
 1.4. Release 1.3 (`e3d2549`) is the last release signed off in full.
 
 Closed: every sign-off check at every level and for revision B, the power target, the spare
-groups, the overload guard, scan shift through all 24 chains of both revisions, flat timing and
-the hand-off views, with the committed abstracts equal to a rebuild.
+groups, the overload guard, scan shift through all 24 chains of both revisions (697 flops in each
+of chains 0 to 15, 2,221, 2,220, 2,220 and 2,220 in 16 to 19, 1,177, 1,175 and 1,174 in 20 to 22,
+115 in 23), flat timing and the hand-off views, with the committed abstracts equal to a rebuild.
 
 Open (reasons in [Convolution Engine Releases](doc/releases.rst), section 5, and in `runs/`):
 - The top's register skew is 117.7 ps against 60 ps: the gated branch of the combiner's C1
