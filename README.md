@@ -46,7 +46,9 @@ and the top laid out again for four port faults (record r17), the cluster as in 
 revision B made again by its scripts. Every level and revision B passed its whole sign-off run
 (SIGNOFF PASS; excerpts in `runs/signoff/`), and the own checks passed apart from the two rows of
 `signoff/pending`, which they report as open. No release run from an empty build was made for
-1.4. Release 1.3 (`e3d2549`) is the last release signed off in full.
+1.4. Release 1.3 (`e3d2549`) is the last release signed off in full. CI (`.ci/run` on a fresh
+clone with an empty HOME) passed on `c73f8c0`; the later commits change records, documents and
+one comment of the top's flow settings.
 
 Closed: every sign-off check at every level and for revision B, the power target, the spare
 groups, the overload guard, scan shift through all 24 chains of both revisions (697 flops in each
