@@ -629,6 +629,20 @@ proc split_slow_leaves {clock limit} {
   return $touched
 }
 
+# Input slew of a tree buffer on a clock net where it is over the limit, or ""
+proc slow_tree_input {inst limit} {
+  global clock_buffers
+  set input [$inst findITerm A]
+  if {[[$inst getMaster] getName] ni $clock_buffers || [[$input getNet] getSigType] ne "CLOCK"} {
+    return ""
+  }
+  set slew [get_property [get_pins [$inst getName]/A] slew_max_rise]
+  if {![string is double -strict $slew] || $slew <= $limit} {
+    return ""
+  }
+  return $slew
+}
+
 # A tree buffer whose input slew is over the limit gets the largest clock
 # buffer, or a clock gate the ICGx5 of its threshold, as its driver; returns
 # the nets to route again
@@ -638,14 +652,11 @@ proc upsize_slow_clock_drivers {limit} {
   set largest [[ord::get_db] findMaster [lindex $clock_buffers end]]
   set touched {}
   foreach inst [$block getInsts] {
-    set input [$inst findITerm A]
-    if {[[$inst getMaster] getName] ni $clock_buffers || [[$input getNet] getSigType] ne "CLOCK"} {
+    set slew [slow_tree_input $inst $limit]
+    if {$slew eq ""} {
       continue
     }
-    set slew [get_property [get_pins [$inst getName]/A] slew_max_rise]
-    if {![string is double -strict $slew] || $slew <= $limit} {
-      continue
-    }
+    set input  [$inst findITerm A]
     set driver [net_driver [$input getNet]]
     set master ""
     if {$driver ne "" && [[$driver getMaster] getName] in $clock_buffers} {
@@ -683,13 +694,8 @@ proc split_slow_tree_loads {limit} {
   set largest [[ord::get_db] findMaster [lindex $clock_buffers end]]
   set nets {}
   foreach inst [$block getInsts] {
-    set input [$inst findITerm A]
-    if {[[$inst getMaster] getName] ni $clock_buffers || [[$input getNet] getSigType] ne "CLOCK"} {
-      continue
-    }
-    set slew [get_property [get_pins [$inst getName]/A] slew_max_rise]
-    if {[string is double -strict $slew] && $slew > $limit} {
-      lappend nets [[$input getNet] getName]
+    if {[slow_tree_input $inst $limit] ne ""} {
+      lappend nets [[[$inst findITerm A] getNet] getName]
     }
   }
   set touched {}
