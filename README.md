@@ -47,8 +47,9 @@ revision B made again by its scripts. Every level and revision B passed its whol
 (SIGNOFF PASS; excerpts in `runs/signoff/`), and the own checks passed apart from the two rows of
 `signoff/pending`, which they report as open. No release run from an empty build was made for
 1.4. Release 1.3 (`e3d2549`) is the last release signed off in full. CI (`.ci/run` on a fresh
-clone with an empty HOME) passed on `c73f8c0`; the later commits change records, documents and
-one comment of the top's flow settings.
+clone with an empty HOME) passed on `c73f8c0`. The later commits change records and documents,
+one comment of the top's flow settings, and one shared procedure in `flow/clock_balance.tcl`
+(`889ae54`), after which a top layout from the floorplan gave a final DEF equal to the signed-off one.
 
 Closed: every sign-off check at every level and for revision B, the power target, the spare
 groups, the overload guard, scan shift through all 24 chains of both revisions (697 flops in each
