@@ -307,6 +307,15 @@ proc advance_gain {name keys remaining delay tolerance} {
   return [list $least $take]
 }
 
+# Whether the slew repair on routed wires has changed a net (route.tcl keeps
+# their names in clock_slew_nets). Such a net takes no loads from the moves
+# below: a clock gate's net that they loaded with its leaves missed the
+# buffer slew limit, and the split that mended it was taken out again in the
+# next pass, round after round.
+proc slew_bound {net} {
+  return [expr {[info exists ::clock_slew_nets] && [$net getName] in $::clock_slew_nets}]
+}
+
 # Removes tree buffers above late groups; returns the nets whose pins changed
 proc remove_late_buffers {stage means target tolerance} {
   global clock_buffers
@@ -358,6 +367,10 @@ proc remove_late_buffers {stage means target tolerance} {
     lassign $candidate name level late delay
     lassign [advance_gain $name [dict get $below $name] $remaining $delay $tolerance] least take
     if {!$take || [joined_fanout [$block findInst $name]] > $::clock_take_out_fanout} {
+      continue
+    }
+    if {[slew_bound [[[$block findInst $name] findITerm A] getNet]]} {
+      puts [format "%s: %s stays, its input net was mended for slew" $stage $name]
       continue
     }
     foreach key [dict get $below $name] {
@@ -449,6 +462,10 @@ proc bypass_late_pins {stage lateness below remaining_name tolerance} {
       continue
     }
     set up [[$driver findITerm A] getNet]
+    if {[slew_bound $up]} {
+      puts [format "%s: %s stays below %s, whose input net was mended for slew" $stage $name [$driver getName]]
+      continue
+    }
     $pin disconnect
     $pin connect $up
     lappend touched [$up getName]

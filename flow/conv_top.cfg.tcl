@@ -147,12 +147,14 @@ set clock_advance_overshoot 25.0
 # most eight, so that the driver does not slow the groups it keeps
 set clock_take_out_fanout   8
 # Sign-off holds register clock pins to 60 ps at TT, which is about 63.5 ps
-# at SS here; leaves over 58 ps at SS are split after the balance
+# at SS here; leaves over 58 ps at SS are split at the start of each balance
+# pass on routed wires (route.tcl)
 set clock_slew_limit       58.0
 # Sign-off holds every pin to 320 ps at SS. A clock gate whose tree buffers
 # the balance took out drove four leaves over 222 um at 370 ps, so a driver
-# whose loads see more than 250 ps after the balance becomes the largest clock
-# buffer or an ICGx5, and a net still over the limit is split.
+# whose loads see more than 250 ps becomes the largest clock buffer or an
+# ICGx5, and a net still over the limit is split. That repair opens each
+# routed balance pass, so the passes after it balance the resized branch.
 set clock_buffer_slew_limit 250.0
 set hold_margin         6.0
 # With 2 ps the sign-off found a partial-stage path 1.3 ps short of hold at

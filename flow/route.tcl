@@ -19,8 +19,11 @@ detailed_route \
 # ----------------------------------------------------------------------------
 # Placement estimates put single leaves of the top's tree up to 30 ps off
 # their routed arrival, so the balance of the tree stage is measured again
-# here and the early leaves get their last buffers. A leaf still over the
-# clock slew limit after that is split.
+# here and the early leaves get their last buffers. Each pass first mends
+# clock slew, so that the balance measures the tree as it is sized: a leaf
+# over the clock slew limit is split, and a tree buffer whose input is over
+# the buffer slew limit gets a larger driver, or half of its net's loads a
+# new one.
 proc extract_for_timing {} {
   global platform build_dir
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -48,30 +51,62 @@ proc reroute_nets {names} {
   return 1
 }
 
-if {[info exists clock_balance] && $clock_balance} {
-  source $flow_dir/clock_balance.tcl
-  # Passes that bring late groups forward alternate with passes that delay
-  # early ones, and the last two only delay. A pass that may bring groups
-  # forward and changes nothing ends the balance; one that only delays may
-  # leave late groups for the next.
-  for {set pass 0} {$pass < 9} {incr pass} {
-    set advance [expr {$pass % 2 == 0 && $pass < 7}]
-    global_route -start_incremental
-    if {![reroute_nets [balance_clock route extract_for_timing 1 $advance]] && $advance} {
-      break
-    }
-  }
-
+# Clock slew repair on extracted wires; returns 1 when it changed the tree.
+# The nets that it changes are kept in clock_slew_nets, and the balance's
+# moves that bring groups forward put no loads on them (clock_balance.tcl).
+set clock_slew_nets {}
+proc repair_clock_slew {} {
+  global clock_balance_clock clock_slew_limit clock_buffer_slew_limit clock_slew_nets
+  set changed 0
   extract_for_timing
   global_route -start_incremental
-  reroute_nets [split_slow_leaves $clock_balance_clock $clock_slew_limit]
+  set nets [split_slow_leaves $clock_balance_clock $clock_slew_limit]
+  lappend clock_slew_nets {*}$nets
+  if {[reroute_nets $nets]} {
+    set changed 1
+  }
   if {[info exists clock_buffer_slew_limit]} {
     extract_for_timing
     global_route -start_incremental
-    reroute_nets [upsize_slow_clock_drivers $clock_buffer_slew_limit]
-    extract_for_timing
+    set nets [upsize_slow_clock_drivers $clock_buffer_slew_limit]
+    lappend clock_slew_nets {*}$nets
+    if {[reroute_nets $nets]} {
+      set changed 1
+      extract_for_timing
+    }
     global_route -start_incremental
-    reroute_nets [split_slow_tree_loads $clock_buffer_slew_limit]
+    set nets [split_slow_tree_loads $clock_buffer_slew_limit]
+    lappend clock_slew_nets {*}$nets
+    if {[reroute_nets $nets]} {
+      set changed 1
+    }
+  }
+  set clock_slew_nets [lsort -unique $clock_slew_nets]
+  return $changed
+}
+
+if {[info exists clock_balance] && $clock_balance} {
+  source $flow_dir/clock_balance.tcl
+  # Passes that bring late groups forward alternate with passes that delay
+  # early ones up to pass 6, and later passes only delay. The balance ends
+  # with a pass in which neither the slew repair nor the balance changes the
+  # tree, where that pass may bring groups forward or none after it may.
+  set balance_passes 14
+  set settled 0
+  for {set pass 0} {$pass < $balance_passes} {incr pass} {
+    set advance [expr {$pass % 2 == 0 && $pass < 7}]
+    set slew_changed [repair_clock_slew]
+    global_route -start_incremental
+    set balance_changed [reroute_nets [balance_clock route extract_for_timing 1 $advance]]
+    puts "route: balance pass $pass, slew repair [expr {$slew_changed ? {changed} : {unchanged}}],\
+ balance [expr {$balance_changed ? {changed} : {unchanged}}]"
+    if {!$slew_changed && !$balance_changed && ($advance || $pass >= 7)} {
+      set settled 1
+      break
+    }
+  }
+  if {!$settled} {
+    puts "route: clock balance still changing after $balance_passes passes"
   }
   file delete $build_dir/route_balance.spef
 }
