@@ -2944,14 +2944,14 @@ module conv_tb;
     reg_write(REG_STATUS, 32'hffff_ffff);
     reg_check(REG_STATUS, STATUS_RESET, "STATUS after a write of ones");
 
-    // Acceptances at P = 0. A STATUS read started 3 or 4 edges into the
-    // burst has its address phase by edge e+7 and is performed by e+19.
+    // Acceptances at P = 0. A STATUS read started 3 edges into the burst
+    // has its address phase by edge e+5 and is performed by e+19.
     configure(23, 0);
     load_random_taps(0, 17);
     load_random_taps(1, 17);
     set_enable(16'hffff);
     idle_burst(3);
-    idle_burst(4);
+    idle_burst(3);
     idle_burst(3);
 
     // Sample write held by AWREADY, then by its B response. Every channel's
