@@ -266,10 +266,11 @@ The lengths count edges of running clocks, because each reset reaches its
 flops through synchronizers and pipeline stages. clk must also run while
 hresetn is low. The resets may be asserted alone or together, also from
 power-up, and released in either order. After rst_n rises the history clear
-takes 256 clk cycles, shown by STATUS.clearing, and an AHB transfer whose
-address phase comes 8 hclk cycles or more after the rise is performed. After
-hresetn rises a transfer is performed from the first hclk edge with hresetn
-high, with wait states until the slave's internal reset has ended. The
+takes 256 clk cycles, shown by STATUS.clearing, and AHB transfers are
+performed from the point that the interface specification gives in section
+7.4 ("AHB after rst_n"). After hresetn rises a transfer is performed from the
+first hclk edge with hresetn high, with wait states until the slave's internal
+reset has ended. The
 outcome of each reset at the ports is given in the interface specification,
 section 7.
 
