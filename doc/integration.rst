@@ -14,16 +14,12 @@ its south edge carries the AHB-Lite port, the clocks, the resets and the scan
 ports. The ports and their behaviour are given in the interface
 specification, section 1.
 
-Layout figures are read from the layouts of release 1.4, built in build/ on
-2026-12-28: the cluster of 01:33 (build/conv_cluster), the tail of 02:16
-(build/conv_tail), the top of 05:21 (build/conv_top, revision A) with its
-hand-off views of 05:22 and revision B's ECO of 05:25 (build/eco). Sign-off
-figures come from the whole sign-off runs of the same day on these layouts
-(cluster 05:48 to 05:59, tail 05:59 to 06:12, top 06:13 to 06:28, revision B
-06:28 to 06:49). The clock and scan figures come from the project's own
-checks of the same layouts (scan shift of 05:26 to 05:33, flat timing of
-05:33 to 05:40, clock tree check of 06:32). The DRAM sizes, bandwidths and
-job times are derived from the plan and are not measurements.
+Layout figures are read from the layouts of release 1.4 (commit 75b6160),
+which its release run of 2026-12-28 (16:13 to 17:37) built from an empty
+build/ and signed off. Sign-off figures come from the release sign-off of each
+level in that run, and the clock and scan figures from the project's own
+checks that followed it. The DRAM sizes, bandwidths and job times are derived
+from the plan and are not measurements.
 
 =========
 1. Layout
@@ -150,7 +146,7 @@ unused of the 3%    \-      2.20%        2.34%        \-
 =================== ======= ============ ============ ==================================
 
 The drops are taken at the engine's power in the sign-off workload, which is
-75.41 mW at TT (top sign-off, with each partition counted at the power of
+75.38 mW at TT (top sign-off, with each partition counted at the power of
 its own run). The memories count 2.0 mW per fakeram_256x128 and 1.2
 mW per fakeregfile_128x64, 39.2 mW for all 22, on top of their views' pin
 energy, which is an estimate (section 11).
@@ -183,19 +179,18 @@ and late arrival of the rising edge with 5% derate.
 ====== ====== ========== ======== ========= ======== =========
 Clock  Corner Registers  Min (ps) Mean (ps) Max (ps) Skew (ps)
 ====== ====== ========== ======== ========= ======== =========
-clk    SS     23,561     381.2    460.7     498.9    117.7
-clk    FF     23,561     231.9    256.6     295.6    63.7
-hclk   SS     117        113.8    115.3     116.4    2.5
+clk    SS     23,561     434.6    460.4     488.4    53.8
+clk    FF     23,561     241.0    256.4     296.9    55.9
+hclk   SS     117        113.9    115.3     116.4    2.5
 hclk   FF     117        63.1     64.8      66.1     3.0
 ====== ====== ========== ======== ========= ======== =========
 
-At SS the mean register arrival of each level lies between 455.5 ps
-(u_tail) and 472.0 ps (u_cluster2), within the check's bar of 30 ps between
-levels, and the insertion stays within 500 ps. The top's own registers spread
-from 381.2 to 498.9 ps, since the gated branch of the combiner's C1 source
-comes about 75 ps early, so the layout misses the check's bar of 60 ps skew
-(section 11). The clusters' fakeram clock pins are clocked 49.4 ps ahead of
-their registers (399.1 to 435.7 ps at SS) and are not counted above.
+At SS the mean register arrival of each level lies between 454.3 ps (the
+top's own registers) and 472.0 ps (u_cluster2), within the check's bar of 30
+ps between levels, the registers of all levels lie within the bar of 60 ps
+skew, and the insertion stays within 500 ps. The clusters' fakeram clock pins
+are clocked 49.4 ps ahead of their registers (399.0 to 435.6 ps at SS) and
+are not counted above.
 
 The Liberty views carry the clock tree paths below for a rising edge with a
 transition of 20 ps at the pin. They are the same in both revisions.
@@ -203,16 +198,16 @@ transition of 20 ps at the pin. They are the same in both revisions.
 =============== ============= ============= ============== ==============
 View            clk min (ps)  clk max (ps)  hclk min (ps)  hclk max (ps)
 =============== ============= ============= ============== ==============
-slow (SS)       362.6         494.8         102.5          111.7
-typical (TT)    274.7         366.4         75.9           83.0
-fast (FF)       213.5         297.3         60.0           66.1
+slow (SS)       380.1         489.3         102.5          111.7
+typical (TT)    274.6         359.1         75.9           83.0
+fast (FF)       213.5         297.8         60.0           66.1
 =============== ============= ============= ============== ==============
 
 The port budgets of section 2.2 count from the mean register arrival, so the
 chip's flops that exchange data with the engine should see their clock edge
 at the engine's mean register latency. The views' latency file gives it at SS
-with the pin driven by a BUFx4_ASAP7_75t_R, 449.9 ps for clk and 110.7 ps for
-hclk (450.0 and 110.7 ps in revision B). A timer that reads the Liberty views
+with the pin driven by a BUFx4_ASAP7_75t_R, 448.1 ps for clk and 110.7 ps for
+hclk (448.2 and 110.7 ps in revision B). A timer that reads the Liberty views
 with propagated clocks takes this from the clock tree paths.
 
 2.2 Port timing
@@ -267,12 +262,11 @@ flops through synchronizers and pipeline stages. clk must also run while
 hresetn is low. The resets may be asserted alone or together, also from
 power-up, and released in either order. After rst_n rises the history clear
 takes 256 clk cycles, shown by STATUS.clearing, and AHB transfers are
-performed from the point that the interface specification gives in section
-7.4 ("AHB after rst_n"). After hresetn rises a transfer is performed from the
+performed from the point that the interface specification gives in section 7.4
+("AHB after rst_n"). After hresetn rises a transfer is performed from the
 first hclk edge with hresetn high, with wait states until the slave's internal
-reset has ended. The
-outcome of each reset at the ports is given in the interface specification,
-section 7.
+reset has ended. The outcome of each reset at the ports is given in the
+interface specification, section 7.
 
 The AHB-Lite master and the bus around the slave should be reset with
 hresetn, so that ahb_htrans is IDLE while hresetn is low.
@@ -661,8 +655,8 @@ floorplan, grid and routing stand, and integration takes again every other
 view of the tail, the top and revision B. The cluster's Liberty views are
 also the same as release 1.3's. A register transfer on the AHB port takes one
 hclk cycle more than before. The top's clk insertion at SS reaches
-498.9 ps, and the registers of all levels spread over 117.7 ps (section 2.1).
-The engine's power at sign-off is 75.41 mW at TT.
+488.4 ps, and the registers of all levels lie within 53.8 ps of each other
+(section 2.1). The engine's power at sign-off is 75.38 mW at TT.
 
 Release 1.3 lays every level out again, with the memories' clock gates and
 the idle status in the RTL, so integration takes again every view of every
@@ -717,11 +711,6 @@ The engine has the following limitations that concern the chip.
   specification, section 8, gives. Results of a disabled channel still in
   flight may then carry a wrong tail term that is not counted. The sequence of
   section 7 avoids this, and the case was not tested.
-* The top's registers spread over 117.7 ps at SS, against the 60 ps of the
-  specification, section 9, because the gated branch of the combiner's C1
-  source comes about 75 ps before the mean (section 2.1). Flat timing across
-  the levels passes at every corner, and the port budgets count from the
-  mean register arrival.
 * The memories have typical views only. Their slow and fast timing is the
   typical view derated (fakeram read data at about 240 ps at SS against 218 ps
   typical), and their power is the kit's view plus a fixed estimate, so

@@ -38,6 +38,10 @@ releases are listed below.
 |         |         |                            | to 75.50 mW), idle status in the   |         |
 |         |         |                            | RTL                                |         |
 +---------+---------+----------------------------+------------------------------------+---------+
+| 1.4     | 75b6160 | 2026-12-28, 16:13 to 17:37 | four port faults mended, clock     | 5       |
+|         |         |                            | slew repair inside the top's       |         |
+|         |         |                            | balance                            |         |
++---------+---------+----------------------------+------------------------------------+---------+
 
 ================
 1. Release 1.0
@@ -828,14 +832,14 @@ The items below stay open in release 1.3.
 ==============
 
 Release 1.4 mends four faults at the ports of conv_top and lays the tail and
-the top out again, with revision B made again on the new revision A. It is
-not signed off as a whole: every level and revision B passes its whole
-sign-off run, and two of the project's own checks stay open (section 5.4).
+the top out again, with revision B made again on the new revision A. The
+release is commit ``75b6160``.
 
 5.1 Changes
 -----------
 
-The release made the changes below, each for the reason given (record r17).
+The release made the changes below, each for the reason given (records r17
+and r19).
 
 * A write cut by hresetn before the end of its first data cycle landed with
   the data of a master in reset. The crossing's hclk half now raises its
@@ -857,65 +861,73 @@ The release made the changes below, each for the reason given (record r17).
   and check-scan-cut shows the check failing on a cut chain (record r18).
 * The top's route stage gives a group of spare cells to every register that
   the legalizer moved beyond 30 um of a group, reads the port budgets again
-  after the clock balance, extracts every net for its repair, and makes a
-  clock gate or tree buffer larger, or splits its net, where its loads see
-  more than 250 ps of slew.
+  after the clock balance, and extracts every net for its repair.
+* Each clock balance pass on the top's routed wires starts with the clock
+  slew repair, which makes a clock gate or tree buffer larger, or splits its
+  net, where its loads see more than 250 ps. The balance's advance moves put
+  no loads on a net that the repair changed. The first layout of the release
+  repaired slew after the balance, and its skew over all clk registers was
+  117.7 ps against the 60 ps of the specification, section 9 (record r19).
+* The top bench's idle_status run starts each STATUS read 3 edges into its
+  burst, so its window check holds with the longer register transfer.
 * The documents were corrected where they were false or silent on the ring
-  ordering, stalls, resets, register fields and event edges.
+  ordering, stalls, resets, register fields, event edges and the first AHB
+  transfer after rst_n at a fast hclk.
 * The metal-only ECO of release 1.2 is kept in ``eco/retired/``, outside the
   build and CI. It runs at commit ``a1c43a7``.
 
-5.2 Whole runs
---------------
+5.2 Release run
+---------------
 
-The whole runs with ``--record`` of 2026-12-28 on the release's layouts gave
-the verdicts below.
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean clone of ``75b6160``
+with an empty ``build/`` on 2026-12-28 (16:13 to 17:37) and exited 0. It
+laid out every level and revision B, ran the release sign-off of all four and
+then the project's own checks. Every DEF that it built equals the one of the layout
+runs of record r19 by checksum. Log excerpts are in ``runs/signoff/``, and
+the release sign-off gave the verdicts below.
 
-+---------------+------------------+---------------+------------------+----------+
-| Level         | Verdict          | Time          | Setup / hold     | Power    |
-+===============+==================+===============+==================+==========+
-| conv_cluster  | pass, 29 checks  | 05:48 - 05:59 | +37.1 / +8.9 ps  | 12.91 mW |
-+---------------+------------------+---------------+------------------+----------+
-| conv_tail     | pass, 29 checks  | 05:59 - 06:12 | +30.4 / +4.3 ps  | 19.38 mW |
-+---------------+------------------+---------------+------------------+----------+
-| conv_top      | pass, 30 checks  | 06:13 - 06:28 | +57.3 / +3.5 ps  | 75.41 mW |
-+---------------+------------------+---------------+------------------+----------+
-| conv_top_revb | pass, 31 checks  | 06:28 - 06:49 | +57.3 / +3.5 ps  | 75.41 mW |
-+---------------+------------------+---------------+------------------+----------+
++---------------+-----------------------------+-------------------+----------+---------+
+| Level         | Verdict (release)           | Setup / hold      | Power    | Written |
++===============+=============================+===================+==========+=========+
+| conv_cluster  | SIGNOFF PASS, 30 checks     | +37.1 / +8.9 ps   | 12.91 mW | 16:36   |
++---------------+-----------------------------+-------------------+----------+---------+
+| conv_tail     | SIGNOFF PASS, 30 checks     | +30.4 / +4.3 ps   | 19.38 mW | 16:48   |
++---------------+-----------------------------+-------------------+----------+---------+
+| conv_top      | SIGNOFF PASS, 31 checks,    | +55.3 / +7.3 ps   | 75.38 mW | 17:05   |
+|               | levels among them           |                   |          |         |
++---------------+-----------------------------+-------------------+----------+---------+
+| conv_top_revb | SIGNOFF PASS, 32 checks,    | +55.3 / +8.4 ps   | 75.38 mW | 17:20   |
+|               | frozen among them           |                   |          |         |
++---------------+-----------------------------+-------------------+----------+---------+
 
-The layouts are those of commit ``9749271``, with the RTL of ``7ccda92``.
-Earlier runs of the cluster and tail on the RTL before the final crossing
-mend also passed, and the top's run on them failed the levels check only,
-since their reports were older than that RTL. The mutants that survive are
-top 1, 16, 103, 104 and 111, cluster 4, 20, 24, 27 and 106, and tail 15, 17,
-19, 20, 92 and 106. Tail 20 and top 111 are new, and each has a unit-bench
-case (record r10). The engine draws 75.41 mW, within the target of 132.4 mW.
+The mutants that survive are top 1, 16, 103, 104 and 111, cluster 4, 20, 24,
+27 and 106, and tail 15, 17, 19, 20, 92 and 106, the same as in the earlier
+runs of the release, each with a unit-bench case or explained in record r10.
+The engine draws 75.38 mW, within the target of 132.4 mW.
 
 5.3 Own checks
 --------------
 
-The own checks on the same layouts gave the figures below. Scan shift passed
-through every chain of the cluster, the tail and both revisions of the top,
-with 23,674 scan flops at the top. X after reset, flat timing (setup +30.5 ps,
-hold +8.3 ps at FF), floorplan, spares (worst 16.3, 19.4 and 18.8 um), the
-overload case and four of the five idle runs passed. check-scan-cut failed
-as it must.
+The own checks of the release run passed on the same layouts. Scan shift
+passed through every chain of the cluster, the tail and both revisions of the
+top, with 23,674 scan flops at the top. X after reset, flat timing (setup
++30.5 ps at SS, hold +8.3 ps at FF), the clock tree (skew 53.8 ps over all
+clk registers, insertion 488.4 ps, partitions +1.3 to +17.7 ps after the
+top's mean), the floorplan, the spares (worst 16.3, 19.4 and 18.8 um), the
+SLVT share (5.8% of 131,757 cells), the overload case and the five idle runs
+passed. check-scan-cut, outside make signoff, failed as it must on release
+1.4's revision B (record r18).
 
 5.4 Open items
 --------------
 
 The items below stay open in release 1.4.
 
-* The top's register skew is 117.7 ps against the 60 ps bar of the
-  specification, section 9. The gated branch of u_combiner.g_source[1] comes
-  about 75 ps before the top's mean register arrival, since the route stage
-  made its clock gate an ICGx5 to bring the slew of its leaf net under the
-  320 ps limit. A trial that split the net without the larger gate missed
-  hold by 2.4 ps and the slew limit at sign-off. Flat timing passes.
-* The top bench's idle_status run fails its own window check (a STATUS read
-  performed in edges 35137 to 35151, outside edges 35134 to 35149), since a
-  register transfer takes one hclk cycle more. An asynchronously cleared
-  request flop would keep the transfer time and meet the crossings check, and
-  was not tried.
-* No release run from an empty build was made for 1.4.
+* The spare groups that the top's route stage adds mend registers that the
+  legalizer pushed into a seam beyond spare reach, not the crowding at the
+  seam's mouth that pushed them there.
+* The interface specification, section 7.4, gives no outcome for a transfer
+  8 hclk cycles or more after rst_n rises but earlier than 4 clk cycles plus
+  3 hclk cycles after it. Such a transfer exists only at an hclk about four
+  times faster than the rated one.
 * The items of section 4.5 stand.

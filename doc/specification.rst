@@ -1173,11 +1173,11 @@ made only where every group that it shifts is more than 10 ps late, the
 largest error among them shrinks, and none ends more than 25 ps early.
 Placement estimates put the combiner's gated branches on the strip above the
 tail nearly on time, and routed wires up to 100 ps late (run record r13).
-After the balance, a tree buffer or clock gate whose loads see more than
-250 ps of slew becomes the largest clock buffer or an ICGx5, and a net still
-over that limit gives its far half to a new BUFx12f. In release 1.4 this made
-the clock gate of the combiner's C1 source an ICGx5, and its branch comes
-about 75 ps early, which the balance does not correct (run record r17).
+Each routed pass starts with a slew repair. A tree buffer or clock gate whose
+loads see more than 250 ps of slew becomes the largest clock buffer or an
+ICGx5, and a net still over that limit gives its far half to a new BUFx12f.
+The pass then balances the tree as it is sized, and no later move brings a
+group forward by loading a net that the repair changed (run record r19).
 
 The balance bar follows from this budget, in which each share is counted from
 the mean register arrival of its own level. A partition checks its port paths
@@ -1225,31 +1225,31 @@ file's read gate is one size larger than its write gate and stands nearer the
 pins, so that the read clock leads the write clock by a few picoseconds
 (section 7). The hclk pin is in the east strip, and its tree stays there.
 
-The tree was measured on the flat timing of 2026-12-27 (12:45), made on the
-layouts of release 1.3 that the whole sign-off runs judged, at SS in func
-mode. The latency of each register is taken midway between the early and late
-arrival at its clock pin. The clock tree check gives the figures below (ps).
+The tree was measured at SS in func mode on the flat timing of the layouts of
+release 1.4, in the own checks of its release run of 2026-12-28. The latency of each register is taken midway
+between the early and late arrival at its clock pin. The clock tree check
+gives the figures below (ps).
 
 ============ ====== ===== ===== ===== ====== ================
 Level        Sinks  Min   Mean  Max   Spread Mean against
                                              the top's
 ============ ====== ===== ===== ===== ====== ================
-top          3,526  429.6 447.8 479.1 49.5   0.0
-C0           2,788  443.0 453.9 470.3 27.3   +6.1
-C1           2,788  445.3 456.2 472.6 27.3   +8.4
-C2           2,788  447.9 458.8 475.2 27.3   +11.0
-C3           2,788  440.3 451.2 467.6 27.3   +3.4
-tail         8,702  435.0 450.5 480.3 45.3   +2.7
-all          23,380 429.6 452.2 480.3 50.7
+top          3,528  434.6 454.3 479.3 44.7   0.0
+C0           2,788  452.5 463.5 479.9 27.3   +9.2
+C1           2,788  456.9 467.8 484.2 27.3   +13.5
+C2           2,788  461.1 472.0 488.4 27.3   +17.7
+C3           2,788  450.5 461.4 477.8 27.3   +7.1
+tail         8,881  444.0 455.6 473.1 29.1   +1.3
+all          23,561 434.6 460.4 488.4 53.8
 ============ ====== ===== ===== ===== ====== ================
 
-The skew over all clk registers is 50.7 ps against the bar of 60 ps. Every
-partition lies within the bar of 30 ps, from 2.7 ps (the tail) to 11.0 ps
-(C2) after the top's mean. The insertion delay is at most 480.3 ps, under the
+The skew over all clk registers is 53.8 ps against the bar of 60 ps. Every
+partition lies within the bar of 30 ps, from 1.3 ps (the tail) to 17.7 ps
+(C2) after the top's mean. The insertion delay is at most 488.4 ps, under the
 insertion bar. The clusters' fakerams are clocked 49.4 ps ahead of their
-registers, the tail's register files 9.5 ps ahead, and each register file's
-read clock 3.0 to 6.6 ps ahead of its write clock. The 116 registers on hclk
-lie within 3.1 ps of each other, at 115.3 to 118.4 ps.
+registers, the tail's register files 3.0 ps after them, and each register
+file's read clock 2.9 to 5.4 ps ahead of its write clock. The 117 registers on
+hclk lie within 2.5 ps of each other, at 113.9 to 116.4 ps.
 
 The constraints set no separate limit on clock slew, so the library's maximum
 transition applies to the clock nets too, and sign-off's electrical check

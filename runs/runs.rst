@@ -141,6 +141,15 @@ Run     Level         Stage        WNS (ps)  TNS (ps)   Hold      Overflow   DRC
 122     conv_top      sign-off     +57.3     0          +3.5      n/a        0       2,712       r17 (PASS, engine 75.41 mW)
 123     revision B    sign-off     +57.3     0          +3.5      n/a        0       2,718       r17, r18 (PASS, 75.41 mW)
 124     all levels    own checks   +30.5     0          +8.3      n/a        n/a     n/a         r17, clock skew 117.7 ps (open), idle_status window (open)
+125     conv_top      final        -13.2     n/a        -8.3      n/a        0       n/a         r19, slew repair in each pass, est.; own skew 128.1 ps
+126     conv_top      final        -14.9     n/a        +2.2      n/a        0       n/a         r19, and the advance guard, est.; own skew 53.8 ps; sign-off slack +55.3 / +7.3
+127     conv_top      sign-off     +55.3     0          +7.3      n/a        0       2,706       r19, run 126; FAIL: levels (partition GDS rewritten)
+128     all four      release      n/a       n/a        n/a       n/a        n/a     n/a         r19, --release --record refused by sign-off; own checks pass but IR share
+129     conv_cluster  sign-off     +37.1     0          +8.9      n/a        0       2,677       r19, release run on 75b6160 (PASS, 12.91 mW)
+130     conv_tail     sign-off     +30.4     0          +4.3      n/a        0       7,090       r19, release run on 75b6160 (PASS, 19.38 mW)
+131     conv_top      sign-off     +55.3     0          +7.3      n/a        0       2,706       r19, release run on 75b6160 (PASS, 75.38 mW)
+132     revision B    sign-off     +55.3     0          +8.4      n/a        0       2,712       r19, release run on 75b6160 (PASS, 75.38 mW)
+133     all levels    own checks   +30.5     0          +8.3      n/a        n/a     n/a         r19, release run; clock skew 53.8 ps, insertion 488.4 ps, five idle runs pass
 ======  ============  ===========  ========  =========  ========  =========  ======  ==========  ===============
 
 (1) Tracks over the capacity derated by 20% for global routing; every edge had free raw
@@ -173,4 +182,5 @@ Record                                 Subject
 ``r16_memory_clock_gates.rst``         memory clock gates of release 1.3
 ``r17_port_faults_layout.rst``         four port faults and the layout of release 1.4
 ``r18_revb_scan_shift.rst``            scan shift of revision B
+``r19_top_clock_slew_balance.rst``     clock slew repair inside the top's balance
 =====================================  ===============================================
