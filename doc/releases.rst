@@ -926,6 +926,11 @@ The items below stay open in release 1.4.
 * The spare groups that the top's route stage adds mend registers that the
   legalizer pushed into a seam beyond spare reach, not the crowding at the
   seam's mouth that pushed them there.
+* A routed clock balance that has not settled after 14 passes only prints a
+  line, and the route stage goes on. Only the clock tree check and sign-off
+  then show the result. The nets whose slew the repair changed include the
+  inputs of upsized drivers, which refuse advance moves more often than
+  needed.
 * The interface specification, section 7.4, gives no outcome for a transfer
   8 hclk cycles or more after rst_n rises but earlier than 4 clk cycles plus
   3 hclk cycles after it. Such a transfer exists only at an hclk about four

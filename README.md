@@ -64,6 +64,8 @@ Open (reasons in [Convolution Engine Releases](doc/releases.rst), sections 4.5 a
 - Surviving mutants, each killed by a unit-bench case or explained in record r10.
 - The write queue's addresses are flops, the Murphi models run at two channels, the 500 ps
   insertion bar is not derived, and the seams are 3.960 to 4.008 um.
+- A routed clock balance that does not settle within 14 passes only prints a line; the clock
+  tree check and sign-off then show the result.
 - The spare groups that the top's route stage adds mend registers that the legalizer pushed into
   a seam, not the crowding at the seam's mouth.
 
