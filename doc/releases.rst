@@ -931,6 +931,14 @@ The items below stay open in release 1.4.
   then show the result. The nets whose slew the repair changed include the
   inputs of upsized drivers, which refuse advance moves more often than
   needed.
+* The balance's moves that bring late groups forward do not estimate the
+  slew of the net that they load, so they can still overload a clock gate's
+  net once before the slew repair sees it. In the shipped layout the C1
+  source's gate became an ICGx5 in pass 1, and later passes balanced its
+  branch.
+* ``runs/signoff.csv`` keeps the figures of the earlier release 1.4 runs. The
+  release run found the new top and revision B figures within the record's
+  bounds, and they were not recorded.
 * The interface specification, section 7.4, gives no outcome for a transfer
   8 hclk cycles or more after rst_n rises but earlier than 4 clk cycles plus
   3 hclk cycles after it. Such a transfer exists only at an hclk about four

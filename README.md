@@ -14,9 +14,9 @@ even.
 ## Targets and results
 
 The table compares the targets with the results of the layouts of release 1.4 (commit `75b6160`),
-from its release run of 2026-12-28 (16:13 to 17:37), which ran the release sign-off of every level and
-revision B and then the project's own checks on the same layouts. Estimates (est.) come from the flow's reports. Figures that rest on the memories'
-typical-only views are estimates.
+from its release run of 2026-12-28 (16:13 to 17:37), which ran the release sign-off of every level
+and revision B and then the project's own checks on the same layouts. Estimates (est.) come from the
+flow's reports. Figures that rest on the memories' typical-only views are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -66,6 +66,11 @@ Open (reasons in [Convolution Engine Releases](doc/releases.rst), sections 4.5 a
   insertion bar is not derived, and the seams are 3.960 to 4.008 um.
 - A routed clock balance that does not settle within 14 passes only prints a line; the clock
   tree check and sign-off then show the result.
+- The balance's moves that bring late groups forward still overload a clock gate's net once
+  before the slew repair sees it (the C1 source's gate became an ICGx5 in pass 1 of the shipped
+  layout); they do not estimate the slew of the net that they load.
+- `runs/signoff.csv` keeps the figures of the earlier release 1.4 runs. The release run found the
+  new top and revision B figures within the record's bounds, and they were not recorded.
 - The spare groups that the top's route stage adds mend registers that the legalizer pushed into
   a seam, not the crowding at the seam's mouth.
 
