@@ -738,11 +738,11 @@ sample after rst_n  At edges r to r+3 it is ignored or dropped and counted (eith
                     enabled and active.
 AHB after rst_n     A transfer whose address phase is 8 hclk cycles or more after rst_n
                     rises, and at least 4 clk cycles plus 3 hclk cycles after it, is
-                    performed. One whose address phase is in the last 2 hclk
-                    cycles before rst_n rises (3 at an hclk below 330 MHz), or less
-                    than 8 cycles after it, ends with an ERROR response and no effect,
-                    or is performed. A STATUS read that is performed returns
-                    tail_idle = 1.
+                    performed. One whose address phase is in the last 2 hclk cycles
+                    before rst_n rises (3 at an hclk below 330 MHz), or less than 8 hclk
+                    cycles, or less than 4 clk cycles plus 3 hclk cycles, after it, ends
+                    with an ERROR response and no effect, or is performed. A STATUS read
+                    that is performed returns tail_idle = 1.
 AHB after hresetn   A transfer whose address phase is at the first hclk edge with
                     hresetn high, or later, is performed and never lost. If the slave's
                     internal reset has not ended, ahb_hreadyout stays low in its data

@@ -939,8 +939,4 @@ The items below stay open in release 1.4.
 * ``runs/signoff.csv`` keeps the figures of the earlier release 1.4 runs. The
   release run found the new top and revision B figures within the record's
   bounds, and they were not recorded.
-* The interface specification, section 7.4, gives no outcome for a transfer
-  8 hclk cycles or more after rst_n rises but earlier than 4 clk cycles plus
-  3 hclk cycles after it. Such a transfer exists only at an hclk about four
-  times faster than the rated one.
 * The items of section 4.5 stand.
