@@ -1226,9 +1226,9 @@ pins, so that the read clock leads the write clock by a few picoseconds
 (section 7). The hclk pin is in the east strip, and its tree stays there.
 
 The tree was measured at SS in func mode on the flat timing of the layouts of
-release 1.4, in the own checks of its release run of 2026-12-28. The latency of each register is taken midway
-between the early and late arrival at its clock pin. The clock tree check
-gives the figures below (ps).
+release 1.4, in the own checks of its release run of 2026-12-28. The latency
+of each register is taken midway between the early and late arrival at its
+clock pin. The clock tree check gives the figures below (ps).
 
 ============ ====== ===== ===== ===== ====== ================
 Level        Sinks  Min   Mean  Max   Spread Mean against

@@ -47,8 +47,8 @@ levels and every own check passing, so the release is signed off as a whole. Its
 tail and the top laid out again for four port faults (record r17), the top with the clock slew
 repair inside its routed balance (record r19), the cluster as in release 1.3, and revision B made
 again by its scripts (77 cells added, 75 of them spares, 51 removed, 0 moved). CI (`.ci/run` on a
-fresh clone with an empty HOME) passed on `75b6160` (15:33 to 15:51). The later commits change
-records and documents only.
+fresh clone with an empty HOME) passed on `75b6160` (15:33 to 15:51) and on `02fb625` (20:47 to
+21:08). The later commits change records and documents only.
 
 Closed: every sign-off check at every level and for revision B, the power target, the clock tree
 (skew 53.8 ps, insertion 488.4 ps), the five idle runs, the spare groups, the overload guard, scan
